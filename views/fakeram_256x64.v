@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v                Simulation model of the queue macro
+// ============================================================================
+
+// The kit's model ORs each write into the old word. This model writes the
+// word, and returns X after a cycle without a read, as the kit's does.
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule
