@@ -289,6 +289,49 @@ A wait is ``{valid, counted, value[3:0], event[9:0]}``. For a tag wait
 a counted wait the value is the number of releases still needed, from 1 to 8
 (8 is written as 0).
 
+5.5 Pipeline
+------------
+
+A task passes the steps below in order. Read and Decode run once for every
+reference and follow each other by one cycle, because the macros return a row
+on the edge after the read. Place and Append run once for every task and
+overlap the references of the next task.
+
+========  ==========================================================================
+Step      Work
+========  ==========================================================================
+Accept    ``decl_data`` is captured when ``decl_valid`` and ``decl_ready`` are high
+Read      the next non-empty reference is selected, matched against the four
+          counted ranges, and row ``e[9:3]`` of both event file macros is read
+Decode    the provide row is merged with the write queue and the declaration row
+          with the stage's own pending writes, the slots are decoded (4.2, 4.3),
+          the new ``D`` byte is written and the wait or generation is stored
+Place     the placement rule (5.3) is applied to the task's waits, using the tail
+          table, the queue occupancy and the append credits
+Append    register A0 drives the append word and the valid bit of the chosen bank
+========  ==========================================================================
+
+In normal operation the stage reads one reference in every cycle. The next
+declaration is accepted while the last reference of the current task is read,
+so its first reference follows at once (5.1). Every wait held anywhere in the
+stage is compared with B0 in every cycle until the task is loaded into A0. From
+then on the broadcast travels beside the append word and is compared at
+landing (6.4). The cycle counts of Place and Append are left to the
+implementation, as long as 5.1 and 6.4 hold.
+
+The stage stops reading references in the cases below, and resumes in the
+cycle after the cause is gone. While the stage is held, the declaration
+register keeps its word and ``decl_ready`` stays low.
+
+* A provided plain event whose next slot is outstanding, or a provided counted
+  event with all eight slots outstanding, holds at Decode until a provide of
+  that slot enters the write queue.
+* A task with more than four waits after its last reference holds at Place
+  until at most four remain (5.2). No reference of the next task is read in
+  the meantime, because the assembly buffer holds the waiting task.
+* A task that finds no suitable queue, or no append credit in the bank it
+  needs, holds at Place (5.3 rule 4).
+
 6 Bank
 ======
 
@@ -344,6 +387,16 @@ reports the dequeue (queue number and valid) to the declaration stage.
 6.6 Provide to dispatch
 -----------------------
 
+Each provide link ends in an input register in the spine, beside its bank.
+The provide arbiter grants up to two waiting input registers in every cycle,
+round robin over the eight links, and loads them into ports 0 and 1 of the
+broadcast register B0. B0 feeds the write queue of the provide macro (4.4)
+and the compare of the assembly buffer (5.2). The spine register B1 and the
+bank input register B2 carry the broadcast to every bank. Each head compares
+its waits with B2 in every cycle, and an arriving task compares with B2 once,
+in its landing cycle (6.4). A head whose last wait clears is ready in the next
+cycle, and the select loads it into the dispatch register in that cycle.
+
 Without contention, a provide at the block's port reaches the dispatch of a
 dependent task at its bank's port in the cycles below, for the farthest bank.
 The limit is 10 cycles.
@@ -358,6 +411,15 @@ Cycle  Stage
 5      head wait compare and clear
 6      ready evaluation, select, dispatch register
 =====  ===============================================
+
+The path takes six of the ten cycles. The other four are kept for registers
+that timing closure may add on the spine. A register added to the broadcast
+path must be matched by one on the append path, because 6.4 relies on equal
+counts.
+
+A waiting input register is granted within four cycles while grants are not
+withheld, since two of the eight links are served in every cycle. The write
+queue accepts two provides per cycle and writes one merged row per cycle.
 
 6.7 Bank ports
 --------------
@@ -464,6 +526,69 @@ scan, and the logic takes its reset from ``rst_n`` directly.
 
 Port budgets count from the mean clock arrival at the block's registers. The
 ``clk_core_out`` port is taken from the clock tree at that latency.
+
+7.5 Ports in reset
+------------------
+
+No port completes a transfer while the logic behind it is in reset. The table
+below gives the state of every port in each case. The core is held whenever
+ENABLE or LOCK, as synchronized on ``clk_core``, is 0, and the event file
+clearing (4.4) follows every core reset.
+
+==========================  =============  ================  ================  ================
+Port                        ``rst_n`` low  Core held,        Core held,        Event file
+                                           LOCK 0            ENABLE 0, LOCK 1  clearing
+==========================  =============  ================  ================  ================
+``decl_ready``              0              0                 0                 0
+``dispN_valid``             0              0                 0                 0
+``dispN_data``              undefined      undefined         undefined         undefined
+``provN_ready``             0              0                 1                 0
+``provN_valid``, ``_data``  ignored        ignored           accepted and      ignored
+                                                             dropped
+``reg_ack``                 0              clk_ref           clk_ref           every register
+                                           registers only    registers only
+``clk_core_out``            PLL output     PLL output        PLL output        PLL output
+==========================  =============  ================  ================  ================
+
+``decl_valid``, ``decl_data`` and ``dispN_ready`` are ignored in every case
+of the table. A register request raised while the ``clk_ref`` domain is in
+reset is held by the requester and served once the domain leaves reset.
+
+7.6 Reset of one domain
+-----------------------
+
+A core reset starts in one of three ways, listed below. Every one of them
+closes the ports on the first ``clk_core`` edge after the cause is seen on
+``clk_core`` and asserts the core reset on the edge after (7.3). A transfer
+that completes on the closing edge is taken by the logic behind the port and
+then lost in the reset.
+
+==================  ==============================  ===================================
+Cause               ``clk_ref`` domain              Core domain ends reset when
+==================  ==============================  ===================================
+``rst_n`` low       reset, ENABLE 0                 ``rst_n`` is high, LOCK is 1 and
+                                                    software sets ENABLE
+Loss of lock        runs, ENABLE cleared,           LOCK is 1 again and software
+                    CORE_RESET_SEEN set             sets ENABLE
+ENABLE written 0    runs, CORE_RESET_SEEN set       software sets ENABLE
+==================  ==============================  ===================================
+
+A loss of lock too short to be seen through the synchronizer on ``clk_ref``
+leaves ENABLE at 1. The core is held all the same, with its ports as in the
+LOCK 0 column of 7.5, until software writes ENABLE to 0 and then to 1.
+
+A core reset discards every queued task, the task in every dispatch register
+and every provide on its way to the broadcast. Its core-domain registers
+return to 0. When the reset ends, the event file is cleared in 128 cycles, and
+the ports open on the first edge after the clearing. CORE_RUNNING follows
+through the ``clk_ref`` synchronizer.
+
+The ``clk_ref`` domain is reset only by ``rst_n``, and leaves reset two
+``clk_ref`` edges after ``rst_n`` rises. It keeps running through every core
+reset, so the register port serves every ``clk_ref`` register during a core
+reset. CORE_RESET_SEEN is set in every cycle in which the core reset, passed
+through a synchronizer on ``clk_ref``, is asserted. It therefore reads 1 after
+``rst_n``, and a write of 1 clears it only once the core runs.
 
 8 Implementation
 ================
@@ -573,3 +698,241 @@ outside 6 to 12 the PLL never locks. A testbench can force a loss of lock
 through the package ``cluster_pll_ctrl``: while its bit ``drop_lock`` is 1,
 ``LOCK`` is 0, and it relocks 32 reference cycles after ``drop_lock`` returns
 to 0.
+
+9 Floorplan
+===========
+
+9.1 Arrangement
+---------------
+
+The block is a vertical spine with four mirrored pairs of banks beside it.
+Banks 0 and 1 form the bottom pair and banks 6 and 7 the top pair, with the
+even banks on the left. The right-hand banks are mirrored about the vertical
+axis, so every bank faces the spine with the same pin edge. The register port,
+the declaration stage and the event file sit at the bottom of the spine,
+close to the pins they serve. The PLL sits at the spine's centre, with the
+provide arbiter just below it, and the spine's buses pass it in two channels
+beside its halo.
+
+Each provide link enters on the block's side edge beside its bank and crosses
+over the bank on the reserved M6 tracks to its input register in the spine.
+Each dispatch link leaves the bank's outer edge straight to the block's pins.
+
+9.2 Pin sides
+-------------
+
+The block's pins are placed on the edges below. The top edge carries no pins.
+
+==============  ===========================================================
+Edge            Pins
+==============  ===========================================================
+Bottom          ``decl_*``, ``reg_*``, ``clk_ref``, ``clk_test``, ``rst_n``,
+                ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+                ``clk_core_out``
+Left            ``dispN_*`` and ``provN_*`` for N = 0, 2, 4, 6, within the
+                height of bank N
+Right           ``dispN_*`` and ``provN_*`` for N = 1, 3, 5, 7, within the
+                height of bank N
+==============  ===========================================================
+
+The bank's pins are placed on two edges. Every port of 6.7 except the
+cluster link sits on the edge that faces the spine, with ``clk_core`` at its
+middle. ``disp_valid``, ``disp_ready`` and ``disp_data`` sit on the outer edge.
+
+9.3 Sizes
+---------
+
+The sizes below are estimates from the specification and the kit's cell
+sizes. They will be replaced by the figures of the first synthesis. The bank
+is sized from its flops, since every flop is a scan flop (``SDFHx1``, 1.35 x
+0.27 um) and the heads dominate. The flop count for 32 queues is derived in
+the table below.
+
+=========================================================  ======
+Item                                                       Flops
+=========================================================  ======
+Heads, 32 x 145 (waits, descriptor, generations, valid)    4,640
+Queue state, 32 x about 10 (count and body pointers)       320
+Append and broadcast input registers (A2, B2)              181
+Append buffer, 4 x (row, two 64-bit words, valid)          548
+Dispatch register                                          81
+Select, dequeue report, credit                             25
+Total                                                      5,795
+=========================================================  ======
+
+The other 16,200 of the 22,000 cells are taken at about 0.085 um2 each. The
+outline follows from the utilization target of 52%, counted as cells and
+macros over the core area.
+
+============================================  ===================
+Item                                          Estimate
+============================================  ===================
+Flops, 5,795 x 0.3645 um2                     2,112 um2
+Other cells, 16,200 x 0.085 um2               1,377 um2
+Queue macros, 2 x 16.72 x 42.0 um             1,404 um2
+Core area at 52%                              9,412 um2
+Bank outline (360 rows of 0.27 um)            97.2 x 97.2 um
+Spine width (PLL, two halos, two channels)    30 + 12 + 28 = 70 um
+Channels between pairs                        8 um
+Block outline                                 264.4 x 412.8 um
+============================================  ===================
+
+The spine's width is set by the PLL row rather than by its cells, so the top
+logic and the two event file macros fill only a small share of the spine.
+
+9.4 Routing layers
+------------------
+
+The layers are used as below. Pitches are those of the kit's track
+definitions.
+
+=====  ====  ======  ===================================================
+Layer  Dir   Pitch   Use
+=====  ====  ======  ===================================================
+M1     V     36 nm   cells
+M2     H     36 nm   cells and rails
+M3     V     36 nm   bank and top signals
+M4     H     48 nm   bank and top signals, macro pins
+M5     V     48 nm   bank and top signals
+M6     H     64 nm   bank signals, every third track over a bank is the
+                     top's
+M7     V     64 nm   top only, spine buses
+M8     H     80 nm   power
+M9     V     80 nm   power and bumps
+=====  ====  ======  ===================================================
+
+A bank of 97.2 um height has 1,518 M6 tracks, and 506 of them are left to the
+top. The provide link of its cluster needs 16 of them.
+
+Only the wires that must pass the PLL row cross it. Their count is derived
+below.
+
+============================================  =====
+Wires across the PLL row                      Count
+============================================  =====
+Append word and bank valid bits               158
+Broadcast ports                               30
+Dequeue reports of banks 4 to 7               28
+Append credits of banks 4 to 7                4
+Provide links of clusters 4 to 7              64
+Reset, link control, scan and test            about 30
+Total                                         about 314
+============================================  =====
+
+A channel of 14 um holds 218 M7 tracks, so the two channels carry the crossing
+wires at 72% of their M7 tracks. M5 adds 291 tracks in each channel, shared
+with the spine's own cells, and the top may also use M7 over the banks.
+
+9.5 PLL
+-------
+
+``cluster_pll`` (30 x 30 um) is placed at the spine's centre with its pin edge
+facing down. A halo of 6 um surrounds it, holding no cells and no signal wire
+on any layer. The core power straps stop at the halo as well, so only the
+PLL's own supply straps run over it. The root clock mux and the first stage
+of the ``clk_core`` tree sit just below the halo, beside the ``CLK`` pin.
+
+10 Clocks and power
+===================
+
+10.1 Clock tree
+---------------
+
+The ``clk_core`` tree starts at the PLL's ``CLK`` pin, passes the root clock
+mux, and runs up and down the spine to the eight bank clock pins. The tree is
+symmetric about the PLL row, because the pairs mirror each other about it
+(0 and 1 with 6 and 7, 2 and 3 with 4 and 5), so only the near and far pairs
+need balancing. The insertion delay is shared out as below.
+
+=============================================  ===============
+Segment                                        Budget
+=============================================  ===============
+PLL output to the bank clock pins (top)        about 310 ps
+Bank clock pin to the bank's registers         about 280 ps
+PLL output to any register                     at most 590 ps
+Skew across partitions                         at most 100 ps
+=============================================  ===============
+
+A bank tree for about 5,800 sinks at SS needs 250 to 280 ps. The top builds
+its tree with each bank clock pin taken as a sink with 280 ps behind it, and
+places its own registers within 100 ps of the bank's, so every register of
+the block sees the clock between 490 and 590 ps after the PLL output.
+``clk_core_out`` is taken from the tree at the mean latency of the registers
+(7.4).
+
+``clk_ref`` enters on the bottom edge and drives the register port there and
+the PLL's ``REF`` pin at the spine's centre. In ``shift`` the root muxes
+select ``clk_test`` for both domains.
+
+10.2 Power grid and IR drop
+---------------------------
+
+M8 and M9 carry the core supply over the whole block except the PLL and its
+halo. They are fed from core bumps on a regular array, and connect through M7
+to each bank's own grid, which ends at M6. The PLL is fed from one dedicated
+``VDDPLL``/``VSSPLL`` bump pair beside it.
+
+The drops of the two levels add, so the core rails' limit of 2.5% is shared
+out between them. The limits at the nominal 0.7 V supply are given below.
+
+====================================  ======  =========
+Net and level                         Limit   At 0.7 V
+====================================  ======  =========
+``VDD``, ``VSS``, top grid            2.0%    14.0 mV
+``VDD``, ``VSS``, bank grid           0.5%    3.5 mV
+``VDDPLL``, ``VSSPLL``                2.0%    14.0 mV
+====================================  ======  =========
+
+The PLL draws 3 mA, so each of its supply nets may have at most 4.7 ohm from
+the bump to the PLL's pins. IR analysis takes 2.0 mW for each
+``fakeram_256x64`` and 1.5 mW for each ``sram_1r1w_128x64``. Both figures are
+estimates, as are all results that rest on them.
+
+11 Bank size
+============
+
+``QUEUES`` is 32, which gives 256 queues in the block and uses 224 of the 256
+rows of each queue macro. It may be set from 24 to 36 (6.1). The estimates
+below scale the flop count of 9.3 and the other cells with it.
+
+======  =========  =====  ===============  ===================================
+QUEUES  Body rows  Flops  Bank outline     Note
+======  =========  =====  ===============  ===================================
+24      168        4,555  89 x 89 um       fewer empty queues for placement
+32      224        5,795  97 x 97 um       planned
+36      252        6,415  101 x 101 um     most that 256 rows hold
+48      336        8,275  122 x 122 um     needs four queue macros per bank
+======  =========  =====  ===============  ===================================
+
+The statement of work accepts 24 to 48 queues after trial synthesis, but a
+queue keeps seven body entries in 256 rows, so 36 is the most that one macro
+pair holds. At 48, the block would need either six-deep queues or 32 queue
+macros instead of 16, and its select would pick one head among 48 in the same
+cycle. The range therefore ends at 36.
+
+12 Targets
+==========
+
+The block is built to the targets below, at the SS corner (0.63 V, 100 C)
+with 5% OCV. Hold is also met at the FF corner.
+
+==============================  ========================================================
+Target                          Value
+==============================  ========================================================
+Clocks                          ``clk_core`` 1.0 GHz from the PLL, ``clk_ref`` 100 MHz
+                                asynchronous, ``clk_test`` 100 MHz with the PLL bypassed
+Modes                           ``func``, ``shift``
+Uncertainty                     setup 30 ps (15 ps of it PLL jitter), hold 8 ps
+Port budgets                    cluster links 400 ps, provides 450 ps,
+                                declarations 550 ps, register port 4.5 ns
+Provide to dispatch             at most 10 cycles without contention (6.6)
+Throughput                      one eight-event task per eight cycles (5.1)
+Clock insertion                 at most 590 ps from the PLL output (10.1)
+Clock skew                      at most 100 ps across partitions
+Utilization                     banks 52%
+Channels between banks          plain, at most 10 um
+Vt mix                          SLVT at most 35% of cells
+Static IR drop                  core rails 2.5% (2.0% top, 0.5% bank),
+                                ``VDDPLL`` 2.0%
+PLL halo                        6 um, no cells and no signal wire on any layer
+==============================  ========================================================

@@ -1,0 +1,186 @@
+..
+   ==========================================================================
+   design_review.rst          Plan review findings and their cover
+   ==========================================================================
+
+===============================
+Kinsale-TSU design review
+===============================
+
+The plan of Kinsale-TSU was reviewed twice before design work, each time
+against the statement of work and the plan alone. A review worked concrete
+cases through the plan and kept only the faults that it could show with a
+failing case. R1 to R14 come from the first review and S1 to S6 from the
+second, which was made on the corrected plan. A serious finding breaks the
+function, a target or the layout, and a minor one needs a rule or a margin.
+Every fix is now part of the *Kinsale-TSU task scheduler: datasheet*, whose
+sections are given in parentheses. The last column names the testbench run,
+the model check or the flow stage that shows the fault closed. A later change
+of the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - B requires an event that A provides and is appended behind A, which is
+       the head of its queue. A is dispatched in the cycle before B arrives,
+       so B is written into the body of an empty queue and is never read.
+       Stale empty and full flags also let a ninth task overwrite a body row.
+     - serious
+     - The bank decides on arrival whether a task lands in the head or the
+       body, and the declaration stage keeps the occupancy of every queue
+       itself (5.3, 6.2).
+     - chains, ``make model``
+   * - R2
+     - A queued provide of generation 2 is written after the stage has reused
+       slot 2 for generation 10, so the event reads as provided and a
+       consumer is dispatched before its producer.
+     - serious
+     - The event file is split by writer, and each slot is a pair of phase
+       bits, so a late write of an old phase cannot free a newer generation
+       (4.1, 4.4).
+     - eventfile, ``make model``
+   * - R3
+     - A counted event of capacity 1, held by tasks that wait 400 cycles on
+       their inputs, stalls all declarations and cuts the rate from one
+       eight-event task per 8 cycles to about one per 49.
+     - serious
+     - Holders beyond the capacity get a counted wait in their head, and the
+       stage never stalls on capacity (4.3).
+     - counted, workload
+   * - R4
+     - At capacity 1, a task that provides a counted event without being
+       counted as a holder lets a second holder in. The extra release later
+       wraps the count and wedges the stage.
+     - serious
+     - Every provision of a counted event is a holder with a slot of its own,
+       and its provide frees that slot, so releases always match holders
+       (4.3).
+     - counted, ``make model``
+   * - R5
+     - The event file is never initialized. The first task after reset reads
+       unknown entries and waits on a tag that no task provides, and the same
+       stale state survives a lock-loss reset.
+     - serious
+     - Both macros are cleared after every core reset, and the ports stay
+       closed until the clearing ends (4.4).
+     - resets
+   * - R6
+     - A lock-loss reset drops tasks silently. A task dispatched before it
+       later provides {1, 9}, which releases a new consumer of the reused
+       generation 1 before its producer has run.
+     - serious
+     - ENABLE, reset to 0, and CORE_RESET_SEEN in the ``clk_ref`` domain. The
+       core stays held after a core reset until software sets ENABLE, and
+       provides are dropped meanwhile (7.2, 7.3).
+     - resets
+   * - R7
+     - The PLL divider can be rewritten under a running core, and a read of a
+       core register while the PLL cannot lock hangs the register port until
+       ``rst_n``.
+     - serious
+     - PLL_DIV ignores writes while ENABLE is 1. STATUS shows LOCK and the
+       state of the core in the ``clk_ref`` domain, so software learns that
+       the core is up without a core access (7.2).
+     - registers
+   * - R8
+     - A transfer completes on the first edge of a lock-loss reset, because
+       the port flops still show valid or ready at the edge at which the
+       logic behind them is reset.
+     - serious
+     - The port valid and ready flops are cleared one edge before the core
+       reset is asserted. The PLL must keep its output running while lock is
+       lost (7.3).
+     - resets
+   * - R9
+     - The channels beside the PLL halo hold 218 M7 tracks, but about 536
+       wires must pass the PLL row.
+     - serious
+     - Banks report dequeues (7 bits) instead of status vectors, and the
+       spine is 70 um wide with two 14 um channels. The top may use M7 over
+       the banks (9.4).
+     - top floorplan, top global route
+   * - R10
+     - One write port per event file macro carries declaration writes and
+       provide clears. Provision-only tasks load it fully, and two provides
+       to one macro in a cycle grow its queue without bound.
+     - serious
+     - The writer split of R2. Provides to one row merge in the write queue,
+       and the arbiter withholds grants while it is nearly full (4.4).
+     - eventfile, workload
+   * - R11
+     - About 5,100 scan flops take about 1,860 um2, so a bank of 88 x 88 um
+       sits at 61% instead of 52%.
+     - serious
+     - The bank outline is derived from its flops, about 97 x 97 um until the
+       first synthesis (9.3).
+     - bank synthesis, bank placement
+   * - R12
+     - More than 36 queues cannot stay eight deep in 256 rows (48 x 7 = 336),
+       although the statement of work accepts up to 48.
+     - minor
+     - QUEUES is set within 24 to 36, and the conflict is stated (11).
+     - bank synthesis at QUEUES 24 and 36
+   * - R13
+     - On leaving test mode the lock synchronizer and the core flops still
+       hold shift data, so a dispatch valid can be high in the first
+       functional cycle. No ASAP7 scan flop has an asynchronous reset.
+     - minor
+     - Both reset synchronizers are held in reset while ``test_mode`` is 1,
+       and none of their stages is scanned (7.3).
+     - testmode
+   * - R14
+     - A bank clock tree for about 5,100 sinks at SS needs 250 to 280 ps,
+       against the 240 ps first allotted inside a bank.
+     - minor
+     - The 590 ps insertion is shared as about 310 ps in the top and 280 ps
+       in a bank (10.1).
+     - clock tree
+   * - S1
+     - A legal task can need eight waits, but a queue head holds four.
+     - serious
+     - The task stays in the declaration stage, comparing broadcasts, until
+       at most four waits remain (5.2).
+     - random
+   * - S2
+     - A task between its event file read and its queue head counts one
+       release twice, once in the read and once in a compare.
+     - serious
+     - The append and broadcast paths pass equal register counts, waits are
+       counted in transit only in the assembly buffer, and the bank compares
+       at landing (4.3, 5.2, 6.4).
+     - counted, ``make model``
+   * - S3
+     - After a loss of lock the core restarted by itself and took old
+       provides, and draining conflicted with ``provN_ready`` being low in
+       reset.
+     - serious
+     - A loss of lock clears ENABLE, and provides are accepted and dropped
+       while ENABLE is 0 and LOCK is 1 (7.2, 7.3).
+     - resets, registers
+   * - S4
+     - The 1.0 GHz links had no clock in common with the logic outside, so
+       their budgets described no real path.
+     - serious
+     - The forwarded clock ``clk_core_out``, taken from the tree at the
+       latency of the block's registers (2, 7.4).
+     - clock tree
+   * - S5
+     - Appends were lost while refills occupied the single-port queue macros.
+     - serious
+     - A four-entry append buffer per bank with credits in the declaration
+       stage (6.3, 5.3 rule 4).
+     - appends
+   * - S6
+     - A holder had to take the next slot in order, so one slow holder
+       blocked all declarations although the counted event was below
+       capacity.
+     - serious
+     - A holder takes the lowest free slot (4.3).
+     - counted, workload

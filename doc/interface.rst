@@ -1,0 +1,300 @@
+..
+   ==========================================================================
+   interface.rst              Behaviour at the ports and registers
+   ==========================================================================
+
+======================================
+Kinsale-TSU ports and registers
+======================================
+
+1 Overview
+==========
+
+Kinsale-TSU takes task declarations from the control processor, holds each
+task until the events it requires have been provided, dispatches it to a
+cluster, and takes provide messages back from the cores. Three kinds of
+valid/ready link on ``clk_core`` carry this traffic: one declaration link,
+eight cluster links and eight provide links. A request/acknowledge register
+port on ``clk_ref`` sets up the block, starts it and reads its status.
+
+This document gives what is seen at those ports, as needed to verify the
+block from outside. Section numbers in parentheses refer to the *Kinsale-TSU
+task scheduler: datasheet*, which holds the port list (2), the word formats
+(3), the register map (7.2) and the port states in reset (7.5). They are not
+repeated here. Sections of this document are cited as "section N".
+
+2 Links
+=======
+
+2.1 Transfers
+-------------
+
+A word is transferred on a rising ``clk_core`` edge at which valid and ready
+are both high. The sender may raise valid before ready, and holds the word
+and valid until the transfer. The block drives its valid and ready outputs
+from flops, so they never depend on an input in the same cycle. The receiver
+may change ready in any cycle.
+
+The block lowers a ``dispN_valid`` without a transfer only at a core reset,
+when the port is closed (7.6). The task it offered is then lost with the rest
+of the queued tasks.
+
+2.2 Timing at the ports
+-----------------------
+
+Two latencies are specified. Both count ``clk_core`` cycles, and cycle 1 is
+the cycle that ends with the edge of the input transfer.
+
+===========================  ==============================================  =======
+Latency                      Counted to                                      Limit
+===========================  ==============================================  =======
+Provide to dispatch          the cycle at whose end ``dispN_valid`` of a     10
+                             dependent task rises
+Declaration throughput       the next transfer, averaged over a sustained    8
+                             stream of eight-event tasks
+===========================  ==============================================  =======
+
+The provide limit holds without contention: the provide is granted at once,
+it clears the task's last wait, the task is the head of its queue, the bank's
+dispatch register is free and ``dispN_ready`` is high. The throughput holds
+while no stall of 5.5 applies. The latency from a declaration to its dispatch
+is not specified, and a testbench must not depend on it.
+
+3 Declarations
+==============
+
+3.1 References
+--------------
+
+A declaration carries up to four required and four provided events (3.1).
+The references are handled one at a time, required 0 to 3 and then provided
+0 to 3, and each reference is handled on its own, so a repeated event gives a
+repeated wait or a second provision. Events in a counted range (7.2) are
+counted, and all others are plain. The outcome of each kind of reference is
+given below.
+
+=====================  =====================================================
+Reference              Outcome
+=====================  =====================================================
+Required, plain        waits for the last provision of the event declared
+                       before it, if that provision is not yet provided
+Provided, plain        a new provision, the next generation of the event
+Required, counted      waits until at most N - 1 holders of the event
+                       declared before it are outstanding
+Provided, counted      a new holder, with the same wait as a required
+                       counted reference
+=====================  =====================================================
+
+A provision is outstanding from its declaration until its provide. The
+generation of the k-th provision of a plain event after a core reset is
+``(k - 1) mod 16``. The generation of a holder names a slot that no other
+outstanding holder of the event uses, and its value follows 4.3. A testbench
+uses the generation it receives in the dispatch word.
+
+3.2 When a task is dispatched
+-----------------------------
+
+A task is dispatched once, on the cluster link of the bank in which it was
+placed, and only after both conditions below hold at the transfer.
+
+* For every plain event it requires, the provision it waits on has been
+  accepted at a provide port.
+* For every counted event it references with capacity N, at most N - 1
+  holders of the event declared before it are still without an accepted
+  provide.
+
+Once the conditions hold, the task is dispatched when it is the head of its
+queue, the select of its bank reaches it (section 4) and its link is ready. A
+task can be dispatched before an earlier declaration that it does not depend
+on.
+
+3.3 A task that requires and provides one event
+-----------------------------------------------
+
+The required reference is handled first. For a plain event the task waits for
+the previous provision of the event, and its own provision is the next
+generation, which later declarations of the event then wait on. The task never
+waits on itself.
+
+For a counted event both references read the same holder count. The task is a
+holder and is dispatched under the counted condition of section 3.2. If it has
+to wait, it carries two equal waits, and both count toward the four waits that
+a queue head holds (5.2).
+
+3.4 Acceptance
+--------------
+
+``decl_ready`` is low while the core is held or the event file is cleared
+(7.5), and while the declaration stage is held by one of the causes of 5.5:
+a ninth outstanding generation of a plain event, all eight slots of a counted
+event outstanding, a task with more than four waits, or no suitable queue or
+append credit. None of these depends on the state of the provide write queue.
+
+3.5 Bank choice
+---------------
+
+A task with no wait left at placement goes to an empty queue of the hinted
+bank when the hint is valid, and its dispatch appears on that bank's link. A
+testbench can rely on this for a task that references no event other than
+provided plain events. The hint does not apply to a task with waits. For all
+other tasks the bank is free.
+
+4 Dispatch order
+================
+
+Within a queue, tasks are dispatched in declaration order. A queue holds only
+tasks appended behind their producer, so this order also follows from the
+dependencies.
+
+Across the queues of one bank the order is free. The bank selects among its
+ready heads round robin, starting after the queue selected last, so a ready
+head waits for at most ``QUEUES - 1`` other dispatches of its bank. Banks
+dispatch independently of each other, each to its own cluster.
+
+5 Provides
+==========
+
+A provide names one declared provision by its tag, the event together with
+the generation from the dispatch word (3.3). The cluster must provide every
+provision once, after the task's dispatch. Up to two provides are taken from
+the eight links in every cycle, round robin, and a link is held off with
+``provN_ready`` low until it is granted. Grants are withheld while the write
+queue is nearly full (4.4).
+
+A provide is used only if it is accepted after the event file clearing that
+followed the last core reset. While ENABLE is 0 and LOCK is 1, provides are
+accepted and dropped, so that the clusters can drain (7.3).
+
+6 Registers
+===========
+
+The register map is given in 7.2. Bits that the map does not name read 0 and
+ignore writes. A write returns 0 on ``reg_rdata``. The outcome of each kind of
+access is given below.
+
+=====================================  ====================================================
+Access                                 Outcome
+=====================================  ====================================================
+Read of a ``clk_ref`` register         acknowledged in every state of the core
+Write to a read-only register          ignored and acknowledged
+Write to STATUS                        bit 8 is cleared if written 1 while the core is out
+                                       of reset, other bits are ignored
+Write to WQ_HIGH_WATER                 clears it, whatever the data
+CONTROL, ENABLE written 1, LOCK 1      the core leaves reset and clears the event file
+CONTROL, ENABLE written 1, LOCK 0      ignored, ENABLE reads 0
+CONTROL, ENABLE written 0              core reset (7.6)
+PLL_DIV or RANGEk, ENABLE 1            ignored and acknowledged, the old value reads back
+PLL_DIV, ENABLE 0                      applied, LOCK falls if the value changed
+RANGEk, ENABLE 0                       applied, in effect from the next core start
+Core register, core out of reset       acknowledged, including during the clearing
+Core register, core in reset           held until the core leaves reset (section 6.1)
+=====================================  ====================================================
+
+LOCK and CORE_RUNNING in STATUS pass a two-stage synchronizer on ``clk_ref``,
+so they follow the PLL and the core two ``clk_ref`` edges late. After a loss
+of lock too short for STATUS to show, ENABLE still reads 1 and must be written
+0 before it is written 1 again (7.6). A CAPACITY
+above 8 acts as 8 and reads back as written. The counters and
+WQ_HIGH_WATER return to 0 at every core reset. A counter read returns its
+value at one cycle during the access.
+
+6.1 Core register access in reset
+---------------------------------
+
+A core register access made while the core is in reset is not acknowledged
+until the core leaves reset. If ENABLE is 1 at that point, the core leaves
+reset a few cycles later and the access completes. If ENABLE is 0, the access
+never completes, because ENABLE cannot be written while the request is held,
+and only ``rst_n`` frees the port. Software therefore reads CORE_RUNNING in
+STATUS before it accesses a core register.
+
+7 Requests that meet
+====================
+
+Where two requests meet on one event, row, queue or register, the outcome is
+given below. Where the order is free, a testbench must accept either order.
+
+7.1 Events and the event file
+-----------------------------
+
+A provide and a declaration of the same event in one cycle
+   The order is free, and the result is the same either way. The provide is
+   either included in the event file read of the declaration's reference or
+   compared with the reference's wait afterwards (5.2, 6.4), so it counts
+   exactly once. Only the time of the dispatch, or the length of a stall on a
+   ninth generation, depends on the order.
+
+Two provides to one event file row in one cycle
+   Both take effect. The write queue merges them into one entry, and each
+   writes only the bit of its own slot.
+
+A declaration while the write queue is full
+   The declaration proceeds at full rate, and its reads include every provide
+   in the queue. The provides wait at their ports, so their latency to
+   dispatch can exceed 10 cycles.
+
+Two provides of the same tag
+   This is an error of the cluster. For a plain event the second provide has
+   no effect if it is accepted before generation ``g + 8`` of the event is
+   provided. For a counted event every counted wait on the event counts it
+   as a further release, so a holder can be admitted beyond the capacity.
+
+A provide of a tag that is not outstanding
+   This is an error of the cluster. The provide writes its slot's provide bit
+   as usual (4.1). If that leaves the slot outstanding, consumers of the event
+   can wait for ever and a later declaration into the slot stalls the
+   declaration stage, until the next core reset. For a counted event it is
+   also a release. Other events are not affected.
+
+7.2 Queues
+----------
+
+An append to a queue whose head leaves in the same cycle
+   The task lands in the head if the body is empty, and in the body
+   otherwise (6.2). It is dispatched in its turn, after the task that left.
+
+An append to a queue whose dequeue report is still on its way
+   The declaration stage still counts the task that left, so it may find the
+   queue full. It then places the task in an empty queue, or holds if none is
+   free (5.3). No task is lost and no body row is overwritten.
+
+An append while the bank's refills occupy its queue macros
+   The task waits in the bank's append buffer. With four tasks waiting there,
+   the stage has no credit for the bank and holds (5.3 rule 4).
+
+7.3 Registers and resets
+------------------------
+
+A register access during a core reset
+   Every ``clk_ref`` register is served as usual. A core register access is
+   held as described in section 6.1.
+
+A divider write with the core enabled
+   Ignored and acknowledged. The divider and LOCK are unchanged.
+
+A RANGE write with the core enabled
+   Ignored and acknowledged. The ranges change only while the core is held.
+
+ENABLE written while LOCK is 0
+   Ignored. ENABLE reads 0 and the core stays in reset.
+
+A core register access while the core is in reset
+   Not acknowledged until the core leaves reset (section 6.1).
+
+Loss of lock at the time of a register access
+   A ``clk_ref`` register access completes as usual. A write of ENABLE in the
+   cycle in which LOCK falls in STATUS leaves ENABLE at 0 once LOCK reads 0,
+   and no port opens. A core register access that has not been acknowledged
+   when the core enters reset is held as in section 6.1, so it completes only
+   after ``rst_n``.
+
+A transfer on the edge that closes the ports
+   A declaration or provide accepted on that edge is lost in the reset. A
+   dispatch transferred on that edge belongs to the cluster, and its provides
+   must be drained before ENABLE is set again.
+
+A first access after a reset
+   A register request raised while the ``clk_ref`` domain is in reset is
+   served once the domain leaves reset. A declaration or provide offered in
+   the first cycle in which ``decl_ready`` or ``provN_ready`` is high after the
+   clearing is accepted and used.
