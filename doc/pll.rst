@@ -1,0 +1,178 @@
+..
+   ==========================================================================
+   pll.rst                    Cluster PLL views and assumptions
+   ==========================================================================
+
+=====================================
+Kinsale-TSU cluster PLL: views
+=====================================
+
+1 Design
+========
+
+``cluster_pll`` multiplies the 100 MHz reference on ``REF`` by its divider
+setting ``DIV`` and drives the result on ``CLK``, which the constraints name
+``clk_core``. ``LOCK`` tells when the output has settled. The PLL is designed
+by the analog team and reaches the block as a black box of 30 x 30 um. The
+block's abstract, timing, simulation and LVS views are written from the
+*Kinsale-TSU task scheduler: datasheet* (sections 8.3 and 9.5) by
+``views/gen_pll_views.py``, and section 6 lists what they assume of the PLL.
+
+The pins are listed below. Every signal pin is on the bottom edge.
+
+==========  ====  =====  =====  ==========================================
+Pin         Dir   Width  Layer  Function
+==========  ====  =====  =====  ==========================================
+``REF``     in    1      M5     reference clock, ``clk_ref``
+``DIV``     in    8      M5     divider setting, static, 10 after reset
+``CLK``     out   1      M5     output clock, ``DIV`` times the reference
+``LOCK``    out   1      M5     output settled, asynchronous
+``VDDPLL``  pwr          M8     supply at core voltage, from its own bump
+``VSSPLL``  gnd          M8     ground, from its own bump
+==========  ====  =====  =====  ==========================================
+
+2 Views
+=======
+
+The views are generated and are not edited by hand. ``make views`` writes
+them again.
+
+==========================  ===================================================
+File                        Contents
+==========================  ===================================================
+``cluster_pll.lef``         outline, pins, supply stripes and obstructions
+``cluster_pll_ss.lib``      timing view at SS, 0.63 V, 100 C
+``cluster_pll_tt.lib``      timing view at TT, 0.70 V, 25 C
+``cluster_pll_ff.lib``      timing view at FF, 0.77 V, 0 C
+``cluster_pll.v``           behavioural model for simulation
+``cluster_pll_ctrl.sv``     package with which a testbench forces a loss of lock
+``cluster_pll.cdl``         LVS stub, a subcircuit with the pins and no devices
+==========================  ===================================================
+
+3 Abstract
+==========
+
+The macro is of class BLOCK, 30.0 x 30.0 um, with its origin at the lower left
+corner. The signal pins are M5 shapes 24 nm wide and 240 nm deep on the bottom
+edge, with their centres on the M5 tracks when the macro's x position is a
+multiple of 48 nm. Their centres are given below.
+
+=============  ================
+Pin            Centre x (um)
+=============  ================
+``REF``        12.012
+``DIV[k]``     12.972 + 0.48 k
+``LOCK``       16.812
+``CLK``        17.772
+=============  ================
+
+``REF`` and ``CLK`` lie at the two ends of the row, 0.96 um from their
+neighbours. M1 to M7 are obstructed over the whole macro, except a window of
+72 nm round each pin on M5, which is too narrow for another wire. A signal
+wire can therefore reach the pins only from below on M5, and no signal wire
+can cross the macro.
+
+The supplies are three horizontal stripes each on M8, 1.6 um wide and 29.2 um
+long (x from 0.4 to 29.6 um), alternating between the two nets as below. M8
+and M9 are not obstructed, so straps of ``VDDPLL`` and ``VSSPLL`` on M9 reach
+the stripes through V8 wherever they cross them. The core grid must stay off
+the macro on M7 to M9, since the obstruction would short an M7 strap and an
+M8 strap would short the stripes.
+
+==========  ===========================================
+Net         Stripes, y (um)
+==========  ===========================================
+``VDDPLL``  2.2 to 3.8, 11.8 to 13.4, 21.4 to 23.0
+``VSSPLL``  7.0 to 8.6, 16.6 to 18.2, 26.2 to 27.8
+==========  ===========================================
+
+4 Timing view
+=============
+
+The three Liberty files use the operating conditions of the kit's cell
+libraries, with times in ns and capacitances in pF. ``VDDPLL`` and ``VSSPLL``
+are the cell's power and ground pins. The pin figures are given below, and
+they are the same at every corner.
+
+==========  ============================================
+Pin         Figures
+==========  ============================================
+``REF``     clock input, 2 fF, maximum transition 100 ps
+``DIV``     input, 1 fF per bit, no arc
+``CLK``     output, maximum load 20 fF, no arc
+``LOCK``    output, maximum load 10 fF, no arc
+==========  ============================================
+
+The constraints create ``clk_core`` on ``CLK``, so no arc from ``REF`` is
+needed and ``clk_ref`` ends at the PLL. Because ``CLK`` has no arc, the timer
+takes an ideal edge there. ``LOCK`` starts no path, so the input of its
+synchronizer is an unconstrained endpoint unless the constraints give the pin
+an input delay and bound the path with a maximum delay.
+
+The PLL draws 3 mA from ``VDDPLL`` whatever the block does, so its power is
+stated as leakage on ``VDDPLL``. It is 1.89 mW at SS, 2.10 mW at TT and
+2.31 mW at FF.
+
+5 Behavioural model
+===================
+
+The model runs in Verilator with ``--timing`` and in the four-state simulator,
+with a timescale of 1 ns / 1 ps. ``CLK`` is low until ``REF`` has given two
+rising edges. From then on it runs at ``DIV`` times the frequency of ``REF``,
+measured over the last reference period, and it keeps running when ``LOCK`` is
+0 and when ``REF`` stops. A ``DIV`` of 0 or X gives the reference frequency.
+
+``LOCK`` rises on the 32nd rising edge of ``REF`` after the first edge that
+sees the current ``DIV``, provided ``DIV`` lies from 6 to 12. It falls at once
+when ``DIV`` changes, and a change that is undone before the next edge also
+restarts the count. It never rises with ``DIV`` outside 6 to 12, and it stays
+0 while ``DIV`` is X.
+
+A testbench forces a loss of lock by setting ``cluster_pll_ctrl::drop_lock``.
+While the bit is 1, ``LOCK`` is 0, and the PLL locks again on the 32nd
+reference edge after the bit returns to 0. A pulse of the bit that falls
+between two reference edges also restarts the count.
+
+6 Assumptions for the analog team
+=================================
+
+The block relies on the following behaviour of the PLL. Each item must be
+confirmed by the analog team or changed in these views and the block's
+constraints.
+
+=====================  ======================================================
+Item                   Assumption
+=====================  ======================================================
+Output while unlocked  ``CLK`` keeps running while ``LOCK`` is 0, with no
+                       pulse shorter than those of ``DIV`` times the
+                       reference. The block closes its ports and resets its
+                       core on ``clk_core`` edges after ``LOCK`` falls.
+Lock indication        ``LOCK`` rises only once ``CLK`` is within its
+                       frequency and jitter figures, and it does not chatter.
+Lock time              Any lock time works, because software polls ``LOCK``.
+                       The model locks in 32 reference cycles to keep
+                       simulations short.
+Divider range          ``DIV`` from 6 to 12 locks, and 10 (1.0 GHz) is the
+                       working setting. ``DIV`` changes only while the core
+                       is held, and the PLL may lose lock when it does.
+Jitter                 Peak period jitter of ``CLK`` at most 15 ps, which is
+                       half of the 30 ps setup uncertainty.
+Duty cycle             The constraints create ``clk_core`` with a 50% duty
+                       cycle, and the pulse-width checks rely on it.
+Supply                 Own ``VDDPLL``/``VSSPLL`` pair at core voltage, 3 mA,
+                       from dedicated bumps, with at most 2% static drop.
+                       ``VSSPLL`` is not joined to ``VSS`` in the block.
+Halo                   6 um on every side, with no cells and no signal wire
+                       over it on any layer. The only exception is the M5
+                       wires of the PLL's own pins, which cross the bottom
+                       halo. Only ``VDDPLL`` and ``VSSPLL`` straps run over
+                       the PLL.
+Pins                   Signal pins on the bottom edge on M5, at the centres
+                       of section 3. Supply stripes on M8. Nothing of the PLL
+                       reaches above M8.
+Load on ``CLK``        At most 20 fF, which is the root clock mux input and
+                       the wire across the halo. The edge into that load is
+                       at most 30 ps (10 to 90%).
+``REF`` input slew     At most 100 ps (10 to 90%) at the pin, which the
+                       timing view enforces.
+=====================  ======================================================
