@@ -1,0 +1,122 @@
+// ============================================================================
+// clock_reset.sv                  Clock roots, resets and core run control
+// ============================================================================
+
+module clock_reset (
+  input  logic clk_pll,
+  input  logic clk_ref,
+  input  logic clk_test,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic pll_lock,
+  input  logic enable,
+  input  logic clearing,
+  output logic clk_core,
+  output logic clk_ref_root,
+  output logic ref_reset,
+  output logic core_reset,
+  output logic link_open,
+  output logic core_running,
+  output logic drain
+);
+
+  // --------------------------------------------------------------------------
+  // Clock roots
+  // --------------------------------------------------------------------------
+
+  clock_mux u_core_clock_mux (
+    .clk_functional (clk_pll),
+    .clk_test       (clk_test),
+    .test_mode      (test_mode),
+    .clk_out        (clk_core)
+  );
+
+  clock_mux u_ref_clock_mux (
+    .clk_functional (clk_ref),
+    .clk_test       (clk_test),
+    .test_mode      (test_mode),
+    .clk_out        (clk_ref_root)
+  );
+
+  // --------------------------------------------------------------------------
+  // Reference domain reset
+  // --------------------------------------------------------------------------
+
+  reset_sync u_ref_reset_sync (
+    .clk       (clk_ref_root),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .reset     (ref_reset)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lock and enable synchronizers
+  // --------------------------------------------------------------------------
+
+  logic hold_n;
+  logic lock_core;
+  logic enable_core;
+
+  assign hold_n = rst_n & ~test_mode;
+
+  sync_bit_clear u_lock_sync (
+    .clk     (clk_core),
+    .clear_n (hold_n),
+    .d       (pll_lock),
+    .q       (lock_core)
+  );
+
+  sync_bit_clear u_enable_sync (
+    .clk     (clk_core),
+    .clear_n (hold_n),
+    .d       (enable),
+    .q       (enable_core)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run, link and core reset
+  // --------------------------------------------------------------------------
+
+  logic lock_lost;
+  logic run;
+  logic run_delayed;
+  logic core_reset_q;
+  logic link_open_q;
+  logic drain_q;
+
+  // A lock drop too short for the reference side to see would leave ENABLE
+  // set. lock_lost keeps the core in reset until ENABLE has been cleared, so
+  // every loss of lock needs software to set ENABLE again.
+  assign run = lock_core & enable_core & ~lock_lost;
+
+  // link_open falls as soon as run falls, so the port flops close on the
+  // next edge and core_reset rises on the edge after that. It rises only
+  // from a flop, after the event file clearing. The drain starts once the
+  // core reset is up, when every port including the banks' has closed.
+  always_ff @(posedge clk_core) begin
+    lock_lost    <= enable_core & (lock_lost | ~lock_core);
+    run_delayed  <= run;
+    core_reset_q <= ~run_delayed;
+    link_open_q  <= run & run_delayed & ~core_reset_q & ~clearing;
+    drain_q      <= lock_core & ~enable_core & core_reset_q;
+  end
+
+  assign core_reset   = test_mode ? ~rst_n : core_reset_q;
+  assign link_open    = run & link_open_q;
+  assign core_running = link_open_q;
+  assign drain        = drain_q;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  link_closed_in_reset: assert property (
+    @(posedge clk_core) disable iff (test_mode || !rst_n) !(core_reset_q && link_open)
+  );
+
+  link_closed_before_reset: assert property (
+    @(posedge clk_core) disable iff (test_mode || !rst_n)
+      !(core_reset_q && !$past(core_reset_q) && $past(link_open))
+  );
+
+endmodule

@@ -1,0 +1,100 @@
+// ============================================================================
+// provide_input.sv                Provide port registers and drain
+// ============================================================================
+
+module provide_input
+  import kinsale_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                link_open,
+  input  logic                drain,
+  input  logic                prov_valid,
+  output logic                prov_ready,
+  input  logic [TAG_BITS-1:0] prov_data,
+  output logic                request,
+  output logic [TAG_BITS-1:0] request_tag,
+  input  logic                grant
+);
+
+  // --------------------------------------------------------------------------
+  // Two-entry buffer
+  // --------------------------------------------------------------------------
+
+  // Two entries let prov_ready come from a flop and still accept a provide
+  // in every cycle in which the arbiter takes one. The head entry feeds the
+  // arbiter straight from its flops.
+  logic                head_valid;
+  logic [TAG_BITS-1:0] head_tag;
+  logic                tail_valid;
+  logic [TAG_BITS-1:0] tail_tag;
+  logic                ready_q;
+  logic                drop_q;
+  logic                push;
+  logic                pop;
+  logic                head_load;
+  logic                tail_hold;
+  logic                tail_load;
+  logic                full_next;
+
+  assign push      = prov_valid & ready_q & ~drop_q;
+  assign pop       = grant;
+  assign head_load = pop | ~head_valid;
+  assign tail_hold = tail_valid & ~pop;
+  assign tail_load = push & head_valid & (tail_valid | ~pop);
+  assign full_next = tail_valid & (push | ~pop) | head_valid & push & ~pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      if (head_load)
+        head_valid <= tail_valid | push;
+      tail_valid <= tail_load | tail_hold;
+    end
+  end
+
+  // The tags load without prov_valid, which arrives late at the port. A
+  // slot that ends up empty holds a stale tag.
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head_tag <= tail_valid ? tail_tag : prov_data;
+    if (!tail_hold)
+      tail_tag <= prov_data;
+  end
+
+  assign request     = head_valid;
+  assign request_tag = head_tag;
+
+  // --------------------------------------------------------------------------
+  // Ready and drain
+  // --------------------------------------------------------------------------
+
+  // These two flops stay out of the core reset, because every provide is
+  // taken and dropped while the core is held with the PLL locked. drop_q
+  // marks the cycles whose ready was given by the drain.
+  always_ff @(posedge clk) begin
+    ready_q <= drain | (link_open & ~full_next);
+    drop_q  <= drain;
+  end
+
+  assign prov_ready = ready_q;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  no_transfer_in_reset: assert property (
+    @(posedge clk) !(reset && !drop_q && prov_valid && prov_ready)
+  );
+
+  no_push_when_full: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) !(push && head_valid && tail_valid && !pop)
+  );
+
+  grant_only_on_request: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) !(grant && !request)
+  );
+
+endmodule

@@ -1,0 +1,32 @@
+// ============================================================================
+// reset_sync.sv                   Reset synchronizer with test bypass
+// ============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic hold_n;
+  logic stage1;
+  logic stage2;
+
+  // The stages stay cleared in test mode, so they never hold shift data
+  // when the block leaves it.
+  assign hold_n = rst_n & ~test_mode;
+
+  always_ff @(posedge clk or negedge hold_n) begin
+    if (!hold_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign reset = test_mode ? ~rst_n : ~stage2;
+
+endmodule

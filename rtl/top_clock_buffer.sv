@@ -1,0 +1,15 @@
+// ============================================================================
+// top_clock_buffer.sv             Forwarded clock buffer
+// ============================================================================
+
+module top_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
