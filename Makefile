@@ -1,0 +1,33 @@
+# ============================================================================
+# Makefile                        Kinsale-TSU build, checks and hand-off
+# ============================================================================
+
+SHELL        := /bin/bash
+.DEFAULT_GOAL := all
+
+# Tool layer and stage fragments
+include tools/tools.mk
+include views/views.mk
+include tb/bench.mk
+include flow/sched_bank/bank.mk
+-include model/murphi/model.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci check-lock early-bank early-top lock help
+
+all: bank-place
+
+# Checks run on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+check-lock:
+	$(SIGNOFF) lock
+
+help:
+	@echo "make ci          checks run on every landing"
+	@echo "make bench       every testbench run in the simulator"
+	@echo "make model       the protocol model checks"
+	@echo "make bank-place  the bank through placement"

@@ -1,0 +1,19 @@
+# ============================================================================
+# save_image.tcl                  Picture of a layout from its DEF
+# ============================================================================
+
+# openroad -exit save_image.tcl, with DEF and IMAGE in the environment.
+# Cells and macros only: the supply grid would hide the placement.
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach lef [glob $kit/asap7sc7p5t_28_*_1x_220121a.lef $kit/fakeram_256x64.lef] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -width 1000 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(IMAGE)

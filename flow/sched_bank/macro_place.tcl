@@ -1,0 +1,53 @@
+# ============================================================================
+# macro_place.tcl                 Queue macros of the bank
+# ============================================================================
+
+# The two queue macros stand in one column near the spine side, one flush
+# with the north core edge and one with the south. Their pins, all on the
+# west edge in R0, face the head array in the west of the bank. The east
+# column between the macros and the spine pins keeps the input registers and
+# the append buffer, and the gap between the macros carries the broadcast
+# and append word west to the heads.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+# East column: a row of at least 14 um (shorter ones get no tap) and the
+# 2 um halo.
+set east_column 20.0
+
+# Macro origins are snapped to 0.432 um, a multiple of the site width and of
+# the M4 and M5 pitches, so that the pins sit on M4 tracks.
+set snap 0.432
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort $macros]
+if {[llength $macros] != 2} {
+  utl::error FLW 901 "The bank needs two fakeram_256x64 macros, found [llength $macros]."
+}
+
+set master [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width  [expr {[$master getWidth] / double($dbu)}]
+set macro_height [expr {[$master getHeight] / double($dbu)}]
+
+set x [expr {floor(($core_right - $east_column - $macro_width) / $snap) * $snap}]
+set y_north [expr {$core_top - $macro_height}]
+set y_south $core_bottom
+
+place_macro -macro_name [lindex $macros 0] -location [list $x $y_north] -orientation R0 -exact
+place_macro -macro_name [lindex $macros 1] -location [list $x $y_south] -orientation R0 -exact
+
+foreach name $macros {
+  [$block findInst $name] setPlacementStatus FIRM
+}

@@ -1,0 +1,350 @@
+# ============================================================================
+# check_floorplan.tcl             Bank floorplan and scan targets
+# ============================================================================
+
+# Run by the router on its own (or OpenROAD) as a script, with DEF (the
+# placed bank) and CONFIG (its layout settings) in the environment. Prints each finding and
+# ends with FLOORPLAN PASS, or FLOORPLAN FAIL and exit status 1.
+
+set target_utilization 52.0
+set utilization_margin 3.0
+set slvt_share         35.0
+set top_layer          M6
+set top_track_share    [expr {1.0 / 3}]
+set macro_master       fakeram_256x64
+set west_prefix        disp_
+
+set faults {}
+
+proc fault {text} {
+  lappend ::faults $text
+  puts "  fail: $text"
+}
+
+proc note {text} {
+  puts "  note: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+set settings {}
+set file [open $::env(CONFIG)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+
+proc setting {name} {
+  if {![dict exists $::settings $name]} {
+    fault "the layout settings give no $name"
+    return ""
+  }
+  return [dict get $::settings $name]
+}
+
+puts "Settings of $::env(CONFIG)"
+
+if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
+  fault "MAX_ROUTING_LAYER is [setting MAX_ROUTING_LAYER], not $top_layer"
+}
+if {[setting MIN_ROUTING_LAYER] ni {M1 M2}} {
+  fault "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER]"
+}
+
+# The share of M6 kept for the top, from the routing adjustment over the
+# stock 0.25 of every layer.
+set routing_file [string map [list {$(BANK_FLOW)} [file dirname $::env(CONFIG)]] \
+                    [setting FASTROUTE_TCL]]
+set adjustment 0.0
+if {[file exists $routing_file]} {
+  set file [open $routing_file]
+  regexp -line "^\\s*set_global_routing_layer_adjustment\\s+$top_layer\\s+(\[0-9.\]+)" \
+    [read $file] -> adjustment
+  close $file
+}
+set reserved [expr {($adjustment - 0.25) / 0.75}]
+if {$reserved < $top_track_share - 0.01} {
+  fault [format "%s keeps %.0f%% of its tracks for the top, under one third" \
+           $top_layer [expr {100 * $reserved}]]
+}
+
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+set kit $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $kit/asap7_tech_1x_201209.lef
+foreach lef [glob $kit/asap7sc7p5t_28_*_1x_220121a.lef $kit/$macro_master.lef] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+puts "Layout of $::env(DEF)"
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Cells, taps and macros over the core; fill and decap are not counted.
+set area 0.0
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * $area / $core_area}]
+puts [format "  utilization %.1f%% (%.0f of %.0f um2)" $utilization $area $core_area]
+if {abs($utilization - $target_utilization) > $utilization_margin} {
+  fault [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
+           $utilization $utilization_margin $target_utilization]
+}
+
+# ----------------------------------------------------------------------------
+# Vt mix
+# ----------------------------------------------------------------------------
+
+set slvt 0
+foreach inst $cells {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / max(1, [llength $cells])}]
+puts [format "  SLVT %.1f%% of %d cells" $share [llength $cells]]
+if {$share > $slvt_share} {
+  fault [format "SLVT cells are %.1f%% of the cells, over %.0f%%" $share $slvt_share]
+}
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+
+# Both queue macros stand in R0, pins to the west and facing the heads, each
+# flush with the north or the south core edge. No cell lies in a halo.
+if {[llength $macros] != 2} {
+  fault "[llength $macros] macros, not 2"
+}
+set halos {}
+foreach macro $macros {
+  set name [$macro getName]
+  set box  [$macro getBBox]
+  if {[[$macro getMaster] getName] ne $macro_master} {
+    fault "$name is a [[$macro getMaster] getName]"
+  }
+  if {[$macro getOrient] ne "R0"} {
+    fault "$name stands in [$macro getOrient], not R0"
+  }
+  if {[$box yMax] != [$core yMax] && [$box yMin] != [$core yMin]} {
+    fault "$name is flush with neither the north nor the south core edge"
+  }
+  lappend halos $name \
+    [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]
+}
+
+set intruders 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach {name lx ly ux uy} $halos {
+    if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fault "[$inst getName] lies in the halo of $name"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fault "[expr {$intruders - 5}] more cells lie in macro halos"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The cluster link leaves on the west edge, every other signal on the east
+# (spine) edge. Supply pins are M6 straps.
+set pin_faults 0
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {[$term getSigType] in {POWER GROUND}} {
+        if {$layer ne $top_layer} {
+          fault "supply pin $name on $layer"
+        }
+        continue
+      }
+      if {$level > [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+        incr pin_faults
+        fault "pin $name on $layer, above $top_layer"
+      }
+      set side [expr {[$box xMin] <= [$die xMin] ? "west" :
+                      [$box xMax] >= [$die xMax] ? "east" :
+                      [$box yMin] <= [$die yMin] ? "south" :
+                      [$box yMax] >= [$die yMax] ? "north" : "inside"}]
+      set wanted [expr {[string match $west_prefix* $name] ? "west" : "east"}]
+      if {$side ne $wanted} {
+        incr pin_faults
+        fault "pin $name on the $side edge, not the $wanted"
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Supply wires stay on M6 and below. Signal wires follow MAX_ROUTING_LAYER,
+# checked above, and sign-off checks their top layer once routed.
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        fault "supply wire of [$net getName] on [[$box getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Every flop is a scan flop. The chains count as stitched once a scan input
+# comes from a scan_in port. Each chain then runs from scan_in[k], and every
+# flop is on exactly one.
+set flops {}
+set plain 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {![string match SDF* [$master getName]]} {
+    incr plain
+    if {$plain <= 5} {
+      fault "[$inst getName] is a [$master getName], not a scan flop"
+    }
+    continue
+  }
+  lappend flops $inst
+}
+if {$plain > 5} {
+  fault "[expr {$plain - 5}] more flops without scan"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Follows a scan input back through buffers and inverters.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set inst [driver_of $net]
+    if {$inst eq "NULL"} {
+      return [list none ""]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [list inst $inst]
+    }
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  return [list none ""]
+}
+
+set next  {}
+set heads {}
+foreach flop $flops {
+  lassign [scan_source [$flop findITerm SI]] kind source
+  if {$kind eq "inst" && [string match SDF* [[$source getMaster] getName]]} {
+    dict set next [$source getName] [$flop getName]
+  } elseif {$kind eq "port" && [string match scan_in* $source]} {
+    dict set heads $source [$flop getName]
+  }
+}
+set stitched [dict size $heads]
+
+if {$stitched == 0} {
+  note "scan chains are not stitched yet; [llength $flops] scan flops"
+} else {
+  set on_chains 0
+  dict for {port first} $heads {
+    set length 0
+    set name $first
+    while {$name ne ""} {
+      incr length
+      set name [expr {[dict exists $next $name] ? [dict get $next $name] : ""}]
+      if {$length > [llength $flops]} {
+        fault "chain from $port loops"
+        break
+      }
+    }
+    incr on_chains $length
+    puts "  chain from $port: $length flops"
+  }
+  if {[dict size $heads] != 4} {
+    fault "[dict size $heads] chains start at a scan input, not 4"
+  }
+  if {$on_chains != [llength $flops]} {
+    fault "$on_chains of [llength $flops] scan flops lie on a chain from a scan input"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {[llength $faults]} {
+  puts "FLOORPLAN FAIL ([llength $faults] findings)"
+  exit 1
+}
+puts "FLOORPLAN PASS"
