@@ -10,6 +10,7 @@ include tools/tools.mk
 include views/views.mk
 include tb/bench.mk
 include flow/sched_bank/bank.mk
+include flow/kinsale_tsu/top.mk
 -include model/murphi/model.mk
 
 SIGNOFF      ?= signoff

@@ -1,0 +1,159 @@
+# ============================================================================
+# kinsale_tsu.sdc                 Top-level constraints, func and shift modes
+# ============================================================================
+
+# Times in ps, loads in fF. Sign-off names the mode in SIGNOFF_MODE. The
+# layout flow gives none and gets the functional clocks with scan_en left
+# free, so that shift paths are repaired as well.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+source /opt/signoff/sdc.tcl
+
+set pll_name [get_full_name [get_cells -hierarchical *u_cluster_pll]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# clk_core starts at the PLL output, ahead of the root clock mux. In shift
+# both root muxes select clk_test and the PLL is bypassed, so clk_core does
+# not exist there.
+if {$mode eq "shift"} {
+  set core_clock clk_test
+  set ref_clock  clk_test
+  set forward_source [get_ports clk_test]
+} else {
+  set core_clock clk_core
+  set ref_clock  clk_ref
+  create_clock -name clk_core -period 1000 [get_pins $pll_name/CLK]
+  set forward_source [get_pins $pll_name/CLK]
+}
+
+# clk_ref still runs into the PLL in shift, and clk_test may run in
+# functional operation, but the root muxes keep each from the registers.
+create_clock -name clk_ref  -period 10000 [get_ports clk_ref]
+create_clock -name clk_test -period 10000 [get_ports clk_test]
+
+# The outside link flops are clocked by the forwarded clock, taken from the
+# clk_core tree at the mean latency of the block's registers.
+create_generated_clock -name clk_core_out -source $forward_source -divide_by 1 \
+  [get_ports clk_core_out]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# test_mode is static and selects the root clocks: 0 in functional
+# operation and in the layout flow, 1 in scan shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set core_outside [at_mean_arrival $core_clock]
+set ref_outside  [at_mean_arrival $ref_clock]
+
+# ----------------------------------------------------------------------------
+# Declaration link
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 550 [get_ports {decl_valid decl_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {decl_valid decl_data[*]}]
+set_output_delay {*}$core_outside -max 550 [get_ports decl_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports decl_ready]
+
+# ----------------------------------------------------------------------------
+# Cluster links
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 400 [get_ports disp*_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports disp*_ready]
+set_output_delay {*}$core_outside -max 400 [get_ports {disp*_valid disp*_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {disp*_valid disp*_data[*]}]
+
+# ----------------------------------------------------------------------------
+# Provide links
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 450 [get_ports {prov*_valid prov*_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {prov*_valid prov*_data[*]}]
+set_output_delay {*}$core_outside -max 450 [get_ports prov*_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports prov*_ready]
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+
+set reg_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$ref_outside -max 4500 $reg_inputs
+set_input_delay  {*}$ref_outside -min 0    $reg_inputs
+set_output_delay {*}$ref_outside -max 4500 $reg_outputs
+set_output_delay {*}$ref_outside -min 0    $reg_outputs
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_outside -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# Every path between clk_core and clk_ref ends in a two-stage synchronizer
+# (ENABLE, the register request and acknowledge, the core reset state) or
+# in a register whose enable follows one (the register index and read data,
+# the static RANGE registers). A bound of one clk_core period keeps the held
+# data ahead of its qualifier, which needs at least one more clk_core edge
+# to pass its synchronizer.
+if {$mode ne "shift"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
+  set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
+}
+
+# LOCK is asynchronous and is taken only by the lock synchronizers on
+# clk_core and on the reference root. One clk_core period bounds its wire
+# across the spine.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins $pll_name/LOCK]
+set_false_path -hold -through [get_pins $pll_name/LOCK]
+
+# rst_n clears the reset and lock synchronizers asynchronously, and through
+# the cleared reset synchronizer its assertion reaches the reset of every
+# reference-domain register. Two clk_core periods bound that spread, a fifth
+# of the clk_ref cycle in which it must arrive. The input delay only names
+# the clock it is launched from.
+set_input_delay 0 -clock $ref_clock [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

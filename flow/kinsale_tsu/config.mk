@@ -1,0 +1,109 @@
+# ============================================================================
+# config.mk                       Top-level layout settings
+# ============================================================================
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME     = kinsale_tsu
+export DESIGN_NICKNAME = kinsale_tsu
+export PLATFORM        = asap7
+export WORK_HOME       = $(PROJECT_ROOT)/build/kinsale_tsu
+export TOP_FLOW
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/kinsale_tsu.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/kinsale_tsu.sdc
+
+# Placement and its repairs are timed at SS. RVT is the main Vt, so taps,
+# ties and fillers are RVT; the netlist mixes all three.
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The banks come from their own layout. BANK_VIEWS may point elsewhere while
+# the bank's views are rebuilt.
+BANK_VIEWS ?= build/sched_bank/views
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank.lef \
+                         $(PROJECT_ROOT)/views/sram_1r1w_128x64.lef \
+                         $(PROJECT_ROOT)/views/cluster_pll.lef
+export ADDITIONAL_LIBS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ss.lib \
+                         $(PROJECT_ROOT)/views/sram_1r1w_128x64_ss.lib \
+                         $(PROJECT_ROOT)/views/cluster_pll_ss.lib
+
+# The platform sets its own list after this file, so the top's takes
+# precedence by override. Flops without a scan twin and latches are barred;
+# the synchronizers keep their flops with an asynchronous clear.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
+                                 DFFHQx4* DFFLQx4* DHLx* DLLx*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The block is a vertical spine with four mirrored pairs of banks beside
+# it. Edges lie on a grid of 1.728 um in x (whole sites and M5 and M7
+# tracks) and 2.16 um in y (8 rows, 45 M4 tracks), so that the banks and
+# their mirrored copies keep their pins on the top's tracks. Sizes in um:
+#   bank, from its floorplan                         105.408 x 108.0
+#   pin margin, die to core                          1.728 (sides), 2.16
+#   side strip for the link port buffers             6.912 (4 x 1.728)
+#   spine: PLL 30, halo 2 x 6, two bus channels      70.848 (41 x 1.728)
+#   channel between pairs, plain (at most 10)        8.64 (4 x 2.16)
+#   width   2 x (1.728 + 6.912 + 105.408) + 70.848   298.944
+#   core    4 x 108.0 + 3 x 8.64                     457.92
+#   height  457.92 + 2 x 2.16                        462.24
+# The bus channels beside the halo come to 14.3 um each, 223 M7 tracks, so
+# the roughly 314 wires that pass the PLL row take 70% of the two.
+export DIE_AREA  = 0 0 298.944 462.24
+export CORE_AREA = 1.728 2.16 297.216 460.08
+
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
+
+export TOP_SIDE_STRIP  = 6.912
+export TOP_CHANNEL     = 8.64
+export TOP_PLL_HALO    = 6.0
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_PINS_ARGS      = -exclude top:*
+
+export TAPCELL_TCL      = $(TOP_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/clock_root.tcl
+export PDN_TCL          = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL     = $(TOP_FLOW)/pdn_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+# Signals to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(TOP_FLOW)/fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/../common/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh                    Checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "    FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Function: sources, testbench and mutants at the top level
+check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench,mutants \
+  --out build/ci/signoff_top_function -j 8
+check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
+  --out build/ci/signoff_bank_lock
+
+# Bank flow through placement, with the gate on unconstrained endpoints,
+# unmatched constraints, illegal macros and unconnected supplies
+check bank-place make bank-place
+check bank-equiv make bank-equiv
+check check-floorplan make check-floorplan
+check bank-early make bank-early
+
+# Top level: synthesis and early constraint check
+check top-early make top-early
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
