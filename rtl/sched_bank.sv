@@ -5,7 +5,7 @@
 module sched_bank
   import kinsale_pkg::*;
 #(
-  parameter int QUEUES = 32
+  parameter int QUEUES = kinsale_pkg::QUEUES
 ) (
   input  logic                   clk_core,
   input  logic                   core_reset,

@@ -1,0 +1,67 @@
+// ============================================================================
+// decl_descriptor.sv              Descriptors of tasks in the rename pipeline
+// ============================================================================
+
+module decl_descriptor (
+  input  logic        clk_core,
+  input  logic        core_reset,
+
+  // Task leaving the input buffer
+  input  logic        push,
+  input  logic [67:0] push_descriptor,
+
+  // Task entering the assembly buffer
+  input  logic        pop,
+  output logic [67:0] head_descriptor
+);
+
+  // Up to five last references of tasks are on their way to the assembly
+  // buffer (reference register, data and rename stages, two skid entries).
+  // With all five there the skid buffer is full and nothing moves, so no
+  // task is pushed into a full buffer.
+  localparam int DEPTH = 5;
+
+  logic [67:0]      descriptor [DEPTH];
+  logic [DEPTH-1:0] write_slot;
+  logic [DEPTH-1:0] read_slot;
+  logic [2:0]       count;
+
+  // The free slot is written in every cycle and push only moves the pointer
+  always_ff @(posedge clk_core) begin
+    for (int slot = 0; slot < DEPTH; slot++)
+      if (write_slot[slot] && count != 3'(DEPTH))
+        descriptor[slot] <= push_descriptor;
+  end
+
+  // Pointers and count
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      write_slot <= DEPTH'(1);
+      read_slot  <= DEPTH'(1);
+      count      <= '0;
+    end else begin
+      if (push)
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      if (pop)
+        read_slot  <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      count <= count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // Oldest descriptor
+  always_comb begin
+    head_descriptor = '0;
+    for (int slot = 0; slot < DEPTH; slot++)
+      if (read_slot[slot])
+        head_descriptor = head_descriptor | descriptor[slot];
+  end
+
+  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+    !push || count != 3'(DEPTH))
+    else $error("descriptor buffer overflow");
+
+  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset)
+    !pop || count != 3'd0)
+    else $error("descriptor taken from an empty buffer");
+
+endmodule

@@ -1,0 +1,69 @@
+// ============================================================================
+// decl_input.sv                   Declaration link input buffer
+// ============================================================================
+
+module decl_input (
+  input  logic         clk_core,
+  input  logic         core_reset,
+  input  logic         link_open,
+  input  logic         clearing,
+
+  // Declaration link
+  input  logic         decl_valid,
+  output logic         decl_ready,
+  input  logic [159:0] decl_data,
+  output logic         task_accepted,
+
+  // Oldest task
+  output logic         head_valid,
+  output logic [155:0] head_task,
+  input  logic         head_pop
+);
+
+  // Two entries let decl_ready come from a flop and still take a task in
+  // every cycle.
+  logic [155:0] task_entry [2];
+  logic [1:0]   task_count;
+  logic [1:0]   task_count_next;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         push;
+
+  // Count and pointers
+  assign push            = decl_valid & decl_ready;
+  assign task_count_next = task_count + {1'b0, push} - {1'b0, head_pop};
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      task_count    <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      decl_ready    <= 1'b0;
+      task_accepted <= 1'b0;
+    end else begin
+      task_count    <= task_count_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ head_pop;
+      decl_ready    <= link_open & ~clearing & (task_count_next != 2'd2);
+      task_accepted <= push;
+    end
+  end
+
+  // The free entry takes the link word in every cycle that decl_ready is
+  // high, and decl_valid moves only the count and the pointers, which keeps
+  // its load small. Reserved bits 159:156 are not kept.
+  always_ff @(posedge clk_core) begin
+    for (int entry = 0; entry < 2; entry++)
+      if (decl_ready && write_pointer == 1'(entry))
+        task_entry[entry] <= decl_data[155:0];
+  end
+
+  // Oldest task
+  assign head_valid = task_count != 2'd0;
+  assign head_task  = task_entry[read_pointer];
+
+  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+    !(push && task_count == 2'd2 && !head_pop))
+    else $error("declaration taken into a full buffer");
+
+endmodule

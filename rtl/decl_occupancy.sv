@@ -1,0 +1,139 @@
+// ============================================================================
+// decl_occupancy.sv               Queue occupancy and append credits
+// ============================================================================
+
+module decl_occupancy
+  import kinsale_pkg::BANKS, kinsale_pkg::CREDITS;
+#(
+  parameter int QUEUES = kinsale_pkg::QUEUES
+) (
+  input  logic        clk_core,
+  input  logic        core_reset,
+
+  // Bank reports
+  input  logic [7:0]  dequeue_valid,
+  input  logic [47:0] dequeue_queue,
+  input  logic [7:0]  append_credit,
+
+  // Append register A0 and the placement of this cycle
+  input  logic [7:0]  append_valid,
+  input  logic [5:0]  append_queue,
+  input  logic        place,
+  input  logic [7:0]  place_bank,
+
+  // Per bank
+  output logic [7:0]  candidate_valid,
+  output logic [47:0] candidate_queue,
+  output logic [7:0]  credit_valid
+);
+
+  // --------------------------------------------------------------------------
+  // Occupancy
+  // --------------------------------------------------------------------------
+
+  // Counters take an append from A0, one edge after the placement, and the
+  // lowest empty queue found from them is one edge old as well. The bank of
+  // the task in A0 is therefore passed over for that cycle.
+  logic [BANKS-1:0][QUEUES-1:0][3:0] occupancy;
+  logic [QUEUES-1:0]                 empty_next [BANKS];
+  logic [QUEUES-1:0]                 up         [BANKS];
+  logic [QUEUES-1:0]                 down       [BANKS];
+  logic [7:0]                        lowest_valid;
+  logic [5:0]                        lowest_queue [BANKS];
+  logic [5:0]                        lowest_next  [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lowest_next[bank] = '0;
+      for (int queue = QUEUES - 1; queue >= 0; queue--) begin
+        up[bank][queue]   = append_valid[bank] && append_queue == 6'(queue)
+                            && !(dequeue_valid[bank] && dequeue_queue[6*bank +: 6] == 6'(queue));
+        down[bank][queue] = dequeue_valid[bank] && dequeue_queue[6*bank +: 6] == 6'(queue)
+                            && !(append_valid[bank] && append_queue == 6'(queue));
+        empty_next[bank][queue] = up[bank][queue]   ? 1'b0
+                                : down[bank][queue] ? occupancy[bank][queue] == 4'd1
+                                :                     occupancy[bank][queue] == 4'd0;
+        if (empty_next[bank][queue])
+          lowest_next[bank] = 6'(queue);
+      end
+    end
+  end
+
+  // Counters and lowest empty queue
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      occupancy    <= '0;
+      lowest_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int queue = 0; queue < QUEUES; queue++)
+          if (up[bank][queue])
+            occupancy[bank][queue] <= occupancy[bank][queue] + 4'd1;
+          else if (down[bank][queue])
+            occupancy[bank][queue] <= occupancy[bank][queue] - 4'd1;
+        lowest_valid[bank] <= empty_next[bank] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lowest_queue <= lowest_next;
+  end
+
+  // Candidates
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      candidate_valid[bank]        = lowest_valid[bank] && !append_valid[bank];
+      candidate_queue[6*bank +: 6] = lowest_queue[bank];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  logic [2:0] credit      [BANKS];
+  logic [2:0] credit_next [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      credit_next[bank]  = credit[bank] + {2'd0, append_credit[bank]}
+                           - {2'd0, place && place_bank[bank]};
+      credit_valid[bank] = credit[bank] != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        credit[bank] <= 3'(CREDITS);
+    end else begin
+      credit <= credit_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_checks
+    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset)
+      !(place && place_bank[bank]) || credit[bank] != 3'd0)
+      else $error("append without credit");
+
+    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset)
+      credit_next[bank] <= 3'(CREDITS))
+      else $error("credit returned beyond the start value");
+
+    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset)
+      !append_valid[bank] || append_queue < 6'(QUEUES)
+                             && occupancy[bank][append_queue[$clog2(QUEUES)-1:0]] != 4'd8)
+      else $error("append to a full queue");
+
+    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset)
+      !dequeue_valid[bank] || dequeue_queue[6*bank +: 6] < 6'(QUEUES)
+                              && occupancy[bank][dequeue_queue[6*bank+:$clog2(QUEUES)]] != 4'd0)
+      else $error("dequeue from an empty queue");
+  end
+
+endmodule
