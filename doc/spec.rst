@@ -199,6 +199,12 @@ Each release is counted exactly once by every counted wait that was given
 after the release's slot was read as outstanding. Releases that the event file
 read already included are never counted again (6.4).
 
+A task must not provide one counted event more times than its capacity ``N``.
+Its later provisions would then wait for releases of its own earlier ones,
+which come only after the task is dispatched, so the task would never run and
+its slots would never be freed. Such a declaration is a programming error,
+and the scheduler does not detect it.
+
 4.4 Storage and the write queue
 -------------------------------
 
