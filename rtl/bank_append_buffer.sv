@@ -122,10 +122,10 @@ module bank_append_buffer #(
   // Checks
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset)
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !body_landing || |free);
 
-  a_single_hit: assert property (@(posedge clk_core) disable iff (reset)
+  a_single_hit: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !lookup || ((hit & (hit - 1'b1)) == '0));
 
 endmodule

@@ -246,13 +246,13 @@ module bank_body
   // Checks
   // ==========================================================================
 
-  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset)
+  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !arrive_valid || arrive_count != 3'(SLOTS));
 
-  a_row_range: assert property (@(posedge clk_core) disable iff (reset)
+  a_row_range: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !sram_enable || sram_row < WIDE_BITS'(256));
 
-  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset)
+  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     credit_total <= 3'(CREDITS));
 
 endmodule

@@ -283,17 +283,17 @@ module decl_assembly
   // --------------------------------------------------------------------------
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_counted_range
-    counted_in_range: assert property (@(posedge clk_core) disable iff (core_reset)
+    counted_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !(wait_valid[slot] && wait_body_q[slot][WAIT_COUNTED])
       || wait_body_q[slot][WAIT_VALUE +: 4] inside {[4'd1:4'd8]})
       else $error("counted wait out of range");
   end
 
-  place_only_complete: assert property (@(posedge clk_core) disable iff (core_reset)
+  place_only_complete: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !place || task_complete)
     else $error("task placed before it is assembled");
 
-  skid_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  skid_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(result_valid && skid_count == 2'd2))
     else $error("skid buffer overflow");
 

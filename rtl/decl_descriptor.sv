@@ -56,11 +56,11 @@ module decl_descriptor (
         head_descriptor = head_descriptor | descriptor[slot];
   end
 
-  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !push || count != 3'(DEPTH))
     else $error("descriptor buffer overflow");
 
-  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !pop || count != 3'd0)
     else $error("descriptor taken from an empty buffer");
 

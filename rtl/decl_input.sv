@@ -62,7 +62,7 @@ module decl_input (
   assign head_valid = task_count != 2'd0;
   assign head_task  = task_entry[read_pointer];
 
-  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(push && task_count == 2'd2 && !head_pop))
     else $error("declaration taken into a full buffer");
 

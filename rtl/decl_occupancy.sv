@@ -117,20 +117,20 @@ module decl_occupancy
   // --------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_checks
-    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset)
+    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !(place && place_bank[bank]) || credit[bank] != 3'd0)
       else $error("append without credit");
 
-    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset)
+    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       credit_next[bank] <= 3'(CREDITS))
       else $error("credit returned beyond the start value");
 
-    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset)
+    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !append_valid[bank] || append_queue < 6'(QUEUES)
                              && occupancy[bank][append_queue[$clog2(QUEUES)-1:0]] != 4'd8)
       else $error("append to a full queue");
 
-    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset)
+    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
       !dequeue_valid[bank] || dequeue_queue[6*bank +: 6] < 6'(QUEUES)
                               && occupancy[bank][dequeue_queue[6*bank+:$clog2(QUEUES)]] != 4'd0)
       else $error("dequeue from an empty queue");

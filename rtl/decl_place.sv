@@ -212,11 +212,11 @@ module decl_place
   // Assertions
   // --------------------------------------------------------------------------
 
-  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset)
+  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !place || wait_count <= 4'(WAITS))
     else $error("task leaves with more than four waits");
 
-  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset)
+  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(place && place_chain) || ((wait_valid & wait_counted) == 8'd0 && wait_count <= 4'd3))
     else $error("chained task with a counted wait or more than three waits");
 

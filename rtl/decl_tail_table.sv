@@ -139,7 +139,7 @@ module decl_tail_table
     end
   end
 
-  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset)
+  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(place && place_chain) || (place_entry & entry_valid & ~entry_full) != 8'd0)
     else $error("chained append behind a full or missing tail");
 

@@ -357,19 +357,19 @@ module event_file
   // Assertions
   // --------------------------------------------------------------------------
 
-  wq_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset)
+  wq_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     queue_level_next <= 4'(WQ_DEPTH))
     else $error("write queue overflow");
 
-  wq_one_row_entry: assert property (@(posedge clk_core) disable iff (core_reset)
+  wq_one_row_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !read_enable || (read_hit & (read_hit - 1'b1)) == '0)
     else $error("write queue holds a row twice");
 
-  wq_port_one_entry: assert property (@(posedge clk_core) disable iff (core_reset)
+  wq_port_one_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     (port_hit[0] & (port_hit[0] - 1'b1)) == '0 && (port_hit[1] & (port_hit[1] - 1'b1)) == '0)
     else $error("provide matches two write queue entries");
 
-  ef_no_write_in_clearing: assert property (@(posedge clk_core) disable iff (core_reset)
+  ef_no_write_in_clearing: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
     !(clearing && (declared_write || read_enable)))
     else $error("event file used while clearing");
 

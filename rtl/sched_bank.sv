@@ -305,13 +305,13 @@ module sched_bank
   // Checks
   // ==========================================================================
 
-  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset)
+  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !append_valid_q || arrive_number < QUEUE_BITS'(QUEUES));
 
-  a_body_waits: assert property (@(posedge clk_core) disable iff (reset)
+  a_body_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !body_landing || ~&landing_valid);
 
-  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset)
+  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
     !body_landing || ~|(landing_valid & landing_counted));
 
 endmodule
