@@ -15,7 +15,7 @@ processor. The control processor declares tasks on a 160-bit valid/ready link.
 Each declaration carries a descriptor (entry address and argument pointer) and
 up to four required and four provided events, out of 1,024 events. The
 declaration stage renames every required event to the tag of its last
-producer through the event file, then appends the task to one of 256 chained
+producer through the event file, then appends the task to one of 192 chained
 queues held in eight banks. Only the head of each queue waits on tags. Each
 bank dispatches at most one ready task per cycle to its cluster of 16 cores.
 Cores return 14-bit provide messages, which the scheduler broadcasts two per
@@ -254,7 +254,7 @@ wait is on a provision of an earlier task, which is already queued.
 5.3 Placement rule
 ------------------
 
-The stage keeps the occupancy of all 256 queues itself. An append counts at
+The stage keeps the occupancy of all 192 queues itself. An append counts at
 once, and a bank's dequeue report counts when it arrives, so the stage's view
 is never more optimistic than the bank's. It also keeps a credit counter for
 each bank's append buffer (6.3), and a tail table of eight entries holding the
@@ -273,7 +273,10 @@ tail of their queue. A task is placed as follows.
 
 Without a hint, empty queues are sought round robin over the banks, starting
 after the bank that received the last such task, and the lowest empty queue
-of that bank is taken.
+of that bank is taken. A hinted placement does not move the round-robin
+pointer. The tail table keeps the eight latest appended tasks that have
+provisions, and replaces its entries in turn. An entry also dies when another
+task is appended to its queue, or when its queue becomes empty.
 
 5.4 Append word
 ---------------
@@ -348,8 +351,9 @@ Each bank holds ``QUEUES`` queues of eight tasks. The head of each queue sits
 in flops with its four waits, descriptor and generations. The other seven
 entries sit in two ``fakeram_256x64`` macros at the same row, ``7q + k`` for
 body slot ``k`` of queue ``q``: one holds the waits (at most three tag waits)
-and generations, the other the descriptor. ``QUEUES`` is 32, and may be set
-from 24 to 36, the most that 256 rows hold.
+and generations, the other the descriptor. ``QUEUES`` is 24, set by the
+sizing of section 11, and may be set from 24 to 36, the most that 256 rows
+hold.
 
 6.2 Landing
 -----------
@@ -493,6 +497,8 @@ Address      Name                Domain  Access   Fields
   synchronized LOCK is 0, so a loss of lock always leaves the core held until
   software sets ENABLE again.
 * PLL_DIV and RANGEk ignore writes while ENABLE is 1.
+* RANGEk resets to 0, which turns the range off. Bits that the table does
+  not name read 0 and ignore writes.
 * A range covers events BASE to BASE + SIZE - 1 (events above 1,023 are not
   covered). SIZE 0 or CAPACITY 0 turns the range off, and a CAPACITY above 8
   acts as 8. Where ranges overlap, the lowest-numbered range applies.
@@ -502,6 +508,9 @@ Address      Name                Domain  Access   Fields
   through a request and acknowledge handshake with synchronizers in both
   directions. A core access is not acknowledged while the core domain is in
   reset, so software reads STATUS first.
+* Only the aligned addresses 0x0100 to 0x010C reach the core domain. Every
+  other address, unaligned ones included, is served in the ``clk_ref``
+  domain and acknowledged at once.
 
 7.3 Resets
 ----------
@@ -897,24 +906,36 @@ estimates, as are all results that rest on them.
 11 Bank size
 ============
 
-``QUEUES`` is 32, which gives 256 queues in the block and uses 224 of the 256
-rows of each queue macro. It may be set from 24 to 36 (6.1). The estimates
-below scale the flop count of 9.3 and the other cells with it.
+The statement of work plans about 192,000 placed cells in all, and lets
+``QUEUES`` be chosen from 24 to 48 after trial synthesis. A queue keeps seven
+body entries in 256 rows, so 36 is the most that one macro pair holds. At 48
+the block would need either six-deep queues or 32 queue macros instead of 16,
+and its select would pick one head among 48 in one cycle. The range therefore
+ends at 36.
 
-======  =========  =====  ===============  ===================================
-QUEUES  Body rows  Flops  Bank outline     Note
-======  =========  =====  ===============  ===================================
-24      168        4,555  89 x 89 um       fewer empty queues for placement
-32      224        5,795  97 x 97 um       planned
-36      252        6,415  101 x 101 um     most that 256 rows hold
-48      336        8,275  122 x 122 um     needs four queue macros per bank
-======  =========  =====  ===============  ===================================
+The first synthesis (SS, all three Vt, scan twins only) gave the counts
+below. The top level is counted without its banks.
 
-The statement of work accepts 24 to 48 queues after trial synthesis, but a
-queue keeps seven body entries in 256 rows, so 36 is the most that one macro
-pair holds. At 48, the block would need either six-deep queues or 32 queue
-macros instead of 16, and its select would pick one head among 48 in the same
-cycle. The range therefore ends at 36.
+=======================  ==========  =====  ===========================
+Level                    Cells       Flops  Source
+=======================  ==========  =====  ===========================
+Bank, QUEUES = 24        19,254      4,571  synthesis
+Bank, QUEUES = 32        25,023      5,825  synthesis
+Bank, QUEUES = 32        26,657      5,825  placement (run bank_03)
+Bank, QUEUES = 36        27,855      6,473  synthesis
+Top level without banks  25,746      4,939  synthesis
+Top level without banks  30,798      4,939  placement
+=======================  ==========  =====  ===========================
+
+Each queue costs about 720 cells at synthesis and 770 once placed, and
+placement adds about 7% to the bank and 20% to the top level. Eight banks and
+the top level then come to about 245,000 placed cells at 32 queues and
+195,000 at 24, which is the nearest that the range allows to 192,000.
+``QUEUES`` is therefore 24, which gives 192 queues in the block and uses 168
+of the 256 rows of each queue macro. The top level is larger than the 16,000
+cells that the statement of work estimates, because the occupancy counters,
+the write queue and the tail table that the placement rule needs take about
+13,000 cells, and the design stays above the planned total by about 2%.
 
 12 Targets
 ==========
