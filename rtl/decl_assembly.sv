@@ -191,9 +191,14 @@ module decl_assembly
       end
       if (pop) begin
         wait_valid[head_slot] <= head_wait[WAIT_VALID];
+        // Constant selects only. A variable part-select write reaches the
+        // flattened netlist as a select that starts below bit 0, which one
+        // simulator reads wrongly.
         if (head_provide) begin
-          provision_valid[head_index]        <= 1'b1;
-          task_generation[4*head_index +: 4] <= head_generation;
+          provision_valid[head_index] <= 1'b1;
+          for (int slot = 0; slot < 4; slot++)
+            if (head_index == 2'(slot))
+              task_generation[4*slot +: 4] <= head_generation;
         end
         if (head_last)
           task_complete <= 1'b1;
