@@ -88,6 +88,9 @@ layout_sdc_warnings = cat $(1) | grep -cE "\[WARNING STA-[0-9]+\] .*(not found|d
 # Simulation
 # ----------------------------------------------------------------------------
 
+# Gate netlists run with the kit's cell models, without their timing.
+SIM_GATE_OPTIONS := -nospecify
+
 # $(call simulate,TOP,SOURCES,PLUSARGS,SEED,LOG)
 # Compiles and runs in four states; fails on $$error, a failed assertion or
 # a log without BENCH PASS as its last line.
