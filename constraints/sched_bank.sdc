@@ -58,7 +58,11 @@ if {$mode eq "func"} {
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The bank's timing views are written without the driver, because the model
+# would count its delay into every arc from the clock port.
+if {![info exists ::env(BANK_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival $clock]

@@ -49,17 +49,17 @@
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=chains",
-      "+test=counted",
-      "+test=eventfile",
-      "+test=resets",
-      "+test=registers",
-      "+test=appends",
-      "+test=testmode"
+      "+test=workload +period_ns=10",
+      "+test=latency +period_ns=10",
+      "+test=random +seed=1 +period_ns=10",
+      "+test=random +seed=2 +period_ns=10",
+      "+test=chains +period_ns=10",
+      "+test=counted +period_ns=10",
+      "+test=eventfile +period_ns=10",
+      "+test=resets +period_ns=10",
+      "+test=registers +period_ns=10",
+      "+test=appends +period_ns=10",
+      "+test=testmode +period_ns=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,35 +10,46 @@ Runs
 1 Bank
 ======
 
-The runs of the bank partition are listed below, the latest last. Each run
-took the bank from synthesis through placement with ``make bank-place``.
-Timing is at SS with 5% derates, 30 ps of setup and 8 ps of hold
-uncertainty, and ideal clocks, since no clock tree is built yet. WNS and TNS
-are for setup (0 when met, with the worst slack in brackets), and hold is
-the worst hold slack. Overflow counts the gcell edges over capacity in a
-trial global route after placement, with a third of M6 taken off for the
-top. Area is that of cells, taps and macros, and cells count the placed
-standard cells without taps. The RTL of the bank was not yet committed, so
-the commit is the one below the working tree. A dash marks a figure that
-the run did not give.
+The runs of the bank partition are listed below, the latest last. Runs
+bank_01 to bank_03 took the bank at 32 queues through placement, with ideal
+clocks. From bank_04 on the bank has 24 queues and goes to GDS, and its
+figures come from the sign-off run on extracted wires, or from the flow's
+own extraction where no sign-off run was made. Timing is at SS with 5%
+derates and 30 ps of setup uncertainty, and hold is the worst hold slack,
+at FF from bank_04 on. WNS and TNS are for setup (0 when met, with the
+worst slack in brackets). Overflow counts the gcell edges over capacity,
+with a third of M6 taken off for the top, in a trial global route after
+placement (bank_01 to bank_03) or at the end of the global route stage.
+Every such edge in bank_04 to bank_07 still had free tracks. DRC counts
+the detailed router's markers. Area is that of cells, taps and macros, and
+cells count the placed standard cells without taps and fill. A dash marks
+a figure that the run did not give.
 
-=========  ==========  =======  =======  ============  ========  =========  ========  =====  =========  ======
-Run        Date        Commit   Stage    WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
-=========  ==========  =======  =======  ============  ========  =========  ========  =====  =========  ======
-bank_01    2026-12-21  1e6296e  placed   0 (+83.3)     0         +15.2      --        --     5,725      26,105
-bank_02    2026-12-21  1e6296e  placed   0 (+83.7)     0         --         6         --     5,725      --
-bank_03    2026-12-21  e2ae127  placed   0 (+90.3)     0         +17.3      18        --     5,769      26,657
-=========  ==========  =======  =======  ============  ========  =========  ========  =====  =========  ======
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+Run        Date        Commit   Stage     WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+bank_01    2026-12-21  1e6296e  placed    0 (+83.3)     0         +15.2      --        --     5,725      26,105
+bank_02    2026-12-21  1e6296e  placed    0 (+83.7)     0         --         6         --     5,725      --
+bank_03    2026-12-21  e2ae127  placed    0 (+90.3)     0         +17.3      18        --     5,769      26,657
+bank_04    2026-12-21  c6c0315  sign-off  0 (+45.0)     0         +9.6       3         0      5,134      23,587
+bank_05    2026-12-21  c6c0315  routed    0 (+49.8)     0         --         0         0      5,035      --
+bank_06    2026-12-21  c6c0315  GRT       0 (+20.3)     0         --         1         --     --         --
+bank_07    2026-12-21  c6c0315  sign-off  0 (+45.1)     0         +7.3       1         0      5,089      23,623
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
 
-=================  ================================================================
-Record             Decision
-=================  ================================================================
-``bank_01.rst``    core size from the first synthesis, placement met at SS
-``bank_02.rst``    M5 supply straps at 2.7 um for the bank's share of the drop
-``bank_gate.rst``  the flow is seen to stop on each fault that it must catch
-=================  ================================================================
+======================  ================================================================
+Record                  Decision
+======================  ================================================================
+``bank_01.rst``         core size from the first synthesis, placement met at SS
+``bank_02.rst``         M5 supply straps at 2.7 um for the bank's share of the drop
+``bank_gate.rst``       the flow is seen to stop on each fault that it must catch
+``bank_04.rst``         24 queues, new core size, first GDS and sign-off run
+``bank_05.rst``         own clock buffer for each queue macro, macro placement held
+``bank_06.rst``         east column of 22 um against the M6 crossing over the macros
+``bank_signoff.rst``    sign-off of bank_07, the bank handed to the top
+======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
 synthesis, against 23,770 and 5,821) on the same floorplan, at 54.6%
@@ -47,3 +58,9 @@ address of the descriptor macro (18 levels, 2% wire). The drop estimate gave
 0.53% on VDD and 0.35% on VSS, and its early sign-off passed (``SIGNOFF
 PARTIAL``, every judged item passed). The proof of its placed netlist
 against the RTL passed.
+
+bank_07 takes the floorplan chosen in bank_06 (west halo 2 um, east column
+22 um) to GDS with the macro clock buffers of bank_05. A second build from
+the resynthesized RTL, whose netlist came out the same, gave the same DEF
+and views bit for bit. Its sign-off run is summarized in
+``bank_signoff.rst``.

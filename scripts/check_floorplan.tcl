@@ -246,8 +246,9 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # Every flop is a scan flop. The chains count as stitched once a scan input
-# comes from a scan_in port. Each chain then runs from scan_in[k], and every
-# flop is on exactly one.
+# comes from a scan_in port. Each chain then runs from scan_in[k], every
+# flop is on exactly one, and no chain is more than one flop longer than
+# another.
 set flops {}
 set plain 0
 foreach inst $cells {
@@ -317,6 +318,7 @@ if {$stitched == 0} {
   note "scan chains are not stitched yet; [llength $flops] scan flops"
 } else {
   set on_chains 0
+  set lengths {}
   dict for {port first} $heads {
     set length 0
     set name $first
@@ -329,7 +331,12 @@ if {$stitched == 0} {
       }
     }
     incr on_chains $length
+    lappend lengths $length
     puts "  chain from $port: $length flops"
+  }
+  set lengths [lsort -integer $lengths]
+  if {[lindex $lengths end] - [lindex $lengths 0] > 1} {
+    fault "chains from [lindex $lengths 0] to [lindex $lengths end] flops, not balanced"
   }
   if {[dict size $heads] != 4} {
     fault "[dict size $heads] chains start at a scan input, not 4"

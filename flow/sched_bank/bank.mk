@@ -21,7 +21,8 @@ BANK_MACRO_LEF := $(KIT_DIR)/lef/fakeram_256x64.lef
 BANK_FLOORPLAN_HOOKS := $(BANK_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/sched_bank/,macro_place.tcl pins.tcl floorplan_post.tcl \
     tapcell.tcl pdn.tcl pdn_post.tcl fastroute.tcl)
-BANK_PLACE_HOOKS := $(BANK_CONFIG) flow/sched_bank/pins.tcl flow/common/place_checks.tcl
+BANK_PLACE_HOOKS := $(BANK_CONFIG) flow/sched_bank/pins.tcl flow/sched_bank/place_scan.tcl \
+  flow/common/scan.tcl flow/common/place_checks.tcl
 
 BANK_NETLIST := $(BANK_BUILD)/synth/sched_bank.v
 BANK_PLACED  := $(BANK_RESULTS)/3_place.odb
@@ -51,7 +52,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_FLOORPLAN_HOOKS)
 	@mkdir -p $(BANK_RESULTS)
 	@cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
 	@cp $(BANK_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
-	$(call layout,$(BANK_CONFIG),4,WORK_HOME=$(abspath $(BANK_BUILD)) do-1_synth do-floorplan,$(BANK_BUILD)/floorplan.log)
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-1_synth do-floorplan,$(BANK_BUILD)/floorplan.log)
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -83,6 +84,142 @@ bank-estimates: $(BANK_PLACED)
 	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) \
 	  RUN_SCRIPT=$(abspath flow/common/estimates.tcl) RUN_LOG_NAME_STEM=3_estimates run,$(BANK_BUILD)/estimates.log)
 	@grep -E "Net  |Percentage|GRT-90(10|11)|^(M[1-6]|Total) |worst slack|tns" $(BANK_BUILD)/estimates.log
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# ----------------------------------------------------------------------------
+
+BANK_CTS_HOOKS   := $(BANK_CONFIG) $(BANK_SDC) flow/sched_bank/cts_pre.tcl flow/sched_bank/cts_post.tcl
+BANK_ROUTE_HOOKS := $(BANK_CONFIG) flow/sched_bank/fastroute.tcl
+BANK_CTS         := $(BANK_RESULTS)/4_cts.odb
+BANK_ROUTED      := $(BANK_RESULTS)/5_route.odb
+BANK_FINAL       := $(BANK_RESULTS)/6_final.odb
+BANK_FINAL_DEF   := $(BANK_BUILD)/sched_bank_final.def
+BANK_FINAL_GDS   := $(BANK_BUILD)/sched_bank_final.gds
+PYTHON_EXE       ?= python3
+
+.PHONY: bank-cts bank-route bank-gds
+
+bank-cts: $(BANK_CTS)
+
+$(BANK_CTS): $(BANK_PLACED) $(BANK_CTS_HOOKS)
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-cts,$(BANK_BUILD)/cts.log)
+	@grep -E "FLW-092|^(Clock|Latency|Skew)|worst slack|^tns" $(BANK_BUILD)/cts.log | tail -12
+
+bank-route: $(BANK_ROUTED)
+
+$(BANK_ROUTED): $(BANK_CTS) $(BANK_ROUTE_HOOKS)
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-route,$(BANK_BUILD)/route.log)
+	@grep -E "GRT-9010|Total wire length|DRT-0199|violations" $(BANK_BUILD)/route.log | tail -6
+
+# Fill, the final database, DEF, netlist and extraction, then the GDS. The
+# stream puts port shapes on the pin datatype alone, so they are copied to
+# drawn metal where the routing does not cover them already.
+bank-gds: $(BANK_FINAL_GDS)
+
+$(BANK_FINAL): $(BANK_ROUTED)
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-finish,$(BANK_BUILD)/finish.log)
+
+$(BANK_FINAL_GDS): $(BANK_FINAL) flow/common/gds_pins.py
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-gds,$(BANK_BUILD)/gds.log)
+	@cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL_DEF)
+	@cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/sched_bank_final.v
+	@$(PYTHON_EXE) flow/common/gds_pins.py $(BANK_RESULTS)/6_final.gds $@
+
+# Picture of the routed bank, cut to 48 colours to keep it small.
+BANK_IMAGE := $(BANK_BUILD)/sched_bank_final.png
+
+.PHONY: bank-image
+
+bank-image: $(BANK_IMAGE)
+
+$(BANK_IMAGE): $(BANK_FINAL_GDS) flow/common/save_image.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(BANK_FINAL_DEF) WIRES=1 IMAGE=$(BANK_BUILD)/image_full.png \
+	  openroad -no_splash -exit flow/common/save_image.tcl > $(BANK_BUILD)/image.log 2>&1
+	@convert $(BANK_BUILD)/image_full.png -colors 48 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+
+# $(call kit_libs,CORNER): the cell libraries of every Vt at SS, TT or FF.
+kit_libs = $(foreach vt,R L SL, \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+BANK_VIEWS_DIR := $(BANK_BUILD)/views
+
+.PHONY: bank-views
+
+bank-views: $(BANK_VIEWS_DIR)/sched_bank.lef
+
+# One session for each corner, each with that corner's libraries alone.
+$(BANK_VIEWS_DIR)/sched_bank.lef: $(BANK_FINAL) $(BANK_SDC) flow/sched_bank/views.tcl
+	@mkdir -p $(BANK_VIEWS_DIR)
+	@$(foreach corner,SS TT FF, \
+	  echo "views of sched_bank at $(corner)" && \
+	  VIEW_CORNER=$(shell echo $(corner) | tr A-Z a-z) VIEW_DIR=$(BANK_VIEWS_DIR) \
+	  VIEW_LIBS="$(strip $(call kit_libs,$(corner)) $(BANK_MACRO_LIB))" \
+	  VIEW_ODB=$(BANK_FINAL) VIEW_SDC=$(BANK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) flow/sched_bank/views.tcl > $(BANK_VIEWS_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(BANK_VIEWS_DIR)/$(corner).log; exit 1; } ; )
+	@cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/sched_bank.v
+	@grep -h "worst slack" $(BANK_VIEWS_DIR)/*.log
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+
+# The routed netlist shifts a stream through all four chains. The kit's
+# models come in RVT alone, so a copy of the netlist names every cell RVT.
+KIT_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+SCAN_NETLIST ?= $(BANK_VIEWS_DIR)/sched_bank.v
+SCAN_WORK    ?= $(BANK_BUILD)/scan_sim
+
+.PHONY: bank-scan-sim bank-scan-sim-fault scan-sim-run
+
+bank-scan-sim: $(BANK_VIEWS_DIR)/sched_bank.lef
+	@$(MAKE) --no-print-directory scan-sim-run SCAN_NETLIST=$(SCAN_NETLIST) SCAN_WORK=$(SCAN_WORK)
+
+scan-sim-run:
+	@mkdir -p $(SCAN_WORK)
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_WORK)/chains.f
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(SCAN_NETLIST) > $(SCAN_WORK)/netlist.v
+	$(call simulate,scan_shift_tb,$(SIM_GATE_OPTIONS) -f $(SCAN_WORK)/chains.f \
+	  scripts/scan_shift_tb.sv $(SCAN_WORK)/netlist.v views/fakeram_256x64.v $(KIT_MODELS),,1,$(SCAN_WORK)/sim.log)
+	@grep -E "^chain|scan_bits_checked" $(SCAN_WORK)/sim.log
+	@echo "scan flush passed: $(SCAN_NETLIST)"
+
+# The flush must fail on a copy with one scan enable tied low.
+bank-scan-sim-fault: $(BANK_VIEWS_DIR)/sched_bank.lef
+	@mkdir -p $(SCAN_WORK)_fault
+	@python3 tests/cases/scan_enable_cut.py $(SCAN_NETLIST) $(SCAN_WORK)_fault/cut.v
+	@if $(MAKE) --no-print-directory scan-sim-run SCAN_NETLIST=$(SCAN_WORK)_fault/cut.v \
+	      SCAN_WORK=$(SCAN_WORK)_fault > $(SCAN_WORK)_fault/run.log 2>&1; then \
+	  echo "scan flush passed on a netlist with a cut scan enable"; exit 1; \
+	fi
+	@grep -m1 "bits wrong" $(SCAN_WORK)_fault/sim.log
+	@echo "scan flush failed on the cut netlist, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole run on the routed bank, in a folder of its own so that it never
+# shares one with another run.
+BANK_SIGNOFF_OUT ?= build/signoff_bank
+
+.PHONY: bank-signoff
+
+bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+	signoff run signoff/sched_bank.toml -j 8 --out $(BANK_SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
 # Checks

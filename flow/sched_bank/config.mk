@@ -18,13 +18,23 @@ export BANK_FLOW
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/sched_bank.v
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/sched_bank.sdc
 
-# Placement and its repairs are timed at SS. RVT is the main Vt, so taps,
-# ties and fillers are RVT; the netlist mixes all three.
+# RVT is the main Vt, so taps, ties and fillers are RVT; the netlist mixes
+# all three. CORNER names the slow libraries in the platform's lists.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Every stage times setup and hold at SS and FF together. The queue macro
+# has one view, which serves both corners under the constraints' derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The clock tree step drops SDC_FILE, and its hook reads the constraints
+# again under this name.
+export BANK_SDC = $(SDC_FILE)
 
 # The platform sets its own list after this file, so the bank's takes
 # precedence by override. Flops without a scan twin, latches and asynchronous
@@ -36,30 +46,35 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core area at 52% utilization of cells, taps and macros, from the first
-# synthesis of the bank RTL (5,821 flops, 23,770 cells):
-#   synthesized cells                                 3,631 um2
-#   scan swap, 5,821 x 0.0729 um2 (DFFHQN to SDFH)     424 um2
-#   taps and end caps, about 1,840 x 0.0292 um2          54 um2
-#   two fakeram_256x64, 2 x 16.72 x 42.0 um           1,404 um2
-#   total                                             5,514 um2
-#   core = 5,514 / 0.52 = 10,604 um2
+# Core area at 52% utilization of cells, taps and macros, from the
+# synthesis of the bank RTL at 24 queues (4,571 flops, 18,732 cells):
+#   synthesized cells, 4,217.70 - 2 x 687.97 of macros    2,841.8 um2
+#   scan swap, 4,571 x 0.0729 um2 (DFFHQN to SDFH)          333.2 um2
+#   taps and end caps, about 1,700 x 0.0292 um2              49.6 um2
+#   two fakeram_256x64, 2 x 16.72 x 42.0 um               1,404.5 um2
+#   total                                                 4,629.1 um2
+#   core = 4,629.1 / 0.52 = 8,902 um2
 # Core edges lie on a grid that holds whole rows and M4 tracks in y
 # (2.16 um = 8 rows = 45 tracks), and whole sites and M5 and M7 tracks in x
 # (1.728 um), so that macros flush with the north and south edges have their
 # pins on track and the mirrored copies stay on the top's tracks. The core is
-# 101.952 x 103.68 um (59 x 1.728 by 48 x 2.16), 10,570 um2 or 52.2%, inside
-# margins of 1.728 um and 2.16 um for the pins.
-export DIE_AREA  = 0 0 105.408 108.0
-export CORE_AREA = 1.728 2.16 103.68 105.84
+# 93.312 x 95.04 um (54 x 1.728 by 44 x 2.16), 8,868 um2 or 52.2%, inside
+# margins of 1.728 um and 2.16 um for the pins. Its height leaves 11.04 um
+# between the two stacked macros for the rows that carry the broadcast and
+# the append word west to the heads.
+export DIE_AREA  = 0 0 96.768 99.36
+export CORE_AREA = 1.728 2.16 95.04 97.2
 
 # Halos of 2 um on every side of the queue macros keep rows off their edges,
 # which leaves room for the M4 pin escapes on the west side and puts the hold
 # buffers of the macro inputs just outside.
-export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+
+# The flow's macro placer runs in any case, so the bank's own placement
+# follows it as the last word of the step.
+export POST_MACRO_PLACE_TCL = $(BANK_FLOW)/macro_place.tcl
 
 export IO_CONSTRAINTS       = $(BANK_FLOW)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW)/pins.tcl
@@ -85,8 +100,29 @@ export FASTROUTE_TCL         = $(BANK_FLOW)/fastroute.tcl
 # ----------------------------------------------------------------------------
 
 # A target density a little above the utilization spreads the heads evenly
-# over the west of the core.
-export PLACE_DENSITY          = 0.60
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW)/../common/place_checks.tcl
+# over the west of the core. The scan chains are stitched by location after
+# the first global placement, so that the second places them.
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/place_scan.tcl
+export POST_GLOBAL_PLACE_TCL         = $(BANK_FLOW)/../common/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# BUFx12f cells in LVT, with a BUFx16f root at the east pin. The skew bound
+# keeps the builder from spending skew on data paths, since the top's tree
+# is balanced to this one's mean arrival. Timing repair follows in the hook,
+# once the port delays count from the built tree.
+export PRE_CTS_TCL            = $(BANK_FLOW)/cts_pre.tcl
+export CTS_ARGS               = -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                                -max_skew 20 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BANK_FLOW)/cts_post.tcl
+
+# Hold is repaired with 10 ps in hand at both corners, because flat timing
+# at the top reads hold inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

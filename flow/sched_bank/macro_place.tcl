@@ -18,9 +18,11 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
 set core_top    [expr {[$core yMax] / double($dbu)}]
 
-# East column: a row of at least 14 um (shorter ones get no tap) and the
-# 2 um halo.
-set east_column 20.0
+# East column for the input registers and the append buffer. At 20 um the
+# wires that cross to the heads over the south macro, where only M6 is
+# free, left global routing a few tracks short there. Its rows stay well
+# over the 14 um that a row needs for a tap.
+set east_column 22.0
 
 # Macro origins are snapped to 0.432 um, a multiple of the site width and of
 # the M4 and M5 pitches, so that the pins sit on M4 tracks.
@@ -44,6 +46,20 @@ set macro_height [expr {[$master getHeight] / double($dbu)}]
 set x [expr {floor(($core_right - $east_column - $macro_width) / $snap) * $snap}]
 set y_north [expr {$core_top - $macro_height}]
 set y_south $core_bottom
+
+# The flow's own macro placer runs ahead of this script in any case. It
+# locks the macros where it chose and leaves soft blockages around them.
+# The blockages go, since the rows cut by the halos keep cells off the
+# macros here.
+foreach blockage [$block getBlockages] {
+  set owner [$blockage getInstance]
+  if {$owner ne "NULL" && [$owner getName] in $macros} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+foreach name $macros {
+  [$block findInst $name] setPlacementStatus PLACED
+}
 
 place_macro -macro_name [lindex $macros 0] -location [list $x $y_north] -orientation R0 -exact
 place_macro -macro_name [lindex $macros 1] -location [list $x $y_south] -orientation R0 -exact
