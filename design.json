@@ -1,6 +1,6 @@
 {
   "top": "kinsale_tsu",
-  "files": ["rtl/kinsale_pkg.sv", "rtl/sync_bit.sv", "rtl/sync_bit_clear.sv", "rtl/reset_sync.sv",
+  "files": ["rtl/kinsale_pkg.sv", "rtl/sync_bit.sv", "rtl/sync_bit_clear.sv", "rtl/reset_sync.sv", "rtl/reset_select.sv",
             "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/clock_reset.sv", "rtl/pll_wrapper.sv",
             "rtl/top_*.sv", "rtl/ef_sram.sv", "rtl/event_file.sv", "rtl/decl_*.sv",
             "rtl/provide_input.sv", "rtl/provide_arbiter.sv", "rtl/reg_port.sv", "rtl/core_regs.sv",
@@ -20,7 +20,7 @@
                  "+test=appends", "+test=testmode"]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/kinsale_model_pkg.sv",
   "macros": ["sched_bank", "sram_1r1w_128x64", "cluster_pll", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/kinsale_tsu/config.mk", "sdc": ["constraints/kinsale_tsu.sdc"]},

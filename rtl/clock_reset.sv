@@ -101,7 +101,13 @@ module clock_reset (
     drain_q      <= lock_core & ~enable_core & core_reset_q;
   end
 
-  assign core_reset   = test_mode ? ~rst_n : core_reset_q;
+  reset_select u_core_reset_select (
+    .functional_reset (core_reset_q),
+    .test_reset       (~rst_n),
+    .test_mode        (test_mode),
+    .reset            (core_reset)
+  );
+
   assign link_open    = run & link_open_q;
   assign core_running = link_open_q;
   assign drain        = drain_q;

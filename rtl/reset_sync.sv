@@ -27,6 +27,11 @@ module reset_sync (
     end
   end
 
-  assign reset = test_mode ? ~rst_n : ~stage2;
+  reset_select u_reset_select (
+    .functional_reset (~stage2),
+    .test_reset       (~rst_n),
+    .test_mode        (test_mode),
+    .reset            (reset)
+  );
 
 endmodule

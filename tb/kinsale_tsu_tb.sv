@@ -541,6 +541,38 @@ module kinsale_tsu_tb;
     end
   endtask
 
+  task automatic wait_provided(tsu_task t);
+    longint start;
+    start = cycle;
+    for (int k = 0; k < 4; k++)
+      while (t.provided_mask[k] && t.provided_at[k] < 0 && !run_over) begin
+        @(negedge clk);
+        if (cycle - start > WAIT_LIMIT) begin
+          stuck($sformatf("the provisions of task %0d", t.id));
+          return;
+        end
+      end
+  endtask
+
+  function automatic bit is_parked(tsu_task t);
+    foreach (parked[i])
+      if (parked[i] == t.id)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_parked(tsu_task t);
+    longint start;
+    start = cycle;
+    while (!is_parked(t) && !run_over) begin
+      @(negedge clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        stuck($sformatf("task %0d to finish in its cluster", t.id));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_clusters_idle();
     longint start;
     start = cycle;
@@ -819,6 +851,10 @@ module kinsale_tsu_tb;
     links_on     = 0;
     x_check_on   = 0;
     closed_check = 0;
+
+    // A falling edge after time 0, so that every asynchronous reset sees it
+    // whatever the simulator's start state
+    #1;
     rst_n        = 1'b0;
     ref_cycles(8);
     links_on = 1;
@@ -1282,6 +1318,147 @@ module kinsale_tsu_tb;
   // Run: chains
   // ==========================================================================
 
+  // --------------------------------------------------------------------------
+  // Appends around a refill
+  // --------------------------------------------------------------------------
+
+  // Timing seen at the ports, measured once: a push at a negedge is accepted
+  // push_lag edges later, a released cluster takes its dispatch word
+  // release_lag edges later, and a task lands landing_lag edges after its
+  // acceptance (two edges before an idle bank's dispatch).
+  int push_lag;
+  int release_lag;
+  int landing_lag;
+
+  task automatic calibrate_links();
+    tsu_task t;
+    longint  pushed;
+    longint  released;
+    drain();
+    t = producer(790, 0);
+    pushed = cycle;
+    push(t);
+    wait_dispatched(t);
+    push_lag    = int'(t.declared_at - pushed);
+    landing_lag = int'(t.dispatched_at - 2 - t.declared_at);
+    cluster_hold[0] = 1;
+    t = producer(791, 0);
+    push(t);
+    drain_declarations();
+    released = cycle;
+    cluster_hold[0] = 0;
+    wait_dispatched(t);
+    release_lag = int'(t.dispatched_at - released);
+    drain();
+    $display("NOTE push to acceptance %0d, acceptance to landing %0d, release to dispatch %0d edges",
+             push_lag, landing_lag, release_lag);
+  endtask
+
+  // Until the last declaration has landed
+  task automatic settle_declarations();
+    wait_queue(0);
+    while (declare_current >= 0 && !run_over)
+      @(negedge clk);
+    cycles(landing_lag + 4);
+  endtask
+
+  // Bank b holds a word in its dispatch register, a ready head and one body
+  // entry behind it. Its cluster is released one edge after bank b - 1, and
+  // a task for the same queue lands offset edges after the second edge
+  // that follows the head's departure.
+  task automatic refill_trial(int offset);
+    tsu_task held      [8];
+    tsu_task head_task [8];
+    tsu_task body_task [8];
+    tsu_task late      [8];
+    longint  release_at;
+    longint  push_at   [8];
+    int      pending;
+
+    for (int bank = 0; bank < 8; bank++)
+      cluster_hold[bank] = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      held[bank] = producer(800 + bank, bank);
+      held[bank].latency = 2;
+      push(held[bank]);
+    end
+    settle_declarations();
+    for (int bank = 0; bank < 8; bank++) begin
+      head_task[bank] = producer(808 + bank, bank);
+      head_task[bank].latency     = 2;
+      head_task[bank].expect_bank = bank;
+      push(head_task[bank]);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      body_task[bank] = new_task();
+      require(body_task[bank], 808 + bank);
+      provide(body_task[bank], 816 + bank);
+      body_task[bank].expect_bank = bank;
+      body_task[bank].latency     = 2;
+      push(body_task[bank]);
+      late[bank] = new_task();
+      require(late[bank], 816 + bank);
+      late[bank].expect_bank = bank;
+    end
+    settle_declarations();
+
+    release_at = cycle + 4;
+    if (landing_lag + push_lag - release_lag - 2 - offset > 0)
+      release_at += landing_lag + push_lag - release_lag - 2 - offset;
+    for (int bank = 0; bank < 8; bank++)
+      push_at[bank] = release_at + bank + release_lag + 2 + offset - landing_lag - push_lag;
+    pending = 16;
+    while (pending > 0 && !run_over) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (cycle == release_at + bank) begin
+          cluster_hold[bank] = 0;
+          pending--;
+        end
+        if (cycle == push_at[bank]) begin
+          push(late[bank]);
+          pending--;
+        end
+      end
+      @(negedge clk);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      wait_dispatched(late[bank]);
+      wait_provided(held[bank]);
+      wait_provided(head_task[bank]);
+      wait_provided(body_task[bank]);
+    end
+    for (int bank = 0; bank < 8; bank++)
+      if (late[bank].declared_at != push_at[bank] + push_lag)
+        fail($sformatf("bank %0d: the appended task was accepted at cycle %0d, pushed for cycle %0d",
+                       bank, late[bank].declared_at, push_at[bank] + push_lag));
+  endtask
+
+  // Tasks that wait on a held provision fill the low queues of every bank,
+  // one more in each bank per step, so that the trials reach every queue.
+  task automatic refill_window();
+    tsu_task keeper;
+    tsu_task filler;
+    calibrate_links();
+    keeper = producer(792);
+    keeper.parked = 1;
+    push(keeper);
+    wait_parked(keeper);
+    for (int queue = 0; queue < 24; queue++) begin
+      if (queue > 0) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          filler = new_task();
+          require(filler, 792);
+          push(filler);
+        end
+        settle_declarations();
+      end
+      for (int offset = -1; offset <= 1; offset++)
+        refill_trial(offset);
+    end
+    release_task(keeper);
+    drain();
+  endtask
+
   task automatic run_chains();
     tsu_task a;
     tsu_task b;
@@ -1365,6 +1542,10 @@ module kinsale_tsu_tb;
     cycles(50);
     cluster_hold[2] = 0;
     drain();
+
+    // A task appended while the only body entry of its queue is read into
+    // the head, around the cycle in which the head leaves, in every queue
+    refill_window();
 
     // Long chains through every bank, appended while heads leave
     for (int bank = 0; bank < 8; bank++) begin
@@ -2222,6 +2403,60 @@ module kinsale_tsu_tb;
         fail($sformatf("a ready task waited %0d cycles in its bank", longest));
     end
 
+    // Refills hold the queue macros of one bank while body appends wait in
+    // its append buffer and heads land beside them, so that entries drain,
+    // refills are served from the buffer and heads land in the same cycles.
+    // A credit lost on the way would leave the bank with fewer appends in
+    // flight, and the hinted tasks at the end need all of them.
+    for (int round = 0; round < 24; round++) begin
+      tsu_task lead [8];
+      tsu_task middle [8];
+      tsu_task follow [$];
+      int      offset;
+      bank   = round % 8;
+      offset = 3 * (round / 8) - 3;
+      cluster_hold[bank] = 1;
+      cycles(2);
+      push(producer(830, bank));
+      for (int i = 0; i < 8; i++) begin
+        lead[i] = producer(832 + i, bank);
+        lead[i].latency = 30;
+        push(lead[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        middle[i] = new_task();
+        require(middle[i], 832 + i);
+        provide(middle[i], 840 + i);
+        middle[i].expect_bank = bank;
+        middle[i].latency     = 1;
+        push(middle[i]);
+      end
+      drain_declarations();
+      follow.delete();
+      for (int i = 0; i < 8; i++) begin
+        t = new_task();
+        require(t, 840 + i);
+        t.latency = 1;
+        follow.push_back(t);
+        follow.push_back(producer(848 + i, bank));
+      end
+      if (offset < 0) begin
+        foreach (follow[i])
+          push(follow[i]);
+        cycles(-offset);
+      end
+      cluster_hold[bank] = 0;
+      if (offset >= 0) begin
+        cycles(offset);
+        foreach (follow[i])
+          push(follow[i]);
+      end
+      drain();
+    end
+    for (int i = 0; i < 64; i++)
+      push(producer(856 + i, i % 8));
+    drain();
+
     // Round robin over the banks for tasks without hint or wait
     order.delete();
     for (int i = 0; i < 16; i++) begin
@@ -2234,6 +2469,159 @@ module kinsale_tsu_tb;
       if (order[i].bank != (order[i - 1].bank + 1) % 8)
         fail($sformatf("task without hint or wait went to bank %0d after bank %0d",
                        order[i].bank, order[i - 1].bank));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: heads
+  // ==========================================================================
+
+  // Provision groups of a fill, released in the order of the fill
+  localparam int GROUP_TAG_A = 0;
+  localparam int GROUP_TAG_B = 1;
+  localparam int GROUP_PAIR  = 2;
+  localparam int GROUP_LOCK  = 3;
+
+  localparam int HEADS       = 192;
+
+  tsu_task   group_source [2][3];
+  int        group_event  [2][12];
+  tsu_task   pair_holder  [4];
+  tsu_task   lock_holder  [2];
+
+  // Tag groups come from three producers: one released alone, two together
+  task automatic release_group(int group);
+    case (group)
+      GROUP_TAG_A, GROUP_TAG_B: begin
+        release_task(group_source[group][0]);
+        cycles(12);
+        release_task(group_source[group][1]);
+        release_task(group_source[group][2]);
+      end
+      GROUP_PAIR: begin
+        release_task(pair_holder[0]);
+        release_task(pair_holder[1]);
+        wait_parked(pair_holder[2]);
+        wait_parked(pair_holder[3]);
+        release_task(pair_holder[2]);
+        cycles(12);
+        release_task(pair_holder[3]);
+      end
+      default: begin
+        release_task(lock_holder[0]);
+        wait_parked(lock_holder[1]);
+        release_task(lock_holder[1]);
+      end
+    endcase
+    cycles(16);
+  endtask
+
+  // Every head of every bank takes a task with four outstanding waits. The
+  // wait released last moves through the four slots from fill to fill, as a
+  // tag wait in even fills and a counted wait in odd ones.
+  task automatic fill_heads(int fill);
+    int      order [4];
+    int      pair_event;
+    int      lock_event;
+    int      last_slot;
+    int      group;
+    tsu_task waiter [$];
+    tsu_task t;
+
+    case (fill % 4)
+      0: order = '{GROUP_PAIR, GROUP_TAG_A, GROUP_LOCK, GROUP_TAG_B};
+      1: order = '{GROUP_TAG_A, GROUP_PAIR, GROUP_TAG_B, GROUP_LOCK};
+      2: order = '{GROUP_LOCK, GROUP_TAG_A, GROUP_PAIR, GROUP_TAG_B};
+      default: order = '{GROUP_TAG_A, GROUP_LOCK, GROUP_TAG_B, GROUP_PAIR};
+    endcase
+    pair_event = 992 + (fill * 11 + 3) % 32;
+    lock_event = 960 + (fill * 13 + 6) % 32;
+
+    // Producers and the holders admitted at once, all kept by their clusters
+    for (int g = 0; g < 2; g++)
+      for (int p = 0; p < 3; p++) begin
+        t = new_task();
+        for (int k = 0; k < 4; k++) begin
+          group_event[g][4 * p + k] = ((fill * 24 + 12 * g + 4 * p + k) * 37 + 100) % 944;
+          provide(t, group_event[g][4 * p + k]);
+        end
+        t.parked       = 1;
+        t.latency      = 1;
+        t.provide_port = 3 * g + p;
+        group_source[g][p] = t;
+        push(t);
+      end
+    for (int i = 0; i < 4; i++) begin
+      pair_holder[i] = producer(pair_event);
+      pair_holder[i].parked       = 1;
+      pair_holder[i].latency      = 1;
+      pair_holder[i].provide_port = 6 + i % 2;
+    end
+    for (int i = 0; i < 2; i++) begin
+      lock_holder[i] = producer(lock_event);
+      lock_holder[i].parked       = 1;
+      lock_holder[i].latency      = 1;
+      lock_holder[i].provide_port = i;
+    end
+    push(pair_holder[0]);
+    push(pair_holder[1]);
+    push(lock_holder[0]);
+    foreach (group_source[g, p])
+      wait_parked(group_source[g][p]);
+    wait_parked(pair_holder[1]);
+    wait_parked(lock_holder[0]);
+    cycles(10);
+
+    // Holders at capacity wait for one and two releases. Each waiter then
+    // needs three releases of the pair event and two of the lock event.
+    push(pair_holder[2]);
+    push(pair_holder[3]);
+    push(lock_holder[1]);
+    for (int w = 0; w < HEADS - 3; w++) begin
+      last_slot = ((w + 3) / 8 + fill / 2) % 4;
+      t = new_task();
+      for (int k = 0; k < 4; k++) begin
+        group = order[(k - last_slot + 7) % 4];
+        case (group)
+          GROUP_TAG_A: require(t, group_event[0][(w + k) % 12]);
+          GROUP_TAG_B: require(t, group_event[1][(w + 5 * k) % 12]);
+          GROUP_PAIR:  require(t, pair_event);
+          default:     require(t, lock_event);
+        endcase
+      end
+      waiter.push_back(t);
+      push(t);
+    end
+    wait_declared(waiter[$]);
+    cycles(40);
+
+    // One group at a time, the last one only after a pause
+    for (int i = 0; i < 4; i++) begin
+      if (i == 3) begin
+        cycles(30);
+        foreach (waiter[j])
+          if (waiter[j].dispatched_at >= 0) begin
+            fail($sformatf("fill %0d: task %0d dispatched before its last wait was released",
+                           fill, waiter[j].id));
+            break;
+          end
+      end
+      release_group(order[i]);
+    end
+    drain();
+  endtask
+
+  task automatic run_heads();
+    range_value[0] = {8'd0, 4'd1, 10'd32, 10'd960};   // 960 to 991, capacity 1
+    range_value[1] = {8'd0, 4'd2, 10'd32, 10'd992};   // 992 to 1023, capacity 2
+    range_value[2] = 32'd0;
+    range_value[3] = 32'd0;
+    latency_min = 1;
+    latency_max = 4;
+    bring_up();
+    drain();
+    for (int fill = 0; fill < 8; fill++)
+      fill_heads(fill);
     finish_run();
   endtask
 
@@ -2359,6 +2747,7 @@ module kinsale_tsu_tb;
       "registers": run_registers();
       "appends":   run_appends();
       "testmode":  run_testmode();
+      "heads":     run_heads();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
