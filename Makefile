@@ -11,7 +11,7 @@ include views/views.mk
 include tb/bench.mk
 include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8

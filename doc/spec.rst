@@ -221,6 +221,13 @@ the same row.
 The provide arbiter withholds all grants while the write queue is nearly
 full, so the queue never overflows.
 
+The write queue has six entries. A provide merges into the newest entry when
+that entry holds its row, and otherwise takes a new entry, so one row can
+have several entries and a read merges them newest first. The queue is nearly
+full when its level after the next edge, with one entry drained and the
+provides in B0 added, reaches four. A read also sees the entry that the
+macro writes on the read edge, because the macro returns the old row then.
+
 After every core reset both macros are written with zeros, all 128 rows in 128
 cycles, and ``decl_ready`` and the ``provN_ready`` outputs stay low until the
 clearing ends.
@@ -251,6 +258,11 @@ head holds four. A task with more waits stays in the stage, comparing
 broadcasts, until enough are satisfied. This cannot deadlock, because every
 wait is on a provision of an earlier task, which is already queued.
 
+A read includes exactly the provides that left B0 before the read's data
+cycle, and each wait made from it compares with B0 in that data cycle. A
+release in B0 at the read is therefore counted once, by the compare, and
+never by both the read and the compare.
+
 5.3 Placement rule
 ------------------
 
@@ -276,7 +288,10 @@ after the bank that received the last such task, and the lowest empty queue
 of that bank is taken. A hinted placement does not move the round-robin
 pointer. The tail table keeps the eight latest appended tasks that have
 provisions, and replaces its entries in turn. An entry also dies when another
-task is appended to its queue, or when its queue becomes empty.
+task is appended to its queue, or when its queue becomes empty. Every append
+replaces its queue's tail entry, so a task that provides nothing leaves its
+queue with no tail entry. A task whose chained queue already holds eight
+tasks is placed by rule 3.
 
 5.4 Append word
 ---------------
@@ -361,7 +376,8 @@ hold.
 An arriving task goes straight into its queue's head if the head and body are
 empty, or if the head's task leaves in that cycle and the body is empty.
 Otherwise it joins the body. In the arrival cycle its waits are compared with
-the bank's broadcast input register before they are stored.
+the bank's broadcast input register before they are stored. A head that
+is being refilled counts as occupied.
 
 6.3 Append buffer and credits
 -----------------------------
@@ -370,7 +386,8 @@ The queue macros are single-port. A refill read takes priority over an append
 write, so body appends wait in an append buffer of four entries. The bank
 returns one credit pulse for every arriving task once it no longer needs a
 buffer entry: at landing for a head landing, and when its row is written for a
-body landing. The declaration stage starts with four credits for each bank. A
+body landing. Credits that free in the same cycle are counted, and
+leave at most one pulse per cycle. The declaration stage starts with four credits for each bank. A
 refill whose row is still in the append buffer is served from the buffer.
 
 6.4 Broadcast alignment
@@ -387,7 +404,8 @@ every later provide exactly once: never twice, and never none.
 
 Each head compares its waits with both broadcast ports in every cycle. A tag
 wait clears on its tag. A counted wait counts down once for each port that
-carries its event, and clears at zero. A head is ready when it is valid and no
+carries its event, and clears at zero. It stops at zero and clears
+even when two releases meet a count of one. A head is ready when it is valid and no
 wait is left. In one cycle the bank evaluates the ready heads, selects one
 round robin and loads the dispatch register, whenever the dispatch register is
 empty or is taken in that cycle. The selected head leaves, the next body entry
