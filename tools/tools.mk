@@ -105,27 +105,42 @@ endef
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQCHECK_BUDGET_S ?= 1200
+EQCHECK_BUDGET_S  ?= 300
+EQCHECK_THREADS   ?= 4
 
-# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK,MACRO_LIBS,CLOCK,CONSTANTS,REMOVED_PORTS)
+# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK,MACRO_LIBS,CLOCK,CONSTANTS,REMOVED_PORTS,OPEN_VALUES)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder of WORK with its inputs in WORK/in. Scan outputs are taken off
 # both the reference and a copy of the netlist, and the scan enable is held
-# by CONSTANTS ({scan_en: 0}).
+# by CONSTANTS ({scan_en: 0}). With OPEN_VALUES set to any, a value that the
+# RTL leaves open (an x, a read past the end) may be anything in the
+# netlist. The findings that name such places are listed before the proof.
+# WORK/result holds equal, different or undecided.
 define prove_equal
 	@rm -rf $(5) && mkdir -p $(5)/in
 	@echo "equivalence of $(3) with the RTL of $(1) in $(5)"
 	@$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(6),--lib $(lib)) \
 	  $(foreach port,$(9),--remove-port $(port)) --findings $(5)/in/ref.findings \
 	  -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	@if [ "$(10)" = any ]; then \
+	  echo "values that the RTL leaves open, where any value passes:"; \
+	  grep -E "^(x|z|undriven|full_case|parallel_case) |pass the end" $(5)/in/ref.findings \
+	    | sed 's/^/  /'; \
+	fi
 	@tclsh $(TOOLS_DIR)/remove_ports.tcl $(3) $(5)/in/netlist.v $(9)
 	@cp -r $(4) $(5)/in/stages
 	@sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCK@|$(7)|g' -e 's|@CONSTANTS@|$(8)|g' \
 	    -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS) $(6)))|' \
+	    -e 's|@GOLDEN_X@|$(if $(filter any,$(10)),dont_care,free)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
 	    -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' \
 	    $(TOOLS_DIR)/eqcheck_job.yaml > $(5)/job.yaml
-	@cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; exit $$status
+	@cd $$(realpath $(5)) && start=$$SECONDS; \
+	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; \
+	  case $$status in 0) echo equal ;; 1) echo different ;; *) echo undecided ;; esac > result; \
+	  grep -h "Verdict" eqcheck.log || tail -5 eqcheck.log; \
+	  echo "proof $$(cat result) in $$((SECONDS - start)) s (exit $$status)"; \
+	  exit $$status
 endef
 
 comma := ,
