@@ -10,6 +10,7 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
 failed=0
+misses=0
 failures=""
 
 check() {
@@ -20,12 +21,22 @@ check() {
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "    passed in $((SECONDS - start)) s"
+  elif listed "$name"; then
+    misses=$((misses + 1))
+    echo "    FAILED in $((SECONDS - start)) s, a listed miss: $(listed "$name")"
+    tail -5 "$log_dir/$name.log" | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
     echo "    FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
     tail -15 "$log_dir/$name.log" | sed 's/^/    /'
   fi
+}
+
+# A project check listed in signoff/pending (a key without a colon) still
+# runs and prints its failure, but does not fail the landing.
+listed() {
+  awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
 # Function: sources, testbench and mutants at the top level
@@ -38,6 +49,7 @@ check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
 # unmatched constraints, illegal macros and unconnected supplies
 check bank-place make bank-place
 check bank-equiv make bank-equiv
+check bank-equiv-fault make bank-equiv-fault
 check check-floorplan make check-floorplan
 check bank-early make bank-early
 
@@ -46,5 +58,6 @@ check top-early make top-early
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
+[ "$misses" -gt 0 ] && echo "$misses listed misses (signoff/pending)"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

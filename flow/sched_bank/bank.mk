@@ -225,8 +225,27 @@ bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 # Checks
 # ----------------------------------------------------------------------------
 
+# The refill read of the body indexes 24 read pointers with a 5-bit queue
+# number, so the RTL leaves the slot of queues 24 to 31 open. No grant
+# reaches them, but the proof starts from any state, so it has to let any
+# value pass there or it ends undecided.
 bank-equiv: $(BANK_DEF)
-	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_BUILD)/sched_bank_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out)
+	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_BUILD)/sched_bank_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,any)
+
+# The proof must fail on a copy of the placed netlist with one gate changed.
+BANK_SWAPPED := $(BANK_BUILD)/sched_bank_swapped.v
+
+.PHONY: bank-equiv-fault bank-equiv-swapped
+
+bank-equiv-fault: $(BANK_DEF)
+	@tclsh tests/cases/netlist_gate_swap.tcl $(BANK_BUILD)/sched_bank_placed.v $(BANK_SWAPPED) dequeue_valid
+	@$(MAKE) --no-print-directory bank-equiv-swapped 2>&1 | grep -v "^make\[" || true
+	@test "$$(cat $(BANK_BUILD)/equivalence_fault/result)" = different \
+	  || { echo "bank: the proof did not find the changed gate"; exit 1; }
+	@echo "bank: the proof failed on the changed netlist, as it must"
+
+bank-equiv-swapped:
+	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,any)
 
 bank-early: $(BANK_DEF)
 	signoff run signoff/sched_bank.toml --early $(BANK_DEF) --out build/signoff_early_bank -j 4
