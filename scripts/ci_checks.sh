@@ -53,7 +53,8 @@ check bank-equiv-fault make bank-equiv-fault
 check check-floorplan make check-floorplan
 check bank-early make bank-early
 
-# Top level: synthesis and early constraint check
+# Top level on the bank's views: synthesis, placement and early constraint check
+check bank-views make bank-views
 check top-early make top-early
 
 echo
