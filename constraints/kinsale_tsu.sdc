@@ -126,6 +126,16 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
+# The layout flow leaves scan_en free and times it against clk_core, but
+# it switches only in shift, at 100 MHz, and reaches the far banks over
+# 400 um of spine. Its setup gets the ten clk_core cycles of one shift
+# cycle there, so that the flow buffers it without chasing a budget that no
+# mode has. Hold keeps its own edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------

@@ -64,3 +64,45 @@ bank_07 takes the floorplan chosen in bank_06 (west halo 2 um, east column
 the resynthesized RTL, whose netlist came out the same, gave the same DEF
 and views bit for bit. Its sign-off run is summarized in
 ``bank_signoff.rst``.
+
+2 Top level
+===========
+
+The runs of the top level are listed below, the latest last. Each took the
+top from synthesis to GDS on the bank's routed views. Timing is at SS with
+5% derates and 30 ps of setup uncertainty, and hold is the worst hold slack
+at FF, with 8 ps. The figures come from the sign-off run where one was
+made, and otherwise from the flat timing of both levels
+(``make top-flat-timing``), in both modes. WNS and TNS are for setup (0
+when met, with the worst slack in brackets). Overflow counts the gcell
+edges over capacity at the end of global routing, and DRC the detailed
+router's markers. Area is that of cells, taps and macros, the eight banks
+included, and cells count the top's placed standard cells without taps and
+fill. A dash marks a figure that the run did not give.
+
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+Run        Date        Commit   Stage     WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+top_01     2026-12-21  02e7eb4  sign-off  -156.2        -178.3    -268.0     0         0      83,991     36,416
+top_02     2026-12-21  02e7eb4  flat      0 (+25.5)     0         -53.5      0         0      --         --
+top_03     2026-12-21  02e7eb4  flat      0 (+33.2)     0         -14.7      0         0      --         --
+top_04     2026-12-21  02e7eb4  sign-off  0 (+21.9)     0         +11.6      0         0      84,049     38,366
+top_05     2026-12-21  d4e223a  sign-off  TOP05WNS      0         TOP05HOLD  0         0      83,998     37,817
+=========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+
+The records below explain the runs that decided something.
+
+======================  ================================================================
+Record                  Decision
+======================  ================================================================
+``top_01.rst``          first GDS on the bank's views, and what its sign-off found
+``top_02.rst``          both clock roots balanced in shift, and a shift hold repair
+``top_signoff.rst``     sign-off of top_05 and the project's own target checks
+======================  ================================================================
+
+top_01 was built on the bank views written at 07:45 and top_02 to top_04
+on those written at 08:25. top_05 takes the RTL whose test-mode reset
+selects are kit cells, and the bank's rebuild of 09:34, whose views are the
+same bit for bit. Hold in top_01 to top_03 is that of the shift mode,
+whose two clock roots were not yet balanced. The setup of top_04 and
+top_05 is that of the functional mode. The shift mode has over 800 ps.

@@ -26,12 +26,31 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # The banks come from their own layout. BANK_VIEWS may point elsewhere while
 # the bank's views are rebuilt.
 BANK_VIEWS ?= build/sched_bank/views
+BANK_GDS   ?= build/sched_bank/sched_bank_final.gds
 export ADDITIONAL_LEFS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank.lef \
                          $(PROJECT_ROOT)/views/sram_1r1w_128x64.lef \
                          $(PROJECT_ROOT)/views/cluster_pll.lef
 export ADDITIONAL_LIBS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ss.lib \
                          $(PROJECT_ROOT)/views/sram_1r1w_128x64_ss.lib \
                          $(PROJECT_ROOT)/views/cluster_pll_ss.lib
+FAST_MACRO_LIBS        = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ff.lib \
+                         $(PROJECT_ROOT)/views/sram_1r1w_128x64_ff.lib \
+                         $(PROJECT_ROOT)/views/cluster_pll_ff.lib
+
+# Every stage after placement times setup and hold at SS and FF together,
+# each corner with its own views of the macros.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# The bank's GDS goes into the top's; the event file macros and the PLL
+# are black boxes, as are the queue macros inside the bank.
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/$(BANK_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*|sram_1r1w_128x64|cluster_pll
+
+# The clock tree and routing hooks read the constraints again under this
+# name, since the flow drops SDC_FILE after placement.
+export TOP_SDC = $(SDC_FILE)
 
 # The platform sets its own list after this file, so the top's takes
 # precedence by override. Flops without a scan twin and latches are barred;
@@ -47,18 +66,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
 # it. Edges lie on a grid of 1.728 um in x (whole sites and M5 and M7
 # tracks) and 2.16 um in y (8 rows, 45 M4 tracks), so that the banks and
 # their mirrored copies keep their pins on the top's tracks. Sizes in um:
-#   bank, from its floorplan                         105.408 x 108.0
+#   bank, from its abstract (24 queues)              96.768 x 99.36
 #   pin margin, die to core                          1.728 (sides), 2.16
 #   side strip for the link port buffers             6.912 (4 x 1.728)
 #   spine: PLL 30, halo 2 x 6, two bus channels      70.848 (41 x 1.728)
 #   channel between pairs, plain (at most 10)        8.64 (4 x 2.16)
-#   width   2 x (1.728 + 6.912 + 105.408) + 70.848   298.944
-#   core    4 x 108.0 + 3 x 8.64                     457.92
-#   height  457.92 + 2 x 2.16                        462.24
-# The bus channels beside the halo come to 14.3 um each, 223 M7 tracks, so
+#   width   2 x (1.728 + 6.912 + 96.768) + 70.848    281.664
+#   core    4 x 99.36 + 3 x 8.64                     423.36
+#   height  423.36 + 2 x 2.16                        427.68
+# The bus channels beside the halo come to 14.4 um each, 225 M7 tracks, so
 # the roughly 314 wires that pass the PLL row take 70% of the two.
-export DIE_AREA  = 0 0 298.944 462.24
-export CORE_AREA = 1.728 2.16 297.216 460.08
+export DIE_AREA  = 0 0 281.664 427.68
+export CORE_AREA = 1.728 2.16 279.936 425.52
 
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
@@ -97,10 +116,33 @@ export FASTROUTE_TCL         = $(TOP_FLOW)/fastroute.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.55
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/../common/place_checks.tcl
+# The scan chains are stitched by location after the first global
+# placement, so that the second places them.
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clk_core trunk, from the root mux to the banks' clock pins and four
+# leaf roots, is built by the hook, which then has the builder make the
+# leaf trees and the clk_ref and clk_test nets. The flow's own call keeps
+# that tree. Balance, the event file clock pins, the forwarded clock and
+# timing repair follow in the second hook, once port delays count from the
+# built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_tree.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr root_only
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+
+# Hold is repaired with 10 ps in hand at both corners, because flat timing
+# reads hold inside a bank 4 to 6 ps worse than its view does.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -20,16 +20,23 @@ TOP_SOURCES := rtl/kinsale_pkg.sv \
                             $(sort $(wildcard rtl/*.sv)))
 
 BANK_VIEWS ?= build/sched_bank/views
-export BANK_VIEWS
+BANK_GDS   ?= build/sched_bank/sched_bank_final.gds
+export BANK_VIEWS BANK_GDS
 
 TOP_MACRO_LIBS := $(BANK_VIEWS)/sched_bank_ss.lib views/sram_1r1w_128x64_ss.lib \
                   views/cluster_pll_ss.lib
 TOP_MACRO_LEFS := $(BANK_VIEWS)/sched_bank.lef views/sram_1r1w_128x64.lef \
                   views/cluster_pll.lef
+# The bank's views and GDS are the bank layout's products, so they are no
+# prerequisites here: a top build never starts a bank build, and the bank
+# is built first wherever both are.
+TOP_OWN_VIEWS := $(filter-out $(BANK_VIEWS)/%,$(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS))
+
 TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/kinsale_tsu/,floorplan_pre.tcl floorplan_post.tcl macro_place.tcl pins.tcl \
     tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl)
-TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/common/place_checks.tcl
+TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/kinsale_tsu/place_scan.tcl \
+                       flow/kinsale_tsu/place_checks.tcl flow/common/place_checks.tcl flow/common/scan.tcl
 
 TOP_NETLIST := $(TOP_BUILD)/synth/kinsale_tsu.v
 TOP_PLACED  := $(TOP_RESULTS)/3_place.odb
@@ -47,7 +54,7 @@ $(TOP_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOOLS_DIR)/synth.tcl
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_OWN_VIEWS) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,kinsale_tsu,$(TOP_SOURCES),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BUILD)/synth)
 	@test "$$($(call synth_sdc_warnings,$(TOP_BUILD)/synth))" = 0 \
 	  || { echo "top: constraints that synthesis could not apply"; rm -f $@; exit 1; }
@@ -58,7 +65,7 @@ $(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOOLS_DIR)/synth.t
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_MACRO_LEFS) $(TOP_FLOORPLAN_HOOKS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_OWN_VIEWS) $(TOP_FLOORPLAN_HOOKS)
 	@mkdir -p $(TOP_RESULTS)
 	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -91,8 +98,167 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 	  > $(TOP_BUILD)/image.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+TOP_CTS_HOOKS := $(TOP_CONFIG) $(TOP_SDC) flow/kinsale_tsu/cts_tree.tcl flow/kinsale_tsu/cts_post.tcl
+TOP_CTS       := $(TOP_RESULTS)/4_cts.odb
+
+.PHONY: top-cts
+
+top-cts: $(TOP_CTS)
+
+$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_HOOKS)
+	$(call layout,$(TOP_CONFIG),8,do-cts,$(TOP_BUILD)/cts.log)
+	@grep -E "FLW-09[67]|worst slack|^tns" $(TOP_BUILD)/cts.log | tail -16
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+TOP_ROUTE_HOOKS := $(TOP_CONFIG) flow/kinsale_tsu/fastroute.tcl
+TOP_ROUTED      := $(TOP_RESULTS)/5_3_fillcell.odb
+
+.PHONY: top-route
+
+top-route: $(TOP_ROUTED)
+
+$(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS)
+	$(call layout,$(TOP_CONFIG),8,do-route,$(TOP_BUILD)/route.log)
+	@grep -E "GRT-9010|Total wire length|violations|worst slack|^tns" $(TOP_BUILD)/route.log | tail -8
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Shift hold first, in the shift constraints, then the functional repair.
+TOP_ECO_SHIFT := $(TOP_RESULTS)/5_4_shift.odb
+TOP_ECO       := $(TOP_RESULTS)/5_5_eco.odb
+
+.PHONY: top-eco
+
+top-eco: $(TOP_ECO)
+
+$(TOP_ECO_SHIFT): $(TOP_ROUTED) $(TOP_SDC) flow/kinsale_tsu/eco.tcl
+	$(call layout,$(TOP_CONFIG),8,ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_shift.odb \
+	  RUN_SCRIPT=$(abspath flow/kinsale_tsu/eco.tcl) RUN_LOG_NAME_STEM=5_4_shift run,$(TOP_BUILD)/eco_shift.log)
+	@grep -E "FLW-098" $(TOP_BUILD)/eco_shift.log
+
+$(TOP_ECO): $(TOP_ECO_SHIFT)
+	$(call layout,$(TOP_CONFIG),8,ECO_MODE=func ECO_INPUT=5_4_shift.odb ECO_OUTPUT=5_5_eco.odb \
+	  RUN_SCRIPT=$(abspath flow/kinsale_tsu/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco run,$(TOP_BUILD)/eco.log)
+	@grep -E "FLW-098" $(TOP_BUILD)/eco.log
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+# The repaired database takes the place of the routed one for the flow's
+# last steps. The stream puts port shapes on the pin datatype alone, so
+# they are copied to drawn metal where the routing does not cover them.
+TOP_FINAL     := $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DEF := $(TOP_BUILD)/kinsale_tsu_final.def
+TOP_FINAL_GDS := $(TOP_BUILD)/kinsale_tsu_final.gds
+PYTHON_EXE    ?= python3
+
+.PHONY: top-gds
+
+top-gds: $(TOP_FINAL_GDS)
+
+$(TOP_FINAL): $(TOP_ECO) flow/kinsale_tsu/layer_rc.tcl
+	@cp $(TOP_ECO) $(TOP_RESULTS)/5_route.odb
+	$(call layout,$(TOP_CONFIG),8,do-finish,$(TOP_BUILD)/finish.log)
+
+$(TOP_FINAL_GDS): $(TOP_FINAL) flow/common/gds_pins.py
+	$(call layout,$(TOP_CONFIG),8,do-gds,$(TOP_BUILD)/gds.log)
+	@cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	@cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/kinsale_tsu_final.v
+	@cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/kinsale_tsu_final.spef
+	@$(PYTHON_EXE) flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $@
+
+# The picture of the final layout for the run records, under 200 kB.
+runs/top_layout.png: $(TOP_FINAL_GDS) flow/kinsale_tsu/image.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL_DEF) IMAGE=$@ RESOLUTION=0.75 \
+	  LEFS="$(TOP_MACRO_LEFS)" openroad -no_splash -exit flow/kinsale_tsu/image.tcl \
+	  > $(TOP_BUILD)/final_image.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+BANK_SIGNOFF ?= build/signoff_bank/report.json
+TOP_SIGNOFF  := build/signoff_top
+
+# The whole run takes about an hour on 8 jobs. Its levels check needs the
+# bank's own whole run on the same GDS (BANK_SIGNOFF).
+.PHONY: top-signoff
+
+top-signoff: $(TOP_FINAL_GDS)
+	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) \
+	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Flat timing and the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+# Both levels' final netlists with their extraction, the bank's read once
+# for each instance. Setup is judged at SS and hold at FF, in both modes.
+TOP_CHECKS   := $(TOP_BUILD)/checks
+BANK_ODB     ?= build/sched_bank/results/asap7/sched_bank/base/6_final.odb
+
+flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
+  TOP_SPEF=$(TOP_BUILD)/kinsale_tsu_final.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
+  BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
+  $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
+layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash scripts/layout_targets.tcl
+
+# $(call must_fail,LOG,COMMAND): the command must fail on its bad input.
+must_fail = if $(2) > $(1) 2>&1; then echo "passed on a bad input: $(1)"; exit 1; fi; \
+  grep -hE "^(FLAT|CLOCK|TARGET)" $(1) | grep FAIL | head -1 | sed 's/^/  bad input: /'
+
+.PHONY: top-flat-timing check-targets check-targets-faults
+
+top-flat-timing: $(TOP_FINAL_GDS)
+	@mkdir -p $(TOP_CHECKS)
+	@failed=0; for run in "func ss" "func ff" "shift ss" "shift ff"; do set -- $$run; \
+	  $(call flat_run,$$1,$$2,scripts/flat_timing.tcl,) > $(TOP_CHECKS)/flat_$$1_$$2.log 2>&1 \
+	    || failed=1; grep -h "^FLAT" $(TOP_CHECKS)/flat_$$1_$$2.log || failed=1; \
+	done; exit $$failed
+
+# Each check is first seen to fail on its bad input in tests/cases.
+check-targets-faults: $(TOP_FINAL_GDS)
+	@mkdir -p $(TOP_CHECKS)
+	@echo "bad inputs, each of which must fail its check:"
+	@$(call must_fail,$(TOP_CHECKS)/fault_flat.log,$(call flat_run,shift,ss,scripts/flat_timing.tcl,tests/cases/flat_timing_slow_net.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_clock.log,$(call flat_run,func,ss,scripts/clock_insertion.tcl,tests/cases/clock_late_bank.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_utilization.log,$(call layout_target,$(BANK_ODB),bank_utilization,tests/cases/bank_overfull.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_channels.log,$(call layout_target,$(TOP_FINAL),channels,tests/cases/channel_wide.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_halo.log,$(call layout_target,$(TOP_FINAL),pll_halo,tests/cases/pll_halo_intrusion.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
+	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml \
+	  tests/cases/ir_drop_high.json signoff/sched_bank.toml $(BANK_SIGNOFF))
+
+check-targets: check-targets-faults
+	@echo "targets of the final layouts:"
+	@failed=0; \
+	$(MAKE) --no-print-directory top-flat-timing || failed=1; \
+	$(call flat_run,func,ss,scripts/clock_insertion.tcl,) > $(TOP_CHECKS)/clock.log 2>&1 || failed=1; \
+	grep -h "^CLOCK" $(TOP_CHECKS)/clock.log || failed=1; \
+	$(call layout_target,$(BANK_ODB),bank_utilization,) > $(TOP_CHECKS)/utilization.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),channels,) > $(TOP_CHECKS)/channels.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),pll_halo,) > $(TOP_CHECKS)/halo.log 2>&1 || failed=1; \
+	grep -h "^TARGET" $(TOP_CHECKS)/utilization.log $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/halo.log \
+	  || failed=1; \
+	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
+	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
+	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml $(TOP_SIGNOFF)/report.json \
+	  signoff/sched_bank.toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
+	grep -h "^TARGET\|did not run" $(TOP_CHECKS)/ir.log || failed=1; \
+	if [ $$failed = 0 ]; then echo "TARGETS PASS"; else echo "TARGETS FAIL"; exit 1; fi
 
 top-early: $(TOP_DEF)
 	signoff run signoff/kinsale_tsu.toml --early $(TOP_DEF) --out build/signoff_early_top \
