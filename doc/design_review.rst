@@ -184,3 +184,44 @@ of the architecture is reviewed in the same way.
      - serious
      - A holder takes the lowest free slot (4.3).
      - counted, workload
+
+The protocol model check (*Kinsale-TSU protocol model check*, section 5)
+found nine counterexamples, each against a reading of the specification that
+the specification now rules out. The table below names the testbench run
+whose directed case meets the same collision. The runs meet each collision
+with their own timing and do not replay the models' traces edge for edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - Case
+     - Collision
+     - Testbench run
+   * - C1
+     - A consumer arrives at its bank in the cycle its producer, the head, is
+       selected.
+     - chains
+   * - C2
+     - A reference reads the event file on the edge that writes its
+       provide's row into the macro.
+     - eventfile
+   * - C3, C4
+     - A holder reads the event file while a release of its event is in the
+       broadcast register.
+     - counted
+   * - C5
+     - One producer and two consumers are declared back to back.
+     - chains
+   * - C6
+     - A task is appended while the head of its queue is being refilled.
+     - chains, appends
+   * - C7
+     - A head landing and a body row write free two credits in one cycle.
+     - appends
+   * - C8
+     - Provides alternate between two rows, two in each cycle.
+     - eventfile
+   * - C9
+     - Two releases in one cycle meet a counted wait of one.
+     - heads, counted
