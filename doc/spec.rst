@@ -813,6 +813,12 @@ Block outline                                 264.4 x 412.8 um
 The spine's width is set by the PLL row rather than by its cells, so the top
 logic and the two event file macros fill only a small share of the spine.
 
+The layout replaced these estimates. With 24 queues the bank synthesizes to
+18,732 cells and 4,571 flops, and its core of 93.312 x 95.04 um holds them at
+52.2% at the floorplan (die 96.768 x 99.36 um, run bank_07). The block
+outline that follows from it, with 8.64 um channels and a 70.848 um spine, is
+281.664 x 427.68 um (run top_04).
+
 9.4 Routing layers
 ------------------
 
