@@ -17,7 +17,7 @@
     "inc": [],
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=chains", "+test=counted", "+test=eventfile", "+test=resets", "+test=registers",
-                 "+test=appends", "+test=testmode"]
+                 "+test=appends", "+test=testmode", "+test=heads"]
   },
   "spec": "doc/spec.rst",
   "model": "model/kinsale_model_pkg.sv",

@@ -59,7 +59,8 @@
       "+test=resets +period_ns=10",
       "+test=registers +period_ns=10",
       "+test=appends +period_ns=10",
-      "+test=testmode +period_ns=10"
+      "+test=testmode +period_ns=10",
+      "+test=heads +period_ns=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -224,4 +224,4 @@ with their own timing and do not replay the models' traces edge for edge.
      - eventfile
    * - C9
      - Two releases in one cycle meet a counted wait of one.
-     - counted
+     - heads, counted

@@ -9,7 +9,7 @@ BENCH_SEED     := 1
 
 # A run is a test name, and a seed after a dash
 BENCH_RUNS     := workload latency random-1 random-2 chains counted \
-                  eventfile resets registers appends testmode
+                  eventfile resets registers appends testmode heads
 
 BENCH_FILES    := views/cluster_pll_ctrl.sv \
                   views/cluster_pll.v \

@@ -25,6 +25,7 @@ module kinsale_tsu_tb;
   localparam bit [31:0] ID_VALUE        = 32'h4B54_5355;
 
   localparam int CORES       = 16;
+  localparam int QUEUES      = 24;    // queues of each bank
   localparam int PORT_CLEAR  = 5;     // clk_core edges from a fall of LOCK or ENABLE to closed ports
   localparam int WAIT_LIMIT  = 20000; // clk_core cycles any single wait may take
 
@@ -1250,6 +1251,42 @@ module kinsale_tsu_tb;
         fail($sformatf("a provide port waited %0d cycles with every port busy", widest));
     end
 
+    // Two busy ports are both granted in every cycle. Their provides go to
+    // one event file row, so the write queue merges each pair into one row.
+    for (int a = 0; a < 8; a++)
+      for (int b = a + 1; b < 8; b++) begin
+        tsu_task pair [4];
+        longint  first;
+        longint  last;
+        for (int i = 0; i < 4; i++) begin
+          pair[i] = new_task();
+          for (int k = 0; k < 4; k++)
+            provide(pair[i], 200 + 4 * (i % 2) + k);
+          pair[i].parked       = 1;
+          pair[i].latency      = 1;
+          pair[i].provide_port = i < 2 ? a : b;
+          push(pair[i]);
+        end
+        foreach (pair[i])
+          wait_parked(pair[i]);
+        foreach (pair[i])
+          release_task(pair[i]);
+        foreach (pair[i])
+          wait_provided(pair[i]);
+        first = pair[0].provided_at[0];
+        last  = first;
+        foreach (pair[i])
+          for (int k = 0; k < 4; k++) begin
+            if (pair[i].provided_at[k] < first)
+              first = pair[i].provided_at[k];
+            if (pair[i].provided_at[k] > last)
+              last = pair[i].provided_at[k];
+          end
+        if (last - first + 1 > 10)
+          fail($sformatf("ports %0d and %0d took %0d cycles for eight provides each", a, b, last - first + 1));
+      end
+    drain();
+
     // Counted wait: a holder at capacity 1 released by the first
     h = producer(1000, 3);
     h.parked = 1;
@@ -1443,7 +1480,7 @@ module kinsale_tsu_tb;
     keeper.parked = 1;
     push(keeper);
     wait_parked(keeper);
-    for (int queue = 0; queue < 24; queue++) begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
       if (queue > 0) begin
         for (int bank = 0; bank < 8; bank++) begin
           filler = new_task();
@@ -1922,6 +1959,35 @@ module kinsale_tsu_tb;
     end
     drain();
 
+    // References to one event one to four references apart, so that each
+    // reads the event file before the writes of the ones ahead have landed.
+    // Three provisions and a requirement, of a plain and of a counted event.
+    for (int distance = 1; distance <= 4; distance++)
+      for (int counted = 0; counted < 2; counted++) begin
+        tsu_task step [4];
+        int      e;
+        e = counted ? 644 + distance % 4 : 260 + distance;
+        for (int i = 0; i < 4; i++) begin
+          if (i < 3)
+            step[i] = producer(e);
+          else begin
+            step[i] = new_task();
+            require(step[i], e);
+          end
+          step[i].parked = i < 2;
+          if (i > 0)
+            for (int f = 1; f < distance; f++)
+              push(producer(270 + 4 * i + f));
+          push(step[i]);
+        end
+        wait_declared(step[3]);
+        cycles(40);
+        release_task(step[0]);
+        cycles(10);
+        release_task(step[1]);
+        drain();
+      end
+
     // Two provides to one row in one cycle
     for (int round = 0; round < 8; round++) begin
       p = producer(200 + 8 * round, round);
@@ -2075,7 +2141,19 @@ module kinsale_tsu_tb;
   // Run: registers
   // ==========================================================================
 
+  // Edges of clk_core_out in sixteen clk_ref periods
+  task automatic check_ratio(int divider);
+    longint start;
+    ref_cycles(1);
+    start = cycle;
+    ref_cycles(16);
+    if (cycle - start < 16 * divider - 1 || cycle - start > 16 * divider + 1)
+      fail($sformatf("divider %0d: clk_core_out gave %0d edges in 16 clk_ref periods",
+                     divider, cycle - start));
+  endtask
+
   task automatic run_registers();
+    int        lockable [3] = '{6, 12, 10};
     bit [31:0] data;
     bit [31:0] previous;
     bit [31:0] status;
@@ -2145,8 +2223,12 @@ module kinsale_tsu_tb;
       reg_expect(ADDR_RANGE + 16'(4 * r), 32'h00FF_FFFF, 32'h00A5_5A5A ^ (32'(r) << 20), "RANGE written");
     end
 
-    // A divider that cannot lock, STATUS polls, then 10 again without rst_n
+    // clk_core is the divider times clk_ref
     wait_status(32'h1, 32'h1, 40, "LOCK");
+    check_ratio(10);
+
+    // Dividers that cannot lock: 5, and 10 with one of the high bits added.
+    // STATUS polls, then 6, 12 and 10 again without rst_n.
     reg_write_word(ADDR_PLL_DIV, 32'd5);
     reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd5, "PLL_DIV written");
     for (int i = 0; i < 10; i++) begin
@@ -2155,9 +2237,17 @@ module kinsale_tsu_tb;
     end
     reg_write_word(ADDR_CONTROL, 32'd1);
     reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE written without lock");
-    reg_write_word(ADDR_PLL_DIV, 32'd10);
-    reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd10, "PLL_DIV written back");
-    wait_status(32'h1, 32'h1, 40, "LOCK after the divider returned to 10");
+    for (int bit_number = 4; bit_number < 8; bit_number++) begin
+      reg_write_word(ADDR_PLL_DIV, 32'd10 | (32'd1 << bit_number));
+      ref_cycles(36);
+      reg_expect(ADDR_STATUS, 32'h3, 32'h0, $sformatf("LOCK with divider %0d", 10 | (1 << bit_number)));
+    end
+    foreach (lockable[i]) begin
+      reg_write_word(ADDR_PLL_DIV, 32'(lockable[i]));
+      reg_expect(ADDR_PLL_DIV, 32'hFF, 32'(lockable[i]), "PLL_DIV written back");
+      wait_status(32'h1, 32'h1, 40, $sformatf("LOCK with divider %0d", lockable[i]));
+      check_ratio(lockable[i]);
+    end
 
     // Bring the core up with the ranges in use
     program_ranges();
@@ -2403,21 +2493,132 @@ module kinsale_tsu_tb;
         fail($sformatf("a ready task waited %0d cycles in its bank", longest));
     end
 
-    // Refills hold the queue macros of one bank while body appends wait in
-    // its append buffer and heads land beside them, so that entries drain,
-    // refills are served from the buffer and heads land in the same cycles.
-    // A credit lost on the way would leave the bank with fewer appends in
-    // flight, and the hinted tasks at the end need all of them.
-    for (int round = 0; round < 24; round++) begin
-      tsu_task lead [8];
-      tsu_task middle [8];
-      tsu_task follow [$];
-      int      offset;
-      bank   = round % 8;
-      offset = 3 * (round / 8) - 3;
+    // A body entry is still in the append buffer when its head leaves, so
+    // its refill is served from the buffer. Refills of seven queues ahead hold
+    // the queue macros meanwhile, and zero to three other body appends land
+    // first, so that the entry sits in each place of the buffer. It carries
+    // three tag waits, on events whose bits take both values over the rounds.
+    // Once it is served, another entry drains in the same cycle.
+    calibrate_links();
+    for (int round = 0; round < 32; round++) begin
+      tsu_task lead    [8];
+      tsu_task middle  [8];
+      tsu_task leading [$];
+      tsu_task last;
+      tsu_task late;
+      longint  release_at;
+      longint  push_at;
+      int      ahead;
+      bank  = round % 8;
+      ahead = round / 8;
       cluster_hold[bank] = 1;
-      cycles(2);
+      push(producer(870, bank));
+      settle_declarations();
+
+      // The first head has no event and no body, and takes the queue that
+      // the word in the dispatch register left, so it leaves after the
+      // others. The tail table holds the seven others and the last one.
+      lead[0] = new_task();
+      hint(lead[0], bank);
+      push(lead[0]);
+      for (int i = 1; i < 8; i++) begin
+        lead[i] = producer(872 + i, bank);
+        lead[i].latency = 1;
+        push(lead[i]);
+      end
+      for (int i = 1; i < 8; i++) begin
+        middle[i] = new_task();
+        require(middle[i], 872 + i);
+        provide(middle[i], 884 + i);
+        middle[i].expect_bank = bank;
+        middle[i].latency     = 1;
+        push(middle[i]);
+      end
+      last = new_task();
+      late = new_task();
+      for (int k = 0; k < 3; k++) begin
+        e = ((3 * bank + k) * 97 + 5) % 256 + 600;
+        if (ahead % 2 == 1)
+          e ^= 10'h3FF;
+        provide(last, e);
+        require(late, e);
+      end
+      hint(last, bank);
+      last.latency     = 1;
+      late.expect_bank = bank;
+      push(last);
+      leading.delete();
+      for (int i = 1; i <= ahead; i++) begin
+        t = new_task();
+        require(t, 884 + i);
+        t.expect_bank = bank;
+        leading.push_back(t);
+      end
+      settle_declarations();
+
+      // The heads leave one a cycle from release_lag edges after the
+      // release, the one ahead of the buffered entry eighth. The other
+      // appends land from the cycle after the first has left, then the entry.
+      release_at = cycle + 4;
+      if (landing_lag + push_lag - release_lag - 1 > 0)
+        release_at += landing_lag + push_lag - release_lag - 1;
+      push_at = release_at + release_lag + 1 - landing_lag - push_lag;
+      while ((cycle <= release_at || cycle <= push_at) && !run_over) begin
+        if (cycle == release_at)
+          cluster_hold[bank] = 0;
+        if (cycle == push_at) begin
+          foreach (leading[i])
+            push(leading[i]);
+          push(late);
+        end
+        @(negedge clk);
+      end
+      drain();
+    end
+
+    // Tails in all eight entries of the tail table, each followed by a task
+    // that requires one of its four provisions, in every slot and in eight
+    // generations. Every bank holds a word in its dispatch register, so
+    // the tails stay in their queues until the end.
+    for (int b = 0; b < 8; b++)
+      cluster_hold[b] = 1;
+    for (int b = 0; b < 8; b++)
+      push(producer(878, b));
+    settle_declarations();
+    for (int round = 0; round < 8; round++) begin
+      for (int j = 0; j < 8; j++) begin
+        t = new_task();
+        for (int k = 0; k < 4; k++)
+          provide(t, 880 + 4 * j + k);
+        hint(t, j);
+        push(t);
+      end
+      for (int j = 0; j < 8; j++) begin
+        t = new_task();
+        require(t, 880 + 4 * j + (j + round) % 4);
+        t.expect_bank = j;
+        push(t);
+      end
+    end
+    settle_declarations();
+    for (int b = 0; b < 8; b++)
+      cluster_hold[b] = 0;
+    drain();
+
+    // Refills hold the queue macros of one bank for eight cycles while body
+    // appends arrive one a cycle, so the append buffer fills and the fifth
+    // append must wait for a credit. Heads land after them. The hinted
+    // tasks at the end need every credit of every bank.
+    for (int round = 0; round < 16; round++) begin
+      tsu_task lead   [8];
+      tsu_task middle [8];
+      tsu_task follow [8];
+      longint  release_at;
+      longint  push_at;
+      bank = round % 8;
+      cluster_hold[bank] = 1;
       push(producer(830, bank));
+      settle_declarations();
       for (int i = 0; i < 8; i++) begin
         lead[i] = producer(832 + i, bank);
         lead[i].latency = 30;
@@ -2430,26 +2631,28 @@ module kinsale_tsu_tb;
         middle[i].expect_bank = bank;
         middle[i].latency     = 1;
         push(middle[i]);
+        follow[i] = new_task();
+        require(follow[i], 840 + i);
+        follow[i].expect_bank = bank;
+        follow[i].latency     = 1;
       end
-      drain_declarations();
-      follow.delete();
-      for (int i = 0; i < 8; i++) begin
-        t = new_task();
-        require(t, 840 + i);
-        t.latency = 1;
-        follow.push_back(t);
-        follow.push_back(producer(848 + i, bank));
-      end
-      if (offset < 0) begin
-        foreach (follow[i])
-          push(follow[i]);
-        cycles(-offset);
-      end
-      cluster_hold[bank] = 0;
-      if (offset >= 0) begin
-        cycles(offset);
-        foreach (follow[i])
-          push(follow[i]);
+      settle_declarations();
+
+      // The first append lands one cycle after the first head has left
+      release_at = cycle + 4;
+      if (landing_lag + push_lag - release_lag - 1 > 0)
+        release_at += landing_lag + push_lag - release_lag - 1;
+      push_at = release_at + release_lag + 1 - landing_lag - push_lag;
+      while ((cycle <= release_at || cycle <= push_at) && !run_over) begin
+        if (cycle == release_at)
+          cluster_hold[bank] = 0;
+        if (cycle == push_at) begin
+          foreach (follow[i])
+            push(follow[i]);
+          for (int i = 0; i < 8; i++)
+            push(producer(848 + i, bank));
+        end
+        @(negedge clk);
       end
       drain();
     end
@@ -2482,14 +2685,13 @@ module kinsale_tsu_tb;
   localparam int GROUP_PAIR  = 2;
   localparam int GROUP_LOCK  = 3;
 
-  localparam int HEADS       = 192;
-
   tsu_task   group_source [2][3];
   int        group_event  [2][12];
   tsu_task   pair_holder  [4];
   tsu_task   lock_holder  [2];
 
-  // Tag groups come from three producers: one released alone, two together
+  // A tag group comes from three producers, one released alone and two
+  // together. The first two holders of the pair event release in one cycle.
   task automatic release_group(int group);
     case (group)
       GROUP_TAG_A, GROUP_TAG_B: begin
@@ -2577,7 +2779,7 @@ module kinsale_tsu_tb;
     push(pair_holder[2]);
     push(pair_holder[3]);
     push(lock_holder[1]);
-    for (int w = 0; w < HEADS - 3; w++) begin
+    for (int w = 0; w < 8 * QUEUES - 3; w++) begin
       last_slot = ((w + 3) / 8 + fill / 2) % 4;
       t = new_task();
       for (int k = 0; k < 4; k++) begin
@@ -2609,6 +2811,20 @@ module kinsale_tsu_tb;
       release_group(order[i]);
     end
     drain();
+
+    // All of them waited at once, so every bank must have held one in each head
+    begin
+      int held [8] = '{default: 0};
+      waiter.push_back(pair_holder[2]);
+      waiter.push_back(pair_holder[3]);
+      waiter.push_back(lock_holder[1]);
+      foreach (waiter[j])
+        held[waiter[j].bank]++;
+      for (int bank = 0; bank < 8; bank++)
+        if (held[bank] != QUEUES)
+          fail($sformatf("fill %0d: bank %0d held %0d waiting tasks, not one in each of its %0d heads",
+                         fill, bank, held[bank], QUEUES));
+    end
   endtask
 
   task automatic run_heads();
@@ -2631,6 +2847,7 @@ module kinsale_tsu_tb;
 
   task automatic run_testmode();
     tsu_task first;
+    longint  shift_start;
     for (int e = 0; e < 40; e++)
       plain_pool.push_back(5 + 13 * e);
     range_value[0] = {8'd0, 4'd1, 10'd2, 10'd1010};
@@ -2656,8 +2873,16 @@ module kinsale_tsu_tb;
       test_mode     = 1'b1;
       scan_en       = 1'b1;
       test_clock_on = 1;
-      repeat (300) begin
+      for (int shift = 0; shift < 300; shift++) begin
         @(negedge clk_test);
+
+        // The forwarded clock follows the test clock, one edge for each
+        if (shift == 50)
+          shift_start = cycle;
+        if (shift == 250 && cycle - shift_start != 200)
+          fail($sformatf("clk_core_out gave %0d edges in 200 clk_test periods of test mode",
+                         cycle - shift_start));
+
         scan_in    = 8'(random_word());
         decl_data  = {random_word(), random_word(), random_word(), random_word(), random_word()};
         decl_valid = 1'(random_word());
