@@ -87,7 +87,8 @@ top_01     2026-12-21  02e7eb4  sign-off  -156.2        -178.3    -268.0     0  
 top_02     2026-12-21  02e7eb4  flat      0 (+25.5)     0         -53.5      0         0      --         --
 top_03     2026-12-21  02e7eb4  flat      0 (+33.2)     0         -14.7      0         0      --         --
 top_04     2026-12-21  02e7eb4  sign-off  0 (+21.9)     0         +11.6      0         0      84,049     38,366
-top_05     2026-12-21  d4e223a  sign-off  TOP05WNS      0         TOP05HOLD  0         0      83,998     37,817
+top_05     2026-12-21  d4e223a  sign-off  0 (+26.3)     0         +11.7      0         0      83,998     37,817
+top_06     2026-12-21  897ded9  sign-off  0 (+22.5)     0         +12.1      0         0      84,028     37,897
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -97,12 +98,19 @@ Record                  Decision
 ======================  ================================================================
 ``top_01.rst``          first GDS on the bank's views, and what its sign-off found
 ``top_02.rst``          both clock roots balanced in shift, and a shift hold repair
-``top_signoff.rst``     sign-off of top_05 and the project's own target checks
+``top_signoff.rst``     sign-off of top_06 and the project's own target checks
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04
 on those written at 08:25. top_05 takes the RTL whose test-mode reset
 selects are kit cells, and the bank's rebuild of 09:34, whose views are the
 same bit for bit. Hold in top_01 to top_03 is that of the shift mode,
-whose two clock roots were not yet balanced. The setup of top_04 and
-top_05 is that of the functional mode. The shift mode has over 800 ps.
+whose two clock roots were not yet balanced. From top_04 on, setup is
+that of the functional mode, and the shift mode has over 700 ps.
+
+top_06 builds the same netlist as top_05 with the clock tree and the repair
+on the routed database written in OpenROAD's own commands alone. The clock
+tree is a stage script of the top's own in place of the flow's step, with
+no skew bound given to the builder, and the repair replaces changed cells
+and reroutes their nets itself. Its figures are within a few ps of
+top_05's.

@@ -4,93 +4,119 @@
    ==========================================================================
 
 =========================================
-Sign-off of the routed top level (top_04)
+Sign-off of the routed top level (top_06)
 =========================================
 
 1 Verdict
 =========
 
-The whole run of the top level (``make top-signoff``, 8 jobs) read the routed
-top of top_04 with the bank's routed views of bank_07. It ended in FAIL, so
-the top level is not signed off. The checks below passed.
+The whole run (8 jobs, 46 minutes) read the routed top of top_06 with the
+eight banks of the bank's build of 09:34, and recorded its figures in
+``runs/signoff.csv``. Every check passed but two, which stand in
+``signoff/pending``::
 
-.. code-block:: text
+  SIGNOFF OPEN kinsale_tsu (not signed off): 27 passed; open: gatesim, levels;
+  not applicable: frozen, antenna, rebuilt, faults, record
 
-   PASS lock, design, size, equiv, rtl, structure, placement, macros, grid,
-        routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
-        electrical, sdc, constrained, exceptions, goals
+Gate simulation fails in every run from random starts 1 to 3, where the
+bank's assertion a_arrive_queue fires at the first clk_core edge, before
+the core reset from the top has reached the bank. The levels check finds
+no whole run of the bank on its current GDS, since the bank's last run
+(OPEN) judged the GDS before its rebuild and the RTL before the test-mode
+reset selects came in. The top is therefore not signed off.
 
-The checks below did not pass. Each stands in ``signoff/pending`` or is
-described there.
+The run of top_05 before it failed on two open items that no longer
+failed (mutants and the reset crossing), whose rows were then removed.
 
-.. code-block:: text
+2 Timing
+========
 
-   FAIL  bench     run/test=chains: task 988 dispatched by bank 1, placement
-                   rule gives bank 7 (a testbench under change at the time)
-   ERROR coverage  run test=chains does not pass
-   OPEN  mutants   all: 66.667 % (at least 85), 20 of 30 caught
-                   control: 95 % (at least 70), 19 of 20 caught
-   OPEN  gatesim   a_arrive_queue (sched_bank.sv:308) fires in u_bank1 at the
-                   first clk_core edge, from random starts
-   OPEN  crossings reset/rst_n: rst_n reaches u_bank0.core_reset ... through
-                   the test-mode reset select
-   FAIL  levels    build/signoff_bank/report.json says OPEN, but changed
-                   since: rtl/reset_sync.sv, rtl/clock_reset.sv,
-                   rtl/decl_assembly.sv
+The worst slack of each check is given below, from extracted wires with 5%
+derates, the banks timed by their views.
 
-The bench failure came from a testbench version that was being extended at
-the time of the run. The landed testbench passes every run in the
-continuous integration of the same RTL.
+=========  ========  ==========  ==========  ==========  =============================================
+Mode       Check     SS          TT          FF          Worst path
+=========  ========  ==========  ==========  ==========  =============================================
+func       setup     +22.5 ps    +183.4 ps   +237.9 ps   SS: ``disp6_ready`` into bank 6
+func       hold      +26.2 ps    +17.0 ps    +12.1 ps    FF: ``append_word_a1[26]`` to the assembly
+                                                         buffer's ``wait_body_q[12]``
+shift      setup     +710.1 ps   +810.7 ps   +866.3 ps   SS: LOCK to the lock synchronizer
+shift      hold      +26.2 ps    +17.0 ps    +12.1 ps    as func
+=========  ========  ==========  ==========  ==========  =============================================
 
-2 Figures
+Flat timing of both levels, each bank read from its own netlist and
+extraction (``make top-flat-timing``), gave the figures below.
+
+=============  ==========  ===========================================================
+Mode, corner   Slack       Worst path
+=============  ==========  ===========================================================
+func, SS       +25.5 ps    inside the declaration stage
+func, FF       +5.6 ps     inside each bank, ``append_word_q[33]`` to the append buffer
+shift, SS      +707.2 ps   LOCK to the lock synchronizer
+shift, FF      +5.6 ps     as func
+=============  ==========  ===========================================================
+
+3 Clocks and power
+==================
+
+The clock figures of the run and of the flat check are these.
+
+=========================================  ===========  ==================
+Figure                                     Measured     Target
+=========================================  ===========  ==================
+Mean clk_core arrival at the top, SS       413.7 ps     --
+Latest register, flat, SS, late            452.9 ps     at most 590 ps
+Skew across partitions, flat, SS           31.5 ps      at most 100 ps
+Skew of the top's registers, SS            26.1 ps      --
+Port registers from the mean, SS           20.5 ps      30 ps
+clk_core_out against the registers' mean   +19.7 ps     within 30 ps
+Clock slew at TT                           22.8 ps      at most 60 ps
+=========================================  ===========  ==================
+
+The flat check puts the mean register latency of every partition between
+398.3 ps (bank 7) and 410.6 ps (bank 0) at SS, with the top's at 408.5 ps.
+The bank clock pins see the clock about 215 ps after the PLL output,
+against the 310 ps allowed, and the banks' own trees add about 195 ps.
+
+Power on the workload is 107.1 mW at TT, 87.7 mW of it the banks at their
+own run's figure. The static drop at the top, fed at the bumps alone, is
+1.29% on VDD, 1.37% on VSS, 0.08% on VDDPLL and 0.64% on VSSPLL, each
+under the top's share of 2.0%.
+
+4 Project's own checks
+======================
+
+``make check-targets`` first saw each check fail on its bad input in
+``tests/cases``, and then gave the figures below on the final layouts.
+
+=============================  ================  ================  ======
+Target                         Measured          Limit             Result
+=============================  ================  ================  ======
+Flat setup, func and shift     +25.5 ps          0                 pass
+Flat hold, func and shift      +5.6 ps           0                 pass
+Clock insertion                452.9 ps          590 ps            pass
+Skew across partitions         31.5 ps           100 ps            pass
+Forwarded clock from the mean  19.7 ps           30 ps             pass
+Bank utilization               56.8%             52%               fail
+Channels between banks         8.64 um, plain    10 um             pass
+SLVT share, all levels         3.9%              35%               pass
+Static drop, VDD, both levels  1.54%             2.5%              pass
+Static drop, VSS, both levels  1.60%             2.5%              pass
+Static drop, VDDPLL            0.08%             2.0%              pass
+PLL halo                       0 cells, 0 nets   none              pass
+=============================  ================  ================  ======
+
+The bank's utilization is a figure of the bank's layout. Its core was
+sized at 52.2% from synthesis, and the clock tree and repairs added 4.6
+points. It stands in ``signoff/pending``. The drop adds the bank's own
+0.25% (VDD) and 0.23% (VSS) to the top's. Power and drop rest on the
+estimated macro powers, 2.0 mW for each queue macro and 1.5 mW for each
+event file macro, and are estimates.
+
+5 Not run
 =========
 
-The main figures of the run are given below.
-
-==================================  ===================
-Figure                              Value
-==================================  ===================
-Setup slack, worst mode and corner  +21.9 ps
-Hold slack, worst mode and corner   +11.6 ps
-Clock skew at the top's registers   19.9 ps
-Clock slew at TT                    30.4 ps
-Port registers from the mean        14.0 ps
-Static drop (top's share)           1.24%
-Power at the workload               106.9 mW
-Die                                 281.664 x 427.68 um
-Placed cells of the top             38,366
-Router and DRC violations           0, 0
-==================================  ===================
-
-3 Own checks
-============
-
-The project's own checks (``make check-targets``) ran on the same database
-and the bank's views. Each was first seen to fail on its bad input in
-``tests/cases/``.
-
-.. code-block:: text
-
-   FLAT func SS setup: worst slack 18.2 ps, TNS 0.0 ps (at least 0): PASS
-   FLAT func FF hold: worst slack 5.6 ps, TNS 0.0 ps (at least 0): PASS
-   FLAT shift SS setup: worst slack 804.1 ps, TNS 0.0 ps (at least 0): PASS
-   FLAT shift FF hold: worst slack 5.6 ps, TNS 0.0 ps (at least 0): PASS
-   CLOCK insertion: 452.9 ps (at most 590): PASS
-   CLOCK skew across partitions: 38.1 ps, top late, u_bank7 early (at most 100): PASS
-   CLOCK forwarded clock: 431.5 ps at clk_core_out, registers' mean 401.9 ps (within 30): PASS
-   TARGET channel_width: 8.64 um (at most 10): PASS
-   TARGET pll_halo: 0 cells, 0 other nets (none): PASS
-   TARGET ir_drop_VDD: 1.495 % (at most 2.5): PASS
-   TARGET ir_drop_VSS: 1.371 % (at most 2.5): PASS
-   TARGET ir_drop_VDDPLL: 0.080 % (at most 2.0): PASS
-   TARGET ir_drop_VSSPLL: 0.637 % (at most 2.0): PASS
-   TARGET slvt_share: 3.8 % of 226801 cells (at most 35): PASS
-   TARGET bank_utilization: 56.8 % (at most 52): FAIL
-
-4 Not run
-=========
-
-A whole run after the reset select was rebuilt from kit cells, and a whole
-run of the bank on the current RTL, were not made. The scan shift
-simulation through the top's chains was not run; the bank's own flush
-(``make bank-scan-sim``) passes.
+The DRC deck ran on 250 of the die's 1,247 windows. The PLL and the event
+file macros are black boxes in DRC and LVS, and the banks were traced to
+their pins only. No scan shift simulation of the top's eight chains was
+run.

@@ -48,8 +48,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 export ADDITIONAL_GDS  = $(PROJECT_ROOT)/$(BANK_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*|sram_1r1w_128x64|cluster_pll
 
-# The clock tree and routing hooks read the constraints again under this
-# name, since the flow drops SDC_FILE after placement.
+# The clock tree stage and the repair on the routed database read the
+# constraints again under this name, since the flow drops SDC_FILE after
+# placement.
 export TOP_SDC = $(SDC_FILE)
 
 # The platform sets its own list after this file, so the top's takes
@@ -128,16 +129,13 @@ export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/place_checks.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The clk_core trunk, from the root mux to the banks' clock pins and four
-# leaf roots, is built by the hook, which then has the builder make the
-# leaf trees and the clk_ref and clk_test nets. The flow's own call keeps
-# that tree. Balance, the event file clock pins, the forwarded clock and
-# timing repair follow in the second hook, once port delays count from the
-# built tree.
-export PRE_CTS_TCL            = $(TOP_FLOW)/cts_tree.tcl
-export CTS_ARGS               = -keep_tree -apply_ndr root_only
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+# The clock tree stage is the top's own script (cts.tcl), run in place of
+# the flow's. Its first part builds the clk_core trunk from the root mux to
+# the banks' clock pins and the leaf roots of the top's registers, and has
+# the builder make the leaf trees and buffer the clk_ref and clk_test nets.
+# Its second balances the leaves against the banks and the two roots in
+# shift, hangs the event file clock pins and the forwarded clock on the
+# tree, and repairs timing once port delays count from the built tree.
 
 # Hold is repaired with 10 ps in hand at both corners, because flat timing
 # reads hold inside a bank 4 to 6 ps worse than its view does.

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_tree.tcl                    Top clock trunk, leaves and balance
+# cts_tree.tcl                    Top clock trunk and leaf trees
 # ============================================================================
 
 # Clock wires are estimated as M5, where the trunk runs, instead of the
@@ -11,7 +11,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set trunk_cell BUFx16f_ASAP7_75t_L
 set leaf_cell  BUFx12f_ASAP7_75t_L
-set delay_cell BUFx4f_ASAP7_75t_L
 
 proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -193,8 +192,8 @@ foreach name {clk_core_split clk_core_lower clk_core_upper clk_core_tap0 clk_cor
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# The builder makes the trees under the four leaf roots, the reference
-# root, and the buffering of the long clk_ref and clk_test port nets.
+# The builder makes the trees under the leaf roots and the reference root,
+# and buffers the long clk_ref and clk_test port nets.
 set reference_root [driven_net u_clock_reset.u_ref_clock_mux.u_select Y]
 set clk_nets [lmap net $::top_leaf_nets {$net getName}]
 lappend clk_nets [$reference_root getName]
@@ -203,7 +202,7 @@ foreach port {clk_ref clk_test} {
 }
 
 clock_tree_synthesis -clk_nets $clk_nets -buf_list $leaf_cell -root_buf $leaf_cell \
-  -max_skew 20 -apply_ndr root_only
+  -apply_ndr root_only
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -43,18 +43,53 @@ extracted_slack "before the repair"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Fillers make way for the new cells and are laid again afterwards. The
-# repair extracts, routes and extracts again in rounds, and takes back a
-# round that makes timing worse.
+# Fillers make way for the new cells and are laid again afterwards. In func
+# setup is repaired with 15 ps in hand, so that small differences between
+# this extraction and sign-off's leave the worst paths met.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 remove_fillers
 
-# In func setup is repaired with 15 ps in hand, so that small differences
-# between this extraction and sign-off's leave the worst paths met.
-set setup_margin [expr {$::env(ECO_MODE) eq "func" ? 15 : 0}]
-repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -skip_antennas
+global_route -start_incremental
+if {$::env(ECO_MODE) eq "func"} {
+  repair_timing -setup -setup_margin 15
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# Only the nets of new, resized or moved cells lose their wires and are
+# routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name]
+      && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 982 "[dict size $touched] nets routed again."
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_MODE)_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect

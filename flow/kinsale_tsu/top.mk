@@ -101,15 +101,16 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 # Clock tree
 # ----------------------------------------------------------------------------
 
-TOP_CTS_HOOKS := $(TOP_CONFIG) $(TOP_SDC) flow/kinsale_tsu/cts_tree.tcl flow/kinsale_tsu/cts_post.tcl
-TOP_CTS       := $(TOP_RESULTS)/4_cts.odb
+TOP_CTS_SCRIPTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/kinsale_tsu/,cts.tcl cts_tree.tcl cts_post.tcl)
+TOP_CTS         := $(TOP_RESULTS)/4_cts.odb
 
 .PHONY: top-cts
 
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_HOOKS)
-	$(call layout,$(TOP_CONFIG),8,do-cts,$(TOP_BUILD)/cts.log)
+$(TOP_CTS): $(TOP_PLACED) $(TOP_CTS_SCRIPTS)
+	$(call layout,$(TOP_CONFIG),8,RUN_SCRIPT=$(abspath flow/kinsale_tsu/cts.tcl) \
+	  RUN_LOG_NAME_STEM=4_cts run,$(TOP_BUILD)/cts.log)
 	@grep -E "FLW-09[67]|worst slack|^tns" $(TOP_BUILD)/cts.log | tail -16
 
 # ----------------------------------------------------------------------------

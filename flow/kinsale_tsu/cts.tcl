@@ -1,0 +1,24 @@
+# ============================================================================
+# cts.tcl                         Top clock tree stage
+# ============================================================================
+
+# Run in a session of the flow on the placed top, in place of the flow's own
+# clock tree step, since the trunk is built by hand and the builder makes
+# only the trees below it. Writes the database and constraints that the
+# routing step reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(TOP_FLOW)/cts_tree.tcl
+
+estimate_parasitics -placement
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+source $::env(TOP_FLOW)/cts_post.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
