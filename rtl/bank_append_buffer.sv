@@ -122,10 +122,20 @@ module bank_append_buffer #(
   // Checks
   // ==========================================================================
 
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !body_landing || |free);
 
-  a_single_hit: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  a_single_hit: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !lookup || ((hit & (hit - 1'b1)) == '0));
 
 endmodule

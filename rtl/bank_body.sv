@@ -48,6 +48,7 @@ module bank_body
   logic [PLACE_BITS-1:0] fetch_place;
 
   logic [2:0]            arrive_read_slot;
+  logic [2:0]            fetch_read_slot;
   logic [2:0]            arrive_count;
   logic [3:0]            slot_sum;
   logic [2:0]            landing_slot;
@@ -152,7 +153,16 @@ module bank_body
     read_queue_q <= fetch_queue_q;
   end
 
-  assign fetch_slot  = (read_slot_q[fetch_queue_q] == 3'd0) ? 3'(SLOTS - 1) : read_slot_q[fetch_queue_q] - 3'd1;
+  // An AND-OR select, like the landing slot's, so that a queue number above
+  // the last queue reads zero and not an unknown.
+  always_comb begin
+    fetch_read_slot = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      fetch_read_slot = fetch_read_slot | ({3{fetch_queue_q == INDEX_BITS'(q)}} & read_slot_q[q]);
+    end
+  end
+
+  assign fetch_slot  = (fetch_read_slot == 3'd0) ? 3'(SLOTS - 1) : fetch_read_slot - 3'd1;
   assign fetch_place = {fetch_queue_q, fetch_slot};
 
   // Append buffer
@@ -246,13 +256,23 @@ module bank_body
   // Checks
   // ==========================================================================
 
-  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !arrive_valid || arrive_count != 3'(SLOTS));
 
-  a_row_range: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  a_row_range: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !sram_enable || sram_row < WIDE_BITS'(256));
 
-  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     credit_total <= 3'(CREDITS));
 
 endmodule

@@ -56,11 +56,21 @@ module decl_descriptor (
         head_descriptor = head_descriptor | descriptor[slot];
   end
 
-  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !push || count != 3'(DEPTH))
     else $error("descriptor buffer overflow");
 
-  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !pop || count != 3'd0)
     else $error("descriptor taken from an empty buffer");
 

@@ -62,7 +62,17 @@ module decl_input (
   assign head_valid = task_count != 2'd0;
   assign head_task  = task_entry[read_pointer];
 
-  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(push && task_count == 2'd2 && !head_pop))
     else $error("declaration taken into a full buffer");
 

@@ -116,21 +116,31 @@ module decl_occupancy
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_checks
-    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
       !(place && place_bank[bank]) || credit[bank] != 3'd0)
       else $error("append without credit");
 
-    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
       credit_next[bank] <= 3'(CREDITS))
       else $error("credit returned beyond the start value");
 
-    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
       !append_valid[bank] || append_queue < 6'(QUEUES)
                              && occupancy[bank][append_queue[$clog2(QUEUES)-1:0]] != 4'd8)
       else $error("append to a full queue");
 
-    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
       !dequeue_valid[bank] || dequeue_queue[6*bank +: 6] < 6'(QUEUES)
                               && occupancy[bank][dequeue_queue[6*bank+:$clog2(QUEUES)]] != 4'd0)
       else $error("dequeue from an empty queue");

@@ -212,11 +212,21 @@ module decl_place
   // Assertions
   // --------------------------------------------------------------------------
 
-  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !place || wait_count <= 4'(WAITS))
     else $error("task leaves with more than four waits");
 
-  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(place && place_chain) || ((wait_valid & wait_counted) == 8'd0 && wait_count <= 4'd3))
     else $error("chained task with a counted wait or more than three waits");
 

@@ -139,7 +139,17 @@ module decl_tail_table
     end
   end
 
-  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
     !(place && place_chain) || (place_entry & entry_valid & ~entry_full) != 8'd0)
     else $error("chained append behind a full or missing tail");
 

@@ -125,16 +125,26 @@ module provide_arbiter
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   at_most_two_grants: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) $countones(grant) <= 2
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $countones(grant) <= 2
   );
 
   grants_only_to_requests: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) (grant & ~request) == '0
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (grant & ~request) == '0
   );
 
   no_grant_when_queue_full: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(wq_almost_full && grant != '0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(wq_almost_full && grant != '0)
   );
 
 endmodule

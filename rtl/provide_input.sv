@@ -85,16 +85,26 @@ module provide_input
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   no_transfer_in_reset: assert property (
     @(posedge clk) !(reset && !drop_q && prov_valid && prov_ready)
   );
 
   no_push_when_full: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(push && head_valid && tail_valid && !pop)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(push && head_valid && tail_valid && !pop)
   );
 
   grant_only_on_request: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(grant && !request)
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(grant && !request)
   );
 
 endmodule

@@ -254,12 +254,22 @@ module reg_port (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   ack_one_cycle: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(ack_q && $past(ack_q))
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(ack_q && $past(ack_q))
   );
 
   enable_needs_lock: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(enable_q && !$past(lock_ref))
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(enable_q && !$past(lock_ref))
   );
 
 endmodule

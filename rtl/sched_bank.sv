@@ -305,13 +305,23 @@ module sched_bank
   // Checks
   // ==========================================================================
 
-  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  // The checks wait for the first reset, because from an arbitrary
+  // power-up state the registers hold anything until it has acted.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !append_valid_q || arrive_number < QUEUE_BITS'(QUEUES));
 
-  a_body_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  a_body_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !body_landing || ~&landing_valid);
 
-  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0)
+  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
     !body_landing || ~|(landing_valid & landing_counted));
 
 endmodule

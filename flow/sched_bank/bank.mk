@@ -225,12 +225,8 @@ bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 # Checks
 # ----------------------------------------------------------------------------
 
-# The refill read of the body indexes 24 read pointers with a 5-bit queue
-# number, so the RTL leaves the slot of queues 24 to 31 open. No grant
-# reaches them, but the proof starts from any state, so it has to let any
-# value pass there or it ends undecided.
 bank-equiv: $(BANK_DEF)
-	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_BUILD)/sched_bank_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,any)
+	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_BUILD)/sched_bank_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
 
 # The proof must fail on a copy of the placed netlist with one gate changed.
 BANK_SWAPPED := $(BANK_BUILD)/sched_bank_swapped.v
@@ -245,7 +241,7 @@ bank-equiv-fault: $(BANK_DEF)
 	@echo "bank: the proof failed on the changed netlist, as it must"
 
 bank-equiv-swapped:
-	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,any)
+	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
 
 bank-early: $(BANK_DEF)
 	signoff run signoff/sched_bank.toml --early $(BANK_DEF) --out build/signoff_early_bank -j 4
