@@ -1,0 +1,8 @@
+# ============================================================================
+# layout_options.mk               Router options behind layout settings
+# ============================================================================
+
+# Included by the layout settings of a level, which give the bounds as plain
+# values. The tree builder spends skew on data paths unless -max_skew (ps)
+# bounds it.
+CTS_ROUTER_ARGS = $(if $(CTS_SKEW_BOUND),-max_skew $(CTS_SKEW_BOUND))
