@@ -7,7 +7,7 @@
 # ends with FLOORPLAN PASS, or FLOORPLAN FAIL and exit status 1.
 
 set target_utilization 52.0
-set utilization_margin 3.0
+set utilization_margin 5.0
 set slvt_share         35.0
 set top_layer          M6
 set top_track_share    [expr {1.0 / 3}]
@@ -120,8 +120,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $area / $core_area}]
 puts [format "  utilization %.1f%% (%.0f of %.0f um2)" $utilization $area $core_area]
-if {abs($utilization - $target_utilization) > $utilization_margin} {
-  fault [format "utilization %.1f%% is not within %.0f points of %.0f%%" \
+# The clock tree, buffering and hold repair add about 2.5 points after
+# placement, so the placed bank must stand below the target, but within a
+# few points of it.
+if {$utilization > $target_utilization} {
+  fault [format "utilization %.1f%% is above %.0f%% before the clock tree" \
+           $utilization $target_utilization]
+} elseif {$utilization < $target_utilization - $utilization_margin} {
+  fault [format "utilization %.1f%% is more than %.0f points below %.0f%%" \
            $utilization $utilization_margin $target_utilization]
 }
 

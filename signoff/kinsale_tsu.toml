@@ -119,8 +119,8 @@ sources.VDD = [
   ["M9", 243.328, 244.920], ["M9", 243.328, 247.920], ["M9", 27.328, 266.160], ["M9", 27.328, 269.160],
   ["M9", 27.328, 272.160], ["M9", 27.328, 275.160], ["M9", 27.328, 278.160], ["M9", 92.128, 266.160],
   ["M9", 92.128, 269.160], ["M9", 92.128, 272.160], ["M9", 92.128, 275.160], ["M9", 92.128, 278.160],
-  ["M9", 156.928, 266.160], ["M9", 156.928, 269.160], ["M9", 156.928, 272.160], ["M9", 156.928, 275.160],
-  ["M9", 156.928, 278.160], ["M9", 221.728, 266.160], ["M9", 221.728, 269.160], ["M9", 221.728, 272.160],
+  ["M9", 178.528, 266.160], ["M9", 178.528, 269.160], ["M9", 178.528, 272.160], ["M9", 178.528, 275.160],
+  ["M9", 178.528, 278.160], ["M9", 221.728, 266.160], ["M9", 221.728, 269.160], ["M9", 221.728, 272.160],
   ["M9", 221.728, 275.160], ["M9", 221.728, 278.160], ["M9", 264.928, 266.160], ["M9", 264.928, 269.160],
   ["M9", 264.928, 272.160], ["M9", 264.928, 275.160], ["M9", 264.928, 278.160], ["M9", 70.528, 296.400],
   ["M9", 70.528, 299.400], ["M9", 70.528, 302.400], ["M9", 70.528, 305.400], ["M9", 70.528, 308.400],
@@ -145,7 +145,12 @@ sources.VDD = [
   ["M9", 156.928, 393.120], ["M9", 156.928, 396.120], ["M9", 156.928, 399.120], ["M9", 221.728, 387.120],
   ["M9", 221.728, 390.120], ["M9", 221.728, 393.120], ["M9", 221.728, 396.120], ["M9", 221.728, 399.120],
   ["M9", 264.928, 387.120], ["M9", 264.928, 390.120], ["M9", 264.928, 393.120], ["M9", 264.928, 396.120],
-  ["M9", 264.928, 399.120],
+  ["M9", 264.928, 399.120], ["M9", 70.528, 417.360], ["M9", 70.528, 420.360], ["M9", 70.528, 423.360],
+  ["M9", 70.528, 426.360], ["M9", 70.528, 429.360], ["M9", 113.728, 417.360], ["M9", 113.728, 420.360],
+  ["M9", 113.728, 423.360], ["M9", 113.728, 426.360], ["M9", 113.728, 429.360], ["M9", 178.528, 417.360],
+  ["M9", 178.528, 420.360], ["M9", 178.528, 423.360], ["M9", 178.528, 426.360], ["M9", 178.528, 429.360],
+  ["M9", 243.328, 417.360], ["M9", 243.328, 420.360], ["M9", 243.328, 423.360], ["M9", 243.328, 426.360],
+  ["M9", 243.328, 429.360],
 ]
 sources.VSS = [
   ["M9", 59.728, 24.240], ["M9", 59.728, 27.240], ["M9", 59.728, 30.240], ["M9", 59.728, 33.240],
@@ -220,10 +225,10 @@ sources.VSS = [
   ["M9", 232.528, 390.120], ["M9", 232.528, 393.120], ["M9", 232.528, 396.120], ["M9", 232.528, 399.120],
 ]
 sources.VDDPLL = [
-  ["M9", 142.112, 219.720],
+  ["M9", 147.296, 228.360],
 ]
 sources.VSSPLL = [
-  ["M9", 134.912, 224.520],
+  ["M9", 140.096, 233.160],
 ]
 
 # ----------------------------------------------------------------------------

@@ -67,18 +67,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
 # it. Edges lie on a grid of 1.728 um in x (whole sites and M5 and M7
 # tracks) and 2.16 um in y (8 rows, 45 M4 tracks), so that the banks and
 # their mirrored copies keep their pins on the top's tracks. Sizes in um:
-#   bank, from its abstract (24 queues)              96.768 x 99.36
+#   bank, from its abstract (24 queues)              101.952 x 103.68
 #   pin margin, die to core                          1.728 (sides), 2.16
 #   side strip for the link port buffers             6.912 (4 x 1.728)
 #   spine: PLL 30, halo 2 x 6, two bus channels      70.848 (41 x 1.728)
 #   channel between pairs, plain (at most 10)        8.64 (4 x 2.16)
-#   width   2 x (1.728 + 6.912 + 96.768) + 70.848    281.664
-#   core    4 x 99.36 + 3 x 8.64                     423.36
-#   height  423.36 + 2 x 2.16                        427.68
+#   width   2 x (1.728 + 6.912 + 101.952) + 70.848   292.032
+#   core    4 x 103.68 + 3 x 8.64                    440.64
+#   height  440.64 + 2 x 2.16                        444.96
 # The bus channels beside the halo come to 14.4 um each, 225 M7 tracks, so
 # the roughly 314 wires that pass the PLL row take 70% of the two.
-export DIE_AREA  = 0 0 281.664 427.68
-export CORE_AREA = 1.728 2.16 279.936 425.52
+export DIE_AREA  = 0 0 292.032 444.96
+export CORE_AREA = 1.728 2.16 290.304 442.8
 
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl

@@ -46,24 +46,23 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core area at 52% utilization of cells, taps and macros, from the
-# synthesis of the bank RTL at 24 queues (4,571 flops, 18,732 cells):
-#   synthesized cells, 4,217.70 - 2 x 687.97 of macros    2,841.8 um2
-#   scan swap, 4,571 x 0.0729 um2 (DFFHQN to SDFH)          333.2 um2
-#   taps and end caps, about 1,700 x 0.0292 um2              49.6 um2
-#   two fakeram_256x64, 2 x 16.72 x 42.0 um               1,404.5 um2
-#   total                                                 4,629.1 um2
-#   core = 4,629.1 / 0.52 = 8,902 um2
+# Core area for 52% utilization of cells, taps and macros in the routed
+# bank. The first core, sized at 52.2% from the synthesized netlist with scan
+# and taps (8,868 um2), came to 54.0% at placement and 56.8% when routed: the
+# clock tree, buffering and hold repair add about 245 um2 (5%) after
+# placement. Sized from the routed bank_07:
+#   cells, taps and macros of the routed bank, fillers aside  5,037 um2
+#   core = 5,037 / 0.52 = 9,687 um2
 # Core edges lie on a grid that holds whole rows and M4 tracks in y
 # (2.16 um = 8 rows = 45 tracks), and whole sites and M5 and M7 tracks in x
 # (1.728 um), so that macros flush with the north and south edges have their
-# pins on track and the mirrored copies stay on the top's tracks. The core is
-# 93.312 x 95.04 um (54 x 1.728 by 44 x 2.16), 8,868 um2 or 52.2%, inside
-# margins of 1.728 um and 2.16 um for the pins. Its height leaves 11.04 um
-# between the two stacked macros for the rows that carry the broadcast and
-# the append word west to the heads.
-export DIE_AREA  = 0 0 96.768 99.36
-export CORE_AREA = 1.728 2.16 95.04 97.2
+# pins on track and the mirrored copies stay on the top's tracks. The
+# nearest grid point at or below 52% is 98.496 x 99.36 um (57 x 1.728 by
+# 46 x 2.16), 9,787 um2 or 51.5%, inside margins of 1.728 um and 2.16 um for
+# the pins. Its height leaves 15.36 um between the two stacked macros for
+# the rows that carry the broadcast and the append word west to the heads.
+export DIE_AREA  = 0 0 101.952 103.68
+export CORE_AREA = 1.728 2.16 100.224 101.52
 
 # Halos of 2 um on every side of the queue macros keep rows off their edges,
 # which leaves room for the M4 pin escapes on the west side and puts the hold
@@ -117,8 +116,10 @@ export POST_GLOBAL_PLACE_TCL         = $(BANK_FLOW)/../common/place_checks.tcl
 # is balanced to this one's mean arrival. Timing repair follows in the hook,
 # once the port delays count from the built tree.
 export PRE_CTS_TCL            = $(BANK_FLOW)/cts_pre.tcl
+export CTS_SKEW_BOUND         = 20
+include $(PROJECT_ROOT)/tools/layout_options.mk
 export CTS_ARGS               = -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-                                -max_skew 20 -apply_ndr half
+                                -apply_ndr half $(CTS_ROUTER_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BANK_FLOW)/cts_post.tcl
 
