@@ -133,8 +133,11 @@ of the architecture is reviewed in the same way.
        functional cycle. No ASAP7 scan flop has an asynchronous reset.
      - minor
      - Both reset synchronizers are held in reset while ``test_mode`` is 1,
-       and none of their stages is scanned (7.3).
-     - testmode
+       and none of their stages is scanned (7.3). The routed netlist showed
+       that the banks' registered reset needs two ``clk_test`` edges with
+       ``rst_n`` low before ``test_mode`` falls, which the integration notes
+       now require (section 7).
+     - testmode; exit case of the top's scan shift simulation
    * - R14
      - A bank clock tree for about 5,100 sinks at SS needs 250 to 280 ps,
        against the 240 ps first allotted inside a bank.

@@ -135,8 +135,10 @@ Software recovers in the order below.
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted by ``clk_test`` at up to 100 MHz while ``scan_en`` is 1. Each bank
 has four chains of its own, and the top stitches them with its own flops into
-the eight chains. A chain holds about 6,300 flops, an estimate until the first
-synthesis, so a load takes about 63 us.
+the eight chains. Each chain holds the four chains of one bank (4,571 flops)
+and 586 of the top's own flops, 5,157 flops in all (5,158 on chain 7), so a
+load takes about 52 us. The ASAP7 scan flop has only an inverted output, so
+chains 0 to 6 deliver their input inverted and chain 7 delivers it true.
 
 ``test_mode`` is held at 1 for the whole test. It makes both clock roots
 select ``clk_test``, bypasses the PLL, holds both reset synchronizers in reset
@@ -145,9 +147,13 @@ during shift and capture unless reset is under test. The stages of the reset
 and lock synchronizers and the first stage of every other synchronizer are
 not scanned. The PLL and the SRAM macros are not tested by scan.
 
-To leave test mode, hold ``rst_n`` low, set ``test_mode`` to 0, and continue
-with section 4 from step 1. Shift data left in ENABLE and in the core flops is
-then cleared before any port opens.
+To leave test mode, lower ``rst_n`` while ``test_mode`` is still 1, give at
+least two ``clk_test`` cycles, then set ``test_mode`` to 0 and continue with
+section 4 from step 1. A bank registers its reset and link inputs, so its
+dispatch valid, which may hold shift data, clears only on the second edge
+after ``rst_n`` falls. With fewer edges a ``dispN_valid`` can be high in the
+first functional cycle. Shift data left in ENABLE and in the other core flops
+is cleared before any port opens.
 
 8 Hand-off views
 ================

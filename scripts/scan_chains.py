@@ -3,13 +3,17 @@
 # scan_chains.py                  Scan chains traced through a netlist
 # ============================================================================
 
-# python3 scan_chains.py NETLIST [PLUSARGS_FILE]
+# python3 scan_chains.py NETLIST [PLUSARGS_FILE] [--block MODULE=NETLIST]...
+#                        [--spread FLOPS]
 # Follows each chain from scan_in[k] to scan_out[k] through scan flops,
-# buffers and inverters, and writes its length and output inversion as
-# plusargs for the shift simulation. Exits 1 when a chain breaks, branches,
-# misses its output, leaves a scan flop out or is more than one flop longer
-# than another.
+# buffers, inverters and the chains of hardened blocks, and writes its length
+# and output inversion as plusargs for the shift simulation, with the chain
+# count and design as defines. A block's chains are traced in its own
+# netlist and counted once for each instance. Exits 1 when a chain breaks,
+# branches, misses its output, leaves a scan flop or a block chain out, or is
+# more than FLOPS flops (1 by default) longer than another.
 
+import argparse
 import re
 import sys
 from collections import defaultdict
@@ -18,32 +22,49 @@ FLOP = re.compile(r"^SDF[HL]x\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s(){}]+)\s*\)")
+BUS_PIN = re.compile(r"\.(\w+)\(\s*\{(.*?)\}\s*\)", re.S)
+BUS_BIT = re.compile(r"\\\S+|[^\s,]+")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", re.M)
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
+INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", re.M)
+CELL_OUTPUTS = ("QN", "Y", "Q", "GCLK", "H", "L", "CON", "SN")
 
 
-def read_netlist(path):
-    text = open(path).read()
-    body = text[text.index(";") + 1:]
-    instances = {}
-    loads = defaultdict(list)
-    for master, name, pins in INSTANCE.findall(body):
-        if master in ("module", "input", "output", "wire", "assign"):
-            continue
-        connections = dict(PIN.findall(pins))
-        instances[name] = (master, connections)
-        for pin, net in connections.items():
-            if pin not in ("QN", "Y", "Q", "GCLK", "H", "L"):
-                loads[net].append((name, pin))
-    alias = {}
-    for left, right in ASSIGN.findall(body):
-        alias[left] = right
-    return instances, loads, alias
+class Netlist:
+
+    def __init__(self, path, blocks):
+        text = open(path).read()
+        self.module = MODULE.search(text).group(1)
+        self.inputs = set(INPUT.findall(text))
+        body = text[text.index(";") + 1:]
+        self.instances = {}
+        self.loads = defaultdict(list)
+        for master, name, pins in INSTANCE.findall(body):
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            connections = dict(PIN.findall(pins))
+            # Concatenations list the bits from the most significant down
+            for pin, bits in BUS_PIN.findall(pins):
+                nets = BUS_BIT.findall(bits)
+                for index, net in enumerate(reversed(nets)):
+                    connections[f"{pin}[{index}]"] = net
+            self.instances[name] = (master, connections)
+            for pin, net in connections.items():
+                if master in blocks:
+                    if pin.split("[")[0] in blocks[master].inputs:
+                        self.loads[net].append((name, pin))
+                elif pin not in CELL_OUTPUTS:
+                    self.loads[net].append((name, pin))
+        self.aliases = defaultdict(list)
+        for left, right in ASSIGN.findall(body):
+            self.aliases[right].append(left)
+        self.chains = sorted({int(bit) for bit in re.findall(r"scan_in\[(\d+)\]", text)})
 
 
-def follow(net, instances, loads, alias, output):
+def follow(net, netlist, blocks, output):
     """Ends reached from net through buffers and inverters: each is a
-    (kind, instance or port, inversions) tuple."""
+    (kind, flop or (instance, chain) or port, inversions) tuple."""
     ends = []
     stack = [(net, 0)]
     seen = set()
@@ -52,16 +73,16 @@ def follow(net, instances, loads, alias, output):
         if net in seen:
             continue
         seen.add(net)
-        for port, source in alias.items():
-            if source == net:
-                if port == output:
-                    ends.append(("port", port, inversions))
-                stack.append((port, inversions))
+        for port in netlist.aliases.get(net, []):
+            stack.append((port, inversions))
         if net == output:
             ends.append(("port", output, inversions))
-        for name, pin in loads.get(net, []):
-            master, pins = instances[name]
-            if FLOP.match(master) and pin == "SI":
+        for name, pin in netlist.loads.get(net, []):
+            master, pins = netlist.instances[name]
+            block_input = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if master in blocks and block_input:
+                ends.append(("block", (name, int(block_input.group(1))), inversions))
+            elif FLOP.match(master) and pin == "SI":
                 ends.append(("flop", name, inversions))
             elif BUFFER.match(master) and pin == "A":
                 stack.append((pins.get("Y"), inversions))
@@ -70,55 +91,127 @@ def follow(net, instances, loads, alias, output):
     return ends
 
 
-def trace(chain, instances, loads, alias):
+def describe(end):
+    kind, place, _ = end
+    return f"{place[0]} chain {place[1]}" if kind == "block" else place
+
+
+def trace(chain, netlist, blocks, block_chains):
+    """Flops of the netlist itself, block chains passed, total length and
+    output inversion of one chain."""
     net = f"scan_in[{chain}]"
     output = f"scan_out[{chain}]"
     flops = []
+    passed = []
+    length = 0
     inversions = 0
     while True:
-        ends = follow(net, instances, loads, alias, output)
+        ends = follow(net, netlist, blocks, output)
         if len(ends) != 1:
-            found = ", ".join(end[1] for end in ends) or "nothing"
-            raise ValueError(f"chain {chain} after {len(flops)} flops reaches {found}")
-        kind, name, count = ends[0]
+            found = ", ".join(describe(end) for end in ends) or "nothing"
+            raise ValueError(f"chain {chain} after {length} flops reaches {found}")
+        kind, place, count = ends[0]
         inversions += count
         if kind == "port":
-            return flops, inversions % 2
-        if name in flops:
-            raise ValueError(f"chain {chain} loops at {name}")
-        flops.append(name)
-        # SDFH and SDFL drive QN alone, so each stage inverts.
-        inversions += 1
-        net = instances[name][1]["QN"]
+            return flops, passed, length, inversions % 2
+        if place in flops or place in passed:
+            raise ValueError(f"chain {chain} loops at {describe(ends[0])}")
+        if kind == "block":
+            name, index = place
+            master, pins = netlist.instances[name]
+            if index not in block_chains[master]:
+                raise ValueError(f"chain {chain} enters {name} on scan_in[{index}], "
+                                 f"which starts no chain of {master}")
+            block_length, block_inversion = block_chains[master][index]
+            passed.append(place)
+            length += block_length
+            inversions += block_inversion
+            net = pins.get(f"scan_out[{index}]")
+        else:
+            flops.append(place)
+            length += 1
+            # SDFH and SDFL drive QN alone, so each stage inverts.
+            inversions += 1
+            net = netlist.instances[place][1]["QN"]
+        if net is None:
+            raise ValueError(f"chain {chain} ends unconnected at {describe(ends[0])}")
 
 
-def main():
-    instances, loads, alias = read_netlist(sys.argv[1])
-    scan_flops = {name for name, (master, _) in instances.items() if FLOP.match(master)}
-    chains = sorted(int(bit) for bit in re.findall(r"scan_in\[(\d+)\]", open(sys.argv[1]).read()))
-    chains = sorted(set(chains))
+def trace_all(netlist, blocks, block_chains, spread):
+    """Length and inversion of every chain, and the faults found."""
+    scan_flops = {name for name, (master, _) in netlist.instances.items() if FLOP.match(master)}
+    block_inputs = {(name, chain)
+                    for name, (master, _) in netlist.instances.items() if master in blocks
+                    for chain in block_chains[master]}
+    results = {}
     faults = []
-    lengths = []
-    plusargs = []
-    covered = set()
-    for chain in chains:
+    flops_covered = set()
+    blocks_covered = set()
+    for chain in netlist.chains:
         try:
-            flops, inverted = trace(chain, instances, loads, alias)
+            flops, passed, length, inverted = trace(chain, netlist, blocks, block_chains)
         except ValueError as error:
             faults.append(str(error))
             continue
-        covered.update(flops)
-        lengths.append(len(flops))
-        print(f"chain {chain}: {len(flops)} flops, output {'inverted' if inverted else 'true'}")
-        plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={inverted}"]
-    if scan_flops - covered:
-        faults.append(f"{len(scan_flops - covered)} of {len(scan_flops)} scan flops on no chain")
-    if lengths and max(lengths) - min(lengths) > 1:
-        faults.append(f"chain lengths from {min(lengths)} to {max(lengths)}")
+        flops_covered.update(flops)
+        blocks_covered.update(passed)
+        results[chain] = (length, inverted, len(flops), len(passed))
+    if not netlist.chains:
+        faults.append(f"no scan_in port on {netlist.module}")
+    if scan_flops - flops_covered:
+        faults.append(f"{len(scan_flops - flops_covered)} of {len(scan_flops)} scan flops "
+                      f"of {netlist.module} on no chain")
+    if block_inputs - blocks_covered:
+        missed = sorted(block_inputs - blocks_covered)
+        faults.append(f"{len(missed)} block chains on no chain, first {missed[0][0]} "
+                      f"chain {missed[0][1]}")
+    lengths = [result[0] for result in results.values()]
+    if lengths and max(lengths) - min(lengths) > spread:
+        faults.append(f"chain lengths from {min(lengths)} to {max(lengths)}, "
+                      f"more than {spread} apart")
+    return results, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("plusargs", nargs="?")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST")
+    parser.add_argument("--spread", type=int, default=1, metavar="FLOPS")
+    arguments = parser.parse_args()
+
+    # Hardened blocks
+    blocks = {}
+    block_chains = {}
+    faults = []
+    for entry in arguments.block:
+        module, path = entry.split("=", 1)
+        blocks[module] = Netlist(path, {})
+        if blocks[module].module != module:
+            sys.exit(f"{path} holds {blocks[module].module}, not {module}")
+        results, block_faults = trace_all(blocks[module], {}, {}, arguments.spread)
+        faults += [f"{module}: {fault}" for fault in block_faults]
+        block_chains[module] = {chain: result[:2] for chain, result in results.items()}
+        for chain, (length, inverted, _, _) in sorted(results.items()):
+            print(f"{module} chain {chain}: {length} flops, "
+                  f"output {'inverted' if inverted else 'true'}")
+
+    # The netlist itself
+    netlist = Netlist(arguments.netlist, blocks)
+    results, own_faults = trace_all(netlist, blocks, block_chains, arguments.spread)
+    faults += own_faults
+    plusargs = [f"+define+SCAN_CHAINS={len(netlist.chains)}",
+                f"+define+SCAN_DESIGN_{netlist.module}"]
+    for chain, (length, inverted, own, passed) in sorted(results.items()):
+        parts = f" ({own} here, {passed} block chains)" if blocks else ""
+        print(f"chain {chain}: {length} flops{parts}, "
+              f"output {'inverted' if inverted else 'true'}")
+        plusargs += [f"+length{chain}={length}", f"+inverted{chain}={inverted}"]
+
     for fault in faults:
         print(f"fault: {fault}")
-    if len(sys.argv) > 2:
-        with open(sys.argv[2], "w") as file:
+    if arguments.plusargs:
+        with open(arguments.plusargs, "w") as file:
             file.write("\n".join(plusargs) + "\n")
     sys.exit(1 if faults else 0)
 

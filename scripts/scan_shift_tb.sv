@@ -1,31 +1,189 @@
 // ============================================================================
-// scan_shift_tb.sv                Scan flush through the bank's chains
+// scan_shift_tb.sv                Scan shift through every chain of a netlist
 // ============================================================================
 
-// Shifts a pseudo-random stream into every chain of a bank netlist and
-// checks each bit at the chain's output, its length later and inverted
-// where the chain inverts. Lengths and inversions come as plusargs
-// (+lengthK, +invertedK) from the chain trace of the same netlist.
+// Shifts a pseudo-random stream into every chain of a bank or top-level
+// netlist and checks each bit at the chain's output, its length later and
+// inverted where the chain inverts. Lengths and inversions come as plusargs
+// (+lengthK, +invertedK), and the chain count and design as defines
+// (SCAN_CHAINS, SCAN_DESIGN_<module>), from the chain trace of the same
+// netlist. The delay at which the output follows the input is also measured
+// on its own and must equal the traced length.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int EXTRA  = 16;
+  localparam int WINDOW = 64;
 
-  logic         clk_core = 1'b0;
-  logic [3:0]   scan_in  = '0;
-  logic [3:0]   scan_out;
-  int           length   [CHAINS];
-  bit           inverted [CHAINS];
-  logic         sent     [CHAINS][$];
-  logic [31:0]  state    [CHAINS];
-  int           checked  = 0;
-  int           failures = 0;
-  int           cycles   = 0;
+  logic                clock       = 1'b0;
+  logic [CHAINS-1:0]   scan_in     = '0;
+  logic [CHAINS-1:0]   scan_out;
+  int                  length      [CHAINS];
+  bit                  inverted    [CHAINS];
+  logic                sent        [CHAINS][$];
+  logic                received    [CHAINS][$];
+  logic [31:0]         state       [CHAINS];
+  int                  checked     = 0;
+  int                  failures    = 0;
+  int                  misplaced   = 0;
+  int                  exit_faults = 0;
+
+  // Shift clock, 100 MHz, held low once shifting ends
+  bit shifting = 1'b1;
+
+  always #5 clock = shifting ? ~clock : 1'b0;
+
+`ifdef SCAN_DESIGN_kinsale_tsu
+
+  // The reference clock runs at a rate unrelated to clk_test in shift, so
+  // that a chain that still took the PLL or clk_ref would lose bits. It
+  // returns to 100 MHz for the exit from test mode.
+  logic       clk_ref   = 1'b0;
+  realtime    ref_half  = 3.7;
+  logic       rst_n     = 1'b1;
+  logic       test_mode = 1'b1;
+  logic       scan_en   = 1'b1;
+  logic       clk_core_out;
+  logic       decl_ready;
+  logic       reg_ack;
+  logic [7:0] disp_valid;
+  logic [7:0] prov_ready;
+
+  always #(ref_half) clk_ref = ~clk_ref;
+
+  kinsale_tsu dut (
+    .clk_ref      (clk_ref),
+    .clk_test     (clock),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .clk_core_out (clk_core_out),
+    .decl_valid   (1'b0),
+    .decl_ready   (decl_ready),
+    .decl_data    ('0),
+    .disp0_valid  (disp_valid[0]),
+    .disp0_ready  (1'b1),
+    .disp0_data   (),
+    .disp1_valid  (disp_valid[1]),
+    .disp1_ready  (1'b1),
+    .disp1_data   (),
+    .disp2_valid  (disp_valid[2]),
+    .disp2_ready  (1'b1),
+    .disp2_data   (),
+    .disp3_valid  (disp_valid[3]),
+    .disp3_ready  (1'b1),
+    .disp3_data   (),
+    .disp4_valid  (disp_valid[4]),
+    .disp4_ready  (1'b1),
+    .disp4_data   (),
+    .disp5_valid  (disp_valid[5]),
+    .disp5_ready  (1'b1),
+    .disp5_data   (),
+    .disp6_valid  (disp_valid[6]),
+    .disp6_ready  (1'b1),
+    .disp6_data   (),
+    .disp7_valid  (disp_valid[7]),
+    .disp7_ready  (1'b1),
+    .disp7_data   (),
+    .prov0_valid  (1'b0),
+    .prov0_ready  (prov_ready[0]),
+    .prov0_data   ('0),
+    .prov1_valid  (1'b0),
+    .prov1_ready  (prov_ready[1]),
+    .prov1_data   ('0),
+    .prov2_valid  (1'b0),
+    .prov2_ready  (prov_ready[2]),
+    .prov2_data   ('0),
+    .prov3_valid  (1'b0),
+    .prov3_ready  (prov_ready[3]),
+    .prov3_data   ('0),
+    .prov4_valid  (1'b0),
+    .prov4_ready  (prov_ready[4]),
+    .prov4_data   ('0),
+    .prov5_valid  (1'b0),
+    .prov5_ready  (prov_ready[5]),
+    .prov5_data   ('0),
+    .prov6_valid  (1'b0),
+    .prov6_ready  (prov_ready[6]),
+    .prov6_data   ('0),
+    .prov7_valid  (1'b0),
+    .prov7_ready  (prov_ready[7]),
+    .prov7_data   ('0),
+    .reg_req      (1'b0),
+    .reg_write    (1'b0),
+    .reg_addr     ('0),
+    .reg_wdata    ('0),
+    .reg_ack      (reg_ack),
+    .reg_rdata    ()
+  );
+
+  // --------------------------------------------------------------------------
+  // Exit from test mode
+  // --------------------------------------------------------------------------
+
+  // The chains keep the random stream as shift data. rst_n falls with
+  // scan_en, the shift clock gives +exit_edges=N more edges (2 if not
+  // given), stops, and test_mode falls with rst_n still low. From just
+  // before that until 40 clk_ref cycles after rst_n rises, no dispatch
+  // valid, declaration ready or register acknowledge may be high, nor any
+  // provide ready while rst_n is low (ports in reset, core held with
+  // ENABLE 0). The clusters are always ready, so a dispatch valid would be
+  // a transfer. Every value is watched, not only at clock edges.
+  bit watching         = 1'b0;
+  int functional_edges = 0;
+
+  always @(posedge clk_core_out)
+    if (watching && !test_mode)
+      functional_edges++;
+
+  always @(watching or disp_valid or decl_ready or reg_ack or prov_ready or rst_n) begin
+    if (watching
+        && (disp_valid !== '0 || decl_ready !== 1'b0 || reg_ack !== 1'b0
+            || (!rst_n && prov_ready !== '0))) begin
+      exit_faults++;
+      if (exit_faults <= 10)
+        $error("%0.1f ns, test_mode %b rst_n %b: disp_valid %b decl_ready %b reg_ack %b prov_ready %b",
+               $realtime, test_mode, rst_n, disp_valid, decl_ready, reg_ack, prov_ready);
+    end
+  end
+
+  task automatic leave_test_mode();
+    int edges;
+    if (!$value$plusargs("exit_edges=%d", edges))
+      edges = 2;
+    @(negedge clock);
+    scan_en = 1'b0;
+    rst_n   = 1'b0;
+    repeat (edges)
+      @(negedge clock);
+    shifting = 1'b0;
+    ref_half = 5.0;
+    #2;
+    watching = 1'b1;
+    #1;
+    test_mode = 1'b0;
+    repeat (4)
+      @(posedge clk_ref);
+    rst_n = 1'b1;
+    repeat (40)
+      @(posedge clk_ref);
+    watching = 1'b0;
+    $display("exit from test mode after %0d shift edges in reset: %0d functional edges, %0d port faults",
+             edges, functional_edges, exit_faults);
+    if (functional_edges == 0) begin
+      $error("no clk_core_out edge after test mode");
+      exit_faults++;
+    end
+  endtask
+
+`else
 
   sched_bank dut (
-    .clk_core      (clk_core),
+    .clk_core      (clock),
     .core_reset    (1'b0),
     .link_open     (1'b0),
     .append_valid  (1'b0),
@@ -44,16 +202,39 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
-  // Shift clock, 100 MHz
-  always #5 clk_core = ~clk_core;
+`endif
+
+  // Smallest delay from 1 up at which every later output bit equals the
+  // input bit that many cycles earlier, in either polarity, over at least
+  // WINDOW bits. Returns -1 when none does.
+  function automatic int measured_delay(int chain, output bit polarity);
+    int cycles = received[chain].size();
+    for (int delay = 1; delay <= cycles - WINDOW; delay++) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        automatic bit agrees = 1'b1;
+        for (int cycle = delay; cycle < cycles && agrees; cycle++)
+          agrees = received[chain][cycle] === (sent[chain][cycle - delay] ^ flip[0]);
+        if (agrees) begin
+          polarity = flip[0];
+          return delay;
+        end
+      end
+    end
+    polarity = 1'b0;
+    return -1;
+  endfunction
 
   initial begin
     static int longest = 0;
     int        given_length;
     int        given_inversion;
+    int        cycles;
+
+    // Traced lengths and inversions
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), given_length)
-          || !$value$plusargs($sformatf("inverted%0d=%%d", chain), given_inversion)) begin
+          || !$value$plusargs($sformatf("inverted%0d=%%d", chain), given_inversion)
+          || given_length < 1) begin
         $error("no length or inversion given for chain %0d", chain);
         $display("BENCH FAIL");
         $finish;
@@ -63,22 +244,14 @@ module scan_shift_tb;
       longest = length[chain] > longest ? length[chain] : longest;
       state[chain] = 32'h1234_5678 * (chain + 1) + 1;
     end
+    cycles = 2 * longest + EXTRA;
 
     // Drive a bit before each rising edge and read the outputs just
     // before the next one, after the chain has had its length of edges.
-    for (cycles = 0; cycles < 2 * longest + EXTRA; cycles++) begin
-      @(negedge clk_core);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycles >= length[chain]) begin
-          automatic logic expected = sent[chain].pop_front() ^ inverted[chain];
-          checked++;
-          if (scan_out[chain] !== expected) begin
-            failures++;
-            if (failures <= 10)
-              $error("chain %0d, cycle %0d: scan_out %b, expected %b",
-                     chain, cycles, scan_out[chain], expected);
-          end
-        end
+        received[chain].push_back(scan_out[chain]);
         state[chain] = {state[chain][30:0],
                         state[chain][31] ^ state[chain][21] ^ state[chain][1] ^ state[chain][0]};
         scan_in[chain] = state[chain][0];
@@ -86,14 +259,50 @@ module scan_shift_tb;
       end
     end
 
+    // Every bit from the traced length on, then the measured delay
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      automatic int wrong   = 0;
+      automatic int unknown = 0;
+      automatic int delay;
+      automatic bit polarity;
+      for (int cycle = length[chain]; cycle < cycles; cycle++) begin
+        automatic logic expected = sent[chain][cycle - length[chain]] ^ inverted[chain];
+        automatic logic actual   = received[chain][cycle];
+        checked++;
+        if (actual !== expected) begin
+          wrong++;
+          unknown += $isunknown(actual);
+          if (failures + wrong <= 10)
+            $error("chain %0d, cycle %0d: scan_out %b, expected %b",
+                   chain, cycle, actual, expected);
+        end
+      end
+      failures += wrong;
+      delay = measured_delay(chain, polarity);
+      if (delay != length[chain] || polarity != inverted[chain]) begin
+        misplaced++;
+        if (delay < 0)
+          $error("chain %0d: the output follows the input at no delay", chain);
+        else
+          $error("chain %0d: the output follows the input %0d cycles later%s, not %0d",
+                 chain, delay, polarity ? " inverted" : "", length[chain]);
+      end
+      $display("chain %0d: %0d flops, %s measured, output %s, %0d bits checked, %0d wrong (%0d unknown)",
+               chain, length[chain], delay < 0 ? "none" : $sformatf("%0d", delay),
+               inverted[chain] ? "inverted" : "true", cycles - length[chain], wrong, unknown);
+    end
+
     $display("FIGURE scan_bits_checked %0d", checked);
-    for (int chain = 0; chain < CHAINS; chain++)
-      $display("chain %0d: %0d flops, output %s", chain, length[chain],
-               inverted[chain] ? "inverted" : "true");
-    if (failures == 0 && checked > 0) begin
+
+`ifdef SCAN_DESIGN_kinsale_tsu
+    leave_test_mode();
+`endif
+
+    if (failures == 0 && misplaced == 0 && exit_faults == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin
-      $error("%0d of %0d bits wrong", failures, checked);
+      $error("%0d of %0d bits wrong, %0d chains not at their traced length%s", failures, checked,
+             misplaced, exit_faults ? $sformatf(", %0d port faults after test mode", exit_faults) : "");
       $display("BENCH FAIL");
     end
     $finish;

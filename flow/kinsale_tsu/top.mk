@@ -264,3 +264,5 @@ check-targets: check-targets-faults
 top-early: $(TOP_DEF)
 	signoff run signoff/kinsale_tsu.toml --early $(TOP_DEF) --out build/signoff_early_top \
 	  -D bank_views=$(BANK_VIEWS) -j 4
+
+include flow/kinsale_tsu/scan_sim.mk

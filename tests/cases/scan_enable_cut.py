@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_enable_cut.py              Bank netlist with one scan enable cut
+# scan_enable_cut.py              Netlist with one scan enable cut
 # ============================================================================
 
 # python3 scan_enable_cut.py NETLIST COPY

@@ -1,0 +1,86 @@
+# ============================================================================
+# scan_sim.mk                     Scan shift through the top-level chains
+# ============================================================================
+
+ifndef TOP_SCAN_MK
+TOP_SCAN_MK := $(lastword $(MAKEFILE_LIST))
+
+# The routed top netlist with the eight banks as their own routed netlist,
+# shifted in test mode through all eight chains at once, then taken out of
+# test mode with the shift data left in place. The kit's models come in RVT
+# alone, so the copies name every cell RVT.
+TOP_SCAN_NETLIST    ?= $(TOP_BUILD)/kinsale_tsu_final.v
+TOP_SCAN_BANK       ?= $(BANK_VIEWS)/sched_bank.v
+TOP_SCAN_WORK       ?= $(TOP_BUILD)/scan_sim
+
+# Two shift edges with rst_n low come before test_mode falls. The bank
+# registers its core_reset and link_open inputs, so its dispatch valid,
+# which holds shift data, is cleared only on the second edge.
+TOP_SCAN_EXIT_EDGES ?= 2
+
+TOP_SCAN_MODELS := views/cluster_pll_ctrl.sv views/cluster_pll.v \
+                   views/sram_1r1w_128x64.v views/fakeram_256x64.v
+
+to_rvt = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# $(call top_scan_run,NETLIST,BANK_NETLIST,WORK,EXIT_EDGES)
+top_scan_run = $(MAKE) --no-print-directory -f Makefile -f $(TOP_SCAN_MK) top-scan-sim-run \
+  TOP_SCAN_NETLIST=$(1) TOP_SCAN_BANK=$(2) TOP_SCAN_WORK=$(3) TOP_SCAN_EXIT_EDGES=$(4)
+
+.PHONY: top-scan-sim top-scan-sim-fault top-scan-sim-run
+
+# ----------------------------------------------------------------------------
+# Shift and exit from test mode
+# ----------------------------------------------------------------------------
+
+top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
+	@$(call top_scan_run,$(TOP_SCAN_NETLIST),$(TOP_SCAN_BANK),$(TOP_SCAN_WORK),$(TOP_SCAN_EXIT_EDGES))
+	@echo "TOP SCAN PASS: 8 chains and the exit from test mode of $(TOP_SCAN_NETLIST)"
+
+# The stitching puts the remainder of the top's own flops on chain 7, so
+# chains may differ by up to seven flops.
+top-scan-sim-run:
+	@mkdir -p $(TOP_SCAN_WORK)
+	@python3 scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)/chains.f \
+	  --block sched_bank=$(TOP_SCAN_BANK) --spread 7 > $(TOP_SCAN_WORK)/chains.log \
+	  || { cat $(TOP_SCAN_WORK)/chains.log; exit 1; }
+	@$(call to_rvt,$(TOP_SCAN_NETLIST),$(TOP_SCAN_WORK)/kinsale_tsu.v)
+	@$(call to_rvt,$(TOP_SCAN_BANK),$(TOP_SCAN_WORK)/sched_bank.v)
+	$(call simulate,scan_shift_tb,$(SIM_GATE_OPTIONS) -f $(TOP_SCAN_WORK)/chains.f \
+	  scripts/scan_shift_tb.sv $(TOP_SCAN_WORK)/kinsale_tsu.v $(TOP_SCAN_WORK)/sched_bank.v \
+	  $(TOP_SCAN_MODELS) $(KIT_MODELS),+exit_edges=$(TOP_SCAN_EXIT_EDGES),1,$(TOP_SCAN_WORK)/sim.log)
+	@grep -E "^(chain|exit)|scan_bits_checked" $(TOP_SCAN_WORK)/sim.log
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# The shift must fail on a top netlist with one scan enable tied low, and
+# on a bank netlist with one, which shows that the banks' own routed
+# netlists take part. The exit must fail when test_mode falls together
+# with rst_n, before any shift edge has reset the ports.
+top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
+	@mkdir -p $(TOP_SCAN_WORK)_fault_top $(TOP_SCAN_WORK)_fault_bank $(TOP_SCAN_WORK)_fault_exit
+	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_top/cut.v
+	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_fault_bank/cut.v
+	@for case in top bank exit; do \
+	  work=$(TOP_SCAN_WORK)_fault_$$case; \
+	  netlist=$(TOP_SCAN_NETLIST); bank=$(TOP_SCAN_BANK); edges=$(TOP_SCAN_EXIT_EDGES); \
+	  fault="[1-9][0-9]* of [0-9]+ bits wrong"; \
+	  case $$case in \
+	    top)  netlist=$$work/cut.v ;; \
+	    bank) bank=$$work/cut.v ;; \
+	    exit) edges=0; fault="[1-9][0-9]* port faults after test mode" ;; \
+	  esac; \
+	  if $(call top_scan_run,$$netlist,$$bank,$$work,$$edges) > $$work/run.log 2>&1; then \
+	    echo "scan simulation passed on the bad input: $$case"; exit 1; \
+	  fi; \
+	  grep -qE "$$fault" $$work/sim.log \
+	    || { echo "scan simulation failed for another reason: $$case"; tail -20 $$work/run.log; exit 1; }; \
+	  echo "bad input $$case:"; \
+	  grep -E "^chain [0-9]+:.* [1-9][0-9]* wrong|^exit|ns, test_mode" $$work/sim.log | head -6 | sed 's/^/  /'; \
+	  grep -E "$$fault" $$work/sim.log | sed 's/^/  /'; \
+	done
+	@echo "TOP SCAN FAULT PASS: the simulation failed on all three bad inputs, as it must"
+
+endif
