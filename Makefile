@@ -11,6 +11,7 @@ include views/views.mk
 include tb/bench.mk
 include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 
 SIGNOFF      ?= signoff
@@ -18,7 +19,10 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci check-lock early-bank early-top lock help
 
-all: bank-place
+# Both levels to GDS with their views, then the hand-off. The bank comes
+# first, since the top is built on its views.
+all: bank-gds bank-views top-gds top-views
+	@$(MAKE) --no-print-directory handoff
 
 # Checks run on every landing
 ci:
@@ -32,3 +36,6 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol model checks"
 	@echo "make bank-place  the bank through placement"
+	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
+	@echo "make handoff     both levels' views and the macro views into build/handoff"
+	@echo "make signoff     every level rebuilt and signed off, then the project's checks and the hand-off"

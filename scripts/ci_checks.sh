@@ -39,8 +39,8 @@ listed() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
-# Function: sources, testbench and mutants at the top level
-check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench,mutants \
+# Function: sources, testbench, mutants and coverage at the top level
+check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench,mutants,coverage \
   --out build/ci/signoff_top_function -j 8
 check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
   --out build/ci/signoff_bank_lock

@@ -1,0 +1,114 @@
+# ============================================================================
+# handoff.mk                      Top views, hand-off and the whole sign-off
+# ============================================================================
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+# ----------------------------------------------------------------------------
+# Views of the top
+# ----------------------------------------------------------------------------
+
+TOP_VIEWS_DIR ?= $(TOP_BUILD)/views
+
+lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
+
+# $(call top_view_libs,CORNER): the cell libraries and macro views of SS, TT
+# or FF.
+top_view_libs = $(call kit_libs,$(1)) $(addsuffix _$(call lower,$(1)).lib, \
+  $(BANK_VIEWS)/sched_bank views/sram_1r1w_128x64 views/cluster_pll)
+
+.PHONY: top-views
+
+top-views: $(TOP_VIEWS_DIR)/kinsale_tsu.lef
+
+# One session for each corner, each with that corner's libraries alone. The
+# slow session writes the abstract, which is the target, so it runs last.
+$(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views.tcl
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@$(foreach corner,FF TT SS, \
+	  echo "views of kinsale_tsu at $(corner)" && \
+	  VIEW_CORNER=$(call lower,$(corner)) VIEW_DIR=$(TOP_VIEWS_DIR) \
+	  VIEW_LIBS="$(strip $(call top_view_libs,$(corner)))" \
+	  VIEW_ODB=$(TOP_FINAL) VIEW_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) -threads 4 flow/kinsale_tsu/views.tcl > $(TOP_VIEWS_DIR)/$(corner).log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS_DIR)/$(corner).log; exit 1; } ; )
+	@grep -h "worst slack" $(TOP_VIEWS_DIR)/*.log
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR         ?= build/handoff
+HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
+HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
+HANDOFF_CORNERS     := ss tt ff
+
+# Each entry is a file and its name in the hand-off, joined by a colon.
+HANDOFF_FILES = \
+  $(HANDOFF_TOP_GDS):kinsale_tsu/kinsale_tsu.gds \
+  $(TOP_VIEWS_DIR)/kinsale_tsu.lef:kinsale_tsu/kinsale_tsu.lef \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(TOP_VIEWS_DIR)/kinsale_tsu_$(corner).lib:kinsale_tsu/kinsale_tsu_$(corner).lib) \
+  $(HANDOFF_TOP_NETLIST):kinsale_tsu/kinsale_tsu.v \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(TOP_VIEWS_DIR)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
+  $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
+  $(BANK_GDS):sched_bank/sched_bank.gds \
+  $(BANK_VIEWS)/sched_bank.lef:sched_bank/sched_bank.lef \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(BANK_VIEWS)/sched_bank_$(corner).lib:sched_bank/sched_bank_$(corner).lib) \
+  $(BANK_VIEWS)/sched_bank.v:sched_bank/sched_bank.v \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(BANK_VIEWS)/sched_bank_$(corner).spef:sched_bank/sched_bank_$(corner).spef) \
+  $(BANK_SDC):sched_bank/sched_bank.sdc \
+  $(foreach file,$(PLL_VIEWS),$(file):cluster_pll/$(notdir $(file))) \
+  $(foreach file,$(SRAM_VIEWS),$(file):sram_1r1w_128x64/$(notdir $(file)))
+
+.PHONY: handoff
+
+# Takes the products as they stand and builds none of them, so that a
+# missing or empty one stops the hand-off rather than a long rebuild.
+handoff:
+	@missing=0; \
+	for entry in $(HANDOFF_FILES); do \
+	  test -s $${entry%%:*} || { echo "hand-off: missing or empty: $${entry%%:*}"; missing=1; }; \
+	done; \
+	test $$missing = 0
+	@rm -rf $(HANDOFF_DIR)
+	@for entry in $(HANDOFF_FILES); do \
+	  file=$(HANDOFF_DIR)/$${entry#*:}; \
+	  mkdir -p $$(dirname $$file) && cp $${entry%%:*} $$file; \
+	done
+	@commit=$$(git describe --always --dirty); \
+	{ echo "Kinsale-TSU hand-off of commit $$commit"; echo; \
+	  printf '%-44s %12s  %s\n' file bytes sha256; \
+	  for entry in $(HANDOFF_FILES); do \
+	    file=$${entry#*:}; \
+	    printf '%-44s %12s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+	      $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
+	  done; } > $(HANDOFF_DIR)/MANIFEST
+	@echo "hand-off of $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in MANIFEST"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from nothing to GDS, ECOs included, each level's whole
+# sign-off one after the other, the project's own checks and the hand-off.
+# A failed step does not stop the run, but the steps that need its product
+# are not run, and the run fails if any step did not pass. SIGNOFF_FRESH=0
+# keeps what is built already.
+SIGNOFF_FRESH ?= 1
+SIGNOFF_LOGS  ?= build/signoff_all
+SIGNOFF_BUILT  = $(BANK_BUILD) $(TOP_BUILD) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF) \
+                 $(BENCH_DIR) $(HANDOFF_DIR)
+
+.PHONY: signoff
+
+signoff:
+ifeq ($(SIGNOFF_FRESH),1)
+	rm -rf $(SIGNOFF_BUILT)
+endif
+	+@bash scripts/signoff_all.sh $(SIGNOFF_LOGS)
