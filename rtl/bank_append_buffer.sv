@@ -123,19 +123,23 @@ module bank_append_buffer #(
   // ==========================================================================
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !body_landing || |free);
 
-  a_single_hit: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_single_hit: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !lookup || ((hit & (hit - 1'b1)) == '0));
 
 endmodule

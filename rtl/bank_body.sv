@@ -257,22 +257,26 @@ module bank_body
   // ==========================================================================
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_queue_not_full: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !arrive_valid || arrive_count != 3'(SLOTS));
 
-  a_row_range: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_row_range: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !sram_enable || sram_row < WIDE_BITS'(256));
 
-  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_credit_bound: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     credit_total <= 3'(CREDITS));
 
 endmodule

@@ -7,6 +7,7 @@ module decl_assembly
 (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         test_mode,
 
   // Broadcast register B0
   input  logic [1:0]   bcast_valid,
@@ -288,27 +289,31 @@ module decl_assembly
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_counted_range
-    counted_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    counted_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       !(wait_valid[slot] && wait_body_q[slot][WAIT_COUNTED])
       || wait_body_q[slot][WAIT_VALUE +: 4] inside {[4'd1:4'd8]})
       else $error("counted wait out of range");
   end
 
-  place_only_complete: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  place_only_complete: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !place || task_complete)
     else $error("task placed before it is assembled");
 
-  skid_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  skid_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !(result_valid && skid_count == 2'd2))
     else $error("skid buffer overflow");
 

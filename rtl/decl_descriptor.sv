@@ -5,6 +5,7 @@
 module decl_descriptor (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        test_mode,
 
   // Task leaving the input buffer
   input  logic        push,
@@ -57,20 +58,24 @@ module decl_descriptor (
   end
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  descriptor_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !push || count != 3'(DEPTH))
     else $error("descriptor buffer overflow");
 
-  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  descriptor_no_underflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !pop || count != 3'd0)
     else $error("descriptor taken from an empty buffer");
 

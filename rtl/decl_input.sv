@@ -5,6 +5,7 @@
 module decl_input (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         test_mode,
   input  logic         link_open,
   input  logic         clearing,
 
@@ -63,16 +64,20 @@ module decl_input (
   assign head_task  = task_entry[read_pointer];
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  decl_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !(push && task_count == 2'd2 && !head_pop))
     else $error("declaration taken into a full buffer");
 

@@ -9,6 +9,7 @@ module decl_occupancy
 ) (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        test_mode,
 
   // Bank reports
   input  logic [7:0]  dequeue_valid,
@@ -117,30 +118,34 @@ module decl_occupancy
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_checks
-    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    append_with_credit: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       !(place && place_bank[bank]) || credit[bank] != 3'd0)
       else $error("append without credit");
 
-    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    credit_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       credit_next[bank] <= 3'(CREDITS))
       else $error("credit returned beyond the start value");
 
-    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    append_to_open_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       !append_valid[bank] || append_queue < 6'(QUEUES)
                              && occupancy[bank][append_queue[$clog2(QUEUES)-1:0]] != 4'd8)
       else $error("append to a full queue");
 
-    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+    dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       !dequeue_valid[bank] || dequeue_queue[6*bank +: 6] < 6'(QUEUES)
                               && occupancy[bank][dequeue_queue[6*bank+:$clog2(QUEUES)]] != 4'd0)
       else $error("dequeue from an empty queue");

@@ -7,6 +7,7 @@ module decl_place
 (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         test_mode,
 
   // Broadcast register B0
   input  logic [1:0]   bcast_valid,
@@ -213,20 +214,24 @@ module decl_place
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  waits_at_launch: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !place || wait_count <= 4'(WAITS))
     else $error("task leaves with more than four waits");
 
-  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  chain_without_counted: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !(place && place_chain) || ((wait_valid & wait_counted) == 8'd0 && wait_count <= 4'd3))
     else $error("chained task with a counted wait or more than three waits");
 

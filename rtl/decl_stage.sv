@@ -9,6 +9,7 @@ module decl_stage
 ) (
   input  logic         clk_core,
   input  logic         core_reset,
+  input  logic         test_mode,
   input  logic         link_open,
   output logic         clearing,
 
@@ -49,6 +50,7 @@ module decl_stage
   decl_input u_input (
     .clk_core      (clk_core),
     .core_reset    (core_reset),
+    .test_mode     (test_mode),
     .link_open     (link_open),
     .clearing      (clearing),
     .decl_valid    (decl_valid),
@@ -90,6 +92,7 @@ module decl_stage
   decl_descriptor u_descriptor (
     .clk_core        (clk_core),
     .core_reset      (core_reset),
+    .test_mode       (test_mode),
     .push            (head_pop),
     .push_descriptor ({head_task[DECL_HINT +: 4], head_task[DECL_ENTRY +: 64]}),
     .pop             (descriptor_pop),
@@ -121,6 +124,7 @@ module decl_stage
   event_file u_event_file (
     .clk_core        (clk_core),
     .core_reset      (core_reset),
+    .test_mode       (test_mode),
     .clearing        (clearing),
     .bcast_valid     (bcast_valid),
     .bcast_tag       (bcast_tag),
@@ -207,6 +211,7 @@ module decl_stage
   decl_assembly u_assembly (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
+    .test_mode         (test_mode),
     .bcast_valid       (bcast_valid),
     .bcast_tag         (bcast_tag),
     .result_ready      (result_ready),
@@ -274,6 +279,7 @@ module decl_stage
   decl_tail_table u_tail_table (
     .clk_core        (clk_core),
     .core_reset      (core_reset),
+    .test_mode       (test_mode),
     .dequeue_valid   (dequeue_valid),
     .dequeue_queue   (dequeue_queue),
     .place           (place),
@@ -298,6 +304,7 @@ module decl_stage
   ) u_occupancy (
     .clk_core        (clk_core),
     .core_reset      (core_reset),
+    .test_mode       (test_mode),
     .dequeue_valid   (dequeue_valid_q),
     .dequeue_queue   (dequeue_queue_q),
     .append_credit   (append_credit),
@@ -313,6 +320,7 @@ module decl_stage
   decl_place u_place (
     .clk_core          (clk_core),
     .core_reset        (core_reset),
+    .test_mode         (test_mode),
     .bcast_valid       (bcast_valid),
     .bcast_tag         (bcast_tag),
     .task_complete     (task_complete),

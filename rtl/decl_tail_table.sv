@@ -7,6 +7,7 @@ module decl_tail_table
 (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        test_mode,
 
   // Dequeue reports
   input  logic [7:0]  dequeue_valid,
@@ -140,16 +141,20 @@ module decl_tail_table
   end
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  tail_count_in_range: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !(place && place_chain) || (place_entry & entry_valid & ~entry_full) != 8'd0)
     else $error("chained append behind a full or missing tail");
 

@@ -7,6 +7,7 @@ module event_file
 (
   input  logic        clk_core,
   input  logic        core_reset,
+  input  logic        test_mode,
   output logic        clearing,
 
   // Broadcast register B0
@@ -358,28 +359,32 @@ module event_file
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (core_reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  wq_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  wq_no_overflow: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     queue_level_next <= 4'(WQ_DEPTH))
     else $error("write queue overflow");
 
-  wq_one_row_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  wq_one_row_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !read_enable || (read_hit & (read_hit - 1'b1)) == '0)
     else $error("write queue holds a row twice");
 
-  wq_port_one_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  wq_port_one_entry: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     (port_hit[0] & (port_hit[0] - 1'b1)) == '0 && (port_hit[1] & (port_hit[1] - 1'b1)) == '0)
     else $error("provide matches two write queue entries");
 
-  ef_no_write_in_clearing: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || !checks_armed)
+  ef_no_write_in_clearing: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !(clearing && (declared_write || read_enable)))
     else $error("event file used while clearing");
 

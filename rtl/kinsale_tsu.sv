@@ -174,6 +174,7 @@ module kinsale_tsu
   reg_port u_reg_port (
     .clk              (clk_ref_root),
     .reset            (ref_reset),
+    .test_mode        (test_mode),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -222,6 +223,7 @@ module kinsale_tsu
   decl_stage u_decl_stage (
     .clk_core       (clk_core),
     .core_reset     (core_reset),
+    .test_mode      (test_mode),
     .link_open      (link_open),
     .clearing       (clearing),
     .decl_valid     (decl_valid),
@@ -253,6 +255,7 @@ module kinsale_tsu
   provide_input u_provide_input0 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov0_valid),
@@ -266,6 +269,7 @@ module kinsale_tsu
   provide_input u_provide_input1 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov1_valid),
@@ -279,6 +283,7 @@ module kinsale_tsu
   provide_input u_provide_input2 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov2_valid),
@@ -292,6 +297,7 @@ module kinsale_tsu
   provide_input u_provide_input3 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov3_valid),
@@ -305,6 +311,7 @@ module kinsale_tsu
   provide_input u_provide_input4 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov4_valid),
@@ -318,6 +325,7 @@ module kinsale_tsu
   provide_input u_provide_input5 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov5_valid),
@@ -331,6 +339,7 @@ module kinsale_tsu
   provide_input u_provide_input6 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov6_valid),
@@ -344,6 +353,7 @@ module kinsale_tsu
   provide_input u_provide_input7 (
     .clk         (clk_core),
     .reset       (core_reset),
+    .test_mode   (test_mode),
     .link_open   (link_open),
     .drain       (drain),
     .prov_valid  (prov7_valid),
@@ -357,6 +367,7 @@ module kinsale_tsu
   provide_arbiter u_provide_arbiter (
     .clk            (clk_core),
     .reset          (core_reset),
+    .test_mode      (test_mode),
     .request        (provide_request),
     .request_tag    (provide_tag),
     .wq_almost_full (wq_almost_full),

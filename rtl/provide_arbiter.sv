@@ -7,6 +7,7 @@ module provide_arbiter
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      test_mode,
   input  logic [BANKS-1:0]          request,
   input  logic [BANKS*TAG_BITS-1:0] request_tag,
   input  logic                      wq_almost_full,
@@ -126,25 +127,29 @@ module provide_arbiter
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
 
   at_most_two_grants: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) $countones(grant) <= 2
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) $countones(grant) <= 2
   );
 
   grants_only_to_requests: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (grant & ~request) == '0
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) (grant & ~request) == '0
   );
 
   no_grant_when_queue_full: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(wq_almost_full && grant != '0)
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) !(wq_almost_full && grant != '0)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module provide_input
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_mode,
   input  logic                link_open,
   input  logic                drain,
   input  logic                prov_valid,
@@ -86,11 +87,15 @@ module provide_input
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
@@ -100,11 +105,11 @@ module provide_input
   );
 
   no_push_when_full: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(push && head_valid && tail_valid && !pop)
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) !(push && head_valid && tail_valid && !pop)
   );
 
   grant_only_on_request: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(grant && !request)
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) !(grant && !request)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 module reg_port (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_mode,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -255,21 +256,25 @@ module reg_port (
   // --------------------------------------------------------------------------
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset. Only the checks read test_mode here.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
 
   ack_one_cycle: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(ack_q && $past(ack_q))
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) !(ack_q && $past(ack_q))
   );
 
   enable_needs_lock: assert property (
-    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !(enable_q && !$past(lock_ref))
+    @(posedge clk) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed) !(enable_q && !$past(lock_ref))
   );
 
 endmodule

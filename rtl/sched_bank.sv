@@ -306,22 +306,26 @@ module sched_bank
   // ==========================================================================
 
   // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted.
+  // power-up state the registers hold anything until it has acted. Scan
+  // shift leaves them arbitrary again, so test mode stops the checks
+  // until the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (test_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset) begin
       checks_armed <= 1'b1;
     end
   end
 
-  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_arrive_queue: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !append_valid_q || arrive_number < QUEUE_BITS'(QUEUES));
 
-  a_body_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_body_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !body_landing || ~&landing_valid);
 
-  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_armed)
+  a_body_tag_waits: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
     !body_landing || ~|(landing_valid & landing_counted));
 
 endmodule
