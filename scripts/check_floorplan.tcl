@@ -55,23 +55,6 @@ if {[setting MIN_ROUTING_LAYER] ni {M1 M2}} {
   fault "MIN_ROUTING_LAYER is [setting MIN_ROUTING_LAYER]"
 }
 
-# The share of M6 kept for the top, from the routing adjustment over the
-# stock 0.25 of every layer.
-set routing_file [string map [list {$(BANK_FLOW)} [file dirname $::env(CONFIG)]] \
-                    [setting FASTROUTE_TCL]]
-set adjustment 0.0
-if {[file exists $routing_file]} {
-  set file [open $routing_file]
-  regexp -line "^\\s*set_global_routing_layer_adjustment\\s+$top_layer\\s+(\[0-9.\]+)" \
-    [read $file] -> adjustment
-  close $file
-}
-set reserved [expr {($adjustment - 0.25) / 0.75}]
-if {$reserved < $top_track_share - 0.01} {
-  fault [format "%s keeps %.0f%% of its tracks for the top, under one third" \
-           $top_layer [expr {100 * $reserved}]]
-}
-
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
 
@@ -229,6 +212,68 @@ foreach term [$block getBTerms] {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+
+# Every third M6 track that keeps its spacing from the supply straps
+# carries a blockage across the whole bank, which keeps it for the top.
+set m6      [[ord::get_db_tech] findLayer $top_layer]
+set straps  {}
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL"} {
+    continue
+  }
+  foreach swire [$supply getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        set clearance [$m6 getSpacing [$box getDY] [$box getDX]]
+        lappend straps [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+}
+set stripes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+    lappend stripes [list [$box yMin] [$box yMax]]
+  }
+}
+set clear    0
+set reserved 0
+set half     [expr {[$m6 getWidth] / 2}]
+set track_grid [$block findTrackGrid $m6]
+set tracks {}
+if {$track_grid eq "NULL"} {
+  fault "the layout has no $top_layer tracks"
+} else {
+  set tracks [$track_grid getGridY]
+}
+foreach y $tracks {
+  set near_strap 0
+  foreach strap $straps {
+    if {$y + $half > [lindex $strap 0] && $y - $half < [lindex $strap 1]} {
+      set near_strap 1
+      break
+    }
+  }
+  if {$near_strap} {
+    continue
+  }
+  incr clear
+  foreach stripe $stripes {
+    if {[lindex $stripe 0] <= $y - $half && [lindex $stripe 1] >= $y + $half} {
+      incr reserved
+      break
+    }
+  }
+}
+set share [expr {$clear > 0 ? double($reserved) / $clear : 0.0}]
+puts [format "  %s: %d of %d tracks clear of the straps kept for the top (%.1f%%)" \
+        $top_layer $reserved $clear [expr {100 * $share}]]
+if {$share < $top_track_share - 0.01} {
+  fault [format "%s keeps %.0f%% of its free tracks for the top, under one third" \
+           $top_layer [expr {100 * $share}]]
+}
 
 # Supply wires stay on M6 and below. Signal wires follow MAX_ROUTING_LAYER,
 # checked above, and sign-off checks their top layer once routed.

@@ -81,6 +81,10 @@ export DIE_AREA  = 0 0 292.032 444.96
 export CORE_AREA = 1.728 2.16 290.304 442.8
 
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
+
+# The platform sets its own track script after this file, so the top's
+# takes precedence by override.
+override export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 
 export TOP_SIDE_STRIP  = 6.912

@@ -69,6 +69,17 @@ foreach bank $banks {
   }
 }
 
+# A bank keeps every third M6 track free for the top, so its tracks must
+# fall on the top's, whose M6 grid starts from the core's lower edge.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+foreach bank $banks {
+  set offset [expr {[lindex [$bank getOrigin] 1] - [$core yMin]}]
+  if {$offset % $m6_step != 0} {
+    utl::error FLW 925 "Bank [$bank getName] stands off the top's M6 tracks by [expr {$offset % $m6_step}] units."
+  }
+}
+
 set top_of_banks [expr {$core_bottom + 4 * $bank_height + 3 * $channel}]
 if {$top_of_banks > $core_top + 0.001} {
   utl::error FLW 922 "The banks need $top_of_banks um of core height, the core ends at $core_top."

@@ -34,7 +34,7 @@ TOP_OWN_VIEWS := $(filter-out $(BANK_VIEWS)/%,$(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS
 
 TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/kinsale_tsu/,floorplan_pre.tcl floorplan_post.tcl macro_place.tcl pins.tcl \
-    tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl)
+    tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl)
 TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/kinsale_tsu/place_scan.tcl \
                        flow/kinsale_tsu/place_checks.tcl flow/common/place_checks.tcl flow/common/scan.tcl
 

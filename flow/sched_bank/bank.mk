@@ -20,7 +20,7 @@ BANK_MACRO_LIB := $(KIT_LIB)/fakeram_256x64.lib
 BANK_MACRO_LEF := $(KIT_DIR)/lef/fakeram_256x64.lef
 BANK_FLOORPLAN_HOOKS := $(BANK_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/sched_bank/,macro_place.tcl pins.tcl floorplan_post.tcl \
-    tapcell.tcl pdn.tcl pdn_post.tcl fastroute.tcl)
+    tapcell.tcl pdn.tcl pdn_post.tcl top_tracks.tcl fastroute.tcl)
 BANK_PLACE_HOOKS := $(BANK_CONFIG) flow/sched_bank/pins.tcl flow/sched_bank/place_scan.tcl \
   flow/common/scan.tcl flow/common/place_checks.tcl
 

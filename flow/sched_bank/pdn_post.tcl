@@ -8,3 +8,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning \
     -error_file $::env(REPORTS_DIR)/2_grid_$net.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Tracks for the top
+# ----------------------------------------------------------------------------
+
+source $::env(BANK_FLOW)/top_tracks.tcl
