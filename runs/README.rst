@@ -35,6 +35,9 @@ bank_04    2026-12-21  c6c0315  sign-off  0 (+45.0)     0         +9.6       3  
 bank_05    2026-12-21  c6c0315  routed    0 (+49.8)     0         --         0         0      5,035      --
 bank_06    2026-12-21  c6c0315  GRT       0 (+20.3)     0         --         1         --     --         --
 bank_07    2026-12-21  c6c0315  sign-off  0 (+45.1)     0         +7.3       1         0      5,089      23,623
+bank_08    2026-12-21  5fdde11  sign-off  0 (+67.6)     0         +8.1       --        0      5,047      23,022
+bank_09    2026-12-21  5fdde11  views     --            --        --         1         0      --         --
+bank_10    2026-12-21  78b423d  sign-off  0 (+44.9)     0         +8.8       1         0      5,115      23,519
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -48,7 +51,10 @@ Record                  Decision
 ``bank_04.rst``         24 queues, new core size, first GDS and sign-off run
 ``bank_05.rst``         own clock buffer for each queue macro, macro placement held
 ``bank_06.rst``         east column of 22 um against the M6 crossing over the macros
-``bank_signoff.rst``    sign-off of bank_07, the bank handed to the top
+``bank_08.rst``         core sized from the routed cells, and a gate-level run that
+                        failed in test mode
+``bank_09.rst``         every third M6 track kept for the top and open in the abstract
+``bank_signoff.rst``    sign-off of bank_10, the bank handed to the top
 ======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
@@ -58,6 +64,13 @@ address of the descriptor macro (18 levels, 2% wire). The drop estimate gave
 0.53% on VDD and 0.35% on VSS, and its early sign-off passed (``SIGNOFF
 PARTIAL``, every judged item passed). The proof of its placed netlist
 against the RTL passed.
+
+bank_08 to bank_10 have the core of 98.496 x 99.36 um. bank_09 was built
+twice in a second checkout, to the views, while the M6 tracks of the top
+were tried (``bank_09.rst``); bank_10 is the same layout from the frozen
+RTL, whose netlist is the same as that of bank_08 and bank_09. Area from
+bank_08 on is the sign-off run's utilization times the core area, which
+counts the taps as well.
 
 bank_07 takes the floorplan chosen in bank_06 (west halo 2 um, east column
 22 um) to GDS with the macro clock buffers of bank_05. A second build from

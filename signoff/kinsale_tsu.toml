@@ -69,10 +69,10 @@ model = ["views/cluster_pll_ctrl.sv", "views/cluster_pll.v"]
 # pad of the core array (30.24 um, VDD and VSS alternating) and the 4 um
 # pads of the PLL's own pair, written by scripts/bump_points.py from the
 # final DEF. Each bank draws the power of its own run on the workload
-# (10.96 mW at TT, its queue macros at 2.0 mW each included), so that the
+# (10.90 mW at TT, its queue macros at 2.0 mW each included), so that the
 # drop does not hang on finding that run.
 [power]
-macro_mw.sched_bank = 10.96
+macro_mw.sched_bank = 10.90
 sources.VDD = [
   ["M9", 27.328, 24.240], ["M9", 27.328, 27.240], ["M9", 27.328, 30.240], ["M9", 27.328, 33.240],
   ["M9", 27.328, 36.240], ["M9", 92.128, 24.240], ["M9", 92.128, 27.240], ["M9", 92.128, 30.240],
