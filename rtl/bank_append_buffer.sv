@@ -122,17 +122,23 @@ module bank_append_buffer #(
   // Checks
   // ==========================================================================
 
-  // The checks wait for the first reset, because from an arbitrary
-  // power-up state the registers hold anything until it has acted. Scan
-  // shift leaves them arbitrary again, so test mode stops the checks
-  // until the next reset.
-  logic checks_armed = 1'b0;
+  // The checks start when a reset of two cycles or more ends, because
+  // from an arbitrary power-up state the registers and the inputs hold
+  // anything until then, and the registered reset itself can be high
+  // for a single cycle. Scan shift leaves the registers arbitrary again,
+  // so test mode stops the checks until the next such reset.
+  logic [1:0] reset_cycles = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk_core) begin
     if (test_mode) begin
+      reset_cycles <= '0;
       checks_armed <= 1'b0;
     end else if (reset) begin
-      checks_armed <= 1'b1;
+      reset_cycles <= (reset_cycles == 2'd2) ? 2'd2 : reset_cycles + 2'd1;
+    end else begin
+      checks_armed <= checks_armed | (reset_cycles == 2'd2);
+      reset_cycles <= '0;
     end
   end
 
