@@ -158,23 +158,40 @@ is cleared before any port opens.
 8 Hand-off views
 ================
 
-The views below are built by the Makefile's ``handoff`` target into
-``build/handoff/``.
+The views below are collected by the Makefile's ``handoff`` target into
+``build/handoff/``, one folder for each level and macro, with a manifest
+of sizes, checksums and the commit. ``make`` builds both levels and then
+runs ``handoff``.
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
 ==============  ==============================================  ================
-GDS             layout of the block with banks and macros
-LEF             abstract with pins, obstructions, power pins
-Liberty         timing model at the block's ports               SS, FF
+GDS             layout of the block with banks and macros, and
+                of ``sched_bank``
+LEF             abstracts of the block and of ``sched_bank``,
+                with pins, obstructions and power pins
+Liberty         timing models of the block and of               SS, TT, FF
+                ``sched_bank`` at their ports
 Netlist         Verilog of the top and of ``sched_bank``
-SPEF            parasitics of the top and of ``sched_bank``     SS, FF
-SDC             constraints at the block's ports                ``func``,
+SPEF            parasitics of the top and of ``sched_bank``     SS, TT, FF
+SDC             constraints of both levels at their ports       ``func``,
                                                                 ``shift``
-Budgets         port budgets of ``sched_bank``                  ``func``
 PLL views       abstract, timing, model and LVS stub of
                 ``cluster_pll``
+Event file      abstract, timing and model of
+                ``sram_1r1w_128x64``
 ==============  ==============================================  ================
+
+Each view is written in a session of its own for each corner, with that
+corner's libraries alone, from constraints without their driving cell. The
+block's clocks start inside it, so its model holds the ``clk_ref`` arcs as
+the timing tool writes them, and arcs of the ``clk_core`` ports against
+``clk_core_out``, on which the integration creates ``clk_core``. Those arcs
+are measured from the port slacks with a delay of 0 at each port, over six
+input slews and six output loads. The shift arcs, all against
+``clk_test``, hold while ``test_mode`` is 1, and the functional arcs while
+it is 0. The SDC files source the helper procedures of the sign-off
+command's installation, which the integration needs beside them.
 
 Flat timing of the chip reads the top's netlist and SPEF with each bank's
 netlist and SPEF under its instance (``u_bank0`` to ``u_bank7``).

@@ -732,6 +732,15 @@ through the package ``cluster_pll_ctrl``: while its bit ``drop_lock`` is 1,
 ``LOCK`` is 0, and it relocks 32 reference cycles after ``drop_lock`` returns
 to 0.
 
+8.4 RTL freeze
+--------------
+
+The RTL in ``rtl/`` is frozen at commit 62b6a35, from which the runs bank_10
+and top_09 are built. A later change to the RTL needs a reason from a
+sign-off report, the design review or a failing test, and is listed in this
+section with its commit and reason. No change has been made since the
+freeze.
+
 9 Floorplan
 ===========
 
@@ -814,10 +823,14 @@ The spine's width is set by the PLL row rather than by its cells, so the top
 logic and the two event file macros fill only a small share of the spine.
 
 The layout replaced these estimates. With 24 queues the bank synthesizes to
-18,732 cells and 4,571 flops, and its core of 93.312 x 95.04 um holds them at
-52.2% at the floorplan (die 96.768 x 99.36 um, run bank_07). The block
-outline that follows from it, with 8.64 um channels and a 70.848 um spine, is
-281.664 x 427.68 um (run top_04).
+18,721 cells and 4,571 flops. A first core of 93.312 x 95.04 um, sized at 52%
+from the synthesized netlist, came to 56.8% once routed (run bank_07),
+because the clock tree, buffering and hold repair add about 5% to the cell
+area after placement. The core was then sized from the routed cells, at
+98.496 x 99.36 um, and holds them at 48.9% when placed and 51.0% when routed
+(die 101.952 x 103.68 um, run bank_08). The block outline that follows from
+it, with 8.64 um channels and a 70.848 um spine, is 292.032 x 444.96 um (run
+top_07).
 
 9.4 Routing layers
 ------------------
@@ -843,6 +856,17 @@ M9     V     80 nm   power and bumps
 A bank of 97.2 um height has 1,518 M6 tracks, and 506 of them are left to the
 top. The provide link of its cluster needs 16 of them.
 
+In the layout the bank is 103.68 um high and has 1,620 M6 tracks. Those
+within a wide-metal spacing (0.072 um) of its M6 supply straps stay with the
+bank, which leaves 1,368, and every third of these (455) carries a blockage
+of one wire's width across the bank from the floorplan on. The bank's
+abstract obstructs M1 to M6 but leaves those tracks open, each with a
+spacing on both sides, and its M6 obstruction counts as one wire's width
+for spacing, since the bank's wires beside the tracks are plain ones. The
+top's M6 grid starts from its core's lower edge, so that it falls on every
+bank's grid. The top's router uses the open tracks where they shorten a
+route; it is not bound to run the provide links there.
+
 Only the wires that must pass the PLL row cross it. Their count is derived
 below.
 
@@ -867,7 +891,9 @@ with the spine's own cells, and the top may also use M7 over the banks.
 
 ``cluster_pll`` (30 x 30 um) is placed at the spine's centre with its pin edge
 facing down. A halo of 6 um surrounds it, holding no cells and no signal wire
-on any layer. The core power straps stop at the halo as well, so only the
+on any layer. The one exception is the PLL's own pin wires, which reach its
+eleven signal pins on M5 through a corridor in the lower halo that opens only
+towards the pins. The core power straps stop at the halo as well, so only the
 PLL's own supply straps run over it. The root clock mux and the first stage
 of the ``clk_core`` tree sit just below the halo, beside the ``CLK`` pin.
 
@@ -986,4 +1012,5 @@ Vt mix                          SLVT at most 35% of cells
 Static IR drop                  core rails 2.5% (2.0% top, 0.5% bank),
                                 ``VDDPLL`` 2.0%
 PLL halo                        6 um, no cells and no signal wire on any layer
+                                other than the PLL's own pin wires (9.5)
 ==============================  ========================================================

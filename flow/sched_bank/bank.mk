@@ -138,6 +138,10 @@ $(BANK_IMAGE): $(BANK_FINAL_GDS) flow/common/save_image.tcl
 	  openroad -no_splash -exit flow/common/save_image.tcl > $(BANK_BUILD)/image.log 2>&1
 	@convert $(BANK_BUILD)/image_full.png -colors 48 PNG8:$@
 
+# The copy for the run records
+runs/bank_layout.png: $(BANK_IMAGE)
+	@cp $(BANK_IMAGE) $@
+
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
