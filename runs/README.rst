@@ -37,7 +37,7 @@ bank_06    2026-12-21  c6c0315  GRT       0 (+20.3)     0         --         1  
 bank_07    2026-12-21  c6c0315  sign-off  0 (+45.1)     0         +7.3       1         0      5,089      23,623
 bank_08    2026-12-21  5fdde11  sign-off  0 (+67.6)     0         +8.1       --        0      5,047      23,022
 bank_09    2026-12-21  5fdde11  views     --            --        --         1         0      --         --
-bank_10    2026-12-21  78b423d  sign-off  0 (+44.9)     0         +8.8       1         0      5,115      23,519
+bank_10    2026-12-21  62b6a35  sign-off  0 (+44.9)     0         +8.8       1         0      5,115      23,519
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -67,8 +67,9 @@ against the RTL passed.
 
 bank_08 to bank_10 have the core of 98.496 x 99.36 um. bank_09 was built
 twice in a second checkout, to the views, while the M6 tracks of the top
-were tried (``bank_09.rst``); bank_10 is the same layout from the frozen
-RTL, whose netlist is the same as that of bank_08 and bank_09. Area from
+were tried (``bank_09.rst``); bank_10 is the same layout in this checkout,
+laid out from the RTL of commit 78b423d and signed off on the frozen RTL of
+commit 62b6a35. The netlists of bank_08 to bank_10 are the same. Area from
 bank_08 on is the sign-off run's utilization times the core area, which
 counts the taps as well.
 
@@ -102,6 +103,9 @@ top_03     2026-12-21  02e7eb4  flat      0 (+33.2)     0         -14.7      0  
 top_04     2026-12-21  02e7eb4  sign-off  0 (+21.9)     0         +11.6      0         0      84,049     38,366
 top_05     2026-12-21  d4e223a  sign-off  0 (+26.3)     0         +11.7      0         0      83,998     37,817
 top_06     2026-12-21  897ded9  sign-off  0 (+22.5)     0         +12.1      0         0      84,028     37,897
+top_07     2026-12-21  9a856ba  routed    0 (+38.1)     0         +12.2      --        0      --         --
+top_08     2026-12-21  5fdde11  routed    0 (+9.7)      0         +12.5      1         0      --         --
+top_09     2026-12-21  62b6a35  sign-off  0 (+12.8)     0         +12.4      1         0      91,591     36,543
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -111,7 +115,8 @@ Record                  Decision
 ======================  ================================================================
 ``top_01.rst``          first GDS on the bank's views, and what its sign-off found
 ``top_02.rst``          both clock roots balanced in shift, and a shift hold repair
-``top_signoff.rst``     sign-off of top_06 and the project's own target checks
+``bank_09.rst``         the top's M6 tracks over the banks (top_08)
+``top_signoff.rst``     sign-off of top_09 and the project's own target checks
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04
@@ -127,3 +132,11 @@ tree is a stage script of the top's own in place of the flow's step, with
 no skew bound given to the builder, and the repair replaces changed cells
 and reroutes their nets itself. Its figures are within a few ps of
 top_05's.
+
+top_07 to top_09 stand on the larger bank of bank_08 to bank_10, in a die
+of 292.032 x 444.96 um. top_07 was taken to GDS on bank_08 and timed by the
+flow alone. top_08 is the trial of the M6 tracks over the banks in a second
+checkout (``bank_09.rst``), and top_09 the same layout in this one, laid out
+from the RTL of commit 78b423d and signed off on the frozen RTL of commit
+62b6a35, whose netlist is the same. Setup of top_07 and top_08 is the
+flow's own figure at SS after the repair on the routed database.

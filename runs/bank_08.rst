@@ -56,7 +56,8 @@ netlist, from every start::
 In the test mode run the testbench shifts random data through the chains
 of the routed bank, which fills the bank's credit outputs, and the
 declaration stage's RTL assertion fired on them. The RTL assertions now
-stop in test mode and until the next reset (commit 78b423d). The earlier
+stop in test mode and until the next reset (commit 78b423d), and start only
+when a reset of two cycles or more ends (commit 62b6a35). The earlier
 failures from random starts, where assertions fired before the core reset
 had arrived, were gone in this run.
 

@@ -10,9 +10,11 @@ Sign-off of the routed bank (bank_10)
 1 Verdict
 =========
 
-The whole run (``signoff run signoff/sched_bank.toml -j 5 --record``, 21
-minutes) read the routed bank of bank_10, built from the frozen RTL of
-commit 78b423d, and recorded its figures in ``runs/signoff.csv``. Every
+The whole run (``signoff run signoff/sched_bank.toml -j 8 --record``, 15
+minutes) read the routed bank of bank_10, laid out from the RTL of commit
+78b423d, and judged it against the frozen RTL of commit 62b6a35, whose
+netlist is the same bit for bit. It recorded its figures in
+``runs/signoff.csv``. Every
 check passed but the gate simulation, whose one failing run stands in
 ``signoff/pending``::
 
