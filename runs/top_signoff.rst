@@ -4,29 +4,31 @@
    ==========================================================================
 
 =========================================
-Sign-off of the routed top level (top_06)
+Sign-off of the routed top level (top_09)
 =========================================
 
 1 Verdict
 =========
 
-The whole run (8 jobs, 46 minutes) read the routed top of top_06 with the
-eight banks of the bank's build of 09:34, and recorded its figures in
-``runs/signoff.csv``. Every check passed but two, which stand in
-``signoff/pending``::
+The whole run (``signoff run signoff/kinsale_tsu.toml -j 8 --record``, 47
+minutes) read the routed top of top_09 with the eight banks of bank_10,
+judged it against the frozen RTL of commit 62b6a35, and recorded its
+figures in ``runs/signoff.csv``. Every check of its own passed, and the
+levels check stays open, since the bank's own whole run is OPEN::
 
-  SIGNOFF OPEN kinsale_tsu (not signed off): 27 passed; open: gatesim, levels;
+  SIGNOFF OPEN kinsale_tsu (not signed off): 28 passed; open: levels;
   not applicable: frozen, antenna, rebuilt, faults, record
 
-Gate simulation fails in every run from random starts 1 to 3, where the
-bank's assertion a_arrive_queue fires at the first clk_core edge, before
-the core reset from the top has reached the bank. The levels check finds
-no whole run of the bank on its current GDS, since the bank's last run
-(OPEN) judged the GDS before its rebuild and the RTL before the test-mode
-reset selects came in. The top is therefore not signed off.
-
-The run of top_05 before it failed on two open items that no longer
-failed (mutants and the reset crossing), whose rows were then removed.
+The testbench caught 28 of 30 mutants (20 of 20 in control logic) and
+covered every line and branch. Gate simulation passed all 24 items on both
+netlists, from three random starts and from all ones. An earlier run on the RTL of commit 78b423d had
+failed every item from random start 1, where the bank's registered reset
+came up high for one cycle, armed the bank's checks, and ``a_arrive_queue``
+fired at 18 ns on inputs that no reset had reached. The checks now start
+only when a reset of two cycles or more ends. The run before this one
+passed the same items, but failed the gate simulation check all the same,
+on the stale pending row that had listed them. The top is therefore not
+signed off.
 
 2 Timing
 ========
@@ -37,11 +39,11 @@ derates, the banks timed by their views.
 =========  ========  ==========  ==========  ==========  =============================================
 Mode       Check     SS          TT          FF          Worst path
 =========  ========  ==========  ==========  ==========  =============================================
-func       setup     +22.5 ps    +183.4 ps   +237.9 ps   SS: ``disp6_ready`` into bank 6
-func       hold      +26.2 ps    +17.0 ps    +12.1 ps    FF: ``append_word_a1[26]`` to the assembly
-                                                         buffer's ``wait_body_q[12]``
-shift      setup     +710.1 ps   +810.7 ps   +866.3 ps   SS: LOCK to the lock synchronizer
-shift      hold      +26.2 ps    +17.0 ps    +12.1 ps    as func
+func       setup     +12.8 ps    +172.9 ps   +232.1 ps   SS: ``disp3_ready`` into bank 3
+func       hold      +31.2 ps    +18.4 ps    +12.4 ps    FF: a scan input of the register port's
+                                                         read data
+shift      setup     +798.2 ps   +869.6 ps   +907.6 ps   SS: LOCK to the lock synchronizer
+shift      hold      +30.7 ps    +18.4 ps    +10.6 ps    FF: ``disp1_ready`` to the dispatch counter
 =========  ========  ==========  ==========  ==========  =============================================
 
 Flat timing of both levels, each bank read from its own netlist and
@@ -50,11 +52,17 @@ extraction (``make top-flat-timing``), gave the figures below.
 =============  ==========  ===========================================================
 Mode, corner   Slack       Worst path
 =============  ==========  ===========================================================
-func, SS       +25.5 ps    inside the declaration stage
-func, FF       +5.6 ps     inside each bank, ``append_word_q[33]`` to the append buffer
-shift, SS      +707.2 ps   LOCK to the lock synchronizer
-shift, FF      +5.6 ps     as func
+func, SS       +15.6 ps    ``disp2_ready`` to the append buffer of bank 2
+func, FF       +9.3 ps     inside each bank, from one head's word register to the
+                           next head's scan input
+shift, SS      +798.1 ps   LOCK to the lock synchronizer
+shift, FF      +9.3 ps     as func
 =============  ==========  ===========================================================
+
+The worst setup paths at SS all start at the ``dispN_ready`` ports, whose
+400 ps outside the block leave the bank's ``disp_ready`` input the rest. The
+bank's views of bank_10 ask 6 to 17 ps more setup there than those of
+bank_08, on which top_07 had +38.1 ps (``bank_09.rst``).
 
 3 Clocks and power
 ==================
@@ -64,23 +72,23 @@ The clock figures of the run and of the flat check are these.
 =========================================  ===========  ==================
 Figure                                     Measured     Target
 =========================================  ===========  ==================
-Mean clk_core arrival at the top, SS       413.7 ps     --
-Latest register, flat, SS, late            452.9 ps     at most 590 ps
-Skew across partitions, flat, SS           31.5 ps      at most 100 ps
-Skew of the top's registers, SS            26.1 ps      --
-Port registers from the mean, SS           20.5 ps      30 ps
-clk_core_out against the registers' mean   +19.7 ps     within 30 ps
-Clock slew at TT                           22.8 ps      at most 60 ps
+Mean clk_core arrival at the top, SS       414.1 ps     --
+Latest register, flat, SS, late            460.6 ps     at most 590 ps
+Skew across partitions, flat, SS           53.0 ps      at most 100 ps
+Skew of the top's registers, SS            26.2 ps      --
+Port registers from the mean, SS           12.1 ps      30 ps
+clk_core_out against the registers' mean   -8.3 ps      within 30 ps
+Clock slew at TT                           28.0 ps      at most 60 ps
 =========================================  ===========  ==================
 
-The flat check puts the mean register latency of every partition between
-398.3 ps (bank 7) and 410.6 ps (bank 0) at SS, with the top's at 408.5 ps.
-The bank clock pins see the clock about 215 ps after the PLL output,
-against the 310 ps allowed, and the banks' own trees add about 195 ps.
+The flat check puts the mean register latency of the lower four banks at
+413 to 414 ps and of the upper four at 399 to 400 ps at SS, with the top's
+at 409.6 ps. The 53.0 ps spread runs from the earliest register of bank 7
+(374.7 ps) to the latest of bank 0 (427.7 ps).
 
-Power on the workload is 107.1 mW at TT, 87.7 mW of it the banks at their
+Power on the workload is 106.3 mW at TT, 87.2 mW of it the banks at their
 own run's figure. The static drop at the top, fed at the bumps alone, is
-1.29% on VDD, 1.37% on VSS, 0.08% on VDDPLL and 0.64% on VSSPLL, each
+1.29% on VDD, 1.35% on VSS, 0.08% on VDDPLL and 0.64% on VSSPLL, each
 under the top's share of 2.0%.
 
 4 Project's own checks
@@ -92,31 +100,35 @@ under the top's share of 2.0%.
 =============================  ================  ================  ======
 Target                         Measured          Limit             Result
 =============================  ================  ================  ======
-Flat setup, func and shift     +25.5 ps          0                 pass
-Flat hold, func and shift      +5.6 ps           0                 pass
-Clock insertion                452.9 ps          590 ps            pass
-Skew across partitions         31.5 ps           100 ps            pass
-Forwarded clock from the mean  19.7 ps           30 ps             pass
-Bank utilization               56.8%             52%               fail
+Flat setup, func and shift     +15.6 ps          0                 pass
+Flat hold, func and shift      +9.3 ps           0                 pass
+Clock insertion                460.6 ps          590 ps            pass
+Skew across partitions         53.0 ps           100 ps            pass
+Forwarded clock from the mean  8.3 ps            30 ps             pass
+Bank utilization               51.7%             52%               pass
 Channels between banks         8.64 um, plain    10 um             pass
-SLVT share, all levels         3.9%              35%               pass
-Static drop, VDD, both levels  1.54%             2.5%              pass
-Static drop, VSS, both levels  1.60%             2.5%              pass
+SLVT share, all levels         2.5%              35%               pass
+Static drop, VDD, both levels  1.52%             2.5%              pass
+Static drop, VSS, both levels  1.61%             2.5%              pass
 Static drop, VDDPLL            0.08%             2.0%              pass
 PLL halo                       0 cells, 0 nets   none              pass
 =============================  ================  ================  ======
 
-The bank's utilization is a figure of the bank's layout. Its core was
-sized at 52.2% from synthesis, and the clock tree and repairs added 4.6
-points. It stands in ``signoff/pending``. The drop adds the bank's own
-0.25% (VDD) and 0.23% (VSS) to the top's. Power and drop rest on the
-estimated macro powers, 2.0 mW for each queue macro and 1.5 mW for each
-event file macro, and are estimates.
+The drop adds the bank's own 0.23% (VDD) and 0.26% (VSS) to the top's.
+Power and drop rest on the estimated macro powers, 2.0 mW for each queue
+macro and 1.5 mW for each event file macro, and are estimates.
+
+The scan shift simulation of the routed top with the eight banks' routed
+netlists (``make top-scan-sim``) shifted 41,399 bits through the eight
+chains of 5,157 flops (5,158 on chain 7) with none wrong, and left test
+mode after two ``clk_test`` edges with ``rst_n`` low with no port fault in
+443 functional edges. ``make top-scan-sim-fault`` failed, as it must, on a
+cut scan enable in the top (2,715 bits wrong), in a bank (every bit wrong)
+and on an exit with no edge in reset (2 port faults).
 
 5 Not run
 =========
 
-The DRC deck ran on 250 of the die's 1,247 windows. The PLL and the event
+The DRC deck ran on 270 of the die's 1,350 windows. The PLL and the event
 file macros are black boxes in DRC and LVS, and the banks were traced to
-their pins only. No scan shift simulation of the top's eight chains was
-run.
+their pins only. The scan simulations run without cell delays.
