@@ -140,3 +140,9 @@ checkout (``bank_09.rst``), and top_09 the same layout in this one, laid out
 from the RTL of commit 78b423d and signed off on the frozen RTL of commit
 62b6a35, whose netlist is the same. Setup of top_07 and top_08 is the
 flow's own figure at SS after the repair on the routed database.
+
+``make signoff`` on a fresh clone of commit 16a5526 rebuilt bank_10 and
+top_09 from nothing in 60 minutes and passed all 13 of its steps. Both
+sign-off runs gave the verdicts above, and their record checks found every
+main figure within 2% of ``runs/signoff.csv``, which the runs of bank_10 and
+top_09 had written.
