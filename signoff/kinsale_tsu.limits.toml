@@ -73,3 +73,8 @@ max = 8.0
 [[goal]]
 figure = "bench_provide_dispatch_cycles"
 max = 10
+
+# Outline at RTL freeze: eight banks at 52%, channels of at most 10 um, the spine
+[[goal]]
+figure = "die_area_um2"
+max = 131000

@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# Outline at RTL freeze: the core at 52% utilization on the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 10600
