@@ -17,7 +17,8 @@ module clock_reset (
   output logic core_reset,
   output logic link_open,
   output logic core_running,
-  output logic drain
+  output logic drain,
+  output logic ports_open
 );
 
   // --------------------------------------------------------------------------
@@ -93,12 +94,39 @@ module clock_reset (
   // next edge and core_reset rises on the edge after that. It rises only
   // from a flop, after the event file clearing. The drain starts once the
   // core reset is up, when every port including the banks' has closed.
-  always_ff @(posedge clk_core) begin
-    lock_lost    <= enable_core & (lock_lost | ~lock_core);
-    run_delayed  <= run;
-    core_reset_q <= ~run_delayed;
-    link_open_q  <= run & run_delayed & ~core_reset_q & ~clearing;
-    drain_q      <= lock_core & ~enable_core & core_reset_q;
+  //
+  // These registers stay out of scan and take their reset state while
+  // test_mode is high, so the core leaves test mode in reset whatever the
+  // order in which test_mode and rst_n fall. Each input equals the reset
+  // state when test_mode falls, because the synchronizers are still clear.
+  always_ff @(posedge clk_core or posedge test_mode) begin
+    if (test_mode) begin
+      lock_lost    <= 1'b0;
+      run_delayed  <= 1'b0;
+      core_reset_q <= 1'b1;
+      link_open_q  <= 1'b0;
+      drain_q      <= 1'b0;
+    end else begin
+      lock_lost    <= enable_core & (lock_lost | ~lock_core);
+      run_delayed  <= run;
+      core_reset_q <= ~run_delayed;
+      link_open_q  <= run & run_delayed & ~core_reset_q & ~clearing;
+      drain_q      <= lock_core & ~enable_core & core_reset_q;
+    end
+  end
+
+  // Port qualifier for decl_ready and prov_ready, out of scan and clear in
+  // test mode. The port registers hold shift data until the first
+  // functional edge, so they are masked until one edge after the core runs
+  // or drains.
+  logic ports_open_q;
+
+  always_ff @(posedge clk_core or posedge test_mode) begin
+    if (test_mode) begin
+      ports_open_q <= 1'b0;
+    end else begin
+      ports_open_q <= ~core_reset_q | drain_q;
+    end
   end
 
   reset_select u_core_reset_select (
@@ -111,6 +139,7 @@ module clock_reset (
   assign link_open    = run & link_open_q;
   assign core_running = link_open_q;
   assign drain        = drain_q;
+  assign ports_open   = ports_open_q;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -7,6 +7,7 @@ module decl_input (
   input  logic         core_reset,
   input  logic         test_mode,
   input  logic         link_open,
+  input  logic         ports_open,
   input  logic         clearing,
 
   // Declaration link
@@ -29,6 +30,11 @@ module decl_input (
   logic         write_pointer;
   logic         read_pointer;
   logic         push;
+  logic         ready_q;
+
+  // ports_open masks the ready flop until it has left test mode's shift
+  // data behind.
+  assign decl_ready      = ready_q & ports_open;
 
   // Count and pointers
   assign push            = decl_valid & decl_ready;
@@ -39,13 +45,13 @@ module decl_input (
       task_count    <= '0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
-      decl_ready    <= 1'b0;
+      ready_q       <= 1'b0;
       task_accepted <= 1'b0;
     end else begin
       task_count    <= task_count_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ head_pop;
-      decl_ready    <= link_open & ~clearing & (task_count_next != 2'd2);
+      ready_q       <= link_open & ~clearing & (task_count_next != 2'd2);
       task_accepted <= push;
     end
   end
@@ -55,7 +61,7 @@ module decl_input (
   // its load small. Reserved bits 159:156 are not kept.
   always_ff @(posedge clk_core) begin
     for (int entry = 0; entry < 2; entry++)
-      if (decl_ready && write_pointer == 1'(entry))
+      if (ready_q && write_pointer == 1'(entry))
         task_entry[entry] <= decl_data[155:0];
   end
 

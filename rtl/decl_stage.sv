@@ -11,6 +11,7 @@ module decl_stage
   input  logic         core_reset,
   input  logic         test_mode,
   input  logic         link_open,
+  input  logic         ports_open,
   output logic         clearing,
 
   // Declaration link
@@ -52,6 +53,7 @@ module decl_stage
     .core_reset    (core_reset),
     .test_mode     (test_mode),
     .link_open     (link_open),
+    .ports_open    (ports_open),
     .clearing      (clearing),
     .decl_valid    (decl_valid),
     .decl_ready    (decl_ready),

@@ -98,6 +98,7 @@ module kinsale_tsu
   logic       link_open;
   logic       core_running;
   logic       drain;
+  logic       ports_open;
 
   pll_wrapper u_pll (
     .clk_ref (clk_ref),
@@ -121,7 +122,8 @@ module kinsale_tsu
     .core_reset   (core_reset),
     .link_open    (link_open),
     .core_running (core_running),
-    .drain        (drain)
+    .drain        (drain),
+    .ports_open   (ports_open)
   );
 
   top_clock_buffer u_clock_out (
@@ -225,6 +227,7 @@ module kinsale_tsu
     .core_reset     (core_reset),
     .test_mode      (test_mode),
     .link_open      (link_open),
+    .ports_open     (ports_open),
     .clearing       (clearing),
     .decl_valid     (decl_valid),
     .decl_ready     (decl_ready),
@@ -257,6 +260,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov0_valid),
     .prov_ready  (prov0_ready),
@@ -271,6 +275,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov1_valid),
     .prov_ready  (prov1_ready),
@@ -285,6 +290,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov2_valid),
     .prov_ready  (prov2_ready),
@@ -299,6 +305,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov3_valid),
     .prov_ready  (prov3_ready),
@@ -313,6 +320,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov4_valid),
     .prov_ready  (prov4_ready),
@@ -327,6 +335,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov5_valid),
     .prov_ready  (prov5_ready),
@@ -341,6 +350,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov6_valid),
     .prov_ready  (prov6_ready),
@@ -355,6 +365,7 @@ module kinsale_tsu
     .reset       (core_reset),
     .test_mode   (test_mode),
     .link_open   (link_open),
+    .ports_open  (ports_open),
     .drain       (drain),
     .prov_valid  (prov7_valid),
     .prov_ready  (prov7_ready),

@@ -9,6 +9,7 @@ module provide_input
   input  logic                reset,
   input  logic                test_mode,
   input  logic                link_open,
+  input  logic                ports_open,
   input  logic                drain,
   input  logic                prov_valid,
   output logic                prov_ready,
@@ -38,7 +39,7 @@ module provide_input
   logic                tail_load;
   logic                full_next;
 
-  assign push      = prov_valid & ready_q & ~drop_q;
+  assign push      = prov_valid & prov_ready & ~drop_q;
   assign pop       = grant;
   assign head_load = pop | ~head_valid;
   assign tail_hold = tail_valid & ~pop;
@@ -80,7 +81,9 @@ module provide_input
     drop_q  <= drain;
   end
 
-  assign prov_ready = ready_q;
+  // ports_open masks the ready flop until it has left test mode's shift
+  // data behind.
+  assign prov_ready = ready_q & ports_open;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -136,19 +136,28 @@ module reg_port (
   assign local_write = local_start & write_q;
   assign range_index = address_q[3:2];
 
+  // ENABLE stays out of scan and is clear while test_mode is high, so the
+  // core domain never sees an ENABLE made of shift data before the first
+  // reference edge resets this domain.
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      enable_q <= 1'b0;
+    end else if (reset) begin
+      enable_q <= 1'b0;
+    end else if (!lock_ref) begin
+      enable_q <= 1'b0;
+    end else if (local_write && address_q == ADDRESS_CONTROL) begin
+      enable_q <= wdata_q[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      enable_q   <= 1'b0;
       reset_seen <= 1'b0;
       divider_q  <= DIVIDER_RESET;
       for (int range = 0; range < RANGES; range++)
         range_q[range] <= '0;
     end else begin
-      if (!lock_ref)
-        enable_q <= 1'b0;
-      else if (local_write && address_q == ADDRESS_CONTROL)
-        enable_q <= wdata_q[0];
-
       // Set wins over the clear while the core is still in reset.
       if (core_reset_ref)
         reset_seen <= 1'b1;
@@ -248,7 +257,20 @@ module reg_port (
     end
   end
 
-  assign reg_ack   = ack_q;
+  // Port qualifier, out of scan and clear in test mode. ack_q holds shift
+  // data until the first reference edge after test mode, so reg_ack is
+  // masked until one edge after this domain's reset ends.
+  logic ack_open_q;
+
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      ack_open_q <= 1'b0;
+    end else begin
+      ack_open_q <= ~reset;
+    end
+  end
+
+  assign reg_ack   = ack_q & ack_open_q;
   assign reg_rdata = rdata_q;
 
   // --------------------------------------------------------------------------
@@ -259,8 +281,7 @@ module reg_port (
   // from an arbitrary power-up state the registers and the inputs hold
   // anything until then, and the registered reset itself can be high
   // for a single cycle. Scan shift leaves the registers arbitrary again,
-  // so test mode stops the checks until the next such reset. Only the
-  // checks read test_mode here.
+  // so test mode stops the checks until the next such reset.
   logic [1:0] reset_cycles = '0;
   logic       checks_armed = 1'b0;
 

@@ -35,6 +35,7 @@ module sched_bank
   // Input registers
   logic                   reset;
   logic                   link_open_q;
+  logic                   ports_open;
   logic                   append_valid_q;
   logic [APPEND_BITS-1:0] append_word_q;
   logic [1:0]             bcast_valid_q [COPIES];
@@ -76,6 +77,9 @@ module sched_bank
   logic [DISP_BITS-1:0]   dispatch_next;
   logic [INDEX_BITS-1:0]  grant_index;
   logic                   dispatch_clk;
+  logic                   disp_valid_q;
+  logic                   dequeue_valid_q;
+  logic                   append_credit_q;
 
   // ==========================================================================
   // Input registers
@@ -86,6 +90,19 @@ module sched_bank
   always_ff @(posedge clk_core) begin
     reset       <= core_reset;
     link_open_q <= link_open;
+  end
+
+  // Port qualifier for the valid and credit outputs, out of scan and clear
+  // in test mode. The registers behind those outputs hold shift data until
+  // the reset has taken them, so the outputs stay masked until one edge
+  // after the reset ends. The top holds core_reset high when test mode
+  // ends.
+  always_ff @(posedge clk_core or posedge test_mode) begin
+    if (test_mode) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= ~reset & ~core_reset;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -232,8 +249,10 @@ module sched_bank
     .refilling     (refilling),
     .refill_done   (refill_done),
     .refill_entry  (refill_entry),
-    .append_credit (append_credit)
+    .append_credit (append_credit_q)
   );
+
+  assign append_credit = append_credit_q & ports_open;
 
   // ==========================================================================
   // Select and dispatch
@@ -252,7 +271,7 @@ module sched_bank
   );
 
   // disp_ready enables the dispatch register directly.
-  assign dispatch_load = link_open_q & (~disp_valid | disp_ready);
+  assign dispatch_load = link_open_q & (~disp_valid_q | disp_ready);
   assign take_any      = dispatch_load & any_ready;
   assign take          = grant & {QUEUES{dispatch_load}};
 
@@ -279,20 +298,24 @@ module sched_bank
   // A closed link drops the dispatch valid, one edge ahead of the reset.
   always_ff @(posedge clk_core) begin
     if (reset | ~link_open_q) begin
-      disp_valid <= 1'b0;
+      disp_valid_q <= 1'b0;
     end else if (dispatch_load) begin
-      disp_valid <= any_ready;
+      disp_valid_q <= any_ready;
     end
   end
+
+  assign disp_valid = disp_valid_q & ports_open;
 
   // Dequeue report
   always_ff @(posedge clk_core) begin
     if (reset) begin
-      dequeue_valid <= 1'b0;
+      dequeue_valid_q <= 1'b0;
     end else begin
-      dequeue_valid <= take_any;
+      dequeue_valid_q <= take_any;
     end
   end
+
+  assign dequeue_valid = dequeue_valid_q & ports_open;
 
   always_ff @(posedge clk_core) begin
     dequeue_queue <= QUEUE_BITS'(grant_index);

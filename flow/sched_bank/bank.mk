@@ -35,6 +35,10 @@ BANK_DEF     := $(BANK_BUILD)/sched_bank_placed.def
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The port qualifier needs a flop with an asynchronous clear, which the
+# common list bars.
+$(BANK_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+
 bank-synth: $(BANK_NETLIST)
 
 $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_SDC) $(TOOLS_DIR)/synth.tcl

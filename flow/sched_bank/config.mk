@@ -37,10 +37,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BANK_SDC = $(SDC_FILE)
 
 # The platform sets its own list after this file, so the bank's takes
-# precedence by override. Flops without a scan twin, latches and asynchronous
-# flops are barred. Scan flops stay free, so that repair may size them.
+# precedence by override. Flops without a scan twin and latches are barred.
+# Scan flops stay free, so that repair may size them, and so does the
+# asynchronous flop of the port qualifier.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
-                                 DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+                                 DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # ----------------------------------------------------------------------------
 # Floorplan
