@@ -6,3 +6,6 @@
 # values. The tree builder spends skew on data paths unless -max_skew (ps)
 # bounds it.
 CTS_ROUTER_ARGS = $(if $(CTS_SKEW_BOUND),-max_skew $(CTS_SKEW_BOUND))
+
+# Router settings that a level sources once after its floorplan.
+ROUTER_SETUP_TCL = $(PROJECT_ROOT)/tools/router_setup.tcl

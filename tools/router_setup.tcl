@@ -1,0 +1,9 @@
+# ============================================================================
+# router_setup.tcl                Router settings kept in the database
+# ============================================================================
+
+# The router's own crosstalk cures buffer resets, block inputs and every wire
+# over a hardened block, which no limit of the design asks for. At the top
+# they added 5,238 buffers after global routing (run top_09), so they are
+# turned off once, before placement, and the database keeps the setting.
+set_signoff_parts -noise_cures 0
