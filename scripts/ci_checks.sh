@@ -55,6 +55,7 @@ check bank-early make bank-early
 
 # Top level on the bank's views: synthesis, placement and early constraint check
 check bank-views make bank-views
+check top-pin-check make top-pin-check
 check top-early make top-early
 
 echo

@@ -2,9 +2,10 @@
 # layout_targets.tcl              Floorplan targets on the final layouts
 # ============================================================================
 
-# Run by the router on its own. TARGET names the check and LAYOUT the final
-# database: bank_utilization takes the bank's, channels and pll_halo the
-# top's. FAULT may name a Tcl file of changes to the loaded layout. Prints
+# Run by the router on its own. TARGET names the check and LAYOUT the
+# database: bank_utilization takes the bank's, channels, pll_halo and
+# provide_routes the top's final one, provide_pins any top database with
+# its pins placed. FAULT may name a Tcl file of changes to the loaded layout. Prints
 # the figure against its limit and exits with 1 on a miss.
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
@@ -160,6 +161,159 @@ switch $::env(TARGET) {
     }
     verdict pll_halo "[llength $cells] cells, [llength $wires] other nets" "none" "" \
       [expr {![llength $cells] && ![llength $wires]}]
+  }
+
+  provide_pins {
+    # Each provide link's pins stand on the side edge of its bank, left for
+    # even banks and right for odd, within the middle third of the bank's
+    # height, so that the link crosses over the bank and not a channel.
+    set die [$block getDieArea]
+    set misplaced {}
+    set count 0
+    foreach term [$block getBTerms] {
+      if {![regexp {^prov(\d)_} [$term getName] -> index]} {
+        continue
+      }
+      incr count
+      set bank [$block findInst u_bank$index]
+      set box  [$bank getBBox]
+      set low  [expr {[$box yMin] + [$box dy] / 3}]
+      set high [expr {[$box yMax] - [$box dy] / 3}]
+      set edge [expr {$index % 2 ? [$die xMax] : [$die xMin]}]
+      set pins [$term getBPins]
+      if {[llength $pins] != 1} {
+        lappend misplaced "[$term getName] has [llength $pins] pins"
+        continue
+      }
+      set pin [[lindex $pins 0] getBBox]
+      set y   [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set on_edge [expr {[$pin xMin] == $edge || [$pin xMax] == $edge}]
+      if {!$on_edge || $y < $low || $y > $high} {
+        lappend misplaced [format "%s at (%.3f, %.3f), band of u_bank%d %.3f to %.3f" \
+          [$term getName] [microns [$pin xMin]] [microns $y] $index [microns $low] [microns $high]]
+      }
+    }
+    foreach line [lrange $misplaced 0 9] {
+      puts "  misplaced: $line"
+    }
+    verdict provide_pins "[llength $misplaced] of $count off their band" "none" "" \
+      [expr {$count == 128 && ![llength $misplaced]}]
+  }
+
+  provide_routes {
+    # Routed length by layer of the provide nets, and for each bank the
+    # share of its provide links that cross it on M6, the tracks that the
+    # bank leaves to the top. A link is every net from the port through
+    # the port buffer and any repeaters to the first register or gate, and
+    # it crosses on M6 when its M6 wires over the bank, jogs apart, cover
+    # nine tenths of the bank's width.
+    proc repeater {inst} {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        return 0
+      }
+      set inputs  0
+      set outputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          incr [expr {[$mterm getIoType] eq "INPUT" ? "inputs" : "outputs"}]
+        }
+      }
+      expr {$inputs == 1 && $outputs == 1}
+    }
+    proc link_nets {net forward} {
+      set found [list $net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![repeater $inst]} {
+          continue
+        }
+        if {$forward != [$iterm isInputSignal]} {
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$next ne $iterm && [[$next getMTerm] getSigType] eq "SIGNAL"
+              && [$next getNet] ne "NULL"} {
+            lappend found {*}[link_nets [$next getNet] $forward]
+          }
+        }
+      }
+      return $found
+    }
+    set lengths {}
+    set crossing {}
+    set nets {}
+    set off {}
+    foreach term [$block getBTerms] {
+      if {![regexp {^prov(\d)_} [$term getName] -> index]} {
+        continue
+      }
+      set forward [expr {[$term getIoType] eq "INPUT"}]
+      lappend nets [list $index [link_nets [$term getNet] $forward] [$term getName]]
+    }
+    foreach item $nets {
+      lassign $item index link port
+      set box  [[$block findInst u_bank$index] getBBox]
+      set over 0
+      set spans {}
+      foreach net $link {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+          continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        set shape  [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+          if {[$shape isVia]} {
+            continue
+          }
+          set layer  [[$shape getTechLayer] getName]
+          set length [microns [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]]
+          if {![dict exists $lengths $layer]} {
+            dict set lengths $layer 0.0
+          }
+          dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+          if {$layer eq "M6" && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+            lappend spans [list [expr {max([$shape xMin], [$box xMin])}] \
+                                [expr {min([$shape xMax], [$box xMax])}]]
+          }
+        }
+      }
+
+      # Width of the bank that the M6 wires cover, overlaps counted once
+      set covered 0
+      set reach [$box xMin]
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        set left [expr {max($left, $reach)}]
+        if {$right > $left} {
+          incr covered [expr {$right - $left}]
+          set reach $right
+        }
+      }
+      set over [expr {$covered >= 0.9 * [$box dx]}]
+      dict lappend crossing $index $over
+      if {!$over} {
+        lappend off [format "%s: M6 over %.1f of %.1f um of u_bank%d" \
+                       $port [microns $covered] [microns [$box dx]] $index]
+      }
+    }
+    foreach layer [lsort [dict keys $lengths]] {
+      puts [format "  %-4s %9.1f um" $layer [dict get $lengths $layer]]
+    }
+    foreach line [lrange $off 0 9] {
+      puts "  off the tracks: $line"
+    }
+    set missing 0
+    foreach index [lsort [dict keys $crossing]] {
+      set flags [dict get $crossing $index]
+      set over  [llength [lsearch -all $flags 1]]
+      puts [format "  u_bank%d: %d of %d provide nets cross it on M6" $index $over [llength $flags]]
+      incr missing [expr {[llength $flags] - $over}]
+    }
+    verdict provide_routes "$missing nets off the M6 tracks" "none" "" \
+      [expr {[dict size $crossing] == 8 && $missing == 0}]
   }
 
   default {

@@ -87,6 +87,10 @@ export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 override export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 
+# Router settings kept in the database, sourced after the floorplan
+include $(PROJECT_ROOT)/tools/layout_options.mk
+export TOP_ROUTER_SETUP = $(ROUTER_SETUP_TCL)
+
 export TOP_SIDE_STRIP  = 6.912
 export TOP_CHANNEL     = 8.64
 export TOP_PLL_HALO    = 6.0

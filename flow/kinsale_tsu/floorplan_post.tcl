@@ -14,3 +14,8 @@ swap_scan_flops scan_en {*u_ref_reset_sync.stage* *u_lock_sync.stage* *u_enable_
                          *u_clock_reset.core_reset_q* *u_clock_reset.link_open_q*
                          *u_clock_reset.drain_q* *u_clock_reset.ports_open_q*
                          *u_reg_port.enable_q* *u_reg_port.ack_open_q*}
+
+# Router settings that the database keeps for every later stage
+if {[info exists ::env(TOP_ROUTER_SETUP)] && $::env(TOP_ROUTER_SETUP) ne ""} {
+  source $::env(TOP_ROUTER_SETUP)
+}

@@ -54,9 +54,14 @@ set_io_pin_constraint -pin_names $bottom_ports \
 
 # The cluster and provide links of bank N leave the side edge within the
 # height of bank N: the left edge for even banks, the right edge for odd.
+# Provide pins take the middle third of that height, so that each provide
+# link crosses its bank on the M6 tracks that the bank leaves to the top,
+# away from the channels.
 for {set index 0} {$index < 8} {incr index} {
   set y [expr {$core_bottom + ($index / 2) * ($bank_height + $::env(TOP_CHANNEL))}]
   set edge [expr {$index % 2 ? "right" : "left"}]
-  set_io_pin_constraint -pin_names [ports_matching [list disp${index}_* prov${index}_*]] \
+  set_io_pin_constraint -pin_names [ports_matching [list disp${index}_*]] \
     -region $edge:[expr {$y + 1}]-[expr {$y + $bank_height - 1}]
+  set_io_pin_constraint -pin_names [ports_matching [list prov${index}_*]] \
+    -region $edge:[expr {$y + $bank_height / 3 + 1}]-[expr {$y + 2 * $bank_height / 3 - 1}]
 }

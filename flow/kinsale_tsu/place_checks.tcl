@@ -8,6 +8,7 @@
 # a generated clock and so has no output delay, and the first stages of the
 # lock synchronizers, whose only paths start at the PLL's asynchronous LOCK
 # pin and are bounded by set_max_delay.
+source $::env(TOP_FLOW)/provide_repeaters.tcl
 source $::env(TOP_FLOW)/../common/place_checks.tcl
 
 set clock_ports {}

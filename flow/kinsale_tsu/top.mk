@@ -34,8 +34,10 @@ TOP_OWN_VIEWS := $(filter-out $(BANK_VIEWS)/%,$(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS
 
 TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/kinsale_tsu/,floorplan_pre.tcl floorplan_post.tcl macro_place.tcl pins.tcl \
-    tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl)
+    tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl) \
+  tools/router_setup.tcl tools/layout_options.mk
 TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/kinsale_tsu/place_scan.tcl \
+                       flow/kinsale_tsu/provide_repeaters.tcl \
                        flow/kinsale_tsu/place_checks.tcl flow/common/place_checks.tcl flow/common/scan.tcl
 
 TOP_NETLIST := $(TOP_BUILD)/synth/kinsale_tsu.v
@@ -124,8 +126,13 @@ TOP_ROUTED      := $(TOP_RESULTS)/5_3_fillcell.odb
 
 top-route: $(TOP_ROUTED)
 
+# The repair after global routing aims just below zero hold slack, so that
+# ends which meet hold get no padding: every endpoint met hold there, and
+# the margin alone added 558 buffers (run top_09), and a margin of 0 still
+# padded the narrow ones with 920 (run top_10c). The repair on the routed
+# database holds the full margin again on extracted wires.
 $(TOP_ROUTED): $(TOP_CTS) $(TOP_ROUTE_HOOKS)
-	$(call layout,$(TOP_CONFIG),8,do-route,$(TOP_BUILD)/route.log)
+	$(call layout,$(TOP_CONFIG),8,HOLD_SLACK_MARGIN=-1 do-route,$(TOP_BUILD)/route.log)
 	@grep -E "GRT-9010|Total wire length|violations|worst slack|^tns" $(TOP_BUILD)/route.log | tail -8
 
 # ----------------------------------------------------------------------------
@@ -260,6 +267,17 @@ check-targets: check-targets-faults
 	  signoff/sched_bank.toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
 	grep -h "^TARGET\|did not run" $(TOP_CHECKS)/ir.log || failed=1; \
 	if [ $$failed = 0 ]; then echo "TARGETS PASS"; else echo "TARGETS FAIL"; exit 1; fi
+
+# The provide pins must stand in the middle third of their bank's height,
+# and the check must first be seen to fail on a pin moved beside a channel.
+.PHONY: top-pin-check
+
+top-pin-check: $(TOP_PLACED)
+	@$(call must_fail,$(TOP_BUILD)/pin_check_fault.log,$(call layout_target,$(TOP_PLACED),provide_pins,tests/cases/provide_pin_in_channel.tcl))
+	@grep -h "misplaced" $(TOP_BUILD)/pin_check_fault.log | sed 's/^/  bad input: /'
+	@$(call layout_target,$(TOP_PLACED),provide_pins,) > $(TOP_BUILD)/pin_check.log 2>&1 \
+	  || { grep -h "misplaced\|^TARGET" $(TOP_BUILD)/pin_check.log; exit 1; }
+	@grep -h "^TARGET" $(TOP_BUILD)/pin_check.log
 
 top-early: $(TOP_DEF)
 	signoff run signoff/kinsale_tsu.toml --early $(TOP_DEF) --out build/signoff_early_top \
