@@ -125,14 +125,22 @@ module scan_shift_tb;
   // Exit from test mode
   // --------------------------------------------------------------------------
 
-  // The chains keep the random stream as shift data. rst_n falls with
-  // scan_en, the shift clock gives +exit_edges=N more edges (2 if not
-  // given), stops, and test_mode falls with rst_n still low. From just
-  // before that until 40 clk_ref cycles after rst_n rises, no dispatch
-  // valid, declaration ready or register acknowledge may be high, nor any
-  // provide ready while rst_n is low (ports in reset, core held with
-  // ENABLE 0). The clusters are always ready, so a dispatch valid would be
-  // a transfer. Every value is watched, not only at clock edges.
+  // The chains keep the random stream as shift data, and the block leaves
+  // test mode in the order that +exit_order names:
+  //   reset_first  rst_n falls with scan_en, +exit_edges shift edges
+  //                follow (default 2), the shift clock stops and test_mode
+  //                falls with rst_n still low
+  //   together     rst_n and test_mode fall at the same time, with no
+  //                shift edge in reset
+  //   test_first   test_mode falls with rst_n high, and a reset of four
+  //                clk_ref cycles follows 20 clk_ref cycles later
+  // From just before test_mode falls until 40 clk_ref cycles after the
+  // last reset ends, no dispatch valid, declaration ready or register
+  // acknowledge may be high (the core is held with ENABLE 0), nor any
+  // provide ready while rst_n is low or before the second clk_core edge
+  // after test_mode falls. The clusters are always ready, so a dispatch
+  // valid would be a transfer. Every value is watched, not only at clock
+  // edges.
   bit watching         = 1'b0;
   int functional_edges = 0;
 
@@ -140,10 +148,11 @@ module scan_shift_tb;
     if (watching && !test_mode)
       functional_edges++;
 
-  always @(watching or disp_valid or decl_ready or reg_ack or prov_ready or rst_n) begin
+  always @(watching or disp_valid or decl_ready or reg_ack or prov_ready or rst_n
+           or functional_edges) begin
     if (watching
         && (disp_valid !== '0 || decl_ready !== 1'b0 || reg_ack !== 1'b0
-            || (!rst_n && prov_ready !== '0))) begin
+            || ((!rst_n || functional_edges < 2) && prov_ready !== '0))) begin
       exit_faults++;
       if (exit_faults <= 10)
         $error("%0.1f ns, test_mode %b rst_n %b: disp_valid %b decl_ready %b reg_ack %b prov_ready %b",
@@ -152,12 +161,24 @@ module scan_shift_tb;
   end
 
   task automatic leave_test_mode();
-    int edges;
+    int    edges;
+    string order;
     if (!$value$plusargs("exit_edges=%d", edges))
       edges = 2;
+    if (!$value$plusargs("exit_order=%s", order))
+      order = "reset_first";
+    if (order == "together")
+      edges = 0;
+    if (order != "reset_first" && order != "together" && order != "test_first") begin
+      $error("unknown exit order %s", order);
+      exit_faults++;
+      return;
+    end
+
     @(negedge clock);
     scan_en = 1'b0;
-    rst_n   = 1'b0;
+    if (order != "test_first")
+      rst_n = 1'b0;
     repeat (edges)
       @(negedge clock);
     shifting = 1'b0;
@@ -166,14 +187,19 @@ module scan_shift_tb;
     watching = 1'b1;
     #1;
     test_mode = 1'b0;
+    if (order == "test_first") begin
+      repeat (20)
+        @(posedge clk_ref);
+      rst_n = 1'b0;
+    end
     repeat (4)
       @(posedge clk_ref);
     rst_n = 1'b1;
     repeat (40)
       @(posedge clk_ref);
     watching = 1'b0;
-    $display("exit from test mode after %0d shift edges in reset: %0d functional edges, %0d port faults",
-             edges, functional_edges, exit_faults);
+    $display("exit from test mode, order %s, %0d shift edges after scan_en falls: %0d functional edges, %0d port faults",
+             order, edges, functional_edges, exit_faults);
     if (functional_edges == 0) begin
       $error("no clk_core_out edge after test mode");
       exit_faults++;

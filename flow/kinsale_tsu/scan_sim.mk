@@ -13,19 +13,18 @@ TOP_SCAN_NETLIST    ?= $(TOP_BUILD)/kinsale_tsu_final.v
 TOP_SCAN_BANK       ?= $(BANK_VIEWS)/sched_bank.v
 TOP_SCAN_WORK       ?= $(TOP_BUILD)/scan_sim
 
-# Two shift edges with rst_n low come before test_mode falls. The bank
-# registers its core_reset and link_open inputs, so its dispatch valid,
-# which holds shift data, is cleared only on the second edge.
-TOP_SCAN_EXIT_EDGES ?= 2
+# The exit from test mode is run in each order in which rst_n and test_mode
+# can fall. The port qualifiers keep every port closed in all three.
+TOP_SCAN_EXIT_ORDERS ?= together test_first reset_first
 
 TOP_SCAN_MODELS := views/cluster_pll_ctrl.sv views/cluster_pll.v \
                    views/sram_1r1w_128x64.v views/fakeram_256x64.v
 
 to_rvt = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 
-# $(call top_scan_run,NETLIST,BANK_NETLIST,WORK,EXIT_EDGES)
+# $(call top_scan_run,NETLIST,BANK_NETLIST,WORK,EXIT_ORDER)
 top_scan_run = $(MAKE) --no-print-directory -f Makefile -f $(TOP_SCAN_MK) top-scan-sim-run \
-  TOP_SCAN_NETLIST=$(1) TOP_SCAN_BANK=$(2) TOP_SCAN_WORK=$(3) TOP_SCAN_EXIT_EDGES=$(4)
+  TOP_SCAN_NETLIST=$(1) TOP_SCAN_BANK=$(2) TOP_SCAN_WORK=$(3) TOP_SCAN_EXIT_ORDER=$(4)
 
 .PHONY: top-scan-sim top-scan-sim-fault top-scan-sim-run
 
@@ -34,8 +33,10 @@ top_scan_run = $(MAKE) --no-print-directory -f Makefile -f $(TOP_SCAN_MK) top-sc
 # ----------------------------------------------------------------------------
 
 top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
-	@$(call top_scan_run,$(TOP_SCAN_NETLIST),$(TOP_SCAN_BANK),$(TOP_SCAN_WORK),$(TOP_SCAN_EXIT_EDGES))
-	@echo "TOP SCAN PASS: 8 chains and the exit from test mode of $(TOP_SCAN_NETLIST)"
+	@for order in $(TOP_SCAN_EXIT_ORDERS); do \
+	  $(call top_scan_run,$(TOP_SCAN_NETLIST),$(TOP_SCAN_BANK),$(TOP_SCAN_WORK)_$$order,$$order) || exit 1; \
+	done
+	@echo "TOP SCAN PASS: 8 chains and the exit from test mode in every order of $(TOP_SCAN_NETLIST)"
 
 # The stitching puts the remainder of the top's own flops on chain 7, so
 # chains may differ by up to seven flops.
@@ -48,7 +49,7 @@ top-scan-sim-run:
 	@$(call to_rvt,$(TOP_SCAN_BANK),$(TOP_SCAN_WORK)/sched_bank.v)
 	$(call simulate,scan_shift_tb,$(SIM_GATE_OPTIONS) -f $(TOP_SCAN_WORK)/chains.f \
 	  scripts/scan_shift_tb.sv $(TOP_SCAN_WORK)/kinsale_tsu.v $(TOP_SCAN_WORK)/sched_bank.v \
-	  $(TOP_SCAN_MODELS) $(KIT_MODELS),+exit_edges=$(TOP_SCAN_EXIT_EDGES),1,$(TOP_SCAN_WORK)/sim.log)
+	  $(TOP_SCAN_MODELS) $(KIT_MODELS),+exit_order=$(TOP_SCAN_EXIT_ORDER),1,$(TOP_SCAN_WORK)/sim.log)
 	@grep -E "^(chain|exit)|scan_bits_checked" $(TOP_SCAN_WORK)/sim.log
 
 # ----------------------------------------------------------------------------
@@ -57,22 +58,25 @@ top-scan-sim-run:
 
 # The shift must fail on a top netlist with one scan enable tied low, and
 # on a bank netlist with one, which shows that the banks' own routed
-# netlists take part. The exit must fail when test_mode falls together
-# with rst_n, before any shift edge has reset the ports.
+# netlists take part. The exit with rst_n and test_mode falling together
+# must fail when the port qualifiers of both levels are held open.
 top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	@mkdir -p $(TOP_SCAN_WORK)_fault_top $(TOP_SCAN_WORK)_fault_bank $(TOP_SCAN_WORK)_fault_exit
 	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_top/cut.v
 	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_fault_bank/cut.v
+	@python3 tests/cases/port_qualifier_open.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_exit/top.v
+	@python3 tests/cases/port_qualifier_open.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_fault_exit/bank.v
 	@for case in top bank exit; do \
 	  work=$(TOP_SCAN_WORK)_fault_$$case; \
-	  netlist=$(TOP_SCAN_NETLIST); bank=$(TOP_SCAN_BANK); edges=$(TOP_SCAN_EXIT_EDGES); \
+	  netlist=$(TOP_SCAN_NETLIST); bank=$(TOP_SCAN_BANK); order=reset_first; \
 	  fault="[1-9][0-9]* of [0-9]+ bits wrong"; \
 	  case $$case in \
 	    top)  netlist=$$work/cut.v ;; \
 	    bank) bank=$$work/cut.v ;; \
-	    exit) edges=0; fault="[1-9][0-9]* port faults after test mode" ;; \
+	    exit) netlist=$$work/top.v; bank=$$work/bank.v; order=together; \
+	          fault="[1-9][0-9]* port faults after test mode" ;; \
 	  esac; \
-	  if $(call top_scan_run,$$netlist,$$bank,$$work,$$edges) > $$work/run.log 2>&1; then \
+	  if $(call top_scan_run,$$netlist,$$bank,$$work,$$order) > $$work/run.log 2>&1; then \
 	    echo "scan simulation passed on the bad input: $$case"; exit 1; \
 	  fi; \
 	  grep -qE "$$fault" $$work/sim.log \
