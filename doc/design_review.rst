@@ -11,7 +11,10 @@ The plan of Kinsale-TSU was reviewed twice before design work, each time
 against the statement of work and the plan alone. A review worked concrete
 cases through the plan and kept only the faults that it could show with a
 failing case. R1 to R14 come from the first review and S1 to S6 from the
-second, which was made on the corrected plan. A serious finding breaks the
+second, which was made on the corrected plan. G1 was not found by a review
+but by the bank's gate-level sign-off run after layout, and its fix, which
+adds unscanned registers to the test architecture, has not been through a
+separate review. A serious finding breaks the
 function, a target or the layout, and a minor one needs a rule or a margin.
 Every fix is now part of the *Kinsale-TSU task scheduler: datasheet*, whose
 sections are given in parentheses. The last column names the testbench run,
@@ -133,11 +136,9 @@ of the architecture is reviewed in the same way.
        functional cycle. No ASAP7 scan flop has an asynchronous reset.
      - minor
      - Both reset synchronizers are held in reset while ``test_mode`` is 1,
-       and none of their stages is scanned (7.3). The routed netlist showed
-       that the banks' registered reset needs two ``clk_test`` edges with
-       ``rst_n`` low before ``test_mode`` falls, which the integration notes
-       now require (section 7).
-     - testmode; exit case of the top's scan shift simulation
+       and none of their stages is scanned (7.3). The fix was not enough on
+       the routed bank, which G1 below closes.
+     - testmode; exit cases of the top's scan shift simulation
    * - R14
      - A bank clock tree for about 5,100 sinks at SS needs 250 to 280 ps,
        against the 240 ps first allotted inside a bank.
@@ -187,6 +188,18 @@ of the architecture is reviewed in the same way.
      - serious
      - A holder takes the lowest free slot (4.3).
      - counted, workload
+   * - G1
+     - After scan shift, ``rst_n`` and ``test_mode`` fall on the same edge.
+       The bank's registered reset and its dispatch register hold shift
+       data, and ``dispN_valid`` is high at the first functional edges
+       while the bank is in reset.
+     - serious
+     - The core's run control and ENABLE take their reset state while
+       ``test_mode`` is 1 and stay out of scan, and every link valid and
+       ready output is masked by an unscanned qualifier that opens one edge
+       after the logic behind it leaves reset (7.3.1).
+     - testmode on the routed bank, ``make top-scan-sim`` in all three exit
+       orders
 
 The protocol model check (*Kinsale-TSU protocol model check*, section 5)
 found nine counterexamples, each against a reading of the specification that

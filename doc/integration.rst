@@ -19,32 +19,99 @@ in parentheses refer to the *Kinsale-TSU task scheduler: datasheet*.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Outline                     about 264.4 x 412.8 um, an estimate until the
-                            first synthesis (9.3)
+Outline                     292.032 x 444.96 um, class BLOCK (9.3)
+Banks                       eight ``sched_bank`` of 101.952 x 103.68 um in
+                            four mirrored pairs beside the spine (9.1, 9.3)
 Pins                        bottom edge, and the cluster and provide links on
-                            the side edges beside their banks (9.2)
-Routing                     M1 to M7 inside, M8 and M9 carry power
+                            the side edges beside their banks (section 2)
+Routing                     M1 to M7 inside, M8 and M9 carry power, and every
+                            layer is closed to the chip over the outline
 Core supply                 ``VDD``, ``VSS`` at 0.7 V nominal
 PLL supply                  ``VDDPLL``, ``VSSPLL`` at core voltage, 3 mA
 Clocks in                   ``clk_ref`` 100 MHz, ``clk_test`` 100 MHz in scan
 Clock out                   ``clk_core_out``, 1.0 GHz, for the link flops
 ==========================  ==================================================
 
-2 Bumps and supplies
+2 Pins
+======
+
+The signal pins sit on three edges as listed below, and the top edge carries
+none. Pins on the bottom edge are on M5 and pins on the side edges on M4. The
+block's LEF gives the position of every pin.
+
+==============  ==============================================================
+Edge            Pins
+==============  ==============================================================
+Bottom          ``decl_*``, ``reg_*``, ``clk_ref``, ``clk_test``,
+                ``clk_core_out``, ``rst_n``, ``test_mode``, ``scan_en``,
+                ``scan_in``, ``scan_out`` (267 pins), under the spine between
+                x = 112.592 and 179.440 um
+Left            ``dispN_*`` and ``provN_*`` for N = 0, 2, 4, 6, beside bank N
+Right           ``dispN_*`` and ``provN_*`` for N = 1, 3, 5, 7, beside bank N
+==============  ==============================================================
+
+Each cluster's 82 dispatch pins may lie anywhere along its bank's height. Its
+16 provide pins lie in the middle third of that height, at least 34 um from
+either channel, so that the provide link crosses over the bank to the spine
+(9.2). The bands that follow from the bank rows are given below, in um from
+the block's lower edge. Each row holds an even bank on the left and the next
+odd bank on the right.
+
+=========  ==================  ==================  ==================
+Banks      Bank                ``dispN_*``         ``provN_*``
+=========  ==================  ==================  ==================
+0, 1       2.16 to 105.84      3.16 to 104.84      37.72 to 70.28
+2, 3       114.48 to 218.16    115.48 to 217.16    150.04 to 182.60
+4, 5       226.80 to 330.48    227.80 to 329.48    262.36 to 294.92
+6, 7       339.12 to 442.80    340.12 to 441.80    374.68 to 407.24
+=========  ==================  ==================  ==================
+
+3 Keep-outs and routing over the block
+======================================
+
+The block's LEF obstructs every layer from M1 to M9 over the whole outline,
+so the chip routes no wire over the block and reaches it only at its pins and
+bumps. Inside, the areas below are reserved, and the block's own checks hold
+them.
+
+* The PLL sits at the spine's centre, with its lower left corner at (130.896,
+  207.36) um, inside a halo of 6 um on every side. The halo holds no cells and
+  no signal wire on any layer, except the M5 wires to the PLL's own pins,
+  which cross the lower halo in a corridor that opens only towards the pins.
+  Only the PLL's own supply straps run over it (9.5). The chip places nothing
+  over the PLL and its halo either, and no bump there but the PLL's own pair.
+* The channels between the bank rows are plain, with no cells in them, and
+  8.64 um wide against the limit of 10 um.
+* Every third M6 track over each bank belongs to the top, 455 tracks of the
+  64 nm M6 grid across each bank's 103.68 um height (9.4). They give the
+  provide links their shortest route from the side edge to the spine.
+
+4 Bumps and supplies
 ====================
 
-The core supply comes from core bumps on a regular array over the block. They
-land on the block's ``VDD`` and ``VSS`` straps on M9, which run over the whole
-block except the PLL and its halo. The block's own drop is budgeted at 2.0% in
-the top grid and 0.5% in a bank (10.2). The drop from the package to the bumps
-is the chip's.
+The core supply comes from ``VDD`` and ``VSS`` bumps on one regular array of
+30.24 um over the block. ``VDD`` stands where the row and column numbers add
+up to an even number and ``VSS`` where they add up to an odd one, so each
+rail has a bump every 42.8 um diagonally. No core bump stands over the PLL or
+its halo. The LEF gives each bump as a 16 um pin on an M9 strap of its net,
+119 in all (62 ``VDD``, 57 ``VSS``). From the bumps, the block's M9 and M8
+straps feed the top's grid and, through M7, each bank's own grid, which ends
+at M6.
 
-The PLL has one dedicated ``VDDPLL``/``VSSPLL`` bump pair beside it, at the
-spine's centre. These nets reach the PLL's pins through their own straps and
-connect to nothing else in the block, and the chip must not join them to the
-core supply on the die.
+The PLL has one dedicated ``VDDPLL`` and one ``VSSPLL`` bump, each a 4 um pin
+on the PLL's own M9 straps over the upper half of the PLL, centred at
+(147.296, 228.36) um for ``VDDPLL`` and (140.096, 233.16) um for ``VSSPLL``.
+These nets reach the PLL's pins through their own straps and connect to
+nothing else in the block, and the chip must not join them to the core supply
+on the die.
 
-3 Clocks and the link flops
+The static drop limits count from the bumps. The 2.5% of each core rail is
+shared out as 2.0% in the top grid and 0.5% in a bank, because the drops of
+the two levels add, and ``VDDPLL`` and ``VSSPLL`` may drop 2.0% from their
+bumps to the PLL (10.2). The drop from the package to the bumps is the
+chip's, on top of these.
+
+5 Clocks and the link flops
 ===========================
 
 The PLL multiplies ``clk_ref`` to give ``clk_core``, so the chip feeds the
@@ -55,7 +122,7 @@ The flops outside the block that drive or capture the declaration, cluster
 and provide links must be clocked from ``clk_core_out``. It is taken from the
 ``clk_core`` tree at the mean latency of the block's registers (7.4), so its
 edge stands for the clock at the block's link registers, and the port budgets
-of the datasheet's port table apply to it. For an input, the delay of the
+of the datasheet's port table (2) apply to it. For an input, the delay of the
 chip's distribution of ``clk_core_out`` to the outside flop, that flop's
 clock-to-output delay and the wire must fit within the input budget. For an
 output, the wire and the outside flop's setup, less the distribution delay,
@@ -65,7 +132,37 @@ output delay plus the wire.
 
 In scan shift, ``clk_core_out`` carries ``clk_test``.
 
-4 Start-up
+6 Timing budgets
+================
+
+The port budgets of the datasheet's port table (2) are the chip's share of
+each link, and the rest of the period is the block's. Inside the block, every
+path between a bank and the top is shared out at the bank's port, as derived
+in the datasheet (6.8). Those shares are repeated below with the worst slack
+met against them, so that a team that times the chip flat can
+see how much of each share is used. Times are in ps. The slack is the worst
+of the paths through the group's ports inside the routed bank of run
+bank_11, setup at SS and hold at FF in the functional mode, with 5% OCV
+(``scripts/port_slacks.tcl`` on the bank's netlist and extracted
+parasitics).
+
+======================================  ============  ============  ==============================
+Bank port group                         Outside bank  Inside bank   Worst slack met
+======================================  ============  ============  ==============================
+``disp_*``                              450           520           +72.7 / +16.5
+``append_valid``, ``append_word``       550           420           +185.7 / +13.7
+``bcast_*``                             550           420           +127.0 / +14.2
+``core_reset``                          550           420           +223.1 / +8.4
+``link_open``                           550           420           +221.7 / +18.8
+``dequeue_*``                           550           420           +131.6 / +57.6
+``append_credit``                       550           420           +145.5 / +69.2
+``test_mode``                           not timed     not timed     not timed
+``scan_*``                              550           420, in       +157.0 / +14.8
+                                                      ``shift``
+                                                      9,420
+======================================  ============  ============  ==============================
+
+7 Start-up
 ==========
 
 The block starts with its core held. Software brings it up through the
@@ -75,23 +172,32 @@ register port in the order below.
    cycles. Release ``rst_n``. The register port serves requests two
    ``clk_ref`` edges later, and ID reads ``0x4B545355``.
 2. While ENABLE is 0, write PLL_DIV if a divider other than 10 is wanted
-   (section 5), and write RANGE0 to RANGE3 for the counted events.
+   (section 8), and write RANGE0 to RANGE3 for the counted events.
 3. Poll STATUS until LOCK reads 1.
 4. Make sure that no provide from before the last core reset can still reach
    the block, by draining or resetting the clusters. Clusters that leave reset
    together with the block have nothing to drain.
 5. Write CONTROL with ENABLE set to 1.
 6. Poll STATUS until CORE_RUNNING reads 1. The event file is cleared in 128
-   ``clk_core`` cycles first, and declarations are accepted from then on.
+   ``clk_core`` cycles first, and declarations are accepted from then on. If
+   CONTROL reads ENABLE 0 instead, LOCK had fallen again, and software
+   continues from step 3.
 7. Write 1 to STATUS bit 8 to clear CORE_RESET_SEEN, so that it shows the
    next core reset. The bit stays set while the core is in reset.
+
+The link outputs are cleared on ``clk_core`` edges, because the port
+registers and their qualifiers have no asynchronous reset in functional
+operation. After power-up they are therefore undefined until the PLL has
+given ``clk_core`` for a few cycles with ``rst_n`` low or the core held, and
+the chip must keep the clusters and the control processor from acting on
+them until then.
 
 Core registers (the counters and WQ_HIGH_WATER) are accessed only while
 CORE_RUNNING reads 1, because an access made while the core is held can block
 the register port until ``rst_n`` (*Kinsale-TSU ports and registers*, section
 6.1).
 
-5 PLL programming
+8 PLL programming
 =================
 
 The divider is written only while ENABLE is 0, and a write with ENABLE at 1 is
@@ -103,10 +209,17 @@ DIV outside 6 to 12 never locks.
 To change the divider of a running block, write CONTROL with ENABLE 0, which
 resets the core (7.6), then write PLL_DIV. LOCK falls as soon as the divider
 changes and rises when the PLL has locked again, 32 ``clk_ref`` cycles later
-in the model. Continue from step 3 of section 4. A divider that never locks is
-mended by writing a valid one, since ENABLE is 0 throughout.
+in the model. LOCK reaches STATUS through a two-stage synchronizer, so the
+first STATUS read after the PLL_DIV write can still show the old lock
+(*Kinsale-TSU ports and registers*, section 6). Software lets four ``clk_ref``
+cycles pass after the write is acknowledged before it polls, and then
+continues from step 3 of section 7. A divider that never locks is mended by
+writing a valid one, since ENABLE is 0 throughout.
 
-6 Loss of lock
+What the block assumes of the PLL, and what the PLL's views leave out, is
+listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
+
+9 Loss of lock
 ==============
 
 When the PLL loses lock, the block closes its ports, clears ENABLE and resets
@@ -124,94 +237,110 @@ Software recovers in the order below.
    written to 0 first.
 3. Let the clusters finish and drain their provides, or reset them.
 4. Set ENABLE, poll CORE_RUNNING and clear CORE_RESET_SEEN, as in steps 5
-   to 7 of section 4.
+   to 7 of section 7.
 5. Declare again every task that had not provided all of its provisions. The
    event file was cleared, so the new declarations depend on no provide from
    before the reset.
 
-7 Scan
-======
+10 Scan
+=======
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted by ``clk_test`` at up to 100 MHz while ``scan_en`` is 1. Each bank
 has four chains of its own, and the top stitches them with its own flops into
-the eight chains. Each chain holds the four chains of one bank (4,571 flops)
-and 586 of the top's own flops, 5,157 flops in all (5,158 on chain 7), so a
-load takes about 52 us. The ASAP7 scan flop has only an inverted output, so
-chains 0 to 6 deliver their input inverted and chain 7 delivers it true.
+the eight chains. Each chain holds the four chains of one bank
+(4,571 flops) and 585 of the top's
+own flops, 5,156 flops in all (5,159 on chain
+7, which takes the remainder), so a load takes about 52 us.
+The ASAP7 scan flop has only an inverted output, so a chain of an odd number
+of flops delivers its input inverted and one of an even number delivers it
+true (chains 0 to 6 deliver it true and chain 7 inverted, as the scan shift simulation of run top_10 measured).
 
 ``test_mode`` is held at 1 for the whole test. It makes both clock roots
 select ``clk_test``, bypasses the PLL, holds both reset synchronizers in reset
 and takes the logic's reset from ``rst_n`` directly. ``rst_n`` stays high
 during shift and capture unless reset is under test. The stages of the reset
-and lock synchronizers and the first stage of every other synchronizer are
-not scanned. The PLL and the SRAM macros are not tested by scan.
+and lock synchronizers, the core's run control, ENABLE and the port qualifiers
+are not scanned (7.3.1), and neither is the first stage of any other
+synchronizer. The qualifiers are cleared as soon as ``test_mode`` rises, so
+every link valid and ready output and ``reg_ack`` stay low for the whole test.
+The PLL and the SRAM macros are not tested by scan.
 
-To leave test mode, lower ``rst_n`` while ``test_mode`` is still 1, give at
-least two ``clk_test`` cycles, then set ``test_mode`` to 0 and continue with
-section 4 from step 1. A bank registers its reset and link inputs, so its
-dispatch valid, which may hold shift data, clears only on the second edge
-after ``rst_n`` falls. With fewer edges a ``dispN_valid`` can be high in the
-first functional cycle. Shift data left in ENABLE and in the other core flops
-is cleared before any port opens.
+``rst_n`` and ``test_mode`` may fall in any order, or together, and no
+``clk_test`` edge is needed between them. The ports stay closed in every
+order, because the run control and ENABLE leave test mode in their reset state
+and the qualifiers open only one edge after the logic behind each port has
+left reset and cleared its port registers (7.3.1). ``clk_test`` is stopped
+before ``test_mode`` changes, because the root clock selects are plain AND-OR
+gates, which can glitch when their select moves under a running clock. The
+block then starts as in section 7 from step 1, and the shift data left in the
+``clk_ref`` registers is cleared by that reset.
 
-8 Hand-off views
-================
+Where the tester allows it, lowering ``rst_n`` while ``test_mode`` is still 1
+and giving two ``clk_test`` edges before ``test_mode`` falls is recommended,
+because the port registers are then cleared before the first functional edge
+rather than masked. The scan shift simulation runs all three orders.
+
+11 Hand-off views
+=================
 
 The views below are collected by the Makefile's ``handoff`` target into
-``build/handoff/``, one folder for each level and macro, with a manifest
-of sizes, checksums and the commit. ``make`` builds both levels and then
-runs ``handoff``.
+``build/handoff/``, one folder for each level and macro. ``make`` builds both
+levels and then runs ``handoff``, which copies the products as they stand and
+stops on one that is missing or empty. A manifest lists every file with its
+size and checksum and names the commit from which they were built.
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
 ==============  ==============================================  ================
-GDS             layout of the block with banks and macros, and
-                of ``sched_bank``
-LEF             abstracts of the block and of ``sched_bank``,
-                with pins, obstructions and power pins
+GDS             layout of the block with its eight banks, and
+                of ``sched_bank`` alone. The PLL and the 18
+                SRAM macros are empty cells, which take their
+                owners' layouts.
+LEF             abstract of the block, with its signal pins
+                on M4 and M5, its bumps as ``VDD``, ``VSS``,
+                ``VDDPLL`` and ``VSSPLL`` pins on M9, and M1
+                to M9 obstructed over the outline. Abstract
+                of ``sched_bank``, with pins on its two edges,
+                ``VDD`` and ``VSS`` pins on its M6 straps, and
+                M1 to M6 obstructed but for the top's M6
+                tracks.
 Liberty         timing models of the block and of               SS, TT, FF
                 ``sched_bank`` at their ports
-Netlist         Verilog of the top and of ``sched_bank``
-SPEF            parasitics of the top and of ``sched_bank``     SS, TT, FF
-SDC             constraints of both levels at their ports       ``func``,
-                                                                ``shift``
+Netlist         routed Verilog of the top, with the banks as
+                instances, and of ``sched_bank``
+SPEF            parasitics of the top without its banks, and    SS, TT, FF
+                of ``sched_bank``
+SDC             constraints of each level, one file for both    ``func``,
+                modes                                           ``shift``
 PLL views       abstract, timing, model and LVS stub of
                 ``cluster_pll``
 Event file      abstract, timing and model of
                 ``sram_1r1w_128x64``
 ==============  ==============================================  ================
 
-Each view is written in a session of its own for each corner, with that
-corner's libraries alone, from constraints without their driving cell. The
-block's clocks start inside it, so its model holds the ``clk_ref`` arcs as
-the timing tool writes them, and arcs of the ``clk_core`` ports against
+Each Liberty file is written in a session of its own for its corner, with
+that corner's libraries alone, from constraints without their driving cell.
+The block's clocks start inside it, so its model holds the ``clk_ref`` arcs
+as the timing tool writes them, and arcs of the ``clk_core`` ports against
 ``clk_core_out``, on which the integration creates ``clk_core``. Those arcs
 are measured from the port slacks with a delay of 0 at each port, over six
-input slews and six output loads. The shift arcs, all against
-``clk_test``, hold while ``test_mode`` is 1, and the functional arcs while
-it is 0. The SDC files source the helper procedures of the sign-off
-command's installation, which the integration needs beside them.
+input slews and six output loads. The shift arcs, all against ``clk_test``,
+hold while ``test_mode`` is 1, and the functional arcs while it is 0.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics, and the corners differ in their cell libraries
+alone. An SDC file gives the mode named by the environment variable
+``SIGNOFF_MODE`` (``func`` or ``shift``) when it is read, and the layout
+flow's constraints without it. The SDC files source a file of timing
+procedures from the sign-off command's installation, which the integration
+needs beside them.
+
+The event file macro's views are the project's own, derived from the kit's
+single-port macro, which has a typical corner only, so every timing figure
+that involves them is an estimate. The queue macros inside the banks are the
+kit's ``fakeram_256x64``, whose views come from the kit and are not part of
+the hand-off.
 
 Flat timing of the chip reads the top's netlist and SPEF with each bank's
 netlist and SPEF under its instance (``u_bank0`` to ``u_bank7``).
-
-9 PLL assumptions
-=================
-
-The PLL views rest on the assumptions below, which the analog team is asked
-to confirm.
-
-* The macro is 30 x 30 um, with ``REF``, ``CLK``, ``LOCK``, ``DIV[7:0]``,
-  ``VDDPLL`` and ``VSSPLL`` on one edge.
-* ``CLK`` is ``DIV`` times ``REF`` (100 MHz). ``DIV`` is static while the core
-  runs and is 10 after reset.
-* ``CLK`` keeps running while ``LOCK`` is low, after a change of ``DIV``
-  included. The block's resets need clock edges while lock is lost.
-* ``LOCK`` is asynchronous and is synchronized inside the block. The models
-  assume lock 32 ``REF`` cycles after ``DIV`` settles, for ``DIV`` from 6 to 12.
-* Jitter is at most 15 ps, the share of the 30 ps setup uncertainty.
-* ``VDDPLL`` is at core voltage and draws 3 mA, with at most 2.0% of drop
-  inside the block.
-* The 6 um halo around the macro holds no cells and no wire of the block's
-  signals or core supply.

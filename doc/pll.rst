@@ -16,17 +16,20 @@ setting ``DIV`` and drives the result on ``CLK``, which the constraints name
 by the analog team and reaches the block as a black box of 30 x 30 um. The
 block's abstract, timing, simulation and LVS views are written from the
 *Kinsale-TSU task scheduler: datasheet* (sections 8.3 and 9.5) by
-``views/gen_pll_views.py``, and section 6 lists what they assume of the PLL.
+``views/gen_pll_views.py``. Section 6 lists what they assume of the PLL, and
+section 7 what they leave out.
 
-The pins are listed below. Every signal pin is on the bottom edge.
+The pins are listed below. The signal pins lie on the bottom edge in the
+order of the table, from the left.
 
 ==========  ====  =====  =====  ==========================================
 Pin         Dir   Width  Layer  Function
 ==========  ====  =====  =====  ==========================================
 ``REF``     in    1      M5     reference clock, ``clk_ref``
-``DIV``     in    8      M5     divider setting, static, 10 after reset
-``CLK``     out   1      M5     output clock, ``DIV`` times the reference
+``DIV``     in    8      M5     divider setting, static, 10 after reset,
+                                ``DIV[0]`` on the left
 ``LOCK``    out   1      M5     output settled, asynchronous
+``CLK``     out   1      M5     output clock, ``DIV`` times the reference
 ``VDDPLL``  pwr          M8     supply at core voltage, from its own bump
 ``VSSPLL``  gnd          M8     ground, from its own bump
 ==========  ====  =====  =====  ==========================================
@@ -76,8 +79,8 @@ The supplies are three horizontal stripes each on M8, 1.6 um wide and 29.2 um
 long (x from 0.4 to 29.6 um), alternating between the two nets as below. M8
 and M9 are not obstructed, so straps of ``VDDPLL`` and ``VSSPLL`` on M9 reach
 the stripes through V8 wherever they cross them. The core grid must stay off
-the macro on M7 to M9, since the obstruction would short an M7 strap and an
-M8 strap would short the stripes.
+the macro on M7 to M9, because M7 is obstructed and a core strap on M8 or M9
+would meet the stripes.
 
 ==========  ===========================================
 Net         Stripes, y (um)
@@ -105,9 +108,9 @@ Pin         Figures
 
 The constraints create ``clk_core`` on ``CLK``, so no arc from ``REF`` is
 needed and ``clk_ref`` ends at the PLL. Because ``CLK`` has no arc, the timer
-takes an ideal edge there. ``LOCK`` starts no path, so the input of its
-synchronizer is an unconstrained endpoint unless the constraints give the pin
-an input delay and bound the path with a maximum delay.
+takes an ideal edge there. ``LOCK`` has no arc either, so the block's
+constraints bound its wire to the two lock synchronizers with a maximum delay
+of one ``clk_core`` period and leave it out of the hold checks.
 
 The PLL draws 3 mA from ``VDDPLL`` whatever the block does, so its power is
 stated as leakage on ``VDDPLL``. It is 1.89 mW at SS, 2.10 mW at TT and
@@ -136,43 +139,94 @@ between two reference edges also restarts the count.
 6 Assumptions for the analog team
 =================================
 
-The block relies on the following behaviour of the PLL. Each item must be
-confirmed by the analog team or changed in these views and the block's
-constraints.
+The block relies on the behaviour of the PLL listed below. Each item must be
+confirmed by the analog team or changed in these views and in the block's
+constraints. Section numbers in parentheses refer to the *Kinsale-TSU task
+scheduler: datasheet*.
 
 =====================  ======================================================
 Item                   Assumption
 =====================  ======================================================
-Output while unlocked  ``CLK`` keeps running while ``LOCK`` is 0, with no
-                       pulse shorter than those of ``DIV`` times the
-                       reference. The block closes its ports and resets its
-                       core on ``clk_core`` edges after ``LOCK`` falls.
-Lock indication        ``LOCK`` rises only once ``CLK`` is within its
-                       frequency and jitter figures, and it does not chatter.
-Lock time              Any lock time works, because software polls ``LOCK``.
-                       The model locks in 32 reference cycles to keep
-                       simulations short.
-Divider range          ``DIV`` from 6 to 12 locks, and 10 (1.0 GHz) is the
-                       working setting. ``DIV`` changes only while the core
-                       is held, and the PLL may lose lock when it does.
-Jitter                 Peak period jitter of ``CLK`` at most 15 ps, which is
-                       half of the 30 ps setup uncertainty.
-Duty cycle             The constraints create ``clk_core`` with a 50% duty
-                       cycle, and the pulse-width checks rely on it.
-Supply                 Own ``VDDPLL``/``VSSPLL`` pair at core voltage, 3 mA,
-                       from dedicated bumps, with at most 2% static drop.
-                       ``VSSPLL`` is not joined to ``VSS`` in the block.
+Outline                30 x 30 um, class BLOCK, placed unrotated at the
+                       spine's centre with its pin edge facing down (9.5).
+Pins                   Eleven signal pins on the bottom edge on M5, in the
+                       order ``REF``, ``DIV[0]`` to ``DIV[7]``, ``LOCK``,
+                       ``CLK`` from the left, at the centres of section 3.
+                       Supply stripes on M8, three for each net. The PLL
+                       uses M1 to M7 anywhere in its outline and M8 for its
+                       stripes alone, and nothing of it reaches M9.
 Halo                   6 um on every side, with no cells and no signal wire
                        over it on any layer. The only exception is the M5
-                       wires of the PLL's own pins, which cross the bottom
-                       halo. Only ``VDDPLL`` and ``VSSPLL`` straps run over
-                       the PLL.
-Pins                   Signal pins on the bottom edge on M5, at the centres
-                       of section 3. Supply stripes on M8. Nothing of the PLL
-                       reaches above M8.
+                       wires of the PLL's own pins, which cross the lower
+                       halo in a corridor that opens only towards the pins.
+                       Only ``VDDPLL`` and ``VSSPLL`` straps run over the
+                       PLL, and the core grid stops at the halo.
+Supply                 Own ``VDDPLL``/``VSSPLL`` pair at core voltage
+                       (0.63 to 0.77 V over the corners), drawing 3 mA
+                       whatever the block does. Each net has one dedicated
+                       bump over the upper half of the PLL, on the PLL's own
+                       M9 straps, which land on the M8 stripes. The static
+                       drop is at most 2%, which allows 4.7 ohm from each
+                       bump to the pins (10.2). ``VSSPLL`` is not joined to
+                       ``VSS`` in the block.
+Reference              ``REF`` is ``clk_ref`` at 100 MHz, with an edge of at
+                       most 100 ps (10 to 90%) at the pin, which the timing
+                       view enforces.
+Output frequency       ``CLK`` is ``DIV`` times ``REF``, with a 50% duty
+                       cycle, on which the constraints and the pulse-width
+                       checks rely.
+Divider                ``DIV`` is static. It comes from the PLL_DIV
+                       register, which is 10 after reset and is written
+                       only while ENABLE is 0, so it changes only while the
+                       core is held. ``DIV`` from 6 to 12 locks, and 10
+                       (1.0 GHz) is the working setting.
+Lock indication        ``LOCK`` is asynchronous and is synchronized inside
+                       the block on both clocks. It falls as soon as ``DIV``
+                       changes and whenever ``CLK`` leaves its frequency and
+                       jitter figures, and it rises only once ``CLK`` is
+                       within them. It does not chatter.
+Output while unlocked  ``CLK`` runs from shortly after ``REF`` starts and
+                       keeps running while ``LOCK`` is 0, after a change of
+                       ``DIV`` included, with no pulse shorter than those of
+                       ``DIV`` times the reference. The block clears its
+                       ports and its core on ``clk_core`` edges, during
+                       ``rst_n`` and after a loss of lock alike, so it needs
+                       those edges.
+Lock time              Any lock time works, because software polls ``LOCK``
+                       and no core flop leaves reset before the synchronized
+                       ``LOCK`` is 1. The model locks in 32 reference cycles
+                       to keep simulations short.
+Jitter                 Peak period jitter of ``CLK`` at most 15 ps, which is
+                       the PLL's share of the 30 ps setup uncertainty of
+                       ``clk_core``.
 Load on ``CLK``        At most 20 fF, which is the root clock mux input and
                        the wire across the halo. The edge into that load is
                        at most 30 ps (10 to 90%).
-``REF`` input slew     At most 100 ps (10 to 90%) at the pin, which the
-                       timing view enforces.
+Load on ``LOCK``       At most 10 fF, which is the two lock synchronizers
+                       and their wire.
 =====================  ======================================================
+
+7 What the views leave out
+==========================
+
+The views give the outline, the pins, the static figures and the behaviour
+of section 5, and nothing more. The following are not modelled, and no
+result of the block covers them.
+
+* Jitter and phase noise. The timing view takes an ideal edge at ``CLK``,
+  and the 15 ps of jitter enter only as part of the clock uncertainty in the
+  constraints.
+* The phase of ``CLK`` against ``REF``. There is no arc from ``REF``, and the
+  constraints treat ``clk_ref`` and ``clk_core`` as asynchronous.
+* Analog behaviour. The model moves to a new frequency at the next reference
+  period, with no ramp, overshoot or cycle slip, and its ``LOCK`` is a count
+  of reference edges.
+* Power-up and supply sequencing. The model runs as soon as ``REF`` runs,
+  whatever ``VDDPLL`` does, and no view ties ``LOCK`` to the supply.
+* Supply current other than the constant 3 mA, which the timing view states
+  as leakage. No transient current and no sensitivity to supply noise are
+  modelled.
+* Layout. The block's GDS holds an empty cell for the PLL and the LVS stub
+  has no devices, so the block's DRC and LVS do not look inside it. The
+  abstract gives no antenna figures for the pins.
+* Test. Scan bypasses the PLL (7.1), so no test of the block covers it.

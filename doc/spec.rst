@@ -478,6 +478,82 @@ Port                          Dir   Width  Function
 ``scan_out``                  out   4      scan chain outputs
 ============================  ====  =====  ===============================================
 
+6.8 Partition budgets
+---------------------
+
+Every path between a bank and the top is shared out at the bank's port. Both
+levels count from the mean clock arrival at the bank's registers (7.4). The
+30 ps of setup uncertainty comes off the 1,000 ps period once, and the rest
+is split into a budget outside the bank, which the bank's constraints and
+sign-off configuration give as the port's input or output delay, and the
+share that the bank keeps inside. The minimum delay outside is 0 ps at every
+port, so each level meets hold on its own side of the port.
+
+The spine ports are driven by the top's spine registers, which are the append
+register A1, the broadcast register B1 and the core reset and ``link_open``
+registers. The dequeue reports and credits are captured in one spine register
+(8.2). The top's side of each such path is a register's clock-to-output delay
+or setup at SS, about 60 ps, and up to about 300 um of repeated M7 at about
+1 ps/um, some 360 ps in all. It is given 550 ps. The other 190 ps cover the
+detour round the PLL halo (9.1) and the skew between the spine registers and
+the bank's registers, at most 100 ps (10.1), which comes off the top's share
+because both shares count from the bank's clock. The bank keeps
+1000 - 30 - 550 = 420 ps.
+
+The cluster link leaves the bank's outer edge, which lies 8.64 um inside the
+block's side edge, and reaches the ``dispN_*`` pins through the top's port
+buffers. The block's budget outside is 400 ps (2), and the top is given
+50 ps for the buffer and the wire, so the bank's budget outside is 450 ps and
+it keeps 1000 - 30 - 450 = 520 ps. ``disp_ready`` is not registered in the
+bank (6.7), so its share ends at the enable of the dispatch register.
+
+``test_mode`` is constant in both modes, so no path from it is timed. The
+scan ports carry the spine budget of 550 ps in both modes. In ``func`` the
+bank keeps 420 ps on them, and in ``shift``, where ``clk_test`` has a period
+of 10,000 ps, it keeps 10000 - 30 - 550 = 9,420 ps. ``scan_en`` is held at 0
+in ``func``, so only ``shift`` times it. The shares of the bank's ports are
+listed below.
+
+======================================  =====  ============  =================
+Port group                              Dir    Outside (ps)  Inside (ps)
+======================================  =====  ============  =================
+``disp_valid``, ``disp_data``           out    450           520
+``disp_ready``                          in     450           520
+``append_valid``, ``append_word``       in     550           420
+``append_credit``                       out    550           420
+``bcast_valid``, ``bcast_tag``          in     550           420
+``core_reset``                          in     550           420
+``link_open``                           in     550           420
+``dequeue_valid``, ``dequeue_queue``    out    550           420
+``test_mode``                           in     not timed     not timed
+``scan_en``                             in     550           9,420 in ``shift``
+``scan_in``                             in     550           420, in ``shift``
+                                                             9,420
+``scan_out``                            out    550           420, in ``shift``
+                                                             9,420
+======================================  =====  ============  =================
+
+The block's own ports are shared out in the same way at its edge, counted
+from the mean clock arrival at the block's registers, with the budgets
+outside of section 2. A declaration's share runs from its pin to its input
+register at the bottom of the spine. A provide's share covers the wire from
+the side edge across its bank on the top's M6 tracks (9.4), about 110 um to
+the spine's edge, and on to its input register in the spine. A cluster
+link's share is split between the top's port buffer and the bank as above.
+The shares inside the block are listed below.
+
+==========================  ==========  ============  =================
+Port group                  Clock       Outside (ps)  Inside (ps)
+==========================  ==========  ============  =================
+``decl_*``                  clk_core    550           420
+``provN_*``                 clk_core    450           520
+``dispN_*``                 clk_core    400           570 (50 top, 520
+                                                      bank)
+``reg_*``                   clk_ref     4,500         5,470
+``scan_*``                  clk_core    400           570
+``scan_*``, ``shift``       clk_test    400           9,570
+==========================  ==========  ============  =================
+
 7 Clocks, resets and registers
 ==============================
 
@@ -554,6 +630,40 @@ before it sets ENABLE again.
 In ``test_mode`` both reset synchronizers are held in reset and left out of
 scan, and the logic takes its reset from ``rst_n`` directly.
 
+7.3.1 Leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift leaves every scanned flop with shift data, the port registers
+included. The block leaves test mode closed in every order in which
+``rst_n`` and ``test_mode`` fall, with no edge needed in between. Two groups
+of registers are kept out of scan for this, and both take their reset state
+asynchronously while ``test_mode`` is 1.
+
+* The run control of the core domain (the registered core reset, the link
+  state, the drain state and the lock-loss flag) and ENABLE. The core domain
+  therefore leaves test mode in reset, and stays there until software sets
+  ENABLE, as after ``rst_n``.
+* One qualifier register at each level and domain. Each link output that
+  offers or accepts a transfer is the AND of its port register and the
+  qualifier. The qualifier opens one edge after the logic behind the port
+  has left reset, or, for ``provN_ready``, has started to drain. By then the
+  reset has cleared the port register.
+
+=============================  ==================================  =============================================
+Qualifier                      Masks                               Opens one edge after
+=============================  ==================================  =============================================
+top, ``clk_core``              ``decl_ready``, ``provN_ready``     the core reset ends, or the drain starts
+top, ``clk_ref``               ``reg_ack``                         the ``clk_ref`` reset ends
+bank, ``clk_core``             ``disp_valid``, ``dequeue_valid``,  the bank's registered reset and its
+                               ``append_credit``                   ``core_reset`` input are both low
+=============================  ==================================  =============================================
+
+In normal operation each qualifier closes no earlier than its port registers
+are cleared, so the ports behave as in 7.5. The qualifier flops have an
+asynchronous clear on ``test_mode`` alone, which is constant in both modes,
+so no path from an input reaches an output. The bank relies on the top to
+hold ``core_reset`` high when test mode ends.
+
 7.4 Timing references
 ---------------------
 
@@ -582,6 +692,11 @@ Port                        ``rst_n`` low  Core held,        Core held,        E
                                            registers only    registers only
 ``clk_core_out``            PLL output     PLL output        PLL output        PLL output
 ==========================  =============  ================  ================  ================
+
+The port registers take these states on ``clk_core`` edges, since they have
+no asynchronous reset in the functional mode. At power-up they are undefined
+until ``clk_core`` has given two edges with ``rst_n`` low. The PLL gives
+``clk_core`` as soon as ``clk_ref`` runs (8.3).
 
 ``decl_valid``, ``decl_data`` and ``dispN_ready`` are ignored in every case
 of the table. A register request raised while the ``clk_ref`` domain is in
@@ -738,8 +853,21 @@ to 0.
 The RTL in ``rtl/`` is frozen at commit 62b6a35, from which the runs bank_10
 and top_09 are built. A later change to the RTL needs a reason from a
 sign-off report, the design review or a failing test, and is listed in this
-section with its commit and reason. No change has been made since the
-freeze.
+section with its commit and reason.
+
+=======  ================================================================  ==========================================
+Commit   Change                                                            Reason
+=======  ================================================================  ==========================================
+01810c4  Run control and ENABLE held in reset through test mode and kept   The routed bank's test-mode run failed in
+         out of scan. Port qualifiers on every link valid and ready        gate-level simulation (bank_10): when
+         output (7.3.1).                                                   ``rst_n`` and ``test_mode`` fell together,
+                                                                           ``dispN_valid`` was high from shift data
+                                                                           at the first functional edges.
+=======  ================================================================  ==========================================
+
+After that change equivalence, mutants, coverage, the scan shift simulations
+of both levels and the four-state run were run again (runs bank_11 and
+top_10).
 
 9 Floorplan
 ===========
@@ -776,6 +904,11 @@ Left            ``dispN_*`` and ``provN_*`` for N = 0, 2, 4, 6, within the
 Right           ``dispN_*`` and ``provN_*`` for N = 1, 3, 5, 7, within the
                 height of bank N
 ==============  ===========================================================
+
+The ``provN_*`` pins take the middle third of bank N's height, at least 34
+um from either channel, so that the link's shortest route to the spine runs
+straight over the bank on its open M6 tracks. The ``dispN_*`` pins may take
+the whole height.
 
 The bank's pins are placed on two edges. Every port of 6.7 except the
 cluster link sits on the edge that faces the spine, with ``clk_core`` at its
@@ -864,8 +997,10 @@ abstract obstructs M1 to M6 but leaves those tracks open, each with a
 spacing on both sides, and its M6 obstruction counts as one wire's width
 for spacing, since the bank's wires beside the tracks are plain ones. The
 top's M6 grid starts from its core's lower edge, so that it falls on every
-bank's grid. The top's router uses the open tracks where they shorten a
-route; it is not bound to run the provide links there.
+bank's grid. The top's router is not bound to the open tracks, but with the
+provide pins in the middle of their bank's height (9.2) the tracks give the
+provide links their shortest route, and the run record gives the links'
+wire length by layer.
 
 Only the wires that must pass the PLL row cross it. Their count is derived
 below.
@@ -977,15 +1112,35 @@ Top level without banks  25,746      4,939  synthesis
 Top level without banks  30,798      4,939  placement
 =======================  ==========  =====  ===========================
 
-Each queue costs about 720 cells at synthesis and 770 once placed, and
-placement adds about 7% to the bank and 20% to the top level. Eight banks and
-the top level then come to about 245,000 placed cells at 32 queues and
-195,000 at 24, which is the nearest that the range allows to 192,000.
-``QUEUES`` is therefore 24, which gives 192 queues in the block and uses 168
-of the 256 rows of each queue macro. The top level is larger than the 16,000
-cells that the statement of work estimates, because the occupancy counters,
-the write queue and the tail table that the placement rule needs take about
-13,000 cells, and the design stays above the planned total by about 2%.
+Each queue costs about 720 cells at synthesis and 770 once placed. At 32
+queues eight banks and the top level would come to about 245,000 placed
+cells, so ``QUEUES`` is 24, the lowest that the range allows and the nearest
+to 192,000. That gives 192 queues in the block and uses 168 of the 256 rows
+of each queue macro.
+
+The first estimate took placement to add about 7% to the bank and 20% to
+the top level, and so planned about 195,000 placed cells. The routed block
+is larger, and the planned size is corrected to the measured figures below.
+Placed cells are counted without taps, fill and decap.
+
+=====================================  ===========  ===========  ==================
+Level                                  Synthesis    Placed       Run
+=====================================  ===========  ===========  ==================
+Bank, QUEUES = 24                      18,730       23,335       bank_11
+Top level without banks                25,712       31,715       top_10
+Block, eight banks and the top level   175,552      218,395      bank_11, top_10
+=====================================  ===========  ===========  ==================
+
+The bank grows by 25% from synthesis to the routed layout, most of it hold
+repair (2,490 cells) and timing repair (1,748). The top level grows by 23%,
+most of it timing repair (3,135), hold repair in both modes (1,615) and the
+buffers of its 1,051 signal ports and the 128 provide repeaters (1,152). The
+breakdown of each level by origin is kept in the run record of top_10. The
+planned size is therefore about 218,000 placed cells, 14% above the statement
+of work's estimate of 192,000, with ``QUEUES`` at the bottom of its range. The
+top level is larger than the 16,000 cells that the statement of work
+estimates, because the occupancy counters, the write queue and the tail table
+that the placement rule needs take about 13,000 cells.
 
 12 Targets
 ==========
