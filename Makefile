@@ -9,6 +9,7 @@ SHELL        := /bin/bash
 include tools/tools.mk
 include views/views.mk
 include tb/bench.mk
+include flow/lock_reset.mk
 include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
 include flow/handoff.mk
@@ -35,6 +36,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol model checks"
+	@echo "make lock-reset-sim  the core leaves reset only with LOCK synchronized"
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"

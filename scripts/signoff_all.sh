@@ -30,6 +30,8 @@ steps=(
   "top-scan-sim        | top-scan-sim        | top-gds"
   "top-scan-sim-fault  | top-scan-sim-fault  | top-gds"
   "bench               | -k bench            |"
+  "lock-reset-sim      | lock-reset-sim      |"
+  "lock-reset-sim-fault| lock-reset-sim-fault|"
   "top-views           | top-views           | top-gds"
   "handoff             | handoff             | bank-views top-views"
 )
