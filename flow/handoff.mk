@@ -45,6 +45,10 @@ HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
 HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
 HANDOFF_CORNERS     := ss tt ff
 
+# The layout runs whose products are handed off, as named in runs/
+HANDOFF_BANK_RUN ?= bank_11
+HANDOFF_TOP_RUN  ?= top_10
+
 # Each entry is a file and its name in the hand-off, joined by a colon.
 HANDOFF_FILES = \
   $(HANDOFF_TOP_GDS):kinsale_tsu/kinsale_tsu.gds \
@@ -55,6 +59,8 @@ HANDOFF_FILES = \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(TOP_VIEWS_DIR)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
   $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
+  $(HANDOFF_DIR)/modes/kinsale_tsu_func.sdc:kinsale_tsu/kinsale_tsu_func.sdc \
+  $(HANDOFF_DIR)/modes/kinsale_tsu_shift.sdc:kinsale_tsu/kinsale_tsu_shift.sdc \
   $(BANK_GDS):sched_bank/sched_bank.gds \
   $(BANK_VIEWS)/sched_bank.lef:sched_bank/sched_bank.lef \
   $(foreach corner,$(HANDOFF_CORNERS), \
@@ -63,6 +69,8 @@ HANDOFF_FILES = \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(BANK_VIEWS)/sched_bank_$(corner).spef:sched_bank/sched_bank_$(corner).spef) \
   $(BANK_SDC):sched_bank/sched_bank.sdc \
+  $(HANDOFF_DIR)/modes/sched_bank_func.sdc:sched_bank/sched_bank_func.sdc \
+  $(HANDOFF_DIR)/modes/sched_bank_shift.sdc:sched_bank/sched_bank_shift.sdc \
   $(foreach file,$(PLL_VIEWS),$(file):cluster_pll/$(notdir $(file))) \
   $(foreach file,$(SRAM_VIEWS),$(file):sram_1r1w_128x64/$(notdir $(file)))
 
@@ -70,25 +78,37 @@ HANDOFF_FILES = \
 
 # Takes the products as they stand and builds none of them, so that a
 # missing or empty one stops the hand-off rather than a long rebuild.
+# Each level's SDC covers both modes and takes the mode from SIGNOFF_MODE.
+# A short file for each mode sets it and reads the level's SDC beside it.
+handoff_mode_sdc = { echo "\# $(1)_$(2).sdc, written by make handoff: the $(2) mode of $(1)"; \
+  echo "set ::env(SIGNOFF_MODE) $(2)"; \
+  echo "source [file join [file dirname [info script]] $(1).sdc]"; } > $(HANDOFF_DIR)/modes/$(1)_$(2).sdc
+
+# The run that made a hand-off file, from the folder it goes to
+handoff_run = case $(1) in kinsale_tsu/*) echo $(HANDOFF_TOP_RUN) ;; sched_bank/*) echo $(HANDOFF_BANK_RUN) ;; \
+  *) echo "views/ (committed)" ;; esac
+
 handoff:
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
+	@$(foreach level,kinsale_tsu sched_bank,$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
 	@missing=0; \
 	for entry in $(HANDOFF_FILES); do \
 	  test -s $${entry%%:*} || { echo "hand-off: missing or empty: $${entry%%:*}"; missing=1; }; \
 	done; \
 	test $$missing = 0
-	@rm -rf $(HANDOFF_DIR)
 	@for entry in $(HANDOFF_FILES); do \
 	  file=$(HANDOFF_DIR)/$${entry#*:}; \
 	  mkdir -p $$(dirname $$file) && cp $${entry%%:*} $$file; \
 	done
 	@commit=$$(git describe --always --dirty); \
 	{ echo "Kinsale-TSU hand-off of commit $$commit"; echo; \
-	  printf '%-44s %12s  %s\n' file bytes sha256; \
+	  printf '%-44s %-20s %12s  %s\n' file run bytes sha256; \
 	  for entry in $(HANDOFF_FILES); do \
 	    file=$${entry#*:}; \
-	    printf '%-44s %12s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
-	      $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
+	    printf '%-44s %-20s %12s  %s\n' $$file "$$($(call handoff_run,$$file))" \
+	      $$(stat -c %s $(HANDOFF_DIR)/$$file) $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
 	  done; } > $(HANDOFF_DIR)/MANIFEST
+	@rm -rf $(HANDOFF_DIR)/modes
 	@echo "hand-off of $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in MANIFEST"
 
 # ----------------------------------------------------------------------------

@@ -61,6 +61,16 @@ lef   = "views/cluster_pll.lef"
 lib   = { slow = "views/cluster_pll_ss.lib", typical = "views/cluster_pll_tt.lib", fast = "views/cluster_pll_ff.lib" }
 model = ["views/cluster_pll_ctrl.sv", "views/cluster_pll.v"]
 
+# The event file macro's and the PLL's views are written by their
+# generators, which make views-rebuilt runs again into the build folder.
+[[rebuilt]]
+committed = "views/sram_1r1w_128x64*"
+built     = "build/views_rebuilt/sram_1r1w_128x64*"
+
+[[rebuilt]]
+committed = "views/cluster_pll*"
+built     = "build/views_rebuilt/cluster_pll*"
+
 # ----------------------------------------------------------------------------
 # Supply
 # ----------------------------------------------------------------------------

@@ -34,3 +34,17 @@ $(SRAM_VIEWS) &: views/gen_sram_views.py
 
 $(PLL_VIEWS) &: views/gen_pll_views.py
 	$(PYTHON) views/gen_pll_views.py views
+
+# ============================================================================
+# Rebuilt copies
+# ============================================================================
+
+# Sign-off's rebuilt check compares the committed views with these copies,
+# written by the same generators into the build folder.
+VIEWS_REBUILT := build/views_rebuilt
+
+.PHONY: views-rebuilt
+views-rebuilt:
+	@mkdir -p $(VIEWS_REBUILT)
+	$(PYTHON) views/gen_sram_views.py $(VIEWS_REBUILT)
+	$(PYTHON) views/gen_pll_views.py $(VIEWS_REBUILT)

@@ -205,7 +205,7 @@ TOP_SIGNOFF  := build/signoff_top
 # bank's own whole run on the same GDS (BANK_SIGNOFF).
 .PHONY: top-signoff
 
-top-signoff: $(TOP_FINAL_GDS)
+top-signoff: $(TOP_FINAL_GDS) views-rebuilt
 	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
@@ -246,6 +246,8 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_utilization.log,$(call layout_target,$(BANK_ODB),bank_utilization,tests/cases/bank_overfull.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_channels.log,$(call layout_target,$(TOP_FINAL),channels,tests/cases/channel_wide.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_halo.log,$(call layout_target,$(TOP_FINAL),pll_halo,tests/cases/pll_halo_intrusion.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_provide_pins.log,$(call layout_target,$(TOP_FINAL),provide_pins,tests/cases/provide_pin_in_channel.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_provide_routes.log,$(call layout_target,$(TOP_FINAL),provide_routes,tests/cases/provide_route_removed.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
 	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml \
 	  tests/cases/ir_drop_high.json signoff/sched_bank.toml $(BANK_SIGNOFF))
@@ -259,7 +261,10 @@ check-targets: check-targets-faults
 	$(call layout_target,$(BANK_ODB),bank_utilization,) > $(TOP_CHECKS)/utilization.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),channels,) > $(TOP_CHECKS)/channels.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),pll_halo,) > $(TOP_CHECKS)/halo.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),provide_pins,) > $(TOP_CHECKS)/provide_pins.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),provide_routes,) > $(TOP_CHECKS)/provide_routes.log 2>&1 || failed=1; \
 	grep -h "^TARGET" $(TOP_CHECKS)/utilization.log $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/halo.log \
+	  $(TOP_CHECKS)/provide_pins.log $(TOP_CHECKS)/provide_routes.log \
 	  || failed=1; \
 	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
 	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
