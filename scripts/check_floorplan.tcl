@@ -296,15 +296,20 @@ foreach net [$block getNets] {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Every flop is a scan flop. The chains count as stitched once a scan input
-# comes from a scan_in port. Each chain then runs from scan_in[k], every
-# flop is on exactly one, and no chain is more than one flop longer than
-# another.
+# Every flop is a scan flop but the port qualifier, which test mode holds
+# clear through its asynchronous clear. The chains count as stitched once a
+# scan input comes from a scan_in port. Each chain then runs from
+# scan_in[k], every flop is on exactly one, and no chain is more than one
+# flop longer than another.
 set flops {}
 set plain 0
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[string match ports_open* [$inst getName]] && [string match DFFASRHQN* [$master getName]]} {
+    note "[$inst getName] stays out of the chains"
     continue
   }
   if {![string match SDF* [$master getName]]} {

@@ -206,7 +206,7 @@ TOP_SIGNOFF  := build/signoff_top
 .PHONY: top-signoff
 
 top-signoff: $(TOP_FINAL_GDS) views-rebuilt
-	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) \
+	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
 # ----------------------------------------------------------------------------

@@ -224,10 +224,13 @@ bank-scan-sim-fault: $(BANK_VIEWS_DIR)/sched_bank.lef
 # shares one with another run.
 BANK_SIGNOFF_OUT ?= build/signoff_bank
 
+# Flags of both levels' whole runs, such as --release
+SIGNOFF_FLAGS ?=
+
 .PHONY: bank-signoff
 
 bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
-	signoff run signoff/sched_bank.toml -j 8 --out $(BANK_SIGNOFF_OUT)
+	signoff run signoff/sched_bank.toml -j 8 --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -242,7 +245,7 @@ BANK_SWAPPED := $(BANK_BUILD)/sched_bank_swapped.v
 .PHONY: bank-equiv-fault bank-equiv-swapped
 
 bank-equiv-fault: $(BANK_DEF)
-	@tclsh tests/cases/netlist_gate_swap.tcl $(BANK_BUILD)/sched_bank_placed.v $(BANK_SWAPPED) dequeue_valid
+	@tclsh tests/cases/netlist_gate_swap.tcl $(BANK_BUILD)/sched_bank_placed.v $(BANK_SWAPPED) dequeue_valid_q
 	@$(MAKE) --no-print-directory bank-equiv-swapped 2>&1 | grep -v "^make\[" || true
 	@test "$$(cat $(BANK_BUILD)/equivalence_fault/result)" = different \
 	  || { echo "bank: the proof did not find the changed gate"; exit 1; }
