@@ -56,6 +56,14 @@ remove_fillers
 
 global_route -start_incremental
 if {$::env(ECO_MODE) eq "func"} {
+  # The clear and set pins of the run control registers hang on the
+  # inverted test_mode. The case analysis makes that net constant, so no
+  # repair sees its slew, which broke the limit on extracted wires (480 ps
+  # against 320 in run top_10, where sign-off judges it all the same).
+  # Design repair runs once with test_mode free.
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 15
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
