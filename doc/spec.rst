@@ -1127,8 +1127,8 @@ Placed cells are counted without taps, fill and decap.
 Level                                  Synthesis    Placed       Run
 =====================================  ===========  ===========  ==================
 Bank, QUEUES = 24                      18,730       23,335       bank_11
-Top level without banks                25,712       31,715       top_10
-Block, eight banks and the top level   175,552      218,395      bank_11, top_10
+Top level without banks                25,712       31,716       top_10
+Block, eight banks and the top level   175,552      218,396      bank_11, top_10
 =====================================  ===========  ===========  ==================
 
 The bank grows by 25% from synthesis to the routed layout, most of it hold

@@ -38,6 +38,7 @@ bank_07    2026-12-21  c6c0315  sign-off  0 (+45.1)     0         +7.3       1  
 bank_08    2026-12-21  5fdde11  sign-off  0 (+67.6)     0         +8.1       --        0      5,047      23,022
 bank_09    2026-12-21  5fdde11  views     --            --        --         1         0      --         --
 bank_10    2026-12-21  62b6a35  sign-off  0 (+44.9)     0         +8.8       1         0      5,115      23,519
+bank_11    2026-12-21  01810c4  sign-off  0 (+67.5)     0         +7.4       0         0      5,090      23,335
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -54,7 +55,8 @@ Record                  Decision
 ``bank_08.rst``         core sized from the routed cells, and a gate-level run that
                         failed in test mode
 ``bank_09.rst``         every third M6 track kept for the top and open in the abstract
-``bank_signoff.rst``    sign-off of bank_10, the bank handed to the top
+``bank_signoff.rst``    sign-off of bank_11, the bank handed to the top: ``SIGNOFF
+                        PASS``
 ======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
@@ -72,6 +74,12 @@ laid out from the RTL of commit 78b423d and signed off on the frozen RTL of
 commit 62b6a35. The netlists of bank_08 to bank_10 are the same. Area from
 bank_08 on is the sign-off run's utilization times the core area, which
 counts the taps as well.
+
+bank_11 is the bank of the RTL change after freeze (commit 01810c4, the
+port qualifier out of scan), on the floorplan of bank_10. Its first whole
+run read the DEF and GDS of bank_10, which only ``make bank-gds`` rewrites,
+and failed; the run that followed passed every check
+(``bank_signoff.rst``).
 
 bank_07 takes the floorplan chosen in bank_06 (west halo 2 um, east column
 22 um) to GDS with the macro clock buffers of bank_05. A second build from

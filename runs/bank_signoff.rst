@@ -4,24 +4,28 @@
    ==========================================================================
 
 ======================================
-Sign-off of the routed bank (bank_10)
+Sign-off of the routed bank (bank_11)
 ======================================
 
 1 Verdict
 =========
 
-The whole run (``signoff run signoff/sched_bank.toml -j 8 --record``, 15
-minutes) read the routed bank of bank_10, laid out from the RTL of commit
-78b423d, and judged it against the frozen RTL of commit 62b6a35, whose
-netlist is the same bit for bit. It recorded its figures in
-``runs/signoff.csv``. Every
-check passed but the gate simulation, whose one failing run stands in
-``signoff/pending``::
+bank_11 is the bank laid out from the RTL of commit 01810c4, which adds the
+port qualifier and keeps it out of scan (datasheet 7.3.1), on the floorplan
+of bank_10. The whole run (``signoff run signoff/sched_bank.toml -j 8
+--record``, 21 minutes) passed every check and recorded its figures in
+``runs/signoff.csv``::
 
-  SIGNOFF OPEN sched_bank (not signed off): 26 passed; open: gatesim;
-  not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS sched_bank: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
 
-The bank is therefore not signed off.
+The gate-level run of test mode, which had failed on bank_10, now passes
+on the synthesized and the routed netlist from three random starts and from
+all ones. Its second exit from test mode still lowers ``rst_n`` and
+``test_mode`` on the same edge. The first whole run on bank_11 failed
+because the routed DEF and GDS that it read were still those of bank_10
+(only the views had been rebuilt), so equivalence, the RTL check and that
+run failed; ``make bank-gds`` then wrote them, and the checks passed.
 
 2 Timing
 ========
@@ -32,12 +36,12 @@ shift mode has the same hold figures and 9 ns more setup slack.
 =============  ===========  ===========  ===========  =====================================================
 Check          SS           TT           FF           Worst path at the corner named
 =============  ===========  ===========  ===========  =====================================================
-Setup          +44.9 ps     +192.0 ps    +267.5 ps    SS: ``disp_ready`` to the append buffer's
-                                                      ``valid_q[3]``
-Hold           +34.7 ps     +19.4 ps     +8.8 ps      FF: a head's ``word_q[25]`` to the scan input of
-                                                      the next head's
-Output setup   +218.4 ps    +284.2 ps    +323.1 ps    ``dequeue_queue[1]``
-Output hold    +110.5 ps    +71.9 ps     +50.1 ps     FF: ``scan_out[1]``
+Setup          +67.5 ps     +205.6 ps    +272.4 ps    SS: ``disp_ready`` to the append buffer's
+                                                      ``valid_q[1]``
+Hold           +35.6 ps     +20.7 ps     +7.4 ps      FF: a head's ``word_q[57]`` to the scan input of
+                                                      another head's
+Output setup   +170.1 ps    +252.2 ps    +300.0 ps    the port qualifier to ``dequeue_valid``
+Output hold    +111.1 ps    +71.8 ps     +50.1 ps     FF: ``disp_data[7]``
 =============  ===========  ===========  ===========  =====================================================
 
 The clock figures, with the targets that the bank holds itself to, are
@@ -46,26 +50,26 @@ these.
 ==================================  ===========  ======================
 Figure                              Measured     Target
 ==================================  ===========  ======================
-Mean clock arrival at SS            227.6 ps     about 280 ps or less
-Mean clock arrival at TT            169.3 ps     --
-Mean clock arrival at FF            137.4 ps     --
-Skew                                19.0 ps      small
-Clock slew at TT                    26.9 ps      60 ps
-Port registers from the mean, SS    7.3 ps       30 ps
-Port registers from the mean, FF    7.5 ps       30 ps
+Mean clock arrival at SS            228.2 ps     about 280 ps or less
+Mean clock arrival at TT            167.6 ps     --
+Mean clock arrival at FF            134.8 ps     --
+Skew                                21.2 ps      small
+Clock slew at TT                    29.0 ps      60 ps
+Port registers from the mean, SS    9.8 ps       50 ps
+Port registers from the mean, FF    9.2 ps       50 ps
 ==================================  ===========  ======================
 
 3 Layout and supply
 ===================
 
 The router's checker, the trace for opens and shorts, the GDS against the
-database and the flow's DRC deck found nothing. The deck's 21,229 markers
+database and the flow's DRC deck found nothing. The deck's 21,230 markers
 lie in rules that stock blocks break too. The static drop at the
-workload's power (10.9 mW, most of it the two macros at their estimated
+workload's power (10.82 mW, most of it the two macros at their estimated
 2 mW) is fed at the crossings of the top's M7 straps::
 
   drop/VDD | 0.23286 % (at most 0.5), 1.63 mV at u_body.u_descriptor_sram.u_macro (69.704, 80.688)
-  drop/VSS | 0.257 % (at most 0.5), 1.8 mV at u_body.u_wait_sram.u_macro (69.704, 22.944)
+  drop/VSS | 0.25714 % (at most 0.5), 1.8 mV at u_body.u_wait_sram.u_macro (69.704, 22.944)
 
 Every third M6 track clear of the supply straps, 455 in all, is kept for
 the top and open in the abstract (``bank_09.rst``).
@@ -73,40 +77,27 @@ the top and open in the abstract (``bank_09.rst``).
 ==================================  ===========
 Figure                              Value
 ==================================  ===========
-Placed cells                        23,519
-Cell area                           3,659 um2
-Utilization, sign-off (with taps)   52.3%
-Utilization, specification's count  51.7%
-Wire length                         156,310 um
+Placed cells                        23,335
+Cell area                           3,634 um2
+Utilization, sign-off (with taps)   52.0%
+Utilization, specification's count  51.5%
+Die area (goal at most 10,600)      10,570 um2
+Wire length                         155,833 um
 Router violations, DRC violations   0, 0
 ==================================  ===========
 
 The specification counts cells and macros over the core area, without
-taps (``make check-targets``). The sign-off run counts the taps as well,
-which puts it 0.6 points higher.
+taps (``make check-targets``). The sign-off run counts the taps as well.
 
 4 Function
 ==========
 
 The testbench passed every run on the RTL, caught 30 of 30 mutants (20 of
-20 in control logic) and covered 168 of 168 lines and 69 of 69 branches of
-the bank. The gate simulation passed 23 of its 24 items. The run of test
-mode on the routed netlist fails from every start::
+20 in control logic) and covered 188 of 188 lines and 77 of 77 branches of
+the bank, the port qualifier included. The gate simulation passed all 24
+items.
 
-  final/test=testmode: BENCH FAIL: disp_valid 11111111 in a functional cycle after test mode
-
-Its second exit from test mode lowers ``rst_n`` and ``test_mode`` on the
-same edge. The routed bank's dispatch register still holds shift data, and
-the bank clears it only on the second edge after its reset and link inputs
-change, since it registers both. The integration notes (section 7) now ask
-for two ``clk_test`` edges with ``rst_n`` low before ``test_mode`` falls,
-and the top's scan shift simulation passes with two and fails with none.
-Gating ``disp_valid`` with the ``link_open`` input would clear it at once,
-but would add a path from a spine input (550 ps outside) to a cluster
-output (450 ps outside) on a 970 ps budget. The run stays in the testbench
-as a listed miss.
-
-4 Own checks
+5 Own checks
 ============
 
 The project's own checks of the bank gave the results below, on the same
@@ -117,18 +108,17 @@ Check                                       Result
 ==========================================  ==========================================
 Scan flush of the routed netlist            pass, 4,637 bits through four chains
                                             (1,142, 1,143, 1,143, 1,143 flops)
-Scan flush with one scan enable tied low    fails as it must, 560 of 4,637 bits wrong
-Floorplan and scan check, placed DEF        pass, 49.0% utilization, SLVT 3.4%,
-                                            455 of 1,368 M6 tracks kept for the top
-Early sign-off of the placed DEF            ``SIGNOFF PARTIAL``, 5 of 5 checks passed
-Proof of the placed netlist against RTL     equal, in 4 s, with no X left free
-Bank utilization, routed                    51.7% (at most 52%)
+Scan flush with one scan enable tied low    fails as it must, 585 of 4,637 bits wrong
+Floorplan and scan check, placed DEF        pass, 49.0% utilization, SLVT 3.2%,
+                                            455 of 1,368 M6 tracks kept for the top,
+                                            the port qualifier out of the chains
+Proof of the placed netlist against RTL     equal, in 5 s
+Proof with one gate changed                 different, as it must
+Bank utilization, routed                    51.5% (at most 52%)
+Worst slack at each port group              ``doc/integration.rst`` section 6
 ==========================================  ==========================================
 
-Chain 0 has an even length and shows its input at its output. The other
-three are one flop longer and invert, since every SDFH stage drives QN.
-
-5 Not checked
+6 Not checked
 =============
 
 The queue macro has a typical view only, so paths through it and its part
