@@ -16,6 +16,10 @@ POPPY     ?= poppy
 EQCHECK   ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 
+# Scripts run on their own read the kit from FLOW_HOME, which a clean
+# environment, as in CI, does not give.
+export FLOW_HOME
+
 KIT_DIR   := $(FLOW_HOME)/platforms/asap7
 KIT_LIB   := $(KIT_DIR)/lib/NLDM
 KIT_VTS   := R L SL
