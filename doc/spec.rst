@@ -1127,14 +1127,14 @@ Placed cells are counted without taps, fill and decap.
 Level                                  Synthesis    Placed       Run
 =====================================  ===========  ===========  ==================
 Bank, QUEUES = 24                      18,730       23,335       bank_11
-Top level without banks                25,712       31,716       top_10
-Block, eight banks and the top level   175,552      218,396      bank_11, top_10
+Top level without banks                25,712       31,698       top_10
+Block, eight banks and the top level   175,552      218,378      bank_11, top_10
 =====================================  ===========  ===========  ==================
 
 The bank grows by 25% from synthesis to the routed layout, most of it hold
 repair (2,490 cells) and timing repair (1,748). The top level grows by 23%,
-most of it timing repair (3,135), hold repair in both modes (1,615) and the
-buffers of its 1,051 signal ports and the 128 provide repeaters (1,152). The
+most of it timing repair (3,101), hold repair in both modes (1,670) and the
+buffers of its 1,051 signal ports and the 128 provide repeaters (1,154). The
 breakdown of each level by origin is kept in the run record of top_10. The
 planned size is therefore about 218,000 placed cells, 14% above the statement
 of work's estimate of 192,000, with ``QUEUES`` at the bottom of its range. The

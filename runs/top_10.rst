@@ -25,8 +25,9 @@ top_10b    provide input registers fenced beside their bank      --            -
 top_10c    repeaters at the spine's edge, crosstalk buffering    3 of 128      --
            off, no hold margin after global routing
 top_10d    the crossing net kept from repair                     58 of 128     +15.7 ps
-top_10     port buffers put back at their pins, design repair    128 of 128    +15.8 ps
-           of the inverted test_mode on the routed database
+top_10     port buffers put back at their pins, design repair    128 of 128    +14.5 ps
+           of the inverted test_mode on the routed database, a
+           forwarded clock tap nearer the registers' mean
 =========  ====================================================  ============  ==========
 
 Setup is the flow's own figure after the repair on the routed database,
@@ -59,8 +60,8 @@ already moved many port buffers away from their pins. top_10 puts each port
 buffer back at its pin before the repeater goes in. Its routed links, from
 the port to the first gate (``make check-targets``)::
 
-  M2 469.5 um, M3 3,648.9 um, M4 1,490.1 um, M5 5,473.7 um,
-  M6 14,415.1 um, M7 2,537.0 um
+  M2 475.7 um, M3 4,476.6 um, M4 1,223.0 um, M5 5,426.8 um,
+  M6 14,699.3 um, M7 1,823.6 um
   u_bank0 to u_bank7: 16 of 16 provide nets cross it on M6
   TARGET provide_routes: 0 nets off the M6 tracks (none): PASS
 
@@ -81,14 +82,14 @@ the script fails otherwise.
 =================  ========  ========  ========  ========
 Origin             bank_10   bank_11   top_09    top_10
 =================  ========  ========  ========  ========
-Synthesis          18,530    18,473    24,945    25,479
+Synthesis          18,530    18,473    24,945    25,419
 Tie cells          1         2         18        24
-Port buffers       283       282       1,012     1,152
-Design repair      1         3         5,653     67
-Timing repair      1,793     1,748     3,195     3,135
-Hold repair        2,581     2,490     1,528     1,615
+Port buffers       283       282       1,012     1,154
+Design repair      1         3         5,653     86
+Timing repair      1,793     1,748     3,195     3,101
+Hold repair        2,581     2,490     1,528     1,670
 Clock tree         330       337       192       244
-Placed cells       23,519    23,335    36,543    31,716
+Placed cells       23,519    23,335    36,543    31,698
 =================  ========  ========  ========  ========
 
 The top grew by 42% from synthesis in top_09, against 25% in the bank. Of
@@ -111,16 +112,41 @@ The repair after global routing also added 558 hold buffers against the
 With a margin of 0 (top_10c) it still padded the narrow ends, with 920
 buffers. It now aims just below zero, and the repair on the routed
 database, on extracted wires, holds the full margin. In top_10 the hold
-cells come from the clock tree stage (411), global routing (95), the shift
-repair on the routed database (982, against real misses in shift of up to
-22.7 ps at FF) and the functional repair on it (127).
+cells come from the clock tree stage (346), global routing (89), the shift
+repair on the routed database (1,098, against real misses in shift of up to
+27.8 ps at FF) and the functional repair on it (137).
 
-The top now grows by 23% from synthesis, and the block has 218,396 placed
-cells (8 x 23,335 + 31,716), against 224,695 in top_09. That is 14% above
+The top now grows by 23% from synthesis, and the block has 218,378 placed
+cells (8 x 23,335 + 31,698), against 224,695 in top_09. That is 14% above
 the statement of work's estimate of 192,000, with ``QUEUES`` at the bottom
 of its range. The datasheet's section on bank size gives these figures.
 
-3 Not checked
+3 Clock and slew repairs of top_10
+==================================
+
+The first whole sign-off run of top_10 failed the slew limit on the clear
+and set pins of the run control registers, which hang on the inverted
+``test_mode``::
+
+  fail slew/func/SS: 10 pins over; worst u_clock_reset.ports_open_q$_DFF_PP0_/RESETN
+  0.467 ns (at most 0.32)
+
+The case analysis makes that net constant, so no repair in the flow saw its
+slew. The repair on the routed database now runs design repair once with
+``test_mode`` free, which buffered the one net and left the others alone.
+The target check then found the forwarded clock 33.0 ps after the
+registers' mean (446.8 against 413.8 ps, limit 30 ps): the clock tree stage
+had ranked the taps near the port by a fixed 30 ps from tap to port, and
+all of them were late. It now measures that delay on the nearest tap and
+also searches the spine's upper tree levels; the tap chosen gives 424.3 ps
+against a mean of 412.6 ps. Both changes rebuilt the top from its clock
+tree stage on, and the figures of this record are those of that build.
+
+At placement the crossing nets are priced on a low layer, so the provide
+inputs show up to 372 ps of negative setup slack there; routed on M6 they
+meet timing, and the worst routed path at SS runs from ``disp7_ready``.
+
+4 Not checked
 =============
 
 The hold need of each buffer was not traced one by one. The figures of

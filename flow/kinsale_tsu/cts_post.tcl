@@ -290,9 +290,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The nets within 80 um whose drivers give the clock nearest to aim ps.
-proc candidate_nets {tree x y aim count} {
-  set reach [expr {80 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# The nets within reach um whose drivers give the clock nearest to aim ps.
+proc candidate_nets {tree x y aim count {reach 80}} {
+  set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set near {}
   set all {}
   foreach candidate $tree {
@@ -350,7 +350,18 @@ foreach pin $::top_forward_pin {
   set iterm [[$block findInst $name] findITerm $term]
   lassign [[$block findInst $name] getLocation] x y
   set best ""
-  foreach net [candidate_nets $tree $x $y [expr {$target - 30}] 8] {
+  # The taps are ranked by the clock at their driver, against the mean less
+  # the delay from a driver to the port, which is measured on the nearest
+  # tap first. A fixed 30 ps left every near tap 23 ps or more late at this
+  # stage and 33 ps once routed (run top_10), so the search also reaches
+  # the upper levels of the tree in the spine.
+  set nearest [lindex [candidate_nets $tree $x $y $target 1] 0]
+  $iterm connect $nearest
+  estimate_parasitics -placement
+  set offset [expr {[slow_arrival [get_ports clk_core_out] clk_core_out]
+                    - [lindex [lsearch -inline -index 0 $tree $nearest] 3]}]
+  $iterm disconnect
+  foreach net [candidate_nets $tree $x $y [expr {$target - $offset}] 16 250] {
     $iterm connect $net
     estimate_parasitics -placement
     set arrival [slow_arrival [get_ports clk_core_out] clk_core_out]
