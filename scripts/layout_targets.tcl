@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Run by the router on its own. TARGET names the check and LAYOUT the
-# database: bank_utilization takes the bank's, channels, pll_halo and
-# provide_routes the top's final one, provide_pins any top database with
-# its pins placed. FAULT may name a Tcl file of changes to the loaded layout. Prints
+# database: bank_utilization takes the bank's, channels, pll_halo,
+# pll_supply and provide_routes the top's final one, provide_pins any top
+# database with its pins placed. FAULT may name a Tcl file of changes to the loaded layout. Prints
 # the figure against its limit and exits with 1 on a miss.
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
@@ -314,6 +314,40 @@ switch $::env(TARGET) {
     }
     verdict provide_routes "$missing nets off the M6 tracks" "none" "" \
       [expr {[dict size $crossing] == 8 && $missing == 0}]
+  }
+
+  pll_supply {
+    # VDDPLL and VSSPLL join only the PLL's own supply pins and their ports,
+    # the dedicated bumps: no other cell and no core supply net.
+    set faults {}
+    foreach name {VDDPLL VSSPLL} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        lappend faults "no net $name"
+        continue
+      }
+      set pins 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "cluster_pll"} {
+          incr pins
+        } else {
+          lappend faults "$name reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set ports [lmap term [$net getBTerms] {$term getName}]
+      if {$pins == 0} {
+        lappend faults "$name reaches no PLL pin"
+      }
+      if {$ports ne [list $name]} {
+        lappend faults "$name has the ports {$ports}"
+      }
+      puts "$name: $pins PLL pins, ports $ports, [llength [$net getSWires]] special wires"
+    }
+    foreach line [lrange $faults 0 9] {
+      puts "  fault: $line"
+    }
+    verdict pll_supply "[llength $faults] faults" "none" "" [expr {![llength $faults]}]
   }
 
   default {

@@ -246,6 +246,7 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_utilization.log,$(call layout_target,$(BANK_ODB),bank_utilization,tests/cases/bank_overfull.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_channels.log,$(call layout_target,$(TOP_FINAL),channels,tests/cases/channel_wide.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_halo.log,$(call layout_target,$(TOP_FINAL),pll_halo,tests/cases/pll_halo_intrusion.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_pll_supply.log,$(call layout_target,$(TOP_FINAL),pll_supply,tests/cases/pll_supply_shared.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_pins.log,$(call layout_target,$(TOP_FINAL),provide_pins,tests/cases/provide_pin_in_channel.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_routes.log,$(call layout_target,$(TOP_FINAL),provide_routes,tests/cases/provide_route_removed.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
@@ -261,10 +262,11 @@ check-targets: check-targets-faults
 	$(call layout_target,$(BANK_ODB),bank_utilization,) > $(TOP_CHECKS)/utilization.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),channels,) > $(TOP_CHECKS)/channels.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),pll_halo,) > $(TOP_CHECKS)/halo.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),pll_supply,) > $(TOP_CHECKS)/pll_supply.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),provide_pins,) > $(TOP_CHECKS)/provide_pins.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),provide_routes,) > $(TOP_CHECKS)/provide_routes.log 2>&1 || failed=1; \
 	grep -h "^TARGET" $(TOP_CHECKS)/utilization.log $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/halo.log \
-	  $(TOP_CHECKS)/provide_pins.log $(TOP_CHECKS)/provide_routes.log \
+	  $(TOP_CHECKS)/pll_supply.log $(TOP_CHECKS)/provide_pins.log $(TOP_CHECKS)/provide_routes.log \
 	  || failed=1; \
 	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
 	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
