@@ -287,8 +287,9 @@ rather than masked. The scan shift simulation runs all three orders.
 The views below are collected by the Makefile's ``handoff`` target into
 ``build/handoff/``, one folder for each level and macro. ``make`` builds both
 levels and then runs ``handoff``, which copies the products as they stand and
-stops on one that is missing or empty. A manifest lists every file with its
-size and checksum and names the commit from which they were built.
+stops on one that is missing or empty. A manifest lists every file with the
+layout run that made it (named as in the run table of ``runs/``), its size
+and its checksum, and names the commit from which they were built.
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
@@ -311,8 +312,9 @@ Netlist         routed Verilog of the top, with the banks as
                 instances, and of ``sched_bank``
 SPEF            parasitics of the top without its banks, and    SS, TT, FF
                 of ``sched_bank``
-SDC             constraints of each level, one file for both    ``func``,
-                modes                                           ``shift``
+SDC             constraints of each level for both modes, and   ``func``,
+                a short file for each mode that sets the mode   ``shift``
+                and reads the level's constraints
 PLL views       abstract, timing, model and LVS stub of
                 ``cluster_pll``
 Event file      abstract, timing and model of
