@@ -10,6 +10,7 @@ include tools/tools.mk
 include views/views.mk
 include tb/bench.mk
 include flow/lock_reset.mk
+include flow/mutant_proofs.mk
 include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
 include flow/handoff.mk
@@ -37,6 +38,7 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol model checks"
 	@echo "make lock-reset-sim  the core leaves reset only with LOCK synchronized"
+	@echo "make mutant-proofs   the two surviving top mutants proved equal to the design"
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"
