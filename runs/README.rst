@@ -114,6 +114,7 @@ top_06     2026-12-21  897ded9  sign-off  0 (+22.5)     0         +12.1      0  
 top_07     2026-12-21  9a856ba  routed    0 (+38.1)     0         +12.2      --        0      --         --
 top_08     2026-12-21  5fdde11  routed    0 (+9.7)      0         +12.5      1         0      --         --
 top_09     2026-12-21  62b6a35  sign-off  0 (+12.8)     0         +12.4      1         0      91,591     36,543
+top_10     2026-12-21  cd63710  sign-off  0 (+10.6)     0         +12.6      0         0      91,107     31,698
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -124,7 +125,12 @@ Record                  Decision
 ``top_01.rst``          first GDS on the bank's views, and what its sign-off found
 ``top_02.rst``          both clock roots balanced in shift, and a shift hold repair
 ``bank_09.rst``         the top's M6 tracks over the banks (top_08)
-``top_signoff.rst``     sign-off of top_09 and the project's own target checks
+``top_10.rst``          provide links over the banks on the kept M6 tracks, and the
+                        placed cells by origin (top_10a to top_10d and top_10)
+``top_signoff.rst``     sign-off of top_10 and the project's own target checks:
+                        ``SIGNOFF PASS``
+``release.rst``         the release run of ``make signoff`` with the release bars,
+                        and the completion evidence
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04
@@ -148,6 +154,16 @@ checkout (``bank_09.rst``), and top_09 the same layout in this one, laid out
 from the RTL of commit 78b423d and signed off on the frozen RTL of commit
 62b6a35, whose netlist is the same. Setup of top_07 and top_08 is the
 flow's own figure at SS after the repair on the routed database.
+
+top_10 stands on the banks of bank_11 and the RTL of commit 01810c4. Its
+provide pins take the middle third of each bank's height, and repeaters at
+the spine's edge take every provide link across its bank on M6. The
+router's crosstalk buffering is off, and the repair after global routing
+aims just below zero hold slack (``top_10.rst``). Four trial runs, top_10a
+to top_10d, led there and were not signed off. Its clock tree stage was
+run again for the forwarded clock tap, and its repair on the routed
+database for the slew of the inverted ``test_mode``; the figures are those
+of the final build, which ``make signoff`` rebuilt bit for bit.
 
 ``make signoff`` on a fresh clone of commit 16a5526 rebuilt bank_10 and
 top_09 from nothing in 60 minutes and passed all 13 of its steps. Both
