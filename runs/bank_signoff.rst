@@ -62,11 +62,19 @@ Port registers from the mean, FF    9.2 ps       50 ps
 3 Layout and supply
 ===================
 
-The router's checker, the trace for opens and shorts, the GDS against the
-database and the flow's DRC deck found nothing. The deck's 21,230 markers
-lie in rules that stock blocks break too. The static drop at the
-workload's power (10.82 mW, most of it the two macros at their estimated
-2 mW) is fed at the crossings of the top's M7 straps::
+The router's checker, the trace for opens and shorts and the GDS against
+the database found nothing. Sign-off's DRC check ran the flow's deck of
+258 rules on 36 of the die's 121 windows and found no marker in a rule
+that it judges (``drc_violations`` 0). It also counted 21,230 markers in
+13 rules that stock blocks break too, which it does not judge
+(``drc_stock_markers``). Most of them are via enclosure markers of
+V4.M5.AUX.2 (8,220), V5.M6.AUX.2 (4,231) and V2.M3.AUX.2 (3,907).
+
+The workload's power is 10.82 mW. The two queue macros draw 5.63 mW at
+their own Liberty figures, nearly all of it on their clock pins, sign-off
+adds the specification's estimate of 2.0 mW for each macro (4.0 mW), and
+the logic draws 1.19 mW (``measure_10.rst``, section 1). The static drop
+at that power is fed at the crossings of the top's M7 straps::
 
   drop/VDD | 0.23286 % (at most 0.5), 1.63 mV at u_body.u_descriptor_sram.u_macro (69.704, 80.688)
   drop/VSS | 0.25714 % (at most 0.5), 1.8 mV at u_body.u_wait_sram.u_macro (69.704, 22.944)
