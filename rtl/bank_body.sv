@@ -197,21 +197,23 @@ module bank_body
   assign sram_address = sram_row[ROW_BITS-1:0];
 
   queue_sram u_descriptor_sram (
-    .clk        (clk_core),
-    .enable     (sram_enable),
-    .write      (buffer_write),
-    .address    (sram_address),
-    .write_data (buffer_data[DESC_BITS-1:0]),
-    .read_data  (sram_read[DESC_BITS-1:0])
+    .clk         (clk_core),
+    .test_enable (test_mode),
+    .enable      (sram_enable),
+    .write       (buffer_write),
+    .address     (sram_address),
+    .write_data  (buffer_data[DESC_BITS-1:0]),
+    .read_data   (sram_read[DESC_BITS-1:0])
   );
 
   queue_sram u_wait_sram (
-    .clk        (clk_core),
-    .enable     (sram_enable),
-    .write      (buffer_write),
-    .address    (sram_address),
-    .write_data (buffer_data[BODY_BITS-1:DESC_BITS]),
-    .read_data  (sram_read[BODY_BITS-1:DESC_BITS])
+    .clk         (clk_core),
+    .test_enable (test_mode),
+    .enable      (sram_enable),
+    .write       (buffer_write),
+    .address     (sram_address),
+    .write_data  (buffer_data[BODY_BITS-1:DESC_BITS]),
+    .read_data   (sram_read[BODY_BITS-1:DESC_BITS])
   );
 
   // Refill snoop
