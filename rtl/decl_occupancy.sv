@@ -60,7 +60,9 @@ module decl_occupancy
     end
   end
 
-  // Counters and lowest empty queue
+  // Counters and lowest empty queue. An append and a dequeue of one queue
+  // in the same cycle set neither up nor down, so the two never meet and
+  // one adder of +1 or -1 serves both.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       occupancy    <= '0;
@@ -68,10 +70,8 @@ module decl_occupancy
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int queue = 0; queue < QUEUES; queue++)
-          if (up[bank][queue])
-            occupancy[bank][queue] <= occupancy[bank][queue] + 4'd1;
-          else if (down[bank][queue])
-            occupancy[bank][queue] <= occupancy[bank][queue] - 4'd1;
+          occupancy[bank][queue] <= occupancy[bank][queue]
+                                    + {{3{down[bank][queue]}}, up[bank][queue] | down[bank][queue]};
         lowest_valid[bank] <= empty_next[bank] != '0;
       end
     end
