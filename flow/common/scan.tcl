@@ -197,3 +197,242 @@ proc remove_dead_drivers {net} {
     set net $next
   }
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock net
+# ----------------------------------------------------------------------------
+
+# Once the clock tree is built, orders the flops of each chain so that
+# flops on one clock net follow each other. A shift path between two flops
+# of one leaf sees no skew, and needs little or no hold repair, where one
+# between two leaves or gated branches sees their full skew. The chains keep
+# their members and their ports, and blocks in a chain (a partition's own
+# chains) keep their places. Each run of flops between two such fixed
+# elements is sorted: the clock nets in the order of their flops' mean
+# place in the run, and the flops of a net in their old order, which is the
+# order of their places. Buffers that drove only scan inputs go.
+proc order_scan_chains_by_clock {input_bus output_bus} {
+  set block [ord::get_db_block]
+
+  set before 0
+  set after  0
+  set chains 0
+  foreach term [$block getBTerms] {
+    if {![regexp "^${input_bus}\\\[(\\d+)\\\]\$" [$term getName] -> bit]} {
+      continue
+    }
+    set output_term [$block findBTerm "${output_bus}\[$bit\]"]
+    if {$output_term eq "NULL"} {
+      utl::error FLW 985 "Scan input [$term getName] has no output ${output_bus}\[$bit\]."
+    }
+    lassign [scan_chain_elements $term $output_term] source elements sink
+    incr chains
+
+    # Runs of flops between fixed elements
+    set order {}
+    set run {}
+    foreach element [concat $elements [list END]] {
+      if {$element ne "END" && [scan_is_flop $element]} {
+        lappend run $element
+        continue
+      }
+      set order [concat $order [scan_run_by_clock $run]]
+      set run {}
+      if {$element ne "END"} {
+        lappend order $element
+      }
+    }
+
+    incr before [scan_clock_changes $elements]
+    incr after  [scan_clock_changes $order]
+
+    # Each element's scan input on the output of the one before
+    set net $source
+    foreach element $order {
+      set input [scan_element_input $element]
+      if {[$input getNet] ne $net} {
+        set old [$input getNet]
+        $input disconnect
+        if {$old ne "NULL"} {
+          remove_dead_drivers $old
+        }
+        $input connect $net
+      }
+      set net [[scan_element_output $element] getNet]
+    }
+    if {[$sink getNet] ne $net} {
+      set old [$sink getNet]
+      $sink disconnect
+      if {$old ne "NULL"} {
+        remove_dead_drivers $old
+      }
+      $sink connect $net
+    }
+  }
+  utl::info FLW 986 "Scan order by clock net: $chains chains, clock net changes along the chains $before before, $after after."
+  return $after
+}
+
+# Scan input and output pins of a chain element: a scan flop, or a block
+# whose chains are joined in the order they were stitched.
+proc scan_is_flop {element} {
+  expr {[string first , $element] < 0 && [string match SDF* [[$element getMaster] getName]]}
+}
+
+proc scan_element_input {element} {
+  if {[scan_is_flop $element]} {
+    return [$element findITerm SI]
+  }
+  return [dict get $::scan_block_pins $element input]
+}
+
+proc scan_element_output {element} {
+  if {[scan_is_flop $element]} {
+    return [$element findITerm QN]
+  }
+  return [dict get $::scan_block_pins $element output]
+}
+
+# Walks a chain from its input port to its output port. Returns the net
+# that feeds the first element (behind the port's buffers), the elements
+# in chain order, and the pin nearest the chain's end that leads to the
+# output port. Buffers and inverters on the way are stepped through.
+proc scan_chain_elements {input_term output_term} {
+  set ::scan_block_pins [dict create]
+
+  # Output side: the buffer input nearest the last element
+  set sink $output_term
+  set net [$output_term getNet]
+  while {1} {
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set sink [$driver findITerm A]
+    set net [$sink getNet]
+  }
+  set last_net $net
+
+  # Input side, then element by element
+  set net [$input_term getNet]
+  set source ""
+  set elements {}
+  set guard 0
+  while {$net ne $last_net || $source eq ""} {
+    lassign [scan_next_pin $net] pin reached
+    if {$pin eq "NULL"} {
+      utl::error FLW 987 "Scan chain from [$input_term getName] ends at net [$net getName]."
+    }
+    if {$source eq ""} {
+      set source $reached
+    }
+    set inst [$pin getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> link
+      set output [$inst findITerm "scan_out\[$link\]"]
+      set key "$inst,$link"
+      dict set ::scan_block_pins $key input $pin
+      dict set ::scan_block_pins $key output $output
+      set net [$output getNet]
+      set inst $key
+    }
+    lappend elements $inst
+    if {[incr guard] > 100000} {
+      utl::error FLW 988 "Scan chain from [$input_term getName] does not end."
+    }
+  }
+  return [list $source $elements $sink]
+}
+
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The next element's scan input on a net or behind buffers and inverters
+# that it drives, with the net that the pin hangs on.
+proc scan_next_pin {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set term [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $term eq "SI"} {
+        return [list $iterm $net]
+      }
+      if {[$master isBlock] && [string match scan_in* $term]} {
+        return [list $iterm $net]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend queue [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list NULL NULL]
+}
+
+proc scan_clock_net {element} {
+  if {[scan_is_flop $element]} {
+    return [[[$element findITerm CLK] getNet] getName]
+  }
+  return ""
+}
+
+proc scan_clock_changes {elements} {
+  set changes 0
+  set previous ""
+  foreach element $elements {
+    if {![scan_is_flop $element]} {
+      set previous ""
+      continue
+    }
+    set clock [scan_clock_net $element]
+    if {$previous ne "" && $clock ne $previous} {
+      incr changes
+    }
+    set previous $clock
+  }
+  return $changes
+}
+
+proc scan_run_by_clock {run} {
+  set groups [dict create]
+  set index 0
+  foreach flop $run {
+    dict lappend groups [scan_clock_net $flop] [list $index $flop]
+    incr index
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $ranked] {
+    foreach member [lindex $group 1] {
+      lappend order [lindex $member 1]
+    }
+  }
+  return $order
+}

@@ -55,8 +55,13 @@ export TOP_SDC = $(SDC_FILE)
 
 # The platform sets its own list after this file, so the top's takes
 # precedence by override. Flops without a scan twin and latches are barred;
-# the synchronizers keep their flops with an asynchronous clear.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
+# the synchronizers keep their flops with an asynchronous clear. The
+# platform bars every weak cell (*xp*); the list below bars the same cells
+# but for the HB delay cells, which give hold repair the most delay for
+# their area.
+WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* \
+              O2A1O1I*xp* OAI*xp* XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS:%=%_ASAP7*) SDFL* ICG* \
                                  DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # ----------------------------------------------------------------------------
@@ -67,18 +72,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
 # it. Edges lie on a grid of 1.728 um in x (whole sites and M5 and M7
 # tracks) and 2.16 um in y (8 rows, 45 M4 tracks), so that the banks and
 # their mirrored copies keep their pins on the top's tracks. Sizes in um:
-#   bank, from its abstract (24 queues)              101.952 x 103.68
+#   bank, from its abstract (24 queues)              98.496 x 103.68
 #   pin margin, die to core                          1.728 (sides), 2.16
 #   side strip for the link port buffers             6.912 (4 x 1.728)
 #   spine: PLL 30, halo 2 x 6, two bus channels      70.848 (41 x 1.728)
 #   channel between pairs, plain (at most 10)        8.64 (4 x 2.16)
-#   width   2 x (1.728 + 6.912 + 101.952) + 70.848   292.032
+#   width   2 x (1.728 + 6.912 + 98.496) + 70.848    285.12
 #   core    4 x 103.68 + 3 x 8.64                    440.64
 #   height  440.64 + 2 x 2.16                        444.96
 # The bus channels beside the halo come to 14.4 um each, 225 M7 tracks, so
 # the roughly 314 wires that pass the PLL row take 70% of the two.
-export DIE_AREA  = 0 0 292.032 444.96
-export CORE_AREA = 1.728 2.16 290.304 442.8
+export DIE_AREA  = 0 0 285.12 444.96
+export CORE_AREA = 1.728 2.16 283.392 442.8
 
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 
@@ -129,6 +134,15 @@ export FASTROUTE_TCL         = $(TOP_FLOW)/fastroute.tcl
 # placement, so that the second places them.
 export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
+
+# Timing-driven placement buffers against ideal clocks and placement wires,
+# and by default keeps what it added. The placer keeps none, and the
+# repairs after the tree add what timing needs.
+export GPL_KEEP_OVERFLOW             = 0
+
+# Port buffers are named, since the smallest free buffer is now a delay
+# cell.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/place_checks.tcl

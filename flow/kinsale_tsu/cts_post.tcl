@@ -381,6 +381,17 @@ foreach pin $::top_forward_pin {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place after the first placement. Now that
+# every flop hangs on a leaf, the flops of each leaf follow each other, so
+# that few shift paths cross between leaves and need hold repair. The
+# banks' chains keep their places at the head of each chain.
+source $::env(TOP_FLOW)/../common/scan.tcl
+order_scan_chains_by_clock scan_in scan_out
+
+# ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 

@@ -39,31 +39,36 @@ export BANK_SDC = $(SDC_FILE)
 # The platform sets its own list after this file, so the bank's takes
 # precedence by override. Flops without a scan twin and latches are barred.
 # Scan flops stay free, so that repair may size them, and so does the
-# asynchronous flop of the port qualifier.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+# asynchronous flop of the port qualifier. The platform bars every weak
+# cell (*xp*); the list below bars the same cells but for the HB delay
+# cells, which give hold repair the most delay for their area.
+WEAK_CELLS := A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* \
+              O2A1O1I*xp* OAI*xp* XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS:%=%_ASAP7*) ICG* \
                                  DFFHQx4* DFFLQx4* DHLx* DLLx*
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core area for 52% utilization of cells, taps and macros in the routed
-# bank. The first core, sized at 52.2% from the synthesized netlist with scan
-# and taps (8,868 um2), came to 54.0% at placement and 56.8% when routed: the
-# clock tree, buffering and hold repair add about 245 um2 (5%) after
-# placement. Sized from the routed bank_07:
-#   cells, taps and macros of the routed bank, fillers aside  5,037 um2
-#   core = 5,037 / 0.52 = 9,687 um2
+# Core area for 51 to 52% utilization of cells and macros in the routed
+# bank, taps aside. Sized from the cells of the bank at global routing with
+# the scan chains in clock order, hold repair by delay cells and no repair
+# kept from timing-driven placement (run bank_12d):
+#   cells 3,445.8 um2 and macros 1,404.5 um2             4,850.3 um2
+#   core between 4,850.3 / 0.52 and 4,850.3 / 0.51      9,327 to 9,510 um2
 # Core edges lie on a grid that holds whole rows and M4 tracks in y
 # (2.16 um = 8 rows = 45 tracks), and whole sites and M5 and M7 tracks in x
 # (1.728 um), so that macros flush with the north and south edges have their
-# pins on track and the mirrored copies stay on the top's tracks. The
-# nearest grid point at or below 52% is 98.496 x 99.36 um (57 x 1.728 by
-# 46 x 2.16), 9,787 um2 or 51.5%, inside margins of 1.728 um and 2.16 um for
-# the pins. Its height leaves 15.36 um between the two stacked macros for
-# the rows that carry the broadcast and the append word west to the heads.
-export DIE_AREA  = 0 0 101.952 103.68
-export CORE_AREA = 1.728 2.16 100.224 101.52
+# pins on track and the mirrored copies stay on the top's tracks. The height
+# stays at 99.36 um (46 x 2.16): the die's height must stay a whole number
+# of the top's M6 pitch, which only steps of 8.64 um keep, and 8.64 um less
+# would leave 6.72 um between the stacked macros for the rows that carry
+# the broadcast and the append word west to the heads. The width comes down
+# to 95.04 um (55 x 1.728), 9,443 um2 or 51.4%, inside margins of 1.728 um
+# and 2.16 um for the pins.
+export DIE_AREA  = 0 0 98.496 103.68
+export CORE_AREA = 1.728 2.16 96.768 101.52
 
 # Halos of 2 um on every side of the queue macros keep rows off their edges,
 # which leaves room for the M4 pin escapes on the west side and puts the hold
@@ -104,9 +109,19 @@ export FASTROUTE_TCL         = $(BANK_FLOW)/fastroute.tcl
 # the first global placement, so that the second places them.
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
+
+# Timing-driven placement buffers against ideal clocks and placement wires,
+# and by default keeps what it added: about 1,500 buffers of which the
+# built tree needed few. The placer keeps none, and the repairs after the
+# tree add what timing needs.
+export GPL_KEEP_OVERFLOW             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/place_scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(BANK_FLOW)/../common/place_checks.tcl
+
+# Port buffers are named, since the smallest free buffer is now a delay
+# cell.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Clock tree

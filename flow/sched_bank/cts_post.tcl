@@ -21,10 +21,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Most registers beside the macros are behind clock gates, so the nearest
-# ungated leaf can lie far off. Each macro clock pin therefore gets a buffer
-# of its own beside it, fed from the ungated net of the tree that brings
-# the clock there closest to the registers' mean arrival at SS. The nearest
-# few nets are tried, and each try is taken out again.
+# ungated leaf can lie far off. The clock pin of each macro's gate therefore
+# gets a buffer of its own beside it, fed from the ungated net of the tree
+# that brings the clock to the macro closest to the registers' mean arrival
+# at SS. The nearest few nets are tried, and each try is taken out again.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -60,6 +60,7 @@ proc slow_arrival {clock pin} {
 set clock  [get_name [lindex [all_clocks] 0]]
 set target [mean_clock_arrival $clock slow]
 set buffer_cell BUFx12f_ASAP7_75t_L
+set macro_gate_cell ICGx4_ASAP7_75t_R
 
 set trunk {}
 foreach net [$block getNets] {
@@ -74,11 +75,27 @@ foreach net [$block getNets] {
 }
 
 foreach pin $::bank_macro_clock_pins {
-  lassign $pin name term
+  lassign $pin name term macro macro_term
   set iterm [[$block findInst $name] findITerm $term]
   set box   [[$block findInst $name] getBBox]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set place [list [expr {([$box xMin] - 4 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+
+  # A macro's clock gate goes beside its clock pin, and the buffer beside
+  # the gate, so that the gated clock has no wire to speak of. The gate is
+  # sized up for the macro's clock pin, and the tree's upper levels are
+  # tried too, since the gate's delay comes on top of the leaf's.
+  set tries 8
+  if {$name ne $macro} {
+    set gate      [$block findInst $name]
+    set macro_pin [[$block findInst $macro] findITerm $macro_term]
+    set macro_box [[$block findInst $macro] getBBox]
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    $gate setLocation [expr {[$macro_box xMin] - 3 * $dbu}] $pin_y
+    set place [list [expr {([$macro_box xMin] - 6 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set tries 24
+  }
 
   set ranked {}
   foreach candidate $trunk {
@@ -86,13 +103,13 @@ foreach pin $::bank_macro_clock_pins {
     lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
   set best ""
-  foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 7] {
+  foreach candidate [lrange [lsort -integer -index 0 $ranked] 0 [expr {$tries - 1}]] {
     set net [lindex $candidate 1]
     $iterm connect $net
     insert_buffer -load_pins [list $name/$term] -buffer_cell $buffer_cell -location $place \
       -buffer_name macro_clock -net_name macro_clock
     estimate_parasitics -placement
-    set arrival [slow_arrival $clock $name/$term]
+    set arrival [slow_arrival $clock $macro/$macro_term]
     set tried_net [$iterm getNet]
     set tried_buffer [clock_driver $tried_net]
     $iterm disconnect
@@ -109,9 +126,19 @@ foreach pin $::bank_macro_clock_pins {
   $iterm connect $net
   insert_buffer -load_pins [list $name/$term] -buffer_cell $buffer_cell -location $place \
     -buffer_name macro_clock -net_name macro_clock
-  utl::info FLW 922 [format "Clock pin %s/%s fed from %s by its own buffer: %.1f ps at SS, registers %.1f ps." \
-    $name $term [$net getName] $arrival $target]
+  utl::info FLW 922 [format "Clock pin %s/%s fed from %s by its own buffer: %.1f ps at %s/%s at SS, registers %.1f ps." \
+    $name $term [$net getName] $arrival $macro $macro_term $target]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place after the first placement. Now that
+# every flop hangs on a leaf, the flops of each leaf follow each other, so
+# that few shift paths cross between leaves and need hold repair.
+source $::env(BANK_FLOW)/../common/scan.tcl
+order_scan_chains_by_clock scan_in scan_out
 
 estimate_parasitics -placement
 report_clock_latency -scenes slow
