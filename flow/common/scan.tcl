@@ -208,15 +208,20 @@ proc remove_dead_drivers {net} {
 # between two leaves or gated branches sees their full skew. The chains keep
 # their members and their ports, and blocks in a chain (a partition's own
 # chains) keep their places. Each run of flops between two such fixed
-# elements is sorted: the clock nets in the order of their flops' mean
-# place in the run, and the flops of a net in their old order, which is the
-# order of their places. Buffers that drove only scan inputs go.
+# elements is laid anew from the place where the chain stands: the clock
+# net with the nearest flop comes next, and its flops follow each time the
+# nearest left, so that a net's flops stay together and no link runs far.
+# Buffers that drove only scan inputs go.
 proc order_scan_chains_by_clock {input_bus output_bus} {
   set block [ord::get_db_block]
 
   set before 0
   set after  0
   set chains 0
+  set length_before  0.0
+  set length_after   0.0
+  set longest_before 0.0
+  set longest_after  0.0
   foreach term [$block getBTerms] {
     if {![regexp "^${input_bus}\\\[(\\d+)\\\]\$" [$term getName] -> bit]} {
       continue
@@ -228,23 +233,32 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
     lassign [scan_chain_elements $term $output_term] source elements sink
     incr chains
 
-    # Runs of flops between fixed elements
+    # Runs of flops between fixed elements, each begun from the place where
+    # the chain stands before it
     set order {}
     set run {}
+    lassign [scan_net_place $source] x y
     foreach element [concat $elements [list END]] {
       if {$element ne "END" && [scan_is_flop $element]} {
         lappend run $element
         continue
       }
-      set order [concat $order [scan_run_by_clock $run]]
+      set order [concat $order [scan_run_by_clock $run $x $y]]
       set run {}
       if {$element ne "END"} {
         lappend order $element
+        lassign [scan_place $element] x y
       }
     }
 
     incr before [scan_clock_changes $elements]
     incr after  [scan_clock_changes $order]
+    lassign [scan_link_lengths $elements] length longest
+    set length_before [expr {$length_before + $length}]
+    set longest_before [expr {max($longest_before, $longest)}]
+    lassign [scan_link_lengths $order] length longest
+    set length_after [expr {$length_after + $length}]
+    set longest_after [expr {max($longest_after, $longest)}]
 
     # Each element's scan input on the output of the one before
     set net $source
@@ -270,6 +284,8 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
     }
   }
   utl::info FLW 986 "Scan order by clock net: $chains chains, clock net changes along the chains $before before, $after after."
+  utl::info FLW 989 [format "Scan links from place to place: %.0f um before, %.0f um after, the longest %.1f um before, %.1f um after." \
+    $length_before $length_after $longest_before $longest_after]
   return $after
 }
 
@@ -413,26 +429,91 @@ proc scan_clock_changes {elements} {
   return $changes
 }
 
-proc scan_run_by_clock {run} {
+proc scan_run_by_clock {run x y} {
   set groups [dict create]
-  set index 0
   foreach flop $run {
-    dict lappend groups [scan_clock_net $flop] [list $index $flop]
-    incr index
+    lassign [scan_place $flop] flop_x flop_y
+    dict lappend groups [scan_clock_net $flop] [list $flop $flop_x $flop_y]
   }
-  set ranked {}
-  dict for {clock members} $groups {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    lappend ranked [list [expr {double($sum) / [llength $members]}] $members]
-  }
+
+  # Next the clock net with the flop nearest the chain's end so far, then
+  # its flops from that one on, each time the nearest that is left.
   set order {}
-  foreach group [lsort -real -index 0 $ranked] {
-    foreach member [lindex $group 1] {
-      lappend order [lindex $member 1]
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance ""
+    dict for {clock members} $groups {
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $clock
+          set best_distance $distance
+        }
+      }
+    }
+    set members [dict get $groups $best]
+    dict unset groups $best
+    while {[llength $members]} {
+      set nearest 0
+      set nearest_distance ""
+      set index 0
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $members $nearest] flop x y
+      lappend order $flop
+      set members [lreplace $members $nearest $nearest]
     }
   }
   return $order
+}
+
+# Place of an element in um: a flop's centre, or a block's scan pin.
+proc scan_place {element} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[scan_is_flop $element]} {
+    set box [$element getBBox]
+    return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  lassign [[scan_element_output $element] getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Place of the driver of a net, or of its port.
+proc scan_net_place {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver [scan_net_driver $net]
+  if {$driver ne "NULL"} {
+    set box [$driver getBBox]
+    return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  foreach term [$net getBTerms] {
+    lassign [$term getFirstPinLocation] found x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return {0 0}
+}
+
+# Wire along a chain in um, from element to element by their places: the
+# sum and the longest link.
+proc scan_link_lengths {elements} {
+  set total 0.0
+  set longest 0.0
+  set previous ""
+  foreach element $elements {
+    set place [scan_place $element]
+    if {$previous ne ""} {
+      set length [expr {abs([lindex $place 0] - [lindex $previous 0])
+                        + abs([lindex $place 1] - [lindex $previous 1])}]
+      set total [expr {$total + $length}]
+      set longest [expr {max($longest, $length)}]
+    }
+    set previous $place
+  }
+  list $total $longest
 }
