@@ -218,6 +218,8 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
   set before 0
   set after  0
   set chains 0
+  set rising_before  0
+  set rising_after   0
   set length_before  0.0
   set length_after   0.0
   set longest_before 0.0
@@ -253,6 +255,8 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
 
     incr before [scan_clock_changes $elements]
     incr after  [scan_clock_changes $order]
+    incr rising_before [lindex [scan_rising_links $elements] 1]
+    incr rising_after  [lindex [scan_rising_links $order] 1]
     lassign [scan_link_lengths $elements] length longest
     set length_before [expr {$length_before + $length}]
     set longest_before [expr {max($longest_before, $longest)}]
@@ -283,7 +287,7 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
       $sink connect $net
     }
   }
-  utl::info FLW 986 "Scan order by clock net: $chains chains, clock net changes along the chains $before before, $after after."
+  utl::info FLW 986 "Scan order by clock net: $chains chains, clock net changes along the chains $before before, $after after, with a later clock at the capturing flop $rising_before before, $rising_after after."
   utl::info FLW 989 [format "Scan links from place to place: %.0f um before, %.0f um after, the longest %.1f um before, %.1f um after." \
     $length_before $length_after $longest_before $longest_after]
   return $after
@@ -431,28 +435,59 @@ proc scan_clock_changes {elements} {
 
 proc scan_run_by_clock {run x y} {
   set groups [dict create]
+  set arrival [dict create]
   foreach flop $run {
     lassign [scan_place $flop] flop_x flop_y
-    dict lappend groups [scan_clock_net $flop] [list $flop $flop_x $flop_y]
+    set clock [scan_clock_net $flop]
+    dict lappend groups $clock [list $flop $flop_x $flop_y]
+    if {![dict exists $arrival $clock]} {
+      dict set arrival $clock [scan_clock_arrival $flop]
+    }
   }
 
-  # Next the clock net with the flop nearest the chain's end so far, then
-  # its flops from that one on, each time the nearest that is left.
+  # The next clock net is one near the chain's end: of those whose nearest
+  # flop lies within the reach of the nearest net, the latest that the
+  # clock reaches no later than the net before, so that the shift path
+  # between them needs no hold repair, or else the latest of all, from
+  # which the chain can go on down. Its flops follow, each time the
+  # nearest left. The reach of 10 um takes in a leaf's neighbours, whose
+  # flops lie within some 6 um of each other.
+  set reach 10.0
   set order {}
+  set last_arrival ""
   while {[dict size $groups]} {
-    set best ""
-    set best_distance ""
+    set distances [dict create]
     dict for {clock members} $groups {
+      set nearest ""
       foreach member $members {
         set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-          set best $clock
-          set best_distance $distance
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
         }
       }
+      dict set distances $clock $nearest
     }
-    set members [dict get $groups $best]
-    dict unset groups $best
+    set closest [tcl::mathfunc::min {*}[dict values $distances]]
+    set below ""
+    set latest ""
+    dict for {clock distance} $distances {
+      if {$distance > $closest + $reach} {
+        continue
+      }
+      set time [dict get $arrival $clock]
+      if {$latest eq "" || $time > [dict get $arrival $latest]} {
+        set latest $clock
+      }
+      if {$last_arrival ne "" && $time <= $last_arrival
+          && ($below eq "" || $time > [dict get $arrival $below])} {
+        set below $clock
+      }
+    }
+    set next [expr {$below ne "" ? $below : $latest}]
+    set last_arrival [dict get $arrival $next]
+
+    set members [dict get $groups $next]
+    dict unset groups $next
     while {[llength $members]} {
       set nearest 0
       set nearest_distance ""
@@ -471,6 +506,42 @@ proc scan_run_by_clock {run x y} {
     }
   }
   return $order
+}
+
+# Early arrival of the rising clock at a flop at the fast corner, as the
+# timer has it with the tree built; 0 where it has none.
+proc scan_clock_arrival {flop} {
+  set pin [get_pins -quiet "[$flop getName]/CLK"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set time [get_property $pin arrival_min_rise]
+  if {![string is double -strict $time]} {
+    return 0.0
+  }
+  return $time
+}
+
+# Shift paths between two clock nets along a chain, and those of them
+# where the clock reaches the capturing flop later than the launching one.
+proc scan_rising_links {elements} {
+  set links 0
+  set rising 0
+  set previous ""
+  foreach element $elements {
+    if {![scan_is_flop $element]} {
+      set previous ""
+      continue
+    }
+    if {$previous ne "" && [scan_clock_net $element] ne [scan_clock_net $previous]} {
+      incr links
+      if {[scan_clock_arrival $element] > [scan_clock_arrival $previous]} {
+        incr rising
+      }
+    }
+    set previous $element
+  }
+  list $links $rising
 }
 
 # Place of an element in um: a flop's centre, or a block's scan pin.
