@@ -31,9 +31,6 @@ KIT_VTS   := R L SL
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT  ?= medium
 
-# The top level is synthesized at high effort, which takes about 3% off its
-# cells for some seconds of run time and about 1 ps of estimated slack.
-SYNTH_EFFORT_TOP ?= high
 
 SYNTH_LIBS := $(foreach vt,$(KIT_VTS), \
   $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
