@@ -53,7 +53,6 @@ TOP_DEF     := $(TOP_BUILD)/kinsale_tsu_placed.def
 # The reset and lock synchronizers need flops with an asynchronous clear,
 # which the bank's list bars.
 $(TOP_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
-$(TOP_NETLIST): SYNTH_EFFORT := $(SYNTH_EFFORT_TOP)
 
 top-synth: $(TOP_NETLIST)
 
