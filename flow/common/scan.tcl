@@ -320,27 +320,32 @@ proc scan_element_output {element} {
 proc scan_chain_elements {input_term output_term} {
   set ::scan_block_pins [dict create]
 
-  # Output side: the buffer input nearest the last element
+  # Output side: the input of the buffer nearest the last element that
+  # serves the port alone. A buffer whose output also feeds logic, as
+  # design repair leaves on a flop's output, keeps its input.
   set sink $output_term
   set net [$output_term getNet]
   while {1} {
     set driver [scan_net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]
+        || [scan_net_readers $net] != 1} {
       break
     }
     set sink [$driver findITerm A]
     set net [$sink getNet]
   }
-  set last_net $net
 
-  # Input side, then element by element
+  # Input side, then element by element up to the sink
   set net [$input_term getNet]
   set source ""
   set elements {}
   set guard 0
-  while {$net ne $last_net || $source eq ""} {
-    lassign [scan_next_pin $net] pin reached
-    if {$pin eq "NULL"} {
+  while {1} {
+    lassign [scan_next_pin $net $sink] pin reached
+    if {$pin eq "SINK" && $source ne ""} {
+      break
+    }
+    if {$pin eq "NULL" || $pin eq "SINK"} {
       utl::error FLW 987 "Scan chain from [$input_term getName] ends at net [$net getName]."
     }
     if {$source eq ""} {
@@ -366,6 +371,17 @@ proc scan_chain_elements {input_term output_term} {
   return [list $source $elements $sink]
 }
 
+# Input pins and ports that a net feeds.
+proc scan_net_readers {net} {
+  set readers [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr readers
+    }
+  }
+  return $readers
+}
+
 proc scan_net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -376,11 +392,15 @@ proc scan_net_driver {net} {
 }
 
 # The next element's scan input on a net or behind buffers and inverters
-# that it drives, with the net that the pin hangs on.
-proc scan_next_pin {net} {
+# that it drives, with the net that the pin hangs on, or SINK where the
+# chain's sink comes first.
+proc scan_next_pin {net sink} {
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {[$sink getNet] eq $net} {
+      return [list SINK $net]
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
