@@ -11,7 +11,8 @@ The plan of Kinsale-TSU was reviewed twice before design work, each time
 against the statement of work and the plan alone. A review worked concrete
 cases through the plan and kept only the faults that it could show with a
 failing case. R1 to R14 come from the first review and S1 to S6 from the
-second, which was made on the corrected plan. G1 was not found by a review
+second, which was made on the corrected plan, and H1 from a review of the
+changes of release 1.1. G1 was not found by a review
 but by the bank's gate-level sign-off run after layout, and its fix, which
 adds unscanned registers to the test architecture, has not been through a
 separate review. A serious finding breaks the
@@ -200,6 +201,31 @@ of the architecture is reviewed in the same way.
        after the logic behind it leaves reset (7.3.1).
      - testmode on the routed bank, ``make top-scan-sim`` in all three exit
        orders
+   * - H1
+     - The scan chains are put in clock order after the tree by sorting each
+       clock net's flops by their mean place in the chain. A net whose flops
+       lie in several lanes then starts and ends far from its neighbours: in
+       bank_12e the links from flop to flop came to 30.1 mm against 9.7 mm
+       in the stitch order, the longest 103.9 um across the core, each on a
+       functional output net at 1 GHz.
+     - minor
+     - Each run of flops is laid from the chain's end so far: of the clock
+       nets near it, the latest that the clock reaches no later than the net
+       before, and its flops each time the nearest left (10.1). bank_13's
+       chains come to 15.7 mm, the longest 60.5 um.
+     - the flow's link figures (``FLW-0986``, ``FLW-0989``) in bank_13 and
+       top_14 (``runs/bank_13.rst``)
+
+H1 comes from a review of the changes of release 1.1, made in the same way
+against the statement of work, the plan and the changed sections of the
+datasheet (8.3, 8.4 and 11): the clock gates of the queue macros, the
+occupancy adder and the scan order by clock net. It worked through the gate's
+enable, the macro's read port between accesses, four-state simulation, test
+mode and the gate's place in the tree, the adder in two and four states
+(200,000 cycles of the old and new counters side by side, no mismatch), and
+the chains' length, polarity and head, and found no other fault. It noted
+that a mutant which holds a macro's clock gate open changes only power, so
+no testbench run can catch it.
 
 The protocol model check (*Kinsale-TSU protocol model check*, section 5)
 found nine counterexamples, each against a reading of the specification that

@@ -19,8 +19,8 @@ in parentheses refer to the *Kinsale-TSU task scheduler: datasheet*.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Outline                     292.032 x 444.96 um, class BLOCK (9.3)
-Banks                       eight ``sched_bank`` of 101.952 x 103.68 um in
+Outline                     285.12 x 444.96 um, class BLOCK (9.3)
+Banks                       eight ``sched_bank`` of 98.496 x 103.68 um in
                             four mirrored pairs beside the spine (9.1, 9.3)
 Pins                        bottom edge, and the cluster and provide links on
                             the side edges beside their banks (section 2)
@@ -45,7 +45,7 @@ Edge            Pins
 Bottom          ``decl_*``, ``reg_*``, ``clk_ref``, ``clk_test``,
                 ``clk_core_out``, ``rst_n``, ``test_mode``, ``scan_en``,
                 ``scan_in``, ``scan_out`` (267 pins), under the spine between
-                x = 112.592 and 179.440 um
+                x = 109.152 and 175.992 um
 Left            ``dispN_*`` and ``provN_*`` for N = 0, 2, 4, 6, beside bank N
 Right           ``dispN_*`` and ``provN_*`` for N = 1, 3, 5, 7, beside bank N
 ==============  ==============================================================
@@ -74,7 +74,7 @@ so the chip routes no wire over the block and reaches it only at its pins and
 bumps. Inside, the areas below are reserved, and the block's own checks hold
 them.
 
-* The PLL sits at the spine's centre, with its lower left corner at (130.896,
+* The PLL sits at the spine's centre, with its lower left corner at (127.44,
   207.36) um, inside a halo of 6 um on every side. The halo holds no cells and
   no signal wire on any layer, except the M5 wires to the PLL's own pins,
   which cross the lower halo in a corridor that opens only towards the pins.
@@ -100,7 +100,7 @@ at M6.
 
 The PLL has one dedicated ``VDDPLL`` and one ``VSSPLL`` bump, each a 4 um pin
 on the PLL's own M9 straps over the upper half of the PLL, centred at
-(147.296, 228.36) um for ``VDDPLL`` and (140.096, 233.16) um for ``VSSPLL``.
+(143.84, 228.36) um for ``VDDPLL`` and (136.64, 233.16) um for ``VSSPLL``.
 These nets reach the PLL's pins through their own straps and connect to
 nothing else in the block, and the chip must not join them to the core supply
 on the die.
@@ -142,22 +142,22 @@ in the datasheet (6.8). Those shares are repeated below with the worst slack
 met against them, so that a team that times the chip flat can
 see how much of each share is used. Times are in ps. The slack is the worst
 of the paths through the group's ports inside the routed bank of run
-bank_11, setup at SS and hold at FF in the functional mode, with 5% OCV
+bank_13, setup at SS and hold at FF in the functional mode, with 5% OCV
 (``scripts/port_slacks.tcl`` on the bank's netlist and extracted
 parasitics).
 
 ======================================  ============  ============  ==============================
 Bank port group                         Outside bank  Inside bank   Worst slack met
 ======================================  ============  ============  ==============================
-``disp_*``                              450           520           +72.7 / +16.5
-``append_valid``, ``append_word``       550           420           +185.7 / +13.7
-``bcast_*``                             550           420           +127.0 / +14.2
-``core_reset``                          550           420           +223.1 / +8.4
-``link_open``                           550           420           +221.7 / +18.8
-``dequeue_*``                           550           420           +131.6 / +57.6
-``append_credit``                       550           420           +145.5 / +69.2
+``disp_*``                              450           520           +92.2 / +29.3
+``append_valid``, ``append_word``       550           420           +121.6 / +17.0
+``bcast_*``                             550           420           +123.1 / +29.7
+``core_reset``                          550           420           +180.3 / +22.4
+``link_open``                           550           420           +190.8 / +33.8
+``dequeue_*``                           550           420           +114.3 / +46.7
+``append_credit``                       550           420           +120.8 / +78.0
 ``test_mode``                           not timed     not timed     not timed
-``scan_*``                              550           420, in       +157.0 / +14.8
+``scan_*``                              550           420, in       +169.8 / +31.1
                                                       ``shift``
                                                       9,420
 ======================================  ============  ============  ==============================
@@ -254,7 +254,7 @@ own flops, 5,156 flops in all (5,159 on chain
 7, which takes the remainder), so a load takes about 52 us.
 The ASAP7 scan flop has only an inverted output, so a chain of an odd number
 of flops delivers its input inverted and one of an even number delivers it
-true (chains 0 to 6 deliver it true and chain 7 inverted, as the scan shift simulation of run top_10 measured).
+true (chains 0 to 6 deliver it true and chain 7 inverted, as the scan shift simulation of run top_14 measured).
 
 ``test_mode`` is held at 1 for the whole test. It makes both clock roots
 select ``clk_test``, bypasses the PLL, holds both reset synchronizers in reset

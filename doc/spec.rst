@@ -834,7 +834,12 @@ Pin                 Dir   Width
 ``fakeram_256x64`` is the kit's single-port macro (``clk``, ``ce_in``,
 ``we_in``, ``addr_in[7:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``). A read
 returns the row after the edge, and the output is unknown after an edge
-without ``ce_in``. A write on the same edge returns the old row.
+without ``ce_in``. A write on the same edge returns the old row. Its clock
+pin draws the same energy on every edge, enabled or not, so the wrapper
+``queue_sram`` clocks it through a clock gate whose enable is ``ce_in``
+(``test_mode`` opens the gate). The macro therefore sees no edge without
+``ce_in``, and its output holds the last row read until the next access.
+The bank reads ``rd_out`` only in the cycle after a read.
 
 ``cluster_pll`` has the pins ``REF``, ``CLK``, ``LOCK`` and ``DIV[7:0]``, all
 on one edge, and the supply pins ``VDDPLL`` and ``VSSPLL``. Its behavioural
@@ -863,11 +868,19 @@ Commit   Change                                                            Reaso
          output (7.3.1).                                                   ``rst_n`` and ``test_mode`` fell together,
                                                                            ``dispN_valid`` was high from shift data
                                                                            at the first functional edges.
+fe6ca8d  Each queue macro clocked through a clock gate enabled by the      The power at TT on the workload (bank_11):
+         macro's enable (8.3).                                             the two macros' clock pins drew 5.63 mW of
+                                                                           the bank's 10.82 mW, and the workload never
+                                                                           enabled them.
+9125eb7  One adder of +1 or -1 for each occupancy counter, which an        The top's synthesized cells by unit: the
+         append and a dequeue of one queue in one cycle never both         occupancy counters took 7,079 of 25,712
+         move.                                                             cells; the change takes 2,054 off and was
+                                                                           proved equal to the former RTL.
 =======  ================================================================  ==========================================
 
-After that change equivalence, mutants, coverage, the scan shift simulations
-of both levels and the four-state run were run again (runs bank_11 and
-top_10).
+After each change equivalence, mutants, coverage, the scan shift
+simulations of both levels and the four-state run were run again (runs
+bank_11 and top_10 for the first, bank_13 and top_14 for the others).
 
 9 Floorplan
 ===========
@@ -964,6 +977,14 @@ area after placement. The core was then sized from the routed cells, at
 (die 101.952 x 103.68 um, run bank_08). The block outline that follows from
 it, with 8.64 um channels and a 70.848 um spine, is 292.032 x 444.96 um (run
 top_07).
+
+With fewer cells after the clock tree and repair (11), the core was narrowed
+to 95.04 x 99.36 um (55 x 1.728 by 46 x 2.16 um, die 98.496 x 103.68 um),
+which holds the routed cells and macros at 51.6% (run bank_13). The height
+stays, because the die's height must stay a whole number of the top's M6
+pitch, which only steps of 8.64 um keep, and a core 8.64 um lower would
+leave 6.72 um between the stacked macros. The block outline follows at
+285.12 x 444.96 um (run top_14).
 
 9.4 Routing layers
 ------------------
@@ -1064,6 +1085,18 @@ the block sees the clock between 490 and 590 ps after the PLL output.
 the PLL's ``REF`` pin at the spine's centre. In ``shift`` the root muxes
 select ``clk_test`` for both domains.
 
+Inside the bank each queue macro's clock gate stands beside the macro's
+clock pin and is fed by a buffer of its own from the tree net that brings
+the macro's clock nearest the registers' mean arrival. Once the tree is
+built, the flops of each scan chain are put in order so that those of one
+clock net follow each other. Each run of flops is laid from the chain's
+end so far: of the clock nets whose nearest flop lies within 10 um of the
+nearest net's, the latest that the clock reaches no later than the net
+before, or else the latest of all, and its flops each time the nearest
+left. Shift paths between two leaves, which see the skew between them,
+then number about 400 in the bank instead of 3,300, and a third of them
+have the later clock at the capturing flop.
+
 10.2 Power grid and IR drop
 ---------------------------
 
@@ -1126,21 +1159,29 @@ Placed cells are counted without taps, fill and decap.
 =====================================  ===========  ===========  ==================
 Level                                  Synthesis    Placed       Run
 =====================================  ===========  ===========  ==================
-Bank, QUEUES = 24                      18,730       23,335       bank_11
-Top level without banks                25,712       31,698       top_10
-Block, eight banks and the top level   175,552      218,378      bank_11, top_10
+Bank, QUEUES = 24                      18,708       21,337       bank_13
+Top level without banks                23,628       28,626       top_14
+Block, eight banks and the top level   173,292      199,322      bank_13, top_14
 =====================================  ===========  ===========  ==================
 
-The bank grows by 25% from synthesis to the routed layout, most of it hold
-repair (2,490 cells) and timing repair (1,748). The top level grows by 23%,
-most of it timing repair (3,101), hold repair in both modes (1,670) and the
-buffers of its 1,051 signal ports and the 128 provide repeaters (1,154). The
-breakdown of each level by origin is kept in the run record of top_10. The
-planned size is therefore about 218,000 placed cells, 14% above the statement
-of work's estimate of 192,000, with ``QUEUES`` at the bottom of its range. The
-top level is larger than the 16,000 cells that the statement of work
-estimates, because the occupancy counters, the write queue and the tail table
-that the placement rule needs take about 13,000 cells.
+The bank grows by 14% from synthesis to the routed layout: hold repair
+(839 cells), design repair (764), timing repair (501), the clock tree (343)
+and the port buffers (283). The top level grows by 21%, most of it hold
+repair in both modes (1,352), the buffers of its 1,051 signal ports and
+the 128 provide repeaters (1,366), timing repair (1,135) and design repair
+(979). The planned size is therefore about 199,000 placed cells, 4% above
+the statement of work's estimate of 192,000, with ``QUEUES`` at the bottom
+of its range. The top level is larger than the 16,000 cells that the
+statement of work estimates, because the occupancy counters, the write
+queue and the tail table that the placement rule needs take about 12,000
+cells.
+
+The first routed layouts (bank_11 and top_10) had 23,335 and 31,698 placed
+cells, 218,378 in the block. Most of the difference was hold repair on scan
+paths between clock nets, buffers that timing-driven placement kept from a
+repair against ideal clocks, and the occupancy counters' update logic. The
+run records of bank_12, bank_13 and top_11 give the changes and their
+figures.
 
 12 Targets
 ==========
@@ -1168,4 +1209,8 @@ Static IR drop                  core rails 2.5% (2.0% top, 0.5% bank),
                                 ``VDDPLL`` 2.0%
 PLL halo                        6 um, no cells and no signal wire on any layer
                                 other than the PLL's own pin wires (9.5)
+Placed cells                    at most 200,000 in the block (11)
+Power                           at most 100.0 mW at TT on the workload
+Die area                        below 129,943 um2, the outline of the first routed
+                                block (9.3)
 ==============================  ========================================================

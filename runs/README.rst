@@ -39,6 +39,14 @@ bank_08    2026-12-21  5fdde11  sign-off  0 (+67.6)     0         +8.1       -- 
 bank_09    2026-12-21  5fdde11  views     --            --        --         1         0      --         --
 bank_10    2026-12-21  62b6a35  sign-off  0 (+44.9)     0         +8.8       1         0      5,115      23,519
 bank_11    2026-12-21  01810c4  sign-off  0 (+67.5)     0         +7.4       0         0      5,090      23,335
+bank_12a   2026-12-22  fe6ca8d  GRT       0 (+31.2)     0         --         1         --     --         22,070
+bank_12b   2026-12-22  fe6ca8d  GRT       0 (+22.4)     0         --         0         --     --         21,358
+bank_12c   2026-12-22  fe6ca8d  GRT       0 (+26.1)     0         --         0         --     --         21,284
+bank_12d   2026-12-22  fe6ca8d  GRT       0 (+37.7)     0         --         0         --     --         20,912
+bank_12e   2026-12-22  fe6ca8d  GRT       0 (+10.4)     0         --         1         --     --         21,212
+bank_12    2026-12-22  6f88cf6  sign-off  0 (+35.7)     0         +14.7      1         0      4,940      21,212
+bank_13a   2026-12-22  cb7c655  views     0 (+40.9)     0         +13.0      --        --     --         21,314
+bank_13    2026-12-22  7364132  sign-off  0 (+77.7)     0         +12.8      0         0      4,921      21,337
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -55,8 +63,12 @@ Record                  Decision
 ``bank_08.rst``         core sized from the routed cells, and a gate-level run that
                         failed in test mode
 ``bank_09.rst``         every third M6 track kept for the top and open in the abstract
-``bank_signoff.rst``    sign-off of bank_11, the bank handed to the top: ``SIGNOFF
-                        PASS``
+``bank_signoff.rst``    sign-off of bank_13, the bank of release 1.1: ``SIGNOFF PASS``
+``measure_10.rst``      power, cells and hold of release 1.0, the reasons for bank_12
+                        and top_11
+``bank_12.rst``         gated queue macros, scan chains in clock order, hold repair by
+                        delay cells, no buffering kept from placement, narrower core
+``bank_13.rst``         scan links of the clock order, after the review (H1)
 ======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
@@ -87,6 +99,15 @@ the resynthesized RTL, whose netlist came out the same, gave the same DEF
 and views bit for bit. Its sign-off run is summarized in
 ``bank_signoff.rst``.
 
+bank_12a to bank_12e ran to global routing only, on the RTL of commit
+fe6ca8d with the queue macros' clocks gated, and bank_12a to bank_12d on the
+core of bank_11. Their area is left out, and their cells are placed cells at
+global routing, which the later stages of bank_12 did not change.
+bank_12 is bank_12e built again to GDS from the committed flow, on the core
+of 95.04 x 99.36 um (``bank_12.rst``). bank_13a and bank_13 lay the scan
+chains' links anew (``bank_13.rst``); bank_13a was taken to its timing
+views and not signed off.
+
 2 Top level
 ===========
 
@@ -115,6 +136,12 @@ top_07     2026-12-21  9a856ba  routed    0 (+38.1)     0         +12.2      -- 
 top_08     2026-12-21  5fdde11  routed    0 (+9.7)      0         +12.5      1         0      --         --
 top_09     2026-12-21  62b6a35  sign-off  0 (+12.8)     0         +12.4      1         0      91,591     36,543
 top_10     2026-12-21  cd63710  sign-off  0 (+10.6)     0         +12.6      0         0      91,107     31,698
+top_11a    2026-12-22  6f88cf6  routed    0 (+13.0)     0         +11.9      --        0      --         31,050
+top_11     2026-12-22  6f88cf6  sign-off  0 (+16.2)     0         +11.9      0         0      --         28,510
+top_11c    2026-12-22  6f88cf6  routed    0 (+1.1)      0         +11.8      --        0      --         28,538
+top_12     2026-12-22  7364132  sign-off  0 (+13.7)     0         +12.6      0         0      --         27,989
+top_13     2026-12-22  44044e1  sign-off  0 (+15.9)     0         +12.2      0         0      --         28,870
+top_14     2026-12-22  41fecb5  sign-off  0 (+36.5)     0         +12.1      0         0      88,041     28,626
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -127,7 +154,9 @@ Record                  Decision
 ``bank_09.rst``         the top's M6 tracks over the banks (top_08)
 ``top_10.rst``          provide links over the banks on the kept M6 tracks, and the
                         placed cells by origin (top_10a to top_10d and top_10)
-``top_signoff.rst``     sign-off of top_10 and the project's own target checks:
+``top_11.rst``          the top's synthesis by unit, the occupancy adder, and the flow
+                        changes of bank_12 at the top (top_11a to top_14)
+``top_signoff.rst``     sign-off of top_14 and the project's own target checks:
                         ``SIGNOFF PASS``
 ``release.rst``         the release run of ``make signoff`` with the release bars,
                         and the completion evidence
@@ -164,6 +193,19 @@ to top_10d, led there and were not signed off. Its clock tree stage was
 run again for the forwarded clock tap, and its repair on the routed
 database for the slew of the inverted ``test_mode``; the figures are those
 of the final build, which ``make signoff`` rebuilt bit for bit.
+
+top_11a and top_11 stand on the banks of bank_12, in a die of 285.12 x
+444.96 um. top_11a kept the top's RTL of release 1.0, and top_11 takes the
+occupancy adder of commit 9125eb7, synthesized at high effort. top_11c
+counted a delay cell at an input port as the port's buffer, and was not
+kept. top_12 to top_14 stand on bank_13: top_12 failed sign-off's RTL
+check on registers that its high-effort synthesis had moved, top_13,
+synthesized at medium effort, failed equivalence on a fault of the scan
+order, and top_14 is the top of release 1.1 (``top_11.rst``). The whole
+runs of top_11 to top_13 were stopped, top_11's after 27 passing checks
+and the others after their failures, so their figures are the flow's own
+after the repair on the routed database, as are those of top_11a and
+top_11c.
 
 ``make signoff`` on a fresh clone of commit 16a5526 rebuilt bank_10 and
 top_09 from nothing in 60 minutes and passed all 13 of its steps. Both
