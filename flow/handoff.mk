@@ -46,8 +46,8 @@ HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
 HANDOFF_CORNERS     := ss tt ff
 
 # The layout runs whose products are handed off, as named in runs/
-HANDOFF_BANK_RUN ?= bank_11
-HANDOFF_TOP_RUN  ?= top_10
+HANDOFF_BANK_RUN ?= bank_13
+HANDOFF_TOP_RUN  ?= top_14
 
 # Each entry is a file and its name in the hand-off, joined by a colon.
 HANDOFF_FILES = \
