@@ -52,6 +52,22 @@ Each change is fixed at its cause.
   die's height must stay a whole number of the top's M6 pitch, and the
   next step down (8.64 um) would leave 6.72 um between the stacked macros.
 
+The classes of added cells fare as below in the bank of release 1.1
+(bank_13, ``bank_13.rst``), each against its cause.
+
+===============  ========  ========  ==========================================================
+Class            bank_11   bank_13   What was done
+===============  ========  ========  ==========================================================
+Hold repair      2,490     839       scan chains in clock order, HB delay cells; the 10 ps
+                                     that flat timing needs inside the bank stays
+Timing repair    1,748     501       no buffering kept from placement against ideal clocks
+Design repair    3         764       slew and load repair of the nets that placement no longer
+                                     buffers
+Port buffers     282       283       kept: sign-off's electrical check asks for a buffer or a
+                                     pad at every digital port
+Clock tree       337       343       two clock gates for the queue macros and their buffers
+===============  ========  ========  ==========================================================
+
 3 Trials
 ========
 

@@ -209,6 +209,15 @@ Clock tree      244       227       190       190
 Placed cells    31,698    27,989    28,870    28,626
 ==============  ========  ========  ========  ========
 
+The classes of added cells of top_14 are named below against top_10.
+Timing repair fell with the buffering that placement no longer keeps, and
+design repair took part of it up. The port buffers stay, since sign-off's
+electrical check asks for a buffer or a pad at every digital port, and the
+hold repair of the shift mode on the routed database stays the largest
+class (section 3): it holds 10 ps in hand at both corners, as the banks'
+views need for flat timing, on paths whose launch and capture share little
+of the clock tree.
+
 The project's checks of top_14 on its final layout gave the figures below;
 its sign-off run is summarized in ``top_signoff.rst``.
 
