@@ -159,7 +159,9 @@ Record                  Decision
 ``top_signoff.rst``     sign-off of top_14 and the project's own target checks:
                         ``SIGNOFF PASS``
 ``release.rst``         the release run of ``make signoff`` with the release bars,
-                        and the completion evidence
+                        and the completion evidence (release 1.0)
+``release_11.rst``      the release run of release 1.1, its completion evidence and
+                        the further DRC draws of both levels
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04

@@ -107,8 +107,23 @@ and found no marker in a rule that it judges. It counted 157,277 markers in
 them via enclosure markers (V4.M5.AUX.2 41,950, V7.M8.AUX.2 32,150,
 V6.M7.AUX.2 23,413, V2.M3.AUX.2 19,257). The check was run on four further
 draws of windows, each alone and side by side with the others, on the
-same GDS. Their verdicts are recorded with the release run
-(``release_11.rst``).
+same GDS (``signoff run signoff/kinsale_tsu.toml --only drc --seed N -j
+2``, each with its own output folder).
+
+=======  =========  ==================  ======================================
+Draw     Verdict    Judged markers      Markers in rules that stock blocks
+                                        break, not judged
+=======  =========  ==================  ======================================
+whole    pass       0                   157,277 in 16 rules
+seed 1   pass       0                   155,883 in 16 rules
+seed 2   pass       0                   152,358 in 16 rules
+seed 3   pass       0                   153,074 in 15 rules
+seed 4   pass       0                   157,799 in 16 rules
+=======  =========  ==================  ======================================
+
+Each draw checks 261 windows. Named by the 10 um square that holds the
+centre of their cells' boundary shapes, the five draws together took in
+646 different windows with cells (``scripts/drc_windows.py``).
 
 5 Project's own checks
 ======================
@@ -151,6 +166,7 @@ exit with the port qualifiers of both levels held open (two port faults).
 6 Not run
 =========
 
-Each DRC draw ran on 261 of the die's 1,305 windows. The PLL and the event
+Each DRC draw ran on 261 of the die's 1,305 windows, 646 different windows
+with cells in all five. The PLL and the event
 file macros are black boxes in DRC and LVS, and the banks were traced to
 their pins only. The scan simulations run without cell delays.
