@@ -106,3 +106,13 @@ set_input_delay  {*}$outside -max 450 $cluster_inputs
 set_input_delay  {*}$outside -min 0   $cluster_inputs
 set_output_delay {*}$outside -max 450 $cluster_outputs
 set_output_delay {*}$outside -min 0   $cluster_outputs
+
+# Synthesis and layout hold disp_ready 60 ps inside its share. At the top,
+# port delays count from the mean clock arrival at all the block's
+# registers, which the top's own registers set, and in the routed block
+# these arrive up to 49 ps after a bank's. The cluster link's budget leaves
+# the top 50 ps for its buffer and wire and nothing for that skew, so the
+# bank covers it. Sign-off holds the bank to its share alone.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 510 $cluster_inputs
+}

@@ -57,13 +57,13 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-foreach name $macros {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-
-place_macro -macro_name [lindex $macros 0] -location [list $x $y_north] -orientation R0 -exact
-place_macro -macro_name [lindex $macros 1] -location [list $x $y_south] -orientation R0 -exact
-
-foreach name $macros {
-  [$block findInst $name] setPlacementStatus FIRM
+# The macros are set by the database, since the placer's own command
+# refuses a place that the other macro still holds where the flow's placer
+# left it.
+foreach name $macros y [list $y_north $y_south] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus PLACED
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
