@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 
 # Tool layer and stage fragments
 include tools/tools.mk
+include flow/common/spares.mk
 include views/views.mk
 include tb/bench.mk
 include flow/lock_reset.mk

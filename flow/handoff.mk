@@ -46,8 +46,8 @@ HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
 HANDOFF_CORNERS     := ss tt ff
 
 # The layout runs whose products are handed off, as named in runs/
-HANDOFF_BANK_RUN ?= bank_13
-HANDOFF_TOP_RUN  ?= top_14
+HANDOFF_BANK_RUN ?= bank_14
+HANDOFF_TOP_RUN  ?= top_15
 
 # Each entry is a file and its name in the hand-off, joined by a colon.
 HANDOFF_FILES = \
@@ -61,6 +61,7 @@ HANDOFF_FILES = \
   $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_func.sdc:kinsale_tsu/kinsale_tsu_func.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_shift.sdc:kinsale_tsu/kinsale_tsu_shift.sdc \
+  $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt:kinsale_tsu/kinsale_tsu_spares.txt \
   $(BANK_GDS):sched_bank/sched_bank.gds \
   $(BANK_VIEWS)/sched_bank.lef:sched_bank/sched_bank.lef \
   $(foreach corner,$(HANDOFF_CORNERS), \
@@ -71,6 +72,7 @@ HANDOFF_FILES = \
   $(BANK_SDC):sched_bank/sched_bank.sdc \
   $(HANDOFF_DIR)/modes/sched_bank_func.sdc:sched_bank/sched_bank_func.sdc \
   $(HANDOFF_DIR)/modes/sched_bank_shift.sdc:sched_bank/sched_bank_shift.sdc \
+  $(HANDOFF_DIR)/modes/sched_bank_spares.txt:sched_bank/sched_bank_spares.txt \
   $(foreach file,$(PLL_VIEWS),$(file):cluster_pll/$(notdir $(file))) \
   $(foreach file,$(SRAM_VIEWS),$(file):sram_1r1w_128x64/$(notdir $(file)))
 
@@ -80,6 +82,8 @@ HANDOFF_FILES = \
 # missing or empty one stops the hand-off rather than a long rebuild.
 # Each level's SDC covers both modes and takes the mode from SIGNOFF_MODE.
 # A short file for each mode sets it and reads the level's SDC beside it.
+# Each level's list of spare cells by kind and place comes from its final
+# DEF.
 handoff_mode_sdc = { echo "\# $(1)_$(2).sdc, written by make handoff: the $(2) mode of $(1)"; \
   echo "set ::env(SIGNOFF_MODE) $(2)"; \
   echo "source [file join [file dirname [info script]] $(1).sdc]"; } > $(HANDOFF_DIR)/modes/$(1)_$(2).sdc
@@ -91,6 +95,8 @@ handoff_run = case $(1) in kinsale_tsu/*) echo $(HANDOFF_TOP_RUN) ;; sched_bank/
 handoff:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
 	@$(foreach level,kinsale_tsu sched_bank,$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
+	@python3 scripts/spare_list.py $(TOP_FINAL_DEF) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
+	@python3 scripts/spare_list.py $(BANK_FINAL_DEF) > $(HANDOFF_DIR)/modes/sched_bank_spares.txt
 	@missing=0; \
 	for entry in $(HANDOFF_FILES); do \
 	  test -s $${entry%%:*} || { echo "hand-off: missing or empty: $${entry%%:*}"; missing=1; }; \
@@ -132,3 +138,34 @@ ifeq ($(SIGNOFF_FRESH),1)
 	rm -rf $(SIGNOFF_BUILT)
 endif
 	+@bash scripts/signoff_all.sh $(SIGNOFF_LOGS)
+
+# ----------------------------------------------------------------------------
+# DRC draws
+# ----------------------------------------------------------------------------
+
+# Sign-off's DRC checks a draw of windows of the die. Each seed in
+# DRC_SEEDS draws another set, in its own folder, so that several run side
+# by side (make -j); make drc-windows then counts the windows with cells
+# that the draws of each level have covered together.
+DRC_SEEDS ?= 1 2 3 4
+DRC_OUT   ?= build/drc
+DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),drc-bank-$(seed) drc-top-$(seed))
+
+.PHONY: drc-draws drc-windows $(DRC_DRAWS)
+
+drc-draws: $(DRC_DRAWS)
+
+$(filter drc-bank-%,$(DRC_DRAWS)): drc-bank-%:
+	@mkdir -p $(DRC_OUT)
+	@signoff run signoff/sched_bank.toml --only drc --seed $* -j 2 --out $(DRC_OUT)/bank_$* \
+	  > $(DRC_OUT)/bank_$*.log 2>&1; tail -1 $(DRC_OUT)/bank_$*.log
+
+$(filter drc-top-%,$(DRC_DRAWS)): drc-top-%:
+	@mkdir -p $(DRC_OUT)
+	@signoff run signoff/kinsale_tsu.toml --only drc --seed $* -j 2 --out $(DRC_OUT)/top_$* \
+	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF) \
+	  > $(DRC_OUT)/top_$*.log 2>&1; tail -1 $(DRC_OUT)/top_$*.log
+
+drc-windows:
+	@$(PYTHON_EXE) scripts/drc_windows.py $(wildcard $(DRC_OUT)/bank_*/) | tail -1 | sed 's/^/bank: /'
+	@$(PYTHON_EXE) scripts/drc_windows.py $(wildcard $(DRC_OUT)/top_*/) | tail -1 | sed 's/^/top: /'

@@ -6,6 +6,7 @@
 # NETLIST (its synthesis netlist, by default 1_2_yosys.v beside ODB) in the
 # environment. Placed cells are counted as the run table counts them:
 # macros, taps, endcaps, fill and decap are left out, and tie cells stay in.
+# Spare cells, their own tie cells among them, are a class of their own.
 # Exits with 1 when a cell falls in no class or in more than one.
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -30,6 +31,7 @@ close $file
 
 # Classes by name
 set classes {
+  spare     "spare cells"
   tie       "tie cells"
   synthesis "synthesis"
   ports     "port buffers"
@@ -39,6 +41,7 @@ set classes {
   clock     "clock tree"
 }
 set patterns {
+  spare  {^spare_g\d+_}
   ports  {^(input|output)\d+$|^port_buffer\d*$|^provide_repeater_}
   design {^(load_slew|max_length|max_cap|max_fanout|fanout|wire)\d+$}
   timing {^(rebuffer|split|clone|remap)\d+$}
@@ -48,9 +51,12 @@ set patterns {
 
 # Placed cells
 set counts [dict create]
+set areas [dict create]
 foreach class [dict keys $classes] {
   dict set counts $class 0
+  dict set areas $class 0.0
 }
+set dbu [$block getDbUnitsPerMicron]
 set placed 0
 set taps 0
 set fill 0
@@ -75,7 +81,8 @@ foreach inst [$block getInsts] {
 
   set name [string map {\\ {}} [$inst getName]]
   set found {}
-  if {$type in {CORE_TIEHIGH CORE_TIELOW}} {
+  if {[regexp {^spare_g\d+_} $name]} {
+  } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     lappend found tie
   } elseif {[dict exists $from_netlist $name]} {
     lappend found synthesis
@@ -90,6 +97,8 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr counts [lindex $found 0]
+  dict set areas [lindex $found 0] [expr {[dict get $areas [lindex $found 0]]
+    + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
 # Table
@@ -97,16 +106,20 @@ puts "cells of $::env(ODB)"
 puts [format "  %-16s %8d" "netlist cells" [expr {$netlist_cells - $macros}]]
 puts [format "  %-16s %8d" "still placed" [dict get $counts synthesis]]
 puts ""
-puts [format "  %-16s %8s %8s" origin cells share]
+puts [format "  %-16s %8s %8s %10s" origin cells share "area um2"]
 set total 0
+set total_area 0.0
 dict for {class label} $classes {
   set count [dict get $counts $class]
   incr total $count
-  puts [format "  %-16s %8d %7.1f%%" $label $count [expr {100.0 * $count / max($placed, 1)}]]
+  set total_area [expr {$total_area + [dict get $areas $class]}]
+  puts [format "  %-16s %8d %7.1f%% %10.1f" $label $count [expr {100.0 * $count / max($placed, 1)}] \
+          [dict get $areas $class]]
 }
-puts [format "  %-16s %8d %7.1f%%" total $total [expr {100.0 * $total / max($placed, 1)}]]
+puts [format "  %-16s %8d %7.1f%% %10.1f" total $total [expr {100.0 * $total / max($placed, 1)}] $total_area]
 puts ""
 puts [format "  %-16s %8d" "placed cells" $placed]
+puts [format "  %-16s %8d" "without spares" [expr {$placed - [dict get $counts spare]}]]
 puts [format "  %-16s %8d" "taps, endcaps" $taps]
 puts [format "  %-16s %8d" "fill, decap" $fill]
 puts [format "  %-16s %8d" "macros" $macros]

@@ -11,7 +11,8 @@
 # count and design as defines. A block's chains are traced in its own
 # netlist and counted once for each instance. Exits 1 when a chain breaks,
 # branches, misses its output, leaves a scan flop or a block chain out, or is
-# more than FLOPS flops (1 by default) longer than another.
+# more than FLOPS flops (1 by default) longer than another. Spare flops
+# (spare_g*) stay off the chains, tied and outside every clock.
 
 import argparse
 import re
@@ -19,6 +20,7 @@ import sys
 from collections import defaultdict
 
 FLOP = re.compile(r"^SDF[HL]x\d+_")
+SPARE = re.compile(r"^spare_g\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
@@ -139,7 +141,8 @@ def trace(chain, netlist, blocks, block_chains):
 
 def trace_all(netlist, blocks, block_chains, spread):
     """Length and inversion of every chain, and the faults found."""
-    scan_flops = {name for name, (master, _) in netlist.instances.items() if FLOP.match(master)}
+    scan_flops = {name for name, (master, _) in netlist.instances.items()
+                  if FLOP.match(master) and not SPARE.match(name)}
     block_inputs = {(name, chain)
                     for name, (master, _) in netlist.instances.items() if master in blocks
                     for chain in block_chains[master]}

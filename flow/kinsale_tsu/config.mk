@@ -72,18 +72,18 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS:%=%_ASAP7*) SDFL* ICG
 # it. Edges lie on a grid of 1.728 um in x (whole sites and M5 and M7
 # tracks) and 2.16 um in y (8 rows, 45 M4 tracks), so that the banks and
 # their mirrored copies keep their pins on the top's tracks. Sizes in um:
-#   bank, from its abstract (24 queues)              98.496 x 103.68
+#   bank, from its abstract (24 queues, spares)      100.224 x 103.68
 #   pin margin, die to core                          1.728 (sides), 2.16
 #   side strip for the link port buffers             6.912 (4 x 1.728)
 #   spine: PLL 30, halo 2 x 6, two bus channels      70.848 (41 x 1.728)
 #   channel between pairs, plain (at most 10)        8.64 (4 x 2.16)
-#   width   2 x (1.728 + 6.912 + 98.496) + 70.848    285.12
+#   width   2 x (1.728 + 6.912 + 100.224) + 70.848   288.576
 #   core    4 x 103.68 + 3 x 8.64                    440.64
 #   height  440.64 + 2 x 2.16                        444.96
 # The bus channels beside the halo come to 14.4 um each, 225 M7 tracks, so
 # the roughly 314 wires that pass the PLL row take 70% of the two.
-export DIE_AREA  = 0 0 285.12 444.96
-export CORE_AREA = 1.728 2.16 283.392 442.8
+export DIE_AREA  = 0 0 288.576 444.96
+export CORE_AREA = 1.728 2.16 286.848 442.8
 
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 
@@ -169,3 +169,11 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/flow/common/spares.mk
+export SPARE_SPACING
+export SPARE_CELLS = $(TOP_SPARE_CELLS)

@@ -10,6 +10,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Spare cells go in first, while the placement is still the placer's. One
+# group stands at the mean place of the register port's clk_ref logic.
+source $::env(TOP_FLOW)/../common/spares.tcl
+insert_spare_groups $::env(SPARE_SPACING) $::env(SPARE_CELLS) [list [clock_register_center clk_ref]]
+
 source $::env(TOP_FLOW)/cts_tree.tcl
 
 estimate_parasitics -placement

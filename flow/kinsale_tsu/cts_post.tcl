@@ -5,6 +5,9 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The tree is built, so the spare flops are now kept from the repairs too.
+keep_spare_flops
+
 set delay_cell  BUFx4f_ASAP7_75t_L
 set macro_cell  BUFx12f_ASAP7_75t_L
 

@@ -103,7 +103,8 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 # Clock tree
 # ----------------------------------------------------------------------------
 
-TOP_CTS_SCRIPTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/kinsale_tsu/,cts.tcl cts_tree.tcl cts_post.tcl)
+TOP_CTS_SCRIPTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/kinsale_tsu/,cts.tcl cts_tree.tcl cts_post.tcl) \
+                   flow/common/spares.tcl flow/common/spares.mk
 TOP_CTS         := $(TOP_RESULTS)/4_cts.odb
 
 .PHONY: top-cts
@@ -209,6 +210,27 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt
 	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
+# Power and drop with the queues in use: sign-off's own power and drop
+# checks at both levels on the bench run whose queue macros are read and
+# written most often (scripts/queue_activity.sh names it), each bank at
+# the top drawing the power of its own run on that same bench run.
+FULL_QUEUE_RUN ?= test=chains
+FULL_QUEUE_OUT ?= build/full_queue
+
+.PHONY: full-queue-power
+
+full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+	@mkdir -p $(FULL_QUEUE_OUT)
+	bash scripts/queue_activity.sh $(FULL_QUEUE_OUT)/activity | tail -14
+	signoff run signoff/sched_bank.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank \
+	  -D power_run=$(FULL_QUEUE_RUN),period_ns=10
+	signoff run signoff/kinsale_tsu.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
+	  -D power_run=$(FULL_QUEUE_RUN) -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) \
+	  -D bank_report=$(FULL_QUEUE_OUT)/bank/report.json
+	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank.limits.toml | head -12
+	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/top signoff/kinsale_tsu.limits.toml \
+	  signoff/kinsale_tsu.toml sched_bank=$(FULL_QUEUE_OUT)/bank/report.json | head -14
+
 # ----------------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure
 # ----------------------------------------------------------------------------
@@ -223,10 +245,12 @@ flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
   BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
   $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
 layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash scripts/layout_targets.tcl
+spare_check = LAYOUT=$(1) CELLS="$(2)" REACH=$(SPARE_REACH) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash \
+  scripts/spare_cells.tcl
 
 # $(call must_fail,LOG,COMMAND): the command must fail on its bad input.
 must_fail = if $(2) > $(1) 2>&1; then echo "passed on a bad input: $(1)"; exit 1; fi; \
-  grep -hE "^(FLAT|CLOCK|TARGET)" $(1) | grep FAIL | head -1 | sed 's/^/  bad input: /'
+  grep -hE "^(FLAT|CLOCK|TARGET|SPARES|ROOM)" $(1) | grep FAIL | head -1 | sed 's/^/  bad input: /'
 
 .PHONY: top-flat-timing check-targets check-targets-faults
 
@@ -249,6 +273,8 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_pll_supply.log,$(call layout_target,$(TOP_FINAL),pll_supply,tests/cases/pll_supply_shared.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_pins.log,$(call layout_target,$(TOP_FINAL),provide_pins,tests/cases/provide_pin_in_channel.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_routes.log,$(call layout_target,$(TOP_FINAL),provide_routes,tests/cases/provide_route_removed.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_spares.log,$(call spare_check,$(BANK_ODB),$(BANK_SPARE_CELLS),tests/cases/spare_group_removed.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_room.log,$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) --cover spare_g010)
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
 	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml \
 	  tests/cases/ir_drop_high.json signoff/sched_bank.toml $(BANK_SIGNOFF))
@@ -268,6 +294,12 @@ check-targets: check-targets-faults
 	grep -h "^TARGET" $(TOP_CHECKS)/utilization.log $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/halo.log \
 	  $(TOP_CHECKS)/pll_supply.log $(TOP_CHECKS)/provide_pins.log $(TOP_CHECKS)/provide_routes.log \
 	  || failed=1; \
+	$(call spare_check,$(BANK_ODB),$(BANK_SPARE_CELLS),) > $(TOP_CHECKS)/spares_bank.log 2>&1 || failed=1; \
+	$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),) > $(TOP_CHECKS)/spares_top.log 2>&1 || failed=1; \
+	$(PYTHON_EXE) scripts/spare_room.py $(BANK_FINAL_GDS) $(BANK_FINAL_DEF) > $(TOP_CHECKS)/room_bank.log 2>&1 || failed=1; \
+	$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) > $(TOP_CHECKS)/room_top.log 2>&1 || failed=1; \
+	grep -h "^SPARES\|^ROOM" $(TOP_CHECKS)/spares_bank.log $(TOP_CHECKS)/spares_top.log \
+	  $(TOP_CHECKS)/room_bank.log $(TOP_CHECKS)/room_top.log || failed=1; \
 	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
 	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
 	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml $(TOP_SIGNOFF)/report.json \

@@ -93,7 +93,8 @@ bank-estimates: $(BANK_PLACED)
 # Clock tree, routing and the final layout
 # ----------------------------------------------------------------------------
 
-BANK_CTS_HOOKS   := $(BANK_CONFIG) $(BANK_SDC) flow/sched_bank/cts_pre.tcl flow/sched_bank/cts_post.tcl
+BANK_CTS_HOOKS   := $(BANK_CONFIG) $(BANK_SDC) flow/sched_bank/cts_pre.tcl flow/sched_bank/cts_post.tcl \
+                    flow/common/spares.tcl flow/common/spares.mk
 BANK_ROUTE_HOOKS := $(BANK_CONFIG) flow/sched_bank/fastroute.tcl
 BANK_CTS         := $(BANK_RESULTS)/4_cts.odb
 BANK_ROUTED      := $(BANK_RESULTS)/5_route.odb

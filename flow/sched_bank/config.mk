@@ -52,11 +52,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS:%=%_ASAP7*) ICG* \
 # ----------------------------------------------------------------------------
 
 # Core area for 51 to 52% utilization of cells and macros in the routed
-# bank, taps aside. Sized from the cells of the bank at global routing with
-# the scan chains in clock order, hold repair by delay cells and no repair
-# kept from timing-driven placement (run bank_12d):
-#   cells 3,445.8 um2 and macros 1,404.5 um2             4,850.3 um2
-#   core between 4,850.3 / 0.52 and 4,850.3 / 0.51      9,327 to 9,510 um2
+# bank, taps aside, spare cells counted. Sized from the routed bank of
+# release 1.1 (run bank_13) and the spare groups below:
+#   cells 3,464.6 um2 and macros 1,404.5 um2             4,869.1 um2
+#   spares, about 30 groups of 1.9 um2                       57 um2
+#   core between 4,926 / 0.52 and 4,926 / 0.51          9,473 to 9,659 um2
 # Core edges lie on a grid that holds whole rows and M4 tracks in y
 # (2.16 um = 8 rows = 45 tracks), and whole sites and M5 and M7 tracks in x
 # (1.728 um), so that macros flush with the north and south edges have their
@@ -64,11 +64,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS:%=%_ASAP7*) ICG* \
 # stays at 99.36 um (46 x 2.16): the die's height must stay a whole number
 # of the top's M6 pitch, which only steps of 8.64 um keep, and 8.64 um less
 # would leave 6.72 um between the stacked macros for the rows that carry
-# the broadcast and the append word west to the heads. The width comes down
-# to 95.04 um (55 x 1.728), 9,443 um2 or 51.4%, inside margins of 1.728 um
-# and 2.16 um for the pins.
-export DIE_AREA  = 0 0 98.496 103.68
-export CORE_AREA = 1.728 2.16 96.768 101.52
+# the broadcast and the append word west to the heads. The width is 96.768
+# um (56 x 1.728), 9,615 um2 or 51.2%, inside margins of 1.728 um and
+# 2.16 um for the pins. Release 1.1 had 95.04 um, which left 41 um2 under
+# 52% and so too little for the spares.
+export DIE_AREA  = 0 0 100.224 103.68
+export CORE_AREA = 1.728 2.16 98.496 101.52
 
 # Halos of 2 um on every side of the queue macros keep rows off their edges,
 # which leaves room for the M4 pin escapes on the west side and puts the hold
@@ -143,3 +144,11 @@ export POST_CTS_TCL           = $(BANK_FLOW)/cts_post.tcl
 # at the top reads hold inside a block 4 to 6 ps worse than the block alone.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/flow/common/spares.mk
+export SPARE_SPACING
+export SPARE_CELLS = $(BANK_SPARE_CELLS)

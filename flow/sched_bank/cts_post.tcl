@@ -5,6 +5,10 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The tree is built, so the spare flops are now kept from the repairs too.
+source $::env(BANK_FLOW)/../common/spares.tcl
+keep_spare_flops
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
 # ----------------------------------------------------------------------------

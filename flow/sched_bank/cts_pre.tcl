@@ -48,3 +48,10 @@ foreach pin $::bank_macro_clock_pins {
   [[$block findInst $name] findITerm $term] disconnect
   utl::info FLW 920 "Clock pin $name/$term taken off the tree for its build."
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source $::env(BANK_FLOW)/../common/spares.tcl
+insert_spare_groups $::env(SPARE_SPACING) $::env(SPARE_CELLS)
