@@ -35,10 +35,14 @@ proc kind_of {master} {
 # Plan
 # ----------------------------------------------------------------------------
 
+# Kinds are counted by cell function; the master, its Vt included, must be
+# the planned one.
 set planned [dict create]
+set masters [dict create TIELOx1 TIELOx1_ASAP7_75t_R TIEHIx1 TIEHIx1_ASAP7_75t_R]
 foreach entry $::env(CELLS) {
   lassign [split $entry :] name count
   dict set planned [regsub {_ASAP7_75t_.*$} $name {}] $count
+  dict set masters [regsub {_ASAP7_75t_.*$} $name {}] $name
 }
 dict set planned TIELOx1 1
 dict set planned TIEHIx1 1
@@ -69,7 +73,10 @@ foreach inst [$block getInsts] {
   dict set area $kind [expr {[dict get $area $kind]
                              + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 
-  # Kept and fixed
+  # Planned master, kept and fixed
+  if {![dict exists $masters $kind] || [$master getName] ne [dict get $masters $kind]} {
+    fault "$name is [$master getName], not a planned master"
+  }
   if {![$inst isDoNotTouch]} {
     fault "$name is not marked to be left alone"
   }

@@ -212,24 +212,32 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt
 
 # Power and drop with the queues in use: sign-off's own power and drop
 # checks at both levels on the bench run whose queue macros are read and
-# written most often (scripts/queue_activity.sh names it), each bank at
-# the top drawing the power of its own run on that same bench run.
+# written most often (scripts/queue_activity.sh names it). Each level runs
+# a copy of its configuration in which only the workload differs, and at
+# the top each bank draws the power of its own run on that same bench run.
 FULL_QUEUE_RUN ?= test=chains
 FULL_QUEUE_OUT ?= build/full_queue
+
+full_queue_config = sed -e 's/^\[power\]$$/[power]\nworkload = "$(2)"/' $(3) signoff/$(1).toml \
+  > $(FULL_QUEUE_OUT)/$(1)_full.toml
 
 .PHONY: full-queue-power
 
 full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 	@mkdir -p $(FULL_QUEUE_OUT)
-	bash scripts/queue_activity.sh $(FULL_QUEUE_OUT)/activity | tail -14
-	signoff run signoff/sched_bank.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank \
-	  -D power_run=$(FULL_QUEUE_RUN),period_ns=10
-	signoff run signoff/kinsale_tsu.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
-	  -D power_run=$(FULL_QUEUE_RUN) -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) \
-	  -D bank_report=$(FULL_QUEUE_OUT)/bank/report.json
-	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank.limits.toml | head -12
+	bash scripts/queue_activity.sh | tail -14
+	$(call full_queue_config,sched_bank,$(FULL_QUEUE_RUN)$(comma)period_ns=10,)
+	signoff run $(FULL_QUEUE_OUT)/sched_bank_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
+	bank_mw=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"], 2))' \
+	  $(FULL_QUEUE_OUT)/bank/report.json) && \
+	$(call full_queue_config,kinsale_tsu,$(FULL_QUEUE_RUN),-e "s/^macro_mw.sched_bank = .*/macro_mw.sched_bank = $$bank_mw/")
+	signoff run $(FULL_QUEUE_OUT)/kinsale_tsu_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
+	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(FULL_QUEUE_OUT)/bank/report.json
+	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank.limits.toml \
+	  > $(FULL_QUEUE_OUT)/bank_classes.txt && sed -n 1,12p $(FULL_QUEUE_OUT)/bank_classes.txt
 	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/top signoff/kinsale_tsu.limits.toml \
-	  signoff/kinsale_tsu.toml sched_bank=$(FULL_QUEUE_OUT)/bank/report.json | head -14
+	  $(FULL_QUEUE_OUT)/kinsale_tsu_full.toml > $(FULL_QUEUE_OUT)/top_classes.txt \
+	  && sed -n 1,16p $(FULL_QUEUE_OUT)/top_classes.txt
 
 # ----------------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure
@@ -274,6 +282,7 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_pins.log,$(call layout_target,$(TOP_FINAL),provide_pins,tests/cases/provide_pin_in_channel.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_routes.log,$(call layout_target,$(TOP_FINAL),provide_routes,tests/cases/provide_route_removed.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_spares.log,$(call spare_check,$(BANK_ODB),$(BANK_SPARE_CELLS),tests/cases/spare_group_removed.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_spares_vt.log,$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),tests/cases/spare_vt_swapped.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_room.log,$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) --cover spare_g010)
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
 	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml \
