@@ -3,10 +3,13 @@
 # power_breakdown.py              Sign-off power on the workload, by class
 # ============================================================================
 
-# python3 power_breakdown.py SIGNOFF_DIR LIMITS.toml [LEVEL.toml]
+# python3 power_breakdown.py SIGNOFF_DIR LIMITS.toml [LEVEL.toml [BLOCK=REPORT ...]]
 # SIGNOFF_DIR is one level's sign-off run folder (power/instances.tsv,
 # activity/activity.tcl, layout/final.v, report.json). LEVEL.toml is the
-# level's configuration, needed at the top for the hardened blocks' power.
+# level's configuration, needed at the top for the hardened blocks' power,
+# which its [power] macro_mw gives or else each block's own sign-off
+# report (BLOCK=REPORT, such as sched_bank=build/signoff_bank/report.json).
+# Spare cells (spare_g*) are a class of their own.
 # Exits with 1 on a missing file, a missing column or a line it cannot parse.
 
 import json
@@ -146,7 +149,14 @@ activity = read_activity(folder / "activity" / "activity.tcl")
 report = json.load(open(need(folder / "report.json")))
 
 estimates = limits.get("power", {}).get("macro_mw", {})
-hardened = level.get("power", {}).get("macro_mw", {})
+hardened = dict(level.get("power", {}).get("macro_mw", {}))
+for entry in sys.argv[4:]:
+    block, _, path = entry.partition("=")
+    block_report = json.load(open(need(Path(path))))
+    try:
+        hardened.setdefault(block, block_report["checks"]["power"]["figures"]["power_mw"]["value"])
+    except (KeyError, TypeError):
+        fail(f"{path} gives no power figure")
 
 # Classes
 classes = defaultdict(lambda: {"count": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0})
@@ -166,6 +176,8 @@ for row in instances:
         macros.append(row)
     elif PHYSICAL.match(cell):
         group = "fill, decap, taps"
+    elif name.startswith("spare_g"):
+        group = "spare cells"
     elif CLOCK_GATE.match(cell):
         group = "clock network"
         gates.append(row)
@@ -190,11 +202,14 @@ for cell in hardened:
 total = instance_sum + estimate_sum + hardened_sum
 
 # Total and classes
-print(f"power of {folder} at TT on the workload")
+run = next((item["text"].split(" on the run ")[1].split(",")[0]
+            for item in report.get("checks", {}).get("power", {}).get("items", [])
+            if " on the run " in item.get("text", "")), "an unnamed run")
+print(f"power of {folder} at TT on {run}")
 print()
 print(f"  {'class':34s} {'cells':>7s} {'mW':>9s} {'share':>7s}")
 order = ["clock network", "registers", "combinational", "macros, own Liberty",
-         "fill, decap, taps", "hardened blocks (instance rows)"]
+         "spare cells", "fill, decap, taps", "hardened blocks (instance rows)"]
 for group in order:
     if group in classes:
         value = classes[group]
