@@ -11,8 +11,9 @@ The plan of Kinsale-TSU was reviewed twice before design work, each time
 against the statement of work and the plan alone. A review worked concrete
 cases through the plan and kept only the faults that it could show with a
 failing case. R1 to R14 come from the first review and S1 to S6 from the
-second, which was made on the corrected plan, and H1 from a review of the
-changes of release 1.1. G1 was not found by a review
+second, which was made on the corrected plan, H1 from a review of the
+changes of release 1.1 and J1 to J4 from one of the spare cells of release
+1.2. G1 was not found by a review
 but by the bank's gate-level sign-off run after layout, and its fix, which
 adds unscanned registers to the test architecture, has not been through a
 separate review. A serious finding breaks the
@@ -215,6 +216,47 @@ of the architecture is reviewed in the same way.
        chains come to 15.7 mm, the longest 60.5 um.
      - the flow's link figures (``FLW-0986``, ``FLW-0989``) in bank_13 and
        top_14 (``runs/bank_13.rst``)
+   * - J1
+     - The spare cells' reach of 22 um lets a fix add about 44 um of wire,
+       25 ps at SS behind a x2 spare, while the top's worst setup slack is
+       +21.0 ps at sign-off and +15.1 ps in flat timing.
+     - minor
+     - The reach stands, and the plan names the endpoints that it does not
+       serve: flat timing gives 3 endpoints under 25 ps and 37 under 49 ps,
+       where a fix needs a nearer spare or delay taken out elsewhere
+       (integration notes, 12.2).
+     - flat timing of top_15 at SS, counted by endpoint
+   * - J2
+     - The plan set each group in two rows about its centre, but the
+       legalization spreads a group over up to 12 rows and 6.3 um
+       (bank ``spare_g023``, ``spare_g025``).
+     - minor
+     - The plan states the spread, and the reach is measured to each spare
+       cell rather than to the group's centre (integration notes, 12.1, 12.2).
+     - ``scripts/spare_cells.tcl`` on bank_14 and top_15
+   * - J3
+     - The plan called the spares the smallest drive that the flow does not
+       bar, but ``INVx1`` is free and smaller than the ``INVx2`` chosen.
+     - minor
+     - The plan gives the rule that was applied: x1 gates, with ``INVx2``
+       for its drive and ``XOR2x2`` for its size (integration notes, 12.1).
+     - none needed
+   * - J4
+     - The spare check named a cell's kind without its Vt, so a spare swapped
+       to LVT or SLVT passed.
+     - minor
+     - The check holds every spare to its planned master, Vt included.
+     - ``make check-targets``: fails on ``tests/cases/spare_vt_swapped.tcl``
+
+J1 to J4 come from a review of the spare cells of release 1.2, made in the
+same way against the statement of work and the plan of the spares
+(integration notes, section 12), on the routed layouts of runs bank_14 and
+top_15. It recomputed the reach of every kind from both DEFs, traced the
+``clk_ref`` registers to their mean place (1.1 um from ``spare_g000``), the
+ties and open outputs of every spare, their masters, places and marks from
+the clock tree database to the final one at both levels, and the free
+tracks round each group, and found no other fault. It did not try a
+metal-only change.
 
 H1 comes from a review of the changes of release 1.1, made in the same way
 against the statement of work, the plan and the changed sections of the

@@ -19,8 +19,8 @@ in parentheses refer to the *Kinsale-TSU task scheduler: datasheet*.
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Outline                     285.12 x 444.96 um, class BLOCK (9.3)
-Banks                       eight ``sched_bank`` of 98.496 x 103.68 um in
+Outline                     288.576 x 444.96 um, class BLOCK (9.3)
+Banks                       eight ``sched_bank`` of 100.224 x 103.68 um in
                             four mirrored pairs beside the spine (9.1, 9.3)
 Pins                        bottom edge, and the cluster and provide links on
                             the side edges beside their banks (section 2)
@@ -45,7 +45,7 @@ Edge            Pins
 Bottom          ``decl_*``, ``reg_*``, ``clk_ref``, ``clk_test``,
                 ``clk_core_out``, ``rst_n``, ``test_mode``, ``scan_en``,
                 ``scan_in``, ``scan_out`` (267 pins), under the spine between
-                x = 109.152 and 175.992 um
+                x = 110.892 and 177.708 um
 Left            ``dispN_*`` and ``provN_*`` for N = 0, 2, 4, 6, beside bank N
 Right           ``dispN_*`` and ``provN_*`` for N = 1, 3, 5, 7, beside bank N
 ==============  ==============================================================
@@ -346,3 +346,139 @@ the hand-off.
 
 Flat timing of the chip reads the top's netlist and SPEF with each bank's
 netlist and SPEF under its instance (``u_bank0`` to ``u_bank7``).
+
+12 Spare cells
+==============
+
+Both levels carry spare cells in their base layers, so that a late fix of
+the logic can be made by a change of metal and via masks alone. The spares
+are placed in groups, each with its own tie cells, on a regular pitch over
+every region of rows, and are left unconnected but for their ties.
+
+12.1 Kinds and counts
+---------------------
+
+The kinds follow the fixes that this design's logic would need. Most of the
+logic is wide AND-OR selection, counters and comparators on registers, so a
+fix is usually a gate added or inverted on an enable, a select or a compare,
+or a register added to retime a signal. Every spare is RVT, the main Vt.
+The gates have x1 drive, as most of the logic does, but for the inverter
+and the XOR: ``INVx2`` drives a fix's wire at half the delay of ``INVx1``
+for one site more, and ``XOR2x2`` is smaller than ``XOR2x1``. A group holds
+the cells below, 15 at the bank and 16 at the top.
+
+=======================  =====  ==============================================
+Cell                     Count  Fix that it serves
+=======================  =====  ==============================================
+``INVx2``                2      inversion of an enable or a select, and the
+                                select of the multiplexer below
+``BUFx2``                1      a wire that a fix makes longer, or a load
+                                taken off a net
+``NAND2x1``, ``NOR2x1``  2, 2   a term added to or taken from an enable
+``AOI21x1``, ``OAI21x1`` 1, 1   a term added to a product or a sum
+``AO22x1``               1      a two-input multiplexer with the group's
+                                ``INVx2`` on its select, since the kit has no
+                                multiplexer cell
+``XOR2x2``               1      a compare bit or an inverted polarity
+``SDFHx1``               1      a register of the kind that holds all the
+                                design's state
+``DFFASRHQNx1``          1      a register with an asynchronous clear, as in
+                                the port qualifiers
+``DFFHQNx1`` (top only)  1      a synchronizer stage, as in the top's
+                                ``clk_ref`` crossings
+``TIELOx1``, ``TIEHIx1`` 1, 1   the group's own ties
+=======================  =====  ==============================================
+
+A group takes 1.90 um2 at the bank and 2.19 um2 at the top. Its cells are
+set in two rows about the group's centre and then legalized with every
+other cell held, so in the layouts a group spans 2 to 12 rows and up to
+6.3 um in x.
+
+12.2 Pitch and reach
+--------------------
+
+Groups stand on a checkerboard of 18 um: every point within 18 um of a
+lattice point, counted as wire runs in x plus y, is served by that point, and
+the checkerboard serves the plane with half the groups of a square grid of
+the same reach. A lattice point on or near the rows is moved onto them, one
+further than 9 um from any row is dropped, and every row site that the
+lattice then leaves more than 18 um from a group gets a group of its own, at
+the edges of the narrow regions (the bank's east column and the band between
+its macros, and the top's side strips). At the top one group more stands at
+the mean place of the register port's ``clk_ref`` registers, near the
+block's lower edge.
+
+The reach is 22 um: every standard cell has a spare of each kind within
+22 um, measured from the cell's centre to the spare cell's own centre in x
+plus y, since the cells of a group spread over several rows. The lattice
+serves every row site within 18 um of a group's centre, which leaves 4 um
+for a spare's place in its group, and the check measures the rest. A fix
+then adds at most about 44 um of wire, the way to the spare and back. At
+the estimated 0.173 fF/um of the thin layers that is 7.6 fF, or 25 ps at
+SS behind a spare ``BUFx2`` or ``INVx2`` (3.3 ps/fF in the kit's SS tables)
+and 49 ps behind a x1 gate (6.4 ps/fF). In flat timing of the block at SS
+(runs bank_14 and top_15), 37 of its endpoints have less than 49 ps of
+setup slack and 3 less than 25 ps: the three low bits of the declaration
+stage's ``rename_capacity`` counter (+15.1 to +22.7 ps), and 4 or 5 head
+registers in each bank (+43.2 ps and up). A fix on those paths needs a
+spare nearer than the reach allows for, or must take delay out of the path
+elsewhere; every other endpoint has room for the longest fix wire behind a
+x1 spare.
+
+==========================  ===========  ===========
+Level                       Bank         Top
+==========================  ===========  ===========
+Groups                      30           129
+Spare cells                 450          2,064
+Area                        56.9 um2     282.1 um2
+Furthest cell from a spare  19.3 um      18.8 um
+==========================  ===========  ===========
+
+The figures are those of runs bank_14 and top_15, from
+``scripts/spare_cells.tcl``, which ``make check-targets`` runs on both
+final layouts; it failed first on a bank with one group taken out. The
+block holds 8 x 450 + 2,064 = 5,664 spare cells.
+
+12.3 How the spares are kept
+----------------------------
+
+The spares are added at the start of each level's clock tree step, once the
+placement is legal, and before global routing. The other cells are locked
+while the spares are legalized near their group's place, so the placement
+of the logic does not move. Each spare is then fixed in place and marked to
+be left alone, so that no later repair, resizing, buffering or removal
+touches it; the spare flops are marked once the tree is built, since the
+tree builder stops at a marked flop. Every input, clock pins included, is
+tied to the group's ``TIELOx1``, but for the active-low set and clear of
+``DFFASRHQNx1``, which are tied to its ``TIEHIx1``. The spares are thus
+outside every clock, and their outputs are left open. Each tie net reaches
+the spares of its own group alone.
+
+The spare flops are on no scan chain, so a fix that uses one is untested by
+scan, and the fix's record must say so. The project's scan chain trace leaves
+them out by name (``spare_g*``). Sign-off's logic checks needed no entry for
+the spares: equivalence, the RTL check and gate-level simulation passed with
+them at both levels. Cells by origin (``scripts/cell_origins.tcl``) count
+them as a class of their own.
+
+12.4 Metal-only changes
+-----------------------
+
+A functional change in metal alone is made as an ECO on this base, under the
+statement of work's rule for ECOs. The RTL and scripts of the base stay as
+they are, so that ``make`` rebuilds the base's routed database bit for bit.
+The ECO is a script on that database, and any change of RTL or testbench is
+a patch in ``eco/`` that ``make`` applies to a copy. The ECO has its own
+sign-off configuration with the same limits, a ``[frozen]`` table that keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and its own
+targets.
+
+The script takes the new netlist's changed cones, maps each new gate onto a
+spare of its kind in the nearest group, and only rewires: it removes the
+spare's connections to its tie net, which is a cut in metal, connects its
+pins to the changed nets, and routes those nets again with every other net
+kept. The base layers, the placement and every cell's master stay as they
+are. The routed base leaves room for this on the lower metal layers around
+each group: within 2 um of every group at least 53% of the M2 tracks and 62%
+of the M3 tracks are free (``scripts/spare_room.py`` on the final GDS of both
+levels, 0.30 required; it failed first with M2 and M3 drawn over one group).

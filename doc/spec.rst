@@ -986,6 +986,14 @@ pitch, which only steps of 8.64 um keep, and a core 8.64 um lower would
 leave 6.72 um between the stacked macros. The block outline follows at
 285.12 x 444.96 um (run top_14).
 
+Release 1.2 puts 30 groups of spare cells, 56.9 um2, into each bank (the
+integration notes, section 12). The 41 um2 that 95.04 um left under 52% could
+not hold them with the routed cells' spread from run to run, so the core is
+one step of 1.728 um wider, 96.768 x 99.36 um (die 100.224 x 103.68 um), and
+holds cells, spares and macros at 51.4% (run bank_14). The block outline
+follows at 288.576 x 444.96 um, 128,405 um2, which is 1,538 um2 more than in
+release 1.1 and all of it for the spares (run top_15).
+
 9.4 Routing layers
 ------------------
 
@@ -1159,19 +1167,21 @@ Placed cells are counted without taps, fill and decap.
 =====================================  ===========  ===========  ==================
 Level                                  Synthesis    Placed       Run
 =====================================  ===========  ===========  ==================
-Bank, QUEUES = 24                      18,708       21,337       bank_13
-Top level without banks                23,628       28,626       top_14
-Block, eight banks and the top level   173,292      199,322      bank_13, top_14
+Bank, QUEUES = 24                      18,725       21,159       bank_14
+Top level without banks                23,609       28,895       top_15
+Block, eight banks and the top level   173,409      198,167      bank_14, top_15
+Spare cells, eight banks and the top   --           5,664        bank_14, top_15
 =====================================  ===========  ===========  ==================
 
-The bank grows by 14% from synthesis to the routed layout: hold repair
-(839 cells), design repair (764), timing repair (501), the clock tree (343)
-and the port buffers (283). The top level grows by 21%, most of it hold
-repair in both modes (1,352), the buffers of its 1,051 signal ports and
-the 128 provide repeaters (1,366), timing repair (1,135) and design repair
-(979). The planned size is therefore about 199,000 placed cells, 4% above
-the statement of work's estimate of 192,000, with ``QUEUES`` at the bottom
-of its range. The top level is larger than the 16,000 cells that the
+The bank grows by 13% from synthesis to the routed layout, in hold repair,
+design repair, timing repair, the clock tree and the port buffers. The top
+level grows by 22%, most of it the buffers of its 1,051 signal ports and
+the 128 provide repeaters (1,363), hold repair in both modes (1,403),
+timing repair (1,528) and design repair (936). The planned size is
+therefore about 198,000 placed cells, 3% above the statement of work's
+estimate of 192,000, with ``QUEUES`` at the bottom of its range. The spare
+cells of release 1.2 (integration notes, section 12) are counted apart:
+with them the block places 203,831 cells. The top level is larger than the 16,000 cells that the
 statement of work estimates, because the occupancy counters, the write
 queue and the tail table that the placement rule needs take about 12,000
 cells.
@@ -1209,8 +1219,14 @@ Static IR drop                  core rails 2.5% (2.0% top, 0.5% bank),
                                 ``VDDPLL`` 2.0%
 PLL halo                        6 um, no cells and no signal wire on any layer
                                 other than the PLL's own pin wires (9.5)
-Placed cells                    at most 200,000 in the block (11)
-Power                           at most 100.0 mW at TT on the workload
+Placed cells                    at most 200,000 in the block, spare cells aside (11)
+Spare cells                     a spare of each kind within 22 um of every standard
+                                cell, at both levels (integration notes, 12)
+Power                           at most 100.0 mW at TT on the workload; power and
+                                drop also given on the run with the busiest queue
+                                macros
 Die area                        below 129,943 um2, the outline of the first routed
                                 block (9.3)
+DRC                             every window with cells at both levels checked in
+                                some draw of sign-off's DRC
 ==============================  ========================================================

@@ -146,7 +146,8 @@ endif
 # Sign-off's DRC checks a draw of windows of the die. Each seed in
 # DRC_SEEDS draws another set, in its own folder, so that several run side
 # by side (make -j); make drc-windows then counts the windows with cells
-# that the draws of each level have covered together.
+# that the draws of each level have covered together, and the placed cells
+# of the final layout that lie in some drawn window.
 DRC_SEEDS ?= 1 2 3 4
 DRC_OUT   ?= build/drc
 DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),drc-bank-$(seed) drc-top-$(seed))
@@ -167,5 +168,7 @@ $(filter drc-top-%,$(DRC_DRAWS)): drc-top-%:
 	  > $(DRC_OUT)/top_$*.log 2>&1; tail -1 $(DRC_OUT)/top_$*.log
 
 drc-windows:
-	@$(PYTHON_EXE) scripts/drc_windows.py $(wildcard $(DRC_OUT)/bank_*/) | tail -1 | sed 's/^/bank: /'
-	@$(PYTHON_EXE) scripts/drc_windows.py $(wildcard $(DRC_OUT)/top_*/) | tail -1 | sed 's/^/top: /'
+	@$(PYTHON_EXE) scripts/drc_windows.py --def $(BANK_FINAL_DEF) $(wildcard $(DRC_OUT)/bank_*/) \
+	  | grep "^WINDOWS" | sed 's/^/bank: /'
+	@$(PYTHON_EXE) scripts/drc_windows.py --def $(TOP_FINAL_DEF) $(wildcard $(DRC_OUT)/top_*/) \
+	  | grep "^WINDOWS" | sed 's/^/top: /'

@@ -47,6 +47,8 @@ bank_12e   2026-12-22  fe6ca8d  GRT       0 (+10.4)     0         --         1  
 bank_12    2026-12-22  6f88cf6  sign-off  0 (+35.7)     0         +14.7      1         0      4,940      21,212
 bank_13a   2026-12-22  cb7c655  views     0 (+40.9)     0         +13.0      --        --     --         21,314
 bank_13    2026-12-22  7364132  sign-off  0 (+77.7)     0         +12.8      0         0      4,921      21,337
+bank_14a   2026-12-22  61e9cae  sign-off  0 (+51.3)     0         --         0         0      --         20,966
+bank_14    2026-12-22  61e9cae  sign-off  0 (+51.3)     0         +12.6      0         0      4,994      21,159
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -69,6 +71,8 @@ Record                  Decision
 ``bank_12.rst``         gated queue macros, scan chains in clock order, hold repair by
                         delay cells, no buffering kept from placement, narrower core
 ``bank_13.rst``         scan links of the clock order, after the review (H1)
+``bank_14.rst``         spare cells in a core one step wider, and ``disp_ready`` held
+                        60 ps inside its share in synthesis and layout
 ======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
@@ -142,6 +146,9 @@ top_11c    2026-12-22  6f88cf6  routed    0 (+1.1)      0         +11.8      -- 
 top_12     2026-12-22  7364132  sign-off  0 (+13.7)     0         +12.6      0         0      --         27,989
 top_13     2026-12-22  44044e1  sign-off  0 (+15.9)     0         +12.2      0         0      --         28,870
 top_14     2026-12-22  41fecb5  sign-off  0 (+36.5)     0         +12.1      0         0      88,041     28,626
+top_15t    2026-12-22  61e9cae  routed    0 (+22.5)     0         +13.6      --        0      --         --
+top_15a    2026-12-22  61e9cae  timing    -5.3          -10.0     +12.1      --        0      --         --
+top_15     2026-12-22  61e9cae  sign-off  0 (+21.0)     0         +11.7      0         0      89,775     28,895
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -162,6 +169,11 @@ Record                  Decision
                         and the completion evidence (release 1.0)
 ``release_11.rst``      the release run of release 1.1, its completion evidence and
                         the further DRC draws of both levels
+``top_15.rst``          spare cells at the top on the wider die, and the cluster
+                        port miss that led to the bank's held ``disp_ready``
+                        (top_15t, top_15a and top_15)
+``release_12.rst``      the release run of release 1.2, power and drop on the
+                        busiest queues, and the DRC draws of both levels
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04
@@ -208,6 +220,21 @@ runs of top_11 to top_13 were stopped, top_11's after 27 passing checks
 and the others after their failures, so their figures are the flow's own
 after the repair on the routed database, as are those of top_11a and
 top_11c.
+
+top_15t, top_15a and top_15 carry spare cells (``top_15.rst``). top_15t
+added them to the placed database of top_14 and ran on from the clock
+tree with the banks of release 1.1; its figures are the flow's own after
+the repair on the routed database. top_15a and top_15 stand on banks
+bank_14a and bank_14, in a die of 288.576 x 444.96 um. top_15a was timed
+by sign-off's timing checks alone, which it failed. The cells of bank_14a
+to top_15 count no spare cell: the banks hold 450 spare cells each and the
+top 2,064, and the area counts them.
+
+bank_14a was built from the flow of commit 61e9cae with the bank's
+constraints of release 1.1, before commit f9a1a67 held ``disp_ready`` 60 ps
+inside its share in synthesis and layout, and bank_14 from commit 61e9cae,
+which holds both (``bank_14.rst``). bank_14a's whole run failed only its record, against
+release 1.1's figures.
 
 ``make signoff`` on a fresh clone of commit 16a5526 rebuilt bank_10 and
 top_09 from nothing in 60 minutes and passed all 13 of its steps. Both

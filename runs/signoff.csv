@@ -1,30 +1,30 @@
 name,figure,value
 kinsale_tsu,bench_cycles_per_task,8
 kinsale_tsu,bench_provide_dispatch_cycles,6
-kinsale_tsu,cell_area_um2,3995.3
-kinsale_tsu,core_area_um2,124112
-kinsale_tsu,die_area_um2,126867
+kinsale_tsu,cell_area_um2,4296.2
+kinsale_tsu,core_area_um2,125635
+kinsale_tsu,die_area_um2,128405
 kinsale_tsu,excepted_endpoints,2858
 kinsale_tsu,exceptions,12
-kinsale_tsu,hold_slack_ns,0.012088
+kinsale_tsu,hold_slack_ns,0.011722
 kinsale_tsu,max_delays_ns,3
 kinsale_tsu,period_ns,10
-kinsale_tsu,power_mw,62.7938
-kinsale_tsu,setup_slack_ns,0.036498
-kinsale_tsu,synth_cells,23628
+kinsale_tsu,power_mw,62.7462
+kinsale_tsu,setup_slack_ns,0.020989
+kinsale_tsu,synth_cells,23609
 kinsale_tsu,timed_endpoints,23735
-kinsale_tsu,wire_length_um,301469
+kinsale_tsu,wire_length_um,305288
 sched_bank,bench_cycles_per_task,8
 sched_bank,bench_provide_dispatch_cycles,6
-sched_bank,cell_area_um2,3464.57
-sched_bank,core_area_um2,9443.17
-sched_bank,die_area_um2,10212.1
+sched_bank,cell_area_um2,3537.69
+sched_bank,core_area_um2,9614.87
+sched_bank,die_area_um2,10391.2
 sched_bank,excepted_endpoints,0
 sched_bank,exceptions,4
-sched_bank,hold_slack_ns,0.012797
+sched_bank,hold_slack_ns,0.012645
 sched_bank,period_ns,1
-sched_bank,power_mw,5.5009
-sched_bank,setup_slack_ns,0.077712
-sched_bank,synth_cells,18708
+sched_bank,power_mw,5.46825
+sched_bank,setup_slack_ns,0.051268
+sched_bank,synth_cells,18725
 sched_bank,timed_endpoints,18882
-sched_bank,wire_length_um,155199
+sched_bank,wire_length_um,154750

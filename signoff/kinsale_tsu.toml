@@ -79,10 +79,10 @@ built     = "build/views_rebuilt/cluster_pll*"
 # pad of the core array (30.24 um, VDD and VSS alternating) and the 4 um
 # pads of the PLL's own pair, written by scripts/bump_points.py from the
 # final DEF. Each bank draws the power of its own run on the workload
-# (5.50 mW at TT in bank_13, its queue macros at 2.0 mW each included),
+# (5.47 mW at TT in bank_14, its queue macros at 2.0 mW each included),
 # so that the drop does not hang on finding that run.
 [power]
-macro_mw.sched_bank = 5.50
+macro_mw.sched_bank = 5.47
 sources.VDD = [
   ["M9", 27.328, 24.240], ["M9", 27.328, 27.240], ["M9", 27.328, 30.240], ["M9", 27.328, 33.240],
   ["M9", 27.328, 36.240], ["M9", 92.128, 24.240], ["M9", 92.128, 27.240], ["M9", 92.128, 30.240],
@@ -235,10 +235,10 @@ sources.VSS = [
   ["M9", 232.528, 390.120], ["M9", 232.528, 393.120], ["M9", 232.528, 396.120], ["M9", 232.528, 399.120],
 ]
 sources.VDDPLL = [
-  ["M9", 143.840, 228.360],
+  ["M9", 145.568, 228.360],
 ]
 sources.VSSPLL = [
-  ["M9", 136.640, 233.160],
+  ["M9", 138.368, 233.160],
 ]
 
 # ----------------------------------------------------------------------------
