@@ -245,7 +245,8 @@ proc order_scan_chains_by_clock {input_bus output_bus} {
         lappend run $element
         continue
       }
-      set order [concat $order [scan_run_by_clock $run $x $y]]
+      lassign [scan_run_by_domain $run $x $y] ordered x y
+      set order [concat $order $ordered]
       set run {}
       if {$element ne "END"} {
         lappend order $element
@@ -451,6 +452,59 @@ proc scan_clock_changes {elements} {
     set previous $clock
   }
   return $changes
+}
+
+# The net at the root of a flop's clock: the clock net is followed up
+# through buffers, inverters and clock gates to the first net that some
+# other cell or a port drives.
+proc scan_clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+      continue
+    }
+    break
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# A run of flops split by the root of their clocks, each root's flops
+# together and the roots in the order in which the chain first meets them,
+# so that a chain stitched with one clock domain after another, such as one
+# that ends in the core domain on purpose, keeps that order. Each root's
+# flops go by scan_run_by_clock, from the place where the one before ended.
+# Returns the order and that last place.
+proc scan_run_by_domain {run x y} {
+  set domains [dict create]
+  foreach flop $run {
+    dict lappend domains [scan_clock_root $flop] $flop
+  }
+  set order {}
+  dict for {root members} $domains {
+    set part [scan_run_by_clock $members $x $y]
+    set order [concat $order $part]
+    if {[llength $part]} {
+      lassign [scan_place [lindex $part end]] x y
+    }
+  }
+  return [list $order $x $y]
 }
 
 proc scan_run_by_clock {run x y} {
