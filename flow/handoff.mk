@@ -150,6 +150,7 @@ endif
 # of the final layout that lie in some drawn window.
 DRC_SEEDS ?= 1 2 3 4
 DRC_OUT   ?= build/drc
+DRC_JOBS  ?= 2
 DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),drc-bank-$(seed) drc-top-$(seed))
 
 .PHONY: drc-draws drc-windows $(DRC_DRAWS)
@@ -158,12 +159,12 @@ drc-draws: $(DRC_DRAWS)
 
 $(filter drc-bank-%,$(DRC_DRAWS)): drc-bank-%:
 	@mkdir -p $(DRC_OUT)
-	@signoff run signoff/sched_bank.toml --only drc --seed $* -j 2 --out $(DRC_OUT)/bank_$* \
+	@signoff run signoff/sched_bank.toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/bank_$* \
 	  > $(DRC_OUT)/bank_$*.log 2>&1; tail -1 $(DRC_OUT)/bank_$*.log
 
 $(filter drc-top-%,$(DRC_DRAWS)): drc-top-%:
 	@mkdir -p $(DRC_OUT)
-	@signoff run signoff/kinsale_tsu.toml --only drc --seed $* -j 2 --out $(DRC_OUT)/top_$* \
+	@signoff run signoff/kinsale_tsu.toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/top_$* \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF) \
 	  > $(DRC_OUT)/top_$*.log 2>&1; tail -1 $(DRC_OUT)/top_$*.log
 

@@ -1,19 +1,19 @@
 name,figure,value
 kinsale_tsu,bench_cycles_per_task,8
 kinsale_tsu,bench_provide_dispatch_cycles,6
-kinsale_tsu,cell_area_um2,4296.2
+kinsale_tsu,cell_area_um2,4306.39
 kinsale_tsu,core_area_um2,125635
 kinsale_tsu,die_area_um2,128405
-kinsale_tsu,excepted_endpoints,2858
+kinsale_tsu,excepted_endpoints,2854
 kinsale_tsu,exceptions,12
-kinsale_tsu,hold_slack_ns,0.011722
+kinsale_tsu,hold_slack_ns,0.012144
 kinsale_tsu,max_delays_ns,3
 kinsale_tsu,period_ns,10
-kinsale_tsu,power_mw,62.7462
-kinsale_tsu,setup_slack_ns,0.020989
-kinsale_tsu,synth_cells,23609
+kinsale_tsu,power_mw,63.1728
+kinsale_tsu,setup_slack_ns,0.027233
+kinsale_tsu,synth_cells,23525
 kinsale_tsu,timed_endpoints,23735
-kinsale_tsu,wire_length_um,305288
+kinsale_tsu,wire_length_um,313054
 sched_bank,bench_cycles_per_task,8
 sched_bank,bench_provide_dispatch_cycles,6
 sched_bank,cell_area_um2,3537.69

@@ -11,11 +11,23 @@
 # and the union over the runs is counted. With --def, every placed cell of
 # the layout (fill and taps too, macros aside) is looked up in the drawn
 # windows' outlines, and the 10 um squares whose cells all lie in a drawn
-# window are counted against the squares that hold cells at all. Exits 1
-# when a folder has no window, or when the DEF holds no cell.
+# window are counted against the squares that hold cells at all.
+#
+# With --def, the die's own windows are counted too: the check's note gives
+# how many windows the die has, and the die's outline in the DEF is cut into
+# that many, of ceil(width / 10 um) columns and ceil(height / 10 um) rows of
+# equal size. Each drawn window is the one that holds the centre of its
+# boundary shapes, and each placed cell lies in the one that holds its
+# centre; the windows with cells that some run drew are counted against all
+# the windows with cells. Exits 1 when a folder holds no finished drc check,
+# no window or no such note, when the grid disagrees with the note's count,
+# when two windows of one run fall in one grid window or their number is not
+# the note's, or when the DEF holds no cell.
 
 import argparse
 import glob
+import json
+import math
 import os
 import re
 import sys
@@ -69,7 +81,27 @@ def main():
 
     union = set()
     outlines = defaultdict(list)
+    centres_by_run = {}
+    die_windows = None
     for run in arguments.runs:
+        # Only a draw whose drc check ended counts
+        try:
+            verdict = json.load(open(f"{run}/report.json"))["checks"]["drc"]["status"]
+        except (OSError, ValueError, KeyError, TypeError):
+            print(f"WINDOWS FAIL: {run} has no finished drc check")
+            sys.exit(1)
+        notes = json.load(open(f"{run}/report.json"))["checks"]["drc"].get("notes", [])
+        counts = [re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note) for note in notes]
+        counts = [match for match in counts if match]
+        if not counts:
+            print(f"WINDOWS FAIL: {run} has no note of the windows drawn")
+            sys.exit(1)
+        drawn, total = int(counts[0].group(1)), int(counts[0].group(2))
+        if die_windows not in (None, total):
+            print(f"WINDOWS FAIL: {run} counts {total} windows of the die, another run {die_windows}")
+            sys.exit(1)
+        die_windows = total
+        centres_by_run[run] = (drawn, [])
         windows = set()
         files = glob.glob(f"{run}/drc/window*.gds")
         for path in files:
@@ -82,21 +114,49 @@ def main():
             if box.empty():
                 continue
             windows.add((int(box.center().x // SQUARE), int(box.center().y // SQUARE)))
+            centres_by_run[run][1].append((box.center().x, box.center().y))
             for column in range(int(box.left // SQUARE), int(box.right // SQUARE) + 1):
                 for row in range(int(box.bottom // SQUARE), int(box.top // SQUARE) + 1):
                     outlines[(column, row)].append((box.left, box.bottom, box.right, box.top))
         if not files:
             print(f"WINDOWS FAIL: {run} has no DRC window")
             sys.exit(1)
-        print(f"{run}: {len(files)} windows drawn, {len(windows)} with cells")
+        print(f"{run}: drc {verdict}, {len(files)} windows drawn, {len(windows)} with cells")
         union |= windows
 
     print(f"WINDOWS with cells in all runs together: {len(union)}")
     if not arguments.def_path:
         return
 
+    # The die's windows
+    text = open(arguments.def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    left, bottom, right, top = (float(value) / scale for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    columns = math.ceil((right - left) / SQUARE)
+    rows = math.ceil((top - bottom) / SQUARE)
+    if columns * rows != die_windows:
+        print(f"WINDOWS FAIL: a die of {columns} x {rows} windows, but the check counts {die_windows}")
+        sys.exit(1)
+    width, height = (right - left) / columns, (top - bottom) / rows
+
+    def window_of(x, y):
+        return (min(columns - 1, max(0, int((x - left) // width))),
+                min(rows - 1, max(0, int((y - bottom) // height))))
+
+    drawn_windows = set()
+    for run, (drawn, centres) in centres_by_run.items():
+        named = {window_of(x, y) for x, y in centres}
+        if len(named) != len(centres) or len(named) != drawn:
+            print(f"WINDOWS FAIL: {run} drew {drawn} windows, {len(centres)} with boundary shapes, "
+                  f"{len(named)} of them in distinct windows of the die")
+            sys.exit(1)
+        drawn_windows |= named
+
     squares = defaultdict(lambda: [0, 0])
+    with_cells = set()
     for x, y in placed_cells(arguments.def_path):
+        with_cells.add(window_of(x, y))
         square = (int(x // SQUARE), int(y // SQUARE))
         inside = any(left <= x <= right and bottom <= y <= top
                      for left, bottom, right, top in outlines.get(square, ()))
@@ -109,6 +169,14 @@ def main():
           f"({100.0 * checked / cells:.1f}%)")
     print(f"WINDOWS squares of {SQUARE:.0f} um with cells, every cell drawn: "
           f"{whole} of {len(squares)}")
+    checked_windows = with_cells & drawn_windows
+    print(f"WINDOWS of the die ({columns} x {rows} of {width:.2f} x {height:.2f} um) with cells, "
+          f"drawn in some run: {len(checked_windows)} of {len(with_cells)} "
+          f"({100.0 * len(checked_windows) / len(with_cells):.1f}%)")
+    missing = sorted(with_cells - drawn_windows)
+    if missing:
+        print("WINDOWS with cells never drawn (column, row from the south-west): "
+              + " ".join(f"{c},{r}" for c, r in missing))
 
 
 if __name__ == "__main__":
