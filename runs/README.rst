@@ -149,6 +149,7 @@ top_14     2026-12-22  41fecb5  sign-off  0 (+36.5)     0         +12.1      0  
 top_15t    2026-12-22  61e9cae  routed    0 (+22.5)     0         +13.6      --        0      --         --
 top_15a    2026-12-22  61e9cae  timing    -5.3          -10.0     +12.1      --        0      --         --
 top_15     2026-12-22  61e9cae  sign-off  0 (+21.0)     0         +11.7      0         0      89,775     28,895
+top_16     2026-12-22  3753200  sign-off  0 (+27.2)     0         +12.1      0         0      --         28,311
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
