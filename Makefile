@@ -16,6 +16,7 @@ include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
 include flow/handoff.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8

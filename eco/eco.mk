@@ -1,0 +1,159 @@
+# ============================================================================
+# eco.mk                          LOCK_LOST change on the routed base
+# ============================================================================
+
+# The base's RTL, testbench, model and scripts stay as released, so that
+# make rebuilds the base's routed database. The change is a set of patches
+# that make applies to a copy of the project in build/eco/src, and the
+# layout change is a script on the base's routed database.
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := eco/lock_lost_rtl.patch $(wildcard eco/lock_lost_bench.patch)
+
+.PHONY: eco-src eco-bench eco-bench-verilator
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# Every file of the project but the build and the version history, with
+# the patches applied in order. The copy has a build folder of its own.
+ECO_COPIED := Makefile design.json $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/models/* model/*.sv \
+                views/* tools/* constraints/* flow/*/* scripts/*)
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_COPIED)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar --exclude=./build --exclude=./.git --exclude=./.ci -cf - . | tar -xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+# ----------------------------------------------------------------------------
+# Patched testbench
+# ----------------------------------------------------------------------------
+
+# The copy runs its own bench rules, in four states and in Verilator.
+eco-bench: $(ECO_SRC)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) -k bench
+
+eco-bench-verilator: $(ECO_SRC)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) bench-verilator
+
+# ----------------------------------------------------------------------------
+# Changed cones on the spares' kinds
+# ----------------------------------------------------------------------------
+
+ECO_KINDS := $(sort $(filter-out %DFF% SDF% %TIE%,$(foreach cell,$(TOP_SPARE_CELLS),$(word 1,$(subst :, ,$(cell))))))
+ECO_CONES := $(ECO_DIR)/cones/lock_lost_cones.v
+
+.PHONY: eco-cones
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): eco/lock_lost_cones.sv $(TOOLS_DIR)/eco_synth.tcl flow/common/spares.mk
+	$(call map_cones,lock_lost_cones,eco/lock_lost_cones.sv,$(ECO_KINDS),$(ECO_DIR)/cones)
+	@cat $(ECO_DIR)/cones/cells.rpt
+
+# ----------------------------------------------------------------------------
+# Layout change
+# ----------------------------------------------------------------------------
+
+# The base's nets that the cones read, found by name and by function, the
+# spares chosen for each cell, and the script on the base's routed
+# database, written as the routed database of the flow variant eco.
+ECO_BASE_ODB  := $(TOP_RESULTS)/6_final.odb
+ECO_NETS      := $(ECO_DIR)/nets.tsv
+ECO_PLAN      := $(ECO_DIR)/plan.tsv
+ECO_RESULTS   := $(TOP_BUILD)/results/asap7/kinsale_tsu/eco
+ECO_LAYERS    ?= M2-M3
+ECO_MARGIN    ?= 10
+ECO_TAP_LENGTH ?= 0.3
+
+.PHONY: eco-plan eco-route
+
+eco-plan: $(ECO_PLAN)
+
+$(ECO_NETS): $(ECO_BASE_ODB) eco/find_nets.py
+	python3 eco/find_nets.py $(TOP_BUILD)/kinsale_tsu_final.v $@ $(SYNTH_LIBS)
+
+$(ECO_PLAN): $(ECO_NETS) $(ECO_CONES) eco/plan.py $(ECO_DIR)/excluded.txt
+	python3 eco/plan.py $(TOP_BUILD)/kinsale_tsu_final.def $(ECO_NETS) $(ECO_CONES) $@ \
+	  $(ECO_DIR)/excluded.txt
+
+$(ECO_DIR)/excluded.txt:
+	@mkdir -p $(ECO_DIR) && touch $@
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+# The flow's environment for a script of the ECO: $(call eco_session,SCRIPT,LOG)
+eco_session = $(call layout,$(TOP_CONFIG),8,FLOW_VARIANT=eco ECO_BASE=$(abspath $(ECO_BASE_ODB)) \
+  ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_LAYERS=$(ECO_LAYERS) ECO_MARGIN=$(ECO_MARGIN) \
+  ECO_TAP_LENGTH=$(ECO_TAP_LENGTH) ECO_OUT=$(abspath $(ECO_DIR)) \
+  RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) run,$(2))
+
+$(ECO_DIR)/edited.def: $(ECO_PLAN) eco/lock_lost_edit.tcl
+	@mkdir -p $(ECO_RESULTS)
+	$(call eco_session,eco/lock_lost_edit.tcl,$(ECO_DIR)/edit.log)
+	@grep -E "FLW-099" $(ECO_DIR)/edit.log
+
+$(ECO_DIR)/pruned.def: $(ECO_DIR)/edited.def eco/def_routes.py
+	python3 eco/def_routes.py prune $< $(ECO_DIR)/pins.tsv M1,M2,M3 $@
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/pruned.def eco/lock_lost_route.tcl
+	$(call eco_session,eco/lock_lost_route.tcl,$(ECO_DIR)/route.log)
+	@grep -E "FLW-099|Number of violations" $(ECO_DIR)/route.log | tail -4
+	@cp $(ECO_DIR)/scratch.def $@
+
+# Where the tie wires of a spare's group shut its pins in, the router finds
+# no way into them. Such spares are left out and the plan is made again,
+# up to ECO_ROUNDS times.
+ECO_ROUNDS ?= 8
+
+$(ECO_DIR)/scratch_final.def: $(ECO_NETS) $(ECO_CONES) eco/plan.py eco/lock_lost_edit.tcl \
+                              eco/def_routes.py eco/lock_lost_route.tcl
+	@rm -f $(ECO_DIR)/excluded.txt $(ECO_DIR)/routed.def && touch $(ECO_DIR)/excluded.txt
+	@for round in $$(seq $(ECO_ROUNDS)); do \
+	  if $(MAKE) --no-print-directory $(ECO_DIR)/routed.def; then \
+	    cp $(ECO_DIR)/routed.def $@; exit 0; \
+	  fi; \
+	  shut=$$(grep -oE "No access point for spare_[A-Za-z0-9_]+/" $(ECO_DIR)/route.log \
+	          | sed -e 's/No access point for //' -e 's|/$$||' | sort -u); \
+	  test -n "$$shut" || exit 1; \
+	  echo "round $$round: spares left out: $$shut"; \
+	  printf '%s\n' $$shut >> $(ECO_DIR)/excluded.txt; \
+	done; \
+	echo "no plan routed in $(ECO_ROUNDS) rounds"; exit 1
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/scratch_final.def
+	python3 eco/def_routes.py splice $(ECO_DIR)/pruned.def $< $(ECO_DIR)/taps.tsv $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/final.def eco/lock_lost_load.tcl
+	@cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call eco_session,eco/lock_lost_load.tcl,$(ECO_DIR)/load.log)
+	@grep -E "FLW-099|violations|faults" $(ECO_DIR)/load.log | tail -4
+
+# ----------------------------------------------------------------------------
+# Final database and GDS of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_FINAL_DEF := $(ECO_DIR)/kinsale_tsu_eco.def
+ECO_FINAL_GDS := $(ECO_DIR)/kinsale_tsu_eco.gds
+
+.PHONY: eco-gds
+
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb flow/kinsale_tsu/layer_rc.tcl
+	$(call layout,$(TOP_CONFIG),8,FLOW_VARIANT=eco do-finish,$(ECO_DIR)/finish.log)
+
+$(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb flow/common/gds_pins.py
+	$(call layout,$(TOP_CONFIG),8,FLOW_VARIANT=eco do-gds,$(ECO_DIR)/gds.log)
+	@cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+	@cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/kinsale_tsu_eco.v
+	@cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/kinsale_tsu_eco.spef
+	@$(PYTHON_EXE) flow/common/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
