@@ -157,3 +157,71 @@ $(ECO_FINAL_GDS): $(ECO_RESULTS)/6_final.odb flow/common/gds_pins.py
 	@cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/kinsale_tsu_eco.v
 	@cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/kinsale_tsu_eco.spef
 	@$(PYTHON_EXE) flow/common/gds_pins.py $(ECO_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The netlist that sign-off's equivalence takes as the resynthesized RTL,
+# built in the patched copy on the bank's views of this build.
+ECO_SYNTH := $(ECO_SRC)/build/kinsale_tsu/synth/kinsale_tsu.v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(ECO_SRC)/.patched $(BANK_VIEWS)/sched_bank_ss.lib
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) top-synth BANK_VIEWS=$(abspath $(BANK_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+# The configuration is the top's own with the ECO's design and files, its
+# frozen table and its crossing, written by eco/eco_config.py. A run of
+# eco-config that changes the committed file fails, so that it is committed.
+ECO_CONFIG := signoff/kinsale_tsu_eco.toml
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_SIGNOFF ?= build/signoff_eco
+
+.PHONY: eco-config eco-signoff eco-checks
+
+eco-config:
+	@python3 eco/eco_config.py config signoff/kinsale_tsu.toml eco/kinsale_tsu_eco_part.toml \
+	  $(ECO_DIR)/kinsale_tsu_eco.toml
+	@cmp -s $(ECO_DIR)/kinsale_tsu_eco.toml $(ECO_CONFIG) \
+	  || { cp $(ECO_DIR)/kinsale_tsu_eco.toml $(ECO_CONFIG); echo "$(ECO_CONFIG) written again: commit it"; exit 1; }
+
+$(ECO_DESIGN): design.json eco/eco_config.py $(ECO_SRC)/.patched
+	python3 eco/eco_config.py design design.json $(ECO_SRC) $@
+
+eco-signoff: eco-config $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_FINAL_GDS) views-rebuilt
+	signoff run $(ECO_CONFIG) -j 8 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
+	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# The project's own checks on the ECO
+# ----------------------------------------------------------------------------
+
+# Flat timing across both levels in both modes, the scan shift through all
+# chains of the ECO's netlist, and the lock-gated reset simulation of the
+# patched copy.
+ECO_CHECKS := $(ECO_DIR)/checks
+
+eco_flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(ECO_DIR)/kinsale_tsu_eco.v \
+  TOP_SPEF=$(ECO_DIR)/kinsale_tsu_eco.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
+  BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT= \
+  $(LAYOUT_SCRIPT) -no_splash -threads 4 scripts/flat_timing.tcl
+
+eco-checks: $(ECO_FINAL_GDS) $(ECO_SRC)/.patched
+	@mkdir -p $(ECO_CHECKS)
+	@failed=0; for run in "func ss" "func ff" "shift ss" "shift ff"; do set -- $$run; \
+	  $(call eco_flat_run,$$1,$$2) > $(ECO_CHECKS)/flat_$$1_$$2.log 2>&1 || failed=1; \
+	  grep -h "^FLAT" $(ECO_CHECKS)/flat_$$1_$$2.log || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(ECO_DIR)/kinsale_tsu_eco.v \
+	  TOP_SCAN_WORK=$(ECO_CHECKS)/scan_sim > $(ECO_CHECKS)/scan.log 2>&1 || failed=1; \
+	tail -1 $(ECO_CHECKS)/scan.log; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) lock-reset-sim > $(ECO_CHECKS)/lock_reset.log 2>&1 || failed=1; \
+	grep -E "^(NOTE|BENCH)" $(ECO_CHECKS)/lock_reset.log | tail -3; \
+	exit $$failed
