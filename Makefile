@@ -5,6 +5,11 @@
 SHELL        := /bin/bash
 .DEFAULT_GOAL := all
 
+# The constraints take their mode from SIGNOFF_MODE, which sign-off and the
+# flow's own timing sessions set for themselves. A value left in the shell
+# would change every synthesis and layout, so it is not passed on.
+unexport SIGNOFF_MODE
+
 # Tool layer and stage fragments
 include tools/tools.mk
 include flow/common/spares.mk

@@ -32,6 +32,21 @@ TOP_MACRO_LEFS := $(BANK_VIEWS)/sched_bank.lef views/sram_1r1w_128x64.lef \
 # is built first wherever both are.
 TOP_OWN_VIEWS := $(filter-out $(BANK_VIEWS)/%,$(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS))
 
+# The top's netlist and layout are still timed against the bank's views, so
+# they must be built again when a bank build changes them. The views' sums
+# stand in for them as a prerequisite, and the file of sums is written anew
+# only when a view's content changes. Without it, a top built before the
+# bank kept a netlist synthesized on the older views (run top_15).
+TOP_BANK_SUMS  := $(TOP_BUILD)/bank_views.checksums
+TOP_BANK_VIEWS := bank_lef=$(BANK_VIEWS)/sched_bank.lef \
+                  bank_lib_ss=$(BANK_VIEWS)/sched_bank_ss.lib \
+                  bank_lib_ff=$(BANK_VIEWS)/sched_bank_ff.lib
+
+$(TOP_BANK_SUMS): FORCE
+	@python3 scripts/stage_checksums.py write $@ $(TOP_BANK_VIEWS) --if-changed
+
+FORCE:
+
 TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/kinsale_tsu/,floorplan_pre.tcl floorplan_post.tcl macro_place.tcl pins.tcl \
     tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl) \
@@ -56,7 +71,7 @@ $(TOP_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_OWN_VIEWS) $(TOOLS_DIR)/synth.tcl
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_OWN_VIEWS) $(TOP_BANK_SUMS) $(TOOLS_DIR)/synth.tcl
 	$(call synthesize,kinsale_tsu,$(TOP_SOURCES),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BUILD)/synth)
 	@test "$$($(call synth_sdc_warnings,$(TOP_BUILD)/synth))" = 0 \
 	  || { echo "top: constraints that synthesis could not apply"; rm -f $@; exit 1; }
@@ -326,6 +341,41 @@ top-pin-check: $(TOP_PLACED)
 	@$(call layout_target,$(TOP_PLACED),provide_pins,) > $(TOP_BUILD)/pin_check.log 2>&1 \
 	  || { grep -h "misplaced\|^TARGET" $(TOP_BUILD)/pin_check.log; exit 1; }
 	@grep -h "^TARGET" $(TOP_BUILD)/pin_check.log
+
+# ----------------------------------------------------------------------------
+# Stage checksums
+# ----------------------------------------------------------------------------
+
+# The sum of each stage's output, in the order of the flow, after the bank's
+# views that synthesis and layout read. The databases hold no date or path;
+# the GDS is summed with its dates cleared. With TOP_CHECKSUMS_RECORD
+# (runs/NAME.checksums) the sums are compared with that record, and the
+# first stage that differs is named.
+TOP_CHECKSUMS        := $(TOP_BUILD)/checksums.txt
+TOP_CHECKSUMS_RECORD ?=
+
+TOP_STAGES := $(TOP_BANK_VIEWS) \
+              synth=$(TOP_NETLIST) \
+              floorplan=$(TOP_RESULTS)/2_floorplan.odb \
+              place=$(TOP_PLACED) \
+              cts=$(TOP_CTS) \
+              route=$(TOP_ROUTED) \
+              eco_shift=$(TOP_ECO_SHIFT) \
+              eco=$(TOP_ECO) \
+              final=$(TOP_FINAL) \
+              final_def=$(TOP_FINAL_DEF) \
+              final_netlist=$(TOP_BUILD)/kinsale_tsu_final.v \
+              final_spef=$(TOP_BUILD)/kinsale_tsu_final.spef \
+              gds=$(TOP_FINAL_GDS)
+
+.PHONY: top-checksums
+
+top-checksums: $(TOP_FINAL_GDS)
+	@python3 scripts/stage_checksums.py write $(TOP_CHECKSUMS) $(TOP_STAGES)
+	@echo "stage checksums of kinsale_tsu in $(TOP_CHECKSUMS)"
+	@if [ -n "$(TOP_CHECKSUMS_RECORD)" ]; then \
+	  python3 scripts/stage_checksums.py compare $(TOP_CHECKSUMS_RECORD) $(TOP_CHECKSUMS); \
+	fi
 
 top-early: $(TOP_DEF)
 	signoff run signoff/kinsale_tsu.toml --early $(TOP_DEF) --out build/signoff_early_top \

@@ -268,3 +268,51 @@ check-floorplan: $(BANK_DEF)
 	@echo "floorplan check on $(BANK_DEF):"
 	@$(call bank_floorplan_check,$(BANK_DEF)) | tee $(BANK_BUILD)/check_floorplan.log
 	@grep -q "FLOORPLAN PASS" $(BANK_BUILD)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Stage checksums
+# ----------------------------------------------------------------------------
+
+# The sum of each stage's output, in the order of the flow. The databases
+# hold no date or path; the GDS is summed with its dates cleared. With
+# BANK_CHECKSUMS_RECORD (runs/NAME.checksums) the sums are compared with
+# that record, and the first stage that differs is named.
+BANK_CHECKSUMS        := $(BANK_BUILD)/checksums.txt
+BANK_CHECKSUMS_RECORD ?=
+
+BANK_STAGES := synth=$(BANK_NETLIST) \
+               floorplan=$(BANK_RESULTS)/2_floorplan.odb \
+               place=$(BANK_PLACED) \
+               cts=$(BANK_CTS) \
+               route=$(BANK_ROUTED) \
+               final=$(BANK_FINAL) \
+               final_def=$(BANK_FINAL_DEF) \
+               final_netlist=$(BANK_BUILD)/sched_bank_final.v \
+               final_spef=$(BANK_RESULTS)/6_final.spef \
+               gds=$(BANK_FINAL_GDS) \
+               view_lef=$(BANK_VIEWS_DIR)/sched_bank.lef \
+               $(foreach corner,ss tt ff,view_lib_$(corner)=$(BANK_VIEWS_DIR)/sched_bank_$(corner).lib) \
+               $(foreach corner,ss tt ff,view_spef_$(corner)=$(BANK_VIEWS_DIR)/sched_bank_$(corner).spef) \
+               view_netlist=$(BANK_VIEWS_DIR)/sched_bank.v
+
+.PHONY: bank-checksums bank-checksums-fault
+
+bank-checksums: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+	@python3 scripts/stage_checksums.py write $(BANK_CHECKSUMS) $(BANK_STAGES)
+	@echo "stage checksums of sched_bank in $(BANK_CHECKSUMS)"
+	@if [ -n "$(BANK_CHECKSUMS_RECORD)" ]; then \
+	  python3 scripts/stage_checksums.py compare $(BANK_CHECKSUMS_RECORD) $(BANK_CHECKSUMS); \
+	fi
+
+# The comparison must fail on a record whose placement sum was changed, and
+# name that stage.
+bank-checksums-fault: bank-checksums
+	@sed -E 's/^(place +)[0-9a-f]{8}/\1deadbeef/' $(BANK_CHECKSUMS) > $(BANK_BUILD)/checksums_changed.txt
+	@if python3 scripts/stage_checksums.py compare $(BANK_BUILD)/checksums_changed.txt $(BANK_CHECKSUMS) \
+	      > $(BANK_BUILD)/checksums_fault.log; then \
+	  echo "bank: the comparison passed a record with a changed sum"; exit 1; \
+	fi
+	@grep -q "first stage that differs .*: place " $(BANK_BUILD)/checksums_fault.log \
+	  || { cat $(BANK_BUILD)/checksums_fault.log; echo "bank: the comparison did not name the placement"; exit 1; }
+	@tail -1 $(BANK_BUILD)/checksums_fault.log | sed 's/^/  bad input: /'
+	@echo "bank: the comparison failed on the changed record, as it must"
