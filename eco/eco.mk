@@ -184,7 +184,7 @@ ECO_CONFIG := signoff/kinsale_tsu_eco.toml
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SIGNOFF ?= build/signoff_eco
 
-.PHONY: eco-config eco-signoff eco-checks
+.PHONY: eco-config eco-signoff eco-checks eco-function
 
 eco-config:
 	@python3 eco/eco_config.py config signoff/kinsale_tsu.toml eco/kinsale_tsu_eco_part.toml \
@@ -199,6 +199,11 @@ eco-signoff: eco-config $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_FINAL_GDS) views-rebuil
 	signoff run $(ECO_CONFIG) -j 8 --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
+# The patched testbench in Verilator, with its coverage, as CI runs it
+# beside the base's.
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/ci/signoff_eco_function -j 8
+
 # ----------------------------------------------------------------------------
 # The project's own checks on the ECO
 # ----------------------------------------------------------------------------
@@ -211,17 +216,60 @@ ECO_CHECKS := $(ECO_DIR)/checks
 eco_flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(ECO_DIR)/kinsale_tsu_eco.v \
   TOP_SPEF=$(ECO_DIR)/kinsale_tsu_eco.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
   BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT= \
-  $(LAYOUT_SCRIPT) -no_splash -threads 4 scripts/flat_timing.tcl
+  $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
 
+# The clock targets (insertion, skew across partitions, forwarded clock)
+# are measured again, since the ECO's flops hang on a leaf of the
+# reference tree; the drop totals need the ECO's whole sign-off.
 eco-checks: $(ECO_FINAL_GDS) $(ECO_SRC)/.patched
 	@mkdir -p $(ECO_CHECKS)
 	@failed=0; for run in "func ss" "func ff" "shift ss" "shift ff"; do set -- $$run; \
-	  $(call eco_flat_run,$$1,$$2) > $(ECO_CHECKS)/flat_$$1_$$2.log 2>&1 || failed=1; \
+	  $(call eco_flat_run,$$1,$$2,scripts/flat_timing.tcl) > $(ECO_CHECKS)/flat_$$1_$$2.log 2>&1 || failed=1; \
 	  grep -h "^FLAT" $(ECO_CHECKS)/flat_$$1_$$2.log || failed=1; \
 	done; \
+	$(call eco_flat_run,func,ss,scripts/clock_insertion.tcl) > $(ECO_CHECKS)/clock.log 2>&1 || failed=1; \
+	grep -h "^CLOCK" $(ECO_CHECKS)/clock.log || failed=1; \
+	if [ -s $(ECO_SIGNOFF)/report.json ]; then \
+	  $(PYTHON_EXE) scripts/ir_drop_total.py $(ECO_CONFIG) $(ECO_SIGNOFF)/report.json \
+	    signoff/sched_bank.toml $(BANK_SIGNOFF) > $(ECO_CHECKS)/ir.log 2>&1 || failed=1; \
+	  grep -h "^IR\|^TARGET\|drop" $(ECO_CHECKS)/ir.log | tail -6; \
+	else echo "no whole sign-off of the ECO in $(ECO_SIGNOFF): drop totals not run"; failed=1; fi; \
 	$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(ECO_DIR)/kinsale_tsu_eco.v \
 	  TOP_SCAN_WORK=$(ECO_CHECKS)/scan_sim > $(ECO_CHECKS)/scan.log 2>&1 || failed=1; \
 	tail -1 $(ECO_CHECKS)/scan.log; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) lock-reset-sim > $(ECO_CHECKS)/lock_reset.log 2>&1 || failed=1; \
 	grep -E "^(NOTE|BENCH)" $(ECO_CHECKS)/lock_reset.log | tail -3; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Views and hand-off notes of the ECO
+# ----------------------------------------------------------------------------
+
+# The top's abstract, timing models and extraction, as for the base, from
+# the ECO's final database, and the notes that name the patches, the
+# spares used and the layers changed.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_NOTES     := $(ECO_DIR)/lock_lost_eco.txt
+
+.PHONY: eco-views
+
+eco-views: $(ECO_VIEWS_DIR)/kinsale_tsu.lef $(ECO_NOTES)
+
+$(ECO_VIEWS_DIR)/kinsale_tsu.lef: $(ECO_FINAL_GDS) $(TOP_SDC) flow/kinsale_tsu/views.tcl
+	$(call write_top_views,$(ECO_RESULTS)/6_final.odb,$(ECO_VIEWS_DIR))
+
+$(ECO_NOTES): $(ECO_FINAL_GDS) eco/eco_config.py eco/kinsale_tsu_eco_part.toml
+	python3 eco/eco_config.py notes $(ECO_PLAN) $(ECO_DIR)/gained.tsv $(ECO_DIR)/pins.tsv \
+	  eco/kinsale_tsu_eco_part.toml $@
+
+# ----------------------------------------------------------------------------
+# Mutants of the changed RTL
+# ----------------------------------------------------------------------------
+
+# Sign-off's own draw of mutants spans the whole design. These are planted
+# in the changed lines alone and run through the bench runs that check
+# LOCK_LOST.
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_SRC)/.patched
+	python3 eco/mutants.py $(ECO_SRC) $(ECO_DIR)/mutants

@@ -25,39 +25,50 @@ top-views: $(TOP_VIEWS_DIR)/kinsale_tsu.lef
 
 # One session for each corner, each with that corner's libraries alone. The
 # slow session writes the abstract, which is the target, so it runs last.
-$(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views.tcl
-	@mkdir -p $(TOP_VIEWS_DIR)
+# $(call write_top_views,DATABASE,FOLDER)
+define write_top_views
+	@mkdir -p $(2)
 	@$(foreach corner,FF TT SS, \
 	  echo "views of kinsale_tsu at $(corner)" && \
-	  VIEW_CORNER=$(call lower,$(corner)) VIEW_DIR=$(TOP_VIEWS_DIR) \
+	  VIEW_CORNER=$(call lower,$(corner)) VIEW_DIR=$(2) \
 	  VIEW_LIBS="$(strip $(call top_view_libs,$(corner)))" \
-	  VIEW_ODB=$(TOP_FINAL) VIEW_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYOUT_SCRIPT) -threads 4 flow/kinsale_tsu/views.tcl > $(TOP_VIEWS_DIR)/$(corner).log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS_DIR)/$(corner).log; exit 1; } ; )
-	@grep -h "worst slack" $(TOP_VIEWS_DIR)/*.log
+	  VIEW_ODB=$(1) VIEW_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) -threads 4 flow/kinsale_tsu/views.tcl > $(2)/$(corner).log 2>&1 \
+	  || { tail -20 $(2)/$(corner).log; exit 1; } ; )
+	@grep -h "worst slack" $(2)/*.log
+endef
+
+$(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views.tcl
+	$(call write_top_views,$(TOP_FINAL),$(TOP_VIEWS_DIR))
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
+# Release 1.3 hands off the top with its LOCK_LOST ECO: its GDS, netlist,
+# views and spare list come from the ECO's database, and the notes name the
+# patches, the spares used and the layers changed.
 HANDOFF_DIR         ?= build/handoff
-HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
-HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
+HANDOFF_TOP_GDS     ?= $(ECO_FINAL_GDS)
+HANDOFF_TOP_NETLIST ?= $(ECO_DIR)/kinsale_tsu_eco.v
+HANDOFF_TOP_DEF     ?= $(ECO_FINAL_DEF)
+HANDOFF_TOP_VIEWS   ?= $(ECO_VIEWS_DIR)
 HANDOFF_CORNERS     := ss tt ff
 
 # The layout runs whose products are handed off, as named in runs/
 HANDOFF_BANK_RUN ?= bank_14
-HANDOFF_TOP_RUN  ?= top_15
+HANDOFF_TOP_RUN  ?= eco_13
 
 # Each entry is a file and its name in the hand-off, joined by a colon.
 HANDOFF_FILES = \
   $(HANDOFF_TOP_GDS):kinsale_tsu/kinsale_tsu.gds \
-  $(TOP_VIEWS_DIR)/kinsale_tsu.lef:kinsale_tsu/kinsale_tsu.lef \
+  $(HANDOFF_TOP_VIEWS)/kinsale_tsu.lef:kinsale_tsu/kinsale_tsu.lef \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(TOP_VIEWS_DIR)/kinsale_tsu_$(corner).lib:kinsale_tsu/kinsale_tsu_$(corner).lib) \
+    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).lib:kinsale_tsu/kinsale_tsu_$(corner).lib) \
   $(HANDOFF_TOP_NETLIST):kinsale_tsu/kinsale_tsu.v \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(TOP_VIEWS_DIR)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
+    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
+  $(ECO_NOTES):kinsale_tsu/lock_lost_eco.txt \
   $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_func.sdc:kinsale_tsu/kinsale_tsu_func.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_shift.sdc:kinsale_tsu/kinsale_tsu_shift.sdc \
@@ -95,7 +106,7 @@ handoff_run = case $(1) in kinsale_tsu/*) echo $(HANDOFF_TOP_RUN) ;; sched_bank/
 handoff:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
 	@$(foreach level,kinsale_tsu sched_bank,$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
-	@python3 scripts/spare_list.py $(TOP_FINAL_DEF) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
+	@python3 scripts/spare_list.py $(HANDOFF_TOP_DEF) $(ECO_PLAN) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
 	@python3 scripts/spare_list.py $(BANK_FINAL_DEF) > $(HANDOFF_DIR)/modes/sched_bank_spares.txt
 	@missing=0; \
 	for entry in $(HANDOFF_FILES); do \
@@ -129,7 +140,7 @@ handoff:
 SIGNOFF_FRESH ?= 1
 SIGNOFF_LOGS  ?= build/signoff_all
 SIGNOFF_BUILT  = $(BANK_BUILD) $(TOP_BUILD) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF) \
-                 $(BENCH_DIR) $(HANDOFF_DIR)
+                 $(BENCH_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(ECO_SIGNOFF)
 
 .PHONY: signoff
 
