@@ -309,3 +309,134 @@ with their own timing and do not replay the models' traces edge for edge.
    * - C9
      - Two releases in one cycle meet a counted wait of one.
      - heads, counted
+
+Release 1.3: LOCK_LOST
+======================
+
+The change of release 1.3, STATUS bit 9 (LOCK_LOST) added by a metal-only
+ECO, was reviewed in the same way, against the statement of work, the
+datasheet and the change alone. K1 to K9 are its findings, and K1 and K6 had
+also been found while the datasheet's text of the change was written. The
+review graded its findings high, medium and low, and the table gives high as
+serious and the others as minor. The RTL is unchanged for all of them, so
+every fix is in the documents: the datasheet, whose sections are given in
+parentheses, *Kinsale-TSU ports and registers*, the integration notes and
+*Kinsale-TSU cluster PLL: views*. The last column names the run of the
+patched testbench (``make eco-bench``) and the message of the check that
+covers the case, or says why none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The PLL's lock output falls 1.5 to 3 ns before the ``clk_ref`` edge
+       on which a write of ENABLE 0 takes effect. The lock-loss flag rises
+       and falls between two ``clk_ref`` edges, so LOCK_LOST stays 0 while
+       CORE_RESET_SEEN is 1, although the register map, the STATUS table
+       and the reset table stated the set without exception.
+     - serious
+     - None in the RTL. The order is free for a fall within about four
+       ``clk_core`` cycles before that edge, and every statement of the set
+       says so (7.2, 7.3.2, 7.6; ports and registers, 6 and 7.3;
+       integration notes, 9). A crossing that passes a pulse of any length
+       (a toggle in the core and an edge detector on ``clk_ref``) needs two
+       more spare flops and a new spare in the core domain. Either outcome
+       is correct, since the core was reset and software was clearing
+       ENABLE.
+     - none. No run places a loss within four ``clk_core`` cycles of a
+       write of ENABLE 0, and either outcome would pass.
+   * - K2
+     - After a loss too short for LOCK, a write of 1 never clears bit 9
+       until ENABLE is written 0, because the held flag sets it in every
+       cycle.
+     - serious
+     - None. A set whose cause still holds wins over the clear, which is
+       the rule of CORE_RESET_SEEN (ports and registers, 6 and 7.3).
+       Recovery writes ENABLE 0 first (integration notes, 9).
+     - resets and registers, "STATUS while a short loss holds the core"
+       and "STATUS after the hold of a short loss ended"
+   * - K3
+     - The clear was worded "while no loss of lock holds the core", but
+       after a long loss the hardware clears ENABLE, the flag falls and a
+       clear works while the PLL is still unlocked and the core in reset.
+     - minor
+     - The clear is stated as a testbench sees it. The set wins while
+       ENABLE reads 1 with the core held after a short loss, and on the
+       first two ``clk_ref`` edges after the one on which ENABLE became 0
+       (7.2, 7.3.2; ports and registers, 6).
+     - registers, "STATUS after a clear 2 clk_ref edges after the fall of
+       ENABLE" (still set) and the same after 3 edges (cleared)
+   * - K4
+     - A loss begins while ENABLE is 0, and a write of ENABLE 1 is accepted
+       while LOCK still reads 1. The core sees ENABLE 1 with its lock low
+       and the bit is set, against "a loss with ENABLE at 0 leaves it
+       clear".
+     - minor
+     - The outcome is given in ``clk_ref`` edges: a write of ENABLE 1 on
+       the edge that first samples the fall or on the next is accepted and
+       sets the bit if the loss still holds (7.3.2; ports and registers,
+       7.3). Software that waits for LOCK before it sets ENABLE never meets
+       it (integration notes, 7).
+     - none for the set, since no run writes ENABLE in those two edges.
+       registers covers the clear side, "STATUS after short losses of lock
+       with ENABLE 0" and "LOCK and LOCK_LOST while lock is lost with
+       ENABLE 0".
+   * - K5
+     - "A loss after a divider write leaves it clear" rests on the PLL
+       model's LOCK falling at once. If LOCK fell more than one
+       ``clk_ref`` period after the change of DIV, an early write of
+       ENABLE 1 would be accepted and the bit set.
+     - minor
+     - An assumption for the analog team: LOCK falls within one
+       ``clk_ref`` period of a change of DIV (PLL views, 6). It is cited
+       where the divider case is stated (7.3.2; ports and registers, 7.3;
+       integration notes, 8).
+     - registers, "LOCK and LOCK_LOST with divider 5" and the divider
+       writes after it, on the model. No test covers the PLL itself.
+   * - K6
+     - A ``rst_n`` pulse with no ``clk_ref`` edge inside can leave bit 9
+       set, with or without a loss. Within about 25 ns of a loss the flag
+       sets it again after the reset.
+     - minor
+     - None. ``rst_n`` must be held low for at least two ``clk_ref``
+       cycles (integration notes, 7, step 1), and bit 9 is undefined after
+       a shorter pulse (7.3.2; ports and registers, 7.3).
+     - none for a shorter pulse, which is outside the requirements.
+       resets covers a legal ``rst_n`` during a short loss, "STATUS reads
+       ... in the first access after rst_n".
+   * - K7
+     - A loss shorter than one ``clk_core`` period that falls between two
+       edges neither resets the core nor sets the bit, against "every loss
+       of lock while ENABLE is 1".
+     - serious
+     - None, stated as a limit: a loss counts when the core's lock
+       synchronizer samples it, which is the condition under which the
+       core is reset (7.3.2; ports and registers, 7.3). A shorter loss
+       needs a flop that captures the falling lock output asynchronously.
+       It stays an open item.
+     - none. The bench's lock glitches last 2 to 4 ns, so an edge samples
+       every one, and an unsampled loss has no effect to check.
+   * - K8
+     - The delay figures left out the crossing paths' own delay, up to
+       1 ns each by the constraints, so "at most 33 ns" is about 35 ns. In
+       the case of K4 the bit is set on the fifth edge after the fall.
+     - minor
+     - The figures include both paths at their bound, 22 to 35 ns, still
+       the third or fourth ``clk_ref`` edge and a read of 1 from four
+       cycles after the fall (7.3.2; ports and registers, 6 and 7.3).
+     - resets, "LOCK_LOST at the fourth clk_ref edge after a loss of
+       lock", without wire delay. The paths' bound is a maximum delay of
+       the constraints, which no run simulates.
+   * - K9
+     - Bit 9 can read 1 one cycle before bit 8 after a loss.
+     - minor
+     - The order of the two sets is free for one ``clk_ref`` cycle (7.3.2;
+       ports and registers, 6).
+     - none. The runs read STATUS after a loss only once both bits have
+       settled (resets, "STATUS after a loss of lock").

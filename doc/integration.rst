@@ -182,8 +182,9 @@ register port in the order below.
    ``clk_core`` cycles first, and declarations are accepted from then on. If
    CONTROL reads ENABLE 0 instead, LOCK had fallen again, and software
    continues from step 3.
-7. Write 1 to STATUS bit 8 to clear CORE_RESET_SEEN, so that it shows the
-   next core reset. The bit stays set while the core is in reset.
+7. Write 0x300 to STATUS to clear CORE_RESET_SEEN (bit 8) and, from release
+   1.3, LOCK_LOST (bit 9), so that they show the next core reset and the
+   next loss of lock. Each bit stays set while its cause holds.
 
 The link outputs are cleared on ``clk_core`` edges, because the port
 registers and their qualifiers have no asynchronous reset in functional
@@ -207,9 +208,10 @@ lock in the PLL model but put ``clk_core`` above the timed frequency, and a
 DIV outside 6 to 12 never locks.
 
 To change the divider of a running block, write CONTROL with ENABLE 0, which
-resets the core (7.6), then write PLL_DIV. LOCK falls as soon as the divider
-changes and rises when the PLL has locked again, 32 ``clk_ref`` cycles later
-in the model. LOCK reaches STATUS through a two-stage synchronizer, so the
+resets the core (7.6), then write PLL_DIV. LOCK falls within one ``clk_ref``
+cycle of the divider change (at once in the model) and rises when the PLL
+has locked again, 32 ``clk_ref`` cycles later in the model. LOCK reaches
+STATUS through a two-stage synchronizer, so the
 first STATUS read after the PLL_DIV write can still show the old lock
 (*Kinsale-TSU ports and registers*, section 6). Software lets four ``clk_ref``
 cycles pass after the write is acknowledged before it polls, and then
@@ -224,8 +226,15 @@ listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
 
 When the PLL loses lock, the block closes its ports, clears ENABLE and resets
 its core (7.6). Every queued task and the whole state of the events are lost,
-and CORE_RESET_SEEN is set. Tasks already dispatched may still be running in
-the clusters. While LOCK is 0, ``provN_ready`` is low and their provides wait.
+and CORE_RESET_SEEN is set. From release 1.3, LOCK_LOST (STATUS bit 9) is set
+as well, also after a loss too short for LOCK to show, so that software can
+tell a reset by a loss of lock from one by its own write of ENABLE. A loss
+that falls within about four ``clk_core`` cycles before a write of ENABLE 0
+takes effect may leave it clear (*Kinsale-TSU ports and registers*, section
+7.3). A loss while ENABLE is 0, such as the one after a PLL_DIV write, leaves
+it clear when software sets ENABLE only after LOCK reads 1 (section 7, step
+3). Tasks already dispatched may still be running in the clusters. While
+LOCK is 0, ``provN_ready`` is low and their provides wait.
 Once LOCK is 1 again, provides are accepted and dropped while ENABLE is 0.
 
 Software recovers in the order below.
@@ -234,10 +243,10 @@ Software recovers in the order below.
 2. Poll STATUS until LOCK reads 1. If it does not return, write a valid
    PLL_DIV. If CONTROL still shows ENABLE at 1 while CORE_RUNNING is 0, the
    loss was too short for the ``clk_ref`` side to see, and ENABLE must be
-   written to 0 first.
+   written to 0 first. LOCK_LOST cannot be cleared until then.
 3. Let the clusters finish and drain their provides, or reset them.
-4. Set ENABLE, poll CORE_RUNNING and clear CORE_RESET_SEEN, as in steps 5
-   to 7 of section 7.
+4. Set ENABLE, poll CORE_RUNNING and clear CORE_RESET_SEEN and LOCK_LOST,
+   as in steps 5 to 7 of section 7.
 5. Declare again every task that had not provided all of its provisions. The
    event file was cleared, so the new declarations depend on no provide from
    before the reset.

@@ -21,7 +21,8 @@ This document gives what is seen at those ports, as needed to verify the
 block from outside. Section numbers in parentheses refer to the *Kinsale-TSU
 task scheduler: datasheet*, which holds the port list (2), the word formats
 (3), the register map (7.2) and the port states in reset (7.5). They are not
-repeated here. Sections of this document are cited as "section N".
+repeated here, but for the fields of STATUS (section 6). Sections of this
+document are cited as "section N".
 
 2 Links
 =======
@@ -169,8 +170,26 @@ accepted and dropped, so that the clusters can drain (7.3).
 ===========
 
 The register map is given in 7.2. Bits that the map does not name read 0 and
-ignore writes. A write returns 0 on ``reg_rdata``. The outcome of each kind of
-access is given below.
+ignore writes. A write returns 0 on ``reg_rdata``.
+
+STATUS has the fields below in release 1.3. Releases 1.2 and earlier read
+bit 9 as 0 and ignore a write to it. Release 1.3 adds the bit by a
+metal-only ECO on the 1.2 base, and every other register and behaviour is
+unchanged. The last column gives the value that a read returns in the first
+access after ``rst_n`` or after test mode.
+
+====  ===============  ======  ===========================================  ==========
+Bit   Field            Access  Meaning                                      First read
+====  ===============  ======  ===========================================  ==========
+0     LOCK             RO      PLL locked, through a synchronizer           PLL lock
+1     CORE_RUNNING     RO      core out of reset and event file cleared     0
+8     CORE_RESET_SEEN  W1C     set by every core reset                      1
+9     LOCK_LOST        W1C     set by a loss of lock that resets the core   0
+                               while ENABLE is 1, unless the loss meets a
+                               write of ENABLE 0 (section 7.3)
+====  ===============  ======  ===========================================  ==========
+
+The outcome of each kind of access is given below.
 
 =====================================  ====================================================
 Access                                 Outcome
@@ -178,7 +197,8 @@ Access                                 Outcome
 Read of a ``clk_ref`` register         acknowledged in every state of the core
 Write to a read-only register          ignored and acknowledged
 Write to STATUS                        bit 8 is cleared if written 1 while the core is out
-                                       of reset, other bits are ignored
+                                       of reset, bit 9 if written 1 outside the two cases
+                                       given below, other bits are ignored
 Write to WQ_HIGH_WATER                 clears it, whatever the data
 CONTROL, ENABLE written 1, LOCK 1      the core leaves reset and clears the event file
 CONTROL, ENABLE written 1, LOCK 0      ignored, ENABLE reads 0
@@ -197,6 +217,26 @@ of lock too short for STATUS to show, ENABLE still reads 1 and must be written
 above 8 acts as 8 and reads back as written. The counters and
 WQ_HIGH_WATER return to 0 at every core reset. A counter read returns its
 value at one cycle during the access.
+
+LOCK_LOST is set on the third or fourth ``clk_ref`` edge after the PLL's
+lock output falls, at most 35 ns later (7.3.2). A STATUS read whose request
+is raised four ``clk_ref`` cycles or more after the fall therefore returns
+bit 9 as 1. LOCK falls in STATUS one or two edges earlier, so the first read
+that shows LOCK at 0 can still show bit 9 at 0. After a loss that resets a
+running core, bit 8 is set on the same edge as bit 9 or one edge later. The
+order of the two is free for that one ``clk_ref`` cycle, and a testbench must
+accept a read that shows bit 9 at 1 with bit 8 still 0. Core resets leave
+bit 9 as it is.
+
+A write of 1 to bit 9 clears it except in the two cases below, in which the
+set wins and the bit stays 1. A write takes effect on the ``clk_ref`` edge on
+which its ``reg_ack`` rises.
+
+* ENABLE reads 1 with the core held after a loss too short for LOCK to show.
+  The bit cannot be cleared until ENABLE has been written 0.
+* The write takes effect on the first or second ``clk_ref`` edge after the
+  edge on which ENABLE became 0 following a loss, whether software wrote
+  ENABLE 0 or the block cleared it.
 
 6.1 Core register access in reset
 ---------------------------------
@@ -286,7 +326,80 @@ Loss of lock at the time of a register access
    cycle in which LOCK falls in STATUS leaves ENABLE at 0 once LOCK reads 0,
    and no port opens. A core register access that has not been acknowledged
    when the core enters reset is held as in section 6.1, so it completes only
-   after ``rst_n``.
+   after ``rst_n``. Whether such a write of ENABLE sets LOCK_LOST is given
+   under a loss of lock with ENABLE at 0 below.
+
+A loss of lock at the time of a write of ENABLE 0
+   The write takes effect on the ``clk_ref`` edge on which ``reg_ack`` rises,
+   and the core's lock-loss flag falls a few ``clk_core`` cycles after that
+   edge, before the next one (7.3.2), so LOCK_LOST is set only if the flag
+   had reached its synchronizer before it. A fall of the PLL's lock output
+   more than about four ``clk_core`` cycles before that edge sets LOCK_LOST.
+   A fall within those four cycles meets the write, and the order is free.
+   LOCK_LOST may then stay clear, although the loss can reset the core a
+   cycle before the write would, so a testbench must accept bit 9 either set
+   or clear.
+   CORE_RESET_SEEN is set in both cases. A fall after that edge is a loss
+   with ENABLE at 0.
+
+A loss of lock during a STATUS write that clears bit 9
+   Bit 9 reads 1 afterwards in either order. If the synchronized flag is 1
+   on the edge of the write, the set wins. If the loss reaches the register
+   later, it sets the bit again within the time given in section 6.
+
+Bits 8 and 9 written 1 together
+   Each bit is cleared under its own condition, as if it were written alone.
+   After a loss of lock and a write of ENABLE 0, for example, the write clears
+   bit 9 and leaves bit 8 set, because the core is still in reset.
+
+A write of 0 to bit 9
+   Bit 9 is unchanged, whatever the other bits of the write.
+
+A clear of bit 9 while a short loss still holds the core
+   After a loss too short for LOCK, ENABLE still reads 1 and the flag holds
+   the core, so the set wins and bit 9 stays 1. A write of ENABLE 0 ends the
+   hold. The flag then falls before the ``clk_ref`` edge that follows the
+   one on which that write takes effect, and leaves the synchronizer two
+   edges later. The next write can take effect three edges after that edge
+   at the earliest, so a clear in the next access succeeds.
+
+A loss of lock with ENABLE at 0
+   Bit 9 stays clear unless ENABLE is set while the loss holds. ENABLE is
+   refused only from the second ``clk_ref`` edge after the one that first
+   samples the fall, so a write of ENABLE 1 that takes effect on the
+   sampling edge or the next is accepted. If the PLL is still unlocked when
+   ENABLE reaches the core, the loss then holds an enabled core, the block
+   clears ENABLE on the second edge after the sampling edge, and bit 9 is
+   set on the fourth edge after the sampling edge at the latest (the fifth
+   after the fall in simulation).
+
+   Software that waits for LOCK to read 1 before it sets ENABLE, as in the
+   start-up of the *Kinsale-TSU integration notes* (section 7, step 3),
+   never meets this case in the loss that follows a PLL_DIV write, which is
+   applied only while ENABLE is 0, or in the time before the PLL first locks
+   after ``rst_n``. After a PLL_DIV write this rests on the PLL's ``LOCK``
+   falling within one ``clk_ref`` period of the change of its divider, one
+   of the assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
+
+A loss of lock between two ``clk_core`` edges
+   A loss counts when the PLL's lock output is low at a rising ``clk_core``
+   edge, which is when the core's lock synchronizer samples it and the
+   condition under which the core is reset (7.3.2). A loss that falls
+   between two edges resets nothing, and bit 9 stays clear.
+
+``rst_n`` during a loss of lock, or while bit 9 is set
+   ``rst_n`` clears bit 9 with the rest of the ``clk_ref`` domain. It also
+   clears the core's ENABLE synchronizer at once, so the flag falls on the
+   next ``clk_core`` edge, and the first STATUS read after the domain leaves
+   reset returns bit 9 as 0. ``rst_n`` must be held low for at least two
+   ``clk_ref`` cycles, as in the start-up of the *Kinsale-TSU integration
+   notes* (section 7, step 1). A shorter pulse is outside these
+   requirements, and bit 9 is undefined after it, with or without a loss.
+
+Test mode
+   Bit 9 and the core's flag are held at 0 while ``test_mode`` is 1. Bit 9
+   reads 0 in the first access after test mode, in every order in which
+   ``rst_n`` and ``test_mode`` fall.
 
 A transfer on the edge that closes the ports
    A declaration or provide accepted on that edge is lost in the reset. A
@@ -298,3 +411,9 @@ A first access after a reset
    served once the domain leaves reset. A declaration or provide offered in
    the first cycle in which ``decl_ready`` or ``provN_ready`` is high after the
    clearing is accepted and used.
+
+   The first STATUS read after ``rst_n`` or after test mode returns the
+   values of the last column of the table in section 6. A core reset leaves
+   LOCK_LOST as it is, so the first STATUS read after the core leaves reset
+   returns bit 9 as it was before, which is 1 after a loss that software has
+   not cleared.

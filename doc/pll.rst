@@ -136,6 +136,13 @@ While the bit is 1, ``LOCK`` is 0, and the PLL locks again on the 32nd
 reference edge after the bit returns to 0. A pulse of the bit that falls
 between two reference edges also restarts the count.
 
+The testbench of release 1.3 (``eco/lock_lost_bench.patch``, which patches
+the generator and both model files in its copy) adds
+``cluster_pll_ctrl::lock_glitch``. While it is 1, ``LOCK`` is 0, and the
+count goes on, so that ``LOCK`` returns as soon as the bit falls. It stands
+for a loss shorter than a reference period, which the lock detector of a
+real PLL may give.
+
 6 Assumptions for the analog team
 =================================
 
@@ -181,10 +188,16 @@ Divider                ``DIV`` is static. It comes from the PLL_DIV
                        core is held. ``DIV`` from 6 to 12 locks, and 10
                        (1.0 GHz) is the working setting.
 Lock indication        ``LOCK`` is asynchronous and is synchronized inside
-                       the block on both clocks. It falls as soon as ``DIV``
-                       changes and whenever ``CLK`` leaves its frequency and
-                       jitter figures, and it rises only once ``CLK`` is
-                       within them. It does not chatter.
+                       the block on both clocks. It falls within one
+                       ``REF`` period of a change of ``DIV`` and whenever
+                       ``CLK`` leaves its frequency and jitter figures, and
+                       it rises only once ``CLK`` is within them. It does
+                       not chatter. A write of ENABLE can take effect on
+                       the third ``REF`` edge after the write of ``DIV``,
+                       and a fall within one period is the latest that the
+                       block's synchronizer passes in time to refuse it.
+                       An ENABLE accepted while the PLL is unlocked would
+                       set LOCK_LOST (7.2, 7.3.2).
 Output while unlocked  ``CLK`` runs from shortly after ``REF`` starts and
                        keeps running while ``LOCK`` is 0, after a change of
                        ``DIV`` included, with no pulse shorter than those of

@@ -578,7 +578,8 @@ Address      Name                Domain  Access   Fields
 ===========  ==================  ======  =======  ===================================================
 0x0000       ID                  ref     RO       0x4B545355
 0x0004       CONTROL             ref     RW       [0] ENABLE, reset 0, cleared while LOCK is 0
-0x0008       STATUS              ref     RO/W1C   [0] LOCK, [1] CORE_RUNNING, [8] CORE_RESET_SEEN (W1C)
+0x0008       STATUS              ref     RO/W1C   [0] LOCK, [1] CORE_RUNNING, [8] CORE_RESET_SEEN (W1C),
+                                                  [9] LOCK_LOST (W1C)
 0x000C       PLL_DIV             ref     RW       [7:0] DIV, reset 10
 0x0010+4k    RANGEk, k = 0 to 3  ref     RW       [9:0] BASE, [19:10] SIZE, [23:20] CAPACITY
 0x0100       TASKS_DECLARED      core    RO       tasks accepted on the declaration link
@@ -598,6 +599,16 @@ Address      Name                Domain  Access   Fields
   acts as 8. Where ranges overlap, the lowest-numbered range applies.
 * CORE_RUNNING is 1 while the core domain is out of reset and its event file
   is cleared. CORE_RESET_SEEN is set by every core reset.
+* LOCK_LOST is set by a loss of lock that resets the core while ENABLE is 1,
+  including one too short for LOCK to show. A loss that falls within about
+  four ``clk_core`` cycles before a write of ENABLE 0 takes effect meets the
+  write, and may leave it clear. A loss with ENABLE at 0, such as the one
+  after a PLL_DIV write, leaves it clear unless a write of ENABLE 1 is
+  accepted while the loss holds (7.3.2). A write of 1 clears it, except
+  while ENABLE is 1 with the core held after a short loss, and on the two
+  ``clk_ref`` edges after the one on which ENABLE became 0 following a
+  loss. The map is that of release 1.3, and earlier releases read bit 9 as
+  0 (8.4).
 * The counters are 32 bits and wrap. Registers of the core domain are reached
   through a request and acknowledge handshake with synchronizers in both
   directions. A core access is not acknowledged while the core domain is in
@@ -642,7 +653,7 @@ asynchronously while ``test_mode`` is 1.
 * The run control of the core domain (the registered core reset, the link
   state, the drain state and the lock-loss flag) and ENABLE. The core domain
   therefore leaves test mode in reset, and stays there until software sets
-  ENABLE, as after ``rst_n``.
+  ENABLE, as after ``rst_n``. LOCK_LOST belongs to this group too (7.3.2).
 * One qualifier register at each level and domain. Each link output that
   offers or accepts a transfer is the AND of its port register and the
   qualifier. The qualifier opens one edge after the logic behind the port
@@ -663,6 +674,129 @@ are cleared, so the ports behave as in 7.5. The qualifier flops have an
 asynchronous clear on ``test_mode`` alone, which is constant in both modes,
 so no path from an input reaches an output. The bank relies on the top to
 hold ``core_reset`` high when test mode ends.
+
+7.3.2 Loss of lock and LOCK_LOST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock-loss flag of ``clock_reset`` is set on a ``clk_core`` edge at which
+the core's lock synchronizer shows the PLL unlocked while its ENABLE
+synchronizer shows ENABLE at 1. The flag then holds the core in reset until
+ENABLE is 0 in the core domain. ENABLE falls there when the ``clk_ref``
+domain clears it because LOCK has fallen, when software writes it 0, which
+is the only way out after a loss too short for LOCK, or when ``rst_n`` clears
+the ENABLE synchronizer. The flag is therefore set by those losses of lock
+that reset an enabled core, and by no others.
+
+A loss counts when the core's lock synchronizer samples it, that is when the
+PLL's lock output is low at a rising ``clk_core`` edge, which is also the
+condition under which the core is reset. A loss that falls between two edges
+resets nothing and sets nothing. This is a limit of release 1.3. Catching
+such a loss would need a flop that captures the falling lock output
+asynchronously.
+
+Release 1.3 brings the flag to the ``clk_ref`` domain through a two-stage
+synchronizer, a new ``clk_core`` to ``clk_ref`` crossing, and sets STATUS
+bit 9, LOCK_LOST, from its output. Like every other path between the two
+clocks it ends in a synchronizer, so the constraints' maximum delay of one
+``clk_core`` period on those paths covers it without a constraint of its
+own. LOCK_LOST takes its next value at each
+``clk_ref`` edge from the first row of the table below that applies.
+
+==========================================  ===========================
+Condition                                   LOCK_LOST
+==========================================  ===========================
+``test_mode`` is 1                          0, asynchronously
+``clk_ref`` domain in reset                 0
+Synchronized flag is 1                      1
+STATUS written with bit 9 at 1              0
+Otherwise                                   unchanged
+==========================================  ===========================
+
+A set thus wins over a clear in the same cycle, as for CORE_RESET_SEEN, and
+bit 9 clears independently of bit 8. Core resets leave LOCK_LOST as it is.
+Seen at the register port, a write of 1 to bit 9 leaves it set while ENABLE
+reads 1 with the core held after a short loss. After ENABLE has become 0
+following a loss, the flag falls before the next ``clk_ref`` edge and takes
+two more edges to leave the synchronizer, so a clear that takes effect on
+the first or second ``clk_ref`` edge after the one on which ENABLE became 0
+leaves the bit set, and a clear on the third edge or later clears it.
+
+The delay from a fall of the PLL's ``LOCK`` output to LOCK_LOST is derived in
+the table below, with ``clk_core`` at 1 ns, ``clk_ref`` at 10 ns and both
+crossing paths (the lock output to the core's synchronizer, the flag to the
+``clk_ref`` synchronizer) at their bound of 1 ns. Core edges are counted
+from the fall and reference edges from the flag. Simulation has no wire
+delay, and gives the flag 2 to 3 ns and LOCK_LOST 22 to 33 ns after the
+fall.
+
+==================================================  ===========  ==============
+Step                                                Edge         After the fall
+==================================================  ===========  ==============
+Lock synchronizer, first stage takes the fall       clk_core 1   0 to 2 ns
+Lock synchronizer output falls                      clk_core 2   1 to 3 ns
+Lock-loss flag set                                  clk_core 3   2 to 4 ns
+Flag reaches the ``clk_ref`` synchronizer                        2 to 5 ns
+Flag synchronizer, first stage takes the flag       clk_ref 1    2 to 15 ns
+Flag synchronizer output rises                      clk_ref 2    12 to 25 ns
+LOCK_LOST set                                       clk_ref 3    22 to 35 ns
+==================================================  ===========  ==============
+
+LOCK_LOST is therefore set on the third or fourth ``clk_ref`` edge after the
+fall, the fourth when the first of them comes before the flag reaches the
+synchronizer. It reads 1 in every STATUS read whose request is raised four
+``clk_ref`` cycles or more after the fall. The core reset rises one
+``clk_core`` cycle after the flag and reaches CORE_RESET_SEEN through a
+synchronizer of the same length, so bit 8 is set on the same ``clk_ref``
+edge as bit 9 or on the next. A first stage that resolves a marginal sample
+one edge late adds one cycle of its own clock, which silicon can show and
+simulation does not.
+
+The flag is long enough for the ``clk_ref`` synchronizer. After a loss that
+LOCK shows, LOCK falls on the second ``clk_ref`` edge after the fall at the
+earliest, ENABLE is cleared on the next, and the flag falls on the third
+``clk_core`` edge after that, at least 22 ns after the fall. Since it
+reaches the synchronizer no later than 5 ns after the fall, it is seen there
+for at least 17 ns, more than one ``clk_ref`` cycle. After a loss too short
+for LOCK it stays set until software writes ENABLE 0. Only a write of
+ENABLE 0 or ``rst_n`` can end the flag sooner.
+
+A write of ENABLE 0 ends the flag on the third ``clk_core`` edge after the
+``clk_ref`` edge on which it takes effect, at most 4 ns later with the
+crossing path at its bound, and so before the next ``clk_ref`` edge.
+LOCK_LOST is then set only if the flag reached the synchronizer before the
+edge of the write. A loss that falls within about four ``clk_core`` cycles
+before that edge therefore meets the write, and the order is free. The
+window is three cycles in simulation and up to five with both crossing
+paths at their bound. LOCK_LOST can then stay clear although
+CORE_RESET_SEEN is set. Either outcome is correct, since the core was reset
+and software was clearing ENABLE in any case. An earlier fall sets
+LOCK_LOST, and a later one is a loss with ENABLE at 0.
+
+A loss with ENABLE at 0 sets nothing, because the flag needs ENABLE at 1 in
+the core domain. ENABLE is refused only once LOCK has passed the ``clk_ref``
+synchronizer, so a write of ENABLE 1 that takes effect on the ``clk_ref``
+edge that first samples the fall, or on the next, is accepted. If the PLL
+is still unlocked when ENABLE reaches the core, the loss then holds an
+enabled core and sets the flag, the hardware clears ENABLE on the second
+edge after the sampling edge, and LOCK_LOST is set on the fourth edge after
+the sampling edge at the latest, the fifth after the fall in simulation.
+Software that waits for LOCK before it sets ENABLE (the integration notes,
+section 7) never writes ENABLE during the loss after a PLL_DIV write or at
+start-up. After a PLL_DIV write this rests on the PLL's ``LOCK`` falling
+within one ``clk_ref`` period of the change of ``DIV``, which is one of the
+assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
+
+``rst_n`` clears LOCK_LOST with the rest of the ``clk_ref`` domain. It also
+clears the core's ENABLE synchronizer asynchronously, so the flag falls on
+the next ``clk_core`` edge. ``rst_n`` must be held low for at least two
+``clk_ref`` cycles, and LOCK_LOST is undefined after a shorter pulse. While
+``test_mode`` is 1, LOCK_LOST and the flag are held clear asynchronously,
+like ENABLE. The ``clk_ref`` domain stays in reset for at least two edges
+after test mode, which flushes the synchronizer, so LOCK_LOST leaves test
+mode clear. LOCK_LOST and both stages of its synchronizer are spare flops of
+the 1.2 base, which are on no scan chain (the integration notes, section
+12.3). The outcome where a loss meets a register access, ``rst_n`` or test
+mode is given in *Kinsale-TSU ports and registers* (section 7.3).
 
 7.4 Timing references
 ---------------------
@@ -711,19 +845,23 @@ closes the ports on the first ``clk_core`` edge after the cause is seen on
 that completes on the closing edge is taken by the logic behind the port and
 then lost in the reset.
 
-==================  ==============================  ===================================
-Cause               ``clk_ref`` domain              Core domain ends reset when
-==================  ==============================  ===================================
-``rst_n`` low       reset, ENABLE 0                 ``rst_n`` is high, LOCK is 1 and
-                                                    software sets ENABLE
-Loss of lock        runs, ENABLE cleared,           LOCK is 1 again and software
-                    CORE_RESET_SEEN set             sets ENABLE
-ENABLE written 0    runs, CORE_RESET_SEEN set       software sets ENABLE
-==================  ==============================  ===================================
+==================  ==================================  ===================================
+Cause               ``clk_ref`` domain                  Core domain ends reset when
+==================  ==================================  ===================================
+``rst_n`` low       reset, ENABLE 0                     ``rst_n`` is high, LOCK is 1 and
+                                                        software sets ENABLE
+Loss of lock        runs, ENABLE cleared,               LOCK is 1 again and software
+                    CORE_RESET_SEEN set, LOCK_LOST      sets ENABLE
+                    set unless the loss meets a
+                    write of ENABLE 0 (7.3.2)
+ENABLE written 0    runs, CORE_RESET_SEEN set           software sets ENABLE
+==================  ==================================  ===================================
 
 A loss of lock too short to be seen through the synchronizer on ``clk_ref``
 leaves ENABLE at 1. The core is held all the same, with its ports as in the
 LOCK 0 column of 7.5, until software writes ENABLE to 0 and then to 1.
+LOCK_LOST is set in this case too, with the same exception (7.3.2), so
+software can tell such a reset from one caused by its own write of ENABLE.
 
 A core reset discards every queued task, the task in every dispatch register
 and every provide on its way to the broadcast. Its core-domain registers
@@ -881,6 +1019,12 @@ fe6ca8d  Each queue macro clocked through a clock gate enabled by the      The p
 After each change equivalence, mutants, coverage, the scan shift
 simulations of both levels and the four-state run were run again (runs
 bank_11 and top_10 for the first, bank_13 and top_14 for the others).
+
+Release 1.3 adds LOCK_LOST (7.2, 7.3.2) and leaves ``rtl/`` as it is, so
+that ``make`` still rebuilds the routed database of release 1.2. Its RTL
+change is a patch in ``eco/``, which ``make`` applies to a copy of the
+project, and the layout of 1.2 is changed in metal alone (the integration
+notes, section 12.4).
 
 9 Floorplan
 ===========
