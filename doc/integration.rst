@@ -426,13 +426,22 @@ then adds at most about 44 um of wire, the way to the spare and back. At
 the estimated 0.173 fF/um of the thin layers that is 7.6 fF, or 25 ps at
 SS behind a spare ``BUFx2`` or ``INVx2`` (3.3 ps/fF in the kit's SS tables)
 and 49 ps behind a x1 gate (6.4 ps/fF). In flat timing of the block at SS
-(runs bank_14 and top_15), 37 of its endpoints have less than 49 ps of
-setup slack and 3 less than 25 ps: the three low bits of the declaration
-stage's ``rename_capacity`` counter (+15.1 to +22.7 ps), and 4 or 5 head
-registers in each bank (+43.2 ps and up). A fix on those paths needs a
-spare nearer than the reach allows for, or must take delay out of the path
-elsewhere; every other endpoint has room for the longest fix wire behind a
-x1 spare.
+in the functional mode, on the base of release 1.3 (which equals runs
+bank_14 and top_16), no endpoint has less than 25 ps of setup slack and 50
+have less than 49 ps:
+
+* bit 3 of the declaration stage's ``rename_capacity`` counter (+34.5 ps)
+* 17 registers and clock gate enables behind ``disp_ready`` in banks 0, 1,
+  3 and 4, 11 of them in bank 4 (+36.1 to +48.7 ps)
+* four head registers in each bank, fed from the buffer's ``claim_q``
+  (+43.2 to +48.9 ps)
+
+Every endpoint has room for the longest fix wire behind a x2 spare. A fix
+through a x1 gate on the paths above needs a spare nearer than the reach
+allows for, or must take delay out of the path elsewhere. The count takes
+one path to each endpoint (``find_timing_paths -endpoint_path_count 1``)
+in the flat design of ``scripts/flat_design.tcl``, with both levels' final
+netlists and SS extraction.
 
 ==========================  ===========  ===========
 Level                       Bank         Top
@@ -440,13 +449,13 @@ Level                       Bank         Top
 Groups                      30           129
 Spare cells                 450          2,064
 Area                        56.9 um2     282.1 um2
-Furthest cell from a spare  19.3 um      18.8 um
+Furthest cell from a spare  19.3 um      19.0 um
 ==========================  ===========  ===========
 
-The figures are those of runs bank_14 and top_15, from
-``scripts/spare_cells.tcl``, which ``make check-targets`` runs on both
-final layouts; it failed first on a bank with one group taken out. The
-block holds 8 x 450 + 2,064 = 5,664 spare cells.
+The figures are those of the base of release 1.3, from
+``scripts/spare_cells.tcl`` on each level's final database, as ``make
+check-targets`` runs it. The check failed first on a bank with one group
+taken out. The block holds 8 x 450 + 2,064 = 5,664 spare cells.
 
 12.3 How the spares are kept
 ----------------------------
@@ -488,6 +497,7 @@ spare's connections to its tie net, which is a cut in metal, connects its
 pins to the changed nets, and routes those nets again with every other net
 kept. The base layers, the placement and every cell's master stay as they
 are. The routed base leaves room for this on the lower metal layers around
-each group: within 2 um of every group at least 53% of the M2 tracks and 62%
+each group: within 2 um of every group at least 53% of the M2 tracks and 60%
 of the M3 tracks are free (``scripts/spare_room.py`` on the final GDS of both
-levels, 0.30 required; it failed first with M2 and M3 drawn over one group).
+levels of the base of release 1.3, 0.30 required; it failed first with M2
+and M3 drawn over one group).

@@ -51,7 +51,17 @@ Power at TT, workload               62.7 mW       63.2 mW
 Power at TT, ``test=chains``        63.2 mW       63.6 mW
 Static drop VDD / VSS, workload     1.14 / 1.21%  1.06 / 1.16%
 Static drop VDD / VSS, chains       1.10 / 1.25%  1.08 / 1.19%
+Furthest cell from a spare          18.8 um       19.0 um
+Free M2 / M3 round a group, least   0.58 / 0.62   0.59 / 0.60
+Endpoints under 49 / 25 ps, flat    37 / 3        50 / 0
 ==================================  ============  ============
+
+The last three rows of top_16 were measured on the base of release 1.3,
+which equals top_16, rebuilt on this machine from the sources of c269910:
+``scripts/spare_cells.tcl`` and ``scripts/spare_room.py`` as ``make
+check-targets`` runs them, and a count of the endpoints of the flat block
+at SS in the functional mode by their setup slack, one path to each
+(integration notes, section 12.2).
 
 Spare cells (``scripts/spare_cells.tcl``, ``make check-targets``)::
 
@@ -62,7 +72,5 @@ Spare cells (``scripts/spare_cells.tcl``, ``make check-targets``)::
 3 Not checked
 =============
 
-The count of endpoints with less setup slack than a fix through a spare
-may add was made on top_15 and not repeated on top_16. The cause of the
-different synthesis on this machine is not known, so a rebuild elsewhere
-may again differ from these records.
+The cause of the different synthesis on this machine is not known, so a
+rebuild elsewhere may again differ from these records.
