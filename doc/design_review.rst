@@ -222,10 +222,10 @@ of the architecture is reviewed in the same way.
        +21.0 ps at sign-off and +15.1 ps in flat timing.
      - minor
      - The reach stands, and the plan names the endpoints that it does not
-       serve: flat timing gives 3 endpoints under 25 ps and 37 under 49 ps,
-       where a fix needs a nearer spare or delay taken out elsewhere
-       (integration notes, 12.2).
-     - flat timing of top_15 at SS, counted by endpoint
+       serve: flat timing gives no endpoint under 25 ps and 50 under 49 ps
+       (3 and 37 in top_15), where a fix needs a nearer spare or delay taken
+       out elsewhere (integration notes, 12.2).
+     - flat timing of top_16 (the base of 1.3) at SS, counted by endpoint
    * - J2
      - The plan set each group in two rows about its centre, but the
        legalization spreads a group over up to 12 rows and 6.3 um
@@ -233,7 +233,7 @@ of the architecture is reviewed in the same way.
      - minor
      - The plan states the spread, and the reach is measured to each spare
        cell rather than to the group's centre (integration notes, 12.1, 12.2).
-     - ``scripts/spare_cells.tcl`` on bank_14 and top_15
+     - ``scripts/spare_cells.tcl`` on bank_14 and top_16
    * - J3
      - The plan called the spares the smallest drive that the flow does not
        bar, but ``INVx1`` is free and smaller than the ``INVx2`` chosen.

@@ -376,27 +376,27 @@ and the XOR: ``INVx2`` drives a fix's wire at half the delay of ``INVx1``
 for one site more, and ``XOR2x2`` is smaller than ``XOR2x1``. A group holds
 the cells below, 15 at the bank and 16 at the top.
 
-=======================  =====  ==============================================
-Cell                     Count  Fix that it serves
-=======================  =====  ==============================================
-``INVx2``                2      inversion of an enable or a select, and the
-                                select of the multiplexer below
-``BUFx2``                1      a wire that a fix makes longer, or a load
-                                taken off a net
-``NAND2x1``, ``NOR2x1``  2, 2   a term added to or taken from an enable
-``AOI21x1``, ``OAI21x1`` 1, 1   a term added to a product or a sum
-``AO22x1``               1      a two-input multiplexer with the group's
-                                ``INVx2`` on its select, since the kit has no
-                                multiplexer cell
-``XOR2x2``               1      a compare bit or an inverted polarity
-``SDFHx1``               1      a register of the kind that holds all the
-                                design's state
-``DFFASRHQNx1``          1      a register with an asynchronous clear, as in
-                                the port qualifiers
-``DFFHQNx1`` (top only)  1      a synchronizer stage, as in the top's
-                                ``clk_ref`` crossings
-``TIELOx1``, ``TIEHIx1`` 1, 1   the group's own ties
-=======================  =====  ==============================================
+========================  =====  ==============================================
+Cell                      Count  Fix that it serves
+========================  =====  ==============================================
+``INVx2``                 2      inversion of an enable or a select, and the
+                                 select of the multiplexer below
+``BUFx2``                 1      a wire that a fix makes longer, or a load
+                                 taken off a net
+``NAND2x1``, ``NOR2x1``   2, 2   a term added to or taken from an enable
+``AOI21x1``, ``OAI21x1``  1, 1   a term added to a product or a sum
+``AO22x1``                1      a two-input multiplexer with the group's
+                                 ``INVx2`` on its select, since the kit has no
+                                 multiplexer cell
+``XOR2x2``                1      a compare bit or an inverted polarity
+``SDFHx1``                1      a register of the kind that holds all the
+                                 design's state
+``DFFASRHQNx1``           1      a register with an asynchronous clear, as in
+                                 the port qualifiers
+``DFFHQNx1`` (top only)   1      a synchronizer stage, as in the top's
+                                 ``clk_ref`` crossings
+``TIELOx1``, ``TIEHIx1``  1, 1   the group's own ties
+========================  =====  ==============================================
 
 A group takes 1.90 um2 at the bank and 2.19 um2 at the top. Its cells are
 set in two rows about the group's centre and then legalized with every

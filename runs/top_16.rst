@@ -3,9 +3,9 @@
    top_16.rst                 The top of release 1.2, rebuilt with a scan fix
    ==========================================================================
 
-===================================================
+====================================================
 top_16: the top rebuilt, scan chains end in clk_core
-===================================================
+====================================================
 
 1 Cause
 =======
