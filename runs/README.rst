@@ -150,6 +150,7 @@ top_15t    2026-12-22  61e9cae  routed    0 (+22.5)     0         +13.6      -- 
 top_15a    2026-12-22  61e9cae  timing    -5.3          -10.0     +12.1      --        0      --         --
 top_15     2026-12-22  61e9cae  sign-off  0 (+21.0)     0         +11.7      0         0      89,775     28,895
 top_16     2026-12-22  3753200  sign-off  0 (+27.2)     0         +12.1      0         0      --         28,311
+eco_13     2026-12-22  f5ed32b  sign-off  0 (+27.5)     0         +12.1      --        0      --         28,311
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -175,6 +176,11 @@ Record                  Decision
                         (top_15t, top_15a and top_15)
 ``release_12.rst``      the release run of release 1.2, power and drop on the
                         busiest queues, and the DRC draws of both levels
+``eco_13.rst``          LOCK_LOST as a metal-only ECO on the base of release 1.2: the
+                        base rebuilt the same, the spares used, four ways of routing
+                        the change and the one that held every other wire
+``release_13.rst``      the release run of release 1.3 and the DRC draws on the
+                        ECO's windows
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04
@@ -229,7 +235,15 @@ the repair on the routed database. top_15a and top_15 stand on banks
 bank_14a and bank_14, in a die of 288.576 x 444.96 um. top_15a was timed
 by sign-off's timing checks alone, which it failed. The cells of bank_14a
 to top_15 count no spare cell: the banks hold 450 spare cells each and the
-top 2,064, and the area counts them.
+top 2,064, and the area counts them. top_15's netlist was synthesized on
+bank_14a's views and kept by make once bank_14 replaced them, since the
+bank's views were no prerequisite of the top's synthesis then; top_16 was
+synthesized on bank_14's (``eco_13.rst``, section 1).
+
+eco_13 is the LOCK_LOST ECO on the routed database of top_16, rebuilt on
+this machine with every stage's checksum recorded
+(``base_13_top.checksums``). It adds, removes, moves and resizes no cell,
+and reroutes 29 nets on M1 to M3 (``eco_13.rst``).
 
 bank_14a was built from the flow of commit 61e9cae with the bank's
 constraints of release 1.1, before commit f9a1a67 held ``disp_ready`` 60 ps
