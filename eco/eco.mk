@@ -93,7 +93,7 @@ eco-route: $(ECO_RESULTS)/5_route.odb
 # The flow's environment for a script of the ECO: $(call eco_session,SCRIPT,LOG)
 eco_session = $(call layout,$(TOP_CONFIG),8,FLOW_VARIANT=eco ECO_BASE=$(abspath $(ECO_BASE_ODB)) \
   ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_LAYERS=$(ECO_LAYERS) ECO_MARGIN=$(ECO_MARGIN) \
-  ECO_TAP_LENGTH=$(ECO_TAP_LENGTH) ECO_OUT=$(abspath $(ECO_DIR)) \
+  ECO_TAP_LENGTH=$(ECO_TAP_LENGTH) ECO_OUT=$(abspath $(ECO_DIR)) ECO_TOOLS=$(abspath $(TOOLS_DIR)) \
   RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) run,$(2))
 
 $(ECO_DIR)/edited.def: $(ECO_PLAN) eco/lock_lost_edit.tcl
@@ -104,7 +104,7 @@ $(ECO_DIR)/edited.def: $(ECO_PLAN) eco/lock_lost_edit.tcl
 $(ECO_DIR)/pruned.def: $(ECO_DIR)/edited.def eco/def_routes.py
 	python3 eco/def_routes.py prune $< $(ECO_DIR)/pins.tsv M1,M2,M3 $@
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/pruned.def eco/lock_lost_route.tcl
+$(ECO_DIR)/routed.def: $(ECO_DIR)/pruned.def eco/lock_lost_route.tcl $(TOOLS_DIR)/eco_layout.tcl
 	$(call eco_session,eco/lock_lost_route.tcl,$(ECO_DIR)/route.log)
 	@grep -E "FLW-099|Number of violations" $(ECO_DIR)/route.log | tail -4
 	@cp $(ECO_DIR)/scratch.def $@
@@ -115,7 +115,7 @@ $(ECO_DIR)/routed.def: $(ECO_DIR)/pruned.def eco/lock_lost_route.tcl
 ECO_ROUNDS ?= 8
 
 $(ECO_DIR)/scratch_final.def: $(ECO_NETS) $(ECO_CONES) eco/plan.py eco/lock_lost_edit.tcl \
-                              eco/def_routes.py eco/lock_lost_route.tcl
+                              eco/def_routes.py eco/lock_lost_route.tcl $(TOOLS_DIR)/eco_layout.tcl
 	@rm -f $(ECO_DIR)/excluded.txt $(ECO_DIR)/routed.def && touch $(ECO_DIR)/excluded.txt
 	@for round in $$(seq $(ECO_ROUNDS)); do \
 	  if $(MAKE) --no-print-directory $(ECO_DIR)/routed.def; then \
@@ -132,7 +132,7 @@ $(ECO_DIR)/scratch_final.def: $(ECO_NETS) $(ECO_CONES) eco/plan.py eco/lock_lost
 $(ECO_DIR)/final.def: $(ECO_DIR)/scratch_final.def
 	python3 eco/def_routes.py splice $(ECO_DIR)/pruned.def $< $(ECO_DIR)/taps.tsv $@
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/final.def eco/lock_lost_load.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/final.def eco/lock_lost_load.tcl $(TOOLS_DIR)/eco_layout.tcl
 	@cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call eco_session,eco/lock_lost_load.tcl,$(ECO_DIR)/load.log)
 	@grep -E "FLW-099|violations|faults" $(ECO_DIR)/load.log | tail -4
@@ -273,3 +273,23 @@ $(ECO_NOTES): $(ECO_FINAL_GDS) eco/eco_config.py eco/kinsale_tsu_eco_part.toml
 
 eco-mutants: $(ECO_SRC)/.patched
 	python3 eco/mutants.py $(ECO_SRC) $(ECO_DIR)/mutants
+
+# ----------------------------------------------------------------------------
+# DRC draws of the ECO
+# ----------------------------------------------------------------------------
+
+# Each seed draws another set of windows of the ECO's GDS into
+# $(DRC_OUT)/eco_SEED, as drc-top-N does for the base. eco-windows lists
+# the windows that the changed wires and vias touch, and fails while one
+# of them is in no draw of the GDS as it is now.
+.PHONY: eco-windows
+
+drc-eco-%:
+	@mkdir -p $(DRC_OUT)
+	@signoff run $(ECO_CONFIG) --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/eco_$* \
+	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF) \
+	  > $(DRC_OUT)/eco_$*.log 2>&1; status=$$?; tail -1 $(DRC_OUT)/eco_$*.log; exit $$status
+
+eco-windows:
+	@$(PYTHON_EXE) scripts/eco_windows.py --base $(TOP_FINAL_DEF) --eco $(ECO_FINAL_DEF) \
+	  --gds $(ECO_FINAL_GDS) $(wildcard $(DRC_OUT)/eco_*/)

@@ -14,8 +14,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(ECO_OUT)/final.def
 
-set faults [check_wiring -verbose]
-detailed_route -check_only -output_drc $::env(ECO_OUT)/final_drc.rpt
+source $::env(ECO_TOOLS)/eco_layout.tcl
+set faults [eco_layout_check $::env(ECO_OUT)/final_drc.rpt]
 utl::info FLW 998 "ECO: $faults wiring faults in the spliced layout."
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -20,6 +20,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 set out $::env(ECO_OUT)
 read_def $out/pruned.def
+source $::env(ECO_TOOLS)/eco_layout.tcl
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -278,7 +279,7 @@ close $taps
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $::env(ECO_LAYERS)
-set_net_routing -layers $::env(ECO_LAYERS) $routed
+eco_route_layers $::env(ECO_LAYERS) $routed
 global_route -end_incremental
 detailed_route -bottom_routing_layer $low_layer -top_routing_layer $high_layer \
   -output_drc $out/scratch_drc.rpt -verbose 1

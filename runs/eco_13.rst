@@ -79,19 +79,19 @@ the base's DEF.
    then lead nowhere, and splices the new wires into the edited base. Only
    the 29 changed nets move, on M1 (via enclosures), V1, M2, V2 and M3.
 
-The fourth way needed four mends, each found in its log. The tie wires of
-group 000 shut in the A2 pin of its OAI21x1 (``DRT-0073 No access point
-for spare_g000_OAI21x1_1/A2``), so the plan leaves out a spare whose pin the
-router cannot reach and is made again (one round). A terminal covered by
-its own net's held wire had no access point (``DRT-0074``), so the stretch
-under each terminal belongs to the tap net. The design read from DEF had no
+The fourth way needed four mends, each found in its log (the messages
+stand in ``tools/README.rst``). The tie wires of group 000 shut in the A2
+pin of its OAI21x1, where the router found no way in, so the plan leaves
+out a spare whose pin the router cannot reach and is made again (one
+round). A terminal covered by its own net's held wire had no way in
+either, so the stretch under each terminal belongs to the tap net. The design read from DEF had no
 routing layers, and the first routes climbed to M9 until
 ``set_routing_layers`` kept them to M2-M3. Tap wires that ran along their
 base net's wire were clipped, and a cut that left a via's metal under its
 minimum area kept that metal. Seven pieces of ``spare_g000_low`` stay as a
 dead branch: an M4 piece with its vias and landings, which served only the
-used spares' pins and cannot go without a change on M4. ``check_wiring``
-counts them as faults; sign-off's routing, DRC and LVS pass.
+used spares' pins and cannot go without a change on M4. The router's
+wiring check counts them as faults; sign-off's routing, DRC and LVS pass.
 
 4 Results
 =========
