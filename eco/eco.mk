@@ -79,6 +79,7 @@ ECO_TAP_LENGTH ?= 0.3
 eco-plan: $(ECO_PLAN)
 
 $(ECO_NETS): $(ECO_BASE_ODB) eco/find_nets.py
+	@mkdir -p $(ECO_DIR)
 	python3 eco/find_nets.py $(TOP_BUILD)/kinsale_tsu_final.v $@ $(SYNTH_LIBS)
 
 $(ECO_PLAN): $(ECO_NETS) $(ECO_CONES) eco/plan.py $(ECO_DIR)/excluded.txt
@@ -187,6 +188,7 @@ ECO_SIGNOFF ?= build/signoff_eco
 .PHONY: eco-config eco-signoff eco-checks eco-function
 
 eco-config:
+	@mkdir -p $(ECO_DIR)
 	@python3 eco/eco_config.py config signoff/kinsale_tsu.toml eco/kinsale_tsu_eco_part.toml \
 	  $(ECO_DIR)/kinsale_tsu_eco.toml
 	@cmp -s $(ECO_DIR)/kinsale_tsu_eco.toml $(ECO_CONFIG) \
