@@ -295,3 +295,36 @@ drc-eco-%:
 eco-windows:
 	@$(PYTHON_EXE) scripts/eco_windows.py --base $(TOP_FINAL_DEF) --eco $(ECO_FINAL_DEF) \
 	  --gds $(ECO_FINAL_GDS) $(wildcard $(DRC_OUT)/eco_*/)
+
+# ----------------------------------------------------------------------------
+# Patched bench on the ECO's netlist
+# ----------------------------------------------------------------------------
+
+# The twelve runs of the patched bench in four states on the ECO's routed
+# netlist, with the banks' routed netlist and the kit's cell models, which
+# come in RVT alone. ECO_GATE_NETLIST may name another top netlist, such as
+# the base's, on which the LOCK_LOST checks must fail.
+ECO_GATE_NETLIST ?= $(ECO_DIR)/kinsale_tsu_eco.v
+ECO_GATE_DIR     ?= $(ECO_DIR)/gate
+ECO_GATE_FILES    = $(addprefix $(ECO_SRC)/,views/cluster_pll_ctrl.sv views/cluster_pll.v \
+                      views/sram_1r1w_128x64.v views/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_R.sv) \
+                    $(KIT_MODELS) $(ECO_SRC)/rtl/kinsale_pkg.sv $(ECO_GATE_DIR)/kinsale_tsu.v \
+                    $(ECO_GATE_DIR)/sched_bank.v $(ECO_SRC)/model/kinsale_model_pkg.sv \
+                    $(ECO_SRC)/tb/kinsale_tsu_tb.sv
+ECO_GATE_LOGS     = $(BENCH_RUNS:%=$(ECO_GATE_DIR)/%.log)
+
+.PHONY: eco-bench-gate
+
+eco-bench-gate: $(ECO_GATE_LOGS)
+
+$(ECO_GATE_DIR)/kinsale_tsu.v: $(ECO_GATE_NETLIST)
+	@mkdir -p $(ECO_GATE_DIR)
+	@$(call to_rvt,$<,$@)
+
+$(ECO_GATE_DIR)/sched_bank.v: $(BANK_VIEWS)/sched_bank.v
+	@mkdir -p $(ECO_GATE_DIR)
+	@$(call to_rvt,$<,$@)
+
+$(ECO_GATE_LOGS): $(ECO_GATE_DIR)/%.log: $(ECO_SRC)/.patched $(ECO_GATE_DIR)/kinsale_tsu.v $(ECO_GATE_DIR)/sched_bank.v
+	$(call simulate,$(BENCH_TOP),$(SIM_GATE_OPTIONS) $(ECO_GATE_FILES),$(call bench_plusargs,$*),$(BENCH_SEED),$@)
+	@echo "$* on $(ECO_GATE_NETLIST): $$(grep '^BENCH' $@ | tail -1)"
