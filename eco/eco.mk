@@ -204,6 +204,7 @@ eco-signoff: eco-config $(ECO_DESIGN) $(ECO_SYNTH) $(ECO_FINAL_GDS) views-rebuil
 # The patched testbench in Verilator, with its coverage, as CI runs it
 # beside the base's.
 eco-function: $(ECO_DESIGN)
+	@rm -rf build/ci/signoff_eco_function
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/ci/signoff_eco_function -j 8
 
 # ----------------------------------------------------------------------------
