@@ -118,7 +118,7 @@ Skew across partitions              39.6 ps           39.6 ps
 Forwarded clock, registers' mean    441.0 / 424.7 ps  441.0 / 424.7 ps
 Power at TT, workload               63.17 mW          63.17 mW
 Static drop VDD / VSS, workload     1.06 / 1.16%      1.06 / 1.16%
-Wire length                         312,370 um        313,481 um
+Wire length                         313,054 um        313,481 um
 Gate simulations                    24 of 24          24 of 24
 ==================================  ================  ================
 
