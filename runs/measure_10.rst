@@ -343,13 +343,14 @@ class with 17,085 cells.
 Every figure comes from the frozen 1.0 build. Power comes from the
 bank_11 sign-off run (``build/ref10/signoff_bank``) and the top_10
 sign-off runs (``build/ref10/signoff_top`` and the final layout's power
-run), cells and hold from the databases of bank_11 and top_10::
+run), cells and hold from the databases of bank_11 and top_10, where ROUTER
+is the router of ``LAYPNR`` in ``tools/tools.mk``::
 
   python3 scripts/power_breakdown.py build/ref10/signoff_bank signoff/sched_bank.limits.toml
   python3 scripts/power_breakdown.py SIGNOFF_TOP signoff/kinsale_tsu.limits.toml signoff/kinsale_tsu.toml
-  ODB=.../6_final.odb laypnr -exit scripts/cell_origins.tcl
+  ODB=.../6_final.odb ROUTER -exit scripts/cell_origins.tcl
   ODB=... LIBS="FF Liberty" SDC=constraints/LEVEL.sdc SPEF=.../FF.spef MODE=func|shift \
-    laypnr -threads 1 -exit scripts/hold_paths.tcl
+    ROUTER -threads 1 -exit scripts/hold_paths.tcl
 
 The bank was timed with the sign-off run's own copies of the FF sequential
 libraries and its FF extraction. The top was timed with the FF extraction
