@@ -63,17 +63,6 @@ define synthesize
 	@grep -E "FLOW-040|SDC-002|OUT-0" $(6)/synth.log || true
 endef
 
-# $(call map_cones,TOP,SOURCES,KINDS,OUT)
-# Maps a small module of logic onto the listed cell kinds alone, at area
-# effort, into OUT/TOP.v; used for the changes that spare cells carry.
-define map_cones
-	@mkdir -p $(4)
-	@ECO_TOP=$(1) ECO_SOURCES="$(2)" ECO_KINDS="$(3)" ECO_OUT=$(4) SYNTH_LIBS="$(SYNTH_LIBS)" \
-	$(GATESYN) --run-record $(4)/run.json $(TOOLS_DIR)/eco_synth.tcl > $(4)/synth.log 2>&1 \
-	  || { tail -20 $(4)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(4)/synth.log || true
-endef
-
 # Constraint lines that synthesis could not apply, such as a name that
 # matches nothing.
 synth_sdc_warnings = grep -c "SDC-002" $(1)/synth.log
