@@ -21,17 +21,15 @@ include flow/sched_bank/bank.mk
 include flow/kinsale_tsu/top.mk
 include flow/handoff.mk
 include model/murphi/model.mk
-include eco/eco.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci check-lock early-bank early-top lock help
 
-# Both levels to GDS with their views, the top's ECO on its routed
-# database, then the hand-off. The bank comes first, since the top is built
-# on its views.
-all: bank-gds bank-views top-gds top-views eco-gds eco-views
+# Both levels to GDS with their views, then the hand-off. The bank comes
+# first, since the top is built on its views.
+all: bank-gds bank-views top-gds top-views
 	@$(MAKE) --no-print-directory handoff
 
 # Checks run on every landing
@@ -49,7 +47,5 @@ help:
 	@echo "make mutant-proofs   the two surviving top mutants proved equal to the design"
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
-	@echo "make eco-gds     the LOCK_LOST ECO on the top's routed database"
-	@echo "make eco-signoff the ECO's whole sign-off"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"
 	@echo "make signoff     every level rebuilt and signed off, then the project's checks and the hand-off"

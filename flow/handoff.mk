@@ -45,19 +45,16 @@ $(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# Release 1.3 hands off the top with its LOCK_LOST ECO: its GDS, netlist,
-# views and spare list come from the ECO's database, and the notes name the
-# patches, the spares used and the layers changed.
 HANDOFF_DIR         ?= build/handoff
-HANDOFF_TOP_GDS     ?= $(ECO_FINAL_GDS)
-HANDOFF_TOP_NETLIST ?= $(ECO_DIR)/kinsale_tsu_eco.v
-HANDOFF_TOP_DEF     ?= $(ECO_FINAL_DEF)
-HANDOFF_TOP_VIEWS   ?= $(ECO_VIEWS_DIR)
+HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
+HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
+HANDOFF_TOP_DEF     ?= $(TOP_FINAL_DEF)
+HANDOFF_TOP_VIEWS   ?= $(TOP_VIEWS_DIR)
 HANDOFF_CORNERS     := ss tt ff
 
 # The layout runs whose products are handed off, as named in runs/
-HANDOFF_BANK_RUN ?= bank_14
-HANDOFF_TOP_RUN  ?= eco_13
+HANDOFF_BANK_RUN ?= bank_20
+HANDOFF_TOP_RUN  ?= top_20
 
 # Each entry is a file and its name in the hand-off, joined by a colon.
 HANDOFF_FILES = \
@@ -68,7 +65,6 @@ HANDOFF_FILES = \
   $(HANDOFF_TOP_NETLIST):kinsale_tsu/kinsale_tsu.v \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
-  $(ECO_NOTES):kinsale_tsu/lock_lost_eco.txt \
   $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_func.sdc:kinsale_tsu/kinsale_tsu_func.sdc \
   $(HANDOFF_DIR)/modes/kinsale_tsu_shift.sdc:kinsale_tsu/kinsale_tsu_shift.sdc \
@@ -106,7 +102,7 @@ handoff_run = case $(1) in kinsale_tsu/*) echo $(HANDOFF_TOP_RUN) ;; sched_bank/
 handoff:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
 	@$(foreach level,kinsale_tsu sched_bank,$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
-	@python3 scripts/spare_list.py $(HANDOFF_TOP_DEF) $(ECO_PLAN) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
+	@python3 scripts/spare_list.py $(HANDOFF_TOP_DEF) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
 	@python3 scripts/spare_list.py $(BANK_FINAL_DEF) > $(HANDOFF_DIR)/modes/sched_bank_spares.txt
 	@missing=0; \
 	for entry in $(HANDOFF_FILES); do \
@@ -125,6 +121,13 @@ handoff:
 	    printf '%-44s %-20s %12s  %s\n' $$file "$$($(call handoff_run,$$file))" \
 	      $$(stat -c %s $(HANDOFF_DIR)/$$file) $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
 	  done; } > $(HANDOFF_DIR)/MANIFEST
+	@{ echo "Kinsale-TSU: clock grade of this hand-off"; echo; \
+	  echo "The block is constrained and signed off with clk_core at 909 ps (1.1 GHz),"; \
+	  echo "in the func mode of each level's SDC; scan shift runs at 100 MHz. It runs at"; \
+	  echo "1.0 GHz with the PLL at DIV 10 (PLL_DIV's reset value) or at 1.1 GHz with"; \
+	  echo "DIV 11 written before ENABLE, on the 100 MHz reference. Port budgets stay in"; \
+	  echo "absolute time: 400 ps on the cluster links, 450 ps on the provide links,"; \
+	  echo "550 ps on the declaration link and 4.5 ns on the register port."; } > $(HANDOFF_DIR)/NOTES
 	@rm -rf $(HANDOFF_DIR)/modes
 	@echo "hand-off of $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in MANIFEST"
 
@@ -132,7 +135,7 @@ handoff:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels from nothing to GDS, ECOs included, each level's whole
+# Both levels from nothing to GDS, each level's whole
 # sign-off one after the other, the project's own checks and the hand-off.
 # A failed step does not stop the run, but the steps that need its product
 # are not run, and the run fails if any step did not pass. SIGNOFF_FRESH=0
@@ -140,7 +143,7 @@ handoff:
 SIGNOFF_FRESH ?= 1
 SIGNOFF_LOGS  ?= build/signoff_all
 SIGNOFF_BUILT  = $(BANK_BUILD) $(TOP_BUILD) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF) \
-                 $(BENCH_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(ECO_SIGNOFF)
+                 $(BENCH_DIR) $(HANDOFF_DIR)
 
 .PHONY: signoff
 

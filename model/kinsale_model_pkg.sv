@@ -141,6 +141,10 @@ package kinsale_model_pkg;
     int           provide_count;
     int           discarded_count;
 
+    // STATUS bit 9 (LOCK_LOST), and the core flag that sets it
+    bit           lock_lost;
+    bit           lock_lost_hold;
+
     // What the checks saw
     int           plain_waits;
     int           counted_waits;
@@ -188,6 +192,43 @@ package kinsale_model_pkg;
       if (r < 0)
         return 0;
       return range_capacity[r] > 8 ? 8 : range_capacity[r];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // LOCK_LOST in STATUS
+    // ------------------------------------------------------------------------
+
+    // A loss of lock sampled on clk_core sets it only while ENABLE is 1
+    function void lock_loss(bit enable);
+      if (!enable)
+        return;
+      lock_lost      = 1;
+      lock_lost_hold = 1;
+    endfunction
+
+    // ENABLE is 0 in the core domain and the flag has passed the synchronizer
+    function void enable_low();
+      lock_lost_hold = 0;
+    endfunction
+
+    // The set wins over a clear while the core flag still holds
+    function void status_write(bit [31:0] data);
+      if (data[9] && !lock_lost_hold)
+        lock_lost = 0;
+    endfunction
+
+    // rst_n, and the end of test mode
+    function void reference_reset();
+      lock_lost      = 0;
+      lock_lost_hold = 0;
+    endfunction
+
+    // STATUS with the other bits given
+    function bit [31:0] status(bit [31:0] others);
+      bit [31:0] value;
+      value    = others;
+      value[9] = lock_lost;
+      return value;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -18,7 +18,8 @@ module clock_reset (
   output logic link_open,
   output logic core_running,
   output logic drain,
-  output logic ports_open
+  output logic ports_open,
+  output logic lock_lost
 );
 
   // --------------------------------------------------------------------------
@@ -78,7 +79,6 @@ module clock_reset (
   // Run, link and core reset
   // --------------------------------------------------------------------------
 
-  logic lock_lost;
   logic run;
   logic run_delayed;
   logic core_reset_q;

@@ -99,6 +99,7 @@ module kinsale_tsu
   logic       core_running;
   logic       drain;
   logic       ports_open;
+  logic       core_lock_lost;
 
   pll_wrapper u_pll (
     .clk_ref (clk_ref),
@@ -123,7 +124,8 @@ module kinsale_tsu
     .link_open    (link_open),
     .core_running (core_running),
     .drain        (drain),
-    .ports_open   (ports_open)
+    .ports_open   (ports_open),
+    .lock_lost    (core_lock_lost)
   );
 
   top_clock_buffer u_clock_out (
@@ -186,6 +188,7 @@ module kinsale_tsu
     .pll_lock         (pll_lock),
     .core_reset       (core_reset),
     .core_running     (core_running),
+    .core_lock_lost   (core_lock_lost),
     .enable           (enable),
     .pll_divider      (pll_divider),
     .range_base       (range_base),

@@ -17,6 +17,7 @@ module reg_port (
   input  logic        pll_lock,
   input  logic        core_reset,
   input  logic        core_running,
+  input  logic        core_lock_lost,
   output logic        enable,
   output logic [7:0]  pll_divider,
   output logic [39:0] range_base,
@@ -73,6 +74,7 @@ module reg_port (
   logic core_reset_ref;
   logic core_running_ref;
   logic acknowledge_ref;
+  logic lock_lost_ref;
 
   sync_bit u_lock_sync (
     .clk (clk),
@@ -96,6 +98,12 @@ module reg_port (
     .clk (clk),
     .d   (core_acknowledge),
     .q   (acknowledge_ref)
+  );
+
+  sync_bit u_lock_lost_sync (
+    .clk (clk),
+    .d   (core_lock_lost),
+    .q   (lock_lost_ref)
   );
 
   // --------------------------------------------------------------------------
@@ -172,6 +180,25 @@ module reg_port (
     end
   end
 
+  // LOCK_LOST follows the core's hold after a loss of lock, which is set
+  // only while ENABLE is 1 and also catches a loss too short for lock_ref.
+  // Like reset_seen it is a scan flop, so it holds shift data in test mode.
+  // This domain's reset follows every exit from test mode for two reference
+  // edges, which clears it and flushes its synchronizer's scanned second
+  // stage, whose first stage is out of scan and takes the core flag that
+  // test mode clears.
+  logic lock_lost_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lock_lost_q <= 1'b0;
+    end else if (lock_lost_ref) begin
+      lock_lost_q <= 1'b1;
+    end else if (local_write && address_q == ADDRESS_STATUS && wdata_q[9]) begin
+      lock_lost_q <= 1'b0;
+    end
+  end
+
   assign enable      = enable_q;
   assign pll_divider = divider_q;
 
@@ -196,7 +223,7 @@ module reg_port (
     else if (address_q == ADDRESS_CONTROL)
       local_data[0] = enable_q;
     else if (address_q == ADDRESS_STATUS)
-      local_data = {23'd0, reset_seen, 6'd0, core_running_ref, lock_ref};
+      local_data = {22'd0, lock_lost_q, reset_seen, 6'd0, core_running_ref, lock_ref};
     else if (address_q == ADDRESS_PLL_DIV)
       local_data[7:0] = divider_q;
     else if (range_address)

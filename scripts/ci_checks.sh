@@ -45,10 +45,6 @@ check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench
 check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
   --out build/ci/signoff_bank_lock
 
-# The ECO's patches on a copy of the project, and its testbench and
-# coverage beside the base's
-check eco-function make eco-function
-
 # Bank flow through placement, with the gate on unconstrained endpoints,
 # unmatched constraints, illegal macros and unconnected supplies
 check bank-place make bank-place

@@ -34,12 +34,7 @@ steps=(
   "lock-reset-sim-fault| lock-reset-sim-fault|"
   "mutant-proofs       | -j 3 mutant-proofs  |"
   "top-views           | top-views           | top-gds"
-  "eco-gds             | eco-gds             | top-gds"
-  "eco-signoff         | eco-signoff         | eco-gds bank-signoff"
-  "eco-checks          | eco-checks          | eco-signoff"
-  "eco-bench           | -k eco-bench        |"
-  "eco-views           | eco-views           | eco-gds"
-  "handoff             | handoff             | bank-views eco-views"
+  "handoff             | handoff             | bank-views top-views"
 )
 
 declare -A result

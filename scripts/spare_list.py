@@ -3,17 +3,17 @@
 # spare_list.py                   Spare cells of a layout by kind and place
 # ============================================================================
 
-# python3 spare_list.py DEF [PLAN]
+# python3 spare_list.py DEF
 # Prints the spare cells of the DEF (spare_gNNN_*) for the hand-off: a count
 # of each kind, then every cell with its group, master and lower-left
-# corner in um. The spares that an ECO's plan (eco/plan.py) connects are
-# marked as used and left out of the free counts. Exits 1 when the DEF
-# holds no spare cell.
+# corner in um. Exits 1 when the DEF holds no spare cell.
 
 import re
 import sys
 from collections import Counter
 
+if len(sys.argv) != 2:
+    sys.exit("usage: spare_list.py DEF")
 text = open(sys.argv[1]).read()
 design = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
 scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -25,17 +25,9 @@ for name, master, x, y, orient in re.findall(
 if not cells:
     sys.exit(f"no spare cells in {sys.argv[1]}")
 
-used = set()
-if len(sys.argv) > 2:
-    for line in open(sys.argv[2]):
-        fields = line.split("\t")
-        if not line.startswith("#") and len(fields) == 4 and fields[1].startswith("spare_g"):
-            used.add(fields[1])
-
-kinds = Counter(master for _, name, master, _, _, _ in cells if name not in used)
+kinds = Counter(master for _, name, master, _, _, _ in cells)
 groups = sorted({group for group, *_ in cells})
-print(f"Spare cells of {design}: {len(cells)} cells in {len(groups)} groups, "
-      f"{len(cells) - len(used)} free and {len(used)} used by an ECO")
+print(f"Spare cells of {design}: {len(cells)} cells in {len(groups)} groups, all free")
 print("Inputs of free spares are tied to the group's own TIELO and TIEHI cells,")
 print("outputs are open, and clock pins are tied low. Spare flops are on no scan chain.")
 print()
@@ -43,7 +35,6 @@ print(f"{'master':<28} {'free':>6}")
 for master, count in sorted(kinds.items()):
     print(f"{master:<28} {count:>6}")
 print()
-print(f"{'group':<12} {'instance':<32} {'master':<28} {'x um':>9} {'y um':>9} orient  use")
+print(f"{'group':<12} {'instance':<32} {'master':<28} {'x um':>9} {'y um':>9} orient")
 for group, name, master, x, y, orient in sorted(cells):
-    use = "ECO" if name in used else "free"
-    print(f"{group:<12} {name:<32} {master:<28} {x:>9.3f} {y:>9.3f} {orient:<6}  {use}")
+    print(f"{group:<12} {name:<32} {master:<28} {x:>9.3f} {y:>9.3f} {orient}")

@@ -272,6 +272,13 @@ scheme = "synchroniser"
 from   = ["u_reg_port.enable_q*"]
 reason = "ENABLE register of the reference domain, synchronized on clk_core"
 
+# The core's hold flag after a loss of lock reaches the reference domain
+# for LOCK_LOST in STATUS.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_reset.lock_lost*"]
+reason = "loss-of-lock hold flag of the core domain, synchronized on the reference root for LOCK_LOST"
+
 # Core run state to the reference domain.
 [[crossing]]
 scheme = "synchroniser"

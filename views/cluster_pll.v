@@ -94,6 +94,9 @@ module cluster_pll (
     end
   end
 
-  assign LOCK = lock_count == LOCK_CYCLES && div_valid && !restart;
+  // A glitch lowers LOCK only while it is held, shorter than the
+  // count's restart would allow, as a lock detector may.
+  assign LOCK = lock_count == LOCK_CYCLES && div_valid && !restart
+                && !cluster_pll_ctrl::lock_glitch;
 
 endmodule

@@ -6,4 +6,5 @@
 
 package cluster_pll_ctrl;
   bit drop_lock;
+  bit lock_glitch;
 endpackage
