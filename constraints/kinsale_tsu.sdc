@@ -14,6 +14,12 @@ source /opt/signoff/sdc.tcl
 
 set pll_name [get_full_name [get_cells -hierarchical *u_cluster_pll]]
 
+# clk_core runs at 1.1 GHz, the PLL at DIV 11 on the 100 MHz reference
+# (the datasheet's clocking section). The specification's limit is a
+# period of 1.0 ns; 909 ps is this design's own, tighter constraint, and a
+# block closed at it serves 1.0 GHz systems as well (PLL at DIV 10).
+set period 909
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -28,7 +34,7 @@ if {$mode eq "shift"} {
 } else {
   set core_clock clk_core
   set ref_clock  clk_ref
-  create_clock -name clk_core -period 1000 [get_pins $pll_name/CLK]
+  create_clock -name clk_core -period $period [get_pins $pll_name/CLK]
   set forward_source [get_pins $pll_name/CLK]
 }
 
@@ -128,8 +134,8 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # The layout flow leaves scan_en free and times it against clk_core, but
 # it switches only in shift, at 100 MHz, and reaches the far banks over
-# 400 um of spine. Its setup gets the ten clk_core cycles of one shift
-# cycle there, so that the flow buffers it without chasing a budget that no
+# 400 um of spine. Its setup gets ten clk_core cycles (9.09 ns), within
+# the 10 ns of one shift cycle, so that the flow buffers it without chasing a budget that no
 # mode has. Hold keeps its own edge.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
@@ -147,8 +153,8 @@ if {$mode eq "flow"} {
 # data ahead of its qualifier, which needs at least one more clk_core edge
 # to pass its synchronizer.
 if {$mode ne "shift"} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+  set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
   set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
 }
@@ -156,14 +162,14 @@ if {$mode ne "shift"} {
 # LOCK is asynchronous and is taken only by the lock synchronizers on
 # clk_core and on the reference root. One clk_core period bounds its wire
 # across the spine.
-set_max_delay 1000 -ignore_clock_latency -from [get_pins $pll_name/LOCK]
+set_max_delay $period -ignore_clock_latency -from [get_pins $pll_name/LOCK]
 set_false_path -hold -through [get_pins $pll_name/LOCK]
 
 # rst_n clears the reset and lock synchronizers asynchronously, and through
 # the cleared reset synchronizer its assertion reaches the reset of every
-# reference-domain register. Two clk_core periods bound that spread, a fifth
+# reference-domain register. Two clk_core periods bound that spread, under a fifth
 # of the clk_ref cycle in which it must arrive. The input delay only names
 # the clock it is launched from.
 set_input_delay 0 -clock $ref_clock [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

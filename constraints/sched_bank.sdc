@@ -12,6 +12,10 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
 
 source /opt/signoff/sdc.tcl
 
+# clk_core at 1.1 GHz, the top's own constraint (its clocking section);
+# the specification's limit is 1.0 ns.
+set period 909
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
@@ -23,7 +27,7 @@ if {$mode eq "shift"} {
   create_clock -name clk_test -period 10000 [get_ports clk_core]
 } else {
   set clock clk_core
-  create_clock -name clk_core -period 1000 [get_ports clk_core]
+  create_clock -name clk_core -period $period [get_ports clk_core]
 }
 
 set_clock_uncertainty -setup 30 [get_clocks $clock]
@@ -78,7 +82,7 @@ set outside [at_mean_arrival $clock]
 # about 300 um of repeated M7 between that register and the bank's east
 # pins (about 1 ps/um), some 360 ps. The top is given 550 ps, which leaves
 # room for the detour round the PLL halo. The bank keeps
-# 1000 - 30 - 550 = 420 ps between its east pins and its own input and
+# 909 - 30 - 550 = 329 ps between its east pins and its own input and
 # output registers.
 set spine_inputs [get_ports {core_reset link_open append_valid append_word[*]
                              bcast_valid[*] bcast_tag[*]
@@ -98,7 +102,7 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 # The dispatch link goes straight to the block's dispN ports, whose budget is
 # 400 ps outside the block. The bank's west edge lies on the block's side
 # edge, so the top adds only a port buffer and a few um of wire, allotted
-# 50 ps. The bank keeps 1000 - 30 - 450 = 520 ps.
+# 50 ps. The bank keeps 909 - 30 - 450 = 429 ps.
 set cluster_inputs  [get_ports {disp_ready}]
 set cluster_outputs [get_ports {disp_valid disp_data[*]}]
 

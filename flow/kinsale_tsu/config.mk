@@ -92,9 +92,14 @@ export PRE_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan_pre.tcl
 override export MAKE_TRACKS = $(TOP_FLOW)/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 
-# Router settings kept in the database, sourced after the floorplan
+# Router settings kept in the database, sourced after the floorplan. At
+# 909 ps the repairs stopped short of the top's last misses because they
+# priced a percent of the period at 1.2% of cell area, while the spine had
+# five times its cells' area free (run top_20a). A percent of the period is
+# worth 10% of area here.
 include $(PROJECT_ROOT)/tools/layout_options.mk
-export TOP_ROUTER_SETUP = $(ROUTER_SETUP_TCL)
+export TOP_ROUTER_SETUP  = $(ROUTER_SETUP_TCL)
+export TOP_PERIOD_PRICE  = 10
 
 export TOP_SIDE_STRIP  = 6.912
 export TOP_CHANNEL     = 8.64

@@ -67,6 +67,69 @@ if {$::env(ECO_MODE) eq "func"} {
   repair_timing -setup -setup_margin 15
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Last setup misses behind delay cells
+# ----------------------------------------------------------------------------
+
+# The shift pass repairs hold without the functional setup in view. At 909
+# ps it put a weak delay cell on the declaration input's task counter,
+# whose 139 ps slew cost 83 ps and a 56 ps setup time on a path of 329 ps
+# (run top_20b), and the setup repair set that end apart. On the worst
+# path of each end that still misses setup, each delay cell is swapped for
+# the buffer of its Vt that gives the end the most setup slack while hold
+# through it keeps the margin in this mode; sign-off and flat timing judge
+# shift hold again.
+proc end_slack {end side} {
+  set paths [find_timing_paths -to $end -path_delay $side]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+proc through_slack {pin side} {
+  set paths [find_timing_paths -through $pin -path_delay $side]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+if {$::env(ECO_MODE) eq "func"} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set swaps 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      if {[regexp {^(.+)/[A-Z]+$} [get_full_name [$point pin]] -> name]
+          && [$block findInst $name] ne "NULL"
+          && [regexp {^HB\d+xp67_ASAP7_75t_([A-Z]+)$} [[[$block findInst $name] getMaster] getName] -> vt]} {
+        lappend cells [list $name $vt]
+      }
+    }
+    foreach entry [lsort -unique $cells] {
+      lassign $entry name vt
+      set original [[[$block findInst $name] getMaster] getName]
+      set best_master $original
+      set best_slack  [end_slack $end max]
+      foreach drive {2 3 4} {
+        set candidate BUFx${drive}_ASAP7_75t_$vt
+        if {![replace_cell $name $candidate]} {
+          continue
+        }
+        set setup [end_slack $end max]
+        if {$setup > $best_slack && [through_slack [get_pins $name/Y] min] >= $margin} {
+          set best_master $candidate
+          set best_slack  $setup
+        }
+      }
+      replace_cell $name $best_master
+      if {$best_master ne $original} {
+        incr swaps
+        utl::info FLW 983 [format "%s: %s for %s, setup at %s %.1f ps." $name $best_master $original \
+                             [get_full_name $end] $best_slack]
+      }
+    }
+  }
+  utl::info FLW 984 "$swaps delay cells on setup misses swapped for buffers."
+}
+
 detailed_placement
 global_route -end_incremental
 

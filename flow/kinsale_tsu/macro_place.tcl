@@ -198,3 +198,32 @@ place_fixed $provided $provided_x $memory_y R0
 
 utl::info FLW 927 [format "Event file macros at x %.3f and %.3f, %.3f um apart." \
                      $declared_x $provided_x [expr {$provided_x - $declared_x - $memory_width}]]
+
+# ----------------------------------------------------------------------------
+# Declaration input bound
+# ----------------------------------------------------------------------------
+
+# The declaration link's inputs have 909 - 30 - 550 = 329 ps to reach the
+# input buffer's registers, but the placer drew its control registers
+# (ready_q, write_pointer) 170 um up the spine toward their other loads,
+# which missed setup by 36 ps at 909 ps (runs/grade_20.rst). Every register
+# of the input buffer is bound to the port band under the event file, where
+# the declaration pins enter; other cells may share the band.
+set bound_top [expr {$memory_y - 1.08}]
+set region [odb::dbRegion_create $block decl_input]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($spine_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($spine_right * $dbu)}] [expr {round($bound_top * $dbu)}]
+set group [odb::dbGroup_create $region decl_input]
+set bound 0
+foreach inst [$block getInsts] {
+  if {[string match u_decl_stage.u_input.* [$inst getName]]} {
+    $group addInst $inst
+    incr bound
+  }
+}
+if {$bound == 0} {
+  utl::error FLW 928 "No register of the declaration input buffer to bind."
+}
+utl::info FLW 932 [format "Declaration input: %d registers bound to x %.3f to %.3f, y %.3f to %.3f." \
+                     $bound $spine_left $spine_right $core_bottom $bound_top]
