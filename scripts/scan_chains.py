@@ -4,7 +4,7 @@
 # ============================================================================
 
 # python3 scan_chains.py NETLIST [PLUSARGS_FILE] [--block MODULE=NETLIST]...
-#                        [--spread FLOPS]
+#                        [--spread FLOPS] [--locate LABEL=REGISTER]...
 # Follows each chain from scan_in[k] to scan_out[k] through scan flops,
 # buffers, inverters and the chains of hardened blocks, and writes its length
 # and output inversion as plusargs for the shift simulation, with the chain
@@ -12,7 +12,11 @@
 # netlist and counted once for each instance. Exits 1 when a chain breaks,
 # branches, misses its output, leaves a scan flop or a block chain out, or is
 # more than FLOPS flops (1 by default) longer than another. Spare flops
-# (spare_g*) stay off the chains, tied and outside every clock.
+# (spare_g*) stay off the chains, tied and outside every clock. A located
+# register of the netlist itself gets its chain, its depth (the flops and
+# block flops before it) and the inversion from scan_in to its state as
+# plusargs (+LABEL_chain, +LABEL_depth, +LABEL_inverted), and is a fault
+# when no chain or more than one scan flop holds it.
 
 import argparse
 import re
@@ -99,11 +103,11 @@ def describe(end):
 
 
 def trace(chain, netlist, blocks, block_chains):
-    """Flops of the netlist itself, block chains passed, total length and
-    output inversion of one chain."""
+    """Flops of the netlist itself with their depth and input inversion,
+    block chains passed, total length and output inversion of one chain."""
     net = f"scan_in[{chain}]"
     output = f"scan_out[{chain}]"
-    flops = []
+    flops = {}
     passed = []
     length = 0
     inversions = 0
@@ -130,7 +134,7 @@ def trace(chain, netlist, blocks, block_chains):
             inversions += block_inversion
             net = pins.get(f"scan_out[{index}]")
         else:
-            flops.append(place)
+            flops[place] = (length, inversions % 2)
             length += 1
             # SDFH and SDFL drive QN alone, so each stage inverts.
             inversions += 1
@@ -148,6 +152,7 @@ def trace_all(netlist, blocks, block_chains, spread):
                     for chain in block_chains[master]}
     results = {}
     faults = []
+    places = {}
     flops_covered = set()
     blocks_covered = set()
     for chain in netlist.chains:
@@ -158,6 +163,8 @@ def trace_all(netlist, blocks, block_chains, spread):
             continue
         flops_covered.update(flops)
         blocks_covered.update(passed)
+        for flop, (depth, inversion) in flops.items():
+            places[flop] = (chain, depth, inversion)
         results[chain] = (length, inverted, len(flops), len(passed))
     if not netlist.chains:
         faults.append(f"no scan_in port on {netlist.module}")
@@ -172,7 +179,17 @@ def trace_all(netlist, blocks, block_chains, spread):
     if lengths and max(lengths) - min(lengths) > spread:
         faults.append(f"chain lengths from {min(lengths)} to {max(lengths)}, "
                       f"more than {spread} apart")
-    return results, faults
+    return results, faults, places
+
+
+def locate(register, places):
+    """Chain, depth and input inversion of the one scan flop that holds a
+    register, whose instance name synthesis extends after a $."""
+    pattern = re.compile(r"\\?" + re.escape(register) + r"(\$\S*)?")
+    found = [flop for flop in places if pattern.fullmatch(flop)]
+    if len(found) != 1:
+        raise ValueError(f"{register} is held by {len(found)} flops on the chains")
+    return places[found[0]]
 
 
 def main():
@@ -181,6 +198,7 @@ def main():
     parser.add_argument("plusargs", nargs="?")
     parser.add_argument("--block", action="append", default=[], metavar="MODULE=NETLIST")
     parser.add_argument("--spread", type=int, default=1, metavar="FLOPS")
+    parser.add_argument("--locate", action="append", default=[], metavar="LABEL=REGISTER")
     arguments = parser.parse_args()
 
     # Hardened blocks
@@ -192,7 +210,7 @@ def main():
         blocks[module] = Netlist(path, {})
         if blocks[module].module != module:
             sys.exit(f"{path} holds {blocks[module].module}, not {module}")
-        results, block_faults = trace_all(blocks[module], {}, {}, arguments.spread)
+        results, block_faults, _ = trace_all(blocks[module], {}, {}, arguments.spread)
         faults += [f"{module}: {fault}" for fault in block_faults]
         block_chains[module] = {chain: result[:2] for chain, result in results.items()}
         for chain, (length, inverted, _, _) in sorted(results.items()):
@@ -201,7 +219,7 @@ def main():
 
     # The netlist itself
     netlist = Netlist(arguments.netlist, blocks)
-    results, own_faults = trace_all(netlist, blocks, block_chains, arguments.spread)
+    results, own_faults, places = trace_all(netlist, blocks, block_chains, arguments.spread)
     faults += own_faults
     plusargs = [f"+define+SCAN_CHAINS={len(netlist.chains)}",
                 f"+define+SCAN_DESIGN_{netlist.module}"]
@@ -210,6 +228,19 @@ def main():
         print(f"chain {chain}: {length} flops{parts}, "
               f"output {'inverted' if inverted else 'true'}")
         plusargs += [f"+length{chain}={length}", f"+inverted{chain}={inverted}"]
+
+    # Located registers
+    for entry in arguments.locate:
+        label, register = entry.split("=", 1)
+        try:
+            chain, depth, inversion = locate(register, places)
+        except ValueError as error:
+            faults.append(str(error))
+            continue
+        print(f"{register}: chain {chain}, {depth} flops after scan_in, "
+              f"loaded {'inverted' if inversion else 'true'}")
+        plusargs += [f"+{label}_chain={chain}", f"+{label}_depth={depth}",
+                     f"+{label}_inverted={inversion}"]
 
     for fault in faults:
         print(f"fault: {fault}")

@@ -8,7 +8,9 @@
 // (+lengthK, +invertedK), and the chain count and design as defines
 // (SCAN_CHAINS, SCAN_DESIGN_<module>), from the chain trace of the same
 // netlist. The delay at which the output follows the input is also measured
-// on its own and must equal the traced length.
+// on its own and must equal the traced length. On the top, LOCK_LOST is
+// loaded and captured at the chain places that the trace gives
+// (+lock_lost_*, +lock_lost_sync_*).
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -25,10 +27,13 @@ module scan_shift_tb;
   logic                sent        [CHAINS][$];
   logic                received    [CHAINS][$];
   logic [31:0]         state       [CHAINS];
-  int                  checked     = 0;
-  int                  failures    = 0;
-  int                  misplaced   = 0;
-  int                  exit_faults = 0;
+  int                  longest        = 0;
+  int                  checked        = 0;
+  int                  failures       = 0;
+  int                  misplaced      = 0;
+  int                  exit_faults    = 0;
+  int                  capture_faults = 0;
+  int                  status_faults  = 0;
 
   // Shift clock, 100 MHz, held low once shifting ends
   bit shifting = 1'b1;
@@ -40,16 +45,19 @@ module scan_shift_tb;
   // The reference clock runs at a rate unrelated to clk_test in shift, so
   // that a chain that still took the PLL or clk_ref would lose bits. It
   // returns to 100 MHz for the exit from test mode.
-  logic       clk_ref   = 1'b0;
-  realtime    ref_half  = 3.7;
-  logic       rst_n     = 1'b1;
-  logic       test_mode = 1'b1;
-  logic       scan_en   = 1'b1;
-  logic       clk_core_out;
-  logic       decl_ready;
-  logic       reg_ack;
-  logic [7:0] disp_valid;
-  logic [7:0] prov_ready;
+  logic        clk_ref   = 1'b0;
+  realtime     ref_half  = 3.7;
+  logic        rst_n     = 1'b1;
+  logic        test_mode = 1'b1;
+  logic        scan_en   = 1'b1;
+  logic        clk_core_out;
+  logic        decl_ready;
+  logic        reg_req   = 1'b0;
+  logic [15:0] reg_addr  = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [7:0]  disp_valid;
+  logic [7:0]  prov_ready;
 
   always #(ref_half) clk_ref = ~clk_ref;
 
@@ -113,13 +121,123 @@ module scan_shift_tb;
     .prov7_valid  (1'b0),
     .prov7_ready  (prov_ready[7]),
     .prov7_data   ('0),
-    .reg_req      (1'b0),
+    .reg_req      (reg_req),
     .reg_write    (1'b0),
-    .reg_addr     ('0),
+    .reg_addr     (reg_addr),
     .reg_wdata    ('0),
     .reg_ack      (reg_ack),
-    .reg_rdata    ()
+    .reg_rdata    (reg_rdata)
   );
+
+  // --------------------------------------------------------------------------
+  // LOCK_LOST capture
+  // --------------------------------------------------------------------------
+
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+
+  int lock_lost_chain;
+  int lock_lost_depth;
+  int lock_lost_inverted;
+  int sync_chain;
+  int sync_depth;
+  int sync_inverted;
+
+  // Shifts every chain for the longest chain's length, with the random
+  // stream everywhere but in lock_lost_q and u_lock_lost_sync.stage2, which
+  // end up holding the values given. Returns the value that lock_lost_q
+  // held before the shift.
+  task automatic shift_lock_lost(input logic lock_lost_value, input logic sync_value,
+                                 output logic lock_lost_seen);
+    lock_lost_seen = 1'bx;
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      @(negedge clock);
+      if (cycle == length[lock_lost_chain] - 1 - lock_lost_depth)
+        lock_lost_seen = scan_out[lock_lost_chain] ^ inverted[lock_lost_chain]
+                         ^ lock_lost_inverted[0];
+      scan_en = 1'b1;
+      rst_n   = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = next_bit(chain);
+      if (cycle == longest - 1 - lock_lost_depth)
+        scan_in[lock_lost_chain] = lock_lost_value ^ lock_lost_inverted[0];
+      if (cycle == longest - 1 - sync_depth)
+        scan_in[sync_chain] = sync_value ^ sync_inverted[0];
+    end
+  endtask
+
+  // One capture edge in test mode, with rst_n as given until the next shift
+  task automatic capture(input logic reset_n);
+    @(negedge clock);
+    scan_en = 1'b0;
+    rst_n   = reset_n;
+  endtask
+
+  // The reference reset, which follows rst_n in test mode, must clear
+  // LOCK_LOST even with the synchronizer's second stage at 1, and with
+  // rst_n high that stage must set it. The last shift leaves both at 1 for
+  // the exit from test mode.
+  task automatic capture_lock_lost();
+    logic seen;
+    if (!$value$plusargs("lock_lost_chain=%d", lock_lost_chain)
+        || !$value$plusargs("lock_lost_depth=%d", lock_lost_depth)
+        || !$value$plusargs("lock_lost_inverted=%d", lock_lost_inverted)
+        || !$value$plusargs("lock_lost_sync_chain=%d", sync_chain)
+        || !$value$plusargs("lock_lost_sync_depth=%d", sync_depth)
+        || !$value$plusargs("lock_lost_sync_inverted=%d", sync_inverted)) begin
+      $error("no chain place given for lock_lost_q or its synchronizer");
+      capture_faults++;
+      return;
+    end
+    $display("NOTE lock_lost_q on chain %0d, %0d flops after scan_in; u_lock_lost_sync.stage2 on chain %0d, %0d flops after scan_in",
+             lock_lost_chain, lock_lost_depth, sync_chain, sync_depth);
+
+    shift_lock_lost(1'b1, 1'b1, seen);
+    capture(1'b0);
+    shift_lock_lost(1'b0, 1'b1, seen);
+    check_capture(1'b0, 1'b1, 1'b1, seen, 1'b0);
+    capture(1'b1);
+    shift_lock_lost(1'b1, 1'b1, seen);
+    check_capture(1'b1, 1'b0, 1'b1, seen, 1'b1);
+  endtask
+
+  task automatic check_capture(input logic reset_n, input logic loaded, input logic sync_loaded,
+                               input logic seen, input logic expected);
+    $display("NOTE LOCK_LOST capture with rst_n %b, lock_lost_q %b and stage2 %b loaded: captured %b, expected %b",
+             reset_n, loaded, sync_loaded, seen, expected);
+    if (seen !== expected) begin
+      $error("LOCK_LOST captured %b with rst_n %b, expected %b", seen, reset_n, expected);
+      capture_faults++;
+    end
+  endtask
+
+  // STATUS read on the register port. The port watch below ignores the
+  // acknowledge of this read.
+  bit reading = 1'b0;
+
+  task automatic read_lock_lost(input string order, input string moment);
+    logic [31:0] data  = 'x;
+    int          edges = 0;
+    @(negedge clk_ref);
+    reading  = 1'b1;
+    reg_req  = 1'b1;
+    reg_addr = ADDRESS_STATUS;
+    while (reg_ack !== 1'b1 && edges < 16) begin
+      @(negedge clk_ref);
+      edges++;
+    end
+    if (reg_ack === 1'b1)
+      data = reg_rdata;
+    reg_req = 1'b0;
+    repeat (3)
+      @(negedge clk_ref);
+    reading = 1'b0;
+    $display("NOTE LOCK_LOST after test mode, order %s, %s: STATUS %h, bit 9 %b",
+             order, moment, data, data[9]);
+    if (data[9] !== 1'b0) begin
+      $error("LOCK_LOST reads %b after test mode, order %s, %s", data[9], order, moment);
+      status_faults++;
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Exit from test mode
@@ -140,7 +258,10 @@ module scan_shift_tb;
   // provide ready while rst_n is low or before the second clk_core edge
   // after test_mode falls. The clusters are always ready, so a dispatch
   // valid would be a transfer. Every value is watched, not only at clock
-  // edges.
+  // edges. The last shift loads 1 into LOCK_LOST and its synchronizer's
+  // second stage, and STATUS must read bit 9 as 0 at the first access after
+  // the last reset. In test_first it is also read before that reset, where
+  // only the reset that follows test mode can have cleared it.
   bit watching         = 1'b0;
   int functional_edges = 0;
 
@@ -149,9 +270,9 @@ module scan_shift_tb;
       functional_edges++;
 
   always @(watching or disp_valid or decl_ready or reg_ack or prov_ready or rst_n
-           or functional_edges) begin
+           or functional_edges or reading) begin
     if (watching
-        && (disp_valid !== '0 || decl_ready !== 1'b0 || reg_ack !== 1'b0
+        && (disp_valid !== '0 || decl_ready !== 1'b0 || (reg_ack !== 1'b0 && !reading)
             || ((!rst_n || functional_edges < 2) && prov_ready !== '0))) begin
       exit_faults++;
       if (exit_faults <= 10)
@@ -188,8 +309,15 @@ module scan_shift_tb;
     #1;
     test_mode = 1'b0;
     if (order == "test_first") begin
-      repeat (20)
-        @(posedge clk_ref);
+      fork
+        repeat (20)
+          @(posedge clk_ref);
+        begin
+          repeat (6)
+            @(posedge clk_ref);
+          read_lock_lost(order, "6 clk_ref edges after test_mode falls");
+        end
+      join
       rst_n = 1'b0;
     end
     repeat (4)
@@ -204,6 +332,7 @@ module scan_shift_tb;
       $error("no clk_core_out edge after test mode");
       exit_faults++;
     end
+    read_lock_lost(order, "first access after the last reset");
   endtask
 
 `else
@@ -230,6 +359,13 @@ module scan_shift_tb;
 
 `endif
 
+  // Next bit of a chain's pseudo-random stream
+  function automatic logic next_bit(int chain);
+    state[chain] = {state[chain][30:0],
+                    state[chain][31] ^ state[chain][21] ^ state[chain][1] ^ state[chain][0]};
+    return state[chain][0];
+  endfunction
+
   // Smallest delay from 1 up at which every later output bit equals the
   // input bit that many cycles earlier, in either polarity, over at least
   // WINDOW bits. Returns -1 when none does.
@@ -251,7 +387,6 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    static int longest = 0;
     int        given_length;
     int        given_inversion;
     int        cycles;
@@ -278,10 +413,8 @@ module scan_shift_tb;
       @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
         received[chain].push_back(scan_out[chain]);
-        state[chain] = {state[chain][30:0],
-                        state[chain][31] ^ state[chain][21] ^ state[chain][1] ^ state[chain][0]};
-        scan_in[chain] = state[chain][0];
-        sent[chain].push_back(state[chain][0]);
+        scan_in[chain] = next_bit(chain);
+        sent[chain].push_back(scan_in[chain]);
       end
     end
 
@@ -321,14 +454,20 @@ module scan_shift_tb;
     $display("FIGURE scan_bits_checked %0d", checked);
 
 `ifdef SCAN_DESIGN_kinsale_tsu
+    capture_lock_lost();
     leave_test_mode();
 `endif
 
-    if (failures == 0 && misplaced == 0 && exit_faults == 0 && checked > 0) begin
+    if (failures == 0 && misplaced == 0 && exit_faults == 0 && capture_faults == 0
+        && status_faults == 0 && checked > 0) begin
       $display("BENCH PASS");
     end else begin
-      $error("%0d of %0d bits wrong, %0d chains not at their traced length%s", failures, checked,
-             misplaced, exit_faults ? $sformatf(", %0d port faults after test mode", exit_faults) : "");
+      $error("%0d of %0d bits wrong, %0d chains not at their traced length%s%s", failures, checked,
+             misplaced, exit_faults ? $sformatf(", %0d port faults after test mode", exit_faults) : "",
+             capture_faults || status_faults
+               ? $sformatf(", %0d wrong LOCK_LOST captures, %0d wrong LOCK_LOST reads after test mode",
+                           capture_faults, status_faults)
+               : "");
       $display("BENCH FAIL");
     end
     $finish;

@@ -39,18 +39,22 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	@echo "TOP SCAN PASS: 8 chains and the exit from test mode in every order of $(TOP_SCAN_NETLIST)"
 
 # The stitching puts the remainder of the top's own flops on chain 7, so
-# chains may differ by up to seven flops.
+# chains may differ by up to seven flops. LOCK_LOST and its synchronizer's
+# second stage are loaded and captured where the trace finds them.
+TOP_SCAN_LOCATE := lock_lost=u_reg_port.lock_lost_q \
+                   lock_lost_sync=u_reg_port.u_lock_lost_sync.stage2
+
 top-scan-sim-run:
 	@mkdir -p $(TOP_SCAN_WORK)
 	@python3 scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)/chains.f \
-	  --block sched_bank=$(TOP_SCAN_BANK) --spread 7 > $(TOP_SCAN_WORK)/chains.log \
-	  || { cat $(TOP_SCAN_WORK)/chains.log; exit 1; }
+	  --block sched_bank=$(TOP_SCAN_BANK) --spread 7 $(addprefix --locate ,$(TOP_SCAN_LOCATE)) \
+	  > $(TOP_SCAN_WORK)/chains.log || { cat $(TOP_SCAN_WORK)/chains.log; exit 1; }
 	@$(call to_rvt,$(TOP_SCAN_NETLIST),$(TOP_SCAN_WORK)/kinsale_tsu.v)
 	@$(call to_rvt,$(TOP_SCAN_BANK),$(TOP_SCAN_WORK)/sched_bank.v)
 	$(call simulate,scan_shift_tb,$(SIM_GATE_OPTIONS) -f $(TOP_SCAN_WORK)/chains.f \
 	  scripts/scan_shift_tb.sv $(TOP_SCAN_WORK)/kinsale_tsu.v $(TOP_SCAN_WORK)/sched_bank.v \
 	  $(TOP_SCAN_MODELS) $(KIT_MODELS),+exit_order=$(TOP_SCAN_EXIT_ORDER),1,$(TOP_SCAN_WORK)/sim.log)
-	@grep -E "^(chain|exit)|scan_bits_checked" $(TOP_SCAN_WORK)/sim.log
+	@grep -E "^(chain|exit|NOTE)|scan_bits_checked" $(TOP_SCAN_WORK)/sim.log
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -59,14 +63,19 @@ top-scan-sim-run:
 # The shift must fail on a top netlist with one scan enable tied low, and
 # on a bank netlist with one, which shows that the banks' own routed
 # netlists take part. The exit with rst_n and test_mode falling together
-# must fail when the port qualifiers of both levels are held open.
+# must fail when the port qualifiers of both levels are held open. With
+# the reset clear of LOCK_LOST removed, its capture with rst_n low and its
+# STATUS read after test mode must fail in every exit order.
+TOP_SCAN_FAULTS := top bank exit $(addprefix lock_lost_,$(TOP_SCAN_EXIT_ORDERS))
+
 top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
-	@mkdir -p $(TOP_SCAN_WORK)_fault_top $(TOP_SCAN_WORK)_fault_bank $(TOP_SCAN_WORK)_fault_exit
+	@mkdir -p $(addprefix $(TOP_SCAN_WORK)_fault_,$(TOP_SCAN_FAULTS) lock_lost)
 	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_top/cut.v
 	@python3 tests/cases/scan_enable_cut.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_fault_bank/cut.v
 	@python3 tests/cases/port_qualifier_open.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_exit/top.v
 	@python3 tests/cases/port_qualifier_open.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_fault_exit/bank.v
-	@for case in top bank exit; do \
+	@python3 tests/cases/lock_lost_clear_removed.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_fault_lock_lost/top.v
+	@for case in $(TOP_SCAN_FAULTS); do \
 	  work=$(TOP_SCAN_WORK)_fault_$$case; \
 	  netlist=$(TOP_SCAN_NETLIST); bank=$(TOP_SCAN_BANK); order=reset_first; \
 	  fault="[1-9][0-9]* of [0-9]+ bits wrong"; \
@@ -75,6 +84,8 @@ top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	    bank) bank=$$work/cut.v ;; \
 	    exit) netlist=$$work/top.v; bank=$$work/bank.v; order=together; \
 	          fault="[1-9][0-9]* port faults after test mode" ;; \
+	    lock_lost_*) netlist=$(TOP_SCAN_WORK)_fault_lock_lost/top.v; order=$${case#lock_lost_}; \
+	          fault="[1-9][0-9]* wrong LOCK_LOST captures, [1-9][0-9]* wrong LOCK_LOST reads" ;; \
 	  esac; \
 	  if $(call top_scan_run,$$netlist,$$bank,$$work,$$order) > $$work/run.log 2>&1; then \
 	    echo "scan simulation passed on the bad input: $$case"; exit 1; \
@@ -82,9 +93,10 @@ top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	  grep -qE "$$fault" $$work/sim.log \
 	    || { echo "scan simulation failed for another reason: $$case"; tail -20 $$work/run.log; exit 1; }; \
 	  echo "bad input $$case:"; \
-	  grep -E "^chain [0-9]+:.* [1-9][0-9]* wrong|^exit|ns, test_mode" $$work/sim.log | head -6 | sed 's/^/  /'; \
+	  grep -E "^chain [0-9]+:.* [1-9][0-9]* wrong|^exit|ns, test_mode|LOCK_LOST (captured|reads) [01x]" $$work/sim.log \
+	    | head -6 | sed 's/^/  /'; \
 	  grep -E "$$fault" $$work/sim.log | sed 's/^/  /'; \
 	done
-	@echo "TOP SCAN FAULT PASS: the simulation failed on all three bad inputs, as it must"
+	@echo "TOP SCAN FAULT PASS: the simulation failed on all $(words $(TOP_SCAN_FAULTS)) bad inputs, as it must"
 
 endif
