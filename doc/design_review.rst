@@ -310,20 +310,21 @@ with their own timing and do not replay the models' traces edge for edge.
      - Two releases in one cycle meet a counted wait of one.
      - heads, counted
 
-Release 1.3: LOCK_LOST
-======================
+LOCK_LOST
+=========
 
-The change of release 1.3, STATUS bit 9 (LOCK_LOST) added by a metal-only
-ECO, was reviewed in the same way, against the statement of work, the
-datasheet and the change alone. K1 to K9 are its findings, and K1 and K6 had
-also been found while the datasheet's text of the change was written. The
-review graded its findings high, medium and low, and the table gives high as
-serious and the others as minor. The RTL is unchanged for all of them, so
-every fix is in the documents: the datasheet, whose sections are given in
-parentheses, *Kinsale-TSU ports and registers*, the integration notes and
-*Kinsale-TSU cluster PLL: views*. The last column names the run of the
-patched testbench (``make eco-bench``) and the message of the check that
-covers the case, or says why none does.
+STATUS bit 9 (LOCK_LOST) was added in release 1.3 and reviewed then in the
+same way, against the statement of work, the datasheet and the change alone.
+K1 to K9 are its findings, and K1 and K6 had also been found while the
+datasheet's text of the change was written. The review graded its findings
+high, medium and low, and the table gives high as serious and the others as
+minor. No finding changed the logic, so every fix is in the documents: the
+datasheet, whose sections are given in parentheses, *Kinsale-TSU ports and
+registers*, the integration notes and *Kinsale-TSU cluster PLL: views*.
+Release 2.0 takes LOCK_LOST into the RTL with the same behaviour at the
+ports and registers (8.4), and the rows give each case as it stands there.
+The last column names the testbench run (``make bench``) and the message of
+the check that covers the case, or says why none does.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +342,13 @@ covers the case, or says why none does.
        CORE_RESET_SEEN is 1, although the register map, the STATUS table
        and the reset table stated the set without exception.
      - serious
-     - None in the RTL. The order is free for a fall within about four
-       ``clk_core`` cycles before that edge, and every statement of the set
-       says so (7.2, 7.3.2, 7.6; ports and registers, 6 and 7.3;
-       integration notes, 9). A crossing that passes a pulse of any length
-       (a toggle in the core and an edge detector on ``clk_ref``) needs two
-       more spare flops and a new spare in the core domain. Either outcome
-       is correct, since the core was reset and software was clearing
-       ENABLE.
+     - None. The order is free for a fall within about four ``clk_core``
+       cycles before that edge, and every statement of the set says so
+       (7.2, 7.3.2, 7.6; ports and registers, 6 and 7.3; integration notes,
+       9). A crossing that passes a pulse of any length (a toggle in the
+       core and an edge detector on ``clk_ref``) would close the window,
+       but either outcome is correct, since the core was reset and software
+       was clearing ENABLE, so the RTL keeps the behaviour of release 1.3.
      - none. No run places a loss within four ``clk_core`` cycles of a
        write of ENABLE 0, and either outcome would pass.
    * - K2
@@ -427,8 +427,9 @@ covers the case, or says why none does.
        1 ns each by the constraints, so "at most 33 ns" is about 35 ns. In
        the case of K4 the bit is set on the fifth edge after the fall.
      - minor
-     - The figures include both paths at their bound, 22 to 35 ns, still
-       the third or fourth ``clk_ref`` edge and a read of 1 from four
+     - The figures include both paths at their bound of one constrained
+       ``clk_core`` period, 909 ps from release 2.0, at most 34.818 ns,
+       still the third or fourth ``clk_ref`` edge and a read of 1 from four
        cycles after the fall (7.3.2; ports and registers, 6 and 7.3).
      - resets, "LOCK_LOST at the fourth clk_ref edge after a loss of
        lock", without wire delay. The paths' bound is a maximum delay of
@@ -440,3 +441,49 @@ covers the case, or says why none does.
        ports and registers, 6).
      - none. The runs read STATUS after a loss only once both bits have
        settled (resets, "STATUS after a loss of lock").
+
+Release 2.0
+===========
+
+Release 2.0 takes LOCK_LOST into the RTL and constrains ``clk_core`` at
+909 ps (7.1, 8.4). L1 and L2 are the cases that these changes close, given
+in the same form. They were not found by a review, and the changes have not
+been through a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In release 1.3 LOCK_LOST and both stages of its synchronizer were
+       spare flops on no scan chain, so scan tested none of them, and
+       LOCK_LOST left test mode clear only through an asynchronous clear on
+       ``test_mode``.
+     - minor
+     - LOCK_LOST is a scan flop on a chain with a synchronous reset, which
+       the ``clk_ref`` reset that follows every exit from test mode clears.
+       The second stage of its synchronizer is scanned, and the first stage
+       stays out of scan like that of every synchronizer (7.3.1, 7.3.2).
+     - ``make top-scan-sim``: LOCK_LOST and the second stage of its
+       synchronizer loaded through their chain and captured with ``rst_n``
+       low and high, and bit 9 read 0 after the exit in all three orders.
+       ``make top-scan-sim-fault`` fails on a netlist without the reset
+       clear. testmode reads bit 9 as 0 after test mode on RTL.
+   * - L2
+     - At a ``clk_core`` period of 909 ps the partition budgets of 1,000 ps
+       no longer close. The append word from the spine register A1 keeps
+       550 ps outside the bank, 420 ps inside and 30 ps of uncertainty,
+       91 ps more than the period, and every other ``clk_core`` path across
+       a bank's edge or the block's edge is 91 ps short in the same way.
+     - serious
+     - The port budgets stay in absolute time (2), so the block's own share
+       of each ``clk_core`` port budget shrinks by 91 ps, and the partition
+       budgets are derived again for 909 ps (6.8). The register port, on
+       ``clk_ref``, keeps its share.
+     - sign-off timing of both levels and flat timing of the block at
+       909 ps

@@ -12,9 +12,10 @@ Kinsale-TSU integration notes
 
 Kinsale-TSU is delivered as one hard macro, ``kinsale_tsu``, with eight
 hardened banks, eighteen SRAM macros and the cluster PLL inside. It runs its
-own 1.0 GHz ``clk_core`` from the PLL and needs only ``clk_ref``, ``rst_n``
-and its supplies to start. Its main figures are listed below. Section numbers
-in parentheses refer to the *Kinsale-TSU task scheduler: datasheet*.
+own ``clk_core`` from the PLL, at 1.0 or 1.1 GHz, and needs only
+``clk_ref``, ``rst_n`` and its supplies to start. Its main figures are listed
+below. Section numbers in parentheses refer to the *Kinsale-TSU task
+scheduler: datasheet*.
 
 ==========================  ==================================================
 Item                        Value
@@ -29,7 +30,10 @@ Routing                     M1 to M7 inside, M8 and M9 carry power, and every
 Core supply                 ``VDD``, ``VSS`` at 0.7 V nominal
 PLL supply                  ``VDDPLL``, ``VSSPLL`` at core voltage, 3 mA
 Clocks in                   ``clk_ref`` 100 MHz, ``clk_test`` 100 MHz in scan
-Clock out                   ``clk_core_out``, 1.0 GHz, for the link flops
+Core clock                  ``clk_core`` at 1.0 GHz (DIV 10) or 1.1 GHz
+                            (DIV 11), constrained at 909 ps (section 8)
+Clock out                   ``clk_core_out``, at the ``clk_core`` frequency,
+                            for the link flops
 ==========================  ==================================================
 
 2 Pins
@@ -128,7 +132,8 @@ clock-to-output delay and the wire must fit within the input budget. For an
 output, the wire and the outside flop's setup, less the distribution delay,
 must fit within the output budget. The distribution delay works against hold
 at the outside capture flops, so it must stay below the block's shortest
-output delay plus the wire.
+output delay plus the wire. The budgets are times rather than shares of the
+period, so they are the same at 1.0 and 1.1 GHz.
 
 In scan shift, ``clk_core_out`` carries ``clk_test``.
 
@@ -171,8 +176,9 @@ register port in the order below.
 1. Start ``clk_ref`` and hold ``rst_n`` low for at least two ``clk_ref``
    cycles. Release ``rst_n``. The register port serves requests two
    ``clk_ref`` edges later, and ID reads ``0x4B545355``.
-2. While ENABLE is 0, write PLL_DIV if a divider other than 10 is wanted
-   (section 8), and write RANGE0 to RANGE3 for the counted events.
+2. While ENABLE is 0, write PLL_DIV with 11 to run at 1.1 GHz, or leave it
+   at 10 for 1.0 GHz (section 8), and write RANGE0 to RANGE3 for the
+   counted events.
 3. Poll STATUS until LOCK reads 1.
 4. Make sure that no provide from before the last core reset can still reach
    the block, by draining or resetting the clusters. Clusters that leave reset
@@ -182,9 +188,9 @@ register port in the order below.
    ``clk_core`` cycles first, and declarations are accepted from then on. If
    CONTROL reads ENABLE 0 instead, LOCK had fallen again, and software
    continues from step 3.
-7. Write 0x300 to STATUS to clear CORE_RESET_SEEN (bit 8) and, from release
-   1.3, LOCK_LOST (bit 9), so that they show the next core reset and the
-   next loss of lock. Each bit stays set while its cause holds.
+7. Write 0x300 to STATUS to clear CORE_RESET_SEEN (bit 8) and LOCK_LOST
+   (bit 9), so that they show the next core reset and the next loss of
+   lock. Each bit stays set while its cause holds.
 
 The link outputs are cleared on ``clk_core`` edges, because the port
 registers and their qualifiers have no asynchronous reset in functional
@@ -202,10 +208,12 @@ the register port until ``rst_n`` (*Kinsale-TSU ports and registers*, section
 =================
 
 The divider is written only while ENABLE is 0, and a write with ENABLE at 1 is
-ignored. ``clk_core`` is DIV times ``clk_ref``. The block is timed at 1.0 GHz,
-so DIV 10 is the working setting and DIV 6 to 9 run it slower. DIV 11 and 12
-lock in the PLL model but put ``clk_core`` above the timed frequency, and a
-DIV outside 6 to 12 never locks.
+ignored. ``clk_core`` is DIV times ``clk_ref``. The block is constrained and
+signed off with a ``clk_core`` period of 909 ps, so it runs at 1.1 GHz with
+DIV 11 or at 1.0 GHz with DIV 10, the reset value. DIV 6 to 9 run it slower.
+DIV 12 locks in the PLL model but puts ``clk_core`` above the timed
+frequency, and a DIV outside 6 to 12 never locks. The setting is chosen at
+start-up (section 7, step 2), before ENABLE is set.
 
 To change the divider of a running block, write CONTROL with ENABLE 0, which
 resets the core (7.6), then write PLL_DIV. LOCK falls within one ``clk_ref``
@@ -226,15 +234,15 @@ listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
 
 When the PLL loses lock, the block closes its ports, clears ENABLE and resets
 its core (7.6). Every queued task and the whole state of the events are lost,
-and CORE_RESET_SEEN is set. From release 1.3, LOCK_LOST (STATUS bit 9) is set
-as well, also after a loss too short for LOCK to show, so that software can
-tell a reset by a loss of lock from one by its own write of ENABLE. A loss
-that falls within about four ``clk_core`` cycles before a write of ENABLE 0
-takes effect may leave it clear (*Kinsale-TSU ports and registers*, section
-7.3). A loss while ENABLE is 0, such as the one after a PLL_DIV write, leaves
-it clear when software sets ENABLE only after LOCK reads 1 (section 7, step
-3). Tasks already dispatched may still be running in the clusters. While
-LOCK is 0, ``provN_ready`` is low and their provides wait.
+and CORE_RESET_SEEN is set. LOCK_LOST (STATUS bit 9) is set as well, also
+after a loss too short for LOCK to show, so that software can tell a reset by
+a loss of lock from one by its own write of ENABLE. A loss that falls within
+about four ``clk_core`` cycles before a write of ENABLE 0 takes effect may
+leave it clear (*Kinsale-TSU ports and registers*, section 7.3). A loss while
+ENABLE is 0, such as the one after a PLL_DIV write, leaves it clear when
+software sets ENABLE only after LOCK reads 1 (section 7, step 3). Tasks
+already dispatched may still be running in the clusters. While LOCK is 0,
+``provN_ready`` is low and their provides wait.
 Once LOCK is 1 again, provides are accepted and dropped while ENABLE is 0.
 
 Software recovers in the order below.
@@ -298,7 +306,9 @@ The views below are collected by the Makefile's ``handoff`` target into
 levels and then runs ``handoff``, which copies the products as they stand and
 stops on one that is missing or empty. A manifest lists every file with the
 layout run that made it (named as in the run table of ``runs/``), its size
-and its checksum, and names the commit from which they were built.
+and its checksum, and names the commit from which they were built. A file
+``NOTES`` beside it states the clock grade (section 8). The SDC and Liberty
+files are made with a ``clk_core`` period of 909 ps.
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
@@ -328,6 +338,8 @@ PLL views       abstract, timing, model and LVS stub of
                 ``cluster_pll``
 Event file      abstract, timing and model of
                 ``sram_1r1w_128x64``
+Spare cells     list of each level's spare cells by kind,
+                group and place (section 12)
 ==============  ==============================================  ================
 
 Each Liberty file is written in a session of its own for its corner, with
@@ -426,9 +438,9 @@ then adds at most about 44 um of wire, the way to the spare and back. At
 the estimated 0.173 fF/um of the thin layers that is 7.6 fF, or 25 ps at
 SS behind a spare ``BUFx2`` or ``INVx2`` (3.3 ps/fF in the kit's SS tables)
 and 49 ps behind a x1 gate (6.4 ps/fF). In flat timing of the block at SS
-in the functional mode, on the base of release 1.3 (which equals runs
-bank_14 and top_16), no endpoint has less than 25 ps of setup slack and 50
-have less than 49 ps:
+in the functional mode, on the layout of release 1.3 (runs bank_14 and
+top_16) with its ``clk_core`` period of 1,000 ps, no endpoint has less than
+25 ps of setup slack and 50 have less than 49 ps:
 
 * bit 3 of the declaration stage's ``rename_capacity`` counter (+34.5 ps)
 * 17 registers and clock gate enables behind ``disp_ready`` in banks 0, 1,
@@ -452,7 +464,7 @@ Area                        56.9 um2     282.1 um2
 Furthest cell from a spare  19.3 um      19.0 um
 ==========================  ===========  ===========
 
-The figures are those of the base of release 1.3, from
+The figures are those of the layout of release 1.3, from
 ``scripts/spare_cells.tcl`` on each level's final database, as ``make
 check-targets`` runs it. The check failed first on a bank with one group
 taken out. The block holds 8 x 450 + 2,064 = 5,664 spare cells.
@@ -482,22 +494,35 @@ them as a class of their own.
 12.4 Metal-only changes
 -----------------------
 
-A functional change in metal alone is made as an ECO on this base, under the
-statement of work's rule for ECOs. The RTL and scripts of the base stay as
-they are, so that ``make`` rebuilds the base's routed database bit for bit.
-The ECO is a script on that database, and any change of RTL or testbench is
-a patch in ``eco/`` that ``make`` applies to a copy. The ECO has its own
+A functional change in metal alone is made as an ECO on a routed database,
+under the statement of work's rule for ECOs. The RTL and scripts of the base
+stay as they are, so that ``make`` rebuilds the base's routed database bit for
+bit. The ECO is a script on that database, and any change of RTL or testbench
+is a patch that ``make`` applies to a copy of the project. The ECO has its own
 sign-off configuration with the same limits, a ``[frozen]`` table that keeps
-``base_layers``, ``pins``, ``pin_order`` and ``outline``, and its own
-targets.
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and its own targets.
 
-The script takes the new netlist's changed cones, maps each new gate onto a
-spare of its kind in the nearest group, and only rewires: it removes the
-spare's connections to its tie net, which is a cut in metal, connects its
-pins to the changed nets, and routes those nets again with every other net
-kept. The base layers, the placement and every cell's master stay as they
-are. The routed base leaves room for this on the lower metal layers around
-each group: within 2 um of every group at least 53% of the M2 tracks and 60%
-of the M3 tracks are free (``scripts/spare_room.py`` on the final GDS of both
-levels of the base of release 1.3, 0.30 required; it failed first with M2
-and M3 drawn over one group).
+The flow's ECO method takes the steps below. The base layers, the placement
+and every cell's master stay as they are.
+
+1. Synthesis maps the changed cones of the patched RTL onto the spares'
+   kinds alone, and each new cell is assigned to a free spare of its kind
+   in a nearby group.
+2. Each chosen spare's connections to its tie net are cut, and its pins are
+   connected to the changed nets.
+3. The router draws the new wires on the lower metal layers in a scratch
+   copy of the base, in which every other wire of the region is held as a
+   special wire, and each base net is reached by a short tap on its nearest
+   wire. The new wires are then spliced into the base.
+4. Sign-off's DRC checks a draw of windows of the GDS, so a check lists the
+   windows that the new wires and vias touch, and fails while one of them
+   is in no draw made on the ECO's GDS.
+
+The routed base leaves room for this on the lower metal layers around each
+group: within 2 um of every group at least 53% of the M2 tracks and 60% of
+the M3 tracks are free (``scripts/spare_room.py`` on the final GDS of both
+levels of release 1.3, 0.30 required; it failed first with M2 and M3 drawn
+over one group).
+
+The scripts of this method stand at release 1.3's commit 6c31a9f, from which
+that release is rebuilt, and are not part of this release's flow.

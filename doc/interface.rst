@@ -172,11 +172,8 @@ accepted and dropped, so that the clusters can drain (7.3).
 The register map is given in 7.2. Bits that the map does not name read 0 and
 ignore writes. A write returns 0 on ``reg_rdata``.
 
-STATUS has the fields below in release 1.3. Releases 1.2 and earlier read
-bit 9 as 0 and ignore a write to it. Release 1.3 adds the bit by a
-metal-only ECO on the 1.2 base, and every other register and behaviour is
-unchanged. The last column gives the value that a read returns in the first
-access after ``rst_n`` or after test mode.
+STATUS has the fields below. The last column gives the value that a read
+returns in the first access after ``rst_n`` or after test mode.
 
 ====  ===============  ======  ===========================================  ==========
 Bit   Field            Access  Meaning                                      First read
@@ -397,9 +394,10 @@ A loss of lock between two ``clk_core`` edges
    requirements, and bit 9 is undefined after it, with or without a loss.
 
 Test mode
-   Bit 9 and the core's flag are held at 0 while ``test_mode`` is 1. Bit 9
-   reads 0 in the first access after test mode, in every order in which
-   ``rst_n`` and ``test_mode`` fall.
+   No register access completes while ``test_mode`` is 1, because
+   ``reg_ack`` is held low. Bit 9 reads 0 in the first access after test
+   mode, in every order in which ``rst_n`` and ``test_mode`` fall, also
+   when it read 1 before test mode.
 
 A transfer on the edge that closes the ports
    A declaration or provide accepted on that edge is lost in the reset. A

@@ -12,7 +12,8 @@ Kinsale-TSU cluster PLL: views
 
 ``cluster_pll`` multiplies the 100 MHz reference on ``REF`` by its divider
 setting ``DIV`` and drives the result on ``CLK``, which the constraints name
-``clk_core``. ``LOCK`` tells when the output has settled. The PLL is designed
+``clk_core``. The block runs it at ``DIV`` 10 (1.0 GHz) or ``DIV`` 11
+(1.1 GHz). ``LOCK`` tells when the output has settled. The PLL is designed
 by the analog team and reaches the block as a black box of 30 x 30 um. The
 block's abstract, timing, simulation and LVS views are written from the
 *Kinsale-TSU task scheduler: datasheet* (sections 8.3 and 9.5) by
@@ -110,7 +111,8 @@ The constraints create ``clk_core`` on ``CLK``, so no arc from ``REF`` is
 needed and ``clk_ref`` ends at the PLL. Because ``CLK`` has no arc, the timer
 takes an ideal edge there. ``LOCK`` has no arc either, so the block's
 constraints bound its wire to the two lock synchronizers with a maximum delay
-of one ``clk_core`` period and leave it out of the hold checks.
+of one ``clk_core`` period (909 ps) and leave it out of the hold checks. The
+views state no output frequency, so the same views serve both settings.
 
 The PLL draws 3 mA from ``VDDPLL`` whatever the block does, so its power is
 stated as leakage on ``VDDPLL``. It is 1.89 mW at SS, 2.10 mW at TT and
@@ -136,12 +138,11 @@ While the bit is 1, ``LOCK`` is 0, and the PLL locks again on the 32nd
 reference edge after the bit returns to 0. A pulse of the bit that falls
 between two reference edges also restarts the count.
 
-The testbench of release 1.3 (``eco/lock_lost_bench.patch``, which patches
-the generator and both model files in its copy) adds
-``cluster_pll_ctrl::lock_glitch``. While it is 1, ``LOCK`` is 0, and the
-count goes on, so that ``LOCK`` returns as soon as the bit falls. It stands
-for a loss shorter than a reference period, which the lock detector of a
-real PLL may give.
+A testbench forces a shorter loss by setting
+``cluster_pll_ctrl::lock_glitch``. While it is 1, ``LOCK`` is 0, and the count
+goes on, so that ``LOCK`` returns as soon as the bit falls. It stands for a
+loss shorter than a reference period, which the lock detector of a real PLL
+may give.
 
 6 Assumptions for the analog team
 =================================
@@ -181,12 +182,14 @@ Reference              ``REF`` is ``clk_ref`` at 100 MHz, with an edge of at
                        view enforces.
 Output frequency       ``CLK`` is ``DIV`` times ``REF``, with a 50% duty
                        cycle, on which the constraints and the pulse-width
-                       checks rely.
+                       checks rely. The constraints take a period of
+                       909 ps, that of ``DIV`` 11, for both settings.
 Divider                ``DIV`` is static. It comes from the PLL_DIV
                        register, which is 10 after reset and is written
                        only while ENABLE is 0, so it changes only while the
-                       core is held. ``DIV`` from 6 to 12 locks, and 10
-                       (1.0 GHz) is the working setting.
+                       core is held. ``DIV`` from 6 to 12 locks. The working
+                       settings are 10 (1.0 GHz) and 11 (1.1 GHz), which
+                       software writes before it sets ENABLE.
 Lock indication        ``LOCK`` is asynchronous and is synchronized inside
                        the block on both clocks. It falls within one
                        ``REF`` period of a change of ``DIV`` and whenever
@@ -209,8 +212,9 @@ Lock time              Any lock time works, because software polls ``LOCK``
                        and no core flop leaves reset before the synchronized
                        ``LOCK`` is 1. The model locks in 32 reference cycles
                        to keep simulations short.
-Jitter                 Peak period jitter of ``CLK`` at most 15 ps, which is
-                       the PLL's share of the 30 ps setup uncertainty of
+Jitter                 Peak period jitter of ``CLK`` at most 15 ps at
+                       ``DIV`` 10 and at ``DIV`` 11, which is the PLL's
+                       share of the 30 ps setup uncertainty of
                        ``clk_core``.
 Load on ``CLK``        At most 20 fF, which is the root clock mux input and
                        the wire across the halo. The edge into that load is

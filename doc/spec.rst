@@ -27,9 +27,10 @@ IV, Algorithm), whose colored events are the counted events here, and the
 chained queues with head-only waiting of *A graph-oriented task manager for
 small multiprocessor systems* (section IV.4.1, DAG management).
 
-The block is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C, 5% OCV) as a top
-level ``kinsale_tsu`` with eight hardened ``sched_bank`` partitions, two
-event file macros, sixteen queue macros and an integrated PLL.
+The block is built in ASAP7 (SS, 0.63 V, 100 C, 5% OCV) as a top level
+``kinsale_tsu`` with eight hardened ``sched_bank`` partitions, two event file
+macros, sixteen queue macros and an integrated PLL. It runs ``clk_core`` at
+1.0 or 1.1 GHz (7.1).
 
 1.1 Fixed names
 ---------------
@@ -41,7 +42,7 @@ Item                                       Name
 =========================================  ===================================
 Top level and its module                   ``kinsale_tsu``
 Hardened partition (``u_bank0`` to 7)      ``sched_bank``
-Main clock, 1.0 GHz, PLL output            ``clk_core``
+Main clock, PLL output, 1.0 or 1.1 GHz     ``clk_core``
 Reference clock, 100 MHz                   ``clk_ref``
 Scan shift clock, 100 MHz                  ``clk_test``
 Modes                                      ``func``, ``shift``
@@ -483,7 +484,7 @@ Port                          Dir   Width  Function
 
 Every path between a bank and the top is shared out at the bank's port. Both
 levels count from the mean clock arrival at the bank's registers (7.4). The
-30 ps of setup uncertainty comes off the 1,000 ps period once, and the rest
+30 ps of setup uncertainty comes off the 909 ps period once, and the rest
 is split into a budget outside the bank, which the bank's constraints and
 sign-off configuration give as the port's input or output delay, and the
 share that the bank keeps inside. The minimum delay outside is 0 ps at every
@@ -498,18 +499,20 @@ or setup at SS, about 60 ps, and up to about 300 um of repeated M7 at about
 detour round the PLL halo (9.1) and the skew between the spine registers and
 the bank's registers, at most 100 ps (10.1), which comes off the top's share
 because both shares count from the bank's clock. The bank keeps
-1000 - 30 - 550 = 420 ps.
+909 - 30 - 550 = 329 ps. The top's side is mostly wire, which does not
+shrink with the period, so the 91 ps of the 1.1 GHz grade come off the
+bank's share, which its layout meets (run grade_20).
 
 The cluster link leaves the bank's outer edge, which lies 8.64 um inside the
 block's side edge, and reaches the ``dispN_*`` pins through the top's port
 buffers. The block's budget outside is 400 ps (2), and the top is given
 50 ps for the buffer and the wire, so the bank's budget outside is 450 ps and
-it keeps 1000 - 30 - 450 = 520 ps. ``disp_ready`` is not registered in the
+it keeps 909 - 30 - 450 = 429 ps. ``disp_ready`` is not registered in the
 bank (6.7), so its share ends at the enable of the dispatch register.
 
 ``test_mode`` is constant in both modes, so no path from it is timed. The
 scan ports carry the spine budget of 550 ps in both modes. In ``func`` the
-bank keeps 420 ps on them, and in ``shift``, where ``clk_test`` has a period
+bank keeps 329 ps on them, and in ``shift``, where ``clk_test`` has a period
 of 10,000 ps, it keeps 10000 - 30 - 550 = 9,420 ps. ``scan_en`` is held at 0
 in ``func``, so only ``shift`` times it. The shares of the bank's ports are
 listed below.
@@ -517,19 +520,19 @@ listed below.
 ======================================  =====  ============  =================
 Port group                              Dir    Outside (ps)  Inside (ps)
 ======================================  =====  ============  =================
-``disp_valid``, ``disp_data``           out    450           520
-``disp_ready``                          in     450           520
-``append_valid``, ``append_word``       in     550           420
-``append_credit``                       out    550           420
-``bcast_valid``, ``bcast_tag``          in     550           420
-``core_reset``                          in     550           420
-``link_open``                           in     550           420
-``dequeue_valid``, ``dequeue_queue``    out    550           420
+``disp_valid``, ``disp_data``           out    450           429
+``disp_ready``                          in     450           429
+``append_valid``, ``append_word``       in     550           329
+``append_credit``                       out    550           329
+``bcast_valid``, ``bcast_tag``          in     550           329
+``core_reset``                          in     550           329
+``link_open``                           in     550           329
+``dequeue_valid``, ``dequeue_queue``    out    550           329
 ``test_mode``                           in     not timed     not timed
 ``scan_en``                             in     550           9,420 in ``shift``
-``scan_in``                             in     550           420, in ``shift``
+``scan_in``                             in     550           329, in ``shift``
                                                              9,420
-``scan_out``                            out    550           420, in ``shift``
+``scan_out``                            out    550           329, in ``shift``
                                                              9,420
 ======================================  =====  ============  =================
 
@@ -545,12 +548,12 @@ The shares inside the block are listed below.
 ==========================  ==========  ============  =================
 Port group                  Clock       Outside (ps)  Inside (ps)
 ==========================  ==========  ============  =================
-``decl_*``                  clk_core    550           420
-``provN_*``                 clk_core    450           520
-``dispN_*``                 clk_core    400           570 (50 top, 520
+``decl_*``                  clk_core    550           329
+``provN_*``                 clk_core    450           429
+``dispN_*``                 clk_core    400           479 (50 top, 429
                                                       bank)
 ``reg_*``                   clk_ref     4,500         5,470
-``scan_*``                  clk_core    400           570
+``scan_*``                  clk_core    400           479
 ``scan_*``, ``shift``       clk_test    400           9,570
 ==========================  ==========  ============  =================
 
@@ -560,9 +563,35 @@ Port group                  Clock       Outside (ps)  Inside (ps)
 7.1 Clocks
 ----------
 
-``cluster_pll`` multiplies ``clk_ref`` by its divider setting, 10 after reset,
-to give ``clk_core``. In scan shift (``test_mode`` = 1) a clock mux at each
-root selects ``clk_test`` for both domains and the PLL is bypassed.
+``cluster_pll`` multiplies ``clk_ref`` by its divider setting ``DIV``, which
+the PLL_DIV register holds, to give ``clk_core``. The block runs at either of
+the two settings below. PLL_DIV accepts writes only while ENABLE is 0, so a
+divider other than the reset value is written before ENABLE is set (7.2).
+
+=====  ============  ========  ===============================
+DIV    ``clk_core``  Period    PLL_DIV
+=====  ============  ========  ===============================
+10     1.0 GHz       1,000 ps  reset value
+11     1.1 GHz       909 ps    written before ENABLE is set
+=====  ============  ========  ===============================
+
+Both levels are constrained and signed off with a ``clk_core`` period of
+909 ps, tighter than the specification's limit of 1.0 ns, so one layout
+serves both settings. The faster one suits a system with DDR5-8800 memory,
+whose cluster fabric runs at a quarter of its 4,400 MHz clock. The PLL's
+jitter stays within the 15 ps of the setup uncertainty at both settings
+(12). The port budgets of section 2 are absolute times, so the block keeps
+91 ps less of each ``clk_core`` port path than at a period of 1,000 ps, and
+the partition budgets share out the shorter period (6.8).
+
+The paths between ``clk_ref`` and ``clk_core``, and the wire from the PLL's
+``LOCK`` output to its two synchronizers, have a maximum delay of one
+constrained ``clk_core`` period, 909 ps. ``rst_n`` has a maximum delay of two
+periods, 1,818 ps, to every register that it resets. None of these paths is
+checked for hold.
+
+In scan shift (``test_mode`` = 1) a clock mux at each root selects
+``clk_test``, at 100 MHz, for both domains and the PLL is bypassed.
 
 7.2 Registers
 -------------
@@ -607,8 +636,7 @@ Address      Name                Domain  Access   Fields
   accepted while the loss holds (7.3.2). A write of 1 clears it, except
   while ENABLE is 1 with the core held after a short loss, and on the two
   ``clk_ref`` edges after the one on which ENABLE became 0 following a
-  loss. The map is that of release 1.3, and earlier releases read bit 9 as
-  0 (8.4).
+  loss (7.3.2).
 * The counters are 32 bits and wrap. Registers of the core domain are reached
   through a request and acknowledge handshake with synchronizers in both
   directions. A core access is not acknowledged while the core domain is in
@@ -653,7 +681,7 @@ asynchronously while ``test_mode`` is 1.
 * The run control of the core domain (the registered core reset, the link
   state, the drain state and the lock-loss flag) and ENABLE. The core domain
   therefore leaves test mode in reset, and stays there until software sets
-  ENABLE, as after ``rst_n``. LOCK_LOST belongs to this group too (7.3.2).
+  ENABLE, as after ``rst_n``.
 * One qualifier register at each level and domain. Each link output that
   offers or accepts a transfer is the AND of its port register and the
   qualifier. The qualifier opens one edge after the logic behind the port
@@ -675,6 +703,13 @@ asynchronous clear on ``test_mode`` alone, which is constant in both modes,
 so no path from an input reaches an output. The bank relies on the top to
 hold ``core_reset`` high when test mode ends.
 
+The other registers of the ``clk_ref`` domain, but for the synchronizer
+stages kept out of scan, are scan flops, and those with a reset take it
+synchronously, CORE_RESET_SEEN and LOCK_LOST among them. The reference reset
+synchronizer is held in reset while ``test_mode`` is 1, so the domain stays
+in reset for at least two ``clk_ref`` edges after every exit from test mode,
+in every order, and those edges clear them.
+
 7.3.2 Loss of lock and LOCK_LOST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -690,22 +725,22 @@ that reset an enabled core, and by no others.
 A loss counts when the core's lock synchronizer samples it, that is when the
 PLL's lock output is low at a rising ``clk_core`` edge, which is also the
 condition under which the core is reset. A loss that falls between two edges
-resets nothing and sets nothing. This is a limit of release 1.3. Catching
+resets nothing and sets nothing. This is a limit of the design. Catching
 such a loss would need a flop that captures the falling lock output
 asynchronously.
 
-Release 1.3 brings the flag to the ``clk_ref`` domain through a two-stage
-synchronizer, a new ``clk_core`` to ``clk_ref`` crossing, and sets STATUS
-bit 9, LOCK_LOST, from its output. Like every other path between the two
-clocks it ends in a synchronizer, so the constraints' maximum delay of one
-``clk_core`` period on those paths covers it without a constraint of its
-own. LOCK_LOST takes its next value at each
-``clk_ref`` edge from the first row of the table below that applies.
+The flag reaches the ``clk_ref`` domain through a two-stage synchronizer in
+``reg_port``, whose output sets STATUS bit 9, LOCK_LOST. Like every other
+path between the two clocks it ends in a synchronizer, so the constraints'
+maximum delay of 909 ps on those paths (7.1) covers it without a constraint
+of its own. LOCK_LOST is a scan flop with a synchronous reset, and takes its
+next value at each ``clk_ref`` edge from the first row of the table below
+that applies.
 
 ==========================================  ===========================
 Condition                                   LOCK_LOST
 ==========================================  ===========================
-``test_mode`` is 1                          0, asynchronously
+Scan shift                                  previous flop of its chain
 ``clk_ref`` domain in reset                 0
 Synchronized flag is 1                      1
 STATUS written with bit 9 at 1              0
@@ -722,24 +757,24 @@ the first or second ``clk_ref`` edge after the one on which ENABLE became 0
 leaves the bit set, and a clear on the third edge or later clears it.
 
 The delay from a fall of the PLL's ``LOCK`` output to LOCK_LOST is derived in
-the table below, with ``clk_core`` at 1 ns, ``clk_ref`` at 10 ns and both
+the table below for both settings of 7.1, with ``clk_ref`` at 10 ns and both
 crossing paths (the lock output to the core's synchronizer, the flag to the
-``clk_ref`` synchronizer) at their bound of 1 ns. Core edges are counted
-from the fall and reference edges from the flag. Simulation has no wire
-delay, and gives the flag 2 to 3 ns and LOCK_LOST 22 to 33 ns after the
-fall.
+``clk_ref`` synchronizer) at their bound of 909 ps. Core edges are counted
+from the fall and reference edges from the flag. Times are in ns after the
+fall. Simulation, at DIV 10 and without wire delay, gives the flag 2 to 3 ns
+and LOCK_LOST 22 to 33 ns after the fall.
 
-==================================================  ===========  ==============
-Step                                                Edge         After the fall
-==================================================  ===========  ==============
-Lock synchronizer, first stage takes the fall       clk_core 1   0 to 2 ns
-Lock synchronizer output falls                      clk_core 2   1 to 3 ns
-Lock-loss flag set                                  clk_core 3   2 to 4 ns
-Flag reaches the ``clk_ref`` synchronizer                        2 to 5 ns
-Flag synchronizer, first stage takes the flag       clk_ref 1    2 to 15 ns
-Flag synchronizer output rises                      clk_ref 2    12 to 25 ns
-LOCK_LOST set                                       clk_ref 3    22 to 35 ns
-==================================================  ===========  ==============
+=============================================  ==========  ================  ================
+Step                                           Edge        DIV 10            DIV 11
+=============================================  ==========  ================  ================
+Lock synchronizer, first stage takes the fall  clk_core 1  0 to 1.909        0 to 1.818
+Lock synchronizer output falls                 clk_core 2  1.000 to 2.909    0.909 to 2.727
+Lock-loss flag set                             clk_core 3  2.000 to 3.909    1.818 to 3.636
+Flag reaches the ``clk_ref`` synchronizer                  2.000 to 4.818    1.818 to 4.545
+Flag synchronizer, first stage takes the flag  clk_ref 1   2.000 to 14.818   1.818 to 14.545
+Flag synchronizer output rises                 clk_ref 2   12.000 to 24.818  11.818 to 24.545
+LOCK_LOST set                                  clk_ref 3   22.000 to 34.818  21.818 to 34.545
+=============================================  ==========  ================  ================
 
 LOCK_LOST is therefore set on the third or fourth ``clk_ref`` edge after the
 fall, the fourth when the first of them comes before the flag reaches the
@@ -754,10 +789,10 @@ simulation does not.
 The flag is long enough for the ``clk_ref`` synchronizer. After a loss that
 LOCK shows, LOCK falls on the second ``clk_ref`` edge after the fall at the
 earliest, ENABLE is cleared on the next, and the flag falls on the third
-``clk_core`` edge after that, at least 22 ns after the fall. Since it
-reaches the synchronizer no later than 5 ns after the fall, it is seen there
-for at least 17 ns, more than one ``clk_ref`` cycle. After a loss too short
-for LOCK it stays set until software writes ENABLE 0. Only a write of
+``clk_core`` edge after that, at least 21.818 ns after the fall. Since it
+reaches the synchronizer no later than 4.818 ns after the fall, it is seen
+there for at least 17 ns, more than one ``clk_ref`` cycle. After a loss too
+short for LOCK it stays set until software writes ENABLE 0. Only a write of
 ENABLE 0 or ``rst_n`` can end the flag sooner.
 
 A write of ENABLE 0 ends the flag on the third ``clk_core`` edge after the
@@ -789,14 +824,16 @@ assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
 ``rst_n`` clears LOCK_LOST with the rest of the ``clk_ref`` domain. It also
 clears the core's ENABLE synchronizer asynchronously, so the flag falls on
 the next ``clk_core`` edge. ``rst_n`` must be held low for at least two
-``clk_ref`` cycles, and LOCK_LOST is undefined after a shorter pulse. While
-``test_mode`` is 1, LOCK_LOST and the flag are held clear asynchronously,
-like ENABLE. The ``clk_ref`` domain stays in reset for at least two edges
-after test mode, which flushes the synchronizer, so LOCK_LOST leaves test
-mode clear. LOCK_LOST and both stages of its synchronizer are spare flops of
-the 1.2 base, which are on no scan chain (the integration notes, section
-12.3). The outcome where a loss meets a register access, ``rst_n`` or test
-mode is given in *Kinsale-TSU ports and registers* (section 7.3).
+``clk_ref`` cycles, and LOCK_LOST is undefined after a shorter pulse.
+
+While ``test_mode`` is 1 the flag is held clear asynchronously, like ENABLE.
+LOCK_LOST and the second stage of its synchronizer are scan flops and hold
+shift data in test mode. The first stage is out of scan, like that of every
+synchronizer, and takes the flag. The ``clk_ref`` domain stays in reset for at
+least two edges after every exit from test mode (7.3.1), which clears
+LOCK_LOST and flushes both stages, so LOCK_LOST leaves test mode clear. The
+outcome where a loss meets a register access, ``rst_n`` or test mode is given
+in *Kinsale-TSU ports and registers* (section 7.3).
 
 7.4 Timing references
 ---------------------
@@ -988,7 +1025,9 @@ the last reference period, and keeps ``CLK`` running at all times once
 outside 6 to 12 the PLL never locks. A testbench can force a loss of lock
 through the package ``cluster_pll_ctrl``: while its bit ``drop_lock`` is 1,
 ``LOCK`` is 0, and it relocks 32 reference cycles after ``drop_lock`` returns
-to 0.
+to 0. While its bit ``lock_glitch`` is 1, ``LOCK`` is 0 but the count goes
+on, so ``LOCK`` returns as soon as the bit falls, as after a loss shorter
+than a reference period.
 
 8.4 RTL freeze
 --------------
@@ -1014,17 +1053,19 @@ fe6ca8d  Each queue macro clocked through a clock gate enabled by the      The p
          append and a dequeue of one queue in one cycle never both         occupancy counters took 7,079 of 25,712
          move.                                                             cells; the change takes 2,054 off and was
                                                                            proved equal to the former RTL.
+34aee1f  LOCK_LOST in ``reg_port`` as a scan flop with a synchronous       LOCK_LOST and both stages of its
+         reset, set from a two-stage synchronizer of the core's            synchronizer stood on no scan chain in
+         lock-loss flag, whose first stage is out of scan (7.3.1,          release 1.3, so scan tested none of them
+         7.3.2). Nothing seen at the ports or registers changes.           (design review, L1).
 =======  ================================================================  ==========================================
 
-After each change equivalence, mutants, coverage, the scan shift
-simulations of both levels and the four-state run were run again (runs
-bank_11 and top_10 for the first, bank_13 and top_14 for the others).
+After each of the first three changes equivalence, mutants, coverage, the
+scan shift simulations of both levels and the four-state run were run again
+(runs bank_11 and top_10 for the first, bank_13 and top_14 for the others).
 
-Release 1.3 adds LOCK_LOST (7.2, 7.3.2) and leaves ``rtl/`` as it is, so
-that ``make`` still rebuilds the routed database of release 1.2. Its RTL
-change is a patch in ``eco/``, which ``make`` applies to a copy of the
-project, and the layout of 1.2 is changed in metal alone (the integration
-notes, section 12.4).
+Release 1.3, which added LOCK_LOST without a change to ``rtl/``, is rebuilt
+from its commit 6c31a9f. Release 2.0 takes LOCK_LOST into the RTL and lays
+the block out again for its clock (7.1).
 
 9 Floorplan
 ===========
@@ -1346,8 +1387,9 @@ with 5% OCV. Hold is also met at the FF corner.
 ==============================  ========================================================
 Target                          Value
 ==============================  ========================================================
-Clocks                          ``clk_core`` 1.0 GHz from the PLL, ``clk_ref`` 100 MHz
-                                asynchronous, ``clk_test`` 100 MHz with the PLL bypassed
+Clocks                          ``clk_core`` 1.0 GHz from the PLL, constrained at 909 ps
+                                (1.1 GHz, 7.1), ``clk_ref`` 100 MHz asynchronous,
+                                ``clk_test`` 100 MHz with the PLL bypassed
 Modes                           ``func``, ``shift``
 Uncertainty                     setup 30 ps (15 ps of it PLL jitter), hold 8 ps
 Port budgets                    cluster links 400 ps, provides 450 ps,

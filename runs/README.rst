@@ -181,6 +181,8 @@ Record                  Decision
                         the change and the one that held every other wire
 ``release_13.rst``      the release run of release 1.3 and the DRC draws on the
                         ECO's windows
+``releases.rst``        every release: its commit, changes, figures, open items and
+                        how to rebuild it
 ======================  ================================================================
 
 top_01 was built on the bank views written at 07:45 and top_02 to top_04

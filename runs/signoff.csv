@@ -14,21 +14,6 @@ kinsale_tsu,setup_slack_ns,0.027233
 kinsale_tsu,synth_cells,23525
 kinsale_tsu,timed_endpoints,23735
 kinsale_tsu,wire_length_um,313054
-kinsale_tsu_eco,bench_cycles_per_task,8
-kinsale_tsu_eco,bench_provide_dispatch_cycles,6
-kinsale_tsu_eco,cell_area_um2,4306.39
-kinsale_tsu_eco,core_area_um2,125635
-kinsale_tsu_eco,die_area_um2,128405
-kinsale_tsu_eco,excepted_endpoints,2858
-kinsale_tsu_eco,exceptions,12
-kinsale_tsu_eco,hold_slack_ns,0.012144
-kinsale_tsu_eco,max_delays_ns,3
-kinsale_tsu_eco,period_ns,10
-kinsale_tsu_eco,power_mw,63.1738
-kinsale_tsu_eco,setup_slack_ns,0.027506
-kinsale_tsu_eco,synth_cells,23566
-kinsale_tsu_eco,timed_endpoints,23741
-kinsale_tsu_eco,wire_length_um,313481
 sched_bank,bench_cycles_per_task,8
 sched_bank,bench_provide_dispatch_cycles,6
 sched_bank,cell_area_um2,3537.69
