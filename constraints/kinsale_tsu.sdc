@@ -40,7 +40,11 @@ if {$mode eq "shift"} {
 
 # clk_ref still runs into the PLL in shift, and clk_test may run in
 # functional operation, but the root muxes keep each from the registers.
-create_clock -name clk_ref  -period 10000 [get_ports clk_ref]
+# The testbench leaves PLL_DIV at 10, so its workload gives clk_core the
+# 909 ps at which power is signed off only with clk_ref at 9.09 ns. clk_ref
+# is constrained at that period, which also covers the 100 MHz reference.
+set ref_period 9090
+create_clock -name clk_ref  -period $ref_period [get_ports clk_ref]
 create_clock -name clk_test -period 10000 [get_ports clk_test]
 
 # The outside link flops are clocked by the forwarded clock, taken from the

@@ -79,10 +79,15 @@ built     = "build/views_rebuilt/cluster_pll*"
 # pad of the core array (30.24 um, VDD and VSS alternating) and the 4 um
 # pads of the PLL's own pair, written by scripts/bump_points.py from the
 # final DEF. Each bank draws the power of its own run on the workload
-# (5.47 mW at TT in bank_14, its queue macros at 2.0 mW each included),
-# so that the drop does not hang on finding that run.
+# (5.57 mW at TT in bank_20 with clk_core at 909 ps, its queue macros at
+# 2.0 mW each included), so that the drop does not hang on finding that
+# run.
 [power]
-macro_mw.sched_bank = 5.47
+# Power is signed off with clk_core at the constraints' 909 ps. The
+# testbench keeps PLL_DIV at 10, so its workload runs the reference at
+# 9.09 ns for that.
+workload = "+test=workload +period_ns=9.09"
+macro_mw.sched_bank = 5.57
 sources.VDD = [
   ["M9", 27.328, 24.240], ["M9", 27.328, 27.240], ["M9", 27.328, 30.240], ["M9", 27.328, 33.240],
   ["M9", 27.328, 36.240], ["M9", 92.128, 24.240], ["M9", 92.128, 27.240], ["M9", 92.128, 30.240],
