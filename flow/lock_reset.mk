@@ -51,4 +51,21 @@ lock-reset-sim-fault:
 	@grep -E "^(NOTE|BENCH)|not synchronized" $(LOCK_RESET_DIR)/fault.log
 	@echo "LOCK RESET FAULT PASS: the simulation failed with the synchronized lock forced high, as it must"
 
+# ----------------------------------------------------------------------------
+# LOCK_LOST against release 1.3
+# ----------------------------------------------------------------------------
+
+# The register port equals release 1.3's with its LOCK_LOST patch when
+# test_mode is 0, and the proof must fail with test_mode free, where only
+# 1.3 clears LOCK_LOST from it. Needs the repository's history.
+.PHONY: lock-lost-equiv
+
+lock-lost-equiv:
+	@rm -rf $(LOCK_RESET_DIR)/equiv $(LOCK_RESET_DIR)/equiv_free
+	@bash scripts/lock_lost_equiv.sh $(LOCK_RESET_DIR)/equiv
+	@if bash scripts/lock_lost_equiv.sh $(LOCK_RESET_DIR)/equiv_free free > $(LOCK_RESET_DIR)/equiv_free.log 2>&1; then \
+	  echo "the proof passed with test_mode free"; exit 1; \
+	fi
+	@sed 's/^/  bad input: /' $(LOCK_RESET_DIR)/equiv_free.log
+
 endif
