@@ -9,3 +9,7 @@ CTS_ROUTER_ARGS = $(if $(CTS_SKEW_BOUND),-max_skew $(CTS_SKEW_BOUND))
 
 # Router settings that a level sources once after its floorplan.
 ROUTER_SETUP_TCL = $(PROJECT_ROOT)/tools/router_setup.tcl
+
+# Setup repair moves without new buffers: sizing, threshold swaps, buffer
+# removal, pin swaps and rebuilt cones, the router's names for them.
+SETUP_MOVES_WITHOUT_BUFFERS = size,unbuffer,swap,vt_swap,remap
