@@ -342,15 +342,16 @@ the check that covers the case, or says why none does.
        CORE_RESET_SEEN is 1, although the register map, the STATUS table
        and the reset table stated the set without exception.
      - serious
-     - None. The order is free for a fall within about four ``clk_core``
-       cycles before that edge, and every statement of the set says so
-       (7.2, 7.3.2, 7.6; ports and registers, 6 and 7.3; integration notes,
-       9). A crossing that passes a pulse of any length (a toggle in the
-       core and an edge detector on ``clk_ref``) would close the window,
+     - None. The order is free for a fall from two ``clk_core`` periods
+       to 4.818 ns (4.545 ns at DIV 11) before that edge (L7), and every
+       statement of the set says so (7.2, 7.3.2, 7.6; ports and registers,
+       6 and 7.3; integration notes, 9). A crossing that passes a pulse of
+       any length (a toggle in the core and an edge detector on
+       ``clk_ref``) would close the window,
        but either outcome is correct, since the core was reset and software
        was clearing ENABLE, so the RTL keeps the behaviour of release 1.3.
-     - none. No run places a loss within four ``clk_core`` cycles of a
-       write of ENABLE 0, and either outcome would pass.
+     - none. No run places a loss within 4.818 ns of a write of
+       ENABLE 0, and either outcome would pass.
    * - K2
      - After a loss too short for LOCK, a write of 1 never clears bit 9
        until ENABLE is written 0, because the held flag sets it in every
@@ -412,16 +413,19 @@ the check that covers the case, or says why none does.
        ... in the first access after rst_n".
    * - K7
      - A loss shorter than one ``clk_core`` period that falls between two
-       edges neither resets the core nor sets the bit, against "every loss
-       of lock while ENABLE is 1".
+       edges never sets the bit, against "every loss of lock while ENABLE
+       is 1". It resets the core only if a ``clk_ref`` edge samples it
+       (L3).
      - serious
-     - None, stated as a limit: a loss counts when the core's lock
-       synchronizer samples it, which is the condition under which the
-       core is reset (7.3.2; ports and registers, 7.3). A shorter loss
-       needs a flop that captures the falling lock output asynchronously.
-       It stays an open item.
-     - none. The bench's lock glitches last 2 to 4 ns, so an edge samples
-       every one, and an unsampled loss has no effect to check.
+     - None, stated as a limit: the bit counts a loss that the core's lock
+       synchronizer samples (7.3.2; ports and registers, 7.3). A loss that
+       only ``clk_ref`` samples clears ENABLE and resets the core with the
+       bit clear, and one that neither clock samples has no effect. A
+       shorter loss needs a flop that captures the falling lock output
+       asynchronously. It stays an open item.
+     - none. The bench's lock glitches last 2 to 4 ns, so a ``clk_core``
+       edge samples every one, and no run pulses the lock between two
+       core edges.
    * - K8
      - The delay figures left out the crossing paths' own delay, up to
        1 ns each by the constraints, so "at most 33 ns" is about 35 ns. In
@@ -446,9 +450,17 @@ Release 2.0
 ===========
 
 Release 2.0 takes LOCK_LOST into the RTL and constrains ``clk_core`` at
-909 ps (7.1, 8.4). L1 and L2 are the cases that these changes close, given
-in the same form. They were not found by a review, and the changes have not
-been through a separate review.
+909 ps, with the PLL at DIV 11 (7.1, 8.4). L1 and L2 are the cases that
+these changes close, given in the same form, and were not found by a review.
+
+The changes of release 2.0 were then reviewed in the same way as before,
+against the statement of work, the datasheet, *Kinsale-TSU ports and
+registers* and the change alone (the RTL and constraint changes since
+release 1.3 and the RTL patch of its ECO). The review graded its findings
+and found no serious fault. L3 to L7 are its five minor findings. L3 and L4
+predate release 2.0, since the logic concerned is that of release 1.3 with
+its ECO. Nothing seen at the registers may change from release 1.3, so no
+finding changes the RTL, and every fix is in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -487,3 +499,87 @@ been through a separate review.
        ``clk_ref``, keeps its share.
      - sign-off timing of both levels and flat timing of the block at
        909 ps
+   * - L3
+     - At DIV 11 the PLL's lock output is low for 0.55 ns between two
+       ``clk_core`` edges at the core's lock synchronizer, and a
+       ``clk_ref`` edge samples it at the register port. LOCK reads 0 for
+       one cycle, the block clears ENABLE and the core is reset, with
+       CORE_RESET_SEEN set and LOCK_LOST clear. The datasheet and the ports
+       and registers document said that every loss that resets an enabled
+       core sets LOCK_LOST, and that a loss between two core edges resets
+       nothing.
+     - minor
+     - None in the RTL. The five statements say that a loss shorter than
+       a ``clk_core`` period may be sampled by ``clk_ref`` alone, and that
+       LOCK then reads 0, the block clears ENABLE and resets the core,
+       CORE_RESET_SEEN is set and LOCK_LOST stays clear (7.2, 7.3.2, 7.6;
+       ports and registers, 6 and 7.3). K7 is restated to match. Setting
+       LOCK_LOST also when the block clears ENABLE would close the case,
+       but changes what the registers show.
+     - the documents only. The testbench has no run that pulses the lock
+       between two ``clk_core`` edges, so no run meets the case.
+   * - L4
+     - ``test_mode`` falls with ``rst_n`` high. The core reset at the
+       register port switches to the core's own reset, which is high, and
+       the ``clk_ref`` reset is released, on two paths from ``test_mode``
+       that are not timed. With a ``clk_ref`` edge 0.3 ns after the fall
+       and the core reset 0.6 ns late at its synchronizer, CORE_RESET_SEEN
+       is cleared on the first two edges and set only on the fourth, and
+       the first read, which completes on that edge, returns it as 0. The
+       ports and registers document promised 1.
+     - minor
+     - None in the RTL, and the register map and reset values stay those
+       of release 1.3. After an exit from test mode without an ``rst_n``
+       pulse, bit 8 may read 0 until the fourth ``clk_ref`` edge after
+       ``test_mode`` falls, which sets it (ports and registers, 6 and 7.3).
+       The exit of the integration notes (section 10) restarts from step 1
+       of the start-up, which pulses ``rst_n``, and is the sequence
+       recommended. A reset value of 1 for the bit would remove the race.
+     - the documents only. No run checks bit 8 after an exit from test
+       mode without an ``rst_n`` pulse.
+   * - L5
+     - Nothing recorded the runs showing that LOCK_LOST in the RTL (commit
+       34aee1f) changes nothing at the ports and registers. The datasheet
+       listed reruns only after the first three RTL changes, and did not
+       say that two more top flops go on a scan chain.
+     - minor
+     - The runs are listed with the change, and so are the two flops,
+       LOCK_LOST and the second stage of its synchronizer on chain 0
+       (8.4).
+     - ``make bench`` (12 of 12 in four states),
+       ``make bench-verilator``, ``make lock-lost-equiv``,
+       ``make top-scan-sim``, ``make top-scan-sim-fault`` and
+       ``make lock-reset-sim`` (8.4)
+   * - L6
+     - The 1.1 GHz setting needs the PLL to lock at DIV 11 and to keep its
+       peak period jitter within 15 ps there. The statement of work gives
+       the PLL as a x10 output, and the datasheet supported the jitter at
+       both settings only by its own targets (12).
+     - minor
+     - Both are assumptions of this design that the analog team must
+       confirm, and until then 1.0 GHz at DIV 10 is the setting that rests
+       on the statement of work alone (7.1; PLL views, 6).
+     - none. The views model no jitter, and no test covers the PLL itself
+       (PLL views, 7).
+   * - L7
+     - At DIV 11 the PLL's lock output falls 3.9 ns (4.3 ``clk_core``
+       periods) before the ``clk_ref`` edge of a write of ENABLE 0. With
+       both crossing paths at their bound the flag reaches its
+       synchronizer up to 4.545 ns after the fall, 0.64 ns after that
+       edge, so LOCK_LOST can stay clear. The ports and registers document
+       said that a fall more than about four cycles before the edge sets
+       it.
+     - minor
+     - The window is given in time: a fall more than 4.818 ns before the
+       edge (4.545 ns at DIV 11) sets LOCK_LOST, a fall less than two
+       ``clk_core`` periods before it leaves it clear, and a fall in
+       between may give either (7.3.2; ports and registers, 7.3). K1 is
+       restated to match.
+     - none. No run places a loss within 4.818 ns of a write of ENABLE 0,
+       and either outcome in the window would pass (K1).
+
+The review of release 2.0 worked the exit from test mode in its three
+orders, test mode with no ``clk_test`` edge, scan capture of LOCK_LOST and
+its synchronizer, the delay table of 7.3.2 at both settings, the partition
+budgets of 6.8 at 909 ps, the reset of each domain alone and losses of lock
+near writes of ENABLE, and found no other fault.

@@ -175,16 +175,19 @@ ignore writes. A write returns 0 on ``reg_rdata``.
 STATUS has the fields below. The last column gives the value that a read
 returns in the first access after ``rst_n`` or after test mode.
 
-====  ===============  ======  ===========================================  ==========
+====  ===============  ======  ===========================================  ========================
 Bit   Field            Access  Meaning                                      First read
-====  ===============  ======  ===========================================  ==========
+====  ===============  ======  ===========================================  ========================
 0     LOCK             RO      PLL locked, through a synchronizer           PLL lock
 1     CORE_RUNNING     RO      core out of reset and event file cleared     0
-8     CORE_RESET_SEEN  W1C     set by every core reset                      1
-9     LOCK_LOST        W1C     set by a loss of lock that resets the core   0
-                               while ENABLE is 1, unless the loss meets a
-                               write of ENABLE 0 (section 7.3)
-====  ===============  ======  ===========================================  ==========
+8     CORE_RESET_SEEN  W1C     set by every core reset                      1, but 0 or 1 after test
+                                                                            mode without ``rst_n``
+                                                                            (section 7.3)
+9     LOCK_LOST        W1C     set by a loss of lock that the core's lock   0
+                               synchronizer samples while ENABLE is 1,
+                               unless the loss meets a write of ENABLE 0
+                               (section 7.3)
+====  ===============  ======  ===========================================  ========================
 
 The outcome of each kind of access is given below.
 
@@ -219,11 +222,12 @@ LOCK_LOST is set on the third or fourth ``clk_ref`` edge after the PLL's
 lock output falls, at most 35 ns later (7.3.2). A STATUS read whose request
 is raised four ``clk_ref`` cycles or more after the fall therefore returns
 bit 9 as 1. LOCK falls in STATUS one or two edges earlier, so the first read
-that shows LOCK at 0 can still show bit 9 at 0. After a loss that resets a
-running core, bit 8 is set on the same edge as bit 9 or one edge later. The
+that shows LOCK at 0 can still show bit 9 at 0. After a loss that sets
+bit 9, bit 8 is set on the same edge as bit 9 or one edge later. The
 order of the two is free for that one ``clk_ref`` cycle, and a testbench must
 accept a read that shows bit 9 at 1 with bit 8 still 0. Core resets leave
-bit 9 as it is.
+bit 9 as it is. A loss shorter than a ``clk_core`` period can reset the core
+with bit 9 left clear (section 7.3).
 
 A write of 1 to bit 9 clears it except in the two cases below, in which the
 set wins and the bit stays 1. A write takes effect on the ``clk_ref`` edge on
@@ -330,14 +334,24 @@ A loss of lock at the time of a write of ENABLE 0
    The write takes effect on the ``clk_ref`` edge on which ``reg_ack`` rises,
    and the core's lock-loss flag falls a few ``clk_core`` cycles after that
    edge, before the next one (7.3.2), so LOCK_LOST is set only if the flag
-   had reached its synchronizer before it. A fall of the PLL's lock output
-   more than about four ``clk_core`` cycles before that edge sets LOCK_LOST.
-   A fall within those four cycles meets the write, and the order is free.
-   LOCK_LOST may then stay clear, although the loss can reset the core a
-   cycle before the write would, so a testbench must accept bit 9 either set
-   or clear.
-   CORE_RESET_SEEN is set in both cases. A fall after that edge is a loss
-   with ENABLE at 0.
+   had reached its synchronizer before it. The outcome depends on the time
+   from the fall of the PLL's lock output to that edge, as given below. The
+   first bound takes both crossing paths at their maximum delay, and the
+   second takes them at none (7.3.2).
+
+   ======================  ==========  ==========
+   Fall before the edge    DIV 10      DIV 11
+   ======================  ==========  ==========
+   sets LOCK_LOST          > 4.818 ns  > 4.545 ns
+   leaves LOCK_LOST clear  < 2.000 ns  < 1.818 ns
+   either outcome          in between  in between
+   ======================  ==========  ==========
+
+   In the window between the two bounds the loss meets the write, and the
+   order is free. LOCK_LOST may then stay clear, although the loss can
+   reset the core a cycle before the write would, so a testbench must
+   accept bit 9 either set or clear. CORE_RESET_SEEN is set in every case.
+   A fall after that edge is a loss with ENABLE at 0.
 
 A loss of lock during a STATUS write that clears bit 9
    Bit 9 reads 1 afterwards in either order. If the synchronized flag is 1
@@ -379,10 +393,15 @@ A loss of lock with ENABLE at 0
    of the assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
 
 A loss of lock between two ``clk_core`` edges
-   A loss counts when the PLL's lock output is low at a rising ``clk_core``
-   edge, which is when the core's lock synchronizer samples it and the
-   condition under which the core is reset (7.3.2). A loss that falls
-   between two edges resets nothing, and bit 9 stays clear.
+   Bit 9 is set only by a loss that the core's lock synchronizer samples,
+   that is when the PLL's lock output is low at a rising ``clk_core`` edge
+   (7.3.2). A loss shorter than a ``clk_core`` period can fall between two
+   such edges and still be sampled by a ``clk_ref`` edge at the lock
+   synchronizer of the register port. LOCK then reads 0 for one ``clk_ref``
+   cycle, the block clears ENABLE and resets the core, bit 8 is set and
+   bit 9 stays clear. STATUS and CONTROL then read as after a write of
+   ENABLE 0, and a testbench must accept this outcome. A loss that neither
+   clock samples resets nothing, and bit 9 stays clear.
 
 ``rst_n`` during a loss of lock, or while bit 9 is set
    ``rst_n`` clears bit 9 with the rest of the ``clk_ref`` domain. It also
@@ -399,6 +418,21 @@ Test mode
    mode, in every order in which ``rst_n`` and ``test_mode`` fall, also
    when it read 1 before test mode.
 
+   Bit 8 reads 1 in the first access after test mode when ``rst_n`` is low
+   for at least two ``clk_ref`` cycles after ``test_mode`` falls. When
+   ``test_mode`` falls with ``rst_n`` high and no ``rst_n`` pulse follows,
+   bit 8 may read 0 until the fourth ``clk_ref`` edge after ``test_mode``
+   falls, which sets it. The first access can complete on that edge and
+   then returns bit 8 as 0, and a later STATUS read returns it as 1. At the
+   exit the core reset seen by the register port switches from ``rst_n`` to
+   the core's own reset, which is high, and the ``clk_ref`` reset is
+   released. Both paths start at ``test_mode`` and neither is timed, so the
+   core reset can pass the synchronizer only after the domain has left
+   reset and cleared the bit. The exit from test mode of the *Kinsale-TSU
+   integration notes* (section 10) is the sequence to use. It restarts the
+   block from step 1 of the start-up (section 7 of those notes), which
+   holds ``rst_n`` low for at least two ``clk_ref`` cycles.
+
 A transfer on the edge that closes the ports
    A declaration or provide accepted on that edge is lost in the reset. A
    dispatch transferred on that edge belongs to the cluster, and its provides
@@ -411,7 +445,8 @@ A first access after a reset
    clearing is accepted and used.
 
    The first STATUS read after ``rst_n`` or after test mode returns the
-   values of the last column of the table in section 6. A core reset leaves
+   values of the last column of the table in section 6, with bit 8 as given
+   under test mode above. A core reset leaves
    LOCK_LOST as it is, so the first STATUS read after the core leaves reset
    returns bit 9 as it was before, which is 1 after a loss that software has
    not cleared.

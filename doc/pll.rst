@@ -13,8 +13,9 @@ Kinsale-TSU cluster PLL: views
 ``cluster_pll`` multiplies the 100 MHz reference on ``REF`` by its divider
 setting ``DIV`` and drives the result on ``CLK``, which the constraints name
 ``clk_core``. The block runs it at ``DIV`` 10 (1.0 GHz) or ``DIV`` 11
-(1.1 GHz). ``LOCK`` tells when the output has settled. The PLL is designed
-by the analog team and reaches the block as a black box of 30 x 30 um. The
+(1.1 GHz), the second on assumptions that section 6 lists. ``LOCK`` tells
+when the output has settled. The PLL is designed by the analog team and
+reaches the block as a black box of 30 x 30 um. The
 block's abstract, timing, simulation and LVS views are written from the
 *Kinsale-TSU task scheduler: datasheet* (sections 8.3 and 9.5) by
 ``views/gen_pll_views.py``. Section 6 lists what they assume of the PLL, and
@@ -187,9 +188,18 @@ Output frequency       ``CLK`` is ``DIV`` times ``REF``, with a 50% duty
 Divider                ``DIV`` is static. It comes from the PLL_DIV
                        register, which is 10 after reset and is written
                        only while ENABLE is 0, so it changes only while the
-                       core is held. ``DIV`` from 6 to 12 locks. The working
-                       settings are 10 (1.0 GHz) and 11 (1.1 GHz), which
-                       software writes before it sets ENABLE.
+                       core is held. The model locks at ``DIV`` 6 to 12.
+                       The working settings are 10 (1.0 GHz) and 11
+                       (1.1 GHz, see the next row), which software writes
+                       before it sets ENABLE.
+1.1 GHz setting        The PLL locks at ``DIV`` 11, giving 1.1 GHz from
+                       the 100 MHz reference, and keeps its peak period
+                       jitter within 15 ps there. The statement of work
+                       gives the PLL as a x10 output, so ``DIV`` 11 is an
+                       assumption of this design, and the analog team must
+                       confirm both its lock and its jitter. Until then,
+                       1.0 GHz at ``DIV`` 10 is the setting that rests on
+                       the statement of work alone (7.1).
 Lock indication        ``LOCK`` is asynchronous and is synchronized inside
                        the block on both clocks. It falls within one
                        ``REF`` period of a change of ``DIV`` and whenever
@@ -213,8 +223,8 @@ Lock time              Any lock time works, because software polls ``LOCK``
                        ``LOCK`` is 1. The model locks in 32 reference cycles
                        to keep simulations short.
 Jitter                 Peak period jitter of ``CLK`` at most 15 ps at
-                       ``DIV`` 10 and at ``DIV`` 11, which is the PLL's
-                       share of the 30 ps setup uncertainty of
+                       ``DIV`` 10 and, to be confirmed, at ``DIV`` 11. This
+                       is the PLL's share of the 30 ps setup uncertainty of
                        ``clk_core``.
 Load on ``CLK``        At most 20 fF, which is the root clock mux input and
                        the wire across the halo. The edge into that load is

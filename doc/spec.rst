@@ -578,11 +578,15 @@ DIV    ``clk_core``  Period    PLL_DIV
 Both levels are constrained and signed off with a ``clk_core`` period of
 909 ps, tighter than the specification's limit of 1.0 ns, so one layout
 serves both settings. The faster one suits a system with DDR5-8800 memory,
-whose cluster fabric runs at a quarter of its 4,400 MHz clock. The PLL's
-jitter stays within the 15 ps of the setup uncertainty at both settings
-(12). The port budgets of section 2 are absolute times, so the block keeps
-91 ps less of each ``clk_core`` port path than at a period of 1,000 ps, and
-the partition budgets share out the shorter period (6.8).
+whose cluster fabric runs at a quarter of its 4,400 MHz clock. That setting
+needs the PLL to lock at DIV 11 and to keep its jitter there within the
+15 ps of the setup uncertainty. The statement of work gives the PLL as a x10
+output, so both are assumptions of this design that the analog team must
+confirm (*Kinsale-TSU cluster PLL: views*, section 6). Until then, 1.0 GHz
+at DIV 10 is the setting that rests on the statement of work alone. The
+port budgets of section 2 are absolute times, so the block keeps 91 ps less
+of each ``clk_core`` port path than at a period of 1,000 ps, and the
+partition budgets share out the shorter period (6.8).
 
 The paths between ``clk_ref`` and ``clk_core``, and the wire from the PLL's
 ``LOCK`` output to its two synchronizers, have a maximum delay of one
@@ -628,12 +632,14 @@ Address      Name                Domain  Access   Fields
   acts as 8. Where ranges overlap, the lowest-numbered range applies.
 * CORE_RUNNING is 1 while the core domain is out of reset and its event file
   is cleared. CORE_RESET_SEEN is set by every core reset.
-* LOCK_LOST is set by a loss of lock that resets the core while ENABLE is 1,
-  including one too short for LOCK to show. A loss that falls within about
-  four ``clk_core`` cycles before a write of ENABLE 0 takes effect meets the
-  write, and may leave it clear. A loss with ENABLE at 0, such as the one
-  after a PLL_DIV write, leaves it clear unless a write of ENABLE 1 is
-  accepted while the loss holds (7.3.2). A write of 1 clears it, except
+* LOCK_LOST is set by a loss of lock that the core's lock synchronizer
+  samples while ENABLE is 1, including one too short for LOCK to show. A
+  loss shorter than a ``clk_core`` period may be sampled by ``clk_ref``
+  alone, and then clears ENABLE and resets the core but leaves LOCK_LOST
+  clear. A loss that falls shortly before a write of ENABLE 0 takes effect
+  meets the write, and may leave it clear. A loss with ENABLE at 0, such as
+  the one after a PLL_DIV write, leaves it clear unless a write of ENABLE 1
+  is accepted while the loss holds (7.3.2). A write of 1 clears it, except
   while ENABLE is 1 with the core held after a short loss, and on the two
   ``clk_ref`` edges after the one on which ENABLE became 0 following a
   loss (7.3.2).
@@ -719,15 +725,20 @@ synchronizer shows ENABLE at 1. The flag then holds the core in reset until
 ENABLE is 0 in the core domain. ENABLE falls there when the ``clk_ref``
 domain clears it because LOCK has fallen, when software writes it 0, which
 is the only way out after a loss too short for LOCK, or when ``rst_n`` clears
-the ENABLE synchronizer. The flag is therefore set by those losses of lock
-that reset an enabled core, and by no others.
+the ENABLE synchronizer. The flag is therefore set by every loss of lock that
+the core's lock synchronizer samples while ENABLE is 1 in the core domain,
+and by no other.
 
-A loss counts when the core's lock synchronizer samples it, that is when the
-PLL's lock output is low at a rising ``clk_core`` edge, which is also the
-condition under which the core is reset. A loss that falls between two edges
-resets nothing and sets nothing. This is a limit of the design. Catching
-such a loss would need a flop that captures the falling lock output
-asynchronously.
+The core's lock synchronizer samples a loss when the PLL's lock output is low
+at a rising ``clk_core`` edge. A loss shorter than a ``clk_core`` period can
+fall between two such edges and still be sampled by a ``clk_ref`` edge at the
+lock synchronizer of ``reg_port``. LOCK then reads 0 for one ``clk_ref``
+cycle, the block clears ENABLE, and the core is reset as after a write of
+ENABLE 0. CORE_RESET_SEEN is set and LOCK_LOST stays clear, so STATUS and
+CONTROL end as after software's own write of ENABLE 0. A loss that neither
+clock samples resets nothing and sets nothing. Both cases are limits of the
+design. Catching such a loss would need a flop that captures the falling
+lock output asynchronously.
 
 The flag reaches the ``clk_ref`` domain through a two-stage synchronizer in
 ``reg_port``, whose output sets STATUS bit 9, LOCK_LOST. Like every other
@@ -799,13 +810,16 @@ A write of ENABLE 0 ends the flag on the third ``clk_core`` edge after the
 ``clk_ref`` edge on which it takes effect, at most 4 ns later with the
 crossing path at its bound, and so before the next ``clk_ref`` edge.
 LOCK_LOST is then set only if the flag reached the synchronizer before the
-edge of the write. A loss that falls within about four ``clk_core`` cycles
-before that edge therefore meets the write, and the order is free. The
-window is three cycles in simulation and up to five with both crossing
-paths at their bound. LOCK_LOST can then stay clear although
+edge of the write, which by the table above takes 2.000 to 4.818 ns from the
+fall at DIV 10 and 1.818 to 4.545 ns at DIV 11. A fall more than 4.818 ns
+before that edge (4.545 ns at DIV 11) therefore sets LOCK_LOST, and a fall
+less than two ``clk_core`` periods before it (2.000 ns, or 1.818 ns at
+DIV 11) leaves it clear. A fall in between meets the write, and the order
+is free. In simulation, without wire delay, the upper bound is three
+``clk_core`` periods. LOCK_LOST can then stay clear although
 CORE_RESET_SEEN is set. Either outcome is correct, since the core was reset
-and software was clearing ENABLE in any case. An earlier fall sets
-LOCK_LOST, and a later one is a loss with ENABLE at 0.
+and software was clearing ENABLE in any case. A fall after that edge is a
+loss with ENABLE at 0.
 
 A loss with ENABLE at 0 sets nothing, because the flag needs ENABLE at 1 in
 the core domain. ENABLE is refused only once LOCK has passed the ``clk_ref``
@@ -890,7 +904,8 @@ Cause               ``clk_ref`` domain                  Core domain ends reset w
 Loss of lock        runs, ENABLE cleared,               LOCK is 1 again and software
                     CORE_RESET_SEEN set, LOCK_LOST      sets ENABLE
                     set unless the loss meets a
-                    write of ENABLE 0 (7.3.2)
+                    write of ENABLE 0 or only
+                    ``clk_ref`` samples it (7.3.2)
 ENABLE written 0    runs, CORE_RESET_SEEN set           software sets ENABLE
 ==================  ==================================  ===================================
 
@@ -899,6 +914,9 @@ leaves ENABLE at 1. The core is held all the same, with its ports as in the
 LOCK 0 column of 7.5, until software writes ENABLE to 0 and then to 1.
 LOCK_LOST is set in this case too, with the same exception (7.3.2), so
 software can tell such a reset from one caused by its own write of ENABLE.
+The converse case, a loss shorter than a ``clk_core`` period that only
+``clk_ref`` samples, clears ENABLE and resets the core with LOCK_LOST left
+clear, and software cannot tell it from its own write of ENABLE 0 (7.3.2).
 
 A core reset discards every queued task, the task in every dispatch register
 and every provide on its way to the broadcast. Its core-domain registers
@@ -1057,11 +1075,40 @@ fe6ca8d  Each queue macro clocked through a clock gate enabled by the      The p
          reset, set from a two-stage synchronizer of the core's            synchronizer stood on no scan chain in
          lock-loss flag, whose first stage is out of scan (7.3.1,          release 1.3, so scan tested none of them
          7.3.2). Nothing seen at the ports or registers changes.           (design review, L1).
+         The scan chains hold two more top flops, LOCK_LOST and the
+         second stage of its synchronizer, both on chain 0.
 =======  ================================================================  ==========================================
 
 After each of the first three changes equivalence, mutants, coverage, the
 scan shift simulations of both levels and the four-state run were run again
 (runs bank_11 and top_10 for the first, bank_13 and top_14 for the others).
+
+The fourth change is covered by the runs below. The scan runs use the routed
+netlists of both levels (``runs/scan_lock_lost.rst``).
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+``make bench``               12 of 12 testbench runs pass in four states
+``make bench-verilator``     the same 12 runs pass in Verilator
+``make lock-lost-equiv``     the register port is proved equal to that of
+                             release 1.3 with its LOCK_LOST patch applied,
+                             with ``test_mode`` tied to 0, and the proof fails
+                             with ``test_mode`` free, where only release 1.3
+                             clears LOCK_LOST from it. ``clock_reset.sv`` and
+                             ``kinsale_tsu.sv`` are byte for byte those of
+                             release 1.3 with the patch applied.
+``make top-scan-sim``        LOCK_LOST and the second stage of its
+                             synchronizer, on chain 0, are loaded and
+                             captured with ``rst_n`` low and high, and bit 9
+                             reads 0 after the exit from test mode in all
+                             three orders
+``make top-scan-sim-fault``  fails on the netlist with LOCK_LOST's reset clear
+                             removed, as it must
+``make lock-reset-sim``      the core leaves reset only with LOCK synchronized,
+                             after power-up, a loss of lock and a change of
+                             the divider
+===========================  ==================================================
 
 Release 1.3, which added LOCK_LOST without a change to ``rtl/``, is rebuilt
 from its commit 6c31a9f. Release 2.0 takes LOCK_LOST into the RTL and lays
