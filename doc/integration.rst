@@ -234,11 +234,14 @@ listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
 
 When the PLL loses lock, the block closes its ports, clears ENABLE and resets
 its core (7.6). Every queued task and the whole state of the events are lost,
-and CORE_RESET_SEEN is set. LOCK_LOST (STATUS bit 9) is set as well, also
-after a loss too short for LOCK to show, so that software can tell a reset by
-a loss of lock from one by its own write of ENABLE. A loss that falls within
-about four ``clk_core`` cycles before a write of ENABLE 0 takes effect may
-leave it clear (*Kinsale-TSU ports and registers*, section 7.3). A loss while
+and CORE_RESET_SEEN is set. LOCK_LOST (STATUS bit 9) is set as well when the
+core's lock synchronizer samples the loss, also after a loss too short for
+LOCK to show, so that software can tell most resets by a loss of lock from
+one by its own write of ENABLE. Two cases leave it clear. A loss shorter than
+a ``clk_core`` period that only a ``clk_ref`` edge samples still clears
+ENABLE and resets the core. A loss that falls within 4.818 ns (4.545 ns at
+DIV 11) before a write of ENABLE 0 takes effect may also leave it clear
+(*Kinsale-TSU ports and registers*, section 7.3). A loss while
 ENABLE is 0, such as the one after a PLL_DIV write, leaves it clear when
 software sets ENABLE only after LOCK reads 1 (section 7, step 3). Tasks
 already dispatched may still be running in the clusters. While LOCK is 0,

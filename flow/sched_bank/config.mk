@@ -145,6 +145,13 @@ export POST_CTS_TCL           = $(BANK_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
+# At 909 ps the setup repair after the tree added 1,639 buffers, which took
+# the bank from 21,159 to 22,238 placed cells and the block over its
+# 200,000 (run bank_20a). Setup is repaired without the buffering move, by
+# size, Vt, buffer removal, pin swaps and rebuilt cones: 494 buffers, and
+# 21,328 placed cells with setup met (run bank_20).
+export SETUP_MOVE_SEQUENCE = $(SETUP_MOVES_WITHOUT_BUFFERS)
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
