@@ -417,7 +417,10 @@ repair_timing_helper
 
 # Every input port meets a buffer first. Timing repair can take a port's
 # buffer out and hang the logic on the port itself, so the buffers are
-# put back here and kept from the later repairs.
+# put back here and kept from the later repairs. They are SLVT, since the
+# repairs cannot size them: in RVT the one ahead of the 400 um of spine
+# from scan_in[6] to bank 6 took 61 ps of the top's 150 ps share at 909 ps
+# (run top_20e).
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$term getIoType] ne "INPUT"} {
@@ -433,7 +436,7 @@ foreach term [$block getBTerms] {
     continue
   }
   lassign [$term getFirstPinLocation] found x y
-  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name port_buffer -net_name port_buffer]
   set_dont_touch $buffer
