@@ -230,18 +230,20 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt
 # written most often (scripts/queue_activity.sh names it). Each level runs
 # a copy of its configuration in which only the workload differs, and at
 # the top each bank draws the power of its own run on that same bench run.
-FULL_QUEUE_RUN ?= test=chains
+# The run's reference at 9.09 ns gives clk_core the constraints' 909 ps, as
+# in the workload's own power run.
+FULL_QUEUE_RUN ?= +test=chains +period_ns=9.09
 FULL_QUEUE_OUT ?= build/full_queue
 
-full_queue_config = sed -e 's/^\[power\]$$/[power]\nworkload = "$(2)"/' $(3) signoff/$(1).toml \
-  > $(FULL_QUEUE_OUT)/$(1)_full.toml
+full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/$(1).toml \
+  > $(FULL_QUEUE_OUT)/$(1)_full.toml && grep -q '^workload = "$(2)"' $(FULL_QUEUE_OUT)/$(1)_full.toml
 
 .PHONY: full-queue-power
 
 full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 	@mkdir -p $(FULL_QUEUE_OUT)
 	bash scripts/queue_activity.sh | tail -14
-	$(call full_queue_config,sched_bank,$(FULL_QUEUE_RUN)$(comma)period_ns=10,)
+	$(call full_queue_config,sched_bank,$(FULL_QUEUE_RUN),)
 	signoff run $(FULL_QUEUE_OUT)/sched_bank_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
 	bank_mw=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"], 2))' \
 	  $(FULL_QUEUE_OUT)/bank/report.json) && \
