@@ -257,6 +257,22 @@ proc insert_spare_groups {spacing cells {anchors {}}} {
         set x [expr {$x + [[$inst getMaster] getWidth]}]
       }
     }
+
+    # A group whose centre lies in a placement region joins that region's
+    # group, or detailed placement would move it out to the region's edge.
+    foreach region_group [$block getGroups] {
+      set region [$region_group getRegion]
+      if {$region eq "NULL"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$cx >= [$box xMin] && $cx <= [$box xMax] && $cy >= [$box yMin] && $cy <= [$box yMax]} {
+          foreach inst $placed {
+            $region_group addInst $inst
+          }
+        }
+      }
+    }
     incr group
   }
   global_connect

@@ -76,10 +76,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # ps it put a weak delay cell on the declaration input's task counter,
 # whose 139 ps slew cost 83 ps and a 56 ps setup time on a path of 329 ps
 # (run top_20b), and the setup repair set that end apart. On the worst
-# path of each end that still misses setup, each delay cell is swapped for
-# the buffer of its Vt that gives the end the most setup slack while hold
-# through it keeps the margin in this mode; sign-off and flat timing judge
-# shift hold again.
+# path of each end within the repair's 15 ps of setup margin, which the
+# new wires may still take, each delay cell is swapped for the slowest cell
+# of its Vt among the stronger delay cells and the buffers that brings the
+# end to that margin, or else for the one that gives it the most slack.
+# Hold through the cell must keep the margin and 10 ps more in this mode,
+# since on the declaration inputs shift hold read 8 ps below functional
+# hold (run top_20f); sign-off and flat timing judge shift hold again.
 proc end_slack {end side} {
   set paths [find_timing_paths -to $end -path_delay $side]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
@@ -93,7 +96,7 @@ proc through_slack {pin side} {
 if {$::env(ECO_MODE) eq "func"} {
   set margin $::env(HOLD_SLACK_MARGIN)
   set swaps 0
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max 15 -group_path_count 100 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
     set cells {}
     foreach point [get_property $path points] {
@@ -108,15 +111,24 @@ if {$::env(ECO_MODE) eq "func"} {
       set original [[[$block findInst $name] getMaster] getName]
       set best_master $original
       set best_slack  [end_slack $end max]
+      set reached 0
+      regexp {^HB(\d+)xp67} $original -> size
+      set candidates {}
+      for {set stronger [expr {$size + 1}]} {$stronger <= 4} {incr stronger} {
+        lappend candidates HB${stronger}xp67_ASAP7_75t_$vt
+      }
       foreach drive {2 3 4} {
-        set candidate BUFx${drive}_ASAP7_75t_$vt
-        if {![replace_cell $name $candidate]} {
+        lappend candidates BUFx${drive}_ASAP7_75t_$vt
+      }
+      foreach candidate $candidates {
+        if {$reached || ![replace_cell $name $candidate]} {
           continue
         }
         set setup [end_slack $end max]
-        if {$setup > $best_slack && [through_slack [get_pins $name/Y] min] >= $margin} {
+        if {$setup > $best_slack && [through_slack [get_pins $name/Y] min] >= $margin + 10} {
           set best_master $candidate
           set best_slack  $setup
+          set reached [expr {$setup >= 15}]
         }
       }
       replace_cell $name $best_master
@@ -127,7 +139,7 @@ if {$::env(ECO_MODE) eq "func"} {
       }
     }
   }
-  utl::info FLW 984 "$swaps delay cells on setup misses swapped for buffers."
+  utl::info FLW 984 "$swaps delay cells on ends within the setup margin swapped."
 }
 
 detailed_placement
