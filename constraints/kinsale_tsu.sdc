@@ -136,6 +136,17 @@ set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
+# In func scan_en is 0, which holds every scan flop on its D input, so no
+# scan input reaches a register and setup from scan_in is false there;
+# hold from it stays timed. make scan-enable-check proves on the routed
+# netlists of both levels that every scan flop's enable is scan_en (or a
+# constant 0) through buffers and an even number of inverters. At 909 ps
+# the top's 150 ps share of these paths does not cover the 400 um of spine
+# from the bottom edge to banks 6 and 7 (run top_20).
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # The layout flow leaves scan_en free and times it against clk_core, but
 # it switches only in shift, at 100 MHz, and reaches the far banks over
 # 400 um of spine. Its setup gets ten clk_core cycles (9.09 ns), within

@@ -147,25 +147,30 @@ in the datasheet (6.8). Those shares are repeated below with the worst slack
 met against them, so that a team that times the chip flat can
 see how much of each share is used. Times are in ps. The slack is the worst
 of the paths through the group's ports inside the routed bank of run
-bank_13, setup at SS and hold at FF in the functional mode, with 5% OCV
-(``scripts/port_slacks.tcl`` on the bank's netlist and extracted
-parasitics).
+bank_20, with ``clk_core`` at 909 ps, setup at SS and hold at FF in the
+functional mode, with 5% OCV (``scripts/port_slacks.tcl`` on the bank's
+netlist and extracted parasitics, without the driver that the bank's timing
+views also leave out).
 
 ======================================  ============  ============  ==============================
 Bank port group                         Outside bank  Inside bank   Worst slack met
 ======================================  ============  ============  ==============================
-``disp_*``                              450           520           +92.2 / +29.3
-``append_valid``, ``append_word``       550           420           +121.6 / +17.0
-``bcast_*``                             550           420           +123.1 / +29.7
-``core_reset``                          550           420           +180.3 / +22.4
-``link_open``                           550           420           +190.8 / +33.8
-``dequeue_*``                           550           420           +114.3 / +46.7
-``append_credit``                       550           420           +120.8 / +78.0
+``disp_*``                              450           429           +96.1 / +22.5
+``append_valid``, ``append_word``       550           329           +89.2 / +0.0
+``bcast_*``                             550           329           +51.6 / +18.8
+``core_reset``                          550           329           +147.7 / +10.0
+``link_open``                           550           329           +88.4 / +31.7
+``dequeue_*``                           550           329           +103.1 / +47.0
+``append_credit``                       550           329           +100.2 / +64.9
 ``test_mode``                           not timed     not timed     not timed
-``scan_*``                              550           420, in       +169.8 / +31.1
+``scan_*``                              550           329, in       +73.9 / +28.4
                                                       ``shift``
                                                       9,420
 ======================================  ============  ============  ==============================
+
+At the top, setup from the block's ``scan_in`` pins is not timed in the
+functional mode, where ``scan_en`` holds every scan flop on its D input
+(datasheet, 6.8). Their hold is timed in both modes.
 
 7 Start-up
 ==========

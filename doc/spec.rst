@@ -514,8 +514,12 @@ bank (6.7), so its share ends at the enable of the dispatch register.
 scan ports carry the spine budget of 550 ps in both modes. In ``func`` the
 bank keeps 329 ps on them, and in ``shift``, where ``clk_test`` has a period
 of 10,000 ps, it keeps 10000 - 30 - 550 = 9,420 ps. ``scan_en`` is held at 0
-in ``func``, so only ``shift`` times it. The shares of the bank's ports are
-listed below.
+in ``func``, so only ``shift`` times it. At the top, ``scan_en`` at 0 holds
+every scan flop on its D input, so setup from the block's ``scan_in`` pins
+is false in ``func`` and only their hold is timed there. The top's 150 ps of
+such a path (400 ps outside the block, 329 ps in the bank) would not cover
+the 400 um of spine from the bottom edge to banks 6 and 7. The shares of the
+bank's ports are listed below.
 
 ======================================  =====  ============  =================
 Port group                              Dir    Outside (ps)  Inside (ps)
@@ -553,7 +557,8 @@ Port group                  Clock       Outside (ps)  Inside (ps)
 ``dispN_*``                 clk_core    400           479 (50 top, 429
                                                       bank)
 ``reg_*``                   clk_ref     4,500         5,470
-``scan_*``                  clk_core    400           479
+``scan_in``                 clk_core    400           setup not timed
+``scan_out``                clk_core    400           479
 ``scan_*``, ``shift``       clk_test    400           9,570
 ==========================  ==========  ============  =================
 

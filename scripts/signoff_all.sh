@@ -29,6 +29,7 @@ steps=(
   "bank-scan-sim-fault | bank-scan-sim-fault | bank-views"
   "top-scan-sim        | top-scan-sim        | top-gds"
   "top-scan-sim-fault  | top-scan-sim-fault  | top-gds"
+  "scan-enable-check   | scan-enable-check   | top-gds"
   "bench               | -k bench            |"
   "lock-reset-sim      | lock-reset-sim      |"
   "lock-reset-sim-fault| lock-reset-sim-fault|"

@@ -99,4 +99,23 @@ top-scan-sim-fault: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	done
 	@echo "TOP SCAN FAULT PASS: the simulation failed on all $(words $(TOP_SCAN_FAULTS)) bad inputs, as it must"
 
+# ----------------------------------------------------------------------------
+# Scan enables
+# ----------------------------------------------------------------------------
+
+# Every scan flop's enable comes from scan_en alone, which the functional
+# constraints rely on for their false path from scan_in. The check must
+# fail on a top netlist with one enable taken from functional logic.
+.PHONY: scan-enable-check
+
+scan-enable-check: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
+	@mkdir -p $(TOP_SCAN_WORK)_enable
+	@python3 tests/cases/scan_enable_from_logic.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)_enable/top.v
+	@if python3 scripts/scan_enable_check.py $(TOP_SCAN_BANK) $(TOP_SCAN_WORK)_enable/top.v \
+	    > $(TOP_SCAN_WORK)_enable/fault.log 2>&1; then \
+	  echo "scan enable check passed on the bad input"; exit 1; \
+	fi
+	@grep -E "comes from|FAIL" $(TOP_SCAN_WORK)_enable/fault.log | sed 's/^/  bad input: /'
+	@python3 scripts/scan_enable_check.py $(TOP_SCAN_BANK) $(TOP_SCAN_NETLIST)
+
 endif
