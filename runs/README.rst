@@ -49,6 +49,8 @@ bank_13a   2026-12-22  cb7c655  views     0 (+40.9)     0         +13.0      -- 
 bank_13    2026-12-22  7364132  sign-off  0 (+77.7)     0         +12.8      0         0      4,921      21,337
 bank_14a   2026-12-22  61e9cae  sign-off  0 (+51.3)     0         --         0         0      --         20,966
 bank_14    2026-12-22  61e9cae  sign-off  0 (+51.3)     0         +12.6      0         0      4,994      21,159
+bank_20a   2026-12-22  8c42511  sign-off  0 (+47.1)     0         +4.1       --        0      5,041      22,238
+bank_20    2026-12-23  fdb818b  sign-off  0 (+48.5)     0         +7.7       19        0      4,994      21,328
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
 
 The records below explain the runs that decided something.
@@ -73,6 +75,8 @@ Record                  Decision
 ``bank_13.rst``         scan links of the clock order, after the review (H1)
 ``bank_14.rst``         spare cells in a core one step wider, and ``disp_ready`` held
                         60 ps inside its share in synthesis and layout
+``grade_20.rst``        the 1.1 GHz grade of release 2.0: the bank at 909 ps, and its
+                        setup repaired without new buffers (bank_20a, bank_20)
 ======================  ================================================================
 
 bank_03 placed a later state of the RTL (24,389 cells and 5,825 flops in
@@ -111,6 +115,13 @@ bank_12 is bank_12e built again to GDS from the committed flow, on the core
 of 95.04 x 99.36 um (``bank_12.rst``). bank_13a and bank_13 lay the scan
 chains' links anew (``bank_13.rst``); bank_13a was taken to its timing
 views and not signed off.
+
+bank_20a and bank_20 are the bank of release 2.0, with ``clk_core`` at
+909 ps (``grade_20.rst``). bank_20a's whole run failed power, whose workload
+still ran ``clk_core`` at 1 ns, and the drop that rests on it; every other
+check passed. bank_20 repairs setup without new buffers and passed every
+check. Its overflow counts the gcell edges over the adjusted capacity at the
+end of global routing, each with free tracks.
 
 2 Top level
 ===========
@@ -151,7 +162,27 @@ top_15a    2026-12-22  61e9cae  timing    -5.3          -10.0     +12.1      -- 
 top_15     2026-12-22  61e9cae  sign-off  0 (+21.0)     0         +11.7      0         0      89,775     28,895
 top_16     2026-12-22  3753200  sign-off  0 (+27.2)     0         +12.1      0         0      --         28,311
 eco_13     2026-12-22  f5ed32b  sign-off  0 (+27.5)     0         +12.1      --        0      --         28,311
+top_20a    2026-12-22  8c42511  timing    -35.9         -82.0     +12.0      --        0      --         --
+top_20b    2026-12-22  8c42511  timing    -70.6         -70.6     +1.6       --        0      --         --
+top_20c    2026-12-22  8c42511  timing    0 (+4.7)      0         +1.3       --        0      --         --
+top_20d    2026-12-22  c51eec3  sign-off  0 (+16.3)     0         +10.9      --        0      --         --
+top_20e    2026-12-23  fdb818b  timing    -9.8          -9.8      +12.0      --        0      --         --
+top_20s    2026-12-23  e9de101  sign-off  0 (+0.2)      0         +2.7       --        0      --         28,566
+top_20f    2026-12-23  e9de101  timing    -2.7          -4.4      +10.2      --        0      --         --
+top_20g    2026-12-23  6bb29b2  slack     -9.2          -14.7     --         --        0      --         --
+top_20     2026-12-23  f9929bf  sign-off  0 (+10.3)     0         +8.5       4         0      --         28,736
 =========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+
+top_20a to top_20 are the top of release 2.0 with ``clk_core`` at 909 ps
+(``grade_20.rst``). Runs whose stage is timing were judged by static timing
+on the routed layout alone (``scripts/sta_endpoints.tcl``, the top on the
+bank's views, hold as the worst flat hold in either mode); top_20g by
+sign-off's slack check alone; top_20d and top_20s by whole sign-off runs,
+which passed every check but levels (top_20d, whose bank run had failed
+power) and the project's room check (top_20s); top_20 by a record run of
+sign-off's timing, size, routing, power and drop checks, with every
+project target passing. top_20c and top_20f were built from the working
+tree between the commits named.
 
 The records below explain the runs that decided something.
 
@@ -171,6 +202,8 @@ Record                  Decision
                         and the completion evidence (release 1.0)
 ``release_11.rst``      the release run of release 1.1, its completion evidence and
                         the further DRC draws of both levels
+``grade_20.rst``        the 1.1 GHz grade: the routed base timed at 909 ps by cause,
+                        then the fixes of top_20a to top_20
 ``top_15.rst``          spare cells at the top on the wider die, and the cluster
                         port miss that led to the bank's held ``disp_ready``
                         (top_15t, top_15a and top_15)

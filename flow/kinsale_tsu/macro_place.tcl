@@ -206,7 +206,7 @@ utl::info FLW 927 [format "Event file macros at x %.3f and %.3f, %.3f um apart."
 # The declaration link's inputs have 909 - 30 - 550 = 329 ps to reach the
 # input buffer's registers, but the placer drew its control registers
 # (ready_q, write_pointer) 170 um up the spine toward their other loads,
-# which missed setup by 36 ps at 909 ps (runs/grade_20.rst). Every register
+# which missed setup by 36 ps at 909 ps (run top_20a). Every register
 # of the input buffer is bound to the port band under the event file, where
 # the declaration pins enter; other cells may share the band.
 set bound_top [expr {$memory_y - 1.08}]
