@@ -30,7 +30,10 @@ Release  Commit       Clock    Layout runs     Records
 1.3      6c31a9f      1.0 GHz  bank_14,        ``release_13.rst``, ``eco_13.rst``,
                                eco_13          ``base_13_bank.checksums``,
                                                ``base_13_top.checksums``
-2.0      in progress  1.1 GHz  in progress     in progress
+2.0      3c2839c      1.1 GHz  bank_20,        ``release_20.rst``, ``grade_20.rst``,
+                               top_20          ``scan_lock_lost.rst``,
+                                               ``base_20_bank.checksums``,
+                                               ``base_20_top.checksums``
 =======  ===========  =======  ==============  ===================================
 
 The figures of every release stand side by side in section 6.
@@ -276,13 +279,38 @@ from that commit's own ``eco/``.
 5 Release 2.0
 =============
 
-Release 2.0 is in progress. It keeps the function of 1.3 with LOCK_LOST
-in the RTL, and is constrained with ``clk_core`` at 909 ps (1.1 GHz), the
-project's own constraint, so that one implementation serves 1.0 GHz and
-1.1 GHz systems. The specification's limit stays 1.0 ns. The ECO of 1.3
-and its make targets are not part of 2.0.
+Release 2.0 is commit 3c2839c, with the layouts of runs bank_20 and
+top_20. It keeps the function of 1.3 with LOCK_LOST in the RTL, and is
+constrained with ``clk_core`` at 909 ps (1.1 GHz), the project's own
+constraint, so that one implementation serves 1.0 GHz (PLL at DIV 10) and
+1.1 GHz (DIV 11) systems. The specification's limit stays 1.0 ns. The ECO
+of 1.3 and its make targets are not part of 2.0.
 
-Commit, runs, figures and open items: in progress.
+What changed:
+
+* LOCK_LOST moved from the ECO's patch into the RTL as a scan flop with a
+  synchronous reset, on chain 0 with the second stage of its synchronizer
+  (``make lock-lost-equiv`` proves the register port equal to 1.3's with
+  its patch when ``test_mode`` is 0). The top's scan simulation captures
+  it with ``rst_n`` low and high and reads it clear after test mode in all
+  three exit orders (``scan_lock_lost.rst``).
+* Both levels closed at 909 ps, cause first (``grade_20.rst``): the
+  declaration input buffer bound to the port band, the repairs' price of
+  period, delay cells on near-failing ends swapped on the routed top,
+  SLVT port buffers, the bank's setup repaired without new buffers (to
+  stay under 200,000 cells), spare groups held in a placement region, and
+  setup from ``scan_in`` false in ``func`` with its structural proof
+  (``make scan-enable-check``). Power is signed off with the workload's
+  reference at 9.09 ns, and ``clk_ref`` is constrained at that period.
+* The documents state both clock settings, the partition budgets at 909
+  ps, the PLL's lock and jitter at DIV 11 as assumptions for the analog
+  team, and design review rows L1 to L7; the README became short.
+
+How it was signed off, and its figures: ``release_20.rst`` and section 6.
+Open items: the README's status.
+
+Rebuild: ``git checkout 3c2839c``, then ``make signoff
+SIGNOFF_FLAGS=--release``.
 
 6 Figures by release
 ====================
@@ -295,6 +323,8 @@ bank_13 and top_14), release 1.2 commit c269910 (runs bank_14 and top_16)
 and release 1.3 commit 6c31a9f (bank_14 and the ECO's top, eco_13), each
 from its release run and the project's target checks. The last column
 names the check of 1.3, whose ``eco-`` targets stand in 6c31a9f alone.
+The figures of release 2.0 stand beside 1.3's in the README and in
+``grade_20.rst`` (section 3).
 
 =================================  ==============  ==================  ==================  ==================  ==================  ======================
 Target                             Limit           1.0                 1.1                 1.2                 1.3                 Check of 1.3

@@ -284,6 +284,15 @@ scheme = "synchroniser"
 from   = ["u_clock_reset.lock_lost*"]
 reason = "loss-of-lock hold flag of the core domain, synchronized on the reference root for LOCK_LOST"
 
+# The functional constraints leave setup from scan_in untimed, which makes
+# it an asynchronous input here. In func scan_en is 0 and every scan flop
+# takes its D input, so no scan input reaches a register's state.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan data input, ignored in func where scan_en holds every scan flop on D (make scan-enable-check proves the enables)"
+
 # Core run state to the reference domain.
 [[crossing]]
 scheme = "synchroniser"
