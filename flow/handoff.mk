@@ -127,7 +127,11 @@ handoff:
 	  echo "1.0 GHz with the PLL at DIV 10 (PLL_DIV's reset value) or at 1.1 GHz with"; \
 	  echo "DIV 11 written before ENABLE, on the 100 MHz reference. Port budgets stay in"; \
 	  echo "absolute time: 400 ps on the cluster links, 450 ps on the provide links,"; \
-	  echo "550 ps on the declaration link and 4.5 ns on the register port."; } > $(HANDOFF_DIR)/NOTES
+	  echo "550 ps on the declaration link and 4.5 ns on the register port. clk_ref"; \
+	  echo "is constrained at 9.09 ns, tighter than its 100 MHz, which also covers the"; \
+	  echo "110 MHz reference at which the workload's power is signed off. In func,"; \
+	  echo "setup from scan_in is not timed, since scan_en at 0 holds every scan flop"; \
+	  echo "on its D input; its hold is timed in both modes."; } > $(HANDOFF_DIR)/NOTES
 	@rm -rf $(HANDOFF_DIR)/modes
 	@echo "hand-off of $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in MANIFEST"
 

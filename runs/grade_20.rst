@@ -186,8 +186,10 @@ Vt mix, top (RVT / LVT / SLVT)              --                   24,356 / 3,009 
 Delay cells (HB), bank / top                1,042 / 2,068        1,037 / 2,184
 Hold cells added by hold repair, bank/top   737 / 1,106          697 / 1,167
 Power at TT, workload                       63.2 mW              64.7 mW
+Power at TT, busiest queues (``chains``)    63.6 mW              65.3 mW
 Drop VDD / VSS, workload                    1.06 / 1.16%         1.21 / 1.49%
 Drop VDDPLL / VSSPLL                        0.08 / 0.64%         0.08 / 0.64%
+Drop VDD / VSS, busiest queues              1.08 / 1.19%         1.27 / 1.55%
 Spare reach, bank / top                     19.0 um (top)        18.8 / 19.4 um
 Free M2 / M3 round a group, least, top      0.59 / 0.60          0.59 / 0.64
 Free M2 / M3 round a group, least, bank     --                   0.43 / 0.60
@@ -200,7 +202,11 @@ Hold repair is counted by the cells it named ``hold``: 697 in each bank and
 the repairs put them, on the failing classes above, and no class of cells
 was swapped as a whole. Power is signed off with the workload's reference
 at 9.09 ns, so that ``clk_core`` runs at the constraints' 909 ps as
-sign-off's power check requires; 1.3's figure is at 1.0 GHz. The outline,
+sign-off's power check requires; 1.3's figure is at 1.0 GHz. The busiest
+queues are measured by ``make full-queue-power`` on the bench run whose
+queue macros are read and written most (``test=chains``), at the same
+reference, on top_20's layout; drop there is both levels' together, with
+the PLL's rails at 0.08 / 0.64%. The outline,
 the die of 128,405 um2 and the pin places of 1.2 are kept at both levels.
 
 4 Open and unchecked
