@@ -10,6 +10,20 @@ SHELL        := /bin/bash
 # would change every synthesis and layout, so it is not passed on.
 unexport SIGNOFF_MODE
 
+# Queue configuration. q24 is the released one, with the levels sched_bank
+# and kinsale_tsu; q32 is the derivative, with sched_bank_q32 and
+# kinsale_tsu_q32. The queue count itself stands in the configuration's
+# package alone, which every source list takes first.
+CONFIG       ?= q24
+CONFIG_PKG   := rtl/config/$(CONFIG).sv
+QUEUES       := $(shell sed -n 's/^ *localparam int QUEUES *= *\([0-9]*\);/\1/p' $(CONFIG_PKG))
+LEVEL_SUFFIX := $(if $(filter q24,$(CONFIG)),,_$(CONFIG))
+export CONFIG
+
+ifeq ($(QUEUES),)
+$(error no queue count in $(CONFIG_PKG))
+endif
+
 # Tool layer and stage fragments
 include tools/tools.mk
 include flow/common/spares.mk

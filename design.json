@@ -1,6 +1,6 @@
 {
   "top": "kinsale_tsu",
-  "files": ["rtl/kinsale_pkg.sv", "rtl/sync_bit.sv", "rtl/sync_bit_clear.sv", "rtl/reset_sync.sv", "rtl/reset_select.sv",
+  "files": ["rtl/config/q24.sv", "rtl/kinsale_pkg.sv", "rtl/sync_bit.sv", "rtl/sync_bit_clear.sv", "rtl/reset_sync.sv", "rtl/reset_select.sv",
             "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/clock_reset.sv", "rtl/pll_wrapper.sv",
             "rtl/top_*.sv", "rtl/ef_sram.sv", "rtl/event_file.sv", "rtl/decl_*.sv",
             "rtl/provide_input.sv", "rtl/provide_arbiter.sv", "rtl/reg_port.sv", "rtl/core_regs.sv",

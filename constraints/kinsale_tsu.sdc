@@ -40,10 +40,16 @@ if {$mode eq "shift"} {
 
 # clk_ref still runs into the PLL in shift, and clk_test may run in
 # functional operation, but the root muxes keep each from the registers.
-# The testbench leaves PLL_DIV at 10, so its workload gives clk_core the
-# 909 ps at which power is signed off only with clk_ref at 9.09 ns. clk_ref
-# is constrained at that period, which also covers the 100 MHz reference.
-set ref_period 9090
+# The released configuration signs off power on a workload run at DIV 10
+# with the reference at 9.09 ns (909 ps on clk_core), so clk_ref is
+# constrained at 9.09 ns, which also covers the 100 MHz reference. The
+# 32-queue configuration runs its workload at DIV 11 on the 100 MHz
+# reference and reads its own period first (kinsale_tsu_q32.sdc).
+if {[info exists ::kinsale_ref_period]} {
+  set ref_period $::kinsale_ref_period
+} else {
+  set ref_period 9090
+}
 create_clock -name clk_ref  -period $ref_period [get_ports clk_ref]
 create_clock -name clk_test -period 10000 [get_ports clk_test]
 

@@ -1,6 +1,7 @@
 {
   "top": "sched_bank",
   "files": [
+    "rtl/config/q24.sv",
     "rtl/kinsale_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/queue_sram.sv",

@@ -145,7 +145,7 @@ handoff:
 # are not run, and the run fails if any step did not pass. SIGNOFF_FRESH=0
 # keeps what is built already.
 SIGNOFF_FRESH ?= 1
-SIGNOFF_LOGS  ?= build/signoff_all
+SIGNOFF_LOGS  ?= build/signoff_all$(LEVEL_SUFFIX)
 SIGNOFF_BUILT  = $(BANK_BUILD) $(TOP_BUILD) $(BANK_SIGNOFF_OUT) $(TOP_SIGNOFF) \
                  $(BENCH_DIR) $(HANDOFF_DIR)
 
@@ -167,7 +167,7 @@ endif
 # that the draws of each level have covered together, and the placed cells
 # of the final layout that lie in some drawn window.
 DRC_SEEDS ?= 1 2 3 4
-DRC_OUT   ?= build/drc
+DRC_OUT   ?= build/drc$(LEVEL_SUFFIX)
 DRC_JOBS  ?= 2
 DRC_DRAWS := $(foreach seed,$(DRC_SEEDS),drc-bank-$(seed) drc-top-$(seed))
 
@@ -177,12 +177,12 @@ drc-draws: $(DRC_DRAWS)
 
 $(filter drc-bank-%,$(DRC_DRAWS)): drc-bank-%:
 	@mkdir -p $(DRC_OUT)
-	@signoff run signoff/sched_bank.toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/bank_$* \
+	@signoff run signoff/sched_bank$(LEVEL_SUFFIX).toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/bank_$* \
 	  > $(DRC_OUT)/bank_$*.log 2>&1; tail -1 $(DRC_OUT)/bank_$*.log
 
 $(filter drc-top-%,$(DRC_DRAWS)): drc-top-%:
 	@mkdir -p $(DRC_OUT)
-	@signoff run signoff/kinsale_tsu.toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/top_$* \
+	@signoff run signoff/kinsale_tsu$(LEVEL_SUFFIX).toml --only drc --seed $* -j $(DRC_JOBS) --out $(DRC_OUT)/top_$* \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF) \
 	  > $(DRC_OUT)/top_$*.log 2>&1; tail -1 $(DRC_OUT)/top_$*.log
 

@@ -5,13 +5,14 @@
 ifndef LOCK_RESET_MK
 LOCK_RESET_MK := $(lastword $(MAKEFILE_LIST))
 
-LOCK_RESET_DIR   := build/lock_reset
+LOCK_RESET_DIR   := build/lock_reset$(LEVEL_SUFFIX)
 LOCK_RESET_FILES := views/cluster_pll_ctrl.sv \
                     views/cluster_pll.v \
                     views/sram_1r1w_128x64.v \
                     views/fakeram_256x64.v \
                     tb/models/ICGx1_ASAP7_75t_R.sv \
                     tb/models/asap7_cells.sv \
+                    $(CONFIG_PKG) \
                     rtl/kinsale_pkg.sv \
                     $(filter-out rtl/kinsale_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                     scripts/lock_reset_tb.sv

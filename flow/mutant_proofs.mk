@@ -5,7 +5,7 @@
 # Paths are relative to the repository root. The proofs need Yosys with its
 # SystemVerilog reader, yosys-abc and SymbiYosys with Yices.
 
-MUTANT_BUILD ?= build/mutant_proofs
+MUTANT_BUILD ?= build/mutant_proofs$(LEVEL_SUFFIX)
 MUTANT_CASES := tests/cases/mutants
 MUTANT_LIMIT ?= 1800
 
@@ -104,13 +104,13 @@ MUTANT_TRACKED_PROBES := \
 define mutant_stage
 	@mkdir -p $(dir $(6))
 	@echo "stage $(3) from $(1) into $(6)"
-	@STAGE_RTL=$(1) STAGE_MODEL=$(2) STAGE_NAME=$(3) STAGE_INPUTS="$(strip $(4))" \
+	@STAGE_RTL=$(1) STAGE_CONFIG=$(CONFIG_PKG) STAGE_MODEL=$(2) STAGE_NAME=$(3) STAGE_INPUTS="$(strip $(4))" \
 	STAGE_PROBES="$(strip $(5))" STAGE_OUTPUT=$(6) \
 	  yosys -c scripts/mutant_stage.tcl > $(basename $(6)).log 2>&1 \
 	  || { tail -20 $(basename $(6)).log; exit 1; }
 endef
 
-MUTANT_STAGE_DEPS := scripts/mutant_stage.tcl $(wildcard rtl/*.sv)
+MUTANT_STAGE_DEPS := scripts/mutant_stage.tcl $(CONFIG_PKG) $(wildcard rtl/*.sv)
 
 $(MUTANT_BUILD)/design_free.il: $(MUTANT_CASES)/macro_free.sv $(MUTANT_STAGE_DEPS)
 	$(call mutant_stage,rtl,$<,design_stage,$(MUTANT_FREE_INPUTS),$(MUTANT_FREE_PROBES),$@)

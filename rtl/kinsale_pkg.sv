@@ -10,7 +10,7 @@ package kinsale_pkg;
   localparam int GEN_BITS       = 4;
   localparam int TAG_BITS       = EVENT_BITS + GEN_BITS;
   localparam int BANKS          = 8;
-  localparam int QUEUES         = 24;
+  localparam int QUEUES         = kinsale_config_pkg::QUEUES;
   localparam int QUEUE_BITS     = 6;
   localparam int WAITS          = 4;
   localparam int WAIT_BITS      = 16;

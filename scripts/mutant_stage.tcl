@@ -4,7 +4,7 @@
 
 # The macro model stands in for the macro's own
 set rtl_dir $::env(STAGE_RTL)
-set sources [list $rtl_dir/kinsale_pkg.sv {*}[lsort [glob $rtl_dir/decl_*.sv]] \
+set sources [list $::env(STAGE_CONFIG) $rtl_dir/kinsale_pkg.sv {*}[lsort [glob $rtl_dir/decl_*.sv]] \
                $rtl_dir/event_file.sv $rtl_dir/ef_sram.sv $::env(STAGE_MODEL)]
 
 # ----------------------------------------------------------------------------

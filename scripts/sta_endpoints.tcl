@@ -13,6 +13,8 @@
 # flat: both levels linked flat (scripts/flat_design.tcl).
 # bank: the bank's netlist and extraction with its own constraints.
 # top:  the top's netlist and extraction, the banks by their timing views.
+# placed: a placed database in a session of the flow, with placement wires
+# and ideal clocks, in the flow's own constraints.
 
 set level  $::env(STA_LEVEL)
 set check  $::env(STA_CHECK)
@@ -59,6 +61,11 @@ switch $level {
     read_sdc constraints/kinsale_tsu.sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
+  }
+  placed {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design 3_place.odb 3_place.sdc
+    estimate_parasitics -placement
   }
   default {
     puts "STA unknown level $level"

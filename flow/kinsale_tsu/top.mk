@@ -6,22 +6,34 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-TOP_CONFIG  := flow/kinsale_tsu/config.mk
-TOP_SDC     := constraints/kinsale_tsu.sdc
-TOP_BUILD   := build/kinsale_tsu
+TOP_CONFIG  := flow/kinsale_tsu$(LEVEL_SUFFIX)/config.mk
+TOP_BUILD   := build/kinsale_tsu$(LEVEL_SUFFIX)
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/kinsale_tsu/base
 TOP_LOGS    := $(TOP_BUILD)/logs/asap7/kinsale_tsu/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/kinsale_tsu/base
 
 # Every module but the bank's own. The banks are black boxes here, taken
 # from the views of their own layout.
-TOP_SOURCES := rtl/kinsale_pkg.sv \
+TOP_SOURCES := $(CONFIG_PKG) rtl/kinsale_pkg.sv \
                $(filter-out rtl/kinsale_pkg.sv rtl/sched_bank.sv rtl/queue_sram.sv rtl/bank_%.sv, \
                             $(sort $(wildcard rtl/*.sv)))
 
-BANK_VIEWS ?= build/sched_bank/views
-BANK_GDS   ?= build/sched_bank/sched_bank_final.gds
+BANK_VIEWS ?= build/sched_bank$(LEVEL_SUFFIX)/views
+BANK_GDS   ?= build/sched_bank$(LEVEL_SUFFIX)/sched_bank_final.gds
 export BANK_VIEWS BANK_GDS
+
+# The derivative reads its own reference period ahead of the common
+# constraints. The flow and the hand-off take one file, so the two are
+# joined in the build folder.
+ifeq ($(LEVEL_SUFFIX),)
+TOP_SDC := constraints/kinsale_tsu.sdc
+else
+TOP_SDC := $(TOP_BUILD)/kinsale_tsu$(LEVEL_SUFFIX).sdc
+
+$(TOP_SDC): constraints/kinsale_tsu$(LEVEL_SUFFIX).sdc constraints/kinsale_tsu.sdc
+	@mkdir -p $(dir $@)
+	@{ echo "# $(notdir $@), joined by make from $^"; cat $^; } > $@
+endif
 
 TOP_MACRO_LIBS := $(BANK_VIEWS)/sched_bank_ss.lib views/sram_1r1w_128x64_ss.lib \
                   views/cluster_pll_ss.lib
@@ -113,6 +125,16 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 	@QT_QPA_PLATFORM=offscreen DEF=$@ IMAGE=$(TOP_BUILD)/kinsale_tsu_placed.png \
 	  LEFS="$(TOP_MACRO_LEFS)" openroad -no_splash -exit flow/kinsale_tsu/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1
+
+# Failing setup endpoints of the placed top with placement wires and ideal
+# clocks, sorted into classes by cause.
+.PHONY: top-place-classes
+
+top-place-classes: $(TOP_PLACED)
+	$(call layout,$(TOP_CONFIG),8,STA_LEVEL=placed STA_CHECK=setup FLAT_MODE=flow FLAT_CORNER=ss \
+	  STA_OUT=$(abspath $(TOP_BUILD))/place_endpoints.txt RUN_SCRIPT=$(abspath scripts/sta_endpoints.tcl) \
+	  RUN_LOG_NAME_STEM=3_endpoints run,$(TOP_BUILD)/place_endpoints.log)
+	@python3 scripts/endpoint_classes.py $(TOP_BUILD)/place_endpoints.txt | tee $(TOP_BUILD)/place_classes.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -214,15 +236,15 @@ runs/top_layout.png: $(TOP_FINAL_GDS) flow/kinsale_tsu/image.tcl
 # Sign-off
 # ----------------------------------------------------------------------------
 
-BANK_SIGNOFF ?= build/signoff_bank/report.json
-TOP_SIGNOFF  := build/signoff_top
+BANK_SIGNOFF ?= build/signoff_bank$(LEVEL_SUFFIX)/report.json
+TOP_SIGNOFF  := build/signoff_top$(LEVEL_SUFFIX)
 
 # The whole run takes about an hour on 8 jobs. Its levels check needs the
 # bank's own whole run on the same GDS (BANK_SIGNOFF).
 .PHONY: top-signoff
 
 top-signoff: $(TOP_FINAL_GDS) views-rebuilt
-	signoff run signoff/kinsale_tsu.toml -j 8 --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) \
+	signoff run signoff/kinsale_tsu$(LEVEL_SUFFIX).toml -j 8 --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
 # Power and drop with the queues in use: sign-off's own power and drop
@@ -230,10 +252,15 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt
 # written most often (scripts/queue_activity.sh names it). Each level runs
 # a copy of its configuration in which only the workload differs, and at
 # the top each bank draws the power of its own run on that same bench run.
-# The run's reference at 9.09 ns gives clk_core the constraints' 909 ps, as
-# in the workload's own power run.
+# Its clk_core runs at the constraints' 909 ps as in the workload's own
+# power run: the released configuration runs the reference at 9.09 ns, the
+# derivative the PLL at DIV 11.
+ifeq ($(LEVEL_SUFFIX),)
 FULL_QUEUE_RUN ?= +test=chains +period_ns=9.09
-FULL_QUEUE_OUT ?= build/full_queue
+else
+FULL_QUEUE_RUN ?= +test=chains +pll_div=11 +period_ns=10
+endif
+FULL_QUEUE_OUT ?= build/full_queue$(LEVEL_SUFFIX)
 
 full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/$(1).toml \
   > $(FULL_QUEUE_OUT)/$(1)_full.toml && grep -q '^workload = "$(2)"' $(FULL_QUEUE_OUT)/$(1)_full.toml
@@ -243,17 +270,17 @@ full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/
 full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 	@mkdir -p $(FULL_QUEUE_OUT)
 	bash scripts/queue_activity.sh | tail -14
-	$(call full_queue_config,sched_bank,$(FULL_QUEUE_RUN),)
-	signoff run $(FULL_QUEUE_OUT)/sched_bank_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
+	$(call full_queue_config,sched_bank$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),)
+	signoff run $(FULL_QUEUE_OUT)/sched_bank$(LEVEL_SUFFIX)_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
 	bank_mw=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"], 2))' \
 	  $(FULL_QUEUE_OUT)/bank/report.json) && \
-	$(call full_queue_config,kinsale_tsu,$(FULL_QUEUE_RUN),-e "s/^macro_mw.sched_bank = .*/macro_mw.sched_bank = $$bank_mw/")
-	signoff run $(FULL_QUEUE_OUT)/kinsale_tsu_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
+	$(call full_queue_config,kinsale_tsu$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),-e "s/^macro_mw.sched_bank = .*/macro_mw.sched_bank = $$bank_mw/")
+	signoff run $(FULL_QUEUE_OUT)/kinsale_tsu$(LEVEL_SUFFIX)_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(FULL_QUEUE_OUT)/bank/report.json
-	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank.limits.toml \
+	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank$(LEVEL_SUFFIX).limits.toml \
 	  > $(FULL_QUEUE_OUT)/bank_classes.txt && sed -n 1,12p $(FULL_QUEUE_OUT)/bank_classes.txt
-	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/top signoff/kinsale_tsu.limits.toml \
-	  $(FULL_QUEUE_OUT)/kinsale_tsu_full.toml > $(FULL_QUEUE_OUT)/top_classes.txt \
+	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/top signoff/kinsale_tsu$(LEVEL_SUFFIX).limits.toml \
+	  $(FULL_QUEUE_OUT)/kinsale_tsu$(LEVEL_SUFFIX)_full.toml > $(FULL_QUEUE_OUT)/top_classes.txt \
 	  && sed -n 1,16p $(FULL_QUEUE_OUT)/top_classes.txt
 
 # ----------------------------------------------------------------------------
@@ -263,7 +290,7 @@ full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 # Both levels' final netlists with their extraction, the bank's read once
 # for each instance. Setup is judged at SS and hold at FF, in both modes.
 TOP_CHECKS   := $(TOP_BUILD)/checks
-BANK_ODB     ?= build/sched_bank/results/asap7/sched_bank/base/6_final.odb
+BANK_ODB     ?= $(BANK_FINAL)
 
 flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
   TOP_SPEF=$(TOP_BUILD)/kinsale_tsu_final.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
@@ -302,8 +329,8 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_spares_vt.log,$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),tests/cases/spare_vt_swapped.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_room.log,$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) --cover spare_g010)
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
-	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml \
-	  tests/cases/ir_drop_high.json signoff/sched_bank.toml $(BANK_SIGNOFF))
+	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu$(LEVEL_SUFFIX).toml \
+	  tests/cases/ir_drop_high.json signoff/sched_bank$(LEVEL_SUFFIX).toml $(BANK_SIGNOFF))
 
 check-targets: check-targets-faults
 	@echo "targets of the final layouts:"
@@ -328,8 +355,8 @@ check-targets: check-targets-faults
 	  $(TOP_CHECKS)/room_bank.log $(TOP_CHECKS)/room_top.log || failed=1; \
 	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
 	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
-	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu.toml $(TOP_SIGNOFF)/report.json \
-	  signoff/sched_bank.toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
+	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu$(LEVEL_SUFFIX).toml $(TOP_SIGNOFF)/report.json \
+	  signoff/sched_bank$(LEVEL_SUFFIX).toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
 	grep -h "^TARGET\|did not run" $(TOP_CHECKS)/ir.log || failed=1; \
 	if [ $$failed = 0 ]; then echo "TARGETS PASS"; else echo "TARGETS FAIL"; exit 1; fi
 
@@ -380,7 +407,7 @@ top-checksums: $(TOP_FINAL_GDS)
 	fi
 
 top-early: $(TOP_DEF)
-	signoff run signoff/kinsale_tsu.toml --early $(TOP_DEF) --out build/signoff_early_top \
+	signoff run signoff/kinsale_tsu$(LEVEL_SUFFIX).toml --early $(TOP_DEF) --out build/signoff_early_top$(LEVEL_SUFFIX) \
 	  -D bank_views=$(BANK_VIEWS) -j 4
 
 include flow/kinsale_tsu/scan_sim.mk

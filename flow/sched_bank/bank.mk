@@ -6,14 +6,14 @@ ifndef TOOLS_MK
 include tools/tools.mk
 endif
 
-BANK_CONFIG  := flow/sched_bank/config.mk
+BANK_CONFIG  := flow/sched_bank$(LEVEL_SUFFIX)/config.mk
 BANK_SDC     ?= constraints/sched_bank.sdc
-BANK_BUILD   ?= build/sched_bank
+BANK_BUILD   ?= build/sched_bank$(LEVEL_SUFFIX)
 BANK_RESULTS := $(BANK_BUILD)/results/asap7/sched_bank/base
 BANK_LOGS    := $(BANK_BUILD)/logs/asap7/sched_bank/base
 BANK_REPORTS := $(BANK_BUILD)/reports/asap7/sched_bank/base
 
-BANK_SOURCES ?= rtl/kinsale_pkg.sv rtl/clock_gate.sv rtl/queue_sram.sv \
+BANK_SOURCES ?= $(CONFIG_PKG) rtl/kinsale_pkg.sv rtl/clock_gate.sv rtl/queue_sram.sv \
                 $(sort $(wildcard rtl/bank_*.sv)) rtl/sched_bank.sv
 
 BANK_MACRO_LIB := $(KIT_LIB)/fakeram_256x64.lib
@@ -88,6 +88,16 @@ bank-estimates: $(BANK_PLACED)
 	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) \
 	  RUN_SCRIPT=$(abspath flow/common/estimates.tcl) RUN_LOG_NAME_STEM=3_estimates run,$(BANK_BUILD)/estimates.log)
 	@grep -E "Net  |Percentage|GRT-90(10|11)|^(M[1-6]|Total) |worst slack|tns" $(BANK_BUILD)/estimates.log
+
+# Failing setup endpoints of the placed bank with placement wires and ideal
+# clocks, sorted into classes by cause.
+.PHONY: bank-place-classes
+
+bank-place-classes: $(BANK_PLACED)
+	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) STA_LEVEL=placed STA_CHECK=setup \
+	  FLAT_MODE=flow FLAT_CORNER=ss STA_OUT=$(abspath $(BANK_BUILD))/place_endpoints.txt \
+	  RUN_SCRIPT=$(abspath scripts/sta_endpoints.tcl) RUN_LOG_NAME_STEM=3_endpoints run,$(BANK_BUILD)/place_endpoints.log)
+	@python3 scripts/endpoint_classes.py $(BANK_BUILD)/place_endpoints.txt | tee $(BANK_BUILD)/place_classes.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and the final layout
@@ -223,7 +233,7 @@ bank-scan-sim-fault: $(BANK_VIEWS_DIR)/sched_bank.lef
 
 # The whole run on the routed bank, in a folder of its own so that it never
 # shares one with another run.
-BANK_SIGNOFF_OUT ?= build/signoff_bank
+BANK_SIGNOFF_OUT ?= build/signoff_bank$(LEVEL_SUFFIX)
 
 # Flags of both levels' whole runs, such as --release
 SIGNOFF_FLAGS ?=
@@ -231,7 +241,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: bank-signoff
 
 bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
-	signoff run signoff/sched_bank.toml -j 8 --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/sched_bank$(LEVEL_SUFFIX).toml -j 8 --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -256,7 +266,7 @@ bank-equiv-swapped:
 	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
 
 bank-early: $(BANK_DEF)
-	signoff run signoff/sched_bank.toml --early $(BANK_DEF) --out build/signoff_early_bank -j 4
+	signoff run signoff/sched_bank$(LEVEL_SUFFIX).toml --early $(BANK_DEF) --out build/signoff_early_bank$(LEVEL_SUFFIX) -j 4
 
 # The check must first be seen to fail on a floorplan that breaks its rules.
 bank_floorplan_check = DEF=$(1) CONFIG=$(BANK_CONFIG) \

@@ -1,0 +1,8 @@
+# ============================================================================
+# kinsale_tsu_q32.sdc             Reference period of the 32-queue top
+# ============================================================================
+
+# Read ahead of kinsale_tsu.sdc. The derivative's workload runs the PLL at
+# DIV 11 on the 100 MHz reference, which gives clk_core its 909 ps, so
+# clk_ref keeps its own 10 ns.
+set ::kinsale_ref_period 10000
