@@ -66,6 +66,11 @@ switch $level {
     source $::env(SCRIPTS_DIR)/load.tcl
     load_design 3_place.odb 3_place.sdc
     estimate_parasitics -placement
+
+    # The flow's constraints leave the scan controls free
+    if {$::env(FLAT_MODE) eq "func"} {
+      set_case_analysis 0 [get_ports {scan_en test_mode}]
+    }
   }
   default {
     puts "STA unknown level $level"

@@ -17,23 +17,52 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
-set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+# With ECO_BOTH_MODES set, both passes time func and shift in one
+# session: the flow's corners become the func scenes, and shift gets two
+# scenes of its own on the same libraries. Every repair then sees setup
+# and hold of both modes, and the swap below reads shift hold from timing.
+# The constraints' port budgets are measured from the clock tree of their
+# own mode, so each mode's scenes stand before its constraints are read.
+set both_modes [expr {[info exists ::env(ECO_BOTH_MODES)] && $::env(ECO_BOTH_MODES) eq "1"}]
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+if {$both_modes} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_mode func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  set eco_scenes {func slow slow func fast fast shift slow shift_slow shift fast shift_fast}
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(TOP_SDC)
+  }
+  set_mode $::env(ECO_MODE)
+} else {
+  set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
+  source $::env(TOP_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set eco_scenes [list $::env(ECO_MODE) slow slow $::env(ECO_MODE) fast fast]
+}
 
 proc extracted_slack {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  if {$::both_modes} {
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+    }
   }
-  foreach corner {slow fast} {
+  foreach {mode corner scene} $::eco_scenes {
     utl::info FLW 980 [format "%s, %s, at %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" \
-      $::env(ECO_MODE) $label $corner [worst_slack -max -scene $corner] \
-      [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner] \
-      [total_negative_slack -min -scene $corner]]
+      $mode $label $corner [worst_slack -max -scene $scene] \
+      [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene] \
+      [total_negative_slack -min -scene $scene]]
   }
 }
 
@@ -66,7 +95,15 @@ if {$::env(ECO_MODE) eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 15
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# With both modes in view, hold repair also keeps the functional setup's
+# 15 ps in hand. Without that bound the shift hold buffers on the
+# declaration inputs took their setup from 5.1 to 0.2 ps (run top_q32b).
+if {$both_modes} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 
 # ----------------------------------------------------------------------------
 # Last setup misses behind delay cells
@@ -83,15 +120,31 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # Hold through the cell must keep the margin and 10 ps more in this mode,
 # since on the declaration inputs shift hold read 8 ps below functional
 # hold (run top_20f); sign-off and flat timing judge shift hold again.
+# With both modes in the session, hold through the cell is timed in every
+# scene of both modes and must keep the margin alone.
 proc end_slack {end side} {
   set paths [find_timing_paths -to $end -path_delay $side]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
 proc through_slack {pin side} {
-  set paths [find_timing_paths -through $pin -path_delay $side]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+  if {!$::both_modes} {
+    set paths [find_timing_paths -through $pin -path_delay $side]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+  }
+  set worst 1e9
+  foreach {mode corner scene} $::eco_scenes {
+    set_mode $mode
+    set paths [find_timing_paths -through $pin -path_delay $side -scenes $scene]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  set_mode $::env(ECO_MODE)
+  return $worst
 }
+
+set hold_allowance [expr {$both_modes ? 0 : 10}]
 
 if {$::env(ECO_MODE) eq "func"} {
   set margin $::env(HOLD_SLACK_MARGIN)
@@ -125,7 +178,7 @@ if {$::env(ECO_MODE) eq "func"} {
           continue
         }
         set setup [end_slack $end max]
-        if {$setup > $best_slack && [through_slack [get_pins $name/Y] min] >= $margin + 10} {
+        if {$setup > $best_slack && [through_slack [get_pins $name/Y] min] >= $margin + $hold_allowance} {
           set best_master $candidate
           set best_slack  $setup
           set reached [expr {$setup >= 15}]

@@ -131,7 +131,7 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 .PHONY: top-place-classes
 
 top-place-classes: $(TOP_PLACED)
-	$(call layout,$(TOP_CONFIG),8,STA_LEVEL=placed STA_CHECK=setup FLAT_MODE=flow FLAT_CORNER=ss \
+	$(call layout,$(TOP_CONFIG),8,STA_LEVEL=placed STA_CHECK=setup FLAT_MODE=func FLAT_CORNER=ss \
 	  STA_OUT=$(abspath $(TOP_BUILD))/place_endpoints.txt RUN_SCRIPT=$(abspath scripts/sta_endpoints.tcl) \
 	  RUN_LOG_NAME_STEM=3_endpoints run,$(TOP_BUILD)/place_endpoints.log)
 	@python3 scripts/endpoint_classes.py $(TOP_BUILD)/place_endpoints.txt | tee $(TOP_BUILD)/place_classes.txt

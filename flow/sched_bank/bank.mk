@@ -95,7 +95,7 @@ bank-estimates: $(BANK_PLACED)
 
 bank-place-classes: $(BANK_PLACED)
 	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) STA_LEVEL=placed STA_CHECK=setup \
-	  FLAT_MODE=flow FLAT_CORNER=ss STA_OUT=$(abspath $(BANK_BUILD))/place_endpoints.txt \
+	  FLAT_MODE=func FLAT_CORNER=ss STA_OUT=$(abspath $(BANK_BUILD))/place_endpoints.txt \
 	  RUN_SCRIPT=$(abspath scripts/sta_endpoints.tcl) RUN_LOG_NAME_STEM=3_endpoints run,$(BANK_BUILD)/place_endpoints.log)
 	@python3 scripts/endpoint_classes.py $(BANK_BUILD)/place_endpoints.txt | tee $(BANK_BUILD)/place_classes.txt
 
