@@ -583,3 +583,73 @@ orders, test mode with no ``clk_test`` edge, scan capture of LOCK_LOST and
 its synchronizer, the delay table of 7.3.2 at both settings, the partition
 budgets of 6.8 at 909 ps, the reset of each domain alone and losses of lock
 near writes of ENABLE, and found no other fault.
+
+32-queue configuration
+======================
+
+The 32-queue configuration, q32, builds the same RTL with ``QUEUES`` at 32
+instead of 24, beside the released configuration, q24 (6.1.1). Rows M1 to
+M4 are the faults found in its plan. The fixes of M1 to M3 stand in the
+datasheet (7.2, 7.3, 7.5) and in the RTL of both configurations, and M4 is
+the configuration's own. Each case is covered on both configurations.
+``make bench`` runs the testbench on q24 and ``make CONFIG=q32 bench`` on
+q32, each with the resets and registers runs also at DIV 11, and the
+sign-off of each configuration runs its own bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A loss of lock resets the core, but nothing clears ENABLE, so the
+       core restarts by itself on relock. A task declared then finds its
+       required event provided in the cleared event file and is dispatched
+       before its producer, and a late provide of a reused generation
+       releases a consumer early.
+     - serious
+     - A loss of lock clears ENABLE, and the core stays held until software
+       sets it again (7.2, 7.3), as in S3.
+     - resets and registers, the runs of R6 to R8, on q24 and q32
+   * - M2
+     - Provides must be accepted and dropped while ENABLE is 0, but
+       ``provN_ready`` is low while the core is in reset, which lasts as
+       long as ENABLE is 0. The clusters can never drain, and a provide
+       accepted after the clearing leaves a slot outstanding for ever.
+     - serious
+     - With ENABLE 0 and LOCK 1 the core is out of reset in a drain state,
+       with ``provN_ready`` high, and every provide is accepted and dropped
+       (7.3, 7.5).
+     - resets and registers, the runs of R6 and R7, on q24 and q32
+   * - M3
+     - The counted ranges must be written while the core is held, but as
+       core-domain registers a write is not acknowledged until the core
+       leaves reset, so the register port hangs until ``rst_n``.
+     - serious
+     - RANGE0 to RANGE3 stand in the ``clk_ref`` domain beside PLL_DIV and
+       ignore writes while ENABLE is 1 (7.2), so they are written while the
+       core is held and acknowledged at once.
+     - registers, on q24 and q32
+   * - M4
+     - Both configurations elaborate modules named ``kinsale_tsu`` and
+       ``sched_bank``, so a library with both hand-offs would hold two
+       different LEF and GDS cells of each name. One whole sign-off over
+       the four levels would also let a first miss in q32 leave q24
+       without a passing run.
+     - serious
+     - q32's hand-off names its macros ``kinsale_tsu_q32`` and
+       ``sched_bank_q32`` in the netlist, LEF, Liberty, GDS and SPEF, and
+       each configuration has its own sign-off levels, run records and
+       release run (6.1.1; integration notes, 11).
+     - ``make handoff-library-check`` on the hand-offs of both
+       configurations, and the release run of each configuration
+       (``runs/release_21.rst``)
+
+q32 changes no microarchitecture. It is the same RTL with one value
+changed, and every unit, rule and pipeline stage of the datasheet holds at
+either count, so it needs no review row beyond M4. The row bound of R12
+holds, since 32 queues use rows 0 to 223 of each queue macro.

@@ -17,12 +17,20 @@ own ``clk_core`` from the PLL, at 1.0 or 1.1 GHz, and needs only
 below. Section numbers in parentheses refer to the *Kinsale-TSU task
 scheduler: datasheet*.
 
+The block comes in two configurations (6.1.1). The released one, q24, has 24
+queues per bank and is the macro ``kinsale_tsu``. The derivative, q32, has
+32 and is the macro ``kinsale_tsu_q32`` with eight ``sched_bank_q32``. Both
+are the same in every row of the table but the outline and the banks' size,
+and section 13 gives what the derivative changes.
+
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Outline                     288.576 x 444.96 um, class BLOCK (9.3)
-Banks                       eight ``sched_bank`` of 100.224 x 103.68 um in
-                            four mirrored pairs beside the spine (9.1, 9.3)
+Outline                     288.576 x 444.96 um in q24 and 330.048 x
+                            444.96 um in q32, class BLOCK (9.3)
+Banks                       eight of 100.224 x 103.68 um in q24 and
+                            120.96 x 103.68 um in q32, in four mirrored
+                            pairs beside the spine (9.1, 9.3)
 Pins                        bottom edge, and the cluster and provide links on
                             the side edges beside their banks (section 2)
 Routing                     M1 to M7 inside, M8 and M9 carry power, and every
@@ -41,7 +49,10 @@ Clock out                   ``clk_core_out``, at the ``clk_core`` frequency,
 
 The signal pins sit on three edges as listed below, and the top edge carries
 none. Pins on the bottom edge are on M5 and pins on the side edges on M4. The
-block's LEF gives the position of every pin.
+block's LEF gives the position of every pin. Positions along the bottom
+edge are those of q24. In q32 the bottom-edge pins stand under the spine
+in the same way, and the bands along the side edges are the same, since the
+banks keep their height.
 
 ==============  ==============================================================
 Edge            Pins
@@ -79,11 +90,12 @@ bumps. Inside, the areas below are reserved, and the block's own checks hold
 them.
 
 * The PLL sits at the spine's centre, with its lower left corner at (127.44,
-  207.36) um, inside a halo of 6 um on every side. The halo holds no cells and
-  no signal wire on any layer, except the M5 wires to the PLL's own pins,
-  which cross the lower halo in a corridor that opens only towards the pins.
-  Only the PLL's own supply straps run over it (9.5). The chip places nothing
-  over the PLL and its halo either, and no bump there but the PLL's own pair.
+  207.36) um in q24, inside a halo of 6 um on every side. The halo holds no
+  cells and no signal wire on any layer, except the M5 wires to the PLL's own
+  pins, which cross the lower halo in a corridor that opens only towards the
+  pins. Only the PLL's own supply straps run over it (9.5). The chip places
+  nothing over the PLL and its halo either, and no bump there but the PLL's
+  own pair.
 * The channels between the bank rows are plain, with no cells in them, and
   8.64 um wide against the limit of 10 um.
 * Every third M6 track over each bank belongs to the top, 455 tracks of the
@@ -98,16 +110,16 @@ The core supply comes from ``VDD`` and ``VSS`` bumps on one regular array of
 up to an even number and ``VSS`` where they add up to an odd one, so each
 rail has a bump every 42.8 um diagonally. No core bump stands over the PLL or
 its halo. The LEF gives each bump as a 16 um pin on an M9 strap of its net,
-119 in all (62 ``VDD``, 57 ``VSS``). From the bumps, the block's M9 and M8
-straps feed the top's grid and, through M7, each bank's own grid, which ends
-at M6.
+119 in all in q24 (62 ``VDD``, 57 ``VSS``). From the bumps, the block's M9
+and M8 straps feed the top's grid and, through M7, each bank's own grid,
+which ends at M6.
 
 The PLL has one dedicated ``VDDPLL`` and one ``VSSPLL`` bump, each a 4 um pin
 on the PLL's own M9 straps over the upper half of the PLL, centred at
-(143.84, 228.36) um for ``VDDPLL`` and (136.64, 233.16) um for ``VSSPLL``.
-These nets reach the PLL's pins through their own straps and connect to
-nothing else in the block, and the chip must not join them to the core supply
-on the die.
+(143.84, 228.36) um for ``VDDPLL`` and (136.64, 233.16) um for ``VSSPLL``
+in q24, and q32's LEF gives its own. These nets reach the PLL's pins through
+their own straps and connect to nothing else in the block, and the chip
+must not join them to the core supply on the die.
 
 The static drop limits count from the bumps. The 2.5% of each core rail is
 shared out as 2.0% in the top grid and 0.5% in a bank, because the drops of
@@ -144,13 +156,14 @@ The port budgets of the datasheet's port table (2) are the chip's share of
 each link, and the rest of the period is the block's. Inside the block, every
 path between a bank and the top is shared out at the bank's port, as derived
 in the datasheet (6.8). Those shares are repeated below with the worst slack
-met against them, so that a team that times the chip flat can
-see how much of each share is used. Times are in ps. The slack is the worst
-of the paths through the group's ports inside the routed bank of run
-bank_20, with ``clk_core`` at 909 ps, setup at SS and hold at FF in the
-functional mode, with 5% OCV (``scripts/port_slacks.tcl`` on the bank's
-netlist and extracted parasitics, without the driver that the bank's timing
-views also leave out).
+met against them, so that a team that times the chip flat can see how much
+of each share is used. The shares are the same in q32 (section 13.2). Times
+are in ps. The slack is the worst of the paths through the group's ports
+inside the routed q24 bank of run bank_20, with ``clk_core`` at 909 ps,
+setup at SS and hold at FF in the functional mode, with 5% OCV
+(``scripts/port_slacks.tcl`` on the bank's netlist and extracted
+parasitics, without the driver that the bank's timing views also leave
+out).
 
 ======================================  ============  ============  ==============================
 Bank port group                         Outside bank  Inside bank   Worst slack met
@@ -273,13 +286,14 @@ Software recovers in the order below.
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted by ``clk_test`` at up to 100 MHz while ``scan_en`` is 1. Each bank
 has four chains of its own, and the top stitches them with its own flops into
-the eight chains. Each chain holds the four chains of one bank
-(4,571 flops) and 585 of the top's
-own flops, 5,156 flops in all (5,159 on chain
-7, which takes the remainder), so a load takes about 52 us.
+the eight chains. In q24 each chain holds the four chains of one bank
+(4,571 flops) and 585 of the top's own flops, 5,156 flops in all (5,159 on
+chain 7, which takes the remainder), so a load takes about 52 us. In q32
+the bank's chains also hold the registers of its eight added queues.
 The ASAP7 scan flop has only an inverted output, so a chain of an odd number
 of flops delivers its input inverted and one of an even number delivers it
-true (chains 0 to 6 deliver it true and chain 7 inverted, as the scan shift simulation of run top_14 measured).
+true (in q24, chains 0 to 6 deliver it true and chain 7 inverted, as the
+scan shift simulation of run top_14 measured).
 
 ``test_mode`` is held at 1 for the whole test. It makes both clock roots
 select ``clk_test``, bypasses the PLL, holds both reset synchronizers in reset
@@ -316,7 +330,17 @@ stops on one that is missing or empty. A manifest lists every file with the
 layout run that made it (named as in the run table of ``runs/``), its size
 and its checksum, and names the commit from which they were built. A file
 ``NOTES`` beside it states the clock grade (section 8). The SDC and Liberty
-files are made with a ``clk_core`` period of 909 ps.
+files of both configurations are made with a ``clk_core`` period of 909 ps,
+and with ``clk_ref`` at 9.09 ns in q24 and 10 ns in q32 (see below).
+
+``make CONFIG=q32 handoff`` collects the views of q32 in the same way. Its
+levels are built from the modules ``kinsale_tsu`` and ``sched_bank``, and
+its hand-off names the two macros ``kinsale_tsu_q32`` and
+``sched_bank_q32`` in the netlist, LEF, Liberty, GDS and SPEF, so that the
+views of both configurations can stand in one library. ``make
+handoff-library-check`` checks both hand-offs for a clash of macro names.
+Each configuration has its own sign-off and release run
+(``runs/release_21.rst``).
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
@@ -358,6 +382,15 @@ as the timing tool writes them, and arcs of the ``clk_core`` ports against
 are measured from the port slacks with a delay of 0 at each port, over six
 input slews and six output loads. The shift arcs, all against ``clk_test``,
 hold while ``test_mode`` is 1, and the functional arcs while it is 0.
+
+q24 constrains ``clk_ref`` at 9.09 ns, which also covers the 100 MHz
+reference. Its power was signed off on the workload run at DIV 10 with the
+reference at 9.09 ns, which gives ``clk_core`` the constrained 909 ps,
+because sign-off takes the activity at the constraint's clock. q24 keeps
+those constraints until its layout is next rebuilt. q32 constrains
+``clk_ref`` at its own 10 ns in ``constraints/kinsale_tsu_q32.sdc``, which is
+read ahead of the common ``constraints/kinsale_tsu.sdc``, and its power is
+signed off on the workload run at DIV 11 on the 100 MHz reference.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics, and the corners differ in their cell libraries
@@ -534,3 +567,96 @@ over one group).
 
 The scripts of this method stand at release 1.3's commit 6c31a9f, from which
 that release is rebuilt, and are not part of this release's flow.
+
+13 The 32-queue configuration
+=============================
+
+q32 is the released design with 32 queues per bank instead of 24 (6.1.1).
+The sections above hold for it as they stand, but for the figures marked as
+those of q24. Its ports, registers, clocks, port budgets and start-up are
+the same. The added queues make each bank wider, and the block with it,
+and this section derives both outlines and the partition budgets that
+follow. The figures come from the runs bank_q32 and top_q32.
+
+13.1 Outline
+------------
+
+The bank keeps its height of 103.68 um and grows in width alone, so the
+spine, the PLL's place at its centre, the bottom-edge pins, the plain
+channels of 8.64 um and every distance along the spine stay as in q24. The
+core grows west in whole steps of 1.728 um, the pitch of a site and of the
+M5 and M7 tracks. The queue macros keep their distance of 22 um from the
+core's east edge, which faces the spine, so the width added lies between
+the cluster link on the west edge and the macros, where the heads sit. The
+same scripts place the pins, the spine-facing pins and the top's M6 tracks
+as in q24.
+
+The synthesized bank has 24,342 cells and 5,826 registers, and an area of
+5,049.8 um2 with its two queue macros of 702.2 um2 each. Its cells take
+3,645 um2, 828 um2 more than the 2,817 um2 at 24 queues, and the routed
+cells grow in proportion. The width is chosen for the utilization limit
+of 52%, counted as cells, spares and macros of the routed bank over its
+core, as in the table below.
+
+======================  ================  ===============  ==========  ======================  ===========
+Bank                    Die (um)          Core (um)        Core (um2)  Cells and macros (um2)  Utilization
+======================  ================  ===============  ==========  ======================  ===========
+q24                     100.224 x 103.68  96.768 x 99.36   9,614.9     --                      51.4%
+q32, one step narrower  119.232 x 103.68  115.776 x 99.36  11,503.5    6,031.4                 52.4%
+q32                     120.96 x 103.68   117.504 x 99.36  11,675.2    6,003.5                 51.4%
+======================  ================  ===============  ==========  ======================  ===========
+
+At 119.232 um the routed bank was over the limit, so the outline takes one
+more step. The q32 bank is 120.96 x 103.68 um, 20.736 um (12 steps) wider
+than in q24, with its core from 1.728 to 119.232 um in x and from 2.16 to
+101.52 um in y. The plan had estimated about 700 um2 more cells and a bank
+of about 113 x 104 um.
+
+The block's outline follows from the bank's. Across its width each side
+holds the core's margin of 1.728 um, the 6.912 um from the core's edge to
+the bank and the bank, and the spine of 70.848 um lies between the two
+sides. Its height holds four banks, three channels and two margins of
+2.16 um. The sums are given below.
+
+=========  ============================================  ===========  ===========
+Dimension  Sum for q32 (um)                              q32          q24
+=========  ============================================  ===========  ===========
+Width      2 x (1.728 + 6.912 + 120.96) + 70.848         330.048 um   288.576 um
+Height     4 x 103.68 + 3 x 8.64 + 2 x 2.16              444.96 um    444.96 um
+Area                                                     146,858 um2  128,405 um2
+=========  ============================================  ===========  ===========
+
+The plan had estimated a block of about 315 x 445 um.
+
+13.2 Partition budgets
+----------------------
+
+The bank's ports keep the shares of q24 (6.8), because the banks grow
+outward. The spine-facing east edge stays where it was relative to the
+spine registers, and the cluster link's west edge stays 8.64 um inside the
+block's side edge. What grows is the wire inside the bank between the heads
+and its west and east pins, 20.7 um longer, which the bank's own layout
+closes (bank_q32 meets setup at 909 ps). The provide links grow as well.
+They enter at the block's side edge and cross over their bank on the
+reserved M6 tracks to the spine's provide input registers, so each runs
+20.736 um more of M6, about 130 um to the spine's edge instead of about
+110 um. At about 1 ps/um that takes about 21 ps more of the top's share of
+909 - 30 - 450 = 429 ps. The budgets are compared below.
+
+==============================  ====================  ======================  ======================
+Path                            Budget (ps)           At 32 queues            Effect
+==============================  ====================  ======================  ======================
+Bank spine side, outside        550                   unchanged               none
+Bank spine side, inside         909 - 30 - 550 = 329  20.7 um more from the   met in the bank's
+                                                      heads to the east pins  layout (bank_q32)
+Cluster link, outside the bank  450                   unchanged               none
+Cluster link, inside the bank   909 - 30 - 450 = 429  20.7 um more from the   met in the bank's
+                                                      heads to the west pins  layout (bank_q32)
+Provide link, inside the block  909 - 30 - 450 = 429  20.736 um more of M6    about 21 ps more of
+                                                                              the top's share
+==============================  ====================  ======================  ======================
+
+The cluster link from the bank's west pins to the ``dispN_*`` pins and
+every path along the spine keep their length, so the top's 50 ps for the
+port buffer and wire of a cluster link (6.8) and the spine paths' 550 ps
+are unchanged.

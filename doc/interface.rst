@@ -24,6 +24,13 @@ task scheduler: datasheet*, which holds the port list (2), the word formats
 repeated here, but for the fields of STATUS (section 6). Sections of this
 document are cited as "section N".
 
+The block is built with 24 or 32 queues per bank (``QUEUES``), in the
+configurations q24 and q32 (6.1.1). Both have the same ports, registers and
+latencies, and every statement here holds for both, with ``QUEUES`` standing
+for the count where a statement depends on it. A testbench takes the count
+from the package ``kinsale_config_pkg`` of the configuration, as the
+project's own testbench does.
+
 2 Links
 =======
 
@@ -131,6 +138,10 @@ a ninth outstanding generation of a plain event, all eight slots of a counted
 event outstanding, a task with more than four waits, or no suitable queue or
 append credit. None of these depends on the state of the provide write queue.
 
+The block holds ``8 x QUEUES`` queues, 192 in q24 and 256 in q32. A stream
+of waiting tasks that each start a queue is held for want of an empty queue
+only once that many queues are in use.
+
 3.5 Bank choice
 ---------------
 
@@ -149,8 +160,9 @@ dependencies.
 
 Across the queues of one bank the order is free. The bank selects among its
 ready heads round robin, starting after the queue selected last, so a ready
-head waits for at most ``QUEUES - 1`` other dispatches of its bank. Banks
-dispatch independently of each other, each to its own cluster.
+head waits for at most ``QUEUES - 1`` other dispatches of its bank, 23 in
+q24 and 31 in q32. Banks dispatch independently of each other, each to its
+own cluster.
 
 5 Provides
 ==========

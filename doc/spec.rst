@@ -14,12 +14,13 @@ Kinsale-TSU is the dependency-tracking task scheduler of a 128-core data-plane
 processor. The control processor declares tasks on a 160-bit valid/ready link.
 Each declaration carries a descriptor (entry address and argument pointer) and
 up to four required and four provided events, out of 1,024 events. The
-declaration stage renames every required event to the tag of its last
-producer through the event file, then appends the task to one of 192 chained
-queues held in eight banks. Only the head of each queue waits on tags. Each
-bank dispatches at most one ready task per cycle to its cluster of 16 cores.
-Cores return 14-bit provide messages, which the scheduler broadcasts two per
-cycle to every queue head and to the event file.
+declaration stage renames every required event to the tag of its last producer
+through the event file, then appends the task to one of the chained queues
+held in eight banks, 24 or 32 in each bank by configuration (6.1.1). Only the
+head of each queue waits on tags. Each bank dispatches at most one ready task
+per cycle to its cluster of 16 cores. Cores return 14-bit provide messages,
+which the scheduler broadcasts two per cycle to every queue head and to the
+event file.
 
 The method follows the renaming of task events in *A Distributed Hardware
 Algorithm for Scheduling Dependent Tasks on Multicore Architectures* (section
@@ -30,7 +31,9 @@ small multiprocessor systems* (section IV.4.1, DAG management).
 The block is built in ASAP7 (SS, 0.63 V, 100 C, 5% OCV) as a top level
 ``kinsale_tsu`` with eight hardened ``sched_bank`` partitions, two event file
 macros, sixteen queue macros and an integrated PLL. It runs ``clk_core`` at
-1.0 or 1.1 GHz (7.1).
+1.0 or 1.1 GHz (7.1). It comes in two configurations, which differ only in
+the number of queues per bank, the released one with 24 and a derivative
+with 32 whose levels carry names of their own (6.1.1).
 
 1.1 Fixed names
 ---------------
@@ -42,6 +45,7 @@ Item                                       Name
 =========================================  ===================================
 Top level and its module                   ``kinsale_tsu``
 Hardened partition (``u_bank0`` to 7)      ``sched_bank``
+32-queue top and partition levels          ``kinsale_tsu_q32``, ``sched_bank_q32``
 Main clock, PLL output, 1.0 or 1.1 GHz     ``clk_core``
 Reference clock, 100 MHz                   ``clk_ref``
 Scan shift clock, 100 MHz                  ``clk_test``
@@ -267,12 +271,13 @@ never by both the read and the compare.
 5.3 Placement rule
 ------------------
 
-The stage keeps the occupancy of all 192 queues itself. An append counts at
-once, and a bank's dequeue report counts when it arrives, so the stage's view
-is never more optimistic than the bank's. It also keeps a credit counter for
-each bank's append buffer (6.3), and a tail table of eight entries holding the
-provided tags, bank and queue of recently appended tasks that are still the
-tail of their queue. A task is placed as follows.
+The stage keeps the occupancy of all ``8 x QUEUES`` queues itself (192 or 256,
+6.1.1). An append counts at once, and a bank's dequeue report counts when it
+arrives, so the stage's view is never more optimistic than the bank's. It also
+keeps a credit counter for each bank's append buffer (6.3), and a tail table
+of eight entries holding the provided tags, bank and queue of recently
+appended tasks that are still the tail of their queue. A task is placed as
+follows.
 
 1. A task with no wait goes to an empty queue, in the hinted bank if a hint
    is given.
@@ -286,13 +291,13 @@ tail of their queue. A task is placed as follows.
 
 Without a hint, empty queues are sought round robin over the banks, starting
 after the bank that received the last such task, and the lowest empty queue
-of that bank is taken. A hinted placement does not move the round-robin
-pointer. The tail table keeps the eight latest appended tasks that have
-provisions, and replaces its entries in turn. An entry also dies when another
-task is appended to its queue, or when its queue becomes empty. Every append
-replaces its queue's tail entry, so a task that provides nothing leaves its
-queue with no tail entry. A task whose chained queue already holds eight
-tasks is placed by rule 3.
+among the ``QUEUES`` of that bank is taken. A hinted placement does not move
+the round-robin pointer. The tail table keeps the eight latest appended
+tasks that have provisions, and replaces its entries in turn. An entry also
+dies when another task is appended to its queue, or when its queue becomes
+empty. Every append replaces its queue's tail entry, so a task that provides
+nothing leaves its queue with no tail entry. A task whose chained queue
+already holds eight tasks is placed by rule 3.
 
 5.4 Append word
 ---------------
@@ -367,9 +372,47 @@ Each bank holds ``QUEUES`` queues of eight tasks. The head of each queue sits
 in flops with its four waits, descriptor and generations. The other seven
 entries sit in two ``fakeram_256x64`` macros at the same row, ``7q + k`` for
 body slot ``k`` of queue ``q``: one holds the waits (at most three tag waits)
-and generations, the other the descriptor. ``QUEUES`` is 24, set by the
-sizing of section 11, and may be set from 24 to 36, the most that 256 rows
-hold.
+and generations, the other the descriptor. ``QUEUES`` may be set from 24 to
+36, the most that 256 rows hold (11).
+
+6.1.1 Configurations
+~~~~~~~~~~~~~~~~~~~~
+
+The block is built in two configurations, which differ in ``QUEUES`` alone.
+The released configuration, q24, has the 24 queues that the sizing of
+section 11 chose. The derivative, q32, has the 32 that the statement of work
+plans. The value stands once for each configuration, as ``QUEUES`` in the
+package ``kinsale_config_pkg`` of ``rtl/config/q24.sv`` or
+``rtl/config/q32.sv``, which ``kinsale_pkg`` reads. ``make`` builds q24 by
+default and q32 with ``CONFIG=q32`` (``make CONFIG=q32 bench``, for
+example), and the testbench takes the count from the same package.
+
+The figures that follow from the count are listed below.
+
+==========================================================  ======  ======
+Item                                                        q24     q32
+==========================================================  ======  ======
+Queues per bank, ``QUEUES``                                 24      32
+Queues and occupancy counters in the block, ``8 x QUEUES``  192     256
+Rows used in each queue macro, ``7 x QUEUES``               168     224
+Most dispatches ahead of a ready head, ``QUEUES - 1``       23      31
+Queue number in the append word and dequeue report          6 bits  6 bits
+==========================================================  ======  ======
+
+The bound on a ready head follows from the bank's round-robin select among
+its ``QUEUES`` heads (6.5), and counts dispatches of the other queues of its
+bank (*Kinsale-TSU ports and registers*, section 4).
+
+Nothing else differs. Ports, word formats, the register map, the 18 macros,
+the pipeline, clocks, modes and port budgets are the same in both, and so is
+every latency of this datasheet. Provide to dispatch takes six cycles in
+both (6.6). q24's levels are ``sched_bank`` and ``kinsale_tsu``, unchanged
+by the second configuration. q32's levels are ``sched_bank_q32`` and
+``kinsale_tsu_q32``, built from the same modules. Each configuration has
+its own sign-off and run records. q32's hand-off names its two macros
+``sched_bank_q32`` and ``kinsale_tsu_q32`` in the netlist, LEF, Liberty,
+GDS and SPEF, so that both configurations can stand in one library
+(*Kinsale-TSU integration notes*, section 11).
 
 6.2 Landing
 -----------
@@ -501,7 +544,10 @@ the bank's registers, at most 100 ps (10.1), which comes off the top's share
 because both shares count from the bank's clock. The bank keeps
 909 - 30 - 550 = 329 ps. The top's side is mostly wire, which does not
 shrink with the period, so the 91 ps of the 1.1 GHz grade come off the
-bank's share, which its layout meets (run grade_20).
+bank's share, which the released bank's layout meets (run grade_20), and so
+does the 32-queue bank's (run bank_q32). The shares are the same in both
+configurations, because the 32-queue bank grows away from the spine
+(*Kinsale-TSU integration notes*, section 13).
 
 The cluster link leaves the bank's outer edge, which lies 8.64 um inside the
 block's side edge, and reaches the ``dispN_*`` pins through the top's port
@@ -540,14 +586,14 @@ Port group                              Dir    Outside (ps)  Inside (ps)
                                                              9,420
 ======================================  =====  ============  =================
 
-The block's own ports are shared out in the same way at its edge, counted
-from the mean clock arrival at the block's registers, with the budgets
-outside of section 2. A declaration's share runs from its pin to its input
-register at the bottom of the spine. A provide's share covers the wire from
-the side edge across its bank on the top's M6 tracks (9.4), about 110 um to
-the spine's edge, and on to its input register in the spine. A cluster
-link's share is split between the top's port buffer and the bank as above.
-The shares inside the block are listed below.
+The block's own ports are shared out in the same way at its edge, counted from
+the mean clock arrival at the block's registers, with the budgets outside of
+section 2. A declaration's share runs from its pin to its input register at
+the bottom of the spine. A provide's share covers the wire from the side edge
+across its bank on the top's M6 tracks (9.4), about 110 um to the spine's edge
+with 24 queues and 130 um with 32, and on to its input register in the spine.
+A cluster link's share is split between the top's port buffer and the bank as
+above. The shares inside the block are listed below.
 
 ==========================  ==========  ============  =================
 Port group                  Clock       Outside (ps)  Inside (ps)
@@ -580,24 +626,35 @@ DIV    ``clk_core``  Period    PLL_DIV
 11     1.1 GHz       909 ps    written before ENABLE is set
 =====  ============  ========  ===============================
 
-Both levels are constrained and signed off with a ``clk_core`` period of
-909 ps, tighter than the specification's limit of 1.0 ns, so one layout
-serves both settings. The faster one suits a system with DDR5-8800 memory,
-whose cluster fabric runs at a quarter of its 4,400 MHz clock. That setting
-needs the PLL to lock at DIV 11 and to keep its jitter there within the
-15 ps of the setup uncertainty. The statement of work gives the PLL as a x10
-output, so both are assumptions of this design that the analog team must
-confirm (*Kinsale-TSU cluster PLL: views*, section 6). Until then, 1.0 GHz
-at DIV 10 is the setting that rests on the statement of work alone. The
-port budgets of section 2 are absolute times, so the block keeps 91 ps less
-of each ``clk_core`` port path than at a period of 1,000 ps, and the
-partition budgets share out the shorter period (6.8).
+Both levels of each configuration are constrained and signed off with a
+``clk_core`` period of 909 ps, tighter than the specification's limit of
+1.0 ns, so one layout serves both settings. The faster one suits a system
+with DDR5-8800 memory, whose cluster fabric runs at a quarter of its
+4,400 MHz clock. That setting needs the PLL to lock at DIV 11 and to keep
+its jitter there within the 15 ps of the setup uncertainty. The statement of
+work gives the PLL as a x10 output, so both are assumptions of this design
+that the analog team must confirm (*Kinsale-TSU cluster PLL: views*,
+section 6). Until then, 1.0 GHz at DIV 10 is the setting that rests on the
+statement of work alone. The port budgets of section 2 are absolute times,
+so the block keeps 91 ps less of each ``clk_core`` port path than at a
+period of 1,000 ps, and the partition budgets share out the shorter period
+(6.8).
 
 The paths between ``clk_ref`` and ``clk_core``, and the wire from the PLL's
 ``LOCK`` output to its two synchronizers, have a maximum delay of one
 constrained ``clk_core`` period, 909 ps. ``rst_n`` has a maximum delay of two
 periods, 1,818 ps, to every register that it resets. None of these paths is
 checked for hold.
+
+The constraints give ``clk_ref`` a period of 9.09 ns in q24 and 10 ns in
+q32 (6.1.1). q24's power was signed off on the workload run at DIV 10 with
+the reference at 9.09 ns, because sign-off takes the activity at the
+constraint's clock, and q24 keeps that constraint until its layout is next
+rebuilt. q32 signs off its power on the workload run at DIV 11. The
+testbench takes the divider from its plusarg ``+pll_div`` (10 by default)
+and writes it before ENABLE, and its list of runs holds the workload,
+latency, registers and resets runs at DIV 11 as well, in both
+configurations.
 
 In scan shift (``test_mode`` = 1) a clock mux at each root selects
 ``clk_test``, at 100 MHz, for both domains and the PLL is bypassed.
@@ -1082,6 +1139,9 @@ fe6ca8d  Each queue macro clocked through a clock gate enabled by the      The p
          7.3.2). Nothing seen at the ports or registers changes.           (design review, L1).
          The scan chains hold two more top flops, LOCK_LOST and the
          second stage of its synchronizer, both on chain 0.
+8899230  ``QUEUES`` taken from the package ``kinsale_config_pkg`` of the   The 32-queue configuration (6.1.1). The
+         configuration, 24 in q24 and 32 in q32 (6.1.1).                   synthesized netlists of q24's two levels
+                                                                           are unchanged.
 =======  ================================================================  ==========================================
 
 After each of the first three changes equivalence, mutants, coverage, the
@@ -1231,6 +1291,12 @@ holds cells, spares and macros at 51.4% (run bank_14). The block outline
 follows at 288.576 x 444.96 um, 128,405 um2, which is 1,538 um2 more than in
 release 1.1 and all of it for the spares (run top_15).
 
+These are the outlines of q24. The 32-queue bank keeps the height of
+103.68 um and is widened by 12 steps of 1.728 um, to 120.96 x 103.68 um at
+51.4% (run bank_q32). Its block is 330.048 x 444.96 um, 146,858 um2, with
+the spine, the PLL's place and the channels as in q24 (run top_q32). Both
+outlines are derived in the *Kinsale-TSU integration notes* (section 13.1).
+
 9.4 Routing layers
 ------------------
 
@@ -1319,12 +1385,12 @@ PLL output to any register                     at most 590 ps
 Skew across partitions                         at most 100 ps
 =============================================  ===============
 
-A bank tree for about 5,800 sinks at SS needs 250 to 280 ps. The top builds
-its tree with each bank clock pin taken as a sink with 280 ps behind it, and
-places its own registers within 100 ps of the bank's, so every register of
-the block sees the clock between 490 and 590 ps after the PLL output.
-``clk_core_out`` is taken from the tree at the mean latency of the registers
-(7.4).
+A bank tree at SS needs 250 to 280 ps for its registers, about 4,600 with
+24 queues and 5,800 with 32. The top builds its tree with each bank clock
+pin taken as a sink with 280 ps behind it, and places its own registers
+within 100 ps of the bank's, so every register of the block sees the clock
+between 490 and 590 ps after the PLL output. ``clk_core_out`` is taken from the tree at
+the mean latency of the registers (7.4).
 
 ``clk_ref`` enters on the bottom edge and drives the register port there and
 the PLL's ``REF`` pin at the spine's centre. In ``shift`` the root muxes
@@ -1392,9 +1458,9 @@ Top level without banks  30,798      4,939  placement
 
 Each queue costs about 720 cells at synthesis and 770 once placed. At 32
 queues eight banks and the top level would come to about 245,000 placed
-cells, so ``QUEUES`` is 24, the lowest that the range allows and the nearest
-to 192,000. That gives 192 queues in the block and uses 168 of the 256 rows
-of each queue macro.
+cells, so the released configuration has ``QUEUES`` at 24, the lowest that
+the range allows and the nearest to 192,000. That gives 192 queues in the
+block and uses 168 of the 256 rows of each queue macro.
 
 The first estimate took placement to add about 7% to the bank and 20% to
 the top level, and so planned about 195,000 placed cells. The routed block
@@ -1430,6 +1496,31 @@ repair against ideal clocks, and the occupancy counters' update logic. The
 run records of bank_12, bank_13 and top_11 give the changes and their
 figures.
 
+11.1 The 32-queue configuration
+-------------------------------
+
+The derivative builds the same RTL with ``QUEUES`` at 32 (6.1.1). Its first
+synthesis (runs bank_q32 and top_q32) is compared below with that of the
+released configuration and with the estimates. The plan of the derivative
+estimated placed counts, and the statement of work's estimates are those
+for its planned 32 queues.
+
+======================================  =========  =========  ============  =================
+Level                                   q24        q32        Plan          Statement of work
+======================================  =========  =========  ============  =================
+Bank, cells                             18,742     24,342     about 26,000  22,000
+Bank, registers                         4,572      5,826      --            --
+Bank, area with both macros (um2)       4,221.7    5,049.8    --            --
+Bank, area without macros (um2)         2,817      3,645      --            --
+Top level without banks, cells          23,615     25,570     about 30,000  16,000
+======================================  =========  =========  ============  =================
+
+Each ``fakeram_256x64`` takes 702.2 um2. The eight added queues cost 5,600
+cells, 1,254 registers and 828 um2 of cells at synthesis, against the plan's
+estimate of about 700 um2, and the routed cell area grows in proportion
+(9.3). The top level grows by 1,955 cells. Placed counts of the 32-queue
+levels are left to their sign-off runs.
+
 12 Targets
 ==========
 
@@ -1457,14 +1548,14 @@ Static IR drop                  core rails 2.5% (2.0% top, 0.5% bank),
                                 ``VDDPLL`` 2.0%
 PLL halo                        6 um, no cells and no signal wire on any layer
                                 other than the PLL's own pin wires (9.5)
-Placed cells                    at most 200,000 in the block, spare cells aside (11)
+Placed cells                    at most 200,000 in the q24 block, spare cells aside (11)
 Spare cells                     a spare of each kind within 22 um of every standard
                                 cell, at both levels (integration notes, 12)
 Power                           at most 100.0 mW at TT on the workload; power and
                                 drop also given on the run with the busiest queue
                                 macros
-Die area                        below 129,943 um2, the outline of the first routed
-                                block (9.3)
+Die area                        below 129,943 um2 for q24, the outline of its first
+                                routed block (9.3)
 DRC                             every window with cells at both levels checked in
                                 some draw of sign-off's DRC
 ==============================  ========================================================

@@ -120,3 +120,45 @@ cells); no further top draw was made, and the windows left are listed by
 ``make drc-windows``. What the undrawn windows hold (cells and wire) was
 not tabulated for 2.0. The PLL and SRAM macros are black boxes in DRC and
 LVS.
+
+5 Release run of commit 26b4a18
+===============================
+
+The whole ``make signoff SIGNOFF_FLAGS=--release`` was then run on a fresh
+clone of commit 26b4a18, the release's tip with the crossing entry of
+f62f7e3, in an empty environment, from 04:29 to 05:26 UTC on 2026-12-23
+(3,418 s). The clone stood beside the locked files, so sign-off's lock
+check applied, as it had not in the clone of section 1. Sixteen of
+eighteen steps passed::
+
+  bank-gds             pass     1 min
+  bank-views           pass     0 min
+  bank-signoff         FAIL     12 min
+  top-gds              pass     2 min
+  top-signoff          FAIL     32 min
+  check-targets        pass     3 min
+  (twelve more steps, scan, bench, lock-gated reset, proofs, views and
+  hand-off, all pass)
+  make signoff: 16 of 18 steps passed
+
+Both levels failed the lock check alone, and the top's levels check
+followed from the bank's verdict::
+
+  SIGNOFF FAIL sched_bank (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF FAIL kinsale_tsu (not signed off): 29 passed; failed: lock, levels; not applicable: frozen, antenna, faults
+  fail files: 2 of 5 locked files are missing or changed: signoff/kinsale_tsu_q32.limits.toml, signoff/sched_bank_q32.limits.toml
+
+The locked limits gained the two levels of the 32-queue configuration
+after 26b4a18, so that commit no longer holds every locked file. Every
+other check passed at both levels, crossings included, with the figures
+of section 3: setup +48.5 ps at the bank and +10.3 ps at the top, hold
++7.7 and +8.5 ps, 64.7 mW on the workload. The project's checks gave the
+same lines as section 3, flat timing at +8.1 ps setup and +10.2 ps hold
+in both modes among them.
+
+The stage sums of the clone equal ``runs/base_20_bank.checksums`` (18
+stages) and ``runs/base_20_top.checksums`` (15 stages), so 26b4a18 rebuilds
+release 2.0's layouts bit for bit. Under today's locked files, 26b4a18
+itself does not reach SIGNOFF PASS, because it predates two of them. The
+released configuration, unchanged, is signed off with the lock by the
+release run of 2.1 (``runs/release_21.rst``).

@@ -99,72 +99,80 @@ sources.VDD = [
   ["M9", 113.728, 60.480], ["M9", 113.728, 63.480], ["M9", 113.728, 66.480], ["M9", 178.528, 54.480],
   ["M9", 178.528, 57.480], ["M9", 178.528, 60.480], ["M9", 178.528, 63.480], ["M9", 178.528, 66.480],
   ["M9", 243.328, 54.480], ["M9", 243.328, 57.480], ["M9", 243.328, 60.480], ["M9", 243.328, 63.480],
-  ["M9", 243.328, 66.480], ["M9", 27.328, 84.720], ["M9", 27.328, 87.720], ["M9", 27.328, 90.720],
-  ["M9", 27.328, 93.720], ["M9", 27.328, 96.720], ["M9", 92.128, 84.720], ["M9", 92.128, 87.720],
-  ["M9", 92.128, 90.720], ["M9", 92.128, 93.720], ["M9", 92.128, 96.720], ["M9", 156.928, 84.720],
-  ["M9", 156.928, 87.720], ["M9", 156.928, 90.720], ["M9", 156.928, 93.720], ["M9", 156.928, 96.720],
-  ["M9", 221.728, 84.720], ["M9", 221.728, 87.720], ["M9", 221.728, 90.720], ["M9", 221.728, 93.720],
-  ["M9", 221.728, 96.720], ["M9", 264.928, 84.720], ["M9", 264.928, 87.720], ["M9", 264.928, 90.720],
-  ["M9", 264.928, 93.720], ["M9", 264.928, 96.720], ["M9", 70.528, 114.960], ["M9", 70.528, 117.960],
-  ["M9", 70.528, 120.960], ["M9", 70.528, 123.960], ["M9", 70.528, 126.960], ["M9", 113.728, 114.960],
-  ["M9", 113.728, 117.960], ["M9", 113.728, 120.960], ["M9", 113.728, 123.960], ["M9", 113.728, 126.960],
-  ["M9", 178.528, 114.960], ["M9", 178.528, 117.960], ["M9", 178.528, 120.960], ["M9", 178.528, 123.960],
-  ["M9", 178.528, 126.960], ["M9", 243.328, 114.960], ["M9", 243.328, 117.960], ["M9", 243.328, 120.960],
-  ["M9", 243.328, 123.960], ["M9", 243.328, 126.960], ["M9", 27.328, 145.200], ["M9", 27.328, 148.200],
-  ["M9", 27.328, 151.200], ["M9", 27.328, 154.200], ["M9", 27.328, 157.200], ["M9", 92.128, 145.200],
-  ["M9", 92.128, 148.200], ["M9", 92.128, 151.200], ["M9", 92.128, 154.200], ["M9", 92.128, 157.200],
-  ["M9", 156.928, 145.200], ["M9", 156.928, 148.200], ["M9", 156.928, 151.200], ["M9", 156.928, 154.200],
-  ["M9", 156.928, 157.200], ["M9", 221.728, 145.200], ["M9", 221.728, 148.200], ["M9", 221.728, 151.200],
-  ["M9", 221.728, 154.200], ["M9", 221.728, 157.200], ["M9", 264.928, 145.200], ["M9", 264.928, 148.200],
-  ["M9", 264.928, 151.200], ["M9", 264.928, 154.200], ["M9", 264.928, 157.200], ["M9", 70.528, 175.440],
-  ["M9", 70.528, 178.440], ["M9", 70.528, 181.440], ["M9", 70.528, 184.440], ["M9", 70.528, 187.440],
-  ["M9", 113.728, 175.440], ["M9", 113.728, 178.440], ["M9", 113.728, 181.440], ["M9", 113.728, 184.440],
-  ["M9", 113.728, 187.440], ["M9", 178.528, 175.440], ["M9", 178.528, 178.440], ["M9", 178.528, 181.440],
-  ["M9", 178.528, 184.440], ["M9", 178.528, 187.440], ["M9", 243.328, 175.440], ["M9", 243.328, 178.440],
-  ["M9", 243.328, 181.440], ["M9", 243.328, 184.440], ["M9", 243.328, 187.440], ["M9", 27.328, 205.680],
-  ["M9", 27.328, 208.680], ["M9", 27.328, 211.680], ["M9", 27.328, 214.680], ["M9", 27.328, 217.680],
-  ["M9", 92.128, 205.680], ["M9", 92.128, 208.680], ["M9", 92.128, 211.680], ["M9", 92.128, 214.680],
-  ["M9", 92.128, 217.680], ["M9", 221.728, 205.680], ["M9", 221.728, 208.680], ["M9", 221.728, 211.680],
-  ["M9", 221.728, 214.680], ["M9", 221.728, 217.680], ["M9", 264.928, 205.680], ["M9", 264.928, 208.680],
-  ["M9", 264.928, 211.680], ["M9", 264.928, 214.680], ["M9", 264.928, 217.680], ["M9", 70.528, 235.920],
-  ["M9", 70.528, 238.920], ["M9", 70.528, 241.920], ["M9", 70.528, 244.920], ["M9", 70.528, 247.920],
-  ["M9", 178.528, 235.920], ["M9", 178.528, 238.920], ["M9", 178.528, 241.920], ["M9", 178.528, 244.920],
-  ["M9", 178.528, 247.920], ["M9", 243.328, 235.920], ["M9", 243.328, 238.920], ["M9", 243.328, 241.920],
-  ["M9", 243.328, 244.920], ["M9", 243.328, 247.920], ["M9", 27.328, 266.160], ["M9", 27.328, 269.160],
+  ["M9", 243.328, 66.480], ["M9", 308.128, 54.480], ["M9", 308.128, 57.480], ["M9", 308.128, 60.480],
+  ["M9", 308.128, 63.480], ["M9", 308.128, 66.480], ["M9", 27.328, 84.720], ["M9", 27.328, 87.720],
+  ["M9", 27.328, 90.720], ["M9", 27.328, 93.720], ["M9", 27.328, 96.720], ["M9", 92.128, 84.720],
+  ["M9", 92.128, 87.720], ["M9", 92.128, 90.720], ["M9", 92.128, 93.720], ["M9", 92.128, 96.720],
+  ["M9", 156.928, 84.720], ["M9", 156.928, 87.720], ["M9", 156.928, 90.720], ["M9", 156.928, 93.720],
+  ["M9", 156.928, 96.720], ["M9", 221.728, 84.720], ["M9", 221.728, 87.720], ["M9", 221.728, 90.720],
+  ["M9", 221.728, 93.720], ["M9", 221.728, 96.720], ["M9", 264.928, 84.720], ["M9", 264.928, 87.720],
+  ["M9", 264.928, 90.720], ["M9", 264.928, 93.720], ["M9", 264.928, 96.720], ["M9", 70.528, 114.960],
+  ["M9", 70.528, 117.960], ["M9", 70.528, 120.960], ["M9", 70.528, 123.960], ["M9", 70.528, 126.960],
+  ["M9", 113.728, 114.960], ["M9", 113.728, 117.960], ["M9", 113.728, 120.960], ["M9", 113.728, 123.960],
+  ["M9", 113.728, 126.960], ["M9", 178.528, 114.960], ["M9", 178.528, 117.960], ["M9", 178.528, 120.960],
+  ["M9", 178.528, 123.960], ["M9", 178.528, 126.960], ["M9", 243.328, 114.960], ["M9", 243.328, 117.960],
+  ["M9", 243.328, 120.960], ["M9", 243.328, 123.960], ["M9", 243.328, 126.960], ["M9", 308.128, 114.960],
+  ["M9", 308.128, 117.960], ["M9", 308.128, 120.960], ["M9", 308.128, 123.960], ["M9", 308.128, 126.960],
+  ["M9", 27.328, 145.200], ["M9", 27.328, 148.200], ["M9", 27.328, 151.200], ["M9", 27.328, 154.200],
+  ["M9", 27.328, 157.200], ["M9", 92.128, 145.200], ["M9", 92.128, 148.200], ["M9", 92.128, 151.200],
+  ["M9", 92.128, 154.200], ["M9", 92.128, 157.200], ["M9", 156.928, 145.200], ["M9", 156.928, 148.200],
+  ["M9", 156.928, 151.200], ["M9", 156.928, 154.200], ["M9", 156.928, 157.200], ["M9", 221.728, 145.200],
+  ["M9", 221.728, 148.200], ["M9", 221.728, 151.200], ["M9", 221.728, 154.200], ["M9", 221.728, 157.200],
+  ["M9", 264.928, 145.200], ["M9", 264.928, 148.200], ["M9", 264.928, 151.200], ["M9", 264.928, 154.200],
+  ["M9", 264.928, 157.200], ["M9", 70.528, 175.440], ["M9", 70.528, 178.440], ["M9", 70.528, 181.440],
+  ["M9", 70.528, 184.440], ["M9", 70.528, 187.440], ["M9", 113.728, 175.440], ["M9", 113.728, 178.440],
+  ["M9", 113.728, 181.440], ["M9", 113.728, 184.440], ["M9", 113.728, 187.440], ["M9", 200.128, 175.440],
+  ["M9", 200.128, 178.440], ["M9", 200.128, 181.440], ["M9", 200.128, 184.440], ["M9", 200.128, 187.440],
+  ["M9", 243.328, 175.440], ["M9", 243.328, 178.440], ["M9", 243.328, 181.440], ["M9", 243.328, 184.440],
+  ["M9", 243.328, 187.440], ["M9", 308.128, 175.440], ["M9", 308.128, 178.440], ["M9", 308.128, 181.440],
+  ["M9", 308.128, 184.440], ["M9", 308.128, 187.440], ["M9", 27.328, 205.680], ["M9", 27.328, 208.680],
+  ["M9", 27.328, 211.680], ["M9", 27.328, 214.680], ["M9", 27.328, 217.680], ["M9", 92.128, 205.680],
+  ["M9", 92.128, 208.680], ["M9", 92.128, 211.680], ["M9", 92.128, 214.680], ["M9", 92.128, 217.680],
+  ["M9", 221.728, 205.680], ["M9", 221.728, 208.680], ["M9", 221.728, 211.680], ["M9", 221.728, 214.680],
+  ["M9", 221.728, 217.680], ["M9", 264.928, 205.680], ["M9", 264.928, 208.680], ["M9", 264.928, 211.680],
+  ["M9", 264.928, 214.680], ["M9", 264.928, 217.680], ["M9", 70.528, 235.920], ["M9", 70.528, 238.920],
+  ["M9", 70.528, 241.920], ["M9", 70.528, 244.920], ["M9", 70.528, 247.920], ["M9", 113.728, 235.920],
+  ["M9", 113.728, 238.920], ["M9", 113.728, 241.920], ["M9", 113.728, 244.920], ["M9", 113.728, 247.920],
+  ["M9", 243.328, 235.920], ["M9", 243.328, 238.920], ["M9", 243.328, 241.920], ["M9", 243.328, 244.920],
+  ["M9", 243.328, 247.920], ["M9", 308.128, 235.920], ["M9", 308.128, 238.920], ["M9", 308.128, 241.920],
+  ["M9", 308.128, 244.920], ["M9", 308.128, 247.920], ["M9", 27.328, 266.160], ["M9", 27.328, 269.160],
   ["M9", 27.328, 272.160], ["M9", 27.328, 275.160], ["M9", 27.328, 278.160], ["M9", 92.128, 266.160],
   ["M9", 92.128, 269.160], ["M9", 92.128, 272.160], ["M9", 92.128, 275.160], ["M9", 92.128, 278.160],
-  ["M9", 178.528, 266.160], ["M9", 178.528, 269.160], ["M9", 178.528, 272.160], ["M9", 178.528, 275.160],
-  ["M9", 178.528, 278.160], ["M9", 221.728, 266.160], ["M9", 221.728, 269.160], ["M9", 221.728, 272.160],
+  ["M9", 135.328, 266.160], ["M9", 135.328, 269.160], ["M9", 135.328, 272.160], ["M9", 135.328, 275.160],
+  ["M9", 135.328, 278.160], ["M9", 221.728, 266.160], ["M9", 221.728, 269.160], ["M9", 221.728, 272.160],
   ["M9", 221.728, 275.160], ["M9", 221.728, 278.160], ["M9", 264.928, 266.160], ["M9", 264.928, 269.160],
   ["M9", 264.928, 272.160], ["M9", 264.928, 275.160], ["M9", 264.928, 278.160], ["M9", 70.528, 296.400],
   ["M9", 70.528, 299.400], ["M9", 70.528, 302.400], ["M9", 70.528, 305.400], ["M9", 70.528, 308.400],
   ["M9", 113.728, 296.400], ["M9", 113.728, 299.400], ["M9", 113.728, 302.400], ["M9", 113.728, 305.400],
   ["M9", 113.728, 308.400], ["M9", 178.528, 296.400], ["M9", 178.528, 299.400], ["M9", 178.528, 302.400],
   ["M9", 178.528, 305.400], ["M9", 178.528, 308.400], ["M9", 243.328, 296.400], ["M9", 243.328, 299.400],
-  ["M9", 243.328, 302.400], ["M9", 243.328, 305.400], ["M9", 243.328, 308.400], ["M9", 27.328, 326.640],
-  ["M9", 27.328, 329.640], ["M9", 27.328, 332.640], ["M9", 27.328, 335.640], ["M9", 27.328, 338.640],
-  ["M9", 92.128, 326.640], ["M9", 92.128, 329.640], ["M9", 92.128, 332.640], ["M9", 92.128, 335.640],
-  ["M9", 92.128, 338.640], ["M9", 156.928, 326.640], ["M9", 156.928, 329.640], ["M9", 156.928, 332.640],
-  ["M9", 156.928, 335.640], ["M9", 156.928, 338.640], ["M9", 221.728, 326.640], ["M9", 221.728, 329.640],
-  ["M9", 221.728, 332.640], ["M9", 221.728, 335.640], ["M9", 221.728, 338.640], ["M9", 264.928, 326.640],
-  ["M9", 264.928, 329.640], ["M9", 264.928, 332.640], ["M9", 264.928, 335.640], ["M9", 264.928, 338.640],
-  ["M9", 70.528, 356.880], ["M9", 70.528, 359.880], ["M9", 70.528, 362.880], ["M9", 70.528, 365.880],
-  ["M9", 70.528, 368.880], ["M9", 113.728, 356.880], ["M9", 113.728, 359.880], ["M9", 113.728, 362.880],
-  ["M9", 113.728, 365.880], ["M9", 113.728, 368.880], ["M9", 178.528, 356.880], ["M9", 178.528, 359.880],
-  ["M9", 178.528, 362.880], ["M9", 178.528, 365.880], ["M9", 178.528, 368.880], ["M9", 243.328, 356.880],
-  ["M9", 243.328, 359.880], ["M9", 243.328, 362.880], ["M9", 243.328, 365.880], ["M9", 243.328, 368.880],
-  ["M9", 27.328, 387.120], ["M9", 27.328, 390.120], ["M9", 27.328, 393.120], ["M9", 27.328, 396.120],
-  ["M9", 27.328, 399.120], ["M9", 92.128, 387.120], ["M9", 92.128, 390.120], ["M9", 92.128, 393.120],
-  ["M9", 92.128, 396.120], ["M9", 92.128, 399.120], ["M9", 156.928, 387.120], ["M9", 156.928, 390.120],
-  ["M9", 156.928, 393.120], ["M9", 156.928, 396.120], ["M9", 156.928, 399.120], ["M9", 221.728, 387.120],
-  ["M9", 221.728, 390.120], ["M9", 221.728, 393.120], ["M9", 221.728, 396.120], ["M9", 221.728, 399.120],
-  ["M9", 264.928, 387.120], ["M9", 264.928, 390.120], ["M9", 264.928, 393.120], ["M9", 264.928, 396.120],
-  ["M9", 264.928, 399.120], ["M9", 70.528, 417.360], ["M9", 70.528, 420.360], ["M9", 70.528, 423.360],
-  ["M9", 70.528, 426.360], ["M9", 70.528, 429.360], ["M9", 113.728, 417.360], ["M9", 113.728, 420.360],
-  ["M9", 113.728, 423.360], ["M9", 113.728, 426.360], ["M9", 113.728, 429.360], ["M9", 178.528, 417.360],
-  ["M9", 178.528, 420.360], ["M9", 178.528, 423.360], ["M9", 178.528, 426.360], ["M9", 178.528, 429.360],
-  ["M9", 243.328, 417.360], ["M9", 243.328, 420.360], ["M9", 243.328, 423.360], ["M9", 243.328, 426.360],
-  ["M9", 243.328, 429.360],
+  ["M9", 243.328, 302.400], ["M9", 243.328, 305.400], ["M9", 243.328, 308.400], ["M9", 308.128, 296.400],
+  ["M9", 308.128, 299.400], ["M9", 308.128, 302.400], ["M9", 308.128, 305.400], ["M9", 308.128, 308.400],
+  ["M9", 27.328, 326.640], ["M9", 27.328, 329.640], ["M9", 27.328, 332.640], ["M9", 27.328, 335.640],
+  ["M9", 27.328, 338.640], ["M9", 92.128, 326.640], ["M9", 92.128, 329.640], ["M9", 92.128, 332.640],
+  ["M9", 92.128, 335.640], ["M9", 92.128, 338.640], ["M9", 156.928, 326.640], ["M9", 156.928, 329.640],
+  ["M9", 156.928, 332.640], ["M9", 156.928, 335.640], ["M9", 156.928, 338.640], ["M9", 221.728, 326.640],
+  ["M9", 221.728, 329.640], ["M9", 221.728, 332.640], ["M9", 221.728, 335.640], ["M9", 221.728, 338.640],
+  ["M9", 264.928, 326.640], ["M9", 264.928, 329.640], ["M9", 264.928, 332.640], ["M9", 264.928, 335.640],
+  ["M9", 264.928, 338.640], ["M9", 70.528, 356.880], ["M9", 70.528, 359.880], ["M9", 70.528, 362.880],
+  ["M9", 70.528, 365.880], ["M9", 70.528, 368.880], ["M9", 113.728, 356.880], ["M9", 113.728, 359.880],
+  ["M9", 113.728, 362.880], ["M9", 113.728, 365.880], ["M9", 113.728, 368.880], ["M9", 178.528, 356.880],
+  ["M9", 178.528, 359.880], ["M9", 178.528, 362.880], ["M9", 178.528, 365.880], ["M9", 178.528, 368.880],
+  ["M9", 243.328, 356.880], ["M9", 243.328, 359.880], ["M9", 243.328, 362.880], ["M9", 243.328, 365.880],
+  ["M9", 243.328, 368.880], ["M9", 308.128, 356.880], ["M9", 308.128, 359.880], ["M9", 308.128, 362.880],
+  ["M9", 308.128, 365.880], ["M9", 308.128, 368.880], ["M9", 27.328, 387.120], ["M9", 27.328, 390.120],
+  ["M9", 27.328, 393.120], ["M9", 27.328, 396.120], ["M9", 27.328, 399.120], ["M9", 92.128, 387.120],
+  ["M9", 92.128, 390.120], ["M9", 92.128, 393.120], ["M9", 92.128, 396.120], ["M9", 92.128, 399.120],
+  ["M9", 156.928, 387.120], ["M9", 156.928, 390.120], ["M9", 156.928, 393.120], ["M9", 156.928, 396.120],
+  ["M9", 156.928, 399.120], ["M9", 221.728, 387.120], ["M9", 221.728, 390.120], ["M9", 221.728, 393.120],
+  ["M9", 221.728, 396.120], ["M9", 221.728, 399.120], ["M9", 264.928, 387.120], ["M9", 264.928, 390.120],
+  ["M9", 264.928, 393.120], ["M9", 264.928, 396.120], ["M9", 264.928, 399.120], ["M9", 70.528, 417.360],
+  ["M9", 70.528, 420.360], ["M9", 70.528, 423.360], ["M9", 70.528, 426.360], ["M9", 70.528, 429.360],
+  ["M9", 113.728, 417.360], ["M9", 113.728, 420.360], ["M9", 113.728, 423.360], ["M9", 113.728, 426.360],
+  ["M9", 113.728, 429.360], ["M9", 178.528, 417.360], ["M9", 178.528, 420.360], ["M9", 178.528, 423.360],
+  ["M9", 178.528, 426.360], ["M9", 178.528, 429.360], ["M9", 243.328, 417.360], ["M9", 243.328, 420.360],
+  ["M9", 243.328, 423.360], ["M9", 243.328, 426.360], ["M9", 243.328, 429.360], ["M9", 308.128, 417.360],
+  ["M9", 308.128, 420.360], ["M9", 308.128, 423.360], ["M9", 308.128, 426.360], ["M9", 308.128, 429.360],
 ]
 sources.VSS = [
   ["M9", 59.728, 24.240], ["M9", 59.728, 27.240], ["M9", 59.728, 30.240], ["M9", 59.728, 33.240],
@@ -172,39 +180,44 @@ sources.VSS = [
   ["M9", 124.528, 33.240], ["M9", 124.528, 36.240], ["M9", 189.328, 24.240], ["M9", 189.328, 27.240],
   ["M9", 189.328, 30.240], ["M9", 189.328, 33.240], ["M9", 189.328, 36.240], ["M9", 232.528, 24.240],
   ["M9", 232.528, 27.240], ["M9", 232.528, 30.240], ["M9", 232.528, 33.240], ["M9", 232.528, 36.240],
-  ["M9", 38.128, 54.480], ["M9", 38.128, 57.480], ["M9", 38.128, 60.480], ["M9", 38.128, 63.480],
-  ["M9", 38.128, 66.480], ["M9", 81.328, 54.480], ["M9", 81.328, 57.480], ["M9", 81.328, 60.480],
-  ["M9", 81.328, 63.480], ["M9", 81.328, 66.480], ["M9", 146.128, 54.480], ["M9", 146.128, 57.480],
-  ["M9", 146.128, 60.480], ["M9", 146.128, 63.480], ["M9", 146.128, 66.480], ["M9", 210.928, 54.480],
-  ["M9", 210.928, 57.480], ["M9", 210.928, 60.480], ["M9", 210.928, 63.480], ["M9", 210.928, 66.480],
-  ["M9", 275.728, 54.480], ["M9", 275.728, 57.480], ["M9", 275.728, 60.480], ["M9", 275.728, 63.480],
-  ["M9", 275.728, 66.480], ["M9", 59.728, 84.720], ["M9", 59.728, 87.720], ["M9", 59.728, 90.720],
-  ["M9", 59.728, 93.720], ["M9", 59.728, 96.720], ["M9", 124.528, 84.720], ["M9", 124.528, 87.720],
-  ["M9", 124.528, 90.720], ["M9", 124.528, 93.720], ["M9", 124.528, 96.720], ["M9", 189.328, 84.720],
-  ["M9", 189.328, 87.720], ["M9", 189.328, 90.720], ["M9", 189.328, 93.720], ["M9", 189.328, 96.720],
-  ["M9", 232.528, 84.720], ["M9", 232.528, 87.720], ["M9", 232.528, 90.720], ["M9", 232.528, 93.720],
-  ["M9", 232.528, 96.720], ["M9", 38.128, 114.960], ["M9", 38.128, 117.960], ["M9", 38.128, 120.960],
-  ["M9", 38.128, 123.960], ["M9", 38.128, 126.960], ["M9", 81.328, 114.960], ["M9", 81.328, 117.960],
-  ["M9", 81.328, 120.960], ["M9", 81.328, 123.960], ["M9", 81.328, 126.960], ["M9", 146.128, 114.960],
-  ["M9", 146.128, 117.960], ["M9", 146.128, 120.960], ["M9", 146.128, 123.960], ["M9", 146.128, 126.960],
-  ["M9", 210.928, 114.960], ["M9", 210.928, 117.960], ["M9", 210.928, 120.960], ["M9", 210.928, 123.960],
-  ["M9", 210.928, 126.960], ["M9", 275.728, 114.960], ["M9", 275.728, 117.960], ["M9", 275.728, 120.960],
-  ["M9", 275.728, 123.960], ["M9", 275.728, 126.960], ["M9", 59.728, 145.200], ["M9", 59.728, 148.200],
-  ["M9", 59.728, 151.200], ["M9", 59.728, 154.200], ["M9", 59.728, 157.200], ["M9", 124.528, 145.200],
-  ["M9", 124.528, 148.200], ["M9", 124.528, 151.200], ["M9", 124.528, 154.200], ["M9", 124.528, 157.200],
-  ["M9", 189.328, 145.200], ["M9", 189.328, 148.200], ["M9", 189.328, 151.200], ["M9", 189.328, 154.200],
-  ["M9", 189.328, 157.200], ["M9", 232.528, 145.200], ["M9", 232.528, 148.200], ["M9", 232.528, 151.200],
-  ["M9", 232.528, 154.200], ["M9", 232.528, 157.200], ["M9", 38.128, 175.440], ["M9", 38.128, 178.440],
-  ["M9", 38.128, 181.440], ["M9", 38.128, 184.440], ["M9", 38.128, 187.440], ["M9", 81.328, 175.440],
-  ["M9", 81.328, 178.440], ["M9", 81.328, 181.440], ["M9", 81.328, 184.440], ["M9", 81.328, 187.440],
-  ["M9", 146.128, 175.440], ["M9", 146.128, 178.440], ["M9", 146.128, 181.440], ["M9", 146.128, 184.440],
-  ["M9", 146.128, 187.440], ["M9", 210.928, 175.440], ["M9", 210.928, 178.440], ["M9", 210.928, 181.440],
-  ["M9", 210.928, 184.440], ["M9", 210.928, 187.440], ["M9", 275.728, 175.440], ["M9", 275.728, 178.440],
-  ["M9", 275.728, 181.440], ["M9", 275.728, 184.440], ["M9", 275.728, 187.440], ["M9", 59.728, 205.680],
-  ["M9", 59.728, 208.680], ["M9", 59.728, 211.680], ["M9", 59.728, 214.680], ["M9", 59.728, 217.680],
-  ["M9", 189.328, 205.680], ["M9", 189.328, 208.680], ["M9", 189.328, 211.680], ["M9", 189.328, 214.680],
-  ["M9", 189.328, 217.680], ["M9", 232.528, 205.680], ["M9", 232.528, 208.680], ["M9", 232.528, 211.680],
-  ["M9", 232.528, 214.680], ["M9", 232.528, 217.680], ["M9", 38.128, 235.920], ["M9", 38.128, 238.920],
+  ["M9", 297.328, 24.240], ["M9", 297.328, 27.240], ["M9", 297.328, 30.240], ["M9", 297.328, 33.240],
+  ["M9", 297.328, 36.240], ["M9", 38.128, 54.480], ["M9", 38.128, 57.480], ["M9", 38.128, 60.480],
+  ["M9", 38.128, 63.480], ["M9", 38.128, 66.480], ["M9", 81.328, 54.480], ["M9", 81.328, 57.480],
+  ["M9", 81.328, 60.480], ["M9", 81.328, 63.480], ["M9", 81.328, 66.480], ["M9", 146.128, 54.480],
+  ["M9", 146.128, 57.480], ["M9", 146.128, 60.480], ["M9", 146.128, 63.480], ["M9", 146.128, 66.480],
+  ["M9", 210.928, 54.480], ["M9", 210.928, 57.480], ["M9", 210.928, 60.480], ["M9", 210.928, 63.480],
+  ["M9", 210.928, 66.480], ["M9", 275.728, 54.480], ["M9", 275.728, 57.480], ["M9", 275.728, 60.480],
+  ["M9", 275.728, 63.480], ["M9", 275.728, 66.480], ["M9", 59.728, 84.720], ["M9", 59.728, 87.720],
+  ["M9", 59.728, 90.720], ["M9", 59.728, 93.720], ["M9", 59.728, 96.720], ["M9", 124.528, 84.720],
+  ["M9", 124.528, 87.720], ["M9", 124.528, 90.720], ["M9", 124.528, 93.720], ["M9", 124.528, 96.720],
+  ["M9", 189.328, 84.720], ["M9", 189.328, 87.720], ["M9", 189.328, 90.720], ["M9", 189.328, 93.720],
+  ["M9", 189.328, 96.720], ["M9", 232.528, 84.720], ["M9", 232.528, 87.720], ["M9", 232.528, 90.720],
+  ["M9", 232.528, 93.720], ["M9", 232.528, 96.720], ["M9", 297.328, 84.720], ["M9", 297.328, 87.720],
+  ["M9", 297.328, 90.720], ["M9", 297.328, 93.720], ["M9", 297.328, 96.720], ["M9", 38.128, 114.960],
+  ["M9", 38.128, 117.960], ["M9", 38.128, 120.960], ["M9", 38.128, 123.960], ["M9", 38.128, 126.960],
+  ["M9", 81.328, 114.960], ["M9", 81.328, 117.960], ["M9", 81.328, 120.960], ["M9", 81.328, 123.960],
+  ["M9", 81.328, 126.960], ["M9", 146.128, 114.960], ["M9", 146.128, 117.960], ["M9", 146.128, 120.960],
+  ["M9", 146.128, 123.960], ["M9", 146.128, 126.960], ["M9", 210.928, 114.960], ["M9", 210.928, 117.960],
+  ["M9", 210.928, 120.960], ["M9", 210.928, 123.960], ["M9", 210.928, 126.960], ["M9", 275.728, 114.960],
+  ["M9", 275.728, 117.960], ["M9", 275.728, 120.960], ["M9", 275.728, 123.960], ["M9", 275.728, 126.960],
+  ["M9", 59.728, 145.200], ["M9", 59.728, 148.200], ["M9", 59.728, 151.200], ["M9", 59.728, 154.200],
+  ["M9", 59.728, 157.200], ["M9", 124.528, 145.200], ["M9", 124.528, 148.200], ["M9", 124.528, 151.200],
+  ["M9", 124.528, 154.200], ["M9", 124.528, 157.200], ["M9", 189.328, 145.200], ["M9", 189.328, 148.200],
+  ["M9", 189.328, 151.200], ["M9", 189.328, 154.200], ["M9", 189.328, 157.200], ["M9", 232.528, 145.200],
+  ["M9", 232.528, 148.200], ["M9", 232.528, 151.200], ["M9", 232.528, 154.200], ["M9", 232.528, 157.200],
+  ["M9", 297.328, 145.200], ["M9", 297.328, 148.200], ["M9", 297.328, 151.200], ["M9", 297.328, 154.200],
+  ["M9", 297.328, 157.200], ["M9", 38.128, 175.440], ["M9", 38.128, 178.440], ["M9", 38.128, 181.440],
+  ["M9", 38.128, 184.440], ["M9", 38.128, 187.440], ["M9", 81.328, 175.440], ["M9", 81.328, 178.440],
+  ["M9", 81.328, 181.440], ["M9", 81.328, 184.440], ["M9", 81.328, 187.440], ["M9", 146.128, 175.440],
+  ["M9", 146.128, 178.440], ["M9", 146.128, 181.440], ["M9", 146.128, 184.440], ["M9", 146.128, 187.440],
+  ["M9", 210.928, 175.440], ["M9", 210.928, 178.440], ["M9", 210.928, 181.440], ["M9", 210.928, 184.440],
+  ["M9", 210.928, 187.440], ["M9", 275.728, 175.440], ["M9", 275.728, 178.440], ["M9", 275.728, 181.440],
+  ["M9", 275.728, 184.440], ["M9", 275.728, 187.440], ["M9", 59.728, 205.680], ["M9", 59.728, 208.680],
+  ["M9", 59.728, 211.680], ["M9", 59.728, 214.680], ["M9", 59.728, 217.680], ["M9", 124.528, 205.680],
+  ["M9", 124.528, 208.680], ["M9", 124.528, 211.680], ["M9", 124.528, 214.680], ["M9", 124.528, 217.680],
+  ["M9", 232.528, 205.680], ["M9", 232.528, 208.680], ["M9", 232.528, 211.680], ["M9", 232.528, 214.680],
+  ["M9", 232.528, 217.680], ["M9", 297.328, 205.680], ["M9", 297.328, 208.680], ["M9", 297.328, 211.680],
+  ["M9", 297.328, 214.680], ["M9", 297.328, 217.680], ["M9", 38.128, 235.920], ["M9", 38.128, 238.920],
   ["M9", 38.128, 241.920], ["M9", 38.128, 244.920], ["M9", 38.128, 247.920], ["M9", 81.328, 235.920],
   ["M9", 81.328, 238.920], ["M9", 81.328, 241.920], ["M9", 81.328, 244.920], ["M9", 81.328, 247.920],
   ["M9", 210.928, 235.920], ["M9", 210.928, 238.920], ["M9", 210.928, 241.920], ["M9", 210.928, 244.920],
@@ -214,35 +227,39 @@ sources.VSS = [
   ["M9", 124.528, 269.160], ["M9", 124.528, 272.160], ["M9", 124.528, 275.160], ["M9", 124.528, 278.160],
   ["M9", 189.328, 266.160], ["M9", 189.328, 269.160], ["M9", 189.328, 272.160], ["M9", 189.328, 275.160],
   ["M9", 189.328, 278.160], ["M9", 232.528, 266.160], ["M9", 232.528, 269.160], ["M9", 232.528, 272.160],
-  ["M9", 232.528, 275.160], ["M9", 232.528, 278.160], ["M9", 38.128, 296.400], ["M9", 38.128, 299.400],
-  ["M9", 38.128, 302.400], ["M9", 38.128, 305.400], ["M9", 38.128, 308.400], ["M9", 81.328, 296.400],
-  ["M9", 81.328, 299.400], ["M9", 81.328, 302.400], ["M9", 81.328, 305.400], ["M9", 81.328, 308.400],
-  ["M9", 146.128, 296.400], ["M9", 146.128, 299.400], ["M9", 146.128, 302.400], ["M9", 146.128, 305.400],
-  ["M9", 146.128, 308.400], ["M9", 210.928, 296.400], ["M9", 210.928, 299.400], ["M9", 210.928, 302.400],
-  ["M9", 210.928, 305.400], ["M9", 210.928, 308.400], ["M9", 275.728, 296.400], ["M9", 275.728, 299.400],
-  ["M9", 275.728, 302.400], ["M9", 275.728, 305.400], ["M9", 275.728, 308.400], ["M9", 59.728, 326.640],
-  ["M9", 59.728, 329.640], ["M9", 59.728, 332.640], ["M9", 59.728, 335.640], ["M9", 59.728, 338.640],
-  ["M9", 124.528, 326.640], ["M9", 124.528, 329.640], ["M9", 124.528, 332.640], ["M9", 124.528, 335.640],
-  ["M9", 124.528, 338.640], ["M9", 189.328, 326.640], ["M9", 189.328, 329.640], ["M9", 189.328, 332.640],
-  ["M9", 189.328, 335.640], ["M9", 189.328, 338.640], ["M9", 232.528, 326.640], ["M9", 232.528, 329.640],
-  ["M9", 232.528, 332.640], ["M9", 232.528, 335.640], ["M9", 232.528, 338.640], ["M9", 38.128, 356.880],
-  ["M9", 38.128, 359.880], ["M9", 38.128, 362.880], ["M9", 38.128, 365.880], ["M9", 38.128, 368.880],
-  ["M9", 81.328, 356.880], ["M9", 81.328, 359.880], ["M9", 81.328, 362.880], ["M9", 81.328, 365.880],
-  ["M9", 81.328, 368.880], ["M9", 146.128, 356.880], ["M9", 146.128, 359.880], ["M9", 146.128, 362.880],
-  ["M9", 146.128, 365.880], ["M9", 146.128, 368.880], ["M9", 210.928, 356.880], ["M9", 210.928, 359.880],
-  ["M9", 210.928, 362.880], ["M9", 210.928, 365.880], ["M9", 210.928, 368.880], ["M9", 275.728, 356.880],
-  ["M9", 275.728, 359.880], ["M9", 275.728, 362.880], ["M9", 275.728, 365.880], ["M9", 275.728, 368.880],
-  ["M9", 59.728, 387.120], ["M9", 59.728, 390.120], ["M9", 59.728, 393.120], ["M9", 59.728, 396.120],
-  ["M9", 59.728, 399.120], ["M9", 124.528, 387.120], ["M9", 124.528, 390.120], ["M9", 124.528, 393.120],
-  ["M9", 124.528, 396.120], ["M9", 124.528, 399.120], ["M9", 189.328, 387.120], ["M9", 189.328, 390.120],
-  ["M9", 189.328, 393.120], ["M9", 189.328, 396.120], ["M9", 189.328, 399.120], ["M9", 232.528, 387.120],
-  ["M9", 232.528, 390.120], ["M9", 232.528, 393.120], ["M9", 232.528, 396.120], ["M9", 232.528, 399.120],
+  ["M9", 232.528, 275.160], ["M9", 232.528, 278.160], ["M9", 297.328, 266.160], ["M9", 297.328, 269.160],
+  ["M9", 297.328, 272.160], ["M9", 297.328, 275.160], ["M9", 297.328, 278.160], ["M9", 38.128, 296.400],
+  ["M9", 38.128, 299.400], ["M9", 38.128, 302.400], ["M9", 38.128, 305.400], ["M9", 38.128, 308.400],
+  ["M9", 81.328, 296.400], ["M9", 81.328, 299.400], ["M9", 81.328, 302.400], ["M9", 81.328, 305.400],
+  ["M9", 81.328, 308.400], ["M9", 146.128, 296.400], ["M9", 146.128, 299.400], ["M9", 146.128, 302.400],
+  ["M9", 146.128, 305.400], ["M9", 146.128, 308.400], ["M9", 210.928, 296.400], ["M9", 210.928, 299.400],
+  ["M9", 210.928, 302.400], ["M9", 210.928, 305.400], ["M9", 210.928, 308.400], ["M9", 275.728, 296.400],
+  ["M9", 275.728, 299.400], ["M9", 275.728, 302.400], ["M9", 275.728, 305.400], ["M9", 275.728, 308.400],
+  ["M9", 59.728, 326.640], ["M9", 59.728, 329.640], ["M9", 59.728, 332.640], ["M9", 59.728, 335.640],
+  ["M9", 59.728, 338.640], ["M9", 124.528, 326.640], ["M9", 124.528, 329.640], ["M9", 124.528, 332.640],
+  ["M9", 124.528, 335.640], ["M9", 124.528, 338.640], ["M9", 189.328, 326.640], ["M9", 189.328, 329.640],
+  ["M9", 189.328, 332.640], ["M9", 189.328, 335.640], ["M9", 189.328, 338.640], ["M9", 232.528, 326.640],
+  ["M9", 232.528, 329.640], ["M9", 232.528, 332.640], ["M9", 232.528, 335.640], ["M9", 232.528, 338.640],
+  ["M9", 297.328, 326.640], ["M9", 297.328, 329.640], ["M9", 297.328, 332.640], ["M9", 297.328, 335.640],
+  ["M9", 297.328, 338.640], ["M9", 38.128, 356.880], ["M9", 38.128, 359.880], ["M9", 38.128, 362.880],
+  ["M9", 38.128, 365.880], ["M9", 38.128, 368.880], ["M9", 81.328, 356.880], ["M9", 81.328, 359.880],
+  ["M9", 81.328, 362.880], ["M9", 81.328, 365.880], ["M9", 81.328, 368.880], ["M9", 146.128, 356.880],
+  ["M9", 146.128, 359.880], ["M9", 146.128, 362.880], ["M9", 146.128, 365.880], ["M9", 146.128, 368.880],
+  ["M9", 210.928, 356.880], ["M9", 210.928, 359.880], ["M9", 210.928, 362.880], ["M9", 210.928, 365.880],
+  ["M9", 210.928, 368.880], ["M9", 275.728, 356.880], ["M9", 275.728, 359.880], ["M9", 275.728, 362.880],
+  ["M9", 275.728, 365.880], ["M9", 275.728, 368.880], ["M9", 59.728, 387.120], ["M9", 59.728, 390.120],
+  ["M9", 59.728, 393.120], ["M9", 59.728, 396.120], ["M9", 59.728, 399.120], ["M9", 124.528, 387.120],
+  ["M9", 124.528, 390.120], ["M9", 124.528, 393.120], ["M9", 124.528, 396.120], ["M9", 124.528, 399.120],
+  ["M9", 189.328, 387.120], ["M9", 189.328, 390.120], ["M9", 189.328, 393.120], ["M9", 189.328, 396.120],
+  ["M9", 189.328, 399.120], ["M9", 232.528, 387.120], ["M9", 232.528, 390.120], ["M9", 232.528, 393.120],
+  ["M9", 232.528, 396.120], ["M9", 232.528, 399.120], ["M9", 297.328, 387.120], ["M9", 297.328, 390.120],
+  ["M9", 297.328, 393.120], ["M9", 297.328, 396.120], ["M9", 297.328, 399.120],
 ]
 sources.VDDPLL = [
-  ["M9", 145.568, 228.360],
+  ["M9", 166.304, 228.360],
 ]
 sources.VSSPLL = [
-  ["M9", 138.368, 233.160],
+  ["M9", 159.104, 233.160],
 ]
 
 # ----------------------------------------------------------------------------

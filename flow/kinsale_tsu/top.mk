@@ -223,7 +223,7 @@ $(TOP_FINAL_GDS): $(TOP_FINAL) flow/common/gds_pins.py
 	@$(PYTHON_EXE) flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $@
 
 # The picture of the final layout for the run records, under 200 kB.
-runs/top_layout.png: $(TOP_FINAL_GDS) flow/kinsale_tsu/image.tcl
+runs/top$(LEVEL_SUFFIX)_layout.png: $(TOP_FINAL_GDS) flow/kinsale_tsu/image.tcl
 	@QT_QPA_PLATFORM=offscreen DEF=$(TOP_FINAL_DEF) IMAGE=$@ RESOLUTION=0.75 \
 	  LEFS="$(TOP_MACRO_LEFS)" openroad -no_splash -exit flow/kinsale_tsu/image.tcl \
 	  > $(TOP_BUILD)/final_image.log 2>&1

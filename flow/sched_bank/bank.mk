@@ -154,7 +154,7 @@ $(BANK_IMAGE): $(BANK_FINAL_GDS) flow/common/save_image.tcl
 	@convert $(BANK_BUILD)/image_full.png -colors 48 PNG8:$@
 
 # The copy for the run records
-runs/bank_layout.png: $(BANK_IMAGE)
+runs/bank$(LEVEL_SUFFIX)_layout.png: $(BANK_IMAGE)
 	@cp $(BANK_IMAGE) $@
 
 # ----------------------------------------------------------------------------
