@@ -39,12 +39,19 @@ include model/murphi/model.mk
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci check-lock early-bank early-top lock help
+.PHONY: all ci check-lock early-bank early-top lock help signoff-q32
 
 # Both levels to GDS with their views, then the hand-off. The bank comes
 # first, since the top is built on its views.
 all: bank-gds bank-views top-gds top-views
 	@$(MAKE) --no-print-directory handoff
+ifeq ($(CONFIG),q24)
+	@$(MAKE) --no-print-directory CONFIG=q32 all
+endif
+
+# The derivative's whole sign-off, with its own logs and records
+signoff-q32:
+	+@$(MAKE) --no-print-directory CONFIG=q32 signoff
 
 # Checks run on every landing
 ci:
@@ -64,3 +71,4 @@ help:
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"
 	@echo "make signoff     every level rebuilt and signed off, then the project's checks and the hand-off"
+	@echo "make signoff-q32 the same for the 32-queue configuration (any target takes CONFIG=q32)"

@@ -118,7 +118,16 @@ set_output_delay {*}$core_outside -min 0   [get_ports {disp*_valid disp*_data[*]
 
 set_input_delay  {*}$core_outside -max 450 [get_ports {prov*_valid prov*_data[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {prov*_valid prov*_data[*]}]
-set_output_delay {*}$core_outside -max 450 [get_ports prov*_ready]
+# The routed repair of the 32-queue top, which sets ::kinsale_layout, holds
+# prov*_ready a further ::kinsale_ready_margin ps inside its share. Flat
+# timing counts the budget from the mean arrival at all the block's
+# registers, most of them in the banks, and there it read 55 ps less than
+# the top alone (run top_q32c). Sign-off holds the top to its share alone.
+set ready_budget 450
+if {[info exists ::kinsale_layout] && [info exists ::kinsale_ready_margin]} {
+  set ready_budget [expr {450 + $::kinsale_ready_margin}]
+}
+set_output_delay {*}$core_outside -max $ready_budget [get_ports prov*_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports prov*_ready]
 
 # ----------------------------------------------------------------------------

@@ -6,3 +6,6 @@
 # DIV 11 on the 100 MHz reference, which gives clk_core its 909 ps, so
 # clk_ref keeps its own 10 ns.
 set ::kinsale_ref_period 10000
+
+# Layout's own hold-back on the provide ready outputs (kinsale_tsu.sdc)
+set ::kinsale_ready_margin 30

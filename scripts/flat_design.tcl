@@ -53,7 +53,7 @@ proc read_parasitics {banks} {
 read_parasitics $banks
 set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/kinsale_tsu.sdc
+read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/kinsale_tsu.sdc"}]
 set_propagated_clock [all_clocks]
 read_parasitics $banks
 

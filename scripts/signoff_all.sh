@@ -37,6 +37,7 @@ steps=(
   "mutant-proofs       | -j 3 mutant-proofs  |"
   "top-views           | top-views           | top-gds"
   "handoff             | handoff             | bank-views top-views"
+  "checksums           | bank-checksums top-checksums | bank-views top-gds"
 )
 
 declare -A result

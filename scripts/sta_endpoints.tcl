@@ -58,7 +58,7 @@ switch $level {
     read_spef $::env(TOP_SPEF)
     set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
     set ::clock_tree_built 1
-    read_sdc constraints/kinsale_tsu.sdc
+    read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/kinsale_tsu.sdc"}]
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
   }

@@ -126,6 +126,13 @@ proc pin_slew {pin} {
 # they are late. Each buffer is kept only if it brings the two closer.
 estimate_parasitics -placement
 
+# TOP_BALANCE_OFFSET (ps) moves the target of the top's registers against
+# the banks' estimate. At 32 queues the routed top registers arrived 16 ps
+# after this estimate, and the far pairs of banks 18 ps before the near
+# ones, so the top ended 25 ps after the mean of all the block's registers,
+# which flat timing's port budgets count from (run top_q32c).
+set ::balance_offset [expr {[info exists ::env(TOP_BALANCE_OFFSET)] ? $::env(TOP_BALANCE_OFFSET) : 0}]
+
 proc row_banks {row} {
   list "u_bank[expr {2 * $row}]/clk_core" "u_bank[expr {2 * $row + 1}]/clk_core"
 }
@@ -135,7 +142,7 @@ proc row_offset {row} {
   foreach pin [row_banks $row] {
     lappend bank_times [expr {[slow_arrival $pin] + [bank_latency [pin_slew $pin]]}]
   }
-  set banks [expr {[tcl::mathop::+ {*}$bank_times] / [llength $bank_times]}]
+  set banks [expr {[tcl::mathop::+ {*}$bank_times] / [llength $bank_times] + $::balance_offset}]
   set leaf [[[[ord::get_db_block] findInst clk_core_leaf${row}_buffer] findITerm Y] getNet]
   set top [mean_arrival [registers_below $leaf]]
   list $banks $top

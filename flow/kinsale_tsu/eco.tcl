@@ -25,6 +25,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 # own mode, so each mode's scenes stand before its constraints are read.
 set both_modes [expr {[info exists ::env(ECO_BOTH_MODES)] && $::env(ECO_BOTH_MODES) eq "1"}]
 set ::clock_tree_built 1
+set ::kinsale_layout 1
 if {$both_modes} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_mode func

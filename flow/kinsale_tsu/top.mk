@@ -292,7 +292,7 @@ full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 TOP_CHECKS   := $(TOP_BUILD)/checks
 BANK_ODB     ?= $(BANK_FINAL)
 
-flat_run = FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
+flat_run = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
   TOP_SPEF=$(TOP_BUILD)/kinsale_tsu_final.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
   BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
   $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
@@ -381,7 +381,7 @@ top-pin-check: $(TOP_PLACED)
 # (runs/NAME.checksums) the sums are compared with that record, and the
 # first stage that differs is named.
 TOP_CHECKSUMS        := $(TOP_BUILD)/checksums.txt
-TOP_CHECKSUMS_RECORD ?=
+TOP_CHECKSUMS_RECORD ?= runs/base_$(if $(LEVEL_SUFFIX),21$(LEVEL_SUFFIX),20)_top.checksums
 
 TOP_STAGES := $(TOP_BANK_VIEWS) \
               synth=$(TOP_NETLIST) \

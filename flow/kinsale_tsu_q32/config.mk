@@ -32,3 +32,13 @@ export CORE_AREA = 1.728 2.16 328.32 442.8
 # repair sees the functional setup and the last-miss swap reads shift hold
 # from timing rather than keeping an allowance for it.
 export ECO_BOTH_MODES = 1
+
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's leaves aim 20 ps before the banks' estimated register latency:
+# the routed top arrived 16 ps after the estimate and the far banks 18 ps
+# before the near ones (run top_q32c).
+export TOP_BALANCE_OFFSET = -20

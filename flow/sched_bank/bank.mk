@@ -288,7 +288,7 @@ check-floorplan: $(BANK_DEF)
 # BANK_CHECKSUMS_RECORD (runs/NAME.checksums) the sums are compared with
 # that record, and the first stage that differs is named.
 BANK_CHECKSUMS        := $(BANK_BUILD)/checksums.txt
-BANK_CHECKSUMS_RECORD ?=
+BANK_CHECKSUMS_RECORD ?= runs/base_$(if $(LEVEL_SUFFIX),21$(LEVEL_SUFFIX),20)_bank.checksums
 
 BANK_STAGES := synth=$(BANK_NETLIST) \
                floorplan=$(BANK_RESULTS)/2_floorplan.odb \
