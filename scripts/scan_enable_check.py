@@ -43,7 +43,7 @@ def check(path, blocks):
     drivers = {}
     low = {"1'b0", "1'h0"}
     for kind, name, pins in cells:
-        if re.match(r"(BUF|INV|HB)\w*_ASAP7_75t_", kind) and "A" in pins and "Y" in pins:
+        if re.match(r"(BUF|INV|CKINVDC|HB)\w*_ASAP7_75t_", kind) and "A" in pins and "Y" in pins:
             drivers[pins["Y"]] = (kind, pins["A"])
         elif kind.startswith("TIELO") and "L" in pins:
             low.add(pins["L"])
@@ -54,7 +54,7 @@ def check(path, blocks):
             if net not in drivers:
                 return net, inversions
             kind, net = drivers[net]
-            inversions += kind.startswith("INV")
+            inversions += kind.startswith(("INV", "CKINVDC"))
         return None, inversions
 
     enables = []
