@@ -28,3 +28,17 @@ sched_bank,setup_slack_ns,0.048537
 sched_bank,synth_cells,18740
 sched_bank,timed_endpoints,18882
 sched_bank,wire_length_um,168067
+sched_bank_q32,bench_cycles_per_task,8
+sched_bank_q32,bench_provide_dispatch_cycles,6
+sched_bank_q32,cell_area_um2,4599.03
+sched_bank_q32,core_area_um2,11675.2
+sched_bank_q32,die_area_um2,12541.1
+sched_bank_q32,excepted_endpoints,0
+sched_bank_q32,exceptions,4
+sched_bank_q32,hold_slack_ns,0.011059
+sched_bank_q32,period_ns,0.909
+sched_bank_q32,power_mw,6.0374
+sched_bank_q32,setup_slack_ns,0.029024
+sched_bank_q32,synth_cells,24340
+sched_bank_q32,timed_endpoints,23930
+sched_bank_q32,wire_length_um,217711
