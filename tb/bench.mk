@@ -3,15 +3,20 @@
 # ============================================================================
 
 BENCH_TOP      := kinsale_tsu_tb
-BENCH_DIR      := build/tb
+BENCH_DIR      := build/tb$(LEVEL_SUFFIX)
 BENCH_PERIOD   := +period_ns=10
 BENCH_SEED     := 1
 
-# A run is a test name, and a seed after a dash
+# A run is a test name, and after a dash a seed or a PLL divider (div11).
+# The first twelve are the runs of sign-off. The others run the reference
+# at 100 MHz with DIV 11, which gives clk_core at 909 ps.
 BENCH_RUNS     := workload latency random-1 random-2 chains counted \
                   eventfile resets registers appends testmode heads
+BENCH_DIV11    := workload latency registers resets
+BENCH_ALL      := $(BENCH_RUNS) $(BENCH_DIV11:%=%-div11)
 
-BENCH_FILES    := views/cluster_pll_ctrl.sv \
+BENCH_FILES    := $(CONFIG_PKG) \
+                  views/cluster_pll_ctrl.sv \
                   views/cluster_pll.v \
                   views/sram_1r1w_128x64.v \
                   views/fakeram_256x64.v \
@@ -23,12 +28,13 @@ BENCH_FILES    := views/cluster_pll_ctrl.sv \
                   tb/kinsale_tsu_tb.sv
 
 bench_words    = $(subst -, ,$(1))
+bench_option   = $(if $(filter div%,$(1)),+pll_div=$(1:div%=%),$(addprefix +seed=,$(1)))
 bench_plusargs = +test=$(word 1,$(call bench_words,$(1))) \
-                 $(addprefix +seed=,$(word 2,$(call bench_words,$(1)))) $(BENCH_PERIOD)
+                 $(call bench_option,$(word 2,$(call bench_words,$(1)))) $(BENCH_PERIOD)
 
 .PHONY: bench bench-verilator bench-always
 
-$(BENCH_DIR)/files.f: $(BENCH_FILES)
+$(BENCH_DIR)/files.f: $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $@
 
@@ -37,7 +43,7 @@ $(BENCH_DIR)/files.f: $(BENCH_FILES)
 # ============================================================================
 
 # make -k bench runs them all when one fails
-BENCH_LOGS     := $(BENCH_RUNS:%=$(BENCH_DIR)/runs/%.log)
+BENCH_LOGS     := $(BENCH_ALL:%=$(BENCH_DIR)/runs/%.log)
 
 bench: $(BENCH_LOGS)
 
@@ -58,17 +64,24 @@ $(BENCH_VERILATOR): $(BENCH_DIR)/files.f
 	  --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f \
 	  --Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) > $(BENCH_DIR)/verilator.log 2>&1
 
+# The total covers the twelve runs of sign-off, whose limit is 40 s
 bench-verilator: $(BENCH_VERILATOR)
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	@failed=0; total=0; \
+	mkdir -p $(BENCH_DIR)/runs; \
+	for run in $(BENCH_ALL); do \
 	  log=$(BENCH_DIR)/runs/$$run.verilator.log; \
-	  mkdir -p $(BENCH_DIR)/runs; \
+	  case $$run in \
+	    *-div*) option=+pll_div=$${run#*-div} ;; \
+	    *-*)    option=+seed=$${run#*-} ;; \
+	    *)      option= ;; \
+	  esac; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_VERILATOR) +test=$${run%%-*} $$(case $$run in *-*) echo +seed=$${run#*-};; esac) \
-	    $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_VERILATOR) +test=$${run%%-*} $$option $(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  case " $(BENCH_RUNS) " in *" $$run "*) total=$$(echo "$$total + $$seconds" | bc) ;; esac; \
 	  verdict=$$(grep '^BENCH' $$log | tail -1); \
 	  echo "$$run: $${verdict:-no verdict} ($$seconds s)"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; \
+	echo "sign-off runs: $$total s together"; \
 	exit $$failed

@@ -25,7 +25,7 @@ module kinsale_tsu_tb;
   localparam bit [31:0] ID_VALUE        = 32'h4B54_5355;
 
   localparam int CORES       = 16;
-  localparam int QUEUES      = 24;    // queues of each bank
+  localparam int QUEUES      = kinsale_pkg::QUEUES;
   localparam int PORT_CLEAR  = 5;     // clk_core edges from a fall of LOCK or ENABLE to closed ports
   localparam int WAIT_LIMIT  = 20000; // clk_core cycles any single wait may take
 
@@ -108,6 +108,7 @@ module kinsale_tsu_tb;
   // ==========================================================================
 
   real     period_ns     = 10.0;
+  int      pll_div       = 10;
   int      seed          = 1;
   string   test_name     = "workload";
   longint  cycle         = 0;
@@ -130,6 +131,19 @@ module kinsale_tsu_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Last clk_core period seen
+  realtime clk_last_edge = 0.0;
+  realtime clk_period    = 0.0;
+
+  always @(posedge clk) begin
+    clk_period    = $realtime - clk_last_edge;
+    clk_last_edge = $realtime;
+  end
+
+  function automatic real core_period_ns();
+    return period_ns / real'(pll_div);
+  endfunction
 
   bit [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -786,6 +800,18 @@ module kinsale_tsu_tb;
 
   bit [31:0] range_value [4]  = '{default: 0};
 
+  // Only a divider other than the reset value is written, so that a run at
+  // DIV 10 keeps its register accesses and its random sequence.
+  task automatic program_divider();
+    if (pll_div == 10)
+      return;
+    reg_write_word(ADDR_PLL_DIV, 32'(pll_div));
+    reg_expect(ADDR_PLL_DIV, 32'hFF, 32'(pll_div), "PLL_DIV written before ENABLE");
+
+    // STATUS can show the old lock for two clk_ref edges after the write
+    ref_cycles(4);
+  endtask
+
   task automatic program_ranges();
     for (int r = 0; r < 4; r++) begin
       reg_write_word(ADDR_RANGE + 16'(4 * r), range_value[r], 1'b1);
@@ -811,6 +837,9 @@ module kinsale_tsu_tb;
     decl_ready_seen = 0;
     reg_write_word(ADDR_CONTROL, 32'd1);
     acknowledged   = cycle;
+    if (clk_period < 0.99 * core_period_ns() || clk_period > 1.01 * core_period_ns())
+      fail($sformatf("clk_core period %.3f ns at ENABLE, %.3f ns expected with PLL_DIV %0d",
+                     clk_period, core_period_ns(), pll_div));
     clearing_from  = acknowledged + 8;
     clearing_until = acknowledged + 100;
     closed_check   = 0;
@@ -887,6 +916,7 @@ module kinsale_tsu_tb;
   task automatic bring_up();
     tsu_task first;
     power_on();
+    program_divider();
     program_ranges();
     wait_status(32'h1, 32'h1, 40, "LOCK");
     first = opening_task();
@@ -972,7 +1002,8 @@ module kinsale_tsu_tb;
     int      edges;
     after = drain_opened - start;
     edges = after > 0.0 ? int'($floor(after / period_ns)) : -1;
-    if (edges < 0 || after - edges * period_ns < 2.0 || after - edges * period_ns > period_ns - 1.0) begin
+    if (edges < 0 || after - edges * period_ns < 2.0 * core_period_ns()
+        || after - edges * period_ns > period_ns - core_period_ns()) begin
       fail($sformatf("%s: prov_ready rose %.3f ns after the clk_ref edge at %.3f ns, no edge of the ENABLE fall can be told",
                      what, after, start));
       return -1;
@@ -1119,6 +1150,7 @@ module kinsale_tsu_tb;
     reg_expect(ADDR_STATUS, 32'h302, model.status(32'h100), "CORE_RESET_SEEN, CORE_RUNNING and LOCK_LOST after rst_n");
     reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after rst_n");
     reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd10, "PLL_DIV after rst_n");
+    program_divider();
     program_ranges();
     wait_status(32'h1, 32'h1, 40, "LOCK after rst_n");
     restart();
@@ -2026,6 +2058,7 @@ module kinsale_tsu_tb;
   // ==========================================================================
 
   task automatic run_eventfile();
+    int      free_event [3] = '{341, 682, 645};
     tsu_task first [4];
     tsu_task holder [$];
     tsu_task flood [$];
@@ -2044,6 +2077,7 @@ module kinsale_tsu_tb;
 
     // First declarations straight after the clearing, dependent at once
     power_on();
+    program_divider();
     program_ranges();
     wait_status(32'h1, 32'h1, 40, "LOCK");
     first[0] = new_task();
@@ -2207,6 +2241,46 @@ module kinsale_tsu_tb;
           $display("NOTE provide at cycle %0d, declaration at cycle %0d", p.provided_at[0], c.declared_at);
       end
     end
+
+    // A provision held at Decode, on a ninth generation or on a counted event
+    // with all eight slots taken, is freed by a provide that shares its
+    // broadcast cycle with one of another event. The links of each pair take
+    // both orders, so that the freeing provide meets either broadcast port,
+    // and the two plain events hold every event bit at 0 and at 1.
+    foreach (free_event[i])
+      for (int port = 0; port < 8; port++) begin
+        tsu_task slot_holder [8];
+        tsu_task other;
+        tsu_task ninth;
+        for (int g = 0; g < 8; g++) begin
+          slot_holder[g] = producer(free_event[i]);
+          slot_holder[g].parked = model.range_of(free_event[i]) < 0 || g < 2;
+          push(slot_holder[g]);
+        end
+        slot_holder[0].provide_port = port;
+        other = producer(300 + port);
+        other.parked       = 1;
+        other.provide_port = (port + 4) % 8;
+        push(other);
+        ninth = producer(free_event[i]);
+        push(ninth);
+        wait_parked(slot_holder[0]);
+        wait_parked(other);
+        wait_declared(ninth);
+        cycles(8);
+        release_task(slot_holder[0]);
+        release_task(other);
+        wait_dispatched(ninth);
+        if (slot_holder[0].provided_at[0] != other.provided_at[0])
+          fail($sformatf("event %0d: the freeing provide and its companion were taken %0d cycles apart",
+                         free_event[i], other.provided_at[0] - slot_holder[0].provided_at[0]));
+        for (int g = 1; g < 8; g++)
+          if (slot_holder[g].parked) begin
+            wait_parked(slot_holder[g]);
+            release_task(slot_holder[g]);
+          end
+        drain();
+      end
     finish_run();
   endtask
 
@@ -2361,7 +2435,8 @@ module kinsale_tsu_tb;
   endtask
 
   task automatic run_registers();
-    int        lockable [3] = '{6, 12, 10};
+    int        lockable [3];
+    int        ignored_div;
     bit [31:0] data;
     bit [31:0] previous;
     bit [31:0] status;
@@ -2374,6 +2449,8 @@ module kinsale_tsu_tb;
     range_value[3] = {8'd0, 4'd15, 10'd0, 10'd1023};
     for (int e = 0; e < 40; e++)
       plain_pool.push_back(3 + 7 * e);
+    lockable    = '{6, 12, pll_div};
+    ignored_div = pll_div == 8 ? 9 : 8;
 
     power_on();
 
@@ -2436,7 +2513,7 @@ module kinsale_tsu_tb;
     check_ratio(10);
 
     // Dividers that cannot lock: 5, and 10 with one of the high bits added.
-    // STATUS polls, then 6, 12 and 10 again without rst_n.
+    // STATUS polls, then 6, 12 and the run's divider without rst_n.
     reg_write_word(ADDR_PLL_DIV, 32'd5);
     reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd5, "PLL_DIV written");
     for (int i = 0; i < 10; i++) begin
@@ -2490,12 +2567,12 @@ module kinsale_tsu_tb;
     counted_percent = 15;
     traffic_on = 1;
     cycles(300);
-    reg_write_word(ADDR_PLL_DIV, 32'd8);
+    reg_write_word(ADDR_PLL_DIV, 32'(ignored_div));
     reg_write_word(ADDR_RANGE, 32'h0);
     reg_write_word(ADDR_RANGE + 16'd12, 32'h0);
     reg_write_word(ADDR_STATUS, 32'h3);
     reg_write_word(ADDR_CONTROL, 32'h1);
-    reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd10, "PLL_DIV written while ENABLE is 1");
+    reg_expect(ADDR_PLL_DIV, 32'hFF, 32'(pll_div), "PLL_DIV written while ENABLE is 1");
     reg_expect(ADDR_RANGE, 32'h00FF_FFFF, range_value[0], "RANGE0 written while ENABLE is 1");
     reg_expect(ADDR_RANGE + 16'd12, 32'h00FF_FFFF, range_value[3], "RANGE3 written while ENABLE is 1");
     reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL");
@@ -2560,6 +2637,7 @@ module kinsale_tsu_tb;
     x_check_on   = 1;
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after rst_n");
     reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after rst_n");
+    program_divider();
     program_ranges();
     wait_status(32'h1, 32'h1, 40, "LOCK after rst_n");
     restart();
@@ -2592,9 +2670,9 @@ module kinsale_tsu_tb;
       cluster_hold[bank] = 1;
       cycles(2);
 
-      // Many ready heads and a few short chains in one bank
+      // Every queue of one bank, one of them with a short chain
       burst.delete();
-      for (int i = 0; i < 24; i++) begin
+      for (int i = 0; i < QUEUES; i++) begin
         t = producer(100 + (i + 30 * round) % 400, bank);
         burst.push_back(t);
         push(t);
@@ -2688,7 +2766,7 @@ module kinsale_tsu_tb;
 
     // More tasks for one bank than it has queues
     cluster_hold[6] = 1;
-    for (int i = 0; i < 44; i++) begin
+    for (int i = 0; i < QUEUES + 20; i++) begin
       t = producer(300 + i, 6);
       push(t);
     end
@@ -3189,6 +3267,7 @@ module kinsale_tsu_tb;
       running_dispatched = 0;
       running_provides   = 0;
       reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after test mode");
+      program_divider();
       program_ranges();
       wait_status(32'h1, 32'h1, 40, "LOCK after test mode");
       first = opening_task();
@@ -3208,13 +3287,15 @@ module kinsale_tsu_tb;
   initial begin
     model = new();
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pll_div=%d", pll_div));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     repeat (4)
       void'(random_word());
     cluster_pll_ctrl::drop_lock = 1'b0;
-    $display("NOTE run %s, seed %0d, clk_ref period %.2f ns", test_name, seed, period_ns);
+    $display("NOTE run %s, seed %0d, clk_ref period %.2f ns, PLL_DIV %0d, clk_core period %.3f ns, %0d queues a bank",
+             test_name, seed, period_ns, pll_div, core_period_ns(), QUEUES);
 
     case (test_name)
       "workload":  run_workload();
