@@ -45,7 +45,12 @@ $(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views
 # Hand-off
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR         ?= build/handoff
+# The derivative's two macros take names of their own in every view, so
+# that both configurations' hand-offs can stand in one library. The PLL and
+# SRAM views are the same in both and keep their names.
+HANDOFF_DIR         ?= build/handoff$(LEVEL_SUFFIX)
+HANDOFF_BANK_NAME   ?= sched_bank$(LEVEL_SUFFIX)
+HANDOFF_TOP_NAME    ?= kinsale_tsu$(LEVEL_SUFFIX)
 HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
 HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
 HANDOFF_TOP_DEF     ?= $(TOP_FINAL_DEF)
@@ -53,35 +58,51 @@ HANDOFF_TOP_VIEWS   ?= $(TOP_VIEWS_DIR)
 HANDOFF_CORNERS     := ss tt ff
 
 # The layout runs whose products are handed off, as named in runs/
+ifeq ($(LEVEL_SUFFIX),)
 HANDOFF_BANK_RUN ?= bank_20
 HANDOFF_TOP_RUN  ?= top_20
+HANDOFF_TITLE    := Kinsale-TSU hand-off
+else
+HANDOFF_BANK_RUN ?= bank$(LEVEL_SUFFIX)
+HANDOFF_TOP_RUN  ?= top$(LEVEL_SUFFIX)d
+HANDOFF_TITLE    := Kinsale-TSU $(CONFIG) hand-off
+endif
 
-# Each entry is a file and its name in the hand-off, joined by a colon.
+# Module names that each view holds and their names in the hand-off. A
+# Liberty library is named after its cell and corner.
+handoff_bank_names = sched_bank=$(HANDOFF_BANK_NAME)
+handoff_top_names  = kinsale_tsu=$(HANDOFF_TOP_NAME)
+handoff_both_names = $(handoff_top_names),$(handoff_bank_names)
+handoff_bank_lib   = sched_bank_$(1).lib:$(HANDOFF_BANK_PATH)_$(1).lib:$(handoff_bank_names),sched_bank_$(1)=$(HANDOFF_BANK_NAME)_$(1)
+handoff_top_lib    = kinsale_tsu_$(1).lib:$(HANDOFF_TOP_PATH)_$(1).lib:$(handoff_top_names),kinsale_tsu_$(1)=$(HANDOFF_TOP_NAME)_$(1)
+
+# Each entry is a file, its name in the hand-off and the names it must
+# hold, joined by colons. Files without names are copied as they stand.
+HANDOFF_TOP_PATH  := $(HANDOFF_TOP_NAME)/$(HANDOFF_TOP_NAME)
+HANDOFF_BANK_PATH := $(HANDOFF_BANK_NAME)/$(HANDOFF_BANK_NAME)
 HANDOFF_FILES = \
-  $(HANDOFF_TOP_GDS):kinsale_tsu/kinsale_tsu.gds \
-  $(HANDOFF_TOP_VIEWS)/kinsale_tsu.lef:kinsale_tsu/kinsale_tsu.lef \
+  $(HANDOFF_TOP_GDS):$(HANDOFF_TOP_PATH).gds:$(handoff_both_names) \
+  $(HANDOFF_TOP_VIEWS)/kinsale_tsu.lef:$(HANDOFF_TOP_PATH).lef:$(handoff_top_names) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/$(call handoff_top_lib,$(corner))) \
+  $(HANDOFF_TOP_NETLIST):$(HANDOFF_TOP_PATH).v:$(handoff_both_names) \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).lib:kinsale_tsu/kinsale_tsu_$(corner).lib) \
-  $(HANDOFF_TOP_NETLIST):kinsale_tsu/kinsale_tsu.v \
+    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).spef:$(HANDOFF_TOP_PATH)_$(corner).spef:$(handoff_both_names)) \
+  $(TOP_SDC):$(HANDOFF_TOP_PATH).sdc: \
+  $(HANDOFF_DIR)/modes/$(HANDOFF_TOP_NAME)_func.sdc:$(HANDOFF_TOP_PATH)_func.sdc: \
+  $(HANDOFF_DIR)/modes/$(HANDOFF_TOP_NAME)_shift.sdc:$(HANDOFF_TOP_PATH)_shift.sdc: \
+  $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt:$(HANDOFF_TOP_PATH)_spares.txt:$(handoff_top_names) \
+  $(BANK_GDS):$(HANDOFF_BANK_PATH).gds:$(handoff_bank_names) \
+  $(BANK_VIEWS)/sched_bank.lef:$(HANDOFF_BANK_PATH).lef:$(handoff_bank_names) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/$(call handoff_bank_lib,$(corner))) \
+  $(BANK_VIEWS)/sched_bank.v:$(HANDOFF_BANK_PATH).v:$(handoff_bank_names) \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).spef:kinsale_tsu/kinsale_tsu_$(corner).spef) \
-  $(TOP_SDC):kinsale_tsu/kinsale_tsu.sdc \
-  $(HANDOFF_DIR)/modes/kinsale_tsu_func.sdc:kinsale_tsu/kinsale_tsu_func.sdc \
-  $(HANDOFF_DIR)/modes/kinsale_tsu_shift.sdc:kinsale_tsu/kinsale_tsu_shift.sdc \
-  $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt:kinsale_tsu/kinsale_tsu_spares.txt \
-  $(BANK_GDS):sched_bank/sched_bank.gds \
-  $(BANK_VIEWS)/sched_bank.lef:sched_bank/sched_bank.lef \
-  $(foreach corner,$(HANDOFF_CORNERS), \
-    $(BANK_VIEWS)/sched_bank_$(corner).lib:sched_bank/sched_bank_$(corner).lib) \
-  $(BANK_VIEWS)/sched_bank.v:sched_bank/sched_bank.v \
-  $(foreach corner,$(HANDOFF_CORNERS), \
-    $(BANK_VIEWS)/sched_bank_$(corner).spef:sched_bank/sched_bank_$(corner).spef) \
-  $(BANK_SDC):sched_bank/sched_bank.sdc \
-  $(HANDOFF_DIR)/modes/sched_bank_func.sdc:sched_bank/sched_bank_func.sdc \
-  $(HANDOFF_DIR)/modes/sched_bank_shift.sdc:sched_bank/sched_bank_shift.sdc \
-  $(HANDOFF_DIR)/modes/sched_bank_spares.txt:sched_bank/sched_bank_spares.txt \
-  $(foreach file,$(PLL_VIEWS),$(file):cluster_pll/$(notdir $(file))) \
-  $(foreach file,$(SRAM_VIEWS),$(file):sram_1r1w_128x64/$(notdir $(file)))
+    $(BANK_VIEWS)/sched_bank_$(corner).spef:$(HANDOFF_BANK_PATH)_$(corner).spef:$(handoff_bank_names)) \
+  $(BANK_SDC):$(HANDOFF_BANK_PATH).sdc: \
+  $(HANDOFF_DIR)/modes/$(HANDOFF_BANK_NAME)_func.sdc:$(HANDOFF_BANK_PATH)_func.sdc: \
+  $(HANDOFF_DIR)/modes/$(HANDOFF_BANK_NAME)_shift.sdc:$(HANDOFF_BANK_PATH)_shift.sdc: \
+  $(HANDOFF_DIR)/modes/sched_bank_spares.txt:$(HANDOFF_BANK_PATH)_spares.txt:$(handoff_bank_names) \
+  $(foreach file,$(PLL_VIEWS),$(file):cluster_pll/$(notdir $(file)):) \
+  $(foreach file,$(SRAM_VIEWS),$(file):sram_1r1w_128x64/$(notdir $(file)):)
 
 .PHONY: handoff
 
@@ -96,12 +117,20 @@ handoff_mode_sdc = { echo "\# $(1)_$(2).sdc, written by make handoff: the $(2) m
   echo "source [file join [file dirname [info script]] $(1).sdc]"; } > $(HANDOFF_DIR)/modes/$(1)_$(2).sdc
 
 # The run that made a hand-off file, from the folder it goes to
-handoff_run = case $(1) in kinsale_tsu/*) echo $(HANDOFF_TOP_RUN) ;; sched_bank/*) echo $(HANDOFF_BANK_RUN) ;; \
-  *) echo "views/ (committed)" ;; esac
+handoff_run = case $(1) in $(HANDOFF_TOP_NAME)/*) echo $(HANDOFF_TOP_RUN) ;; \
+  $(HANDOFF_BANK_NAME)/*) echo $(HANDOFF_BANK_RUN) ;; *) echo "views/ (committed)" ;; esac
+
+# A view is copied where its names stay as they are, and otherwise renamed
+# by the names that it must hold.
+# $(call handoff_copy,SOURCE,FILE,NAMES)
+handoff_copy = renames=$$(for pair in $$(echo $(3) | tr , ' '); do \
+    [ $${pair%%=*} = $${pair\#*=} ] || echo $$pair; done); \
+  if [ -n "$$renames" ]; then python3 scripts/handoff_rename.py $(1) $(2) $$renames; \
+  else cp $(1) $(2); fi
 
 handoff:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
-	@$(foreach level,kinsale_tsu sched_bank,$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
+	@$(foreach level,$(HANDOFF_TOP_NAME) $(HANDOFF_BANK_NAME),$(foreach mode,func shift,$(call handoff_mode_sdc,$(level),$(mode)) && )) true
 	@python3 scripts/spare_list.py $(HANDOFF_TOP_DEF) > $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt
 	@python3 scripts/spare_list.py $(BANK_FINAL_DEF) > $(HANDOFF_DIR)/modes/sched_bank_spares.txt
 	@missing=0; \
@@ -110,30 +139,120 @@ handoff:
 	done; \
 	test $$missing = 0
 	@for entry in $(HANDOFF_FILES); do \
-	  file=$(HANDOFF_DIR)/$${entry#*:}; \
-	  mkdir -p $$(dirname $$file) && cp $${entry%%:*} $$file; \
+	  fields=$${entry#*:}; file=$(HANDOFF_DIR)/$${fields%%:*}; \
+	  mkdir -p $$(dirname $$file) && { $(call handoff_copy,$${entry%%:*},$$file,$${fields#*:}); } || exit 1; \
 	done
 	@commit=$$(git describe --always --dirty); \
-	{ echo "Kinsale-TSU hand-off of commit $$commit"; echo; \
+	{ echo "$(HANDOFF_TITLE) of commit $$commit"; echo; \
 	  printf '%-44s %-20s %12s  %s\n' file run bytes sha256; \
 	  for entry in $(HANDOFF_FILES); do \
-	    file=$${entry#*:}; \
+	    fields=$${entry#*:}; file=$${fields%%:*}; \
 	    printf '%-44s %-20s %12s  %s\n' $$file "$$($(call handoff_run,$$file))" \
 	      $$(stat -c %s $(HANDOFF_DIR)/$$file) $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
 	  done; } > $(HANDOFF_DIR)/MANIFEST
-	@{ echo "Kinsale-TSU: clock grade of this hand-off"; echo; \
-	  echo "The block is constrained and signed off with clk_core at 909 ps (1.1 GHz),"; \
-	  echo "in the func mode of each level's SDC; scan shift runs at 100 MHz. It runs at"; \
-	  echo "1.0 GHz with the PLL at DIV 10 (PLL_DIV's reset value) or at 1.1 GHz with"; \
-	  echo "DIV 11 written before ENABLE, on the 100 MHz reference. Port budgets stay in"; \
-	  echo "absolute time: 400 ps on the cluster links, 450 ps on the provide links,"; \
-	  echo "550 ps on the declaration link and 4.5 ns on the register port. clk_ref"; \
-	  echo "is constrained at 9.09 ns, tighter than its 100 MHz, which also covers the"; \
-	  echo "110 MHz reference at which the workload's power is signed off. In func,"; \
-	  echo "setup from scan_in is not timed, since scan_en at 0 holds every scan flop"; \
-	  echo "on its D input; its hold is timed in both modes."; } > $(HANDOFF_DIR)/NOTES
+	@{ $(handoff_notes) } > $(HANDOFF_DIR)/NOTES
 	@rm -rf $(HANDOFF_DIR)/modes
 	@echo "hand-off of $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), listed in MANIFEST"
+
+# Notes on the clocks of each configuration's hand-off
+handoff_budgets = echo "Port budgets stay in absolute time: 400 ps on the cluster links, 450 ps"; \
+  echo "on the provide links, 550 ps on the declaration link and 4.5 ns on the"; \
+  echo "register port."
+handoff_scan_in = echo "In func, setup from scan_in is not timed, since scan_en at 0 holds every"; \
+  echo "scan flop on its D input. Its hold is timed in both modes."
+
+ifeq ($(LEVEL_SUFFIX),)
+handoff_notes = echo "Kinsale-TSU: clock grade of this hand-off"; echo; \
+  echo "The block is constrained and signed off with clk_core at 909 ps (1.1 GHz),"; \
+  echo "in the func mode of each level's SDC, and scan shift runs at 100 MHz. It"; \
+  echo "runs at 1.0 GHz with the PLL at DIV 10 (PLL_DIV's reset value) or at"; \
+  echo "1.1 GHz with DIV 11 written before ENABLE, on the 100 MHz reference."; \
+  $(handoff_budgets); echo; \
+  echo "The top's SDC constrains clk_ref at 9.09 ns rather than at its 100 MHz."; \
+  echo "Sign-off's power run takes the switching activity at the constraint's"; \
+  echo "clocks, and the released testbench reached clk_core's 909 ps by running"; \
+  echo "the reference at 9.09 ns with the PLL at DIV 10. The tighter period also"; \
+  echo "covers the 100 MHz reference."; echo; \
+  $(handoff_scan_in);
+else
+handoff_notes = echo "Kinsale-TSU $(CONFIG): the $(QUEUES)-queue derivative"; echo; \
+  echo "Each bank holds $(QUEUES) queues, so a queue head waits for at most $$(($(QUEUES) - 1)) other"; \
+  echo "dispatches of its bank. Each queue macro (fakeram_256x64) has $$(($(QUEUES) * 7)) of its"; \
+  echo "256 rows in use, and the top keeps the occupancy of $$(($(QUEUES) * 8)) queues. Ports,"; \
+  echo "registers and function are those of the released design."; echo; \
+  echo "The two macros are named $(HANDOFF_BANK_NAME) and $(HANDOFF_TOP_NAME) in the netlist,"; \
+  echo "LEF, Liberty, GDS and SPEF, so that they can stand in one library beside"; \
+  echo "the released sched_bank and kinsale_tsu. The PLL (cluster_pll) and the SRAM"; \
+  echo "macros (sram_1r1w_128x64, and fakeram_256x64 inside the bank) keep their"; \
+  echo "names and are the same as in the released hand-off."; echo; \
+  echo "The block is constrained with clk_core at 909 ps (1.1 GHz) in the func"; \
+  echo "mode of each level's SDC, which the PLL gives at DIV 11 on the 100 MHz"; \
+  echo "reference. It runs at 1.0 GHz with DIV 10 (PLL_DIV's reset value), and"; \
+  echo "scan shift runs at 100 MHz."; \
+  $(handoff_budgets); echo; \
+  echo "The top's SDC constrains clk_ref at its own 10 ns, because the workload's"; \
+  echo "power is signed off with the PLL at DIV 11 on the 100 MHz reference."; \
+  echo "It also sets ::kinsale_ready_margin, which holds prov*_ready 30 ps inside"; \
+  echo "its share only where ::kinsale_layout is set, as the block's own routed"; \
+  echo "repair does; every other session times the share itself."; echo; \
+  $(handoff_scan_in);
+endif
+
+# ----------------------------------------------------------------------------
+# Both configurations in one library
+# ----------------------------------------------------------------------------
+
+# Both hand-offs loaded together, as chip integration will load them: every
+# LEF and Liberty file in one OpenROAD session, and both top GDS files in one
+# KLayout layout. A name that both define must have the same content in
+# both, as the PLL, the SRAM macros and the kit's cells do. The check must
+# first fail on the derivative's hand-off with its macros left unrenamed.
+LIBRARY_HANDOFFS  ?= build/handoff build/handoff_q32
+LIBRARY_UNRENAMED ?= build/handoff_q32_unrenamed
+LIBRARY_CHECK_OUT ?= build/handoff_library
+TECH_LEF          := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# $(call library_check,HAND-OFFS,LOG): PASS or FAIL as the last line
+library_check = failed=0; \
+  HANDOFF_DIRS="$(1)" TECH_LEF=$(TECH_LEF) openroad -no_splash -exit scripts/handoff_library.tcl \
+    > $(2)_library.log 2>&1 || failed=1; \
+  grep -hE "^(LIBRARY|LEF masters|Liberty cells|  clash)" $(2)_library.log || failed=1; \
+  $(PYTHON_EXE) scripts/handoff_layout.py $(addsuffix /kinsale_tsu*/kinsale_tsu*.gds,$(1)) \
+    > $(2)_layout.log 2>&1 || failed=1; \
+  grep -hE "^(LAYOUT|top cells|cells without|  clash)" $(2)_layout.log || failed=1; \
+  if [ $$failed = 0 ]; then echo "HANDOFF LIBRARY PASS: $(1)"; else echo "HANDOFF LIBRARY FAIL: $(1)"; exit 1; fi
+
+.PHONY: handoff-library-check handoff-library-check-fault handoff-rename-fault
+
+handoff-library-check: handoff-rename-fault handoff-library-check-fault
+	@echo "both configurations' hand-offs:"
+	@$(call library_check,$(LIBRARY_HANDOFFS),$(LIBRARY_CHECK_OUT)/both)
+
+# The renaming must fail on an abstract that holds the bank's name only
+# inside a longer macro name and as a pin.
+handoff-rename-fault:
+	@mkdir -p $(LIBRARY_CHECK_OUT)
+	@echo "renaming of tests/cases/lef_without_bank_macro.lef, which must fail:"
+	@if python3 scripts/handoff_rename.py tests/cases/lef_without_bank_macro.lef $(LIBRARY_CHECK_OUT)/renamed.lef \
+	      sched_bank=sched_bank_q32 > $(LIBRARY_CHECK_OUT)/rename_fault.log 2>&1; then \
+	  echo "the renaming passed an abstract without the bank's macro"; exit 1; \
+	fi
+	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/rename_fault.log
+
+# The bank's views and GDS are exported to the layout flow, so the
+# derivative's make is started without them. It would otherwise take the
+# released bank's.
+handoff-library-check-fault:
+	@mkdir -p $(LIBRARY_CHECK_OUT)
+	@env -u BANK_VIEWS -u BANK_GDS $(MAKE) --no-print-directory CONFIG=q32 handoff HANDOFF_DIR=$(LIBRARY_UNRENAMED) \
+	  HANDOFF_BANK_NAME=sched_bank HANDOFF_TOP_NAME=kinsale_tsu > $(LIBRARY_CHECK_OUT)/unrenamed_handoff.log 2>&1 \
+	  || { cat $(LIBRARY_CHECK_OUT)/unrenamed_handoff.log; exit 1; }
+	@echo "the released hand-off beside the derivative's left unrenamed, which must fail:"
+	@if ( $(call library_check,$(firstword $(LIBRARY_HANDOFFS)) $(LIBRARY_UNRENAMED),$(LIBRARY_CHECK_OUT)/unrenamed) ) \
+	    > $(LIBRARY_CHECK_OUT)/unrenamed.log; then \
+	  cat $(LIBRARY_CHECK_OUT)/unrenamed.log; echo "the check passed two hand-offs that define one name twice"; exit 1; \
+	fi
+	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/unrenamed.log
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -191,3 +310,22 @@ drc-windows:
 	  | grep "^WINDOWS" | sed 's/^/bank: /'
 	@$(PYTHON_EXE) scripts/drc_windows.py --def $(TOP_FINAL_DEF) $(wildcard $(DRC_OUT)/top_*/) \
 	  | grep "^WINDOWS" | sed 's/^/top: /'
+
+# What the top's windows that no draw took hold: cells, signal wire by
+# layer and macro edges. The count must first fail on a DEF that has no
+# COMPONENTS section.
+DRC_UNDRAWN_FAULT := tests/cases/def_without_components.def
+
+.PHONY: drc-undrawn
+
+drc-undrawn:
+	@echo "windows of $(DRC_UNDRAWN_FAULT), which must fail:"
+	@if $(PYTHON_EXE) scripts/drc_windows.py --def $(DRC_UNDRAWN_FAULT) --contents $(wildcard $(DRC_OUT)/top_*/) \
+	      > $(DRC_OUT)/undrawn_fault.log 2>&1; then \
+	  echo "the count passed a DEF without components"; exit 1; \
+	fi
+	@grep -q "^WINDOWS FAIL: the DEF has no COMPONENTS section" $(DRC_OUT)/undrawn_fault.log \
+	  || { cat $(DRC_OUT)/undrawn_fault.log; exit 1; }
+	@sed 's/^/  /' $(DRC_OUT)/undrawn_fault.log
+	@set -o pipefail; $(PYTHON_EXE) scripts/drc_windows.py --def $(TOP_FINAL_DEF) --contents $(addprefix --lef ,$(TOP_MACRO_LEFS)) \
+	  $(wildcard $(DRC_OUT)/top_*/) | grep -E "^(WINDOWS|UNDRAWN|CONTENTS)"
