@@ -291,3 +291,36 @@ top_09 from nothing in 60 minutes and passed all 13 of its steps. Both
 sign-off runs gave the verdicts above, and their record checks found every
 main figure within 2% of ``runs/signoff.csv``, which the runs of bank_10 and
 top_09 had written.
+
+3 The 32-queue configuration
+============================
+
+The runs of the derivative, which builds the same RTL with 32 queues per
+bank (``make CONFIG=q32``), are listed below in the same terms as the
+tables above. bank_q32a was routed on a core one step narrower and
+judged by its utilization alone.
+
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+Run          Date        Commit   Stage     WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+bank_q32a    2026-12-23  8899230  routed    0 (+18.9)     0         --         --        0      6,031      --
+bank_q32     2026-12-23  2dc99cb  sign-off  0 (+29.0)     0         +11.1      --        0      6,003      28,050
+top_q32a     2026-12-23  8899230  routed    0 (+5.1)      0         +12.1      --        0      --         --
+top_q32b     2026-12-23  8899230  routed    0 (+0.5)      0         +10.1      --        0      --         --
+top_q32c     2026-12-23  93a8bab  timing    0 (+13.4)     0         +8.1       --        0      --         --
+top_q32d     2026-12-23  1392f37  flat      0 (+7.9)      0         +11.5      --        0      --         --
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+
+The routed runs give the repair's own extraction at the end of the func
+pass, top_q32c sign-off's timing alone, and top_q32d the flat timing of
+both levels. The layouts of top_q32c and top_q32d are the same but for the
+clock balance and the repair's hold-back on the provide ready outputs.
+
+======================  ================================================================
+Record                  Decision
+======================  ================================================================
+``bank_q32.rst``        the bank's size at 32 queues, its outline one step wider than
+                        the first, timing by cause at placement, and its sign-off
+``top_q32.rst``         the top's repair in both modes at once, and its clock balanced
+                        against the block's mean for flat timing
+======================  ================================================================

@@ -100,3 +100,36 @@ tree, by size, Vt, buffer removal, pin swaps and rebuilt cones without new
 buffers, closed every class: -4.5 ps after the tree and +18.2 ps after
 routing, on the flow's extraction. No class needed a change of
 floorplan, clock or RTL.
+
+4 Sign-off
+==========
+
+The whole sign-off of bank_q32 (commit 2dc99cb's inputs, ``signoff run
+signoff/sched_bank_q32.toml -j 8 --record``) passed every check, 1,101 s::
+
+  SIGNOFF PASS sched_bank_q32: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are compared below with bank_20, the released bank.
+
+==================================  ============  ============
+Figure                              bank_20       bank_q32
+==================================  ============  ============
+Die                                 100.224 x     120.96 x
+                                    103.68 um     103.68 um
+Utilization, spares counted         51.4%         51.4%
+Cells after synthesis (sign-off)    18,740        24,340
+Placed cells, spares aside          21,328        28,050
+Setup at SS, 909 ps                 +48.5 ps      +29.0 ps
+Hold at FF                          +7.7 ps       +11.1 ps
+Clock latency at SS, skew           214.1, 17.8   262.5, 20.8 ps
+Power at TT, workload               5.57 mW       6.04 mW
+Static drop                         0.16%         0.14%
+Wire                                168,067 um    217,711 um
+==================================  ============  ============
+
+bank_20's figures are those of the release run of 26b4a18
+(``runs/release_20.rst``). Its power is on the workload at DIV 10 with the reference at
+9.09 ns, bank_q32's on the workload at DIV 11 with the 100 MHz reference,
+both with ``clk_core`` at 909 ps. The bench, coverage and mutants ran on the
+testbench of this commit at 32 queues. The release bars were not applied
+in this run; the release run of 2.1 applies them.

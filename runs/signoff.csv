@@ -14,6 +14,21 @@ kinsale_tsu,setup_slack_ns,0.010285
 kinsale_tsu,synth_cells,23604
 kinsale_tsu,timed_endpoints,23737
 kinsale_tsu,wire_length_um,316734
+kinsale_tsu_q32,bench_cycles_per_task,8
+kinsale_tsu_q32,bench_provide_dispatch_cycles,6
+kinsale_tsu_q32,cell_area_um2,4481.86
+kinsale_tsu_q32,core_area_um2,143909
+kinsale_tsu_q32,die_area_um2,146858
+kinsale_tsu_q32,excepted_endpoints,3378
+kinsale_tsu_q32,exceptions,13
+kinsale_tsu_q32,hold_slack_ns,0.010285
+kinsale_tsu_q32,max_delays_ns,2.727
+kinsale_tsu_q32,period_ns,10
+kinsale_tsu_q32,power_mw,68.8347
+kinsale_tsu_q32,setup_slack_ns,0.00807
+kinsale_tsu_q32,synth_cells,25559
+kinsale_tsu_q32,timed_endpoints,24761
+kinsale_tsu_q32,wire_length_um,324625
 sched_bank,bench_cycles_per_task,8
 sched_bank,bench_provide_dispatch_cycles,6
 sched_bank,cell_area_um2,3537.87

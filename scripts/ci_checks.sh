@@ -39,9 +39,26 @@ listed() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
 }
 
+# A check started in the background is judged when it is waited for
+waited() {
+  local pid=$1 log=$2 status=0
+  wait "$pid" || status=$?
+  cat "$log"
+  return $status
+}
+
+# The 32-queue configuration's function check runs beside the released
+# one's. Its mutants are left to its release run, to keep within the time.
+signoff run signoff/kinsale_tsu_q32.toml --only lock,design,bench,coverage \
+  --out build/ci/signoff_top_q32_function -j 4 > "$log_dir/top-function-q32.run" 2>&1 &
+derivative_function=$!
+
 # Function: sources, testbench, mutants and coverage at the top level
 check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench,mutants,coverage \
   --out build/ci/signoff_top_function -j 8
+check top-function-q32 waited "$derivative_function" "$log_dir/top-function-q32.run"
+check bank-lock-q32 signoff run signoff/sched_bank_q32.toml --only lock,design \
+  --out build/ci/signoff_bank_q32_lock
 check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
   --out build/ci/signoff_bank_lock
 
@@ -57,6 +74,12 @@ check bank-early make bank-early
 check bank-views make bank-views
 check top-pin-check make top-pin-check
 check top-early make top-early
+
+# The 32-queue bank through placement, its proof and its early check. Its
+# top level is left to the release run of that configuration.
+check bank-place-q32 make CONFIG=q32 bank-place
+check bank-equiv-q32 make CONFIG=q32 bank-equiv
+check bank-early-q32 make CONFIG=q32 bank-early
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"

@@ -3,9 +3,9 @@
 # queue_activity.sh               Queue macro reads and writes of each run
 # ============================================================================
 
-# scripts/queue_activity.sh [WORK]
+# scripts/queue_activity.sh [WORK] [DESIGN]
 # Builds the testbench with a probe on every queue macro and runs each bench
-# run of the block's design file. Prints the reads and writes of the sixteen
+# run of the block's design file (DESIGN, by default design.json). Prints the reads and writes of the sixteen
 # macros in each run, the macros that saw any and the run's simulated time,
 # and names the run with the most accesses per microsecond. Exits 1 when a
 # run fails or prints no counts.
@@ -13,15 +13,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 work=${1:-build/queue_activity}
+export DESIGN_FILE=${2:-design.json}
 mkdir -p "$work/runs"
 
 files=$(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ["DESIGN_FILE"]))
 print(" ".join(design["bench"]["files"]))')
 sources=$(python3 -c '
-import glob, json
-design = json.load(open("design.json"))
+import glob, json, os
+design = json.load(open(os.environ["DESIGN_FILE"]))
 seen = []
 for pattern in design["files"]:
     for path in sorted(glob.glob(pattern)):
@@ -38,8 +39,8 @@ binary=$work/obj/kinsale_tsu_tb
   || { tail -20 "$work/build.log"; exit 1; }
 
 python3 -c '
-import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, os
+for plusargs in json.load(open(os.environ["DESIGN_FILE"]))["bench"]["plusargs"]:
     print(plusargs)' > "$work/runs.txt"
 
 failed=0

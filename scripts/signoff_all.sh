@@ -40,6 +40,12 @@ steps=(
   "checksums           | bank-checksums top-checksums | bank-views top-gds"
 )
 
+# The derivative's hand-off must stand beside the released one in one
+# library, so its run ends with that check.
+if [ "${CONFIG:-q24}" != q24 ]; then
+  steps+=("handoff-library     | handoff-library-check | handoff")
+fi
+
 declare -A result
 summary=$log_dir/summary.txt
 if [ $dry_run = 0 ]; then

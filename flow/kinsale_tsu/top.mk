@@ -18,8 +18,14 @@ TOP_SOURCES := $(CONFIG_PKG) rtl/kinsale_pkg.sv \
                $(filter-out rtl/kinsale_pkg.sv rtl/sched_bank.sv rtl/queue_sram.sv rtl/bank_%.sv, \
                             $(sort $(wildcard rtl/*.sv)))
 
-BANK_VIEWS ?= build/sched_bank$(LEVEL_SUFFIX)/views
-BANK_GDS   ?= build/sched_bank$(LEVEL_SUFFIX)/sched_bank_final.gds
+# Both are exported to the flow, so a value in the environment can come from
+# a make of the other configuration. Only the command line may set them.
+ifneq ($(origin BANK_VIEWS),command line)
+BANK_VIEWS := build/sched_bank$(LEVEL_SUFFIX)/views
+endif
+ifneq ($(origin BANK_GDS),command line)
+BANK_GDS   := build/sched_bank$(LEVEL_SUFFIX)/sched_bank_final.gds
+endif
 export BANK_VIEWS BANK_GDS
 
 # The derivative reads its own reference period ahead of the common
@@ -269,7 +275,7 @@ full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/
 
 full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 	@mkdir -p $(FULL_QUEUE_OUT)
-	bash scripts/queue_activity.sh | tail -14
+	bash scripts/queue_activity.sh build/queue_activity$(LEVEL_SUFFIX) $(if $(LEVEL_SUFFIX),designs/kinsale_tsu$(LEVEL_SUFFIX).json,design.json) | tail -14
 	$(call full_queue_config,sched_bank$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),)
 	signoff run $(FULL_QUEUE_OUT)/sched_bank$(LEVEL_SUFFIX)_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
 	bank_mw=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"], 2))' \
