@@ -62,6 +62,15 @@ check bank-lock-q32 signoff run signoff/sched_bank_q32.toml --only lock,design \
 check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
   --out build/ci/signoff_bank_lock
 
+# The 32-queue bank through placement, its proof and its early check, beside
+# the released levels' flow below. The derivative's top level is left to
+# its release run.
+derivative_flow() {
+  make CONFIG=q32 bank-place && make CONFIG=q32 bank-equiv && make CONFIG=q32 bank-early
+}
+derivative_flow > "$log_dir/bank-flow-q32.run" 2>&1 &
+derivative_bank=$!
+
 # Bank flow through placement, with the gate on unconstrained endpoints,
 # unmatched constraints, illegal macros and unconnected supplies
 check bank-place make bank-place
@@ -74,12 +83,7 @@ check bank-early make bank-early
 check bank-views make bank-views
 check top-pin-check make top-pin-check
 check top-early make top-early
-
-# The 32-queue bank through placement, its proof and its early check. Its
-# top level is left to the release run of that configuration.
-check bank-place-q32 make CONFIG=q32 bank-place
-check bank-equiv-q32 make CONFIG=q32 bank-equiv
-check bank-early-q32 make CONFIG=q32 bank-early
+check bank-flow-q32 waited "$derivative_bank" "$log_dir/bank-flow-q32.run"
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
