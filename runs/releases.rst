@@ -15,7 +15,9 @@ hand-off. A release is rebuilt from a clean checkout with::
   make signoff SIGNOFF_FLAGS=--release
 
 The releases are listed below with the records that hold their figures.
-Releases 1.0 to 1.3 are signed off at 1.0 GHz.
+Releases 1.0 to 1.3 are signed off at 1.0 GHz. From 2.1 on, a release holds
+two configurations, and the derivative's levels are rebuilt and signed off
+with ``make signoff-q32 SIGNOFF_FLAGS=--release``.
 
 =======  ===========  =======  ==============  ===================================
 Release  Commit       Clock    Layout runs     Records
@@ -34,6 +36,10 @@ Release  Commit       Clock    Layout runs     Records
                                top_20          ``scan_lock_lost.rst``,
                                                ``base_20_bank.checksums``,
                                                ``base_20_top.checksums``
+2.1      ef411f0      1.1 GHz  bank_20,        ``release_21.rst``, ``bank_q32.rst``,
+                               top_20;         ``top_q32.rst``, ``bench_q32.rst``,
+                               bank_q32,       ``handoff_q32.rst``
+                               top_q32d
 =======  ===========  =======  ==============  ===================================
 
 The figures of every release stand side by side in section 6.
@@ -306,13 +312,46 @@ What changed:
   ps, the PLL's lock and jitter at DIV 11 as assumptions for the analog
   team, and design review rows L1 to L7; the README became short.
 
-How it was signed off, and its figures: ``release_20.rst`` and section 6.
+How it was signed off, and its figures: ``release_20.rst`` and section 7.
 Open items: the README's status.
 
 Rebuild: ``git checkout 3c2839c``, then ``make signoff
 SIGNOFF_FLAGS=--release``.
 
-6 Figures by release
+6 Release 2.1
+=============
+
+Release 2.1 is commit ef411f0. It keeps release 2.0's design, layouts and
+figures as the released configuration, whose stage sums at ef411f0 equal
+2.0's, and adds the 32-queue configuration of the same RTL, with the
+levels ``sched_bank_q32`` and ``kinsale_tsu_q32`` (runs bank_q32 and
+top_q32d).
+
+What changed:
+
+* The queue count stands in one configuration package (``rtl/config/``),
+  which the RTL, the testbench and the flow read; ``make CONFIG=q32``
+  builds the derivative in folders, records and a hand-off of its own,
+  whose macros are renamed so that both configurations stand in one
+  library (``handoff_q32.rst``).
+* The testbench takes the divider as ``+pll_div`` and runs the workload,
+  latency, registers and resets at DIV 11 on the 100 MHz reference; a new
+  eventfile section catches a mutant that survived at 32 queues
+  (``bench_q32.rst``).
+* The derivative's outline: banks of 120.96 x 103.68 um at 51.4%, a block
+  of 330.048 x 444.96 um (``bank_q32.rst``). Its routed repair times both
+  modes in one session, and its top's clock is balanced against the
+  block's mean arrival for flat timing (``top_q32.rst``).
+* The scan enable check follows the kit's clock inverters, which the
+  derivative's repair used on its scan enable tree.
+
+How it was signed off: ``release_21.rst``. Figures: the README, which sets
+both configurations side by side. Open items: the README's status.
+
+Rebuild: ``git checkout ef411f0``, then ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
+
+7 Figures by release
 ====================
 
 The targets of the statement of work and of releases 1.1 to 1.3 are

@@ -149,6 +149,8 @@ SLVT share                          6.5%             6.8%
 Drop VDD / VSS                      1.21 / 1.49%     1.48 / 1.73%
 Drop VDDPLL / VSSPLL                0.08 / 0.64%     0.08 / 0.64%
 Power at TT, workload               64.7 mW         68.8 mW
+Power at TT, busiest queues         65.3 mW         69.3 mW
+Drop VDD / VSS, busiest queues      1.27 / 1.55%     1.59 / 1.84%
 Spare reach, bank / top             18.8 / 19.4 um   20.0 / 19.9 um
 Least free M2 / M3 at a spare       --               0.51 / 0.50
 ==================================  ===============  ===============
@@ -156,7 +158,10 @@ Least free M2 / M3 at a spare       --               0.51 / 0.50
 top_20's power is on the workload at DIV 10 with the reference at 9.09 ns,
 top_q32d's on the workload at DIV 11 with the 100 MHz reference
 (``+pll_div=11``), both with ``clk_core`` at 909 ps; the banks draw 5.57
-and 6.04 mW each on those runs. The block's 254,329 placed cells besides
+and 6.04 mW each on those runs. The busiest run for the queue macros is ``test=chains`` at 32 queues too
+(453.6 macro accesses per us, ``make CONFIG=q32 full-queue-power``, run at
+DIV 11 on the 100 MHz reference); on it each bank draws 6.11 mW. The
+block's 254,329 placed cells besides
 spares (8 x 28,050 + 29,929) compare with the plan's estimate of about
 240,000 at 32 queues. The release bars were not applied in this run; the
 release run of 2.1 applies them.
