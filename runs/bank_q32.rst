@@ -3,9 +3,9 @@
    bank_q32.rst               The 32-queue bank from its first synthesis
    ==========================================================================
 
-=============================================
+================================================
 bank_q32: the 32-queue bank from first synthesis
-=============================================
+================================================
 
 1 Size
 ======

@@ -3,9 +3,9 @@
    top_q32.rst                The 32-queue top, its repair and flat timing
    ==========================================================================
 
-===================================================
+=====================================================
 top_q32: the 32-queue top, its repair and flat timing
-===================================================
+=====================================================
 
 1 Size and outline
 ==================
@@ -140,7 +140,7 @@ Die                                 288.576 x        330.048 x
 Setup at SS, top, 909 ps            +10.3 ps         +8.1 ps
 Hold at FF, top (func / shift)      +12.0 / +8.5 ps  +11.6 / +10.3 ps
 Flat setup at SS, func              +8.1 ps          +7.9 ps
-Flat hold at FF, func / shift       +10.2 / +10.2 ps +11.5 / +11.5 ps
+Flat hold at FF, func / shift       +10.2 ps both    +11.5 ps both
 Insertion from the PLL output       451.7 ps         497.8 ps
 Skew across partitions              30.4 ps          35.7 ps
 Placed cells of the top, no spares  28,736           29,929
@@ -148,8 +148,8 @@ Placed cells of the block           199,360          254,329
 SLVT share                          6.5%             6.8%
 Drop VDD / VSS                      1.21 / 1.49%     1.48 / 1.73%
 Drop VDDPLL / VSSPLL                0.08 / 0.64%     0.08 / 0.64%
-Power at TT, workload               64.7 mW         68.8 mW
-Power at TT, busiest queues         65.3 mW         69.3 mW
+Power at TT, workload               64.7 mW          68.8 mW
+Power at TT, busiest queues         65.3 mW          69.3 mW
 Drop VDD / VSS, busiest queues      1.27 / 1.55%     1.59 / 1.84%
 Spare reach, bank / top             18.8 / 19.4 um   20.0 / 19.9 um
 Least free M2 / M3 at a spare       --               0.51 / 0.50
