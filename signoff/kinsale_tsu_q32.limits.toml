@@ -73,3 +73,8 @@ max = 8.0
 [[goal]]
 figure = "bench_provide_dispatch_cycles"
 max = 10
+
+# Outline of the 32-queue block: the released spine and height, eight wider banks
+[[goal]]
+figure = "die_area_um2"
+max = 147000

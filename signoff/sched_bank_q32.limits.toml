@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# Outline of the 32-queue bank: the released height, widened to 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12600
