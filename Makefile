@@ -26,6 +26,7 @@ endif
 
 # Tool layer and stage fragments
 include tools/tools.mk
+include flow/names.mk
 include flow/common/spares.mk
 include views/views.mk
 include tb/bench.mk
@@ -70,5 +71,6 @@ help:
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"
+	@echo "make CONFIG=q32 names  the RTL and testbench under the derivative's module names"
 	@echo "make signoff     every level rebuilt and signed off, then the project's checks and the hand-off"
 	@echo "make signoff-q32 the same for the 32-queue configuration (any target takes CONFIG=q32)"

@@ -1,12 +1,12 @@
 {
-  "top": "sched_bank",
+  "top": "sched_bank_q32",
   "files": [
     "rtl/config/q32.sv",
     "rtl/kinsale_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/queue_sram.sv",
     "rtl/bank_*.sv",
-    "rtl/sched_bank.sv"
+    "build/names_q32/sched_bank_q32.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,12 +40,12 @@
       "rtl/reg_port.sv",
       "rtl/core_regs.sv",
       "rtl/clock_reset.sv",
-      "rtl/kinsale_tsu.sv",
+      "build/names_q32/kinsale_tsu_q32.sv",
       "views/cluster_pll.v",
       "views/sram_1r1w_128x64.v",
       "views/fakeram_256x64.v",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/kinsale_tsu_tb.sv"
+      "build/names_q32/kinsale_tsu_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",

@@ -17,11 +17,11 @@ lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
 # $(call top_view_libs,CORNER): the cell libraries and macro views of SS, TT
 # or FF.
 top_view_libs = $(call kit_libs,$(1)) $(addsuffix _$(call lower,$(1)).lib, \
-  $(BANK_VIEWS)/sched_bank views/sram_1r1w_128x64 views/cluster_pll)
+  $(BANK_VIEWS)/$(BANK_NAME) views/sram_1r1w_128x64 views/cluster_pll)
 
 .PHONY: top-views
 
-top-views: $(TOP_VIEWS_DIR)/kinsale_tsu.lef
+top-views: $(TOP_VIEWS_DIR)/$(TOP_NAME).lef
 
 # One session for each corner, each with that corner's libraries alone. The
 # slow session writes the abstract, which is the target, so it runs last.
@@ -29,7 +29,7 @@ top-views: $(TOP_VIEWS_DIR)/kinsale_tsu.lef
 define write_top_views
 	@mkdir -p $(2)
 	@$(foreach corner,FF TT SS, \
-	  echo "views of kinsale_tsu at $(corner)" && \
+	  echo "views of $(TOP_NAME) at $(corner)" && \
 	  VIEW_CORNER=$(call lower,$(corner)) VIEW_DIR=$(2) \
 	  VIEW_LIBS="$(strip $(call top_view_libs,$(corner)))" \
 	  VIEW_ODB=$(1) VIEW_SDC=$(TOP_SDC) FLOW_HOME=$(FLOW_HOME) \
@@ -38,21 +38,22 @@ define write_top_views
 	@grep -h "worst slack" $(2)/*.log
 endef
 
-$(TOP_VIEWS_DIR)/kinsale_tsu.lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views.tcl
+$(TOP_VIEWS_DIR)/$(TOP_NAME).lef: $(TOP_FINAL) $(TOP_SDC) flow/kinsale_tsu/views.tcl
 	$(call write_top_views,$(TOP_FINAL),$(TOP_VIEWS_DIR))
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The derivative's two macros take names of their own in every view, so
-# that both configurations' hand-offs can stand in one library. The PLL and
+# The derivative's two macros carry names of their own from synthesis on
+# (flow/names.mk), so that both configurations' hand-offs can stand in one
+# library, and every view is handed off as sign-off judged it. The PLL and
 # SRAM views are the same in both and keep their names.
 HANDOFF_DIR         ?= build/handoff$(LEVEL_SUFFIX)
-HANDOFF_BANK_NAME   ?= sched_bank$(LEVEL_SUFFIX)
-HANDOFF_TOP_NAME    ?= kinsale_tsu$(LEVEL_SUFFIX)
+HANDOFF_BANK_NAME   := $(BANK_NAME)
+HANDOFF_TOP_NAME    := $(TOP_NAME)
 HANDOFF_TOP_GDS     ?= $(TOP_FINAL_GDS)
-HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/kinsale_tsu_final.v
+HANDOFF_TOP_NETLIST ?= $(TOP_BUILD)/$(TOP_NAME)_final.v
 HANDOFF_TOP_DEF     ?= $(TOP_FINAL_DEF)
 HANDOFF_TOP_VIEWS   ?= $(TOP_VIEWS_DIR)
 HANDOFF_CORNERS     := ss tt ff
@@ -68,35 +69,42 @@ HANDOFF_TOP_RUN  ?= top$(LEVEL_SUFFIX)d
 HANDOFF_TITLE    := Kinsale-TSU $(CONFIG) hand-off
 endif
 
-# Module names that each view holds and their names in the hand-off. A
-# Liberty library is named after its cell and corner.
-handoff_bank_names = sched_bank=$(HANDOFF_BANK_NAME)
-handoff_top_names  = kinsale_tsu=$(HANDOFF_TOP_NAME)
+# Module names that each view must hold where its format names a cell,
+# module, macro, library or design. A Liberty library is named after its
+# cell and corner. The other configuration's level names must not stand
+# there.
+handoff_bank_names = $(HANDOFF_BANK_NAME)
+handoff_top_names  = $(HANDOFF_TOP_NAME)
 handoff_both_names = $(handoff_top_names),$(handoff_bank_names)
-handoff_bank_lib   = sched_bank_$(1).lib:$(HANDOFF_BANK_PATH)_$(1).lib:$(handoff_bank_names),sched_bank_$(1)=$(HANDOFF_BANK_NAME)_$(1)
-handoff_top_lib    = kinsale_tsu_$(1).lib:$(HANDOFF_TOP_PATH)_$(1).lib:$(handoff_top_names),kinsale_tsu_$(1)=$(HANDOFF_TOP_NAME)_$(1)
+handoff_bank_lib   = $(HANDOFF_BANK_NAME)_$(1).lib:$(HANDOFF_BANK_PATH)_$(1).lib:$(handoff_bank_names),$(HANDOFF_BANK_NAME)_$(1)
+handoff_top_lib    = $(HANDOFF_TOP_NAME)_$(1).lib:$(HANDOFF_TOP_PATH)_$(1).lib:$(handoff_top_names),$(HANDOFF_TOP_NAME)_$(1)
+ifeq ($(LEVEL_SUFFIX),)
+HANDOFF_FOREIGN_NAMES := sched_bank_q32,kinsale_tsu_q32
+else
+HANDOFF_FOREIGN_NAMES := sched_bank,kinsale_tsu
+endif
 
 # Each entry is a file, its name in the hand-off and the names it must
-# hold, joined by colons. Files without names are copied as they stand.
+# hold, joined by colons. Files without names are copied unchecked.
 HANDOFF_TOP_PATH  := $(HANDOFF_TOP_NAME)/$(HANDOFF_TOP_NAME)
 HANDOFF_BANK_PATH := $(HANDOFF_BANK_NAME)/$(HANDOFF_BANK_NAME)
 HANDOFF_FILES = \
   $(HANDOFF_TOP_GDS):$(HANDOFF_TOP_PATH).gds:$(handoff_both_names) \
-  $(HANDOFF_TOP_VIEWS)/kinsale_tsu.lef:$(HANDOFF_TOP_PATH).lef:$(handoff_top_names) \
+  $(HANDOFF_TOP_VIEWS)/$(HANDOFF_TOP_NAME).lef:$(HANDOFF_TOP_PATH).lef:$(handoff_top_names) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/$(call handoff_top_lib,$(corner))) \
   $(HANDOFF_TOP_NETLIST):$(HANDOFF_TOP_PATH).v:$(handoff_both_names) \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_TOP_VIEWS)/kinsale_tsu_$(corner).spef:$(HANDOFF_TOP_PATH)_$(corner).spef:$(handoff_both_names)) \
+    $(HANDOFF_TOP_VIEWS)/$(HANDOFF_TOP_NAME)_$(corner).spef:$(HANDOFF_TOP_PATH)_$(corner).spef:$(handoff_both_names)) \
   $(TOP_SDC):$(HANDOFF_TOP_PATH).sdc: \
   $(HANDOFF_DIR)/modes/$(HANDOFF_TOP_NAME)_func.sdc:$(HANDOFF_TOP_PATH)_func.sdc: \
   $(HANDOFF_DIR)/modes/$(HANDOFF_TOP_NAME)_shift.sdc:$(HANDOFF_TOP_PATH)_shift.sdc: \
   $(HANDOFF_DIR)/modes/kinsale_tsu_spares.txt:$(HANDOFF_TOP_PATH)_spares.txt:$(handoff_top_names) \
   $(BANK_GDS):$(HANDOFF_BANK_PATH).gds:$(handoff_bank_names) \
-  $(BANK_VIEWS)/sched_bank.lef:$(HANDOFF_BANK_PATH).lef:$(handoff_bank_names) \
+  $(BANK_VIEWS)/$(HANDOFF_BANK_NAME).lef:$(HANDOFF_BANK_PATH).lef:$(handoff_bank_names) \
   $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/$(call handoff_bank_lib,$(corner))) \
-  $(BANK_VIEWS)/sched_bank.v:$(HANDOFF_BANK_PATH).v:$(handoff_bank_names) \
+  $(BANK_VIEWS)/$(HANDOFF_BANK_NAME).v:$(HANDOFF_BANK_PATH).v:$(handoff_bank_names) \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(BANK_VIEWS)/sched_bank_$(corner).spef:$(HANDOFF_BANK_PATH)_$(corner).spef:$(handoff_bank_names)) \
+    $(BANK_VIEWS)/$(HANDOFF_BANK_NAME)_$(corner).spef:$(HANDOFF_BANK_PATH)_$(corner).spef:$(handoff_bank_names)) \
   $(BANK_SDC):$(HANDOFF_BANK_PATH).sdc: \
   $(HANDOFF_DIR)/modes/$(HANDOFF_BANK_NAME)_func.sdc:$(HANDOFF_BANK_PATH)_func.sdc: \
   $(HANDOFF_DIR)/modes/$(HANDOFF_BANK_NAME)_shift.sdc:$(HANDOFF_BANK_PATH)_shift.sdc: \
@@ -107,7 +115,8 @@ HANDOFF_FILES = \
 .PHONY: handoff
 
 # Takes the products as they stand and builds none of them, so that a
-# missing or empty one stops the hand-off rather than a long rebuild.
+# missing or empty one stops the hand-off rather than a long rebuild. Both
+# GDS files must draw every kit cell as the kit does and the bank alike.
 # Each level's SDC covers both modes and takes the mode from SIGNOFF_MODE.
 # A short file for each mode sets it and reads the level's SDC beside it.
 # Each level's list of spare cells by kind and place comes from its final
@@ -120,13 +129,11 @@ handoff_mode_sdc = { echo "\# $(1)_$(2).sdc, written by make handoff: the $(2) m
 handoff_run = case $(1) in $(HANDOFF_TOP_NAME)/*) echo $(HANDOFF_TOP_RUN) ;; \
   $(HANDOFF_BANK_NAME)/*) echo $(HANDOFF_BANK_RUN) ;; *) echo "views/ (committed)" ;; esac
 
-# A view is copied where its names stay as they are, and otherwise renamed
-# by the names that it must hold.
+# A view is copied as it stands, and a view with names is then checked to
+# hold them and none of the other configuration's.
 # $(call handoff_copy,SOURCE,FILE,NAMES)
-handoff_copy = renames=$$(for pair in $$(echo $(3) | tr , ' '); do \
-    [ $${pair%%=*} = $${pair\#*=} ] || echo $$pair; done); \
-  if [ -n "$$renames" ]; then python3 scripts/handoff_rename.py $(1) $(2) $$renames; \
-  else cp $(1) $(2); fi
+handoff_copy = cp $(1) $(2) && { [ -z "$(3)" ] \
+  || python3 scripts/handoff_names.py $(2) $(3) --foreign $(HANDOFF_FOREIGN_NAMES); }
 
 handoff:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/modes
@@ -142,6 +149,10 @@ handoff:
 	  fields=$${entry#*:}; file=$(HANDOFF_DIR)/$${fields%%:*}; \
 	  mkdir -p $$(dirname $$file) && { $(call handoff_copy,$${entry%%:*},$$file,$${fields#*:}); } || exit 1; \
 	done
+	@$(PYTHON_EXE) scripts/handoff_layout.py $(addprefix --kit ,$(KIT_GDS)) $(HANDOFF_DIR)/$(HANDOFF_TOP_PATH).gds \
+	  $(HANDOFF_DIR)/$(HANDOFF_BANK_PATH).gds > $(HANDOFF_DIR)/modes/layout.log 2>&1 \
+	  || { grep -E "^(  |LAYOUT)" $(HANDOFF_DIR)/modes/layout.log | head -20; exit 1; }
+	@grep "^LAYOUT" $(HANDOFF_DIR)/modes/layout.log
 	@commit=$$(git describe --always --dirty); \
 	{ echo "$(HANDOFF_TITLE) of commit $$commit"; echo; \
 	  printf '%-44s %-20s %12s  %s\n' file run bytes sha256; \
@@ -205,11 +216,13 @@ endif
 # Both hand-offs loaded together, as chip integration will load them: every
 # LEF and Liberty file in one OpenROAD session, and both top GDS files in one
 # KLayout layout. A name that both define must have the same content in
-# both, as the PLL, the SRAM macros and the kit's cells do. The check must
-# first fail on the derivative's hand-off with its macros left unrenamed.
+# both, as the PLL, the SRAM macros and the kit's cells do, and every kit
+# cell must hold the kit's shapes alone. The check must first fail on the
+# derivative's hand-off with its abstracts and timing views under the
+# released names, and on a top GDS with one kit cell drawn twice.
 LIBRARY_HANDOFFS  ?= build/handoff build/handoff_q32
-LIBRARY_UNRENAMED ?= build/handoff_q32_unrenamed
 LIBRARY_CHECK_OUT ?= build/handoff_library
+LIBRARY_RELEASED  ?= $(LIBRARY_CHECK_OUT)/handoff_q32_released_names
 TECH_LEF          := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 
 # $(call library_check,HAND-OFFS,LOG): PASS or FAIL as the last line
@@ -217,42 +230,57 @@ library_check = failed=0; \
   HANDOFF_DIRS="$(1)" TECH_LEF=$(TECH_LEF) openroad -no_splash -exit scripts/handoff_library.tcl \
     > $(2)_library.log 2>&1 || failed=1; \
   grep -hE "^(LIBRARY|LEF masters|Liberty cells|  clash)" $(2)_library.log || failed=1; \
-  $(PYTHON_EXE) scripts/handoff_layout.py $(addsuffix /kinsale_tsu*/kinsale_tsu*.gds,$(1)) \
-    > $(2)_layout.log 2>&1 || failed=1; \
-  grep -hE "^(LAYOUT|top cells|cells without|  clash)" $(2)_layout.log || failed=1; \
+  $(PYTHON_EXE) scripts/handoff_layout.py $(addprefix --kit ,$(KIT_GDS)) \
+    $(addsuffix /kinsale_tsu*/kinsale_tsu*.gds,$(1)) > $(2)_layout.log 2>&1 || failed=1; \
+  grep -hE "^(LAYOUT|  clash|  kit cell|  doubled)" $(2)_layout.log | head -12 || failed=1; \
   if [ $$failed = 0 ]; then echo "HANDOFF LIBRARY PASS: $(1)"; else echo "HANDOFF LIBRARY FAIL: $(1)"; exit 1; fi
 
-.PHONY: handoff-library-check handoff-library-check-fault handoff-rename-fault
+.PHONY: handoff-library-check handoff-library-check-fault handoff-names-fault handoff-layout-fault
 
-handoff-library-check: handoff-rename-fault handoff-library-check-fault
+handoff-library-check: handoff-names-fault handoff-library-check-fault handoff-layout-fault
 	@echo "both configurations' hand-offs:"
 	@$(call library_check,$(LIBRARY_HANDOFFS),$(LIBRARY_CHECK_OUT)/both)
 
-# The renaming must fail on an abstract that holds the bank's name only
+# The name check must fail on an abstract that holds the bank's name only
 # inside a longer macro name and as a pin.
-handoff-rename-fault:
+handoff-names-fault:
 	@mkdir -p $(LIBRARY_CHECK_OUT)
-	@echo "renaming of tests/cases/lef_without_bank_macro.lef, which must fail:"
-	@if python3 scripts/handoff_rename.py tests/cases/lef_without_bank_macro.lef $(LIBRARY_CHECK_OUT)/renamed.lef \
-	      sched_bank=sched_bank_q32 > $(LIBRARY_CHECK_OUT)/rename_fault.log 2>&1; then \
-	  echo "the renaming passed an abstract without the bank's macro"; exit 1; \
+	@echo "names of tests/cases/lef_without_bank_macro.lef, which must fail:"
+	@if python3 scripts/handoff_names.py tests/cases/lef_without_bank_macro.lef sched_bank \
+	      > $(LIBRARY_CHECK_OUT)/names_fault.log 2>&1; then \
+	  echo "the name check passed an abstract without the bank's macro"; exit 1; \
 	fi
-	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/rename_fault.log
+	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/names_fault.log
 
-# The bank's views and GDS are exported to the layout flow, so the
-# derivative's make is started without them. It would otherwise take the
-# released bank's.
+# A copy of the derivative's hand-off whose abstracts and timing views name
+# its macros as the released ones do.
 handoff-library-check-fault:
-	@mkdir -p $(LIBRARY_CHECK_OUT)
-	@env -u BANK_VIEWS -u BANK_GDS $(MAKE) --no-print-directory CONFIG=q32 handoff HANDOFF_DIR=$(LIBRARY_UNRENAMED) \
-	  HANDOFF_BANK_NAME=sched_bank HANDOFF_TOP_NAME=kinsale_tsu > $(LIBRARY_CHECK_OUT)/unrenamed_handoff.log 2>&1 \
-	  || { cat $(LIBRARY_CHECK_OUT)/unrenamed_handoff.log; exit 1; }
-	@echo "the released hand-off beside the derivative's left unrenamed, which must fail:"
-	@if ( $(call library_check,$(firstword $(LIBRARY_HANDOFFS)) $(LIBRARY_UNRENAMED),$(LIBRARY_CHECK_OUT)/unrenamed) ) \
-	    > $(LIBRARY_CHECK_OUT)/unrenamed.log; then \
-	  cat $(LIBRARY_CHECK_OUT)/unrenamed.log; echo "the check passed two hand-offs that define one name twice"; exit 1; \
+	@rm -rf $(LIBRARY_RELEASED) && mkdir -p $(LIBRARY_CHECK_OUT)
+	@cp -r $(lastword $(LIBRARY_HANDOFFS)) $(LIBRARY_RELEASED)
+	@for view in $(LIBRARY_RELEASED)/*_q32/*.lef $(LIBRARY_RELEASED)/*_q32/*.lib; do \
+	  sed -i -E 's/\b(sched_bank|kinsale_tsu)_q32/\1/g' $$view; \
+	done
+	@echo "the released hand-off beside the derivative's under the released names, which must fail:"
+	@if ( $(call library_check,$(firstword $(LIBRARY_HANDOFFS)) $(LIBRARY_RELEASED),$(LIBRARY_CHECK_OUT)/released_names) ) \
+	    > $(LIBRARY_CHECK_OUT)/released_names.log; then \
+	  cat $(LIBRARY_CHECK_OUT)/released_names.log; echo "the check passed two hand-offs that define one name twice"; exit 1; \
 	fi
-	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/unrenamed.log
+	@sed 's/^/  /' $(LIBRARY_CHECK_OUT)/released_names.log
+
+# A copy of the derivative's top GDS in which one kit cell holds its shapes
+# twice, as the flow's merge left 2.1's.
+LIBRARY_DOUBLED_GDS := $(LIBRARY_CHECK_OUT)/top_kit_cell_doubled.gds
+
+handoff-layout-fault:
+	@mkdir -p $(LIBRARY_CHECK_OUT)
+	@$(PYTHON_EXE) tests/cases/gds_kit_cell_doubled.py $(lastword $(LIBRARY_HANDOFFS))/kinsale_tsu_q32/kinsale_tsu_q32.gds \
+	  $(LIBRARY_DOUBLED_GDS) INVx1_ASAP7_75t_R
+	@echo "layout of $(LIBRARY_DOUBLED_GDS), which must fail:"
+	@if $(PYTHON_EXE) scripts/handoff_layout.py $(addprefix --kit ,$(KIT_GDS)) $(LIBRARY_DOUBLED_GDS) \
+	    > $(LIBRARY_CHECK_OUT)/doubled.log 2>&1; then \
+	  cat $(LIBRARY_CHECK_OUT)/doubled.log; echo "the check passed a kit cell drawn twice"; exit 1; \
+	fi
+	@grep -E "^(  kit cell|LAYOUT)" $(LIBRARY_CHECK_OUT)/doubled.log | sed 's/^/  /'
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

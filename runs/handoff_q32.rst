@@ -127,3 +127,38 @@ check passed again::
 
 The renamed GDS, LEF and netlist were not put through DRC, LVS or sign-off
 under their new names.
+
+5 Release 2.2
+=============
+
+From release 2.2 the derivative's modules carry their hand-off names from
+synthesis on, and the renaming after sign-off is gone. ``make CONFIG=q32
+names`` writes copies of ``rtl/sched_bank.sv``, ``rtl/kinsale_tsu.sv`` and
+``tb/kinsale_tsu_tb.sv`` into ``build/names_q32`` with the two module names
+changed, and synthesis, layout, views and both sign-off configurations
+read them. Sign-off therefore judges the netlists, DEF, GDS and views that
+are handed off. The hand-off copies each view and checks that it holds its
+configuration's names and none of the other's (``scripts/handoff_names.py``).
+
+The top's GDS merge of 2.1 read the bank's GDS over the kit's, so every kit
+cell that the bank uses held its shapes twice, and so did nine vias whose
+names both levels use. The top is now merged by ``flow/common/gds_merge.py``,
+which takes a cell already drawn and requires a later copy to be equal.
+``scripts/handoff_layout.py`` compares every kit cell with the kit's GDS,
+shape for shape and count for count. The results are listed below.
+
+==========================================  ======================================  ======
+Input                                       Result                                  Verdict
+==========================================  ======================================  ======
+2.1 top GDS, q24                            243 kit cells and 9 vias drawn twice    FAIL
+2.1 top GDS, q32                            232 kit cells and 9 vias drawn twice    FAIL
+top GDS with ``INVx1_ASAP7_75t_R`` doubled  102 shapes against the kit's 51         FAIL
+rebuilt top and bank GDS, q24               257 cells shared and equal              PASS
+rebuilt top and bank GDS, q32               246 cells shared and equal              PASS
+both hand-offs                              297 cells shared and equal              PASS
+==========================================  ======================================  ======
+
+Against 2.1's top GDS, the rebuilt ones hold the same cells, and each cell
+is equal but for those drawn twice, which now hold each shape once. Every
+stage sum of both configurations but the top's GDS stays as recorded, the
+derivative's with its names put back (``stage_checksums.py --names``).

@@ -49,6 +49,9 @@ waited() {
 
 # The 32-queue configuration's function check runs beside the released
 # one's. Its mutants are left to its release run, to keep within the time.
+# Its design files read the RTL under the derivative's module names, which
+# make writes first.
+check names-q32 make CONFIG=q32 names
 signoff run signoff/kinsale_tsu_q32.toml --only lock,design,bench,coverage \
   --out build/ci/signoff_top_q32_function -j 4 > "$log_dir/top-function-q32.run" 2>&1 &
 derivative_function=$!

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Sourced by the flat checks. The environment names the corner (FLAT_CORNER:
-# ss, tt or ff), the mode (FLAT_MODE: func or shift), each level's final
-# netlist and extraction (TOP_NETLIST, TOP_SPEF, BANK_NETLIST, BANK_SPEF),
+# ss, tt or ff), the mode (FLAT_MODE: func or shift), the top's module
+# (DESIGN_NAME), each level's final netlist and extraction (TOP_NETLIST,
+# TOP_SPEF, BANK_NETLIST, BANK_SPEF),
 # and may name a Tcl file of changes to the loaded design (FLAT_FAULT).
 set corner [string toupper $::env(FLAT_CORNER)]
 set kit    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,11 +31,11 @@ read_liberty views/cluster_pll_[string tolower $corner].lib
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 
-# The bank's netlist defines sched_bank, so the eight instances link to
-# their gates rather than to the bank's timing view.
+# The bank's netlist defines the bank module, so the eight instances link
+# to their gates rather than to the bank's timing view.
 read_verilog $::env(BANK_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design kinsale_tsu
+link_design $::env(DESIGN_NAME)
 
 set banks {}
 foreach inst [get_cells u_bank*] {

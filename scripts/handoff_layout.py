@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_layout.py               Hand-offs' top GDS files in one layout
+# handoff_layout.py               Hand-offs' GDS files in one layout
 # ============================================================================
 
-# $PYTHON_EXE handoff_layout.py GDS GDS [GDS ...]
-# A cell that more than one file defines must have the same content in
-# each, as the kit's cells and the shared macros do.
+# $PYTHON_EXE handoff_layout.py --kit KIT.gds [--kit ...] GDS [GDS ...]
+# Every cell that a kit GDS defines must hold exactly the kit's shapes,
+# each as often as the kit draws it. A cell that more than one file defines
+# must have the same content in each, as the kit's cells and the shared
+# macros do, and no cell under a top cell may hold one shape twice.
 
+import argparse
+import collections
 import hashlib
 import sys
 
@@ -18,68 +22,107 @@ def fail(message):
     sys.exit(1)
 
 
-def summary(cell):
-    return (cell.is_ghost_cell(), cell.bbox().to_s(), cell.child_instances())
+# A shape by its geometry, whether it is held as a box or a polygon
+def geometry(shape):
+    return f"text {shape.text}" if shape.is_text() else f"polygon {shape.polygon}"
 
 
-# The top's GDS merge reads the bank's GDS into the top's, so a kit cell
-# that both levels use holds every shape twice. Shapes are therefore
-# compared as a set, which gives the same mask either way.
-def digest(layout, cell):
-    text = hashlib.sha256()
+def shapes(layout, cell):
+    found = collections.Counter()
     for index in layout.layer_indexes():
-        shapes = sorted({shape.to_s() for shape in cell.shapes(index).each()})
-        if shapes:
-            text.update(layout.get_info(index).to_s().encode())
-            text.update("\n".join(shapes).encode())
-    instances = []
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            found[f"{info.layer}/{info.datatype} {geometry(shape)}"] += 1
+    return found
+
+
+def instances(layout, cell):
+    found = []
     for instance in cell.each_inst():
         array = instance.cell_inst
         words = [layout.cell(instance.cell_index).name,
                  array.cplx_trans.to_s() if array.is_complex() else array.trans.to_s()]
         if array.is_regular_array():
             words += [array.a.to_s(), array.b.to_s(), str(array.na), str(array.nb)]
-        instances.append(" ".join(words))
-    text.update("\n".join(sorted(instances)).encode())
+        found.append(" ".join(words))
+    return sorted(found)
+
+
+def digest(layout, cell):
+    text = hashlib.sha256()
+    text.update("\n".join(sorted(f"{shape} x{count}" for shape, count in shapes(layout, cell).items())).encode())
+    text.update("\n".join(instances(layout, cell)).encode())
     return text.hexdigest()
 
 
-paths = sys.argv[1:]
-if len(paths) < 2:
-    sys.exit("usage: handoff_layout.py GDS GDS [GDS ...]")
+parser = argparse.ArgumentParser()
+parser.add_argument("--kit", action="append", default=[], metavar="GDS")
+parser.add_argument("gds", nargs="+")
+arguments = parser.parse_args()
+if not arguments.kit:
+    fail("no kit GDS given")
 
 # ----------------------------------------------------------------------------
-# All files in one layout
+# The kit's cells
 # ----------------------------------------------------------------------------
 
-# A cell of a name that an earlier file defined is read under a new name
-# (NAME$1) rather than merged into the first. A cell without layout, as the
-# PLL and SRAM macros are here, is merged all the same, so each file is
-# also read on its own for the comparison.
-options = db.LoadLayoutOptions()
-options.cell_conflict_resolution = db.LoadLayoutOptions.RenameCell
-together = db.Layout()
-layouts = {}
-for path in paths:
-    layouts[path] = db.Layout()
+kit = {}
+for path in arguments.kit:
+    layout = db.Layout()
     try:
-        together.read(path, options)
-        layouts[path].read(path)
+        layout.read(path)
     except RuntimeError as error:
         fail(f"{path} was not read: {error}")
-    if layouts[path].cells() == 0:
+    for cell in layout.each_cell():
+        kit[cell.name] = (layout, cell)
+if not kit:
+    fail("no cells in the kit's GDS")
+
+# ----------------------------------------------------------------------------
+# Each file alone
+# ----------------------------------------------------------------------------
+
+layouts = {}
+faults = []
+for path in arguments.gds:
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        fail(f"{path} was not read: {error}")
+    if layout.cells() == 0:
         fail(f"no cells in {path}")
-
-print("top cells: " + " ".join(sorted(cell.name for cell in together.top_cells())))
+    layouts[path] = layout
+    tops = {cell.cell_index() for cell in layout.top_cells()}
+    as_kit = 0
+    for cell in layout.each_cell():
+        found = shapes(layout, cell)
+        if cell.name in kit:
+            drawn = shapes(*kit[cell.name])
+            if found != drawn:
+                extra = sum((found - drawn).values())
+                missing = sum((drawn - found).values())
+                print(f"  kit cell: {cell.name} in {path} has {sum(found.values())} shapes, the kit "
+                      f"{sum(drawn.values())} ({extra} more, {missing} missing)")
+                faults.append(cell.name)
+            else:
+                as_kit += 1
+        elif cell.cell_index() not in tops:
+            twice = sum(1 for count in found.values() if count > 1)
+            if twice:
+                print(f"  doubled: {cell.name} in {path} holds {twice} shapes more than once")
+                faults.append(cell.name)
+    print(f"{path}: {as_kit} kit cells as the kit draws them, top cells "
+          + " ".join(sorted(layout.cell(index).name for index in tops)))
 
 # ----------------------------------------------------------------------------
-# Cells defined more than once
+# Cells defined in more than one file
 # ----------------------------------------------------------------------------
 
-definitions = {}
+definitions = collections.defaultdict(list)
 for path, layout in layouts.items():
     for cell in layout.each_cell():
-        definitions.setdefault(cell.name, []).append((path, layout, cell))
+        definitions[cell.name].append((path, layout, cell))
 
 shared = []
 clashes = []
@@ -88,20 +131,21 @@ for name, copies in sorted(definitions.items()):
         continue
     first_path, first_layout, first = copies[0]
     for path, layout, cell in copies[1:]:
-        same = summary(first) == summary(cell)
-        if same:
-            same = digest(first_layout, first) == digest(layout, cell)
-        if not same:
+        same = first.is_ghost_cell() == cell.is_ghost_cell() and first.bbox() == cell.bbox()
+        if not same or digest(first_layout, first) != digest(layout, cell):
             print(f"  clash: {name} differs between {first_path} and {path}")
             if name not in clashes:
                 clashes.append(name)
     if name not in clashes:
         shared.append(name)
 
-empty = [name for name in shared if all(cell.is_ghost_cell() for _, _, cell in definitions[name])]
+empty = [name for name in shared if all(cell.is_empty() for _, _, cell in definitions[name])]
 if empty:
     print("cells without layout in every file: " + " ".join(empty))
+if faults:
+    fail(f"{len(set(faults))} cells with shapes that the kit does not draw, or drawn twice: "
+         + " ".join(sorted(set(faults))[:12]) + (" ..." if len(set(faults)) > 12 else ""))
 if clashes:
     fail(f"{len(clashes)} cells defined more than once with different content: {' '.join(clashes)}")
-print(f"LAYOUT PASS: {together.cells()} cells, {len(shared)} defined in more than one file"
-      f" and equal, {len(together.top_cells())} top cells")
+print(f"LAYOUT PASS: {len(definitions)} cells, {len(shared)} defined in more than one file"
+      f" and equal, every kit cell as the kit draws it")

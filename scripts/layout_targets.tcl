@@ -5,7 +5,7 @@
 # Run by the router on its own. TARGET names the check and LAYOUT the
 # database: bank_utilization takes the bank's, channels, pll_halo,
 # pll_supply and provide_routes the top's final one, provide_pins any top
-# database with its pins placed. FAULT may name a Tcl file of changes to the loaded layout. Prints
+# database with its pins placed. BANK_NAME is the bank's module. FAULT may name a Tcl file of changes to the loaded layout. Prints
 # the figure against its limit and exits with 1 on a miss.
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
@@ -61,7 +61,7 @@ switch $::env(TARGET) {
     # wider than 10 um and with no cell in them.
     set columns {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "sched_bank"} {
+      if {[[$inst getMaster] getName] eq $::env(BANK_NAME)} {
         set box [$inst getBBox]
         dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
       }

@@ -3,14 +3,15 @@
 # ============================================================================
 
 # Run by the router on its own, with NETLIST and SPEF (the routed bank's),
-# LIBS (one corner's libraries) and SIDE (max or min) in the environment.
+# LIBS (one corner's libraries) and SIDE (max or min) in the environment,
+# and DESIGN_NAME where the bank's module is not sched_bank.
 # Prints the worst slack of the paths from each group's inputs and to its
 # outputs, in the functional mode.
 foreach library $::env(LIBS) {
   read_liberty $library
 }
 read_verilog $::env(NETLIST)
-link_design sched_bank
+link_design [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "sched_bank"}]
 set ::env(SIGNOFF_MODE) func
 set ::env(BANK_TIMING_VIEW) 1
 set ::clock_tree_built 1

@@ -8,7 +8,8 @@
 # Follows each chain from scan_in[k] to scan_out[k] through scan flops,
 # buffers, inverters and the chains of hardened blocks, and writes its length
 # and output inversion as plusargs for the shift simulation, with the chain
-# count and design as defines. A block's chains are traced in its own
+# count, the netlist's module and, where it holds hardened blocks, the top
+# level as defines. A block's chains are traced in its own
 # netlist and counted once for each instance. Exits 1 when a chain breaks,
 # branches, misses its output, leaves a scan flop or a block chain out, or is
 # more than FLOPS flops (1 by default) longer than another. Spare flops
@@ -222,7 +223,9 @@ def main():
     results, own_faults, places = trace_all(netlist, blocks, block_chains, arguments.spread)
     faults += own_faults
     plusargs = [f"+define+SCAN_CHAINS={len(netlist.chains)}",
-                f"+define+SCAN_DESIGN_{netlist.module}"]
+                f"+define+SCAN_DESIGN={netlist.module}"]
+    if blocks:
+        plusargs.append("+define+SCAN_TOP_LEVEL")
     for chain, (length, inverted, own, passed) in sorted(results.items()):
         parts = f" ({own} here, {passed} block chains)" if blocks else ""
         print(f"chain {chain}: {length} flops{parts}, "

@@ -5,11 +5,11 @@
 // Shifts a pseudo-random stream into every chain of a bank or top-level
 // netlist and checks each bit at the chain's output, its length later and
 // inverted where the chain inverts. Lengths and inversions come as plusargs
-// (+lengthK, +invertedK), and the chain count and design as defines
-// (SCAN_CHAINS, SCAN_DESIGN_<module>), from the chain trace of the same
-// netlist. The delay at which the output follows the input is also measured
-// on its own and must equal the traced length. On the top, LOCK_LOST is
-// loaded and captured at the chain places that the trace gives
+// (+lengthK, +invertedK), and the chain count, the module and the level as
+// defines (SCAN_CHAINS, SCAN_DESIGN, SCAN_TOP_LEVEL), from the chain trace
+// of the same netlist. The delay at which the output follows the input is
+// also measured on its own and must equal the traced length. On the top,
+// LOCK_LOST is loaded and captured at the chain places that the trace gives
 // (+lock_lost_*, +lock_lost_sync_*).
 `timescale 1ns/1ps
 
@@ -40,7 +40,7 @@ module scan_shift_tb;
 
   always #5 clock = shifting ? ~clock : 1'b0;
 
-`ifdef SCAN_DESIGN_kinsale_tsu
+`ifdef SCAN_TOP_LEVEL
 
   // The reference clock runs at a rate unrelated to clk_test in shift, so
   // that a chain that still took the PLL or clk_ref would lose bits. It
@@ -61,7 +61,7 @@ module scan_shift_tb;
 
   always #(ref_half) clk_ref = ~clk_ref;
 
-  kinsale_tsu dut (
+  `SCAN_DESIGN dut (
     .clk_ref      (clk_ref),
     .clk_test     (clock),
     .rst_n        (rst_n),
@@ -337,7 +337,7 @@ module scan_shift_tb;
 
 `else
 
-  sched_bank dut (
+  `SCAN_DESIGN dut (
     .clk_core      (clock),
     .core_reset    (1'b0),
     .link_open     (1'b0),
@@ -453,7 +453,7 @@ module scan_shift_tb;
 
     $display("FIGURE scan_bits_checked %0d", checked);
 
-`ifdef SCAN_DESIGN_kinsale_tsu
+`ifdef SCAN_TOP_LEVEL
     capture_lock_lost();
     leave_test_mode();
 `endif

@@ -8,7 +8,8 @@
 # scripts/endpoint_classes.py to sort by cause. The environment names the
 # level (STA_LEVEL: bank, top or flat), the check (STA_CHECK: setup or
 # hold), the mode and corner as flat_design.tcl takes them, and the output
-# file (STA_OUT).
+# file (STA_OUT). The level's module (DESIGN_NAME) and the bank's
+# (BANK_NAME) are those of the layout settings.
 #
 # flat: both levels linked flat (scripts/flat_design.tcl).
 # bank: the bank's netlist and extraction with its own constraints.
@@ -40,7 +41,7 @@ switch $level {
   bank {
     read_cells $corner $kit
     read_verilog $::env(BANK_NETLIST)
-    link_design sched_bank
+    link_design $::env(DESIGN_NAME)
     read_spef $::env(BANK_SPEF)
     set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
     set ::clock_tree_built 1
@@ -52,9 +53,9 @@ switch $level {
     read_cells $corner $kit
     read_liberty views/sram_1r1w_128x64_[string tolower $corner].lib
     read_liberty views/cluster_pll_[string tolower $corner].lib
-    read_liberty $::env(BANK_VIEWS)/sched_bank_[string tolower $corner].lib
+    read_liberty $::env(BANK_VIEWS)/$::env(BANK_NAME)_[string tolower $corner].lib
     read_verilog $::env(TOP_NETLIST)
-    link_design kinsale_tsu
+    link_design $::env(DESIGN_NAME)
     read_spef $::env(TOP_SPEF)
     set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
     set ::clock_tree_built 1

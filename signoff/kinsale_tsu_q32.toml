@@ -14,13 +14,16 @@ patience = 3
 # rebuilt.
 [vars]
 bank_views  = "build/sched_bank_q32/views"
-bank_gds    = "build/sched_bank_q32/sched_bank_final.gds"
+bank_gds    = "build/sched_bank_q32/sched_bank_q32_final.gds"
 bank_report = "build/signoff_bank_q32/report.json"
 
+# The top's module is kinsale_tsu_q32 and its banks' sched_bank_q32 from
+# synthesis on. Their RTL is the copies of rtl/kinsale_tsu.sv and
+# rtl/sched_bank.sv under those names (make CONFIG=q32 names).
 [files]
-synth = "build/kinsale_tsu_q32/synth/kinsale_tsu.v"
-def   = "build/kinsale_tsu_q32/kinsale_tsu_final.def"
-gds   = "build/kinsale_tsu_q32/kinsale_tsu_final.gds"
+synth = "build/kinsale_tsu_q32/synth/kinsale_tsu_q32.v"
+def   = "build/kinsale_tsu_q32/kinsale_tsu_q32_final.def"
+gds   = "build/kinsale_tsu_q32/kinsale_tsu_q32_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -39,11 +42,11 @@ sdc  = ["constraints/kinsale_tsu_q32.sdc", "constraints/kinsale_tsu.sdc"]
 # ----------------------------------------------------------------------------
 
 [[macro]]
-name   = "sched_bank"
-lef    = "$bank_views/sched_bank.lef"
+name   = "sched_bank_q32"
+lef    = "$bank_views/sched_bank_q32.lef"
 gds    = "$bank_gds"
 report = "$bank_report"
-lib  = { slow = "$bank_views/sched_bank_ss.lib", typical = "$bank_views/sched_bank_tt.lib", fast = "$bank_views/sched_bank_ff.lib" }
+lib  = { slow = "$bank_views/sched_bank_q32_ss.lib", typical = "$bank_views/sched_bank_q32_tt.lib", fast = "$bank_views/sched_bank_q32_ff.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -86,7 +89,7 @@ built     = "build/views_rebuilt/cluster_pll*"
 # Power is signed off with clk_core at the constraints' 909 ps, from the
 # workload run with the PLL at DIV 11 on the 100 MHz reference.
 workload = "+test=workload +pll_div=11 +period_ns=10"
-macro_mw.sched_bank = 6.04
+macro_mw.sched_bank_q32 = 6.04
 sources.VDD = [
   ["M9", 27.328, 24.240], ["M9", 27.328, 27.240], ["M9", 27.328, 30.240], ["M9", 27.328, 33.240],
   ["M9", 27.328, 36.240], ["M9", 92.128, 24.240], ["M9", 92.128, 27.240], ["M9", 92.128, 30.240],

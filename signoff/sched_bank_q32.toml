@@ -5,10 +5,12 @@
 include = "signoff/sched_bank_q32.limits.toml"
 design  = "designs/sched_bank_q32.json"
 
+# The bank's module is sched_bank_q32 from synthesis on, and its RTL is the
+# copy of rtl/sched_bank.sv under that name (make CONFIG=q32 names).
 [files]
-synth = "build/sched_bank_q32/synth/sched_bank.v"
-def   = "build/sched_bank_q32/sched_bank_final.def"
-gds   = "build/sched_bank_q32/sched_bank_final.gds"
+synth = "build/sched_bank_q32/synth/sched_bank_q32.v"
+def   = "build/sched_bank_q32/sched_bank_q32_final.def"
+gds   = "build/sched_bank_q32/sched_bank_q32_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

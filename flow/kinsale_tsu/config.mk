@@ -24,16 +24,17 @@ export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # The banks come from their own layout. BANK_VIEWS may point elsewhere while
-# the bank's views are rebuilt.
+# the bank's views are rebuilt. The hooks find the banks by their module,
+# BANK_NAME. The top's GDS is merged by make (top.mk), not by the flow.
+export BANK_NAME = sched_bank
 BANK_VIEWS ?= build/sched_bank/views
-BANK_GDS   ?= build/sched_bank/sched_bank_final.gds
-export ADDITIONAL_LEFS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank.lef \
+export ADDITIONAL_LEFS = $(PROJECT_ROOT)/$(BANK_VIEWS)/$(BANK_NAME).lef \
                          $(PROJECT_ROOT)/views/sram_1r1w_128x64.lef \
                          $(PROJECT_ROOT)/views/cluster_pll.lef
-export ADDITIONAL_LIBS = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ss.lib \
+export ADDITIONAL_LIBS = $(PROJECT_ROOT)/$(BANK_VIEWS)/$(BANK_NAME)_ss.lib \
                          $(PROJECT_ROOT)/views/sram_1r1w_128x64_ss.lib \
                          $(PROJECT_ROOT)/views/cluster_pll_ss.lib
-FAST_MACRO_LIBS        = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ff.lib \
+FAST_MACRO_LIBS        = $(PROJECT_ROOT)/$(BANK_VIEWS)/$(BANK_NAME)_ff.lib \
                          $(PROJECT_ROOT)/views/sram_1r1w_128x64_ff.lib \
                          $(PROJECT_ROOT)/views/cluster_pll_ff.lib
 
@@ -42,11 +43,6 @@ FAST_MACRO_LIBS        = $(PROJECT_ROOT)/$(BANK_VIEWS)/sched_bank_ff.lib \
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
-
-# The bank's GDS goes into the top's; the event file macros and the PLL
-# are black boxes, as are the queue macros inside the bank.
-export ADDITIONAL_GDS  = $(PROJECT_ROOT)/$(BANK_GDS)
-export GDS_ALLOW_EMPTY = fakeram.*|sram_1r1w_128x64|cluster_pll
 
 # The clock tree stage and the repair on the routed database read the
 # constraints again under this name, since the flow drops SDC_FILE after

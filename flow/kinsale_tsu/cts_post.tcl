@@ -73,7 +73,7 @@ proc registers_below {net} {
 # latency of the bank's registers.
 set bank_view ""
 foreach library $::env(SLOW_LIB_FILES) {
-  if {[string match *sched_bank*.lib $library]} {
+  if {[file tail $library] eq "$::env(BANK_NAME)_ss.lib"} {
     set bank_view $library
   }
 }

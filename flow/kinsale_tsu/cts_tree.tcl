@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "cluster_pll"} {
     set pll $inst
-  } elseif {$master eq "sched_bank" && [regexp {(\d+)$} [$inst getName] -> index]} {
+  } elseif {$master eq $::env(BANK_NAME) && [regexp {(\d+)$} [$inst getName] -> index]} {
     dict set banks $index $inst
   }
 }
@@ -90,7 +90,7 @@ foreach iterm [$root_net getITerms] {
   }
   set inst   [$iterm getInst]
   set master [$inst getMaster]
-  if {[$master getName] eq "sched_bank"} {
+  if {[$master getName] eq $::env(BANK_NAME)} {
     lappend bank_pins $iterm
   } elseif {[$master isBlock]} {
     lappend ::top_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]

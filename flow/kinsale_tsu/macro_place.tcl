@@ -48,9 +48,9 @@ proc place_fixed {inst x y orientation} {
 # R0 and odd banks on the right mirrored about the vertical axis, so that
 # every bank has its spine pins towards the spine and its cluster link on
 # the block's side edge.
-set banks [instances_of sched_bank]
+set banks [instances_of $::env(BANK_NAME)]
 if {[llength $banks] != 8} {
-  utl::error FLW 920 "The top needs eight sched_bank instances, found [llength $banks]."
+  utl::error FLW 920 "The top needs eight $::env(BANK_NAME) instances, found [llength $banks]."
 }
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 

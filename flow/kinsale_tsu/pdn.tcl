@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # A bank's supply pins are its M6 straps. The core's M7 straps cross them.
-define_pdn_grid -name banks -macro -cells sched_bank -voltage_domains CORE \
+define_pdn_grid -name banks -macro -cells $::env(BANK_NAME) -voltage_domains CORE \
   -halo {0 0 0 0}
 
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078

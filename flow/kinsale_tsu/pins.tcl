@@ -13,7 +13,7 @@ set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
 
-set bank        [[ord::get_db] findMaster sched_bank]
+set bank        [[ord::get_db] findMaster $::env(BANK_NAME)]
 set bank_width  [expr {[$bank getWidth] / double($dbu)}]
 set bank_height [expr {[$bank getHeight] / double($dbu)}]
 

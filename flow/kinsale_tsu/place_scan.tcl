@@ -37,7 +37,7 @@ proc move_pin {iterm net} {
 set chains 8
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sched_bank" && [regexp {(\d+)$} [$inst getName] -> index]} {
+  if {[[$inst getMaster] getName] eq $::env(BANK_NAME) && [regexp {(\d+)$} [$inst getName] -> index]} {
     dict set banks $index $inst
   }
 }

@@ -9,8 +9,8 @@ TOP_SCAN_MK := $(lastword $(MAKEFILE_LIST))
 # shifted in test mode through all eight chains at once, then taken out of
 # test mode with the shift data left in place. The kit's models come in RVT
 # alone, so the copies name every cell RVT.
-TOP_SCAN_NETLIST    ?= $(TOP_BUILD)/kinsale_tsu_final.v
-TOP_SCAN_BANK       ?= $(BANK_VIEWS)/sched_bank.v
+TOP_SCAN_NETLIST    ?= $(TOP_BUILD)/$(TOP_NAME)_final.v
+TOP_SCAN_BANK       ?= $(BANK_VIEWS)/$(BANK_NAME).v
 TOP_SCAN_WORK       ?= $(TOP_BUILD)/scan_sim
 
 # The exit from test mode is run in each order in which rst_n and test_mode
@@ -47,7 +47,7 @@ TOP_SCAN_LOCATE := lock_lost=u_reg_port.lock_lost_q \
 top-scan-sim-run:
 	@mkdir -p $(TOP_SCAN_WORK)
 	@python3 scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_WORK)/chains.f \
-	  --block sched_bank=$(TOP_SCAN_BANK) --spread 7 $(addprefix --locate ,$(TOP_SCAN_LOCATE)) \
+	  --block $(BANK_NAME)=$(TOP_SCAN_BANK) --spread 7 $(addprefix --locate ,$(TOP_SCAN_LOCATE)) \
 	  > $(TOP_SCAN_WORK)/chains.log || { cat $(TOP_SCAN_WORK)/chains.log; exit 1; }
 	@$(call to_rvt,$(TOP_SCAN_NETLIST),$(TOP_SCAN_WORK)/kinsale_tsu.v)
 	@$(call to_rvt,$(TOP_SCAN_BANK),$(TOP_SCAN_WORK)/sched_bank.v)

@@ -43,7 +43,7 @@ proc cut_rows_over {x1 y1 x2 y2} {
 # no rows, from the side edge of the core to the spine.
 set columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sched_bank"} {
+  if {[[$inst getMaster] getName] eq $::env(BANK_NAME)} {
     set box [$inst getBBox]
     dict lappend columns [$box xMin] [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
   }

@@ -14,9 +14,9 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/kinsale_tsu/base
 
 # Every module but the bank's own. The banks are black boxes here, taken
 # from the views of their own layout.
-TOP_SOURCES := $(CONFIG_PKG) rtl/kinsale_pkg.sv \
-               $(filter-out rtl/kinsale_pkg.sv rtl/sched_bank.sv rtl/queue_sram.sv rtl/bank_%.sv, \
+TOP_MODULES := $(filter-out rtl/kinsale_pkg.sv rtl/sched_bank.sv rtl/queue_sram.sv rtl/bank_%.sv, \
                             $(sort $(wildcard rtl/*.sv)))
+TOP_SOURCES := $(CONFIG_PKG) rtl/kinsale_pkg.sv $(patsubst rtl/kinsale_tsu.sv,$(TOP_RTL),$(TOP_MODULES))
 
 # Both are exported to the flow, so a value in the environment can come from
 # a make of the other configuration. Only the command line may set them.
@@ -24,7 +24,7 @@ ifneq ($(origin BANK_VIEWS),command line)
 BANK_VIEWS := build/sched_bank$(LEVEL_SUFFIX)/views
 endif
 ifneq ($(origin BANK_GDS),command line)
-BANK_GDS   := build/sched_bank$(LEVEL_SUFFIX)/sched_bank_final.gds
+BANK_GDS   := build/sched_bank$(LEVEL_SUFFIX)/$(BANK_NAME)_final.gds
 endif
 export BANK_VIEWS BANK_GDS
 
@@ -41,9 +41,9 @@ $(TOP_SDC): constraints/kinsale_tsu$(LEVEL_SUFFIX).sdc constraints/kinsale_tsu.s
 	@{ echo "# $(notdir $@), joined by make from $^"; cat $^; } > $@
 endif
 
-TOP_MACRO_LIBS := $(BANK_VIEWS)/sched_bank_ss.lib views/sram_1r1w_128x64_ss.lib \
+TOP_MACRO_LIBS := $(BANK_VIEWS)/$(BANK_NAME)_ss.lib views/sram_1r1w_128x64_ss.lib \
                   views/cluster_pll_ss.lib
-TOP_MACRO_LEFS := $(BANK_VIEWS)/sched_bank.lef views/sram_1r1w_128x64.lef \
+TOP_MACRO_LEFS := $(BANK_VIEWS)/$(BANK_NAME).lef views/sram_1r1w_128x64.lef \
                   views/cluster_pll.lef
 # The bank's views and GDS are the bank layout's products, so they are no
 # prerequisites here: a top build never starts a bank build, and the bank
@@ -56,9 +56,9 @@ TOP_OWN_VIEWS := $(filter-out $(BANK_VIEWS)/%,$(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS
 # only when a view's content changes. Without it, a top built before the
 # bank kept a netlist synthesized on the older views (run top_15).
 TOP_BANK_SUMS  := $(TOP_BUILD)/bank_views.checksums
-TOP_BANK_VIEWS := bank_lef=$(BANK_VIEWS)/sched_bank.lef \
-                  bank_lib_ss=$(BANK_VIEWS)/sched_bank_ss.lib \
-                  bank_lib_ff=$(BANK_VIEWS)/sched_bank_ff.lib
+TOP_BANK_VIEWS := bank_lef=$(BANK_VIEWS)/$(BANK_NAME).lef \
+                  bank_lib_ss=$(BANK_VIEWS)/$(BANK_NAME)_ss.lib \
+                  bank_lib_ff=$(BANK_VIEWS)/$(BANK_NAME)_ff.lib
 
 $(TOP_BANK_SUMS): FORCE
 	@python3 scripts/stage_checksums.py write $@ $(TOP_BANK_VIEWS) --if-changed
@@ -73,9 +73,9 @@ TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/kinsale_tsu/
                        flow/kinsale_tsu/provide_repeaters.tcl \
                        flow/kinsale_tsu/place_checks.tcl flow/common/place_checks.tcl flow/common/scan.tcl
 
-TOP_NETLIST := $(TOP_BUILD)/synth/kinsale_tsu.v
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP_NAME).v
 TOP_PLACED  := $(TOP_RESULTS)/3_place.odb
-TOP_DEF     := $(TOP_BUILD)/kinsale_tsu_placed.def
+TOP_DEF     := $(TOP_BUILD)/$(TOP_NAME)_placed.def
 
 .PHONY: top-synth top-floorplan top-place top-early
 
@@ -90,7 +90,7 @@ $(TOP_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 top-synth: $(TOP_NETLIST)
 
 $(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(TOP_OWN_VIEWS) $(TOP_BANK_SUMS) $(TOOLS_DIR)/synth.tcl
-	$(call synthesize,kinsale_tsu,$(TOP_SOURCES),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BUILD)/synth)
+	$(call synthesize,$(TOP_NAME),$(TOP_SOURCES),$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_MACRO_LEFS),$(TOP_BUILD)/synth)
 	@test "$$($(call synth_sdc_warnings,$(TOP_BUILD)/synth))" = 0 \
 	  || { echo "top: constraints that synthesis could not apply"; rm -f $@; exit 1; }
 
@@ -127,8 +127,8 @@ $(TOP_DEF): $(TOP_PLACED) flow/kinsale_tsu/image.tcl flow/common/report_paths.tc
 	  RUN_LOG_NAME_STEM=3_paths run,$(TOP_BUILD)/paths.log)
 	@head -4 $(TOP_REPORTS)/3_place_paths.rpt
 	@cp $(TOP_RESULTS)/3_place.odb.def $@
-	@cp $(TOP_RESULTS)/3_place.odb.v $(TOP_BUILD)/kinsale_tsu_placed.v
-	@QT_QPA_PLATFORM=offscreen DEF=$@ IMAGE=$(TOP_BUILD)/kinsale_tsu_placed.png \
+	@cp $(TOP_RESULTS)/3_place.odb.v $(TOP_BUILD)/$(TOP_NAME)_placed.v
+	@QT_QPA_PLATFORM=offscreen DEF=$@ IMAGE=$(TOP_BUILD)/$(TOP_NAME)_placed.png \
 	  LEFS="$(TOP_MACRO_LEFS)" openroad -no_splash -exit flow/kinsale_tsu/image.tcl \
 	  > $(TOP_BUILD)/image.log 2>&1
 
@@ -209,8 +209,8 @@ $(TOP_ECO): $(TOP_ECO_SHIFT)
 # last steps. The stream puts port shapes on the pin datatype alone, so
 # they are copied to drawn metal where the routing does not cover them.
 TOP_FINAL     := $(TOP_RESULTS)/6_final.odb
-TOP_FINAL_DEF := $(TOP_BUILD)/kinsale_tsu_final.def
-TOP_FINAL_GDS := $(TOP_BUILD)/kinsale_tsu_final.gds
+TOP_FINAL_DEF := $(TOP_BUILD)/$(TOP_NAME)_final.def
+TOP_FINAL_GDS := $(TOP_BUILD)/$(TOP_NAME)_final.gds
 PYTHON_EXE    ?= python3
 
 .PHONY: top-gds
@@ -221,11 +221,25 @@ $(TOP_FINAL): $(TOP_ECO) flow/kinsale_tsu/layer_rc.tcl
 	@cp $(TOP_ECO) $(TOP_RESULTS)/5_route.odb
 	$(call layout,$(TOP_CONFIG),8,do-finish,$(TOP_BUILD)/finish.log)
 
-$(TOP_FINAL_GDS): $(TOP_FINAL) flow/common/gds_pins.py
-	$(call layout,$(TOP_CONFIG),8,do-gds,$(TOP_BUILD)/gds.log)
+# The top's GDS takes the layout of each cell once: the kit's cells from
+# the kit's GDS, then the bank from its own GDS. The flow's merge reads the
+# bank's GDS over the kit's, which draws every kit cell that the bank uses,
+# and every via of a name that both levels use, a second time. The flow
+# writes the stream's technology, and the project's merge reads it with the
+# top's final DEF. The macros other than the bank have no layout here.
+KIT_GDS         := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_EMPTY_CELLS := fakeram_256x64|sram_1r1w_128x64|cluster_pll
+TOP_STREAM_TECH  = $(TOP_BUILD)/objects/asap7/kinsale_tsu/base/klayout.lyt
+
+$(TOP_FINAL_GDS): $(TOP_FINAL) flow/common/gds_pins.py flow/common/gds_merge.py
+	$(call layout,$(TOP_CONFIG),8,do-klayout_tech do-klayout,$(TOP_BUILD)/gds.log)
+	@$(PYTHON_EXE) flow/common/gds_merge.py --tech $(TOP_STREAM_TECH) --def $(TOP_RESULTS)/6_final.def \
+	  --top $(TOP_NAME) --allow-empty "$(TOP_EMPTY_CELLS)" --out $(TOP_RESULTS)/6_final.gds \
+	  $(KIT_GDS) $(BANK_GDS) > $(TOP_BUILD)/merge.log 2>&1 || { tail -5 $(TOP_BUILD)/merge.log; exit 1; }
+	@grep -E "cells drawn|^MERGE" $(TOP_BUILD)/merge.log
 	@cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
-	@cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/kinsale_tsu_final.v
-	@cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/kinsale_tsu_final.spef
+	@cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/$(TOP_NAME)_final.v
+	@cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/$(TOP_NAME)_final.spef
 	@$(PYTHON_EXE) flow/common/gds_pins.py $(TOP_RESULTS)/6_final.gds $@
 
 # The picture of the final layout for the run records, under 200 kB.
@@ -249,7 +263,7 @@ TOP_SIGNOFF  := build/signoff_top$(LEVEL_SUFFIX)
 # bank's own whole run on the same GDS (BANK_SIGNOFF).
 .PHONY: top-signoff
 
-top-signoff: $(TOP_FINAL_GDS) views-rebuilt
+top-signoff: $(TOP_FINAL_GDS) views-rebuilt $(NAMED_SOURCES)
 	signoff run signoff/kinsale_tsu$(LEVEL_SUFFIX).toml -j 8 --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS) \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(BANK_SIGNOFF)
 
@@ -273,14 +287,14 @@ full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/
 
 .PHONY: full-queue-power
 
-full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/$(BANK_NAME).lef $(NAMED_SOURCES)
 	@mkdir -p $(FULL_QUEUE_OUT)
 	bash scripts/queue_activity.sh build/queue_activity$(LEVEL_SUFFIX) $(if $(LEVEL_SUFFIX),designs/kinsale_tsu$(LEVEL_SUFFIX).json,design.json) | tail -14
 	$(call full_queue_config,sched_bank$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),)
 	signoff run $(FULL_QUEUE_OUT)/sched_bank$(LEVEL_SUFFIX)_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/bank
 	bank_mw=$$(python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"], 2))' \
 	  $(FULL_QUEUE_OUT)/bank/report.json) && \
-	$(call full_queue_config,kinsale_tsu$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),-e "s/^macro_mw.sched_bank = .*/macro_mw.sched_bank = $$bank_mw/")
+	$(call full_queue_config,kinsale_tsu$(LEVEL_SUFFIX),$(FULL_QUEUE_RUN),-e "s/^macro_mw.$(BANK_NAME) = .*/macro_mw.$(BANK_NAME) = $$bank_mw/")
 	signoff run $(FULL_QUEUE_OUT)/kinsale_tsu$(LEVEL_SUFFIX)_full.toml -j 4 --only power,ir --out $(FULL_QUEUE_OUT)/top \
 	  -D bank_views=$(BANK_VIEWS) -D bank_gds=$(BANK_GDS) -D bank_report=$(FULL_QUEUE_OUT)/bank/report.json
 	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/bank signoff/sched_bank$(LEVEL_SUFFIX).limits.toml \
@@ -298,11 +312,11 @@ full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 TOP_CHECKS   := $(TOP_BUILD)/checks
 BANK_ODB     ?= $(BANK_FINAL)
 
-flat_run = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_BUILD)/kinsale_tsu_final.v \
-  TOP_SPEF=$(TOP_BUILD)/kinsale_tsu_final.spef BANK_NETLIST=$(BANK_VIEWS)/sched_bank.v \
-  BANK_SPEF=$(BANK_VIEWS)/sched_bank_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
+flat_run = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) DESIGN_NAME=$(TOP_NAME) TOP_NETLIST=$(TOP_BUILD)/$(TOP_NAME)_final.v \
+  TOP_SPEF=$(TOP_BUILD)/$(TOP_NAME)_final.spef BANK_NETLIST=$(BANK_VIEWS)/$(BANK_NAME).v \
+  BANK_SPEF=$(BANK_VIEWS)/$(BANK_NAME)_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
   $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
-layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash scripts/layout_targets.tcl
+layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) BANK_NAME=$(BANK_NAME) $(LAYOUT_SCRIPT) -no_splash scripts/layout_targets.tcl
 spare_check = LAYOUT=$(1) CELLS="$(2)" REACH=$(SPARE_REACH) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash \
   scripts/spare_cells.tcl
 
@@ -359,7 +373,7 @@ check-targets: check-targets-faults
 	$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) > $(TOP_CHECKS)/room_top.log 2>&1 || failed=1; \
 	grep -h "^SPARES\|^ROOM" $(TOP_CHECKS)/spares_bank.log $(TOP_CHECKS)/spares_top.log \
 	  $(TOP_CHECKS)/room_bank.log $(TOP_CHECKS)/room_top.log || failed=1; \
-	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/kinsale_tsu_final.v $(BANK_VIEWS)/sched_bank.v \
+	$(PYTHON_EXE) scripts/vt_share.py $(TOP_BUILD)/$(TOP_NAME)_final.v $(BANK_VIEWS)/$(BANK_NAME).v \
 	  > $(TOP_CHECKS)/vt.log 2>&1 || failed=1; grep -h "^TARGET" $(TOP_CHECKS)/vt.log || failed=1; \
 	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu$(LEVEL_SUFFIX).toml $(TOP_SIGNOFF)/report.json \
 	  signoff/sched_bank$(LEVEL_SUFFIX).toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
@@ -399,20 +413,29 @@ TOP_STAGES := $(TOP_BANK_VIEWS) \
               eco=$(TOP_ECO) \
               final=$(TOP_FINAL) \
               final_def=$(TOP_FINAL_DEF) \
-              final_netlist=$(TOP_BUILD)/kinsale_tsu_final.v \
-              final_spef=$(TOP_BUILD)/kinsale_tsu_final.spef \
+              final_netlist=$(TOP_BUILD)/$(TOP_NAME)_final.v \
+              final_spef=$(TOP_BUILD)/$(TOP_NAME)_final.spef \
               gds=$(TOP_FINAL_GDS)
+
+# The derivative's record was written while both its modules still had the
+# released names, which its sums then take back, as the bank's do.
+TOP_CHECKSUMS_NAMES  ?= $(if $(filter %_21_q32_top.checksums,$(TOP_CHECKSUMS_RECORD)),$(TOP_NAME)=kinsale_tsu$(comma)$(BANK_NAME)=sched_bank)
+TOP_CHECKSUMS_AS_RECORD := $(if $(TOP_CHECKSUMS_NAMES),$(TOP_BUILD)/checksums_names.txt,$(TOP_CHECKSUMS))
 
 .PHONY: top-checksums
 
 top-checksums: $(TOP_FINAL_GDS)
 	@python3 scripts/stage_checksums.py write $(TOP_CHECKSUMS) $(TOP_STAGES)
-	@echo "stage checksums of kinsale_tsu in $(TOP_CHECKSUMS)"
+	@echo "stage checksums of $(TOP_NAME) in $(TOP_CHECKSUMS)"
+ifneq ($(TOP_CHECKSUMS_NAMES),)
+	@python3 scripts/stage_checksums.py write $(TOP_CHECKSUMS_AS_RECORD) $(TOP_STAGES) --names $(TOP_CHECKSUMS_NAMES)
+	@echo "the same with the names $(TOP_CHECKSUMS_NAMES) in $(TOP_CHECKSUMS_AS_RECORD)"
+endif
 	@if [ -n "$(TOP_CHECKSUMS_RECORD)" ]; then \
-	  python3 scripts/stage_checksums.py compare $(TOP_CHECKSUMS_RECORD) $(TOP_CHECKSUMS); \
+	  python3 scripts/stage_checksums.py compare $(TOP_CHECKSUMS_RECORD) $(TOP_CHECKSUMS_AS_RECORD); \
 	fi
 
-top-early: $(TOP_DEF)
+top-early: $(TOP_DEF) $(NAMED_SOURCES)
 	signoff run signoff/kinsale_tsu$(LEVEL_SUFFIX).toml --early $(TOP_DEF) --out build/signoff_early_top$(LEVEL_SUFFIX) \
 	  -D bank_views=$(BANK_VIEWS) -j 4
 

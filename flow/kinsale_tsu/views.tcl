@@ -17,6 +17,10 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
+# Every view is named after the database's own block, the configuration's
+# top module.
+set design [[ord::get_db_block] getName]
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -24,8 +28,8 @@ read_db $::env(VIEW_ODB)
 # The kit has one set of extraction rules, so the corners differ in their
 # cells alone.
 extract_parasitics -ext_model_file $rules
-write_spef $out/kinsale_tsu_$corner.spef
-read_spef -name extracted $out/kinsale_tsu_$corner.spef
+write_spef $out/${design}_$corner.spef
+read_spef -name extracted $out/${design}_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -62,7 +66,7 @@ proc read_mode {mode sdc} {
 # clk_core starts inside, at the PLL, so the model holds the arcs of
 # clk_ref alone. Those of the clk_core ports are measured below.
 read_mode func $sdc
-write_timing_model -scene func -library_name kinsale_tsu_$corner -cell_name kinsale_tsu \
+write_timing_model -scene func -library_name ${design}_$corner -cell_name $design \
   $work/func.lib
 
 # ----------------------------------------------------------------------------
@@ -173,7 +177,7 @@ puts "arcs against clk_core_out: [llength $inputs] inputs, [llength $outputs] ou
 # ----------------------------------------------------------------------------
 
 read_mode shift $sdc
-write_timing_model -scene shift -library_name kinsale_tsu_$corner -cell_name kinsale_tsu \
+write_timing_model -scene shift -library_name ${design}_$corner -cell_name $design \
   $work/shift.lib
 
 # ----------------------------------------------------------------------------
@@ -219,7 +223,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
-set model  [open $out/kinsale_tsu_$corner.lib w]
+set model  [open $out/${design}_$corner.lib w]
 set source [open $work/func.lib]
 set depth  0
 set pin    ""
@@ -257,5 +261,5 @@ close $model
 
 # The same at every corner, so the slow session writes it.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/kinsale_tsu.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

@@ -3,10 +3,16 @@
 # ============================================================================
 
 # The derivative top takes every setting of the released top but its
-# outline and its constraints, and builds in a folder of its own.
+# names, outline and constraints, and builds in a folder of its own.
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../kinsale_tsu/config.mk
 
 export WORK_HOME = $(PROJECT_ROOT)/build/kinsale_tsu_q32
+
+# The netlist's module, the database and the GDS carry the level's name,
+# and so do the banks. The results stay under the released nickname.
+export DESIGN_NAME         = kinsale_tsu_q32
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/kinsale_tsu_q32.v
+export BANK_NAME           = sched_bank_q32
 
 # clk_ref at its own 10 ns ahead of the common constraints, joined by make
 export SDC_FILE  = $(WORK_HOME)/kinsale_tsu_q32.sdc

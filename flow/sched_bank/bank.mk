@@ -14,7 +14,7 @@ BANK_LOGS    := $(BANK_BUILD)/logs/asap7/sched_bank/base
 BANK_REPORTS := $(BANK_BUILD)/reports/asap7/sched_bank/base
 
 BANK_SOURCES ?= $(CONFIG_PKG) rtl/kinsale_pkg.sv rtl/clock_gate.sv rtl/queue_sram.sv \
-                $(sort $(wildcard rtl/bank_*.sv)) rtl/sched_bank.sv
+                $(sort $(wildcard rtl/bank_*.sv)) $(BANK_RTL)
 
 BANK_MACRO_LIB := $(KIT_LIB)/fakeram_256x64.lib
 BANK_MACRO_LEF := $(KIT_DIR)/lef/fakeram_256x64.lef
@@ -24,9 +24,9 @@ BANK_FLOORPLAN_HOOKS := $(BANK_CONFIG) flow/common/scan.tcl \
 BANK_PLACE_HOOKS := $(BANK_CONFIG) flow/sched_bank/pins.tcl flow/sched_bank/place_scan.tcl \
   flow/common/scan.tcl flow/common/place_checks.tcl
 
-BANK_NETLIST := $(BANK_BUILD)/synth/sched_bank.v
+BANK_NETLIST := $(BANK_BUILD)/synth/$(BANK_NAME).v
 BANK_PLACED  := $(BANK_RESULTS)/3_place.odb
-BANK_DEF     := $(BANK_BUILD)/sched_bank_placed.def
+BANK_DEF     := $(BANK_BUILD)/$(BANK_NAME)_placed.def
 
 .PHONY: bank-synth bank-floorplan bank-place bank-estimates bank-equiv bank-early \
         check-floorplan
@@ -42,7 +42,7 @@ $(BANK_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 bank-synth: $(BANK_NETLIST)
 
 $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_SDC) $(TOOLS_DIR)/synth.tcl
-	$(call synthesize,sched_bank,$(BANK_SOURCES),$(BANK_SDC),$(BANK_MACRO_LIB),$(BANK_MACRO_LEF),$(BANK_BUILD)/synth)
+	$(call synthesize,$(BANK_NAME),$(BANK_SOURCES),$(BANK_SDC),$(BANK_MACRO_LIB),$(BANK_MACRO_LEF),$(BANK_BUILD)/synth)
 	@test "$$($(call synth_sdc_warnings,$(BANK_BUILD)/synth))" = 0 \
 	  || { echo "bank: constraints that synthesis could not apply"; rm -f $@; exit 1; }
 
@@ -78,8 +78,8 @@ $(BANK_DEF): $(BANK_PLACED) flow/common/save_image.tcl flow/common/report_paths.
 	  RUN_SCRIPT=$(abspath flow/common/report_paths.tcl) RUN_LOG_NAME_STEM=3_paths run,$(BANK_BUILD)/paths.log)
 	@head -4 $(BANK_REPORTS)/3_place_paths.rpt
 	@cp $(BANK_RESULTS)/3_place.odb.def $@
-	@cp $(BANK_RESULTS)/3_place.odb.v $(BANK_BUILD)/sched_bank_placed.v
-	@QT_QPA_PLATFORM=offscreen DEF=$@ IMAGE=$(BANK_BUILD)/sched_bank_placed.png \
+	@cp $(BANK_RESULTS)/3_place.odb.v $(BANK_BUILD)/$(BANK_NAME)_placed.v
+	@QT_QPA_PLATFORM=offscreen DEF=$@ IMAGE=$(BANK_BUILD)/$(BANK_NAME)_placed.png \
 	  openroad -no_splash -exit flow/common/save_image.tcl > $(BANK_BUILD)/image.log 2>&1
 
 # Supply drop and a trial global route of the placed bank, as estimates
@@ -109,8 +109,8 @@ BANK_ROUTE_HOOKS := $(BANK_CONFIG) flow/sched_bank/fastroute.tcl
 BANK_CTS         := $(BANK_RESULTS)/4_cts.odb
 BANK_ROUTED      := $(BANK_RESULTS)/5_route.odb
 BANK_FINAL       := $(BANK_RESULTS)/6_final.odb
-BANK_FINAL_DEF   := $(BANK_BUILD)/sched_bank_final.def
-BANK_FINAL_GDS   := $(BANK_BUILD)/sched_bank_final.gds
+BANK_FINAL_DEF   := $(BANK_BUILD)/$(BANK_NAME)_final.def
+BANK_FINAL_GDS   := $(BANK_BUILD)/$(BANK_NAME)_final.gds
 PYTHON_EXE       ?= python3
 
 .PHONY: bank-cts bank-route bank-gds
@@ -138,11 +138,11 @@ $(BANK_FINAL): $(BANK_ROUTED)
 $(BANK_FINAL_GDS): $(BANK_FINAL) flow/common/gds_pins.py
 	$(call layout,$(BANK_CONFIG),8,WORK_HOME=$(abspath $(BANK_BUILD)) do-gds,$(BANK_BUILD)/gds.log)
 	@cp $(BANK_RESULTS)/6_final.def $(BANK_FINAL_DEF)
-	@cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/sched_bank_final.v
+	@cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/$(BANK_NAME)_final.v
 	@$(PYTHON_EXE) flow/common/gds_pins.py $(BANK_RESULTS)/6_final.gds $@
 
 # Picture of the routed bank, cut to 48 colours to keep it small.
-BANK_IMAGE := $(BANK_BUILD)/sched_bank_final.png
+BANK_IMAGE := $(BANK_BUILD)/$(BANK_NAME)_final.png
 
 .PHONY: bank-image
 
@@ -173,19 +173,19 @@ BANK_VIEWS_DIR := $(BANK_BUILD)/views
 
 .PHONY: bank-views
 
-bank-views: $(BANK_VIEWS_DIR)/sched_bank.lef
+bank-views: $(BANK_VIEWS_DIR)/$(BANK_NAME).lef
 
 # One session for each corner, each with that corner's libraries alone.
-$(BANK_VIEWS_DIR)/sched_bank.lef: $(BANK_FINAL) $(BANK_SDC) flow/sched_bank/views.tcl
+$(BANK_VIEWS_DIR)/$(BANK_NAME).lef: $(BANK_FINAL) $(BANK_SDC) flow/sched_bank/views.tcl
 	@mkdir -p $(BANK_VIEWS_DIR)
 	@$(foreach corner,SS TT FF, \
-	  echo "views of sched_bank at $(corner)" && \
+	  echo "views of $(BANK_NAME) at $(corner)" && \
 	  VIEW_CORNER=$(shell echo $(corner) | tr A-Z a-z) VIEW_DIR=$(BANK_VIEWS_DIR) \
 	  VIEW_LIBS="$(strip $(call kit_libs,$(corner)) $(BANK_MACRO_LIB))" \
 	  VIEW_ODB=$(BANK_FINAL) VIEW_SDC=$(BANK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYOUT_SCRIPT) flow/sched_bank/views.tcl > $(BANK_VIEWS_DIR)/$(corner).log 2>&1 \
 	  || { tail -20 $(BANK_VIEWS_DIR)/$(corner).log; exit 1; } ; )
-	@cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/sched_bank.v
+	@cp $(BANK_RESULTS)/6_final.v $(BANK_VIEWS_DIR)/$(BANK_NAME).v
 	@grep -h "worst slack" $(BANK_VIEWS_DIR)/*.log
 
 # ----------------------------------------------------------------------------
@@ -199,12 +199,12 @@ KIT_MODELS := $(addprefix $(KIT_DIR)/verilog/stdcell/, \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
-SCAN_NETLIST ?= $(BANK_VIEWS_DIR)/sched_bank.v
+SCAN_NETLIST ?= $(BANK_VIEWS_DIR)/$(BANK_NAME).v
 SCAN_WORK    ?= $(BANK_BUILD)/scan_sim
 
 .PHONY: bank-scan-sim bank-scan-sim-fault scan-sim-run
 
-bank-scan-sim: $(BANK_VIEWS_DIR)/sched_bank.lef
+bank-scan-sim: $(BANK_VIEWS_DIR)/$(BANK_NAME).lef
 	@$(MAKE) --no-print-directory scan-sim-run SCAN_NETLIST=$(SCAN_NETLIST) SCAN_WORK=$(SCAN_WORK)
 
 scan-sim-run:
@@ -217,7 +217,7 @@ scan-sim-run:
 	@echo "scan flush passed: $(SCAN_NETLIST)"
 
 # The flush must fail on a copy with one scan enable tied low.
-bank-scan-sim-fault: $(BANK_VIEWS_DIR)/sched_bank.lef
+bank-scan-sim-fault: $(BANK_VIEWS_DIR)/$(BANK_NAME).lef
 	@mkdir -p $(SCAN_WORK)_fault
 	@python3 tests/cases/scan_enable_cut.py $(SCAN_NETLIST) $(SCAN_WORK)_fault/cut.v
 	@if $(MAKE) --no-print-directory scan-sim-run SCAN_NETLIST=$(SCAN_WORK)_fault/cut.v \
@@ -240,7 +240,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: bank-signoff
 
-bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/$(BANK_NAME).lef $(NAMED_SOURCES)
 	signoff run signoff/sched_bank$(LEVEL_SUFFIX).toml -j 8 --out $(BANK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
@@ -248,24 +248,24 @@ bank-signoff: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
 # ----------------------------------------------------------------------------
 
 bank-equiv: $(BANK_DEF)
-	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_BUILD)/sched_bank_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
+	$(call prove_equal,$(BANK_NAME),$(BANK_SOURCES),$(BANK_BUILD)/$(BANK_NAME)_placed.v,$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
 
 # The proof must fail on a copy of the placed netlist with one gate changed.
-BANK_SWAPPED := $(BANK_BUILD)/sched_bank_swapped.v
+BANK_SWAPPED := $(BANK_BUILD)/$(BANK_NAME)_swapped.v
 
 .PHONY: bank-equiv-fault bank-equiv-swapped
 
 bank-equiv-fault: $(BANK_DEF)
-	@tclsh tests/cases/netlist_gate_swap.tcl $(BANK_BUILD)/sched_bank_placed.v $(BANK_SWAPPED) dequeue_valid_q
+	@tclsh tests/cases/netlist_gate_swap.tcl $(BANK_BUILD)/$(BANK_NAME)_placed.v $(BANK_SWAPPED) dequeue_valid_q
 	@$(MAKE) --no-print-directory bank-equiv-swapped 2>&1 | grep -v "^make\[" || true
 	@test "$$(cat $(BANK_BUILD)/equivalence_fault/result)" = different \
 	  || { echo "bank: the proof did not find the changed gate"; exit 1; }
 	@echo "bank: the proof failed on the changed netlist, as it must"
 
 bank-equiv-swapped:
-	$(call prove_equal,sched_bank,$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
+	$(call prove_equal,$(BANK_NAME),$(BANK_SOURCES),$(BANK_SWAPPED),$(BANK_BUILD)/synth/stages,$(BANK_BUILD)/equivalence_fault,$(BANK_MACRO_LIB),clk_core,{scan_en: 0},scan_out,)
 
-bank-early: $(BANK_DEF)
+bank-early: $(BANK_DEF) $(NAMED_SOURCES)
 	signoff run signoff/sched_bank$(LEVEL_SUFFIX).toml --early $(BANK_DEF) --out build/signoff_early_bank$(LEVEL_SUFFIX) -j 4
 
 # The check must first be seen to fail on a floorplan that breaks its rules.
@@ -297,21 +297,32 @@ BANK_STAGES := synth=$(BANK_NETLIST) \
                route=$(BANK_ROUTED) \
                final=$(BANK_FINAL) \
                final_def=$(BANK_FINAL_DEF) \
-               final_netlist=$(BANK_BUILD)/sched_bank_final.v \
+               final_netlist=$(BANK_BUILD)/$(BANK_NAME)_final.v \
                final_spef=$(BANK_RESULTS)/6_final.spef \
                gds=$(BANK_FINAL_GDS) \
-               view_lef=$(BANK_VIEWS_DIR)/sched_bank.lef \
-               $(foreach corner,ss tt ff,view_lib_$(corner)=$(BANK_VIEWS_DIR)/sched_bank_$(corner).lib) \
-               $(foreach corner,ss tt ff,view_spef_$(corner)=$(BANK_VIEWS_DIR)/sched_bank_$(corner).spef) \
-               view_netlist=$(BANK_VIEWS_DIR)/sched_bank.v
+               view_lef=$(BANK_VIEWS_DIR)/$(BANK_NAME).lef \
+               $(foreach corner,ss tt ff,view_lib_$(corner)=$(BANK_VIEWS_DIR)/$(BANK_NAME)_$(corner).lib) \
+               $(foreach corner,ss tt ff,view_spef_$(corner)=$(BANK_VIEWS_DIR)/$(BANK_NAME)_$(corner).spef) \
+               view_netlist=$(BANK_VIEWS_DIR)/$(BANK_NAME).v
 
-.PHONY: bank-checksums bank-checksums-fault
+# The derivative's record was written while its bank module still had the
+# released name. Its stages are then summed a second time as they would
+# read with that name (BANK_CHECKSUMS_NAMES, OLD=NEW), and those sums are
+# compared with the record.
+BANK_CHECKSUMS_NAMES  ?= $(if $(filter %_21_q32_bank.checksums,$(BANK_CHECKSUMS_RECORD)),$(BANK_NAME)=sched_bank)
+BANK_CHECKSUMS_AS_RECORD := $(if $(BANK_CHECKSUMS_NAMES),$(BANK_BUILD)/checksums_names.txt,$(BANK_CHECKSUMS))
 
-bank-checksums: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/sched_bank.lef
+.PHONY: bank-checksums bank-checksums-fault bank-checksums-names-fault
+
+bank-checksums: $(BANK_FINAL_GDS) $(BANK_VIEWS_DIR)/$(BANK_NAME).lef
 	@python3 scripts/stage_checksums.py write $(BANK_CHECKSUMS) $(BANK_STAGES)
-	@echo "stage checksums of sched_bank in $(BANK_CHECKSUMS)"
+	@echo "stage checksums of $(BANK_NAME) in $(BANK_CHECKSUMS)"
+ifneq ($(BANK_CHECKSUMS_NAMES),)
+	@python3 scripts/stage_checksums.py write $(BANK_CHECKSUMS_AS_RECORD) $(BANK_STAGES) --names $(BANK_CHECKSUMS_NAMES)
+	@echo "the same with the names $(BANK_CHECKSUMS_NAMES) in $(BANK_CHECKSUMS_AS_RECORD)"
+endif
 	@if [ -n "$(BANK_CHECKSUMS_RECORD)" ]; then \
-	  python3 scripts/stage_checksums.py compare $(BANK_CHECKSUMS_RECORD) $(BANK_CHECKSUMS); \
+	  python3 scripts/stage_checksums.py compare $(BANK_CHECKSUMS_RECORD) $(BANK_CHECKSUMS_AS_RECORD); \
 	fi
 
 # The comparison must fail on a record whose placement sum was changed, and
@@ -326,3 +337,21 @@ bank-checksums-fault: bank-checksums
 	  || { cat $(BANK_BUILD)/checksums_fault.log; echo "bank: the comparison did not name the placement"; exit 1; }
 	@tail -1 $(BANK_BUILD)/checksums_fault.log | sed 's/^/  bad input: /'
 	@echo "bank: the comparison failed on the changed record, as it must"
+
+# With the names put back, the comparison must still fail on a final DEF
+# in which one cell stands a site further east, and name that stage.
+BANK_MOVED_DEF := $(BANK_BUILD)/$(BANK_NAME)_moved.def
+
+bank-checksums-names-fault: bank-checksums
+	@test -n "$(BANK_CHECKSUMS_NAMES)" || { echo "bank: no names to put back in $(CONFIG)"; exit 1; }
+	@python3 tests/cases/def_cell_moved.py $(BANK_FINAL_DEF) $(BANK_MOVED_DEF)
+	@python3 scripts/stage_checksums.py write $(BANK_BUILD)/checksums_moved.txt \
+	  $(subst final_def=$(BANK_FINAL_DEF),final_def=$(BANK_MOVED_DEF),$(BANK_STAGES)) --names $(BANK_CHECKSUMS_NAMES)
+	@if python3 scripts/stage_checksums.py compare $(BANK_CHECKSUMS_RECORD) $(BANK_BUILD)/checksums_moved.txt \
+	      > $(BANK_BUILD)/checksums_names_fault.log; then \
+	  echo "bank: the comparison passed a DEF with a moved cell"; exit 1; \
+	fi
+	@grep -q "first stage that differs .*: final_def " $(BANK_BUILD)/checksums_names_fault.log \
+	  || { cat $(BANK_BUILD)/checksums_names_fault.log; echo "bank: the comparison did not name the final DEF"; exit 1; }
+	@tail -1 $(BANK_BUILD)/checksums_names_fault.log | sed 's/^/  bad input: /'
+	@echo "bank: the comparison failed on the moved cell, as it must"

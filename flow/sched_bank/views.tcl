@@ -17,6 +17,10 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
+# Every view is named after the database's own block, the configuration's
+# bank module.
+set design [[ord::get_db_block] getName]
+
 set ::env(BANK_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
@@ -29,8 +33,8 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so the corners differ in their
 # cells alone.
 extract_parasitics -ext_model_file $rules
-write_spef $out/sched_bank_$corner.spef
-read_spef $out/sched_bank_$corner.spef
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -42,8 +46,8 @@ report_clock_latency
 
 # The top adds the source latency itself.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sched_bank_$corner -cell_name sched_bank \
-  $out/sched_bank_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $out/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -51,7 +55,7 @@ write_timing_model -library_name sched_bank_$corner -cell_name sched_bank \
 
 # The same at every corner, so the slow session writes it.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/sched_bank.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -96,7 +100,7 @@ if {$corner eq "ss"} {
                      [expr {$from / double($dbu)}] $width [expr {[$die yMax] / double($dbu)}]]
   }
 
-  set file [open $out/sched_bank.lef]
+  set file [open $out/$design.lef]
   set text [read $file]
   close $file
   set pattern "    LAYER M6 ;\n     RECT \[^\n\]*\n"
@@ -105,7 +109,7 @@ if {$corner eq "ss"} {
   }
   set rule_width [format %.3f [expr {[$m6 getWidth] / double($dbu)}]]
   regsub $pattern $text "    LAYER M6 DESIGNRULEWIDTH $rule_width ;\n[join $rects \n]\n" text
-  set file [open $out/sched_bank.lef w]
+  set file [open $out/$design.lef w]
   puts -nonewline $file $text
   close $file
   utl::info FLW 952 "Abstract: [llength $corridors] M6 tracks open to the top."

@@ -3,10 +3,15 @@
 # ============================================================================
 
 # The derivative bank takes every setting of the released bank but its
-# outline, and builds in a folder of its own.
+# name and outline, and builds in a folder of its own.
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../sched_bank/config.mk
 
 export WORK_HOME = $(PROJECT_ROOT)/build/sched_bank_q32
+
+# The netlist's module, the database and the GDS carry the level's name.
+# The results stay under the released nickname.
+export DESIGN_NAME         = sched_bank_q32
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/sched_bank_q32.v
 
 # ----------------------------------------------------------------------------
 # Floorplan

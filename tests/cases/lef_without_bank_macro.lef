@@ -1,7 +1,7 @@
 # ============================================================================
 # lef_without_bank_macro.lef      Abstract with no macro named sched_bank
 # ============================================================================
-# Test input for the hand-off renaming, which must fail on it: the name
+# Test input for the hand-off name check, which must fail on it: the name
 # sched_bank stands only inside a longer macro name and as a pin.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;

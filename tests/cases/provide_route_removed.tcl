@@ -14,7 +14,7 @@ while {$net ne "NULL" && [lsearch -exact $seen $net] < 0} {
   }
   set next "NULL"
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sched_bank"} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(BANK_NAME)} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"
             && [llength [[$iterm getInst] getITerms]] <= 4} {
