@@ -113,13 +113,16 @@ endef
 EQCHECK_BUDGET_S  ?= 300
 EQCHECK_THREADS   ?= 4
 
-# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK,MACRO_LIBS,CLOCK,CONSTANTS,REMOVED_PORTS,OPEN_VALUES)
+# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,WORK,MACRO_LIBS,CLOCK,CONSTANTS,REMOVED_PORTS,OPEN_VALUES,CLOCK_RULE)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder of WORK with its inputs in WORK/in. Scan outputs are taken off
 # both the reference and a copy of the netlist, and the scan enable is held
 # by CONSTANTS ({scan_en: 0}). With OPEN_VALUES set to any, a value that the
 # RTL leaves open (an x, a read past the end) may be anything in the
 # netlist. The findings that name such places are listed before the proof.
+# A design of several clocks needs CLOCK_RULE set to off, which drops the
+# checker's rule on pulses at clocks and resets. MACRO_LIBS take absolute
+# paths, since the job runs in WORK.
 # WORK/result holds equal, different or undecided.
 define prove_equal
 	@rm -rf $(5) && mkdir -p $(5)/in
@@ -139,6 +142,7 @@ define prove_equal
 	    -e 's|@GOLDEN_X@|$(if $(filter any,$(10)),dont_care,free)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
 	    -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' \
 	    $(TOOLS_DIR)/eqcheck_job.yaml > $(5)/job.yaml
+	@$(if $(filter off,$(11)),echo "control_rule: off" >> $(5)/job.yaml,true)
 	@cd $$(realpath $(5)) && start=$$SECONDS; \
 	  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; \
