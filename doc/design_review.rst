@@ -16,8 +16,11 @@ changes of release 1.1 and J1 to J4 from one of the spare cells of release
 1.2. G1 was not found by a review
 but by the bank's gate-level sign-off run after layout, and its fix, which
 adds unscanned registers to the test architecture, has not been through a
-separate review. A serious finding breaks the
-function, a target or the layout, and a minor one needs a rule or a margin.
+separate review. Later changes have sections of their own below: LOCK_LOST
+(K1 to K9), release 2.0 (L1 to L7), the 32-queue configuration (M1 to M4)
+and revision 2.2, which catches every loss of lock (N1 to N4). A serious
+finding breaks the function, a target or the layout, and a minor one needs
+a rule or a margin.
 Every fix is now part of the *Kinsale-TSU task scheduler: datasheet*, whose
 sections are given in parentheses. The last column names the testbench run,
 the model check or the flow stage that shows the fault closed. A later change
@@ -323,8 +326,10 @@ datasheet, whose sections are given in parentheses, *Kinsale-TSU ports and
 registers*, the integration notes and *Kinsale-TSU cluster PLL: views*.
 Release 2.0 takes LOCK_LOST into the RTL with the same behaviour at the
 ports and registers (8.4), and the rows give each case as it stands there.
-The last column names the testbench run (``make bench``) and the message of
-the check that covers the case, or says why none does.
+Release 2.2 catches every loss of lock (N1 to N4 below), and K1, K2 and K7
+are restated as they stand after it. The last column names the testbench
+run (``make bench``) and, for the rows of release 2.0, the message of the
+check that covers the case, or says why none does.
 
 .. list-table::
    :header-rows: 1
@@ -342,35 +347,38 @@ the check that covers the case, or says why none does.
        CORE_RESET_SEEN is 1, although the register map, the STATUS table
        and the reset table stated the set without exception.
      - serious
-     - None. The order is free for a fall from two ``clk_core`` periods
-       to 4.818 ns (4.545 ns at DIV 11) before that edge (L7), and every
-       statement of the set says so (7.2, 7.3.2, 7.6; ports and registers,
-       6 and 7.3; integration notes, 9). A crossing that passes a pulse of
-       any length (a toggle in the core and an edge detector on
-       ``clk_ref``) would close the window,
-       but either outcome is correct, since the core was reset and software
-       was clearing ENABLE, so the RTL keeps the behaviour of release 1.3.
-     - none. No run places a loss within 4.818 ns of a write of
-       ENABLE 0, and either outcome would pass.
+     - From release 2.2 the lock catch sets LOCK_LOST for a fall more than
+       0.909 ns before that edge, at both settings, and a fall at or after
+       it sets nothing. The order stays free only inside those 0.909 ns,
+       the bound of the path through the catch, and every statement of the
+       set says so (7.2, 7.3.2, 7.6; ports and registers, 6 and 7.3;
+       integration notes, 9). Either outcome is correct there, since the
+       core is reset and ENABLE is 0 in both.
+     - resets and resets-div11, a loss on each side of the window of a
+       write of ENABLE 0, on q24 and q32 (N2)
    * - K2
      - After a loss too short for LOCK, a write of 1 never clears bit 9
        until ENABLE is written 0, because the held flag sets it in every
        cycle.
      - serious
-     - None. A set whose cause still holds wins over the clear, which is
-       the rule of CORE_RESET_SEEN (ports and registers, 6 and 7.3).
-       Recovery writes ENABLE 0 first (integration notes, 9).
-     - resets and registers, "STATUS while a short loss holds the core"
-       and "STATUS after the hold of a short loss ended"
+     - Closed in release 2.2. Both sources of LOCK_LOST, the catch and the
+       core's flag, also clear ENABLE, so ENABLE never stays at 1 while a
+       loss holds the core, and the flag falls within three ``clk_core``
+       edges of ENABLE's fall. A clear of bit 9 fails only on the two
+       ``clk_ref`` edges after the one on which ENABLE became 0 (7.2,
+       7.3.2; ports and registers, 6 and 7.3).
+     - resets and resets-div11, short losses between ``clk_core`` edges
+       with CONTROL and STATUS read after each, and registers, a clear of
+       bit 9 after a loss, on q24 and q32
    * - K3
      - The clear was worded "while no loss of lock holds the core", but
        after a long loss the hardware clears ENABLE, the flag falls and a
        clear works while the PLL is still unlocked and the core in reset.
      - minor
-     - The clear is stated as a testbench sees it. The set wins while
-       ENABLE reads 1 with the core held after a short loss, and on the
+     - The clear is stated as a testbench sees it. The set wins on the
        first two ``clk_ref`` edges after the one on which ENABLE became 0
-       (7.2, 7.3.2; ports and registers, 6).
+       (7.2, 7.3.2; ports and registers, 6). Release 2.2 removed the other
+       case of release 2.0, which K2 gives.
      - registers, "STATUS after a clear 2 clk_ref edges after the fall of
        ENABLE" (still set) and the same after 3 edges (cleared)
    * - K4
@@ -417,15 +425,15 @@ the check that covers the case, or says why none does.
        is 1". It resets the core only if a ``clk_ref`` edge samples it
        (L3).
      - serious
-     - None, stated as a limit: the bit counts a loss that the core's lock
-       synchronizer samples (7.3.2; ports and registers, 7.3). A loss that
-       only ``clk_ref`` samples clears ENABLE and resets the core with the
-       bit clear, and one that neither clock samples has no effect. A
-       shorter loss needs a flop that captures the falling lock output
-       asynchronously. It stays an open item.
-     - none. The bench's lock glitches last 2 to 4 ns, so a ``clk_core``
-       edge samples every one, and no run pulses the lock between two
-       core edges.
+     - Closed in release 2.2 by the lock catch, a flop set asynchronously
+       by the lock output while ENABLE is 1. Every loss at least 0.2 ns
+       long, the shortest that the kit's timing of the set path allows,
+       sets the bit, clears ENABLE and resets the core (7.3.2). A shorter
+       loss may still be missed, and the datasheet states its outcomes
+       (ports and registers, 7.3).
+     - resets and resets-div11, losses shorter than a ``clk_core`` period
+       between two ``clk_core`` edges and between two ``clk_ref`` edges,
+       on q24 and q32
    * - K8
      - The delay figures left out the crossing paths' own delay, up to
        1 ns each by the constraints, so "at most 33 ns" is about 35 ns. In
@@ -435,6 +443,8 @@ the check that covers the case, or says why none does.
        ``clk_core`` period, 909 ps from release 2.0, at most 34.818 ns,
        still the third or fourth ``clk_ref`` edge and a read of 1 from four
        cycles after the fall (7.3.2; ports and registers, 6 and 7.3).
+       Release 2.2 adds the path through the lock catch to the same table,
+       with the same edges.
      - resets, "LOCK_LOST at the fourth clk_ref edge after a loss of
        lock", without wire delay. The paths' bound is a maximum delay of
        the constraints, which no run simulates.
@@ -509,15 +519,13 @@ finding changes the RTL, and every fix is in the documents.
        core sets LOCK_LOST, and that a loss between two core edges resets
        nothing.
      - minor
-     - None in the RTL. The five statements say that a loss shorter than
-       a ``clk_core`` period may be sampled by ``clk_ref`` alone, and that
-       LOCK then reads 0, the block clears ENABLE and resets the core,
-       CORE_RESET_SEEN is set and LOCK_LOST stays clear (7.2, 7.3.2, 7.6;
-       ports and registers, 6 and 7.3). K7 is restated to match. Setting
-       LOCK_LOST also when the block clears ENABLE would close the case,
-       but changes what the registers show.
-     - the documents only. The testbench has no run that pulses the lock
-       between two ``clk_core`` edges, so no run meets the case.
+     - Closed in release 2.2. The lock catch sets LOCK_LOST for such a
+       loss as for any other at least 0.2 ns long, so LOCK_LOST is set
+       with CORE_RESET_SEEN (7.2, 7.3.2, 7.6). Only a loss shorter than
+       0.2 ns that ``clk_ref`` alone samples still resets the core with
+       LOCK_LOST clear (ports and registers, 7.3).
+     - resets and resets-div11, a loss of 0.55 ns between two
+       ``clk_core`` edges, on q24 and q32
    * - L4
      - ``test_mode`` falls with ``rst_n`` high. The core reset at the
        register port switches to the core's own reset, which is high, and
@@ -574,9 +582,11 @@ finding changes the RTL, and every fix is in the documents.
        edge (4.545 ns at DIV 11) sets LOCK_LOST, a fall less than two
        ``clk_core`` periods before it leaves it clear, and a fall in
        between may give either (7.3.2; ports and registers, 7.3). K1 is
-       restated to match.
-     - none. No run places a loss within 4.818 ns of a write of ENABLE 0,
-       and either outcome in the window would pass (K1).
+       restated to match. From release 2.2 the lock catch narrows the
+       window to the last 0.909 ns before the edge (K1).
+     - none in release 2.0, since either outcome in the window would
+       pass. From release 2.2 the runs of K1 place a loss on each side of
+       the window.
 
 The review of release 2.0 worked the exit from test mode in its three
 orders, test mode with no ``clk_test`` edge, scan capture of LOCK_LOST and
@@ -653,3 +663,92 @@ q32 changes no microarchitecture. It is the same RTL with one value
 changed, and every unit, rule and pipeline stage of the datasheet holds at
 either count, so it needs no review row beyond M4. The row bound of R12
 holds, since 32 queues use rows 0 to 223 of each queue macro.
+
+Revision 2.2, every loss of lock caught
+=======================================
+
+Releases 1.3 to 2.1 set LOCK_LOST only for a loss of lock that the core's
+lock synchronizer sampled, which left K1, K7 and L3 open. Revision 2.2 adds
+the lock catch (7.3.2), a flop beside the PLL's pin edge that the lock
+output sets asynchronously while ENABLE is 1, in the RTL of both
+configurations. Its plan was reviewed in the same way as before, against
+the statement of work, the plan, the datasheet's sections on clocks and
+resets, the registers of *Kinsale-TSU ports and registers*, the clock and
+reset RTL and rows K1 to K9 and L3 to L7. N1 to N4 are its serious
+findings, and the plan was changed for each.
+Every testbench run named below runs on q24 and q32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - ENABLE is 1 and the lock output drops for 0.5 ns between two
+       ``clk_core`` edges. The catch sets LOCK_LOST and clears ENABLE on
+       the third or fourth ``clk_ref`` edge, and the core is reset only
+       once ENABLE has crossed back, so CORE_RESET_SEEN follows bit 9 by
+       three edges against the one stated, and CORE_RUNNING reads 1
+       meanwhile.
+     - serious
+     - The core's lock synchronizer takes the lock output gated with the
+       catch, so a caught loss holds the core within three ``clk_core``
+       edges, as a sampled one does. LOCK_LOST stays on the third or
+       fourth edge, and bit 8 follows bit 9 by at most one edge (7.3,
+       7.3.2).
+     - resets and resets-div11, losses between ``clk_core`` edges with
+       STATUS read at every ``clk_ref`` edge after the fall
+   * - N2
+     - A 2 ns loss that LOCK never shows falls 3 ns before a write of
+       ENABLE 0. A catch cleared only on the clock edge after ENABLE falls
+       keeps its synchronizer at 1 up to the third edge, so the next
+       access, a write of ENABLE 1 or a clear of bit 9, is overridden.
+     - serious
+     - The catch is cleared asynchronously whenever it is not armed, so its
+       synchronizer output ends by the second edge after ENABLE falls, and
+       the rules of release 2.1 for the next access hold (7.3.2; ports and
+       registers, 7.3).
+     - resets, a loss on each side of the window of a write of ENABLE 0,
+       with a write of ENABLE 1 and a clear of bit 9 in the next access
+   * - N3
+     - A catch placed by the register port leaves up to about 200 um of
+       raw lock wire from the PLL, declared asynchronous and checked by
+       nothing, so coupling noise can reset the core. A runt shorter than
+       the set pin's minimum pulse can leave the catch clear while the
+       core's flag holds the core with bit 9 clear.
+     - serious
+     - The catch and its set gate sit beside the PLL's pin edge on a short
+       stub with no buffer (9.5). The lock paths keep their maximum delay
+       of 909 ps (7.1), the shortest loss that is caught is derived and
+       stated (7.3.2), and the core's flag still sets LOCK_LOST and now
+       clears ENABLE as well.
+     - the layout record of the top of each configuration (integration
+       notes, 9.1), and sign-off's crossings and timing
+   * - N4
+     - ENABLE is 1 and a loss falls inside a minimum ``rst_n`` pulse, or
+       just before test mode is entered with no ``clk_test`` edge. A catch
+       that clears only on a clock edge sets LOCK_LOST after ``rst_n`` or
+       after the exit from test mode, against bit 9 reading 0 first.
+     - serious
+     - The arm is ENABLE's own flop gated with the ``clk_ref`` domain's
+       reset and with ``test_mode``, and the catch is cleared
+       asynchronously while it is not armed (7.3.2).
+     - resets, a loss inside a minimum ``rst_n`` pulse, and testmode, a
+       loss just before test mode
+
+The review's minor points are met as follows. The arm is ENABLE's own flop
+and not a registered copy of it. Because the clear is asynchronous, the set
+and clear pins can move together, and the kit's checks between them are
+timed with their recovery and removal (7.1). The catch is a state flop out
+of scan, which the scan rule and the scan checks name (7.3.1; integration
+notes, 10). The state in which ENABLE reads 1 with the core held is gone,
+and K2 is restated with its runs. A loss during a reset names that reset
+(``rst_n``, the ``clk_ref`` domain's reset or test mode). Every loss now
+resets the core, so a core register access in flight waits for the core
+more often (ports and registers, 6.1). Only the top's logic changes, so the
+banks, rebuilt from the new RTL, must reproduce the stage checksums of
+release 2.1.

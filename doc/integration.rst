@@ -204,8 +204,8 @@ register port in the order below.
 5. Write CONTROL with ENABLE set to 1.
 6. Poll STATUS until CORE_RUNNING reads 1. The event file is cleared in 128
    ``clk_core`` cycles first, and declarations are accepted from then on. If
-   CONTROL reads ENABLE 0 instead, LOCK had fallen again, and software
-   continues from step 3.
+   CONTROL reads ENABLE 0 instead, a loss of lock has cleared it and set
+   LOCK_LOST, and software continues from step 3.
 7. Write 0x300 to STATUS to clear CORE_RESET_SEEN (bit 8) and LOCK_LOST
    (bit 9), so that they show the next core reset and the next loss of
    lock. Each bit stays set while its cause holds.
@@ -220,7 +220,8 @@ them until then.
 Core registers (the counters and WQ_HIGH_WATER) are accessed only while
 CORE_RUNNING reads 1, because an access made while the core is held can block
 the register port until ``rst_n`` (*Kinsale-TSU ports and registers*, section
-6.1).
+6.1). A loss of lock can still meet an access in flight, which section 9
+covers.
 
 8 PLL programming
 =================
@@ -237,12 +238,14 @@ To change the divider of a running block, write CONTROL with ENABLE 0, which
 resets the core (7.6), then write PLL_DIV. LOCK falls within one ``clk_ref``
 cycle of the divider change (at once in the model) and rises when the PLL
 has locked again, 32 ``clk_ref`` cycles later in the model. LOCK reaches
-STATUS through a two-stage synchronizer, so the
-first STATUS read after the PLL_DIV write can still show the old lock
+STATUS through a two-stage synchronizer, so the first STATUS read after the
+PLL_DIV write can still show the old lock
 (*Kinsale-TSU ports and registers*, section 6). Software lets four ``clk_ref``
 cycles pass after the write is acknowledged before it polls, and then
 continues from step 3 of section 7. A divider that never locks is mended by
-writing a valid one, since ENABLE is 0 throughout.
+writing a valid one, since ENABLE is 0 throughout. The loss of lock that
+follows the divider change sets nothing, because ENABLE is 0 and the lock
+catch is not armed (7.3.2).
 
 What the block assumes of the PLL, and what the PLL's views leave out, is
 listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
@@ -250,35 +253,58 @@ listed in *Kinsale-TSU cluster PLL: views* (sections 6 and 7).
 9 Loss of lock
 ==============
 
-When the PLL loses lock, the block closes its ports, clears ENABLE and resets
-its core (7.6). Every queued task and the whole state of the events are lost,
-and CORE_RESET_SEEN is set. LOCK_LOST (STATUS bit 9) is set as well when the
-core's lock synchronizer samples the loss, also after a loss too short for
-LOCK to show, so that software can tell most resets by a loss of lock from
-one by its own write of ENABLE. Two cases leave it clear. A loss shorter than
-a ``clk_core`` period that only a ``clk_ref`` edge samples still clears
-ENABLE and resets the core. A loss that falls within 4.818 ns (4.545 ns at
-DIV 11) before a write of ENABLE 0 takes effect may also leave it clear
-(*Kinsale-TSU ports and registers*, section 7.3). A loss while
-ENABLE is 0, such as the one after a PLL_DIV write, leaves it clear when
-software sets ENABLE only after LOCK reads 1 (section 7, step 3). Tasks
-already dispatched may still be running in the clusters. While LOCK is 0,
-``provN_ready`` is low and their provides wait.
-Once LOCK is 1 again, provides are accepted and dropped while ENABLE is 0.
+While ENABLE is 1, every loss of lock at least 0.2 ns long at the PLL's
+``LOCK`` pin makes the block close its ports, reset its core, clear ENABLE
+and set both CORE_RESET_SEEN and LOCK_LOST (STATUS bit 9), whether or not
+LOCK shows the loss (7.3.2). Every queued task and the whole state of the
+events are lost. LOCK_LOST lets software tell a reset by a loss of lock
+from one by its own write of ENABLE 0. Two cases can leave it clear. A loss
+that falls within 0.909 ns before a write of ENABLE 0 takes effect meets
+the write, and a loss shorter than 0.2 ns may reset the core without it
+(*Kinsale-TSU ports and registers*, section 7.3). A loss while ENABLE is 0,
+such as the one after a PLL_DIV write, sets nothing when software sets
+ENABLE only after LOCK reads 1 (section 7, step 3). Tasks already
+dispatched may still be running in the clusters. While LOCK is 0,
+``provN_ready`` is low and their provides wait. Once LOCK is 1 again,
+provides are accepted and dropped while ENABLE is 0.
 
 Software recovers in the order below.
 
-1. Stop issuing declarations, and do not access core registers.
+1. Stop issuing declarations, and do not access core registers. A core
+   register access in flight at the loss may not be acknowledged, and only
+   ``rst_n`` then frees the register port (*Kinsale-TSU ports and
+   registers*, section 6.1). Software then restarts from step 1 of
+   section 7.
 2. Poll STATUS until LOCK reads 1. If it does not return, write a valid
-   PLL_DIV. If CONTROL still shows ENABLE at 1 while CORE_RUNNING is 0, the
-   loss was too short for the ``clk_ref`` side to see, and ENABLE must be
-   written to 0 first. LOCK_LOST cannot be cleared until then.
+   PLL_DIV.
 3. Let the clusters finish and drain their provides, or reset them.
 4. Set ENABLE, poll CORE_RUNNING and clear CORE_RESET_SEEN and LOCK_LOST,
    as in steps 5 to 7 of section 7.
 5. Declare again every task that had not provided all of its provisions. The
    event file was cleared, so the new declarations depend on no provide from
    before the reset.
+
+9.1 Layout of the lock catch
+----------------------------
+
+The lock catch and its set gate stand in the row just below the PLL's halo,
+under the ``LOCK`` pin, as the root clock mux stands under ``CLK`` (9.5).
+The lock output reaches the set gate on a short stub with no buffer, and
+every other load of the lock output is reached through a buffer beside the
+gate. The catch's output, not the raw lock output, runs on to its
+synchronizer. The shortest loss that is caught, 0.2 ns in the datasheet
+(7.3.2), rests on the kit's tables with assumed loads. The table below gives
+the figures of the routed top of each configuration, and the shortest loss
+taken again with the layout's loads at SS.
+
+============================================  ====================  ====================
+Figure                                        q24                   q32
+============================================  ====================  ====================
+Stub from the ``LOCK`` pin to the set gate    see the run record    see the run record
+Cells from the ``LOCK`` pin to the set pin    see the run record    see the run record
+Loads on the set pin and inverter output      see the run record    see the run record
+Shortest loss caught, SS, 5% OCV              see the run record    see the run record
+============================================  ====================  ====================
 
 10 Scan
 =======
@@ -293,7 +319,11 @@ the bank's chains also hold the registers of its eight added queues.
 The ASAP7 scan flop has only an inverted output, so a chain of an odd number
 of flops delivers its input inverted and one of an even number delivers it
 true (in q24, chains 0 to 6 deliver it true and chain 7 inverted, as the
-scan shift simulation of run top_14 measured).
+scan shift simulation of run top_14 measured). These counts are those of
+release 2.1. Release 2.2 adds one scanned flop to the top, the second stage
+of the lock catch's synchronizer, so one chain holds one flop more and
+delivers its input with the other polarity. The top's run record names
+that chain.
 
 ``test_mode`` is held at 1 for the whole test. It makes both clock roots
 select ``clk_test``, bypasses the PLL, holds both reset synchronizers in reset
@@ -301,9 +331,12 @@ and takes the logic's reset from ``rst_n`` directly. ``rst_n`` stays high
 during shift and capture unless reset is under test. The stages of the reset
 and lock synchronizers, the core's run control, ENABLE and the port qualifiers
 are not scanned (7.3.1), and neither is the first stage of any other
-synchronizer. The qualifiers are cleared as soon as ``test_mode`` rises, so
-every link valid and ready output and ``reg_ack`` stay low for the whole test.
-The PLL and the SRAM macros are not tested by scan.
+synchronizer. The lock catch is a state flop with no scan twin and is not
+scanned either, and its set gate and inverters are not tested by scan. The
+qualifiers are cleared as soon as ``test_mode`` rises, so every link valid
+and ready output and ``reg_ack`` stay low for the whole test, and the lock
+catch is cleared through its arm at the same moment. The PLL and the SRAM
+macros are not tested by scan.
 
 ``rst_n`` and ``test_mode`` may fall in any order, or together, and no
 ``clk_test`` edge is needed between them. The ports stay closed in every

@@ -195,10 +195,9 @@ Bit   Field            Access  Meaning                                      Firs
 8     CORE_RESET_SEEN  W1C     set by every core reset                      1, but 0 or 1 after test
                                                                             mode without ``rst_n``
                                                                             (section 7.3)
-9     LOCK_LOST        W1C     set by a loss of lock that the core's lock   0
-                               synchronizer samples while ENABLE is 1,
-                               unless the loss meets a write of ENABLE 0
-                               (section 7.3)
+9     LOCK_LOST        W1C     set by every loss of lock at least 0.2 ns    0
+                               long while ENABLE is 1, unless the loss
+                               meets a write of ENABLE 0 (section 7.3)
 ====  ===============  ======  ===========================================  ========================
 
 The outcome of each kind of access is given below.
@@ -209,11 +208,12 @@ Access                                 Outcome
 Read of a ``clk_ref`` register         acknowledged in every state of the core
 Write to a read-only register          ignored and acknowledged
 Write to STATUS                        bit 8 is cleared if written 1 while the core is out
-                                       of reset, bit 9 if written 1 outside the two cases
+                                       of reset, bit 9 if written 1 outside the two edges
                                        given below, other bits are ignored
 Write to WQ_HIGH_WATER                 clears it, whatever the data
 CONTROL, ENABLE written 1, LOCK 1      the core leaves reset and clears the event file
 CONTROL, ENABLE written 1, LOCK 0      ignored, ENABLE reads 0
+CONTROL, ENABLE written 1 after loss   ignored on the two edges given below, ENABLE reads 0
 CONTROL, ENABLE written 0              core reset (7.6)
 PLL_DIV or RANGEk, ENABLE 1            ignored and acknowledged, the old value reads back
 PLL_DIV, ENABLE 0                      applied, LOCK falls if the value changed
@@ -223,33 +223,31 @@ Core register, core in reset           held until the core leaves reset (section
 =====================================  ====================================================
 
 LOCK and CORE_RUNNING in STATUS pass a two-stage synchronizer on ``clk_ref``,
-so they follow the PLL and the core two ``clk_ref`` edges late. After a loss
-of lock too short for STATUS to show, ENABLE still reads 1 and must be written
-0 before it is written 1 again (7.6). A CAPACITY
-above 8 acts as 8 and reads back as written. The counters and
-WQ_HIGH_WATER return to 0 at every core reset. A counter read returns its
-value at one cycle during the access.
+so they follow the PLL and the core two ``clk_ref`` edges late. Every loss of
+lock that holds the core also clears ENABLE, also one too short for LOCK to
+show, so CONTROL reads ENABLE 0 after it (7.3.2). A CAPACITY above 8 acts as
+8 and reads back as written. The counters and WQ_HIGH_WATER return to 0 at
+every core reset. A counter read returns its value at one cycle during the
+access.
 
-LOCK_LOST is set on the third or fourth ``clk_ref`` edge after the PLL's
-lock output falls, at most 35 ns later (7.3.2). A STATUS read whose request
+LOCK_LOST is set, and ENABLE cleared, on the third or fourth ``clk_ref``
+edge after the PLL's lock output falls (7.3.2). A STATUS read whose request
 is raised four ``clk_ref`` cycles or more after the fall therefore returns
-bit 9 as 1. LOCK falls in STATUS one or two edges earlier, so the first read
-that shows LOCK at 0 can still show bit 9 at 0. After a loss that sets
-bit 9, bit 8 is set on the same edge as bit 9 or one edge later. The
-order of the two is free for that one ``clk_ref`` cycle, and a testbench must
-accept a read that shows bit 9 at 1 with bit 8 still 0. Core resets leave
-bit 9 as it is. A loss shorter than a ``clk_core`` period can reset the core
-with bit 9 left clear (section 7.3).
+bit 9 as 1, and a CONTROL read returns ENABLE as 0. After a loss long enough
+for LOCK to show, LOCK falls in STATUS on the same edge as bit 9 is set or
+up to two edges earlier, so the first read that shows LOCK at 0 can still
+show bit 9 at 0. After a loss that sets bit 9, bit 8 is set on the same edge
+as bit 9 or one edge later. The order of the two is free for that one
+``clk_ref`` cycle, and a testbench must accept a read that shows bit 9 at 1
+with bit 8 still 0. Core resets leave bit 9 as it is. A loss shorter than
+0.2 ns can reset the core with bit 9 left clear (section 7.3).
 
-A write of 1 to bit 9 clears it except in the two cases below, in which the
-set wins and the bit stays 1. A write takes effect on the ``clk_ref`` edge on
-which its ``reg_ack`` rises.
-
-* ENABLE reads 1 with the core held after a loss too short for LOCK to show.
-  The bit cannot be cleared until ENABLE has been written 0.
-* The write takes effect on the first or second ``clk_ref`` edge after the
-  edge on which ENABLE became 0 following a loss, whether software wrote
-  ENABLE 0 or the block cleared it.
+A write of 1 to bit 9 clears it, except when the write takes effect on the
+first or second ``clk_ref`` edge after the edge on which ENABLE became 0
+following a loss, whether software wrote ENABLE 0 or the block cleared it.
+The set then wins and the bit stays 1, and a write of ENABLE 1 on those two
+edges is ignored. A write takes effect on the ``clk_ref`` edge on which its
+``reg_ack`` rises.
 
 6.1 Core register access in reset
 ---------------------------------
@@ -260,6 +258,13 @@ reset a few cycles later and the access completes. If ENABLE is 0, the access
 never completes, because ENABLE cannot be written while the request is held,
 and only ``rst_n`` frees the port. Software therefore reads CORE_RUNNING in
 STATUS before it accesses a core register.
+
+Every loss of lock that holds the core also clears ENABLE (section 6), so a
+core access in flight at a loss waits for the core in the same way. It
+completes only if the core's acknowledge has reached the register port
+before the core reset clears it. Otherwise it waits, and only ``rst_n``
+frees the port. A testbench must accept either outcome for an access that a
+loss meets.
 
 7 Requests that meet
 ====================
@@ -335,40 +340,44 @@ A core register access while the core is in reset
    Not acknowledged until the core leaves reset (section 6.1).
 
 Loss of lock at the time of a register access
-   A ``clk_ref`` register access completes as usual. A write of ENABLE in the
-   cycle in which LOCK falls in STATUS leaves ENABLE at 0 once LOCK reads 0,
-   and no port opens. A core register access that has not been acknowledged
-   when the core enters reset is held as in section 6.1, so it completes only
-   after ``rst_n``. Whether such a write of ENABLE sets LOCK_LOST is given
-   under a loss of lock with ENABLE at 0 below.
+   A ``clk_ref`` register access completes as usual. ENABLE reads 0 after a
+   loss in every order with a write of ENABLE 1, and no port opens. The
+   write is refused once LOCK reads 0, and a write accepted while the lock
+   output is low arms the lock catch, which sets at once, keeps the core
+   in reset and clears ENABLE (a loss of lock with ENABLE at 0, below). A core
+   register access that the loss meets completes or waits as given in
+   section 6.1.
 
 A loss of lock at the time of a write of ENABLE 0
-   The write takes effect on the ``clk_ref`` edge on which ``reg_ack`` rises,
-   and the core's lock-loss flag falls a few ``clk_core`` cycles after that
-   edge, before the next one (7.3.2), so LOCK_LOST is set only if the flag
-   had reached its synchronizer before it. The outcome depends on the time
-   from the fall of the PLL's lock output to that edge, as given below. The
-   first bound takes both crossing paths at their maximum delay, and the
-   second takes them at none (7.3.2).
+   The write takes effect on the ``clk_ref`` edge on which ``reg_ack``
+   rises. LOCK_LOST is set only if the lock catch's output had reached its
+   synchronizer before that edge. The outcome depends on the time from the
+   fall of the PLL's lock output to that edge, as given below, and is the
+   same at DIV 10 and DIV 11. The bound takes the path from the lock output
+   through the catch at its maximum delay (7.3.2).
 
-   ======================  ==========  ==========
-   Fall before the edge    DIV 10      DIV 11
-   ======================  ==========  ==========
-   sets LOCK_LOST          > 4.818 ns  > 4.545 ns
-   leaves LOCK_LOST clear  < 2.000 ns  < 1.818 ns
-   either outcome          in between  in between
-   ======================  ==========  ==========
+   =============================  ==========
+   Fall before the edge           LOCK_LOST
+   =============================  ==========
+   more than 0.909 ns             set
+   0.909 ns or less               either
+   at or after the edge           clear
+   =============================  ==========
 
-   In the window between the two bounds the loss meets the write, and the
-   order is free. LOCK_LOST may then stay clear, although the loss can
-   reset the core a cycle before the write would, so a testbench must
-   accept bit 9 either set or clear. CORE_RESET_SEEN is set in every case.
-   A fall after that edge is a loss with ENABLE at 0.
+   Within 0.909 ns of the edge the loss meets the write, and the order is free, so a
+   testbench must accept bit 9 either set or clear. A loss shorter than
+   0.2 ns may leave bit 9 clear wherever it falls. CORE_RESET_SEEN is set
+   and ENABLE reads 0 in every case. A clear of bit 9 or a write of ENABLE 1
+   in the next access takes effect, because the catch and the lock-loss
+   flag have fallen and left their synchronizers by the third ``clk_ref``
+   edge after the write, and the next access takes effect on that edge at
+   the earliest.
 
 A loss of lock during a STATUS write that clears bit 9
-   Bit 9 reads 1 afterwards in either order. If the synchronized flag is 1
-   on the edge of the write, the set wins. If the loss reaches the register
-   later, it sets the bit again within the time given in section 6.
+   Bit 9 reads 1 afterwards in either order. If a synchronized source of
+   the bit is 1 on the edge of the write, the set wins. If the loss reaches
+   the register later, it sets the bit again within the time given in
+   section 6.
 
 Bits 8 and 9 written 1 together
    Each bit is cleared under its own condition, as if it were written alone.
@@ -378,23 +387,27 @@ Bits 8 and 9 written 1 together
 A write of 0 to bit 9
    Bit 9 is unchanged, whatever the other bits of the write.
 
-A clear of bit 9 while a short loss still holds the core
-   After a loss too short for LOCK, ENABLE still reads 1 and the flag holds
-   the core, so the set wins and bit 9 stays 1. A write of ENABLE 0 ends the
-   hold. The flag then falls before the ``clk_ref`` edge that follows the
-   one on which that write takes effect, and leaves the synchronizer two
-   edges later. The next write can take effect three edges after that edge
-   at the earliest, so a clear in the next access succeeds.
+A clear of bit 9 or a write of ENABLE 1 after a loss
+   ENABLE becomes 0 on the edge that sets bit 9, or earlier when LOCK shows
+   the loss. The catch is then cleared at once and the flag falls before
+   the next ``clk_ref`` edge, and their synchronizers hold a 1 for at most
+   two more edges. A clear of bit 9 that takes effect on the first or
+   second edge after the one on which ENABLE became 0 leaves the bit set,
+   and a write of ENABLE 1 on those edges is ignored. From the third edge
+   on, both take effect, a write of ENABLE 1 as long as LOCK reads 1.
 
 A loss of lock with ENABLE at 0
-   Bit 9 stays clear unless ENABLE is set while the loss holds. ENABLE is
-   refused only from the second ``clk_ref`` edge after the one that first
-   samples the fall, so a write of ENABLE 1 that takes effect on the
-   sampling edge or the next is accepted. If the PLL is still unlocked when
-   ENABLE reaches the core, the loss then holds an enabled core, the block
-   clears ENABLE on the second edge after the sampling edge, and bit 9 is
-   set on the fourth edge after the sampling edge at the latest (the fifth
-   after the fall in simulation).
+   Bit 9 stays clear unless ENABLE is set while the lock output is low.
+   ENABLE is refused
+   only from the second ``clk_ref`` edge after the one that first samples
+   the fall, so a write of ENABLE 1 that takes effect on the sampling edge
+   or the next is accepted, and so is one during a loss too short for LOCK
+   to show. If the lock output is still low for at least 0.2 ns once the
+   write arms the catch, the catch sets at once and the core stays in
+   reset. Bit 9 is then set, and ENABLE cleared, on the third ``clk_ref``
+   edge after the write, which is the fourth after the sampling edge at the
+   latest. LOCK clears ENABLE sooner, on the second edge after the sampling
+   edge, when it shows the loss.
 
    Software that waits for LOCK to read 1 before it sets ENABLE, as in the
    start-up of the *Kinsale-TSU integration notes* (section 7, step 3),
@@ -405,30 +418,43 @@ A loss of lock with ENABLE at 0
    of the assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
 
 A loss of lock between two ``clk_core`` edges
-   Bit 9 is set only by a loss that the core's lock synchronizer samples,
-   that is when the PLL's lock output is low at a rising ``clk_core`` edge
-   (7.3.2). A loss shorter than a ``clk_core`` period can fall between two
-   such edges and still be sampled by a ``clk_ref`` edge at the lock
-   synchronizer of the register port. LOCK then reads 0 for one ``clk_ref``
-   cycle, the block clears ENABLE and resets the core, bit 8 is set and
-   bit 9 stays clear. STATUS and CONTROL then read as after a write of
-   ENABLE 0, and a testbench must accept this outcome. A loss that neither
-   clock samples resets nothing, and bit 9 stays clear.
+   A loss at least 0.2 ns long sets bit 9, clears ENABLE and resets the
+   core, as any other loss with ENABLE at 1, whether or not a clock edge
+   samples it. A shorter loss gives one of the outcomes below, and a
+   testbench must accept each of them.
+
+   * As a longer loss.
+   * Bit 9 set and ENABLE cleared by the core's lock-loss flag, when only
+     the core's lock synchronizer samples the loss, on the third or fourth
+     ``clk_ref`` edge after the fall.
+   * LOCK read as 0 for one ``clk_ref`` cycle, ENABLE cleared and the core
+     reset, with bit 8 set and bit 9 clear, when only the lock synchronizer
+     of the register port samples it. STATUS and CONTROL then read as after
+     a write of ENABLE 0.
+   * No effect, when nothing samples it.
+
+   In none of them does ENABLE stay at 1 while the core is held.
 
 ``rst_n`` during a loss of lock, or while bit 9 is set
-   ``rst_n`` clears bit 9 with the rest of the ``clk_ref`` domain. It also
-   clears the core's ENABLE synchronizer at once, so the flag falls on the
-   next ``clk_core`` edge, and the first STATUS read after the domain leaves
-   reset returns bit 9 as 0. ``rst_n`` must be held low for at least two
-   ``clk_ref`` cycles, as in the start-up of the *Kinsale-TSU integration
-   notes* (section 7, step 1). A shorter pulse is outside these
-   requirements, and bit 9 is undefined after it, with or without a loss.
+   ``rst_n`` clears bit 9 and ENABLE with the rest of the ``clk_ref``
+   domain. The domain's reset rises as soon as ``rst_n`` falls and clears
+   the lock catch at once, and ``rst_n`` clears the core's ENABLE
+   synchronizer, so the lock-loss flag falls on the next ``clk_core`` edge.
+   A loss inside an ``rst_n`` pulse of at least two ``clk_ref`` cycles, or
+   one that meets its fall, therefore sets nothing that outlasts the reset,
+   and the first STATUS read after the domain leaves reset returns bit 9 as
+   0. ``rst_n`` must be held low for at least two ``clk_ref`` cycles, as in
+   the start-up of the *Kinsale-TSU integration notes* (section 7, step 1).
+   A shorter pulse is outside these requirements, and bit 9 is undefined
+   after it, with or without a loss.
 
 Test mode
    No register access completes while ``test_mode`` is 1, because
-   ``reg_ack`` is held low. Bit 9 reads 0 in the first access after test
-   mode, in every order in which ``rst_n`` and ``test_mode`` fall, also
-   when it read 1 before test mode.
+   ``reg_ack`` is held low. ``test_mode`` clears ENABLE and the lock catch
+   at once. Bit 9 reads 0 in the first access after test mode, in every
+   order in which ``rst_n`` and ``test_mode`` fall, also when it read 1
+   before test mode and also after a loss just before test mode was entered
+   with no ``clk_test`` edge.
 
    Bit 8 reads 1 in the first access after test mode when ``rst_n`` is low
    for at least two ``clk_ref`` cycles after ``test_mode`` falls. When

@@ -14,7 +14,9 @@ Kinsale-TSU cluster PLL: views
 setting ``DIV`` and drives the result on ``CLK``, which the constraints name
 ``clk_core``. The block runs it at ``DIV`` 10 (1.0 GHz) or ``DIV`` 11
 (1.1 GHz), the second on assumptions that section 6 lists. ``LOCK`` tells
-when the output has settled. The PLL is designed by the analog team and
+when the output has settled. Inside the block it drives the set pin of a
+catch flop through one gate that stands beside the PLL's pin edge, and the
+lock synchronizers of both clocks beyond it (datasheet, 7.3.2). The PLL is designed by the analog team and
 reaches the block as a black box of 30 x 30 um. The
 block's abstract, timing, simulation and LVS views are written from the
 *Kinsale-TSU task scheduler: datasheet* (sections 8.3 and 9.5) by
@@ -111,8 +113,9 @@ Pin         Figures
 The constraints create ``clk_core`` on ``CLK``, so no arc from ``REF`` is
 needed and ``clk_ref`` ends at the PLL. Because ``CLK`` has no arc, the timer
 takes an ideal edge there. ``LOCK`` has no arc either, so the block's
-constraints bound its wire to the two lock synchronizers with a maximum delay
-of one ``clk_core`` period (909 ps) and leave it out of the hold checks. The
+constraints bound its paths to the lock synchronizers and to the catch's set
+pin with a maximum delay of one ``clk_core`` period (909 ps) and leave them
+out of the hold checks. The
 views state no output frequency, so the same views serve both settings.
 
 The PLL draws 3 mA from ``VDDPLL`` whatever the block does, so its power is
@@ -144,6 +147,10 @@ A testbench forces a shorter loss by setting
 goes on, so that ``LOCK`` returns as soon as the bit falls. It stands for a
 loss shorter than a reference period, which the lock detector of a real PLL
 may give.
+
+The model can also hold ``LOCK`` low for a chosen time from a chosen
+moment, so that a testbench can place a loss of any length, down to a
+fraction of a ``clk_core`` period, at any phase of the two clocks.
 
 6 Assumptions for the analog team
 =================================
@@ -200,17 +207,23 @@ Divider                ``DIV`` is static. It comes from the PLL_DIV
                        confirm both its lock and its jitter. Until then,
                        1.0 GHz at ``DIV`` 10 is the setting that rests on
                        the statement of work alone (7.1).
-Lock indication        ``LOCK`` is asynchronous and is synchronized inside
-                       the block on both clocks. It falls within one
+Lock indication        ``LOCK`` is asynchronous. Inside the block it sets a
+                       catch flop asynchronously and is synchronized on
+                       both clocks. It falls within one
                        ``REF`` period of a change of ``DIV`` and whenever
                        ``CLK`` leaves its frequency and jitter figures, and
                        it rises only once ``CLK`` is within them. It does
-                       not chatter. A write of ENABLE can take effect on
-                       the third ``REF`` edge after the write of ``DIV``,
-                       and a fall within one period is the latest that the
-                       block's synchronizer passes in time to refuse it.
-                       An ENABLE accepted while the PLL is unlocked would
-                       set LOCK_LOST (7.2, 7.3.2).
+                       not chatter. Its edges take at most 80 ps (10 to
+                       90%) into its load. A write of ENABLE can take
+                       effect on the third ``REF`` edge after the write of
+                       ``DIV``, and a fall within one period is the latest
+                       that the block's synchronizer passes in time to
+                       refuse it. An ENABLE accepted while the PLL is
+                       unlocked would set LOCK_LOST (7.2, 7.3.2).
+Shortest loss          Every loss of lock holds ``LOCK`` low for at least
+                       0.2 ns at the pin, measured at half the supply. The
+                       block catches every such loss while it is enabled,
+                       and a shorter one may pass unseen (7.3.2).
 Output while unlocked  ``CLK`` runs from shortly after ``REF`` starts and
                        keeps running while ``LOCK`` is 0, after a change of
                        ``DIV`` included, with no pulse shorter than those of
@@ -229,8 +242,9 @@ Jitter                 Peak period jitter of ``CLK`` at most 15 ps at
 Load on ``CLK``        At most 20 fF, which is the root clock mux input and
                        the wire across the halo. The edge into that load is
                        at most 30 ps (10 to 90%).
-Load on ``LOCK``       At most 10 fF, which is the two lock synchronizers
-                       and their wire.
+Load on ``LOCK``       At most 10 fF, which is the catch's set gate on a
+                       short stub beside the pin, with no buffer before
+                       it, and the path on to the lock synchronizers.
 =====================  ======================================================
 
 7 What the views leave out

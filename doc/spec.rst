@@ -640,21 +640,26 @@ so the block keeps 91 ps less of each ``clk_core`` port path than at a
 period of 1,000 ps, and the partition budgets share out the shorter period
 (6.8).
 
-The paths between ``clk_ref`` and ``clk_core``, and the wire from the PLL's
-``LOCK`` output to its two synchronizers, have a maximum delay of one
-constrained ``clk_core`` period, 909 ps. ``rst_n`` has a maximum delay of two
-periods, 1,818 ps, to every register that it resets. None of these paths is
-checked for hold.
+The paths between ``clk_ref`` and ``clk_core``, and the paths from the
+PLL's ``LOCK`` output to its synchronizers and to the set pin of the lock
+catch (7.3.2), have a maximum delay of one constrained ``clk_core`` period,
+909 ps. The lock output is thus timed like every other crossing, not
+declared false. ``rst_n`` has a maximum delay of two periods, 1,818 ps, to
+every register that it resets. None of these paths is checked for hold.
+The catch's set and clear pins are checked for recovery and removal
+against its ``clk_ref`` clock at SS and FF, from the arm, which is a
+``clk_ref`` path. The kit's set-to-clear checks between the two pins are
+timed as well, because both pins move when the arm moves.
 
-The constraints give ``clk_ref`` a period of 9.09 ns in q24 and 10 ns in
-q32 (6.1.1). q24's power was signed off on the workload run at DIV 10 with
-the reference at 9.09 ns, because sign-off takes the activity at the
-constraint's clock, and q24 keeps that constraint until its layout is next
-rebuilt. q32 signs off its power on the workload run at DIV 11. The
-testbench takes the divider from its plusarg ``+pll_div`` (10 by default)
-and writes it before ENABLE, and its list of runs holds the workload,
-latency, registers and resets runs at DIV 11 as well, in both
-configurations.
+Both configurations constrain ``clk_ref`` at its own period of 10 ns, and
+both sign off their power on the workload run at DIV 11 on the 100 MHz
+reference, which gives ``clk_core`` its constrained 909 ps. Until release
+2.1 the released configuration, q24, constrained ``clk_ref`` at 9.09 ns
+and signed off its power at DIV 10 with the reference at 9.09 ns, because
+sign-off takes the activity at the constraint's clock. The testbench takes
+the divider from its plusarg ``+pll_div`` (10 by default) and writes it
+before ENABLE, and its list of runs holds the workload, latency, registers
+and resets runs at DIV 11 as well, in both configurations.
 
 In scan shift (``test_mode`` = 1) a clock mux at each root selects
 ``clk_test``, at 100 MHz, for both domains and the PLL is bypassed.
@@ -672,7 +677,7 @@ address reads 0, ignores writes and is acknowledged.
 Address      Name                Domain  Access   Fields
 ===========  ==================  ======  =======  ===================================================
 0x0000       ID                  ref     RO       0x4B545355
-0x0004       CONTROL             ref     RW       [0] ENABLE, reset 0, cleared while LOCK is 0
+0x0004       CONTROL             ref     RW       [0] ENABLE, reset 0, cleared by a loss of lock
 0x0008       STATUS              ref     RO/W1C   [0] LOCK, [1] CORE_RUNNING, [8] CORE_RESET_SEEN (W1C),
                                                   [9] LOCK_LOST (W1C)
 0x000C       PLL_DIV             ref     RW       [7:0] DIV, reset 10
@@ -683,9 +688,10 @@ Address      Name                Domain  Access   Fields
 0x010C       WQ_HIGH_WATER       core    RO/W     highest write queue level, any write clears it
 ===========  ==================  ======  =======  ===================================================
 
-* ENABLE can be set only while LOCK is 1, and is cleared whenever the
-  synchronized LOCK is 0, so a loss of lock always leaves the core held until
-  software sets ENABLE again.
+* ENABLE can be set only while LOCK is 1. It is cleared whenever the
+  synchronized LOCK is 0, and by every loss of lock that sets LOCK_LOST or
+  holds the core (7.3.2), so a loss of lock always leaves the core held
+  until software sets ENABLE again.
 * PLL_DIV and RANGEk ignore writes while ENABLE is 1.
 * RANGEk resets to 0, which turns the range off. Bits that the table does
   not name read 0 and ignore writes.
@@ -694,17 +700,14 @@ Address      Name                Domain  Access   Fields
   acts as 8. Where ranges overlap, the lowest-numbered range applies.
 * CORE_RUNNING is 1 while the core domain is out of reset and its event file
   is cleared. CORE_RESET_SEEN is set by every core reset.
-* LOCK_LOST is set by a loss of lock that the core's lock synchronizer
-  samples while ENABLE is 1, including one too short for LOCK to show. A
-  loss shorter than a ``clk_core`` period may be sampled by ``clk_ref``
-  alone, and then clears ENABLE and resets the core but leaves LOCK_LOST
-  clear. A loss that falls shortly before a write of ENABLE 0 takes effect
-  meets the write, and may leave it clear. A loss with ENABLE at 0, such as
-  the one after a PLL_DIV write, leaves it clear unless a write of ENABLE 1
-  is accepted while the loss holds (7.3.2). A write of 1 clears it, except
-  while ENABLE is 1 with the core held after a short loss, and on the two
-  ``clk_ref`` edges after the one on which ENABLE became 0 following a
-  loss (7.3.2).
+* LOCK_LOST is set by every loss of lock at least 0.2 ns long while
+  ENABLE is 1, which also clears ENABLE and resets the core (7.3.2). A loss
+  that falls just before a write of ENABLE 0 takes effect meets the write,
+  and may leave it clear. A shorter loss may reset the core and leave it
+  clear. A loss with ENABLE at 0, such as the one after a PLL_DIV write,
+  leaves it clear unless a write of ENABLE 1 is accepted while the lock
+  output is low. A write of 1 clears it, except on the two ``clk_ref``
+  edges after the one on which ENABLE became 0 following a loss.
 * The counters are 32 bits and wrap. Registers of the core domain are reached
   through a request and acknowledge handshake with synchronizers in both
   directions. A core access is not acknowledged while the core domain is in
@@ -721,13 +724,15 @@ reset two ``clk_ref`` edges after ``rst_n`` rises, through a reset
 synchronizer. All other logic uses synchronous resets, because ASAP7 scan
 flops have no asynchronous reset.
 
-The ``clk_core`` domain is running while ENABLE is 1 and LOCK, passed through
-a synchronizer on ``clk_core``, is 1. ENABLE reaches ``clk_core`` through a
-synchronizer of the same length. When either falls, the port valid and ready
-flops are cleared on the next edge, and the core reset is asserted on the edge
-after, so no transfer completes on an edge at which the logic behind a port is
-in reset. This assumes that the PLL keeps its output running while lock is
-lost. A core reset discards every queued task and clears the event file.
+The ``clk_core`` domain is running while ENABLE is 1, LOCK is 1 and the
+lock-loss flag of 7.3.2 is clear. ENABLE and LOCK reach ``clk_core``
+through synchronizers of the same length, and LOCK is gated with the lock
+catch of 7.3.2 before its synchronizer. When the domain stops running, the
+port valid and ready flops are cleared on the next edge, and the core reset
+is asserted on the edge after, so no transfer completes on an edge at which
+the logic behind a port is in reset. This assumes that the PLL keeps its
+output running while lock is lost. A core reset discards every queued task
+and clears the event file.
 
 While ENABLE is 0 and LOCK is 1, every provide is accepted and dropped, with
 ``provN_ready`` high, so that the clusters can drain. No ``dispN_valid`` is
@@ -749,7 +754,8 @@ asynchronously while ``test_mode`` is 1.
 * The run control of the core domain (the registered core reset, the link
   state, the drain state and the lock-loss flag) and ENABLE. The core domain
   therefore leaves test mode in reset, and stays there until software sets
-  ENABLE, as after ``rst_n``.
+  ENABLE, as after ``rst_n``. The lock catch of 7.3.2 is cleared through its
+  arm as soon as ``test_mode`` rises, together with ENABLE.
 * One qualifier register at each level and domain. Each link output that
   offers or accepts a transfer is the AND of its port register and the
   qualifier. The qualifier opens one edge after the logic behind the port
@@ -771,8 +777,10 @@ asynchronous clear on ``test_mode`` alone, which is constant in both modes,
 so no path from an input reaches an output. The bank relies on the top to
 hold ``core_reset`` high when test mode ends.
 
-The other registers of the ``clk_ref`` domain, but for the synchronizer
-stages kept out of scan, are scan flops, and those with a reset take it
+The lock catch is a state flop kept out of scan as well, because the kit has
+no scan flop with an asynchronous set, and its set gate and inverters are
+not tested by scan. The other registers of the ``clk_ref`` domain, but for
+the synchronizer stages kept out of scan, are scan flops, and those with a reset take it
 synchronously, CORE_RESET_SEEN and LOCK_LOST among them. The reference reset
 synchronizer is held in reset while ``test_mode`` is 1, so the domain stays
 in reset for at least two ``clk_ref`` edges after every exit from test mode,
@@ -781,135 +789,208 @@ in every order, and those edges clear them.
 7.3.2 Loss of lock and LOCK_LOST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lock-loss flag of ``clock_reset`` is set on a ``clk_core`` edge at which
-the core's lock synchronizer shows the PLL unlocked while its ENABLE
-synchronizer shows ENABLE at 1. The flag then holds the core in reset until
-ENABLE is 0 in the core domain. ENABLE falls there when the ``clk_ref``
-domain clears it because LOCK has fallen, when software writes it 0, which
-is the only way out after a loss too short for LOCK, or when ``rst_n`` clears
-the ENABLE synchronizer. The flag is therefore set by every loss of lock that
-the core's lock synchronizer samples while ENABLE is 1 in the core domain,
-and by no other.
+A loss of lock is taken asynchronously by the lock catch, a flop of
+``clock_reset`` that stands beside the PLL's pin edge (9.5). It is the
+kit's ``DFFASRHQNx1``, instantiated with its gate and two inverters in the
+cell wrapper ``lock_catch``. It is clocked by the ``clk_ref`` root and its D
+input takes its own state, so it holds its value between a set and a clear.
+The catch is armed while ENABLE's own flop is 1, the ``clk_ref`` domain is
+out of reset and ``test_mode`` is 0. One ``OR2x2`` of the lock output and
+the inverted arm drives the active-low set pin, so the catch is set while
+the lock output is low and the catch is armed. The arm drives the
+active-low clear pin, so the catch is cleared whenever it is not armed. The
+set dominates, and no buffer stands between the PLL's ``LOCK`` pin and the
+gate.
 
-The core's lock synchronizer samples a loss when the PLL's lock output is low
-at a rising ``clk_core`` edge. A loss shorter than a ``clk_core`` period can
-fall between two such edges and still be sampled by a ``clk_ref`` edge at the
-lock synchronizer of ``reg_port``. LOCK then reads 0 for one ``clk_ref``
-cycle, the block clears ENABLE, and the core is reset as after a write of
-ENABLE 0. CORE_RESET_SEEN is set and LOCK_LOST stays clear, so STATUS and
-CONTROL end as after software's own write of ENABLE 0. A loss that neither
-clock samples resets nothing and sets nothing. Both cases are limits of the
-design. Catching such a loss would need a flop that captures the falling
-lock output asynchronously.
+The catch's output passes a two-stage synchronizer on ``clk_ref``, whose
+output sets LOCK_LOST and clears ENABLE in ``reg_port``. The core's lock
+synchronizer takes the lock output gated with the catch (locked and not
+caught), so a caught loss holds the core within three ``clk_core`` edges,
+however short the loss. The lock-loss flag of ``clock_reset`` is set on a
+``clk_core`` edge at which the core's lock synchronizer shows the PLL
+unlocked while its ENABLE synchronizer shows ENABLE at 1, and holds the
+core in reset until ENABLE is 0 in the core domain. It reaches ``reg_port``
+through a two-stage synchronizer of its own, whose output also sets
+LOCK_LOST and clears ENABLE. The flag is thus a second source, and because
+it clears ENABLE, ENABLE never stays at 1 while a loss holds the core.
 
-The flag reaches the ``clk_ref`` domain through a two-stage synchronizer in
-``reg_port``, whose output sets STATUS bit 9, LOCK_LOST. Like every other
-path between the two clocks it ends in a synchronizer, so the constraints'
-maximum delay of 909 ps on those paths (7.1) covers it without a constraint
-of its own. LOCK_LOST is a scan flop with a synchronous reset, and takes its
-next value at each ``clk_ref`` edge from the first row of the table below
-that applies.
+While ENABLE is 1, every loss of lock at least 0.2 ns long at the PLL's
+``LOCK`` pin sets LOCK_LOST, clears ENABLE and resets the core, so
+CORE_RESET_SEEN is set too. This holds whether or not a ``clk_core`` or
+``clk_ref`` edge samples the loss. A loss while ENABLE is 0, while ``rst_n``
+is low or while ``test_mode`` is 1 sets nothing, because the catch is then
+not armed and the flag needs ENABLE at 1 in the core domain.
 
-==========================================  ===========================
-Condition                                   LOCK_LOST
-==========================================  ===========================
-Scan shift                                  previous flop of its chain
-``clk_ref`` domain in reset                 0
-Synchronized flag is 1                      1
-STATUS written with bit 9 at 1              0
-Otherwise                                   unchanged
-==========================================  ===========================
+The shortest loss that is caught follows from the kit's timing of the set
+path. The set is released when the lock output rises, at any phase of
+``clk_ref``, and the kit checks the recovery and removal of the set pin
+against the clock only while D is 0 (its condition ``!D * RESETN``). The
+set must therefore last until the flop's own state has reached D through the
+output inverter, so that a release at any phase leaves the flop set. That is
+longer than the set pin's minimum pulse width. The gate narrows a low pulse
+by the amount by which its fall delay exceeds its rise delay. The terms
+below are read from the kit's tables at SS and FF, for either gate input,
+with an edge of 20 to 80 ps on the lock output (*Kinsale-TSU cluster PLL:
+views*, section 6), 1.44 fF on the set pin, 2.88 fF on QN and 5.76 fF on
+the output inverter, which drives D and the catch's output net.
+
+==============================================================  =======  =======
+Term                                                            SS (ps)  FF (ps)
+==============================================================  =======  =======
+``OR2x2``, lock output to set pin, fall delay less rise delay   7.9      5.0
+``DFFASRHQNx1``, set pin to QN, worst clock and D state         82.2     36.1
+``INVx2``, QN to D, rising                                      40.4     16.9
+``DFFASRHQNx1``, setup of D, taken as its lead on the release   33.9     10.9
+Sum                                                             164.4    68.9
+Sum with 5% OCV                                                 172.6    72.3
+``DFFASRHQNx1``, minimum pulse width of the set pin             55.0     28.2
+==============================================================  =======  =======
+
+The SS sum governs, and the datasheet states 0.2 ns as the shortest loss
+that is caught. The figure of the routed layout, with its own loads, is
+given in the *Kinsale-TSU integration notes* (section 9.1).
+
+A loss shorter than 0.2 ns may or may not set the catch. If it does not,
+the core's lock synchronizer may still sample it, and the flag then sets
+LOCK_LOST and clears ENABLE. If only the ``clk_ref`` lock synchronizer
+samples it, LOCK reads 0 for one ``clk_ref`` cycle, the block clears ENABLE
+and resets the core, and LOCK_LOST stays clear. If nothing samples it,
+nothing happens. In every case in which such a loss holds the core, ENABLE
+is cleared by the fourth ``clk_ref`` edge after the fall.
+
+LOCK_LOST is a scan flop with a synchronous reset, and ENABLE is out of scan
+with an asynchronous clear on ``test_mode`` (7.3.1). Each takes its next
+value at each ``clk_ref`` edge from the first row of its table that applies.
+LOCK_LOST follows the table below.
+
+==============================================  ===========================
+Condition                                       LOCK_LOST
+==============================================  ===========================
+Scan shift                                      previous flop of its chain
+``clk_ref`` domain in reset                     0
+Catch or flag synchronizer output is 1          1
+STATUS written with bit 9 at 1                  0
+Otherwise                                       unchanged
+==============================================  ===========================
 
 A set thus wins over a clear in the same cycle, as for CORE_RESET_SEEN, and
 bit 9 clears independently of bit 8. Core resets leave LOCK_LOST as it is.
-Seen at the register port, a write of 1 to bit 9 leaves it set while ENABLE
-reads 1 with the core held after a short loss. After ENABLE has become 0
-following a loss, the flag falls before the next ``clk_ref`` edge and takes
-two more edges to leave the synchronizer, so a clear that takes effect on
-the first or second ``clk_ref`` edge after the one on which ENABLE became 0
-leaves the bit set, and a clear on the third edge or later clears it.
+ENABLE follows the table below.
 
-The delay from a fall of the PLL's ``LOCK`` output to LOCK_LOST is derived in
-the table below for both settings of 7.1, with ``clk_ref`` at 10 ns and both
-crossing paths (the lock output to the core's synchronizer, the flag to the
-``clk_ref`` synchronizer) at their bound of 909 ps. Core edges are counted
-from the fall and reference edges from the flag. Times are in ns after the
-fall. Simulation, at DIV 10 and without wire delay, gives the flag 2 to 3 ns
-and LOCK_LOST 22 to 33 ns after the fall.
+==============================================  ===========================
+Condition                                       ENABLE
+==============================================  ===========================
+``test_mode`` is 1                              0, at once
+``clk_ref`` domain in reset                     0
+LOCK, synchronized on ``clk_ref``, is 0         0
+Catch or flag synchronizer output is 1          0
+CONTROL written                                 bit 0 of the write data
+Otherwise                                       unchanged
+==============================================  ===========================
 
-=============================================  ==========  ================  ================
-Step                                           Edge        DIV 10            DIV 11
-=============================================  ==========  ================  ================
-Lock synchronizer, first stage takes the fall  clk_core 1  0 to 1.909        0 to 1.818
-Lock synchronizer output falls                 clk_core 2  1.000 to 2.909    0.909 to 2.727
-Lock-loss flag set                             clk_core 3  2.000 to 3.909    1.818 to 3.636
-Flag reaches the ``clk_ref`` synchronizer                  2.000 to 4.818    1.818 to 4.545
-Flag synchronizer, first stage takes the flag  clk_ref 1   2.000 to 14.818   1.818 to 14.545
-Flag synchronizer output rises                 clk_ref 2   12.000 to 24.818  11.818 to 24.545
-LOCK_LOST set                                  clk_ref 3   22.000 to 34.818  21.818 to 34.545
-=============================================  ==========  ================  ================
+The delay from a fall of the PLL's ``LOCK`` output is derived in the table
+below for both settings of 7.1, with ``clk_ref`` at 10 ns and every path
+from the lock output, and from the core reset and the flag to their
+``clk_ref`` synchronizers, at its bound of 909 ps. Core edges are counted
+from the fall, and reference edges from the moment the signal reaches its
+synchronizer. Times are in ns after the fall of a loss at least 0.2 ns
+long. The two rows of the flag alone apply to a shorter loss that only the
+core's lock synchronizer samples.
 
-LOCK_LOST is therefore set on the third or fourth ``clk_ref`` edge after the
-fall, the fourth when the first of them comes before the flag reaches the
-synchronizer. It reads 1 in every STATUS read whose request is raised four
-``clk_ref`` cycles or more after the fall. The core reset rises one
-``clk_core`` cycle after the flag and reaches CORE_RESET_SEEN through a
-synchronizer of the same length, so bit 8 is set on the same ``clk_ref``
-edge as bit 9 or on the next. A first stage that resolves a marginal sample
-one edge late adds one cycle of its own clock, which silicon can show and
-simulation does not.
+===============================================  ==========  ================  ================
+Step                                             Edge        DIV 10            DIV 11
+===============================================  ==========  ================  ================
+Catch output reaches its synchronizer                        0 to 0.909        0 to 0.909
+Catch synchronizer, first stage takes it         clk_ref 1   0 to 10.909       0 to 10.909
+Catch synchronizer output rises                  clk_ref 2   10.000 to 20.909  10.000 to 20.909
+LOCK_LOST set, ENABLE cleared                    clk_ref 3   20.000 to 30.909  20.000 to 30.909
+Core lock synchronizer, first stage takes it     clk_core 1  0 to 1.909        0 to 1.818
+Core lock synchronizer output falls              clk_core 2  1.000 to 2.909    0.909 to 2.727
+Lock-loss flag set, ports closed                 clk_core 3  2.000 to 3.909    1.818 to 3.636
+Core reset asserted                              clk_core 4  3.000 to 4.909    2.727 to 4.545
+Core reset reaches its ``clk_ref`` synchronizer              3.000 to 5.818    2.727 to 5.454
+CORE_RESET_SEEN set                              clk_ref 3   23.000 to 35.818  22.727 to 35.454
+Flag alone, reaches its synchronizer                         2.000 to 4.818    1.818 to 4.545
+Flag alone, LOCK_LOST set and ENABLE cleared     clk_ref 3   22.000 to 34.818  21.818 to 34.545
+===============================================  ==========  ================  ================
 
-The flag is long enough for the ``clk_ref`` synchronizer. After a loss that
-LOCK shows, LOCK falls on the second ``clk_ref`` edge after the fall at the
-earliest, ENABLE is cleared on the next, and the flag falls on the third
-``clk_core`` edge after that, at least 21.818 ns after the fall. Since it
-reaches the synchronizer no later than 4.818 ns after the fall, it is seen
-there for at least 17 ns, more than one ``clk_ref`` cycle. After a loss too
-short for LOCK it stays set until software writes ENABLE 0. Only a write of
-ENABLE 0 or ``rst_n`` can end the flag sooner.
+LOCK_LOST is therefore set, and ENABLE cleared, on the third or fourth
+``clk_ref`` edge after the fall, the fourth when the first of them comes
+before the catch's output reaches its synchronizer. Without wire delay, as
+in simulation, it is the third. Bit 9 reads 1 in every STATUS read whose
+request is raised four ``clk_ref`` cycles or more after the fall. The core
+reset reaches its synchronizer later than the catch's output by less than
+one ``clk_ref`` period, so CORE_RESET_SEEN is set on the same edge as
+LOCK_LOST or on the next. A first stage that resolves a marginal sample one
+edge late adds one cycle of its own clock, which silicon can show and
+simulation does not. Unless software clears ENABLE first, each source stays
+at 1 until ENABLE has been cleared and the clear has reached it, so its
+synchronizer always sees it.
 
-A write of ENABLE 0 ends the flag on the third ``clk_core`` edge after the
-``clk_ref`` edge on which it takes effect, at most 4 ns later with the
-crossing path at its bound, and so before the next ``clk_ref`` edge.
-LOCK_LOST is then set only if the flag reached the synchronizer before the
-edge of the write, which by the table above takes 2.000 to 4.818 ns from the
-fall at DIV 10 and 1.818 to 4.545 ns at DIV 11. A fall more than 4.818 ns
-before that edge (4.545 ns at DIV 11) therefore sets LOCK_LOST, and a fall
-less than two ``clk_core`` periods before it (2.000 ns, or 1.818 ns at
-DIV 11) leaves it clear. A fall in between meets the write, and the order
-is free. In simulation, without wire delay, the upper bound is three
-``clk_core`` periods. LOCK_LOST can then stay clear although
-CORE_RESET_SEEN is set. Either outcome is correct, since the core was reset
-and software was clearing ENABLE in any case. A fall after that edge is a
-loss with ENABLE at 0.
+Once ENABLE is 0, whether software wrote it or the block cleared it, the
+arm clears the catch at once. The flag falls on the third ``clk_core`` edge
+after the ``clk_ref`` edge on which ENABLE became 0, and its fall reaches
+the synchronizer at most 4.818 ns after that edge at DIV 10 with both
+crossing paths at their bound. Both sources have thus
+fallen before the next ``clk_ref`` edge, and their synchronizers hold a 1
+for at most two more edges. After a loss, a clear of bit 9 that takes
+effect on the first or second ``clk_ref`` edge after the one on which ENABLE
+became 0 leaves the bit set, and a write of ENABLE 1 on those edges is
+ignored. From the third edge on, both take effect. A register access that
+follows the one which wrote ENABLE 0 takes effect on the third edge at the
+earliest (*Kinsale-TSU ports and registers*, section 6), so a clear or a
+write of ENABLE 1 in the next access succeeds.
 
-A loss with ENABLE at 0 sets nothing, because the flag needs ENABLE at 1 in
-the core domain. ENABLE is refused only once LOCK has passed the ``clk_ref``
-synchronizer, so a write of ENABLE 1 that takes effect on the ``clk_ref``
-edge that first samples the fall, or on the next, is accepted. If the PLL
-is still unlocked when ENABLE reaches the core, the loss then holds an
-enabled core and sets the flag, the hardware clears ENABLE on the second
-edge after the sampling edge, and LOCK_LOST is set on the fourth edge after
-the sampling edge at the latest, the fifth after the fall in simulation.
-Software that waits for LOCK before it sets ENABLE (the integration notes,
-section 7) never writes ENABLE during the loss after a PLL_DIV write or at
-start-up. After a PLL_DIV write this rests on the PLL's ``LOCK`` falling
-within one ``clk_ref`` period of the change of ``DIV``, which is one of the
-assumptions in *Kinsale-TSU cluster PLL: views* (section 6).
+A write of ENABLE 0 takes effect on a ``clk_ref`` edge, and the arm falls
+just after it. The catch's synchronizer takes the catch's output on that
+edge, and the catch's output reaches it at most 0.909 ns after the fall
+(the first row of the table above). The flag reaches its synchronizer at
+least 2.000 ns after the fall (1.818 ns at DIV 11), and a fall after the
+edge leaves both sources to end before the next edge. A fall more than
+0.909 ns before the edge therefore sets LOCK_LOST, at both settings, and a
+fall at or after the edge is a loss with ENABLE at 0, which sets nothing.
+A fall in between meets the write, and the order is free. LOCK_LOST may
+then stay clear although CORE_RESET_SEEN is set. Either outcome is correct,
+since the core is reset and ENABLE is 0 in both. Without wire delay, as in
+simulation, the window closes to the setup time of the synchronizer's
+first stage. A loss shorter than 0.2 ns may leave LOCK_LOST clear wherever
+it falls.
 
-``rst_n`` clears LOCK_LOST with the rest of the ``clk_ref`` domain. It also
-clears the core's ENABLE synchronizer asynchronously, so the flag falls on
-the next ``clk_core`` edge. ``rst_n`` must be held low for at least two
-``clk_ref`` cycles, and LOCK_LOST is undefined after a shorter pulse.
+A loss with ENABLE at 0 sets nothing. ENABLE is refused only once LOCK has
+passed the ``clk_ref`` synchronizer, so a write of ENABLE 1 that takes
+effect on the ``clk_ref`` edge that first samples the fall, or on the next,
+is accepted, and so is one during a loss too short for LOCK to show. If the
+lock output is still low for at least 0.2 ns once the write arms the
+catch, the catch sets at once, the core stays in reset, and LOCK_LOST is set and ENABLE cleared on
+the third ``clk_ref`` edge after the write, which is the fourth after the
+sampling edge at the latest. LOCK clears ENABLE sooner, on the second edge
+after the sampling edge, when it shows the loss. Software that waits for
+LOCK before it sets ENABLE (the integration notes, section 7) never writes
+ENABLE during the loss after a PLL_DIV write or at start-up. After a
+PLL_DIV write this rests on the PLL's ``LOCK`` falling within one
+``clk_ref`` period of the change of ``DIV``, which is one of the assumptions
+in *Kinsale-TSU cluster PLL: views* (section 6).
 
-While ``test_mode`` is 1 the flag is held clear asynchronously, like ENABLE.
-LOCK_LOST and the second stage of its synchronizer are scan flops and hold
-shift data in test mode. The first stage is out of scan, like that of every
-synchronizer, and takes the flag. The ``clk_ref`` domain stays in reset for at
-least two edges after every exit from test mode (7.3.1), which clears
-LOCK_LOST and flushes both stages, so LOCK_LOST leaves test mode clear. The
-outcome where a loss meets a register access, ``rst_n`` or test mode is given
-in *Kinsale-TSU ports and registers* (section 7.3).
+``rst_n`` clears LOCK_LOST and ENABLE with the rest of the ``clk_ref``
+domain. The domain's reset rises as soon as ``rst_n`` falls and takes the
+arm down with it, so the catch is cleared at once. ``rst_n`` also clears the
+core's ENABLE synchronizer asynchronously, so the flag falls on the next
+``clk_core`` edge. Both synchronizers are flushed before the domain leaves
+reset, so a loss inside an ``rst_n`` pulse, or one that meets its fall,
+leaves LOCK_LOST clear in the first access after it. ``rst_n`` must be held
+low for at least two ``clk_ref`` cycles, and LOCK_LOST is undefined after a
+shorter pulse.
+
+While ``test_mode`` is 1 the flag is held clear asynchronously, like ENABLE,
+and the catch is cleared through its arm. LOCK_LOST and the second stages
+of both synchronizers are scan flops and hold shift data in test mode. The
+first stages are out of scan, like that of every synchronizer, and take the
+cleared flag and catch. The ``clk_ref`` domain stays in reset for at least
+two edges after every exit from test mode (7.3.1), which clears LOCK_LOST
+and flushes both synchronizers, so LOCK_LOST leaves test mode clear, also
+after a loss just before test mode was entered. The outcome where a loss
+meets a register access, ``rst_n`` or test mode is given in *Kinsale-TSU
+ports and registers* (section 7.3).
 
 7.4 Timing references
 ---------------------
@@ -922,12 +1003,14 @@ Port budgets count from the mean clock arrival at the block's registers. The
 
 No port completes a transfer while the logic behind it is in reset. The table
 below gives the state of every port in each case. The core is held whenever
-ENABLE or LOCK, as synchronized on ``clk_core``, is 0, and the event file
-clearing (4.4) follows every core reset.
+ENABLE, as synchronized on ``clk_core``, is 0, or the lock is lost there.
+The lock is lost in the core domain while LOCK gated with the lock catch,
+as synchronized on ``clk_core``, is 0, or while the lock-loss flag is set
+(7.3.2). The event file clearing (4.4) follows every core reset.
 
 ==========================  =============  ================  ================  ================
 Port                        ``rst_n`` low  Core held,        Core held,        Event file
-                                           LOCK 0            ENABLE 0, LOCK 1  clearing
+                                           lock lost         ENABLE 0, LOCK 1  clearing
 ==========================  =============  ================  ================  ================
 ``decl_ready``              0              0                 0                 0
 ``dispN_valid``             0              0                 0                 0
@@ -966,19 +1049,17 @@ Cause               ``clk_ref`` domain                  Core domain ends reset w
 Loss of lock        runs, ENABLE cleared,               LOCK is 1 again and software
                     CORE_RESET_SEEN set, LOCK_LOST      sets ENABLE
                     set unless the loss meets a
-                    write of ENABLE 0 or only
-                    ``clk_ref`` samples it (7.3.2)
+                    write of ENABLE 0 or is shorter
+                    than 0.2 ns (7.3.2)
 ENABLE written 0    runs, CORE_RESET_SEEN set           software sets ENABLE
 ==================  ==================================  ===================================
 
-A loss of lock too short to be seen through the synchronizer on ``clk_ref``
-leaves ENABLE at 1. The core is held all the same, with its ports as in the
-LOCK 0 column of 7.5, until software writes ENABLE to 0 and then to 1.
-LOCK_LOST is set in this case too, with the same exception (7.3.2), so
-software can tell such a reset from one caused by its own write of ENABLE.
-The converse case, a loss shorter than a ``clk_core`` period that only
-``clk_ref`` samples, clears ENABLE and resets the core with LOCK_LOST left
-clear, and software cannot tell it from its own write of ENABLE 0 (7.3.2).
+Every loss of lock that holds the core also clears ENABLE, whether or not
+LOCK shows it, so the core never waits with ENABLE at 1. LOCK_LOST tells
+software that a loss, not its own write of ENABLE 0, reset the core. The
+exceptions are a loss that meets a write of ENABLE 0, and a loss shorter
+than 0.2 ns that only ``clk_ref`` samples, which resets the core with
+LOCK_LOST left clear (7.3.2).
 
 A core reset discards every queued task, the task in every dispatch register
 and every provide on its way to the broadcast. Its core-domain registers
@@ -1013,10 +1094,11 @@ Module                   Function
 ``provide_arbiter``      two grants per cycle, round robin, broadcast register
 ``reg_port``             register port and clk_ref registers
 ``core_regs``            core-domain registers behind the handshake
-``clock_reset``          clock muxes, reset synchronizers, run and link control
+``clock_reset``          clock muxes, reset synchronizers, lock catch, run and link control
 ``sched_bank``           one bank: landing, heads, select, body, append buffer
 ``clock_gate``           integrated clock gate wrapper
 ``sync_bit``             two-stage synchronizer wrappers
+``lock_catch``           cell wrapper of the lock catch, its set gate and inverters
 ``ef_sram``              wrapper of ``sram_1r1w_128x64``
 ``queue_sram``           wrapper of ``fakeram_256x64``
 =======================  ==========================================================
@@ -1107,7 +1189,9 @@ through the package ``cluster_pll_ctrl``: while its bit ``drop_lock`` is 1,
 ``LOCK`` is 0, and it relocks 32 reference cycles after ``drop_lock`` returns
 to 0. While its bit ``lock_glitch`` is 1, ``LOCK`` is 0 but the count goes
 on, so ``LOCK`` returns as soon as the bit falls, as after a loss shorter
-than a reference period.
+than a reference period. The model can also hold ``LOCK`` low for a chosen
+time from a chosen moment, to place a loss of any length at any phase of
+the two clocks (7.3.2).
 
 8.4 RTL freeze
 --------------
@@ -1363,6 +1447,10 @@ eleven signal pins on M5 through a corridor in the lower halo that opens only
 towards the pins. The core power straps stop at the halo as well, so only the
 PLL's own supply straps run over it. The root clock mux and the first stage
 of the ``clk_core`` tree sit just below the halo, beside the ``CLK`` pin.
+The lock catch of 7.3.2 and its set gate sit just below the halo beside the
+``LOCK`` pin, so that the lock output reaches the set gate on a short stub
+with no buffer, and the catch's output, not the raw lock output, runs on to
+its synchronizer (integration notes, section 9.1).
 
 10 Clocks and power
 ===================
