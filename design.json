@@ -1,7 +1,7 @@
 {
   "top": "kinsale_tsu",
   "files": ["rtl/config/q24.sv", "rtl/kinsale_pkg.sv", "rtl/sync_bit.sv", "rtl/sync_bit_clear.sv", "rtl/reset_sync.sv", "rtl/reset_select.sv",
-            "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/clock_reset.sv", "rtl/pll_wrapper.sv",
+            "rtl/clock_gate.sv", "rtl/clock_mux.sv", "rtl/lock_catch.sv", "rtl/clock_reset.sv", "rtl/pll_wrapper.sv",
             "rtl/top_*.sv", "rtl/ef_sram.sv", "rtl/event_file.sv", "rtl/decl_*.sv",
             "rtl/provide_input.sv", "rtl/provide_arbiter.sv", "rtl/reg_port.sv", "rtl/core_regs.sv",
             "rtl/queue_sram.sv", "rtl/bank_*.sv", "rtl/sched_bank.sv", "rtl/kinsale_tsu.sv"],
@@ -13,7 +13,7 @@
     "top": "kinsale_tsu_tb",
     "files": ["views/cluster_pll_ctrl.sv", "views/cluster_pll.v", "views/sram_1r1w_128x64.v",
               "views/fakeram_256x64.v", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/asap7_cells.sv",
-              "model/kinsale_model_pkg.sv", "tb/kinsale_tsu_tb.sv"],
+              "model/kinsale_model_pkg.sv", "tb/head_wait_pkg.sv", "tb/kinsale_tsu_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=chains", "+test=counted", "+test=eventfile", "+test=resets", "+test=registers",

@@ -39,12 +39,14 @@
       "rtl/provide_arbiter.sv",
       "rtl/reg_port.sv",
       "rtl/core_regs.sv",
+      "rtl/lock_catch.sv",
       "rtl/clock_reset.sv",
       "build/names_q32/kinsale_tsu_q32.sv",
       "views/cluster_pll.v",
       "views/sram_1r1w_128x64.v",
       "views/fakeram_256x64.v",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/head_wait_pkg.sv",
       "build/names_q32/kinsale_tsu_tb.sv"
     ],
     "inc": [],

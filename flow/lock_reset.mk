@@ -53,20 +53,39 @@ lock-reset-sim-fault:
 	@echo "LOCK RESET FAULT PASS: the simulation failed with the synchronized lock forced high, as it must"
 
 # ----------------------------------------------------------------------------
-# LOCK_LOST against release 1.3
+# Top against release 2.1 outside the lock catch
 # ----------------------------------------------------------------------------
 
-# The register port equals release 1.3's with its LOCK_LOST patch when
-# test_mode is 0, and the proof must fail with test_mode free, where only
-# 1.3 clears LOCK_LOST from it. Needs the repository's history.
-.PHONY: lock-lost-equiv
+# Each configuration's top, synthesized, equals release 2.1's RTL but for
+# the next state of ENABLE, LOCK_LOST and the first stage of the core's lock
+# synchronizer, which both sides take as free inputs (the cut is described
+# in scripts/lock_lost_equiv.sh). The proof must fail on a copy whose core
+# lock-loss flag, outside that cone, no longer holds itself. Needs the
+# repository's history.
+LOCK_EQUIV_DIR  := build/lock_equiv$(LEVEL_SUFFIX)
+LOCK_EQUIV_LIBS := $(abspath views/sram_1r1w_128x64_ss.lib views/cluster_pll_ss.lib)
+LOCK_EQUIV_LEFS := views/sram_1r1w_128x64.lef views/cluster_pll.lef
+
+.PHONY: lock-lost-equiv lock-lost-equiv-case
 
 lock-lost-equiv:
-	@rm -rf $(LOCK_RESET_DIR)/equiv $(LOCK_RESET_DIR)/equiv_free
-	@bash scripts/lock_lost_equiv.sh $(LOCK_RESET_DIR)/equiv
-	@if bash scripts/lock_lost_equiv.sh $(LOCK_RESET_DIR)/equiv_free free > $(LOCK_RESET_DIR)/equiv_free.log 2>&1; then \
-	  echo "the proof passed with test_mode free"; exit 1; \
+	@rm -rf $(LOCK_EQUIV_DIR)
+	@$(MAKE) --no-print-directory -f Makefile -f $(LOCK_RESET_MK) lock-lost-equiv-case LOCK_EQUIV_CASE=design
+	@if $(MAKE) --no-print-directory -f Makefile -f $(LOCK_RESET_MK) lock-lost-equiv-case LOCK_EQUIV_CASE=fault \
+	    > $(LOCK_EQUIV_DIR)/fault_run.log 2>&1; then \
+	  echo "the proof passed on the changed lock-loss flag"; exit 1; \
 	fi
-	@sed 's/^/  bad input: /' $(LOCK_RESET_DIR)/equiv_free.log
+	@test "$$(cat $(LOCK_EQUIV_DIR)/fault_proof/result 2>/dev/null)" = different \
+	  || { echo "the proof on the changed lock-loss flag gave no difference"; tail -20 $(LOCK_EQUIV_DIR)/fault_run.log; exit 1; }
+	@grep -hE "Found difference|Verdict" $(LOCK_EQUIV_DIR)/fault_proof/eqcheck.log | head -2 | sed 's/^/  bad input: /'
+	@echo "LOCK EQUIV PASS: the top of $(CONFIG) equals release 2.1's outside the lock catch, and the changed flag is found"
+
+# The reset and lock synchronizers need flops with an asynchronous clear.
+lock-lost-equiv-case: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+
+lock-lost-equiv-case:
+	@bash scripts/lock_lost_equiv.sh $(LOCK_EQUIV_DIR) $(CONFIG) $(LOCK_EQUIV_CASE)
+	$(call synthesize,kinsale_tsu,-empty_blackboxes $(LOCK_EQUIV_DIR)/$(LOCK_EQUIV_CASE).v $(LOCK_EQUIV_DIR)/bank.v,constraints/kinsale_tsu.sdc,$(LOCK_EQUIV_LIBS),$(LOCK_EQUIV_LEFS),$(LOCK_EQUIV_DIR)/$(LOCK_EQUIV_CASE)_synth)
+	$(call prove_equal,kinsale_tsu,--empty-blackboxes $(LOCK_EQUIV_DIR)/release.v $(LOCK_EQUIV_DIR)/bank.v,$(LOCK_EQUIV_DIR)/$(LOCK_EQUIV_CASE)_synth/kinsale_tsu.v,$(LOCK_EQUIV_DIR)/$(LOCK_EQUIV_CASE)_synth/stages,$(LOCK_EQUIV_DIR)/$(LOCK_EQUIV_CASE)_proof,$(LOCK_EQUIV_LIBS),clk_ref$(comma) clk_test,{},,,off)
 
 endif

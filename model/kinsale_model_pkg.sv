@@ -141,7 +141,7 @@ package kinsale_model_pkg;
     int           provide_count;
     int           discarded_count;
 
-    // STATUS bit 9 (LOCK_LOST), and the core flag that sets it
+    // STATUS bit 9 (LOCK_LOST), and the lock catch and core flag that set it
     bit           lock_lost;
     bit           lock_lost_hold;
 
@@ -198,7 +198,7 @@ package kinsale_model_pkg;
     // LOCK_LOST in STATUS
     // ------------------------------------------------------------------------
 
-    // A loss of lock sampled on clk_core sets it only while ENABLE is 1
+    // A loss of lock sets it only while ENABLE is 1
     function void lock_loss(bit enable);
       if (!enable)
         return;
@@ -206,12 +206,12 @@ package kinsale_model_pkg;
       lock_lost_hold = 1;
     endfunction
 
-    // ENABLE is 0 in the core domain and the flag has passed the synchronizer
+    // ENABLE is 0, and the catch and the flag have left their synchronizers
     function void enable_low();
       lock_lost_hold = 0;
     endfunction
 
-    // The set wins over a clear while the core flag still holds
+    // The set wins over a clear while the catch or the flag still holds
     function void status_write(bit [31:0] data);
       if (data[9] && !lock_lost_hold)
         lock_lost = 0;

@@ -19,7 +19,8 @@ module clock_reset (
   output logic core_running,
   output logic drain,
   output logic ports_open,
-  output logic lock_lost
+  output logic lock_lost,
+  output logic caught_ref
 );
 
   // --------------------------------------------------------------------------
@@ -52,19 +53,48 @@ module clock_reset (
   );
 
   // --------------------------------------------------------------------------
+  // Lock catch
+  // --------------------------------------------------------------------------
+
+  // The arm is ENABLE's own flop, not a registered copy. It also falls at
+  // once with the reference reset and with test_mode, and its fall clears the
+  // catch asynchronously.
+  logic arm;
+  logic caught;
+
+  assign arm = enable & ~ref_reset & ~test_mode;
+
+  lock_catch u_lock_catch (
+    .clk    (clk_ref_root),
+    .lock   (pll_lock),
+    .arm    (arm),
+    .caught (caught)
+  );
+
+  sync_bit u_catch_sync (
+    .clk (clk_ref_root),
+    .d   (caught),
+    .q   (caught_ref)
+  );
+
+  // --------------------------------------------------------------------------
   // Lock and enable synchronizers
   // --------------------------------------------------------------------------
 
+  // A caught loss holds the core through the same synchronizer and flag as a
+  // sampled one, even when no clk_core edge saw the lock output low.
   logic hold_n;
+  logic lock_uncaught;
   logic lock_core;
   logic enable_core;
 
-  assign hold_n = rst_n & ~test_mode;
+  assign hold_n        = rst_n & ~test_mode;
+  assign lock_uncaught = pll_lock & ~caught;
 
   sync_bit_clear u_lock_sync (
     .clk     (clk_core),
     .clear_n (hold_n),
-    .d       (pll_lock),
+    .d       (lock_uncaught),
     .q       (lock_core)
   );
 
@@ -85,9 +115,9 @@ module clock_reset (
   logic link_open_q;
   logic drain_q;
 
-  // A lock drop too short for the reference side to see would leave ENABLE
-  // set. lock_lost keeps the core in reset until ENABLE has been cleared, so
-  // every loss of lock needs software to set ENABLE again.
+  // lock_lost keeps the core in reset until ENABLE has been cleared, so every
+  // loss of lock needs software to set ENABLE again. It also clears ENABLE
+  // after a loss that only this domain sampled, shorter than the catch takes.
   assign run = lock_core & enable_core & ~lock_lost;
 
   // link_open falls as soon as run falls, so the port flops close on the
@@ -149,9 +179,21 @@ module clock_reset (
     @(posedge clk_core) disable iff (test_mode || !rst_n) !(core_reset_q && link_open)
   );
 
+  // Test mode sets core_reset_q asynchronously, and it can start and end
+  // between two clk_core edges while clk_test is still. The first edge after
+  // it is left out of the check on the reset's rise.
+  logic test_mode_seen;
+
+  always_ff @(posedge clk_core or posedge test_mode) begin
+    if (test_mode)
+      test_mode_seen <= 1'b1;
+    else
+      test_mode_seen <= 1'b0;
+  end
+
   link_closed_before_reset: assert property (
     @(posedge clk_core) disable iff (test_mode || !rst_n)
-      !(core_reset_q && !$past(core_reset_q) && $past(link_open))
+      !(core_reset_q && !$past(core_reset_q) && $past(link_open) && !test_mode_seen)
   );
 
 endmodule

@@ -100,6 +100,7 @@ module kinsale_tsu
   logic       drain;
   logic       ports_open;
   logic       core_lock_lost;
+  logic       lock_caught;
 
   pll_wrapper u_pll (
     .clk_ref (clk_ref),
@@ -125,7 +126,8 @@ module kinsale_tsu
     .core_running (core_running),
     .drain        (drain),
     .ports_open   (ports_open),
-    .lock_lost    (core_lock_lost)
+    .lock_lost    (core_lock_lost),
+    .caught_ref   (lock_caught)
   );
 
   top_clock_buffer u_clock_out (
@@ -189,6 +191,7 @@ module kinsale_tsu
     .core_reset       (core_reset),
     .core_running     (core_running),
     .core_lock_lost   (core_lock_lost),
+    .lock_caught      (lock_caught),
     .enable           (enable),
     .pll_divider      (pll_divider),
     .range_base       (range_base),

@@ -18,6 +18,7 @@ module reg_port (
   input  logic        core_reset,
   input  logic        core_running,
   input  logic        core_lock_lost,
+  input  logic        lock_caught,
   output logic        enable,
   output logic [7:0]  pll_divider,
   output logic [39:0] range_base,
@@ -146,13 +147,15 @@ module reg_port (
 
   // ENABLE stays out of scan and is clear while test_mode is high, so the
   // core domain never sees an ENABLE made of shift data before the first
-  // reference edge resets this domain.
+  // reference edge resets this domain. Every loss of lock clears it, whether
+  // LOCK, the catch or the core's own flag shows it, so it never reads 1
+  // with the core held.
   always_ff @(posedge clk or posedge test_mode) begin
     if (test_mode) begin
       enable_q <= 1'b0;
     end else if (reset) begin
       enable_q <= 1'b0;
-    end else if (!lock_ref) begin
+    end else if (!lock_ref || lock_caught || lock_lost_ref) begin
       enable_q <= 1'b0;
     end else if (local_write && address_q == ADDRESS_CONTROL) begin
       enable_q <= wdata_q[0];
@@ -180,19 +183,19 @@ module reg_port (
     end
   end
 
-  // LOCK_LOST follows the core's hold after a loss of lock, which is set
-  // only while ENABLE is 1 and also catches a loss too short for lock_ref.
-  // Like reset_seen it is a scan flop, so it holds shift data in test mode.
-  // This domain's reset follows every exit from test mode for two reference
-  // edges, which clears it and flushes its synchronizer's scanned second
-  // stage, whose first stage is out of scan and takes the core flag that
-  // test mode clears.
+  // LOCK_LOST is set by the catch and by the core's hold after a loss of
+  // lock, both armed only while ENABLE is 1. Like reset_seen it is a scan
+  // flop, so it holds shift data in test mode. This domain's reset follows
+  // every exit from test mode for two reference edges, which clears it and
+  // flushes the scanned second stages of both synchronizers. Their first
+  // stages are out of scan and take the catch and the core flag, which test
+  // mode clears.
   logic lock_lost_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lock_lost_q <= 1'b0;
-    end else if (lock_lost_ref) begin
+    end else if (lock_caught || lock_lost_ref) begin
       lock_lost_q <= 1'b1;
     end else if (local_write && address_q == ADDRESS_STATUS && wdata_q[9]) begin
       lock_lost_q <= 1'b0;

@@ -9,10 +9,11 @@ module lock_reset_tb;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
   localparam logic [15:0] ADDRESS_STATUS  = 16'h0008;
   localparam logic [15:0] ADDRESS_PLL_DIV = 16'h000C;
-  localparam int          RELEASES        = 3;
+  localparam int          RELEASES        = 4;
   localparam int          CLOSING_EDGES   = 2;
   localparam int          POLL_LIMIT      = 30;
   localparam int          RELEASE_CYCLES  = 50;
+  localparam int          RUNT_EDGES      = 4;
   localparam logic [31:0] DIVIDERS [2]    = '{32'd8, 32'd10};
 
   // ==========================================================================
@@ -258,6 +259,27 @@ module lock_reset_tb;
     wait_status(32'h3, 32'h3, "LOCK and CORE_RUNNING");
   endtask
 
+  // A loss of 0.5 ns that starts 0.2 ns after a clk_core edge, which no
+  // clock edge samples. The catch must still hold the core, whose reset
+  // rises within RUNT_EDGES clk_core edges.
+  task automatic runt_loss();
+    int edges = 0;
+    @(posedge clk_core);
+    #0.2;
+    cluster_pll_ctrl::lock_glitch = 1'b1;
+    #0.5;
+    cluster_pll_ctrl::lock_glitch = 1'b0;
+    while (core_reset !== 1'b1 && edges < RUNT_EDGES + 4) begin
+      @(posedge clk_core);
+      #0.1;
+      edges++;
+    end
+    $display("NOTE core reset %b %0d clk_core edges after a loss of 0.5 ns", core_reset, edges);
+    if (core_reset !== 1'b1 || edges > RUNT_EDGES)
+      fail($sformatf("core reset %b %0d clk_core edges after a loss of 0.5 ns, at most %0d expected",
+                     core_reset, edges, RUNT_EDGES));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -287,6 +309,13 @@ module lock_reset_tb;
     wait_status(32'h1, 32'h1, "LOCK again after the drop");
     enable_and_run(2);
 
+    // Loss shorter than a clk_core period, between two of its edges
+    runt_loss();
+    wait_status(32'h303, 32'h301, "LOCK_LOST and CORE_RESET_SEEN after a loss shorter than a clk_core period");
+    reg_expect(ADDRESS_CONTROL, 32'h1, 32'h0, "ENABLE after a loss shorter than a clk_core period");
+    reg_write_word(ADDRESS_STATUS, 32'h300);
+    enable_and_run(3);
+
     // Divider change
     reg_write_word(ADDRESS_CONTROL, 32'h0);
     wait_status(32'h2, 32'h0, "CORE_RUNNING low after ENABLE 0");
@@ -296,7 +325,7 @@ module lock_reset_tb;
       wait_status(32'h1, 32'h0, $sformatf("LOCK low after PLL_DIV %0d", DIVIDERS[step]));
       wait_status(32'h1, 32'h1, $sformatf("LOCK at PLL_DIV %0d", DIVIDERS[step]));
     end
-    enable_and_run(3);
+    enable_and_run(4);
 
     if (releases != RELEASES)
       fail($sformatf("%0d core reset releases, expected %0d", releases, RELEASES));

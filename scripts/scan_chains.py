@@ -13,7 +13,9 @@
 # netlist and counted once for each instance. Exits 1 when a chain breaks,
 # branches, misses its output, leaves a scan flop or a block chain out, or is
 # more than FLOPS flops (1 by default) longer than another. Spare flops
-# (spare_g*) stay off the chains, tied and outside every clock. A located
+# (spare_g*) stay off the chains, tied and outside every clock. Flops of
+# the netlist itself that are no scan flops (synchronizer stages, run
+# control, the lock catch) are listed by name as out of scan. A located
 # register of the netlist itself gets its chain, its depth (the flops and
 # block flops before it) and the inversion from scan_in to its state as
 # plusargs (+LABEL_chain, +LABEL_depth, +LABEL_inverted), and is a fault
@@ -25,6 +27,7 @@ import sys
 from collections import defaultdict
 
 FLOP = re.compile(r"^SDF[HL]x\d+_")
+PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_")
 SPARE = re.compile(r"^spare_g\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -231,6 +234,12 @@ def main():
         print(f"chain {chain}: {length} flops{parts}, "
               f"output {'inverted' if inverted else 'true'}")
         plusargs += [f"+length{chain}={length}", f"+inverted{chain}={inverted}"]
+
+    # Flops left out of scan
+    for name, (master, _) in sorted(netlist.instances.items()):
+        if PLAIN_FLOP.match(master):
+            name = name.lstrip("\\")
+            print(f"out of scan: {name} ({master})")
 
     # Located registers
     for entry in arguments.locate:

@@ -9,8 +9,9 @@
 // defines (SCAN_CHAINS, SCAN_DESIGN, SCAN_TOP_LEVEL), from the chain trace
 // of the same netlist. The delay at which the output follows the input is
 // also measured on its own and must equal the traced length. On the top,
-// LOCK_LOST is loaded and captured at the chain places that the trace gives
-// (+lock_lost_*, +lock_lost_sync_*).
+// LOCK_LOST is loaded and captured at the chain places that the trace gives,
+// with the second stages of both synchronizers that set it (+lock_lost_*,
+// +lock_lost_sync_*, +catch_sync_*).
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -141,11 +142,14 @@ module scan_shift_tb;
   int sync_chain;
   int sync_depth;
   int sync_inverted;
+  int catch_chain;
+  int catch_depth;
+  int catch_inverted;
 
   // Shifts every chain for the longest chain's length, with the random
-  // stream everywhere but in lock_lost_q and u_lock_lost_sync.stage2, which
-  // end up holding the values given. Returns the value that lock_lost_q
-  // held before the shift.
+  // stream everywhere but in lock_lost_q and the second stages of
+  // u_lock_lost_sync and u_catch_sync, which end up holding the values
+  // given. Returns the value that lock_lost_q held before the shift.
   task automatic shift_lock_lost(input logic lock_lost_value, input logic sync_value,
                                  output logic lock_lost_seen);
     lock_lost_seen = 1'bx;
@@ -162,6 +166,8 @@ module scan_shift_tb;
         scan_in[lock_lost_chain] = lock_lost_value ^ lock_lost_inverted[0];
       if (cycle == longest - 1 - sync_depth)
         scan_in[sync_chain] = sync_value ^ sync_inverted[0];
+      if (cycle == longest - 1 - catch_depth)
+        scan_in[catch_chain] = sync_value ^ catch_inverted[0];
     end
   endtask
 
@@ -173,8 +179,8 @@ module scan_shift_tb;
   endtask
 
   // The reference reset, which follows rst_n in test mode, must clear
-  // LOCK_LOST even with the synchronizer's second stage at 1, and with
-  // rst_n high that stage must set it. The last shift leaves both at 1 for
+  // LOCK_LOST even with both synchronizers' second stages at 1, and with
+  // rst_n high they must set it. The last shift leaves all three at 1 for
   // the exit from test mode.
   task automatic capture_lock_lost();
     logic seen;
@@ -183,13 +189,16 @@ module scan_shift_tb;
         || !$value$plusargs("lock_lost_inverted=%d", lock_lost_inverted)
         || !$value$plusargs("lock_lost_sync_chain=%d", sync_chain)
         || !$value$plusargs("lock_lost_sync_depth=%d", sync_depth)
-        || !$value$plusargs("lock_lost_sync_inverted=%d", sync_inverted)) begin
-      $error("no chain place given for lock_lost_q or its synchronizer");
+        || !$value$plusargs("lock_lost_sync_inverted=%d", sync_inverted)
+        || !$value$plusargs("catch_sync_chain=%d", catch_chain)
+        || !$value$plusargs("catch_sync_depth=%d", catch_depth)
+        || !$value$plusargs("catch_sync_inverted=%d", catch_inverted)) begin
+      $error("no chain place given for lock_lost_q or its synchronizers");
       capture_faults++;
       return;
     end
-    $display("NOTE lock_lost_q on chain %0d, %0d flops after scan_in; u_lock_lost_sync.stage2 on chain %0d, %0d flops after scan_in",
-             lock_lost_chain, lock_lost_depth, sync_chain, sync_depth);
+    $display("NOTE lock_lost_q on chain %0d, %0d flops after scan_in; u_lock_lost_sync.stage2 on chain %0d, %0d flops after scan_in; u_catch_sync.stage2 on chain %0d, %0d flops after scan_in",
+             lock_lost_chain, lock_lost_depth, sync_chain, sync_depth, catch_chain, catch_depth);
 
     shift_lock_lost(1'b1, 1'b1, seen);
     capture(1'b0);
@@ -202,7 +211,7 @@ module scan_shift_tb;
 
   task automatic check_capture(input logic reset_n, input logic loaded, input logic sync_loaded,
                                input logic seen, input logic expected);
-    $display("NOTE LOCK_LOST capture with rst_n %b, lock_lost_q %b and stage2 %b loaded: captured %b, expected %b",
+    $display("NOTE LOCK_LOST capture with rst_n %b, lock_lost_q %b and both stage2 %b loaded: captured %b, expected %b",
              reset_n, loaded, sync_loaded, seen, expected);
     if (seen !== expected) begin
       $error("LOCK_LOST captured %b with rst_n %b, expected %b", seen, reset_n, expected);
@@ -258,9 +267,9 @@ module scan_shift_tb;
   // provide ready while rst_n is low or before the second clk_core edge
   // after test_mode falls. The clusters are always ready, so a dispatch
   // valid would be a transfer. Every value is watched, not only at clock
-  // edges. The last shift loads 1 into LOCK_LOST and its synchronizer's
-  // second stage, and STATUS must read bit 9 as 0 at the first access after
-  // the last reset. In test_first it is also read before that reset, where
+  // edges. The last shift loads 1 into LOCK_LOST and the second stages of
+  // both its synchronizers, and STATUS must read bit 9 as 0 at the first
+  // access after the last reset. In test_first it is also read before that reset, where
   // only the reset that follows test mode can have cleared it.
   bit watching         = 1'b0;
   int functional_edges = 0;

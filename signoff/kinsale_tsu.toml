@@ -265,12 +265,30 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and rst_n is held inactive while shifting"
 
-# LOCK is asynchronous to both domains.
+# LOCK is asynchronous to both domains. On its way to the core's lock
+# synchronizer it is gated with the lock catch, a reference-domain flop that
+# a loss of lock sets asynchronously while ENABLE is 1. The catch takes
+# LOCK on its set pin, which no synchronizer scheme describes, so that
+# crossing is listed on its reason.
 [[crossing]]
-scheme = "synchroniser"
+scheme   = "synchroniser"
+from     = ["u_pll.u_cluster_pll/LOCK"]
+to       = ["u_clock_reset.u_lock_sync.stage1*", "u_reg_port.u_lock_sync.stage1*"]
+gated_by = ["u_clock_reset.u_lock_catch.u_flop"]
+reason   = "PLL lock output, synchronized on clk_core and on the reference root, and gated with the lock catch into the core's synchronizer"
+
+[[crossing]]
+scheme = "other"
 from   = ["u_pll.u_cluster_pll/LOCK"]
-to     = ["u_clock_reset.u_lock_sync.stage1*", "u_reg_port.u_lock_sync.stage1*"]
-reason = "PLL lock output, synchronized on clk_core and on the reference root"
+to     = ["u_clock_reset.u_lock_catch.u_flop"]
+reason = "the lock catch is set asynchronously through one gate while LOCK is low and the arm is high, and cleared asynchronously by the arm; its output passes a two-stage synchronizer on the reference root (u_catch_sync) and the core's lock synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_reset.u_lock_catch.u_flop"]
+to       = ["u_clock_reset.u_lock_sync.stage1*"]
+gated_by = ["u_pll.u_cluster_pll/LOCK"]
+reason   = "lock catch of the reference domain, gated with LOCK into the core's lock synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

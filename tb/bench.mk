@@ -12,7 +12,7 @@ BENCH_SEED     := 1
 # at 100 MHz with DIV 11, which gives clk_core at 909 ps.
 BENCH_RUNS     := workload latency random-1 random-2 chains counted \
                   eventfile resets registers appends testmode heads
-BENCH_DIV11    := workload latency registers resets
+BENCH_DIV11    := workload latency registers resets testmode
 BENCH_ALL      := $(BENCH_RUNS) $(BENCH_DIV11:%=%-div11)
 
 BENCH_FILES    := $(CONFIG_PKG) \
@@ -25,6 +25,8 @@ BENCH_FILES    := $(CONFIG_PKG) \
                   rtl/kinsale_pkg.sv \
                   $(filter-out rtl/kinsale_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                   model/kinsale_model_pkg.sv \
+                  tb/head_wait_pkg.sv \
+                  tb/head_wait_check.sv \
                   tb/kinsale_tsu_tb.sv
 
 bench_words    = $(subst -, ,$(1))
@@ -85,3 +87,34 @@ bench-verilator: $(BENCH_VERILATOR)
 	done; \
 	echo "sign-off runs: $$total s together"; \
 	exit $$failed
+
+# ============================================================================
+# Bad input: a select with fixed priority
+# ============================================================================
+
+HEAD_WAIT_FAULT_DIR := $(BENCH_DIR)/head_wait_fault
+HEAD_WAIT_FAULT_RUN := appends
+
+.PHONY: head-wait-fault head-wait-fault-run
+
+# The select takes the lowest ready head in every cycle, on a patched copy.
+# The appends run keeps low queues refilled while high heads stay ready, so
+# the run must fail on the head wait check.
+head-wait-fault: $(BENCH_DIR)/files.f
+	@rm -rf $(HEAD_WAIT_FAULT_DIR) && mkdir -p $(HEAD_WAIT_FAULT_DIR)/rtl
+	@cp rtl/bank_select.sv $(HEAD_WAIT_FAULT_DIR)/rtl/
+	@patch --quiet --fuzz=0 -p1 -d $(HEAD_WAIT_FAULT_DIR) < tests/cases/select_fixed_priority.patch
+	@sed 's|^rtl/bank_select.sv$$|$(HEAD_WAIT_FAULT_DIR)/rtl/bank_select.sv|' $(BENCH_DIR)/files.f \
+	  > $(HEAD_WAIT_FAULT_DIR)/files.f
+	@grep -qx "$(HEAD_WAIT_FAULT_DIR)/rtl/bank_select.sv" $(HEAD_WAIT_FAULT_DIR)/files.f \
+	  || { echo "the select is not in $(BENCH_DIR)/files.f"; exit 1; }
+	@if $(MAKE) --no-print-directory head-wait-fault-run > $(HEAD_WAIT_FAULT_DIR)/make.log 2>&1; then \
+	  echo "the $(HEAD_WAIT_FAULT_RUN) run passed with a fixed-priority select"; exit 1; \
+	fi
+	@grep -q "HEAD WAIT bank" $(HEAD_WAIT_FAULT_DIR)/run.log \
+	  || { echo "the run failed for another reason"; tail -20 $(HEAD_WAIT_FAULT_DIR)/run.log; exit 1; }
+	@grep -m 3 "HEAD WAIT bank" $(HEAD_WAIT_FAULT_DIR)/run.log
+	@echo "HEAD WAIT FAULT PASS: the $(HEAD_WAIT_FAULT_RUN) run failed with a fixed-priority select, as it must"
+
+head-wait-fault-run:
+	$(call simulate,$(BENCH_TOP),-f $(HEAD_WAIT_FAULT_DIR)/files.f,$(call bench_plusargs,$(HEAD_WAIT_FAULT_RUN)),$(BENCH_SEED),$(HEAD_WAIT_FAULT_DIR)/run.log)

@@ -191,6 +191,7 @@ module kinsale_tsu_tb;
     $display("NOTE %s: checked %0d plain waits, %0d counted waits, %0d ninth-generation stalls, holder peak %0d, %0d hints, %0d appends",
              test_name, model.plain_waits, model.counted_waits, model.ninth_stalls, model.holder_peak,
              model.hint_checks, model.placement_checks);
+    head_wait_pkg::report();
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -717,6 +718,9 @@ module kinsale_tsu_tb;
   // With keep, the next request follows in the cycle after the acknowledge
   bit reg_held = 1'b0;
 
+  // The clk_ref edge on which the last acknowledge rose
+  realtime ack_rose = 0.0;
+
   task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, input bit keep = 1'b0);
     int waited;
@@ -743,6 +747,7 @@ module kinsale_tsu_tb;
       end
     end
     read_data = reg_rdata;
+    ack_rose  = $realtime - period_ns;
     @(negedge clk_ref);
     if (keep) begin
       reg_held = 1'b1;
@@ -764,9 +769,9 @@ module kinsale_tsu_tb;
   endtask
 
   task automatic reg_expect(input bit [15:0] address, input bit [31:0] mask, input bit [31:0] value,
-                            input string what);
+                            input string what, input bit keep = 1'b0);
     bit [31:0] data;
-    reg_read(address, data);
+    reg_read(address, data, keep);
     if ((data & mask) !== (value & mask))
       fail($sformatf("%s: address %h reads %h, expected %h under mask %h", what, address, data, value, mask));
   endtask
@@ -1011,8 +1016,8 @@ module kinsale_tsu_tb;
     return edges;
   endfunction
 
-  // Loss of lock that LOCK in STATUS never shows. ENABLE stays 1, and the
-  // core is held with lock lost until ENABLE is written 0.
+  // Loss of lock that LOCK in STATUS never shows. The block clears ENABLE
+  // and sets LOCK_LOST all the same, and a clear of bit 9 then succeeds.
   task automatic short_loss();
     longint    dropped;
     bit [31:0] data;
@@ -1020,8 +1025,7 @@ module kinsale_tsu_tb;
     lock_glitch(1'b0, dropped);
     model.lock_loss(1'b1);
     cycles(PORT_CLEAR);
-    closed_check         = 1;
-    provide_closed_check = 1;
+    closed_check = 1;
     if (last_open > dropped + 3)
       fail($sformatf("link ports still open %0d edges after a short loss of lock", last_open - dropped + 1));
     for (int i = 0; i < 8; i++) begin
@@ -1029,40 +1033,38 @@ module kinsale_tsu_tb;
       if (data[0] !== 1'b1)
         fail($sformatf("STATUS %h shows a loss of lock between two clk_ref edges", data));
     end
-    reg_expect(ADDR_CONTROL, 32'h1, 32'h1, "ENABLE after a loss too short for LOCK");
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after a loss too short for LOCK");
+    model.enable_low();
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, model.status(32'h101), "STATUS after a loss too short for LOCK");
-
-    // The set wins over every clear while the core is held
-    write_status(32'h200, 32'h101, "STATUS while a short loss holds the core");
-    write_status(32'h300, 32'h101, "STATUS while a short loss holds the core");
-    write_status(32'h0, 32'h101, "STATUS while a short loss holds the core");
-    ref_cycles(between(20, 60));
-    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, model.status(32'h101), "STATUS while a short loss holds the core");
+    write_status(32'h200, 32'h101, "STATUS after a loss too short for LOCK");
   endtask
 
-  // ENABLE written 0 ends the hold of a short loss. write_delay is the
-  // number of clk_ref edges from the first edge that sees a write request to
-  // the edge at which the write takes effect.
+  // ENABLE written 0 while the core runs. write_delay is the number of
+  // clk_ref edges from the first edge that sees a write request to the edge
+  // at which the write takes effect.
   int write_delay = -1;
 
-  task automatic short_loss_release();
+  task automatic measure_write_delay();
     realtime request_edge;
-    provide_closed_check = 0;
+    reset_window = 1;
     drain_opened = 0.0;
     @(posedge clk_ref);
     request_edge = $realtime + period_ns;
     reg_write_word(ADDR_CONTROL, 32'h0);
-    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE written 0 after a short loss");
-    write_delay = edges_to_drain(request_edge, "ENABLE written 0 after a short loss");
-    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, model.status(32'h101), "STATUS after ENABLE was written 0 in a short loss");
+    cycles(PORT_CLEAR);
+    closed_check = 1;
+    reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE written 0");
+    write_delay = edges_to_drain(request_edge, "ENABLE written 0");
     model.enable_low();
-    write_status(32'h200, 32'h101, "STATUS after the hold of a short loss ended");
+    wait_status(32'h303, model.status(32'h101), 40, "CORE_RESET_SEEN and no CORE_RUNNING after ENABLE was written 0");
+    restart();
   endtask
 
-  // A clear on the last clk_ref edge at which the synchronized core flag is
-  // 1 leaves LOCK_LOST set, and a clear one edge later clears it. After a
-  // loss across a clk_ref edge the hardware clears ENABLE, the flag falls
-  // within that clk_ref period and its synchronizer passes it two edges on.
+  // A clear on the last clk_ref edge at which the synchronized catch or core
+  // flag is 1 leaves LOCK_LOST set, and a clear one edge later clears it.
+  // After a loss across a clk_ref edge the hardware clears ENABLE, the catch
+  // and the flag fall within that clk_ref period and their synchronizers
+  // pass them two edges on.
   // The first loss finds the edge, the next two place a clear on either side.
   task automatic lock_lost_boundary();
     longint dropped;
@@ -1147,6 +1149,10 @@ module kinsale_tsu_tb;
       fail($sformatf("STATUS reads %h in the first access after rst_n, CORE_RUNNING and LOCK_LOST 0 expected", data));
     if (!status_first && data !== ID_VALUE)
       fail($sformatf("ID reads %h in the first access after rst_n", data));
+    restart_after_reset();
+  endtask
+
+  task automatic restart_after_reset();
     reg_expect(ADDR_STATUS, 32'h302, model.status(32'h100), "CORE_RESET_SEEN, CORE_RUNNING and LOCK_LOST after rst_n");
     reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after rst_n");
     reg_expect(ADDR_PLL_DIV, 32'hFF, 32'd10, "PLL_DIV after rst_n");
@@ -2292,6 +2298,361 @@ module kinsale_tsu_tb;
   endtask
 
   // ==========================================================================
+  // Timed losses of lock
+  // ==========================================================================
+
+  // Last rising edge of clk_ref
+  realtime ref_rose = 0.0;
+
+  always @(posedge clk_ref)
+    ref_rose = $realtime;
+
+  // The PLL model lowers its lock output for width ns, delay ns after the
+  // next rising edge of clk_ref, or of clk_core with on_core set
+  task automatic request_loss(bit on_core, realtime delay, realtime width);
+    cluster_pll_ctrl::loss_on_clk = on_core;
+    cluster_pll_ctrl::loss_delay  = delay;
+    cluster_pll_ctrl::loss_width  = width;
+    cluster_pll_ctrl::loss_requests++;
+  endtask
+
+  // clk_core edges follow the last one seen, at the divider's period
+  function automatic realtime core_edge_before(realtime at);
+    realtime period;
+    period = core_period_ns();
+    return clk_last_edge + $floor((at - clk_last_edge) / period) * period;
+  endfunction
+
+  // A fall within 50 ps of a clk_core edge is moved 100 ps later, so that no
+  // outcome rests on the order of two events at one time
+  function automatic realtime clear_of_core(realtime at);
+    realtime offset;
+    offset = at - core_edge_before(at);
+    if (offset < 0.05 || offset > core_period_ns() - 0.05)
+      return at + 0.1;
+    return at;
+  endfunction
+
+  localparam int LOSS_KINDS     = 4;
+  localparam int LOSS_CORE_GAP  = 0;
+  localparam int LOSS_REF_EDGE  = 1;
+  localparam int LOSS_CORE_EDGE = 2;
+  localparam int LOSS_LONG      = 3;
+
+  string loss_name [LOSS_KINDS] = '{
+    "a 0.2 ns loss between two clk_core edges and two clk_ref edges",
+    "a loss between two clk_core edges across a clk_ref edge",
+    "a loss across a clk_core edge between two clk_ref edges",
+    "a loss longer than a clk_ref period"
+  };
+
+  // Started on a falling edge of clk_ref. The loss across a clk_ref edge is
+  // centred on the second rising edge, between the clk_core edges around it.
+  // The loss across a clk_core edge ends just before that clk_ref edge, where
+  // the core's flag alone would set LOCK_LOST an edge later than the catch.
+  task automatic start_loss(int kind);
+    realtime period;
+    realtime rising;
+    realtime centre;
+    realtime room;
+    period = core_period_ns();
+    rising = $realtime + period_ns / 2.0;
+    centre = rising + period_ns;
+    case (kind)
+      LOSS_CORE_GAP:
+        request_loss(1'b1, (period - 0.2) / 2.0, 0.2);
+      LOSS_REF_EDGE: begin
+        room = centre - core_edge_before(centre);
+        if (period - room < room)
+          room = period - room;
+        room = room - 0.05;
+        if (room < 0.1)
+          fail($sformatf("a clk_core edge %.3f ns from a clk_ref edge leaves no room for a loss between two of them",
+                         room + 0.05));
+        request_loss(1'b0, period_ns - room, 2.0 * room);
+      end
+      LOSS_CORE_EDGE:
+        request_loss(1'b0, core_edge_before(centre - 0.45) - 0.3 - rising, 0.6);
+      default:
+        request_loss(1'b0, clear_of_core(rising + 3.0) - rising, 2.5 * period_ns);
+    endcase
+  endtask
+
+  // STATUS and CONTROL as each clk_ref edge after the fall left them. A read
+  // returns the register as it stood when its acknowledge rose, and one read
+  // in three edges gets through the port, so each loss is repeated six times
+  // with the reads shifted by an edge or a register each time.
+  localparam int WATCH_EDGES = 12;
+
+  bit [31:0] status_after  [int];
+  bit [31:0] control_after [int];
+  realtime   watch_fell;
+  realtime   watch_width;
+  realtime   watch_edge;
+
+  function automatic void file_read(bit [15:0] address, realtime rose, bit [31:0] data, string what);
+    int edge_number;
+    edge_number = int'($floor((rose - watch_edge) / period_ns + 0.5)) - 1;
+    if (address == ADDR_STATUS) begin
+      if (status_after.exists(edge_number) && status_after[edge_number] !== data)
+        fail($sformatf("%s: STATUS of edge %0d read %h and %h in two repeats", what, edge_number,
+                       status_after[edge_number], data));
+      status_after[edge_number] = data;
+    end else begin
+      if (control_after.exists(edge_number) && control_after[edge_number] !== data)
+        fail($sformatf("%s: CONTROL of edge %0d read %h and %h in two repeats", what, edge_number,
+                       control_after[edge_number], data));
+      control_after[edge_number] = data;
+    end
+  endfunction
+
+  task automatic watch_once(int kind, int offset, bit control_first, bit enabled);
+    realtime   fell_before;
+    longint    dropped;
+    realtime   rose    [$];
+    bit [15:0] address [$];
+    bit [31:0] data    [$];
+    bit [31:0] value;
+    fell_before  = cluster_pll_ctrl::loss_fell;
+    reset_window = 1;
+    drain_opened = 0.0;
+    @(negedge clk_ref);
+    fork
+      begin
+        ref_cycles(2);
+        start_loss(kind);
+        wait (cluster_pll_ctrl::loss_fell != fell_before);
+        dropped     = cycle;
+        watch_edge  = ref_rose;
+        watch_fell  = cluster_pll_ctrl::loss_fell;
+        watch_width = cluster_pll_ctrl::loss_width;
+        model.lock_loss(enabled);
+        if (enabled) begin
+          cycles(PORT_CLEAR);
+          if (last_open > dropped + 3)
+            fail($sformatf("%s: link ports still open %0d clk_core edges after the fall",
+                           loss_name[kind], last_open - dropped + 1));
+          closed_check = 1;
+        end
+      end
+      begin
+        ref_cycles(offset);
+        for (int i = 0; i < 5; i++) begin
+          address.push_back(((i % 2) == 1) != control_first ? ADDR_CONTROL : ADDR_STATUS);
+          reg_read(address[i], value, i < 4);
+          rose.push_back(ack_rose);
+          data.push_back(value);
+        end
+      end
+    join
+    foreach (rose[i])
+      file_read(address[i], rose[i], data[i], loss_name[kind]);
+    if (enabled && edges_to_drain(watch_edge, loss_name[kind]) != 3)
+      fail($sformatf("%s: prov_ready shows ENABLE cleared %0d clk_ref edges after the fall, 3 expected",
+                     loss_name[kind], edges_to_drain(watch_edge, loss_name[kind])));
+  endtask
+
+  // With ENABLE 1, LOCK_LOST is set and ENABLE cleared on the third edge after
+  // the fall, as in simulation without wire delay, and CORE_RESET_SEEN on the
+  // same edge or the next. With ENABLE 0 nothing changes. LOCK follows the
+  // lock output two edges late throughout.
+  task automatic watch_loss(int kind, bit enabled);
+    int        reset_seen;
+    bit        lock;
+    realtime   sampled;
+    bit [31:0] status;
+    bit [31:0] control;
+    string     what;
+    what = $sformatf("%s with ENABLE %0d", loss_name[kind], enabled);
+    status_after.delete();
+    control_after.delete();
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      watch_once(kind, attempt % 3, attempt >= 3, enabled);
+      if (enabled) begin
+        model.enable_low();
+        restart(32'h300);
+      end
+    end
+
+    reset_seen = -1;
+    for (int e = 1; e <= WATCH_EDGES; e++) begin
+      if (!status_after.exists(e) || !control_after.exists(e)) begin
+        fail($sformatf("%s: no read of STATUS and CONTROL at edge %0d", what, e));
+        continue;
+      end
+      status  = status_after[e];
+      control = control_after[e];
+      sampled = watch_edge + (e - 1) * period_ns;
+      lock    = e == 1 || sampled < watch_fell || sampled >= watch_fell + watch_width;
+      if (status[8] && reset_seen < 0)
+        reset_seen = e;
+      if (status[0] !== lock || status[9] !== (enabled && e >= 3) || (status & ~32'h303) != 0
+          || (!enabled && status[8:1] !== 8'h80) || (reset_seen >= 0 && !status[8])
+          || (reset_seen >= 0 && status[1]) || (e == 1 && status[1] !== enabled)
+          || (e > 1 && status[1] && !status_after[e - 1][1]))
+        fail($sformatf("%s: STATUS reads %h at clk_ref edge %0d after the fall", what, status, e));
+      if (control !== 32'(enabled && e < 3))
+        fail($sformatf("%s: CONTROL reads %h at clk_ref edge %0d after the fall", what, control, e));
+    end
+    if (enabled && reset_seen != 3 && reset_seen != 4)
+      fail($sformatf("%s: CORE_RESET_SEEN set at clk_ref edge %0d after the fall, LOCK_LOST at edge 3",
+                     what, reset_seen));
+    $display("NOTE %s: falls %.3f ns after a clk_ref edge, %.3f ns long, CORE_RESET_SEEN from edge %0d",
+             what, watch_fell - watch_edge, watch_width, reset_seen);
+  endtask
+
+  // ENABLE written 1 while the lock output is low, before LOCK shows it: the
+  // write is taken, the arm rises into the loss and the catch sets at once.
+  // LOCK clears ENABLE on the second edge after the write, and the catch sets
+  // LOCK_LOST on the third.
+  task automatic enable_into_loss();
+    realtime   write_edge;
+    realtime   fall;
+    bit [31:0] data;
+    @(posedge clk_ref);
+    write_edge = $realtime + 2.0 * period_ns;
+    fall       = clear_of_core(write_edge - 1.0);
+    fork
+      reg_write_word(ADDR_CONTROL, 32'h1, 1'b1);
+      begin
+        @(negedge clk_ref);
+        request_loss(1'b0, fall - (write_edge - period_ns), 2.0);
+      end
+    join
+    if (ack_rose != write_edge)
+      fail($sformatf("ENABLE written 1 at %.3f ns, the loss was placed for %.3f ns", ack_rose, write_edge));
+    model.lock_loss(1'b1);
+    reg_read(ADDR_STATUS, data, 1'b1);
+    if ((data & 32'h303) !== 32'h101)
+      fail($sformatf("STATUS reads %h two edges after ENABLE was written 1 in a loss", data));
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL five edges after ENABLE was written 1 in a loss", 1'b1);
+    reg_expect(ADDR_STATUS, 32'h303, 32'h301, "STATUS eight edges after ENABLE was written 1 in a loss");
+    model.enable_low();
+    restart(32'h300);
+  endtask
+
+  // A loss of lock on either side of the window of a write of ENABLE 0, and
+  // a clear of bit 9 or a write of ENABLE 1 in the access that follows it at
+  // once, on the third edge after the write
+  task automatic window_loss(bit early, bit next_enable);
+    realtime   write_edge;
+    realtime   fall;
+    bit [31:0] data;
+    string     what;
+    what = $sformatf("a loss %s the edge of a write of ENABLE 0, then %s", early ? "1.5 ns before" : "0.5 ns after",
+                     next_enable ? "ENABLE written 1" : "bit 9 cleared");
+    reset_window = 1;
+    @(posedge clk_ref);
+    write_edge = $realtime + 2.0 * period_ns;
+    fall       = clear_of_core(write_edge + (early ? -1.5 : 0.5));
+    fork
+      reg_write_word(ADDR_CONTROL, 32'h0, 1'b1);
+      begin
+        @(negedge clk_ref);
+        request_loss(1'b0, fall - (write_edge - period_ns), early ? 1.0 : 2.0);
+      end
+    join
+    if (ack_rose != write_edge)
+      fail($sformatf("%s: the write took effect at %.3f ns, the loss was placed for %.3f ns", what, ack_rose, write_edge));
+    model.lock_loss(early);
+    model.enable_low();
+
+    if (next_enable) begin
+      closed_check = 0;
+      reg_write_word(ADDR_CONTROL, 32'h1, 1'b1);
+    end else begin
+      reg_write_word(ADDR_STATUS, 32'h200, 1'b1);
+      model.status_write(32'h200);
+    end
+    if (ack_rose != write_edge + 3.0 * period_ns)
+      fail($sformatf("%s: the next access took effect %.1f clk_ref periods after the write, 3 expected",
+                     what, (ack_rose - write_edge) / period_ns));
+    reg_expect(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(next_enable), what, 1'b1);
+    reg_expect(ADDR_STATUS, 32'h301, model.status(32'h101), what);
+
+    if (next_enable) begin
+      wait_status(32'h2, 32'h2, 60, $sformatf("CORE_RUNNING after %s", what));
+      reg_write_word(ADDR_CONTROL, 32'h0);
+      wait_status(32'h303, model.status(32'h101), 40, "CORE_RESET_SEEN and no CORE_RUNNING after ENABLE was cleared");
+    end
+    closed_check = 1;
+    restart(32'h300);
+  endtask
+
+  // A core register access raised 0.5 ns after a loss of lock. The core is
+  // in reset before the register port takes the request, so the access is
+  // not acknowledged, and only rst_n frees the port.
+  task automatic core_access_at_loss();
+    realtime rising;
+    realtime fall;
+    reset_window = 1;
+    drain_opened = 0.0;
+    @(negedge clk_ref);
+    rising = $realtime + period_ns / 2.0;
+    fall   = core_edge_before(rising + period_ns / 2.0 - 0.5) + (core_period_ns() - 0.2) / 2.0;
+    request_loss(1'b0, fall - rising, 0.2);
+    model.lock_loss(1'b1);
+    @(negedge clk_ref);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = ADDR_DISPATCHED;
+    repeat (40) begin
+      @(posedge clk_ref);
+      if (reg_ack === 1'b1) begin
+        fail("core register acknowledged after a loss of lock reset the core");
+        break;
+      end
+    end
+    if (edges_to_drain(rising, "core access at a loss of lock") != 3)
+      fail($sformatf("core access at a loss of lock: prov_ready shows ENABLE cleared %0d clk_ref edges after the fall, 3 expected",
+                     edges_to_drain(rising, "core access at a loss of lock")));
+    reset_pin(1'b1);
+  endtask
+
+  // A loss of lock inside a minimum rst_n pulse, or one that meets its fall,
+  // sets nothing that outlasts the reset
+  task automatic reset_with_loss(bit at_fall);
+    bit [31:0] data;
+    longint    asserted;
+    realtime   rising;
+    realtime   reset_fall;
+    string     what;
+    what = at_fall ? "a loss of lock at the fall of rst_n" : "a loss of lock inside a minimum rst_n pulse";
+    reset_window = 1;
+    @(negedge clk_ref);
+    rising     = $realtime + period_ns / 2.0;
+    reset_fall = rising + 2.3;
+    if (at_fall)
+      request_loss(1'b0, clear_of_core(reset_fall - 0.5) - rising, 2.0);
+    else
+      request_loss(1'b0, clear_of_core(reset_fall + 5.0) - rising, 9.0);
+    model.lock_loss(1'b1);
+    #(reset_fall - $realtime);
+    x_check_on = 0;
+    rst_n      = 1'b0;
+    model.reference_reset();
+    asserted   = cycle;
+    cycles(3);
+    if (last_open > asserted + 1)
+      fail($sformatf("link ports still open %0d edges after rst_n fell", last_open - asserted + 1));
+    closed_check         = 1;
+    provide_closed_check = 1;
+    fork
+      reg_read(ADDR_STATUS, data);
+      begin
+        #(reset_fall + 2.0 * period_ns - $realtime);
+        rst_n = 1'b1;
+        provide_closed_check = 0;
+        ref_cycles(4);
+        x_check_on = 1;
+      end
+    join
+    if ((data & 32'h302) !== 32'h100)
+      fail($sformatf("STATUS reads %h in the first access after %s, CORE_RESET_SEEN alone expected", data, what));
+    restart_after_reset();
+  endtask
+
+  // ==========================================================================
   // Run: resets
   // ==========================================================================
 
@@ -2373,7 +2734,6 @@ module kinsale_tsu_tb;
     // Loss of lock between two clk_ref edges, in the middle of traffic
     heavy_traffic();
     short_loss();
-    short_loss_release();
     restart();
     traffic_on = 0;
     drain();
@@ -2404,6 +2764,31 @@ module kinsale_tsu_tb;
     traffic_on = 0;
     drain();
 
+    // Timed losses of lock, each read at every clk_ref edge after the fall
+    for (int kind = 0; kind < LOSS_KINDS; kind++)
+      watch_loss(kind, 1'b1);
+
+    // The same with ENABLE 0, where they set nothing
+    reset_window = 1;
+    reg_write_word(ADDR_CONTROL, 32'h0);
+    cycles(PORT_CLEAR);
+    closed_check = 1;
+    wait_status(32'h303, model.status(32'h101), 40, "CORE_RESET_SEEN and no CORE_RUNNING after ENABLE was cleared");
+    model.enable_low();
+    for (int kind = 0; kind < LOSS_KINDS; kind++)
+      watch_loss(kind, 1'b0);
+    enable_into_loss();
+
+    // Losses on either side of the window of a write of ENABLE 0
+    window_loss(1'b1, 1'b0);
+    window_loss(1'b1, 1'b1);
+    window_loss(1'b0, 1'b1);
+
+    // A core access in flight at a loss, and losses at rst_n
+    core_access_at_loss();
+    reset_with_loss(1'b0);
+    reset_with_loss(1'b1);
+
     // rst_n in the middle of traffic
     heavy_traffic();
     reset_pin();
@@ -2411,7 +2796,7 @@ module kinsale_tsu_tb;
     traffic_on = 0;
     drain();
 
-    // rst_n while a short loss holds the core, STATUS read as it ends
+    // rst_n after a short loss, STATUS read as it ends
     heavy_traffic();
     short_loss();
     reset_pin(1'b1);
@@ -2602,10 +2987,10 @@ module kinsale_tsu_tb;
     foreach (unmapped[i])
       reg_expect(unmapped[i] | 16'h0104, 32'hFFFF_FFFF, 32'h0, "unmapped address above a core register");
 
-    // End of the hold after a short loss, and clears at its last edge
+    // A short loss, the edge of a write, and clears at the last edge of a loss
     short_loss();
-    short_loss_release();
     restart();
+    measure_write_delay();
     lock_lost_boundary();
 
     // ENABLE cleared: the core is held and says so
@@ -3276,6 +3661,52 @@ module kinsale_tsu_tb;
       heavy_traffic();
       traffic_on = 0;
       drain();
+    end
+
+    // Loss of lock just before test mode, which is entered with no clk_test
+    // edge, another loss in test mode, and an exit with rst_n high. The
+    // catch is cleared as test mode starts, so nothing sets LOCK_LOST after
+    // the exit.
+    begin
+      realtime rising;
+      realtime fall;
+      reset_window = 1;
+      @(negedge clk_ref);
+      rising = $realtime + period_ns / 2.0;
+      fall   = clear_of_core(rising + 3.0);
+      request_loss(1'b0, fall - rising, 0.5);
+      #(fall + 0.2 - $realtime);
+      links_on   = 0;
+      x_check_on = 0;
+      decl_valid = 1'b0;
+      prov_valid = 8'd0;
+      disp_ready = 8'd0;
+      test_mode  = 1'b1;
+      ref_cycles(2);
+      request_loss(1'b0, 4.0, 3.0);
+      ref_cycles(4);
+      test_mode = 1'b0;
+      model.reference_reset();
+      closed_check = 1;
+      reg_read(ADDR_STATUS, data);
+      if ((data & 32'h202) !== 32'h0)
+        fail($sformatf("STATUS reads %h in the first access after a loss just before test mode, CORE_RUNNING and LOCK_LOST 0 expected",
+                       data));
+      x_check_on = 1;
+      for (int i = 0; i < 4; i++)
+        reg_expect(ADDR_STATUS, 32'h302, 32'h100, "STATUS after a loss just before test mode");
+      reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "ENABLE after a loss just before test mode");
+      links_on = 1;
+      model.core_reset();
+      running_declared   = 0;
+      running_dispatched = 0;
+      running_provides   = 0;
+      program_divider();
+      program_ranges();
+      wait_status(32'h1, 32'h1, 40, "LOCK after test mode");
+      first = opening_task();
+      push(first);
+      enable_core(first);
     end
     finish_run();
   endtask

@@ -26,6 +26,7 @@ module cluster_pll (
   integer  div_changes_seen;
   integer  drops_seen;
   reg [7:0] div_held;
+  reg      loss_low;
 
   initial begin
     ref_last         = 0.0;
@@ -39,6 +40,7 @@ module cluster_pll (
     div_changes_seen = 0;
     drops_seen       = 0;
     div_held         = 8'd0;
+    loss_low         = 1'b0;
   end
 
   // Reference period
@@ -94,9 +96,23 @@ module cluster_pll (
     end
   end
 
-  // A glitch lowers LOCK only while it is held, shorter than the
-  // count's restart would allow, as a lock detector may.
+  // Timed loss
+  initial forever begin
+    @(cluster_pll_ctrl::loss_requests);
+    if (cluster_pll_ctrl::loss_on_clk)
+      @(posedge CLK);
+    else
+      @(posedge REF);
+    #(cluster_pll_ctrl::loss_delay);
+    loss_low = 1'b1;
+    cluster_pll_ctrl::loss_fell = $realtime;
+    #(cluster_pll_ctrl::loss_width);
+    loss_low = 1'b0;
+  end
+
+  // A glitch or a timed loss lowers LOCK only while it lasts, and
+  // leaves the count as it is, as a lock detector may.
   assign LOCK = lock_count == LOCK_CYCLES && div_valid && !restart
-                && !cluster_pll_ctrl::lock_glitch;
+                && !cluster_pll_ctrl::lock_glitch && !loss_low;
 
 endmodule

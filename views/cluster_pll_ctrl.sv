@@ -5,6 +5,17 @@
 `timescale 1ns / 1ps
 
 package cluster_pll_ctrl;
-  bit drop_lock;
-  bit lock_glitch;
+
+  bit      drop_lock;
+  bit      lock_glitch;
+
+  // Timed loss: LOCK low for loss_width ns, loss_delay ns after the next
+  // rising edge of REF, or of CLK with loss_on_clk set. Each change of
+  // loss_requests starts one, and the model writes the time of its fall.
+  bit      loss_on_clk   = 1'b0;
+  realtime loss_delay    = 0.0;
+  realtime loss_width    = 0.0;
+  int      loss_requests = 0;
+  realtime loss_fell     = 0.0;
+
 endpackage

@@ -6,8 +6,9 @@
 # name: DFFHQN by SDFH, DFFLQN by SDFL. The scan enable goes to the port
 # named, and each scan input takes the flop's own data net until the chains
 # are stitched, so the function is unchanged in both states of the enable.
-# Instances that match keep_patterns (synchronizer stages) stay as they are.
-# A flop of any other kind is an error, since it cannot join a chain.
+# Instances that match keep_patterns (synchronizer stages, run control and
+# the lock catch) stay as they are, and the log names each of them. A flop
+# of any other kind is an error, since it cannot join a chain.
 proc swap_scan_flops {scan_enable {keep_patterns {}}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -23,7 +24,7 @@ proc swap_scan_flops {scan_enable {keep_patterns {}}} {
   }
 
   set swapped 0
-  set kept    0
+  set kept    {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
@@ -43,7 +44,7 @@ proc swap_scan_flops {scan_enable {keep_patterns {}}} {
       }
     }
     if {$keep} {
-      incr kept
+      lappend kept "$name ($master)"
       continue
     }
 
@@ -73,7 +74,10 @@ proc swap_scan_flops {scan_enable {keep_patterns {}}} {
     incr swapped
   }
 
-  utl::info FLW 913 "Scan swap: $swapped flops swapped, $kept kept."
+  utl::info FLW 913 "Scan swap: $swapped flops swapped, [llength $kept] kept."
+  foreach flop [lsort $kept] {
+    utl::info FLW 917 "Out of scan: $flop."
+  }
   return $swapped
 }
 

@@ -39,10 +39,12 @@ top-scan-sim: $(TOP_SCAN_NETLIST) $(TOP_SCAN_BANK)
 	@echo "TOP SCAN PASS: 8 chains and the exit from test mode in every order of $(TOP_SCAN_NETLIST)"
 
 # The stitching puts the remainder of the top's own flops on chain 7, so
-# chains may differ by up to seven flops. LOCK_LOST and its synchronizer's
-# second stage are loaded and captured where the trace finds them.
+# chains may differ by up to seven flops. LOCK_LOST and the second stages
+# of the core flag's and the catch's synchronizers are loaded and captured
+# where the trace finds them.
 TOP_SCAN_LOCATE := lock_lost=u_reg_port.lock_lost_q \
-                   lock_lost_sync=u_reg_port.u_lock_lost_sync.stage2
+                   lock_lost_sync=u_reg_port.u_lock_lost_sync.stage2 \
+                   catch_sync=u_clock_reset.u_catch_sync.stage2
 
 top-scan-sim-run:
 	@mkdir -p $(TOP_SCAN_WORK)
