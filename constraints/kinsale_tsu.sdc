@@ -40,15 +40,13 @@ if {$mode eq "shift"} {
 
 # clk_ref still runs into the PLL in shift, and clk_test may run in
 # functional operation, but the root muxes keep each from the registers.
-# The released configuration signs off power on a workload run at DIV 10
-# with the reference at 9.09 ns (909 ps on clk_core), so clk_ref is
-# constrained at 9.09 ns, which also covers the 100 MHz reference. The
-# 32-queue configuration runs its workload at DIV 11 on the 100 MHz
-# reference and reads its own period first (kinsale_tsu_q32.sdc).
+# Both configurations sign off power on the workload run at DIV 11 on the
+# 100 MHz reference, which gives clk_core its 909 ps, so clk_ref keeps its
+# own 10 ns. A configuration may set ::kinsale_ref_period first.
 if {[info exists ::kinsale_ref_period]} {
   set ref_period $::kinsale_ref_period
 } else {
-  set ref_period 9090
+  set ref_period 10000
 }
 create_clock -name clk_ref  -period $ref_period [get_ports clk_ref]
 create_clock -name clk_test -period 10000 [get_ports clk_test]
@@ -177,11 +175,11 @@ if {$mode eq "flow"} {
 # ----------------------------------------------------------------------------
 
 # Every path between clk_core and clk_ref ends in a two-stage synchronizer
-# (ENABLE, the register request and acknowledge, the core reset state) or
-# in a register whose enable follows one (the register index and read data,
-# the static RANGE registers). A bound of one clk_core period keeps the held
-# data ahead of its qualifier, which needs at least one more clk_core edge
-# to pass its synchronizer.
+# (ENABLE, the lock catch, the register request and acknowledge, the core
+# reset state) or in a register whose enable follows one (the register index
+# and read data, the static RANGE registers). A bound of one clk_core period
+# keeps the held data ahead of its qualifier, which needs at least one more
+# clk_core edge to pass its synchronizer.
 if {$mode ne "shift"} {
   set_max_delay $period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
   set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
@@ -190,8 +188,12 @@ if {$mode ne "shift"} {
 }
 
 # LOCK is asynchronous and is taken only by the lock synchronizers on
-# clk_core and on the reference root. One clk_core period bounds its wire
-# across the spine.
+# clk_core and on the reference root and by the set gate of the lock catch.
+# One clk_core period bounds its wire across the spine, and the stub to the
+# catch's set pin keeps that bound like every crossing, not a false path.
+# The catch's other controls come from the arm, ENABLE's flop gated with
+# the reference reset, so recovery and removal on its set and clear pins
+# are timed on clk_ref with no exception.
 set_max_delay $period -ignore_clock_latency -from [get_pins $pll_name/LOCK]
 set_false_path -hold -through [get_pins $pll_name/LOCK]
 

@@ -179,11 +179,8 @@ handoff_notes = echo "Kinsale-TSU: clock grade of this hand-off"; echo; \
   echo "runs at 1.0 GHz with the PLL at DIV 10 (PLL_DIV's reset value) or at"; \
   echo "1.1 GHz with DIV 11 written before ENABLE, on the 100 MHz reference."; \
   $(handoff_budgets); echo; \
-  echo "The top's SDC constrains clk_ref at 9.09 ns rather than at its 100 MHz."; \
-  echo "Sign-off's power run takes the switching activity at the constraint's"; \
-  echo "clocks, and the released testbench reached clk_core's 909 ps by running"; \
-  echo "the reference at 9.09 ns with the PLL at DIV 10. The tighter period also"; \
-  echo "covers the 100 MHz reference."; echo; \
+  echo "The top's SDC constrains clk_ref at its own 10 ns, because the workload's"; \
+  echo "power is signed off with the PLL at DIV 11 on the 100 MHz reference."; echo; \
   $(handoff_scan_in);
 else
 handoff_notes = echo "Kinsale-TSU $(CONFIG): the $(QUEUES)-queue derivative"; echo; \

@@ -4,7 +4,7 @@
 
 # Run by the router on its own. TARGET names the check and LAYOUT the
 # database: bank_utilization takes the bank's, channels, pll_halo,
-# pll_supply and provide_routes the top's final one, provide_pins any top
+# pll_supply, lock_stub and provide_routes the top's final one, provide_pins any top
 # database with its pins placed. BANK_NAME is the bank's module. FAULT may name a Tcl file of changes to the loaded layout. Prints
 # the figure against its limit and exits with 1 on a miss.
 read_db $::env(LAYOUT)
@@ -314,6 +314,69 @@ switch $::env(TARGET) {
     }
     verdict provide_routes "$missing nets off the M6 tracks" "none" "" \
       [expr {[dict size $crossing] == 8 && $missing == 0}]
+  }
+
+  lock_stub {
+    # The PLL's lock output reaches the catch's set gate with no buffer
+    # between, and the gate and the catch flop stand outside the halo
+    # within 10 um of the LOCK pin, and the stub is routed in 20 um at most.
+    set pll ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "cluster_pll"} {
+        set pll $inst
+      }
+    }
+    set lock [$pll findITerm LOCK]
+    set stub [$lock getNet]
+    set pin  [$lock getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set halo_y [expr {[[$pll getBBox] yMin] - round(6.0 * $dbu)}]
+
+    set gates {}
+    set loads {}
+    foreach iterm [$stub getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend loads "[$inst getName] ([[$inst getMaster] getName])"
+      if {[string match OR2* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        foreach sink [$output getITerms] {
+          if {[[$sink getMTerm] getName] eq "SETN"} {
+            lappend gates [list $inst [$sink getInst]]
+          }
+        }
+      }
+    }
+    puts "lock output [$stub getName]: [join $loads {, }]"
+
+    set pass [expr {[llength $gates] == 1}]
+    set reach 0.0
+    set length 0.0
+    if {$pass} {
+      lassign [lindex $gates 0] gate flop
+      foreach inst [list $gate $flop] {
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach [expr {max($reach, [microns [expr {abs($cx - $pin_x) + abs($cy - $pin_y)}]])}]
+        if {[$box yMax] > $halo_y} {
+          puts "[$inst getName] stands inside the halo"
+          set pass 0
+        }
+      }
+      set wire [$stub getWire]
+      if {$wire ne "NULL"} {
+        set length [microns [$wire getLength]]
+      }
+      puts [format "set gate %s, catch flop %s, %.2f um of routed stub" [$gate getName] [$flop getName] $length]
+    } else {
+      puts "no set gate of a catch flop on the lock output, or more than one"
+    }
+    verdict lock_stub [format "%.2f from the pin, %.2f routed" $reach $length] \
+      "at most 10 and 20, no buffer" um [expr {$pass && $reach <= 10.0 && $length <= 20.0}]
   }
 
   pll_supply {

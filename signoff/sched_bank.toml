@@ -92,10 +92,9 @@ model = ["views/fakeram_256x64.v"]
 # by scripts/supply_points.py from the bank's abstract (pitch 10.8, offset
 # 5.888).
 [power]
-# Power is signed off with clk_core at the constraints' 909 ps. The
-# testbench keeps PLL_DIV at 10, so its workload runs the reference at
-# 9.09 ns for that.
-workload = "+test=workload +period_ns=9.09"
+# Power is signed off with clk_core at the constraints' 909 ps, from the
+# workload run with the PLL at DIV 11 on the 100 MHz reference.
+workload = "+test=workload +pll_div=11 +period_ns=10"
 sources.VDD = [
   ["M6", 5.888, 3.057], ["M6", 16.688, 3.057], ["M6", 27.488, 3.057], ["M6", 38.288, 3.057], ["M6", 49.088, 3.057], ["M6", 59.888, 3.057], ["M6", 70.688, 3.057], ["M6", 81.488, 3.057], ["M6", 92.288, 3.057],
   ["M6", 5.888, 8.457], ["M6", 16.688, 8.457], ["M6", 27.488, 8.457], ["M6", 38.288, 8.457], ["M6", 49.088, 8.457], ["M6", 59.888, 8.457], ["M6", 70.688, 8.457], ["M6", 81.488, 8.457], ["M6", 92.288, 8.457],

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_root.tcl                  Root clock mux beside the PLL
+# clock_root.tcl                  Root clock mux and lock catch beside the PLL
 # ============================================================================
 
 # The root mux of clk_core stands just below the PLL's halo, under its CLK
@@ -58,3 +58,6 @@ $mux setLocation $x [$box yMin]
 $mux setPlacementStatus FIRM
 utl::info FLW 941 [format "Root clock mux at (%.3f, %.3f)." [expr {$x / double($dbu)}] \
                      [expr {[$box yMin] / double($dbu)}]]
+
+# Lock catch
+source $::env(TOP_FLOW)/lock_catch.tcl

@@ -166,6 +166,15 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# Both passes time func and shift in one session, so that the shift hold
+# repair sees the functional setup and the last-miss swap reads shift hold
+# from timing rather than keeping an allowance for it.
+export ECO_BOTH_MODES = 1
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

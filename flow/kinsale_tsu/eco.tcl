@@ -106,6 +106,12 @@ if {$both_modes} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
+# A hold buffer can end up driving a port on its own: in run top_22a a
+# weak delay cell on scan_out[3] gave 331 ps of slew against 320 at
+# sign-off, which this session's wires put under the limit. Design repair
+# runs again on what the hold repair added, with 10% of slew in hand.
+repair_design -slew_margin 10
+
 # ----------------------------------------------------------------------------
 # Last setup misses behind delay cells
 # ----------------------------------------------------------------------------

@@ -67,7 +67,7 @@ FORCE:
 
 TOP_FLOORPLAN_HOOKS := $(TOP_CONFIG) flow/common/scan.tcl \
   $(addprefix flow/kinsale_tsu/,floorplan_pre.tcl floorplan_post.tcl macro_place.tcl pins.tcl \
-    tapcell.tcl clock_root.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl) \
+    tapcell.tcl clock_root.tcl lock_catch.tcl pdn.tcl pdn_post.tcl fastroute.tcl make_tracks.tcl) \
   tools/router_setup.tcl tools/layout_options.mk
 TOP_PLACE_HOOKS     := $(TOP_CONFIG) flow/kinsale_tsu/pins.tcl flow/kinsale_tsu/place_scan.tcl \
                        flow/kinsale_tsu/provide_repeaters.tcl \
@@ -343,6 +343,7 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_channels.log,$(call layout_target,$(TOP_FINAL),channels,tests/cases/channel_wide.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_halo.log,$(call layout_target,$(TOP_FINAL),pll_halo,tests/cases/pll_halo_intrusion.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_pll_supply.log,$(call layout_target,$(TOP_FINAL),pll_supply,tests/cases/pll_supply_shared.tcl))
+	@$(call must_fail,$(TOP_CHECKS)/fault_lock_stub.log,$(call layout_target,$(TOP_FINAL),lock_stub,tests/cases/lock_stub_buffered.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_pins.log,$(call layout_target,$(TOP_FINAL),provide_pins,tests/cases/provide_pin_in_channel.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_provide_routes.log,$(call layout_target,$(TOP_FINAL),provide_routes,tests/cases/provide_route_removed.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_spares.log,$(call spare_check,$(BANK_ODB),$(BANK_SPARE_CELLS),tests/cases/spare_group_removed.tcl))
@@ -362,10 +363,12 @@ check-targets: check-targets-faults
 	$(call layout_target,$(TOP_FINAL),channels,) > $(TOP_CHECKS)/channels.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),pll_halo,) > $(TOP_CHECKS)/halo.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),pll_supply,) > $(TOP_CHECKS)/pll_supply.log 2>&1 || failed=1; \
+	$(call layout_target,$(TOP_FINAL),lock_stub,) > $(TOP_CHECKS)/lock_stub.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),provide_pins,) > $(TOP_CHECKS)/provide_pins.log 2>&1 || failed=1; \
 	$(call layout_target,$(TOP_FINAL),provide_routes,) > $(TOP_CHECKS)/provide_routes.log 2>&1 || failed=1; \
 	grep -h "^TARGET" $(TOP_CHECKS)/utilization.log $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/halo.log \
-	  $(TOP_CHECKS)/pll_supply.log $(TOP_CHECKS)/provide_pins.log $(TOP_CHECKS)/provide_routes.log \
+	  $(TOP_CHECKS)/pll_supply.log $(TOP_CHECKS)/lock_stub.log $(TOP_CHECKS)/provide_pins.log \
+	  $(TOP_CHECKS)/provide_routes.log \
 	  || failed=1; \
 	$(call spare_check,$(BANK_ODB),$(BANK_SPARE_CELLS),) > $(TOP_CHECKS)/spares_bank.log 2>&1 || failed=1; \
 	$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),) > $(TOP_CHECKS)/spares_top.log 2>&1 || failed=1; \

@@ -30,15 +30,6 @@ export SDC_FILE  = $(WORK_HOME)/kinsale_tsu_q32.sdc
 export DIE_AREA  = 0 0 330.048 444.96
 export CORE_AREA = 1.728 2.16 328.32 442.8
 
-# ----------------------------------------------------------------------------
-# Timing repair on the routed database
-# ----------------------------------------------------------------------------
-
-# Both passes time func and shift in one session, so that the shift hold
-# repair sees the functional setup and the last-miss swap reads shift hold
-# from timing rather than keeping an allowance for it.
-export ECO_BOTH_MODES = 1
-
 
 # ----------------------------------------------------------------------------
 # Clock tree
