@@ -79,14 +79,13 @@ built     = "build/views_rebuilt/cluster_pll*"
 # pad of the core array (30.24 um, VDD and VSS alternating) and the 4 um
 # pads of the PLL's own pair, written by scripts/bump_points.py from the
 # final DEF. Each bank draws the power of its own run on the workload
-# (5.57 mW at TT in bank_20 with clk_core at 909 ps, its queue macros at
+# (5.57 mW at TT in bank_20 on the workload at DIV 11, its queue macros at
 # 2.0 mW each included), so that the drop does not hang on finding that
 # run.
 [power]
-# Power is signed off with clk_core at the constraints' 909 ps. The
-# testbench keeps PLL_DIV at 10, so its workload runs the reference at
-# 9.09 ns for that.
-workload = "+test=workload +period_ns=9.09"
+# Power is signed off with clk_core at the constraints' 909 ps, from the
+# workload run with the PLL at DIV 11 on the 100 MHz reference.
+workload = "+test=workload +pll_div=11 +period_ns=10"
 macro_mw.sched_bank = 5.57
 sources.VDD = [
   ["M9", 27.328, 24.240], ["M9", 27.328, 27.240], ["M9", 27.328, 30.240], ["M9", 27.328, 33.240],
