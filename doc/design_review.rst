@@ -651,13 +651,15 @@ sign-off of each configuration runs its own bench.
        the four levels would also let a first miss in q32 leave q24
        without a passing run.
      - serious
-     - q32's hand-off names its macros ``kinsale_tsu_q32`` and
-       ``sched_bank_q32`` in the netlist, LEF, Liberty, GDS and SPEF, and
-       each configuration has its own sign-off levels, run records and
-       release run (6.1.1; integration notes, 11).
+     - q32's modules are named ``kinsale_tsu_q32`` and ``sched_bank_q32``
+       from synthesis on, in every netlist, database, GDS and view, so
+       sign-off judges the renamed files (from release 2.2; until 2.1 the
+       hand-off renamed them after sign-off), and each configuration has
+       its own sign-off levels, run records and release run (6.1.1;
+       integration notes, 11).
      - ``make handoff-library-check`` on the hand-offs of both
        configurations, and the release run of each configuration
-       (``runs/release_21.rst``)
+       (``runs/release_22.rst``)
 
 q32 changes no microarchitecture. It is the same RTL with one value
 changed, and every unit, rule and pipeline stage of the datasheet holds at

@@ -295,16 +295,32 @@ gate. The catch's output, not the raw lock output, runs on to its
 synchronizer. The shortest loss that is caught, 0.2 ns in the datasheet
 (7.3.2), rests on the kit's tables with assumed loads. The table below gives
 the figures of the routed top of each configuration, and the shortest loss
-taken again with the layout's loads at SS.
+taken again with the layout's loads at SS, as ``scripts/lock_catch_timing.tcl``
+reads them from the final netlist and extraction (``make top-lock-catch-timing``, layouts top_22 and
+top_22_q32, commit 9360167). Both sums stay below the 0.2 ns of the
+datasheet, whose assumed loads are the larger.
 
-============================================  ====================  ====================
-Figure                                        q24                   q32
-============================================  ====================  ====================
-Stub from the ``LOCK`` pin to the set gate    see the run record    see the run record
-Cells from the ``LOCK`` pin to the set pin    see the run record    see the run record
-Loads on the set pin and inverter output      see the run record    see the run record
-Shortest loss caught, SS, 5% OCV              see the run record    see the run record
-============================================  ====================  ====================
+==============================================  ====================  ====================
+Figure                                          q24                   q32
+==============================================  ====================  ====================
+Set gate from the ``LOCK`` pin                  7.46 um               7.46 um
+Stub routed from the pin                        8.88 um               8.74 um
+Cells from the ``LOCK`` pin to the set pin      one ``OR2x2``         one ``OR2x2``
+Set pin load                                    1.14 fF               1.14 fF
+Inverter output load (D and one buffer)         4.39 fF               5.60 fF
+Gate, fall less rise                            9.5 ps                9.5 ps
+Set pin to QN                                   67.8 ps               68.4 ps
+Inverter, QN to D                               32.0 ps               36.3 ps
+Setup of D                                      33.9 ps               33.9 ps
+Shortest loss caught, SS, 5% OCV                150.3 ps              155.5 ps
+==============================================  ====================  ====================
+
+The other loads of the lock output, the core's lock synchronizer through
+its gate and the ``clk_ref`` lock synchronizer by the register port, hang on
+``lock_far_buffer``, which is fixed beside the gate. ``make check-targets``
+fails when a buffer stands between the pin and the gate, when the gate or
+the catch flop stands inside the halo or more than 10 um from the pin, or
+when the stub is routed longer than 20 um.
 
 10 Scan
 =======
@@ -364,16 +380,16 @@ layout run that made it (named as in the run table of ``runs/``), its size
 and its checksum, and names the commit from which they were built. A file
 ``NOTES`` beside it states the clock grade (section 8). The SDC and Liberty
 files of both configurations are made with a ``clk_core`` period of 909 ps,
-and with ``clk_ref`` at 9.09 ns in q24 and 10 ns in q32 (see below).
+and with ``clk_ref`` at 10 ns in both configurations (see below).
 
 ``make CONFIG=q32 handoff`` collects the views of q32 in the same way. Its
-levels are built from the modules ``kinsale_tsu`` and ``sched_bank``, and
-its hand-off names the two macros ``kinsale_tsu_q32`` and
-``sched_bank_q32`` in the netlist, LEF, Liberty, GDS and SPEF, so that the
-views of both configurations can stand in one library. ``make
-handoff-library-check`` checks both hand-offs for a clash of macro names.
+two modules are named ``kinsale_tsu_q32`` and ``sched_bank_q32`` from
+synthesis on, in every netlist, database, GDS, SPEF and view, so sign-off
+judges the files that are handed off and the views of both configurations
+can stand in one library. ``make handoff-library-check`` checks both
+hand-offs for a clash of macro names and each hand-off for its own names.
 Each configuration has its own sign-off and release run
-(``runs/release_21.rst``).
+(``runs/release_22.rst``).
 
 ==============  ==============================================  ================
 View            Content                                         Corners, modes
@@ -416,14 +432,12 @@ are measured from the port slacks with a delay of 0 at each port, over six
 input slews and six output loads. The shift arcs, all against ``clk_test``,
 hold while ``test_mode`` is 1, and the functional arcs while it is 0.
 
-q24 constrains ``clk_ref`` at 9.09 ns, which also covers the 100 MHz
-reference. Its power was signed off on the workload run at DIV 10 with the
-reference at 9.09 ns, which gives ``clk_core`` the constrained 909 ps,
-because sign-off takes the activity at the constraint's clock. q24 keeps
-those constraints until its layout is next rebuilt. q32 constrains
-``clk_ref`` at its own 10 ns in ``constraints/kinsale_tsu_q32.sdc``, which is
-read ahead of the common ``constraints/kinsale_tsu.sdc``, and its power is
-signed off on the workload run at DIV 11 on the 100 MHz reference.
+Both configurations constrain ``clk_ref`` at its own 10 ns, and sign off
+their power on the workload run at DIV 11 on the 100 MHz reference, which
+gives ``clk_core`` the constrained 909 ps, because sign-off takes the
+activity at the constraint's clock. Until release 2.1 q24 constrained
+``clk_ref`` at 9.09 ns and ran its workload at DIV 10 with the reference at
+that period.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics, and the corners differ in their cell libraries

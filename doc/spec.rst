@@ -1263,6 +1263,26 @@ Release 1.3, which added LOCK_LOST without a change to ``rtl/``, is rebuilt
 from its commit 6c31a9f. Release 2.0 takes LOCK_LOST into the RTL and lays
 the block out again for its clock (7.1).
 
+Release 2.2 changes the RTL again, in the clock and reset logic alone, to
+add the lock catch (7.3.2), at commit 7353c8b. The runs below were made on
+it in both configurations.
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+``make bench``               17 of 17 testbench runs pass in four states,
+                             the lock-loss cases in resets, testmode and
+                             their DIV 11 runs among them
+``make bench-verilator``     the same 17 runs pass in Verilator
+``make lock-lost-equiv``     the top is proved equal to that of release 2.1
+                             with ENABLE, LOCK_LOST and the first stage of
+                             the core's lock synchronizer cut free, and the
+                             proof fails on a lock-loss flag that no longer
+                             holds itself
+``make lock-reset-sim``      a loss of 0.5 ns between ``clk_core`` edges
+                             resets the core and sets LOCK_LOST
+===========================  ==================================================
+
 9 Floorplan
 ===========
 

@@ -443,3 +443,12 @@ top-early: $(TOP_DEF) $(NAMED_SOURCES)
 	  -D bank_views=$(BANK_VIEWS) -j 4
 
 include flow/kinsale_tsu/scan_sim.mk
+
+# Loads and delays of the lock catch's set path on the routed top, for the
+# shortest loss in the integration notes.
+.PHONY: top-lock-catch-timing
+
+top-lock-catch-timing: $(TOP_FINAL_GDS)
+	@mkdir -p $(TOP_CHECKS)
+	$(call flat_run,func,ss,scripts/lock_catch_timing.tcl,) > $(TOP_CHECKS)/lock_catch_timing.log 2>&1
+	@grep -E "^Cell|->|Delay =|Total capacitance" $(TOP_CHECKS)/lock_catch_timing.log
