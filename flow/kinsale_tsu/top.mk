@@ -273,13 +273,8 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt $(NAMED_SOURCES)
 # a copy of its configuration in which only the workload differs, and at
 # the top each bank draws the power of its own run on that same bench run.
 # Its clk_core runs at the constraints' 909 ps as in the workload's own
-# power run: the released configuration runs the reference at 9.09 ns, the
-# derivative the PLL at DIV 11.
-ifeq ($(LEVEL_SUFFIX),)
-FULL_QUEUE_RUN ?= +test=chains +period_ns=9.09
-else
+# power run, with the PLL at DIV 11 on the 100 MHz reference.
 FULL_QUEUE_RUN ?= +test=chains +pll_div=11 +period_ns=10
-endif
 FULL_QUEUE_OUT ?= build/full_queue$(LEVEL_SUFFIX)
 
 full_queue_config = sed -e 's/^workload = .*$$/workload = "$(2)"/' $(3) signoff/$(1).toml \
