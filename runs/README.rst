@@ -324,3 +324,39 @@ Record                  Decision
 ``top_q32.rst``         the top's repair in both modes at once, and its clock balanced
                         against the block's mean for flat timing
 ======================  ================================================================
+
+4 Release 2.2
+=============
+
+The runs below lay out the tops of release 2.2, with the lock catch, in
+both configurations, on the banks of 2.1 (bank_20 and bank_q32, rebuilt
+equal to their stage sums). top_22a is the first q24 build, which failed
+sign-off's electrical check on one slew; top_22 and top_22_q32 are the
+release run's layouts, whose figures are sign-off's timing of the top and,
+in brackets, the flat timing of both levels. balance_a to balance_d were
+built from 2.1's placed databases in a separate checkout to try a new
+clock balance (``balance_22.rst``), and were not taken.
+
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+Run          Date        Commit   Stage     WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+top_22a      2026-12-23  (tree)   slack     0 (+15.2)     0         +11.3      --        0      --         --
+top_22       2026-12-23  9360167  sign-off  0 (+15.2)     0         +11.3      --        0      --         28,821
+top_22_q32   2026-12-23  9360167  sign-off  0 (+25.6)     0         +11.0      --        0      --         29,664
+balance_d    2026-12-23  (tree)   flat      -12.0 (q32)   -12.0     +11.5      --        --     --         --
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+
+Flat timing of top_22 gave +21.0 ps setup and +8.6 ps hold (shift at FF),
+and of top_22_q32 +15.5 ps and +10.3 ps. Runs marked (tree) were built from
+the working tree between commits.
+
+======================  ================================================================
+Record                  Decision
+======================  ================================================================
+``top_22.rst``          the lock catch's stub fixed beside the PLL, and design repair
+                        after hold repair for a scan output's slew
+``bench_22.rst``        the lock-loss cases and the head latency check
+``balance_22.rst``      the cause of the clock estimate's error, and a balance method
+                        not taken
+``release_22.rst``      the release run of 2.2 in both configurations
+======================  ================================================================

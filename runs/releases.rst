@@ -40,9 +40,13 @@ Release  Commit       Clock    Layout runs     Records
                                top_20;         ``top_q32.rst``, ``bench_q32.rst``,
                                bank_q32,       ``handoff_q32.rst``
                                top_q32d
+2.2      9360167      1.1 GHz  bank_20,        ``release_22.rst``, ``top_22.rst``,
+                               top_22;         ``bench_22.rst``, ``balance_22.rst``,
+                               bank_q32,       ``base_22_top.checksums``
+                               top_22_q32
 =======  ===========  =======  ==============  ===================================
 
-The figures of every release stand side by side in section 6.
+The figures of every release stand side by side in section 8.
 
 1 Release 1.0
 =============
@@ -351,7 +355,38 @@ both configurations side by side. Open items: the README's status.
 Rebuild: ``git checkout ef411f0``, then ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
 
-7 Figures by release
+7 Release 2.2
+=============
+
+Release 2.2 is commit 9360167. It catches every loss of lock of 0.2 ns or
+more while ENABLE is 1 in both configurations, through a lock catch beside
+the PLL (datasheet, section 7.3.2), and rebuilds both tops on 2.1's banks
+and outlines (runs top_22 and top_22_q32).
+
+What changed:
+
+* The lock catch in the RTL of the clock and reset logic, its testbench
+  cases at DIV 10 and DIV 11 in both configurations, its proof against
+  2.1 outside the catch, and its place under the PLL's LOCK pin with a
+  stub of no buffer (``bench_22.rst``, ``top_22.rst``).
+* The derivative's modules carry their hand-off names from synthesis on,
+  and the top's GDS draws each kit cell once (``handoff_q32.rst``).
+* The testbench checks the latency bound of a queue head in every run of
+  ``make bench``.
+* The released top takes the derivative's flow: ``clk_ref`` at 10 ns,
+  power at DIV 11, and the routed repair of both modes in one session.
+
+How it was signed off: ``release_22.rst``. Figures: the README, beside
+2.1's. Open items: the README's status. Releases 1.0 to 2.1 now fail the
+lock check on the derivative's limits files, which gained die goals in
+2.2; their other checks stand as recorded.
+
+Rebuild: ``git checkout 9360167``, then ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``;
+the tops' stage sums are compared with ``base_22_top.checksums`` from the
+commit that adds it on.
+
+8 Figures by release
 ====================
 
 The targets of the statement of work and of releases 1.1 to 1.3 are
