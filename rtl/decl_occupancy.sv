@@ -33,15 +33,20 @@ module decl_occupancy
   // --------------------------------------------------------------------------
 
   // Counters take an append from A0, one edge after the placement, and the
-  // lowest empty queue found from them is one edge old as well. The bank of
-  // the task in A0 is therefore passed over for that cycle.
+  // empty queues found from them are one edge old as well. The two lowest
+  // are kept, so that the bank of the task in A0 can offer the second when
+  // that task took the lowest, without waiting a cycle for the counters.
   logic [BANKS-1:0][QUEUES-1:0][3:0] occupancy;
-  logic [QUEUES-1:0]                 empty_next [BANKS];
-  logic [QUEUES-1:0]                 up         [BANKS];
-  logic [QUEUES-1:0]                 down       [BANKS];
+  logic [QUEUES-1:0]                 empty_next  [BANKS];
+  logic [QUEUES-1:0]                 up          [BANKS];
+  logic [QUEUES-1:0]                 down        [BANKS];
   logic [7:0]                        lowest_valid;
+  logic [7:0]                        second_valid;
+  logic [7:0]                        second_found;
   logic [5:0]                        lowest_queue [BANKS];
   logic [5:0]                        lowest_next  [BANKS];
+  logic [5:0]                        second_queue [BANKS];
+  logic [5:0]                        second_next  [BANKS];
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -60,6 +65,19 @@ module decl_occupancy
     end
   end
 
+  // Second lowest empty queue
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      second_next[bank]  = '0;
+      second_found[bank] = 1'b0;
+      for (int queue = QUEUES - 1; queue >= 0; queue--)
+        if (empty_next[bank][queue] && 6'(queue) != lowest_next[bank]) begin
+          second_next[bank]  = 6'(queue);
+          second_found[bank] = 1'b1;
+        end
+    end
+  end
+
   // Counters and lowest empty queue. An append and a dequeue of one queue
   // in the same cycle set neither up nor down, so the two never meet and
   // one adder of +1 or -1 serves both.
@@ -67,25 +85,33 @@ module decl_occupancy
     if (core_reset) begin
       occupancy    <= '0;
       lowest_valid <= '0;
+      second_valid <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int queue = 0; queue < QUEUES; queue++)
           occupancy[bank][queue] <= occupancy[bank][queue]
                                     + {{3{down[bank][queue]}}, up[bank][queue] | down[bank][queue]};
         lowest_valid[bank] <= empty_next[bank] != '0;
+        second_valid[bank] <= second_found[bank];
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     lowest_queue <= lowest_next;
+    second_queue <= second_next;
   end
 
-  // Candidates
+  // Candidates. A0 holds the only placement that the registered queues have
+  // not seen. If it took the lowest empty queue of its bank, the second is
+  // offered; a chained append leaves the lowest empty queue as it was.
+  logic [7:0] lowest_taken;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      candidate_valid[bank]        = lowest_valid[bank] && !append_valid[bank];
-      candidate_queue[6*bank +: 6] = lowest_queue[bank];
+      lowest_taken[bank]           = append_valid[bank] && append_queue == lowest_queue[bank];
+      candidate_valid[bank]        = lowest_taken[bank] ? second_valid[bank] : lowest_valid[bank];
+      candidate_queue[6*bank +: 6] = lowest_taken[bank] ? second_queue[bank] : lowest_queue[bank];
     end
   end
 
@@ -151,6 +177,12 @@ module decl_occupancy
       !append_valid[bank] || append_queue < 6'(QUEUES)
                              && occupancy[bank][append_queue[$clog2(QUEUES)-1:0]] != 4'd8)
       else $error("append to a full queue");
+
+    candidate_empty: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
+      !candidate_valid[bank]
+      || occupancy[bank][candidate_queue[6*bank+:$clog2(QUEUES)]] == 4'd0
+         && !(append_valid[bank] && append_queue == candidate_queue[6*bank +: 6]))
+      else $error("offered queue is not empty");
 
     dequeue_from_used_queue: assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0 || test_mode !== 1'b0 || !checks_armed)
       !dequeue_valid[bank] || dequeue_queue[6*bank +: 6] < 6'(QUEUES)
