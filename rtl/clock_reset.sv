@@ -78,32 +78,48 @@ module clock_reset (
   );
 
   // --------------------------------------------------------------------------
-  // Lock and enable synchronizers
+  // Lock, enable and reset synchronizers
   // --------------------------------------------------------------------------
 
+  // rst_n enters this domain through its own synchronizer, and holds the
+  // core only from there, so that run and link_open change on clk_core
+  // edges alone. Only test_mode clears the stages asynchronously.
   // A caught loss holds the core through the same synchronizer and flag as a
   // sampled one, even when no clk_core edge saw the lock output low.
-  logic hold_n;
+  logic test_clear_n;
   logic lock_uncaught;
+  logic lock_synced;
+  logic enable_synced;
+  logic released;
   logic lock_core;
   logic enable_core;
 
-  assign hold_n        = rst_n & ~test_mode;
+  assign test_clear_n  = ~test_mode;
   assign lock_uncaught = pll_lock & ~caught;
 
   sync_bit_clear u_lock_sync (
     .clk     (clk_core),
-    .clear_n (hold_n),
+    .clear_n (test_clear_n),
     .d       (lock_uncaught),
-    .q       (lock_core)
+    .q       (lock_synced)
   );
 
   sync_bit_clear u_enable_sync (
     .clk     (clk_core),
-    .clear_n (hold_n),
+    .clear_n (test_clear_n),
     .d       (enable),
-    .q       (enable_core)
+    .q       (enable_synced)
   );
+
+  sync_bit_clear u_release_sync (
+    .clk     (clk_core),
+    .clear_n (test_clear_n),
+    .d       (rst_n),
+    .q       (released)
+  );
+
+  assign lock_core   = lock_synced & released;
+  assign enable_core = enable_synced & released;
 
   // --------------------------------------------------------------------------
   // Run, link and core reset

@@ -9,20 +9,21 @@ module reset_sync (
   output logic reset
 );
 
-  logic hold_n;
+  logic test_clear_n;
   logic stage1;
   logic stage2;
 
-  // The stages stay cleared in test mode, so they never hold shift data
-  // when the block leaves it.
-  assign hold_n = rst_n & ~test_mode;
+  // rst_n is sampled as data, so the domain's reset rises and falls on its
+  // clock edges alone. The stages stay cleared in test mode, so they never
+  // hold shift data when the block leaves it.
+  assign test_clear_n = ~test_mode;
 
-  always_ff @(posedge clk or negedge hold_n) begin
-    if (!hold_n) begin
+  always_ff @(posedge clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= rst_n;
       stage2 <= stage1;
     end
   end

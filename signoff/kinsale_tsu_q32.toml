@@ -269,14 +269,23 @@ sources.VSSPLL = [
 # Crossings
 # ----------------------------------------------------------------------------
 
-# rst_n clears the reset synchronizer of the reference domain and the lock
-# and ENABLE synchronizers of the core domain. In shift, test_mode holds
-# those synchronizers cleared and rst_n reaches the registers directly.
+# rst_n is sampled as data by the reference reset synchronizer and by the
+# core's release synchronizer, and reaches no other register in func. In
+# shift, test_mode holds those synchronizers cleared and rst_n reaches the
+# registers directly.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
+to     = ["u_clock_reset.u_ref_reset_sync.stage1*"]
 modes  = ["func"]
-reason = "asynchronous reset pin, released through the reference reset synchronizer"
+reason = "asynchronous reset pin, asserted and released through the reference reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_release_sync.stage1*"]
+modes  = ["func"]
+reason = "asynchronous reset pin, asserted and released into the core domain through its release synchronizer, which alone holds the core"
 
 [[crossing]]
 scheme = "other"
