@@ -5,7 +5,7 @@
 # Sourced by the flat checks. The environment names the corner (FLAT_CORNER:
 # ss, tt or ff), the mode (FLAT_MODE: func or shift), the top's module
 # (DESIGN_NAME), each level's final netlist and extraction (TOP_NETLIST,
-# TOP_SPEF, BANK_NETLIST, BANK_SPEF),
+# TOP_SPEF, BANK_NETLIST, BANK_SPEF), the bank's constraints (FLAT_BANK_SDC),
 # and may name a Tcl file of changes to the loaded design (FLAT_FAULT).
 set corner [string toupper $::env(FLAT_CORNER)]
 set kit    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -21,8 +21,8 @@ foreach vt {R L SL} {
   read_liberty $kit/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 
-# The queue macro has one view, which serves every corner under the
-# constraints' derates, as in the bank's own sign-off.
+# The queue macro has one view, which serves every corner under the bank's
+# derates (below).
 read_liberty $kit/fakeram_256x64.lib
 read_liberty views/sram_1r1w_128x64_[string tolower $corner].lib
 read_liberty views/cluster_pll_[string tolower $corner].lib
@@ -57,6 +57,29 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/kinsale_tsu.sdc"}]
 set_propagated_clock [all_clocks]
 read_parasitics $banks
+
+# ----------------------------------------------------------------------------
+# Queue macro derate
+# ----------------------------------------------------------------------------
+
+# The top's constraints hold no derate for the queue macro, which only the
+# banks contain. Its lines are taken from the bank's constraints and run
+# here, so that the macro is timed as in the bank's own sign-off.
+set bank_sdc [expr {[info exists ::env(FLAT_BANK_SDC)] ? $::env(FLAT_BANK_SDC) : "constraints/sched_bank.sdc"}]
+set macro_derates 0
+set file [open $bank_sdc]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s+-cell_delay\s.*fakeram_256x64} $line]} {
+    puts "queue macro derate: $line"
+    eval $line
+    incr macro_derates
+  }
+}
+close $file
+if {$macro_derates != 2 || ![llength [get_lib_cells -quiet */fakeram_256x64]]} {
+  puts "FLAT $::env(FLAT_MODE) $corner queue macro derate: $macro_derates of 2 lines in $bank_sdc: FAIL"
+  exit 1
+}
 
 if {[info exists ::env(FLAT_FAULT)] && $::env(FLAT_FAULT) ne ""} {
   puts "FAULT $::env(FLAT_FAULT)"

@@ -309,7 +309,8 @@ BANK_ODB     ?= $(BANK_FINAL)
 
 flat_run = FLOW_HOME=$(FLOW_HOME) TOP_SDC=$(TOP_SDC) DESIGN_NAME=$(TOP_NAME) TOP_NETLIST=$(TOP_BUILD)/$(TOP_NAME)_final.v \
   TOP_SPEF=$(TOP_BUILD)/$(TOP_NAME)_final.spef BANK_NETLIST=$(BANK_VIEWS)/$(BANK_NAME).v \
-  BANK_SPEF=$(BANK_VIEWS)/$(BANK_NAME)_$(2).spef FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
+  BANK_SPEF=$(BANK_VIEWS)/$(BANK_NAME)_$(2).spef FLAT_BANK_SDC=$(or $(5),$(BANK_SDC)) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_FAULT=$(4) \
   $(LAYOUT_SCRIPT) -no_splash -threads 4 $(3)
 layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) BANK_NAME=$(BANK_NAME) $(LAYOUT_SCRIPT) -no_splash scripts/layout_targets.tcl
 spare_check = LAYOUT=$(1) CELLS="$(2)" REACH=$(SPARE_REACH) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash \
@@ -333,6 +334,8 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@mkdir -p $(TOP_CHECKS)
 	@echo "bad inputs, each of which must fail its check:"
 	@$(call must_fail,$(TOP_CHECKS)/fault_flat.log,$(call flat_run,shift,ss,scripts/flat_timing.tcl,tests/cases/flat_timing_slow_net.tcl))
+	@grep -v "fakeram_256x64" $(BANK_SDC) > $(TOP_CHECKS)/bank_without_macro_derate.sdc
+	@$(call must_fail,$(TOP_CHECKS)/fault_macro_derate.log,$(call flat_run,func,ff,scripts/flat_timing.tcl,,$(TOP_CHECKS)/bank_without_macro_derate.sdc))
 	@$(call must_fail,$(TOP_CHECKS)/fault_clock.log,$(call flat_run,func,ss,scripts/clock_insertion.tcl,tests/cases/clock_late_bank.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_utilization.log,$(call layout_target,$(BANK_ODB),bank_utilization,tests/cases/bank_overfull.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_channels.log,$(call layout_target,$(TOP_FINAL),channels,tests/cases/channel_wide.tcl))
