@@ -96,7 +96,21 @@ set ref_outside  [at_mean_arrival $ref_clock]
 # Declaration link
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_outside -max 550 [get_ports {decl_valid decl_data[*]}]
+# The routed repair of the 32-queue top, which sets ::kinsale_layout, holds
+# the inputs that end at top registers a further ::kinsale_input_margin ps
+# inside their share. That top's registers are balanced ahead of the banks'
+# (TOP_BALANCE_OFFSET), and flat timing counts the budgets from the mean
+# arrival at all the block's registers: in run top_23_q32 the top's mean
+# stood 17 ps before it, and the declaration inputs missed flat setup by
+# 2.4 ps with 14.1 ps to spare at the top alone. Sign-off holds the top to
+# its share alone.
+set decl_budget 550
+set provide_budget 450
+if {[info exists ::kinsale_layout] && [info exists ::kinsale_input_margin]} {
+  set decl_budget    [expr {550 + $::kinsale_input_margin}]
+  set provide_budget [expr {450 + $::kinsale_input_margin}]
+}
+set_input_delay  {*}$core_outside -max $decl_budget [get_ports {decl_valid decl_data[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {decl_valid decl_data[*]}]
 set_output_delay {*}$core_outside -max 550 [get_ports decl_ready]
 set_output_delay {*}$core_outside -min 0   [get_ports decl_ready]
@@ -114,7 +128,7 @@ set_output_delay {*}$core_outside -min 0   [get_ports {disp*_valid disp*_data[*]
 # Provide links
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_outside -max 450 [get_ports {prov*_valid prov*_data[*]}]
+set_input_delay  {*}$core_outside -max $provide_budget [get_ports {prov*_valid prov*_data[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {prov*_valid prov*_data[*]}]
 # The routed repair of the 32-queue top, which sets ::kinsale_layout, holds
 # prov*_ready a further ::kinsale_ready_margin ps inside its share. Flat

@@ -7,5 +7,7 @@
 # clk_ref keeps its own 10 ns.
 set ::kinsale_ref_period 10000
 
-# Layout's own hold-back on the provide ready outputs (kinsale_tsu.sdc)
+# Layout's own hold-backs on the provide ready outputs and on the inputs
+# into top registers (kinsale_tsu.sdc)
 set ::kinsale_ready_margin 30
+set ::kinsale_input_margin 20

@@ -200,9 +200,10 @@ handoff_notes = echo "Kinsale-TSU $(CONFIG): the $(QUEUES)-queue derivative"; ec
   $(handoff_budgets); echo; \
   echo "The top's SDC constrains clk_ref at its own 10 ns, because the workload's"; \
   echo "power is signed off with the PLL at DIV 11 on the 100 MHz reference."; \
-  echo "It also sets ::kinsale_ready_margin, which holds prov*_ready 30 ps inside"; \
-  echo "its share only where ::kinsale_layout is set, as the block's own routed"; \
-  echo "repair does; every other session times the share itself."; echo; \
+  echo "It also sets ::kinsale_ready_margin and ::kinsale_input_margin, which hold"; \
+  echo "prov*_ready 30 ps and the declaration and provide inputs 20 ps inside their"; \
+  echo "shares only where ::kinsale_layout is set, as the block's own routed repair"; \
+  echo "does; every other session times the shares themselves."; echo; \
   $(handoff_scan_in);
 endif
 
