@@ -45,7 +45,13 @@ may change ready in any cycle.
 
 The block lowers a ``dispN_valid`` without a transfer only at a core reset,
 when the port is closed (7.6). The task it offered is then lost with the rest
-of the queued tasks.
+of the queued tasks. ``decl_ready`` and every ``provN_ready`` close on the
+first ``clk_core`` edge after the one on which the cause of the reset is
+seen, and every ``dispN_valid`` on the edge after, because each bank
+registers the link state. After a fall of ``rst_n`` these are the third and
+fourth ``clk_core`` edges, or the fourth and fifth when the fall meets the
+setup window of the release synchronizer. After ENABLE written 0 or a loss
+of lock they count from the edge on which the synchronized cause is seen.
 
 2.2 Timing at the ports
 -----------------------
@@ -133,10 +139,15 @@ a queue head holds (5.2).
 --------------
 
 ``decl_ready`` is low while the core is held or the event file is cleared
-(7.5), and while the declaration stage is held by one of the causes of 5.5:
-a ninth outstanding generation of a plain event, all eight slots of a counted
-event outstanding, a task with more than four waits, or no suitable queue or
-append credit. None of these depends on the state of the provide write queue.
+(7.5). Behind a task that the declaration stage holds for one of the causes
+of 5.5 (a ninth outstanding generation of a plain event, all eight slots of
+a counted event outstanding, a task with more than four waits, or no
+suitable queue or append credit), the block still accepts declarations into
+an input buffer of two, and reads their references on into its pipeline.
+``decl_ready`` falls only when these are full: after up to four declarations
+behind a task held at Decode, and up to seven of at most one reference (four
+of two references) behind a task held at Place. None of these causes
+depends on the state of the provide write queue.
 
 The block holds ``8 x QUEUES`` queues, 192 in q24 and 256 in q32. A stream
 of waiting tasks that each start a queue is held for want of an empty queue
@@ -169,10 +180,13 @@ own cluster.
 
 A provide names one declared provision by its tag, the event together with
 the generation from the dispatch word (3.3). The cluster must provide every
-provision once, after the task's dispatch. Up to two provides are taken from
-the eight links in every cycle, round robin, and a link is held off with
-``provN_ready`` low until it is granted. Grants are withheld while the write
-queue is nearly full (4.4).
+provision once, after the task's dispatch. Any link may carry any provide,
+whichever bank dispatched its task. Each link holds two provides, and
+``provN_ready`` is low while it holds two. Up to two links are granted in
+every cycle, round robin, each for its older provide. While grants are not
+withheld, the older provide of a link is granted within four cycles and the
+second up to four cycles after it. Grants are withheld while the write queue
+is nearly full (4.4).
 
 A provide is used only if it is accepted after the event file clearing that
 followed the last core reset. While ENABLE is 0 and LOCK is 1, provides are
@@ -207,11 +221,15 @@ Access                                 Outcome
 =====================================  ====================================================
 Read of a ``clk_ref`` register         acknowledged in every state of the core
 Write to a read-only register          ignored and acknowledged
-Write to STATUS                        bit 8 is cleared if written 1 while the core is out
-                                       of reset, bit 9 if written 1 outside the two edges
-                                       given below, other bits are ignored
+Write to STATUS                        bit 8 is cleared if written 1 while the core reset,
+                                       synchronized on ``clk_ref``, is low (from the third
+                                       ``clk_ref`` edge after the one on which ENABLE becomes
+                                       1, also during the clearing), bit 9 if written 1
+                                       outside the two edges given below, other bits are
+                                       ignored
 Write to WQ_HIGH_WATER                 clears it, whatever the data
 CONTROL, ENABLE written 1, LOCK 1      the core leaves reset and clears the event file
+CONTROL, ENABLE written 1 while 1      no effect
 CONTROL, ENABLE written 1, LOCK 0      ignored, ENABLE reads 0
 CONTROL, ENABLE written 1 after loss   ignored on the two edges given below, ENABLE reads 0
 CONTROL, ENABLE written 0              core reset (7.6)
@@ -437,9 +455,10 @@ A loss of lock between two ``clk_core`` edges
 
 ``rst_n`` during a loss of lock, or while bit 9 is set
    ``rst_n`` clears bit 9 and ENABLE with the rest of the ``clk_ref``
-   domain. The domain's reset rises as soon as ``rst_n`` falls and clears
-   the lock catch at once, and ``rst_n`` clears the core's ENABLE
-   synchronizer, so the lock-loss flag falls on the next ``clk_core`` edge.
+   domain, on the third ``clk_ref`` edge after its fall. The domain's reset
+   rises on the second and clears the lock catch, and the core sees
+   ``rst_n`` low on the second ``clk_core`` edge after the fall, so the
+   lock-loss flag falls on the third.
    A loss inside an ``rst_n`` pulse of at least two ``clk_ref`` cycles, or
    one that meets its fall, therefore sets nothing that outlasts the reset,
    and the first STATUS read after the domain leaves reset returns bit 9 as
@@ -472,9 +491,17 @@ Test mode
    holds ``rst_n`` low for at least two ``clk_ref`` cycles.
 
 A transfer on the edge that closes the ports
-   A declaration or provide accepted on that edge is lost in the reset. A
-   dispatch transferred on that edge belongs to the cluster, and its provides
-   must be drained before ENABLE is set again.
+   A declaration or provide accepted on the edge on which ``decl_ready`` or
+   ``provN_ready`` falls is lost in the reset. ``dispN_valid`` falls one edge
+   later (section 2.1), and a dispatch register that was taken and reloaded
+   on the first of the two edges offers its next task until then. A dispatch
+   transferred on either edge belongs to the cluster, and its provides must
+   be drained before ENABLE is set again. After a fall of ``rst_n``
+   ``decl_ready`` and ``provN_ready`` fall on the third ``clk_core`` edge and
+   ``dispN_valid`` on the fourth, one edge later when the fall meets the
+   release synchronizer's setup window. When ``rst_n`` falls while the core
+   is held draining, ``provN_ready`` falls on the fourth edge, and every
+   provide taken until then is dropped as in the drain.
 
 A first access after a reset
    A register request raised while the ``clk_ref`` domain is in reset is

@@ -247,7 +247,13 @@ The stage handles one event reference per cycle. A task with ``k`` references
 takes ``max(k, 1)`` cycles, and the first reference of the next task follows
 at once. Placement is pipelined behind the references, so a stream of
 eight-event tasks is accepted at one task every eight cycles when no stall
-applies.
+applies. Tasks keep this rate also when one placement follows another into
+the same bank, as long as the bank has append credit (5.3).
+
+Declarations enter an input buffer of two entries ahead of the reference
+register. A declaration can therefore be accepted before the last reference
+of the task ahead is read, and after an idle cycle the next acceptance can
+come sooner than ``max(k, 1)`` cycles after the task ahead.
 
 5.2 Waits and the assembly buffer
 ---------------------------------
@@ -349,16 +355,21 @@ then on the broadcast travels beside the append word and is compared at
 landing (6.4). The cycle counts of Place and Append are left to the
 implementation, as long as 5.1 and 6.4 hold.
 
-The stage stops reading references in the cases below, and resumes in the
-cycle after the cause is gone. While the stage is held, the declaration
-register keeps its word and ``decl_ready`` stays low.
+The stage stops in the cases below, and resumes in the cycle after the cause
+is gone. The step that holds keeps its task, while the steps before it go on
+filling: the references of later tasks are read on into the reference
+register, the data and rename stages and two skid entries, and declarations
+into the input buffer. ``decl_ready`` falls only when these are full. Up to
+four declarations behind a task held at Decode, and up to seven of at most
+one reference (four of two references) behind a task held at Place, are
+accepted before ``decl_ready`` falls.
 
 * A provided plain event whose next slot is outstanding, or a provided counted
   event with all eight slots outstanding, holds at Decode until a provide of
   that slot enters the write queue.
 * A task with more than four waits after its last reference holds at Place
-  until at most four remain (5.2). No reference of the next task is read in
-  the meantime, because the assembly buffer holds the waiting task.
+  until at most four remain (5.2). The assembly buffer holds the waiting
+  task, so the references read behind it wait in the rename stages.
 * A task that finds no suitable queue, or no append credit in the bank it
   needs, holds at Place (5.3 rule 4).
 
@@ -459,10 +470,11 @@ reports the dequeue (queue number and valid) to the declaration stage.
 6.6 Provide to dispatch
 -----------------------
 
-Each provide link ends in an input register in the spine, beside its bank.
-The provide arbiter grants up to two waiting input registers in every cycle,
-round robin over the eight links, and loads them into ports 0 and 1 of the
-broadcast register B0. B0 feeds the write queue of the provide macro (4.4)
+Each provide link ends in an input buffer of two entries in the spine,
+beside its bank, and ``provN_ready`` is low while the buffer holds two
+provides. The provide arbiter grants up to two waiting links in every cycle,
+round robin over the eight links, and loads their older provides into ports
+0 and 1 of the broadcast register B0. B0 feeds the write queue of the provide macro (4.4)
 and the compare of the assembly buffer (5.2). The spine register B1 and the
 bank input register B2 carry the broadcast to every bank. Each head compares
 its waits with B2 in every cycle, and an arriving task compares with B2 once,
@@ -489,8 +501,11 @@ that timing closure may add on the spine. A register added to the broadcast
 path must be matched by one on the append path, because 6.4 relies on equal
 counts.
 
-A waiting input register is granted within four cycles while grants are not
-withheld, since two of the eight links are served in every cycle. The write
+The older provide of a link is granted within four cycles while grants are
+not withheld, since two of the eight links are served in every cycle, and
+the second up to four cycles after it. From idle, all eight links offering
+provides back to back give 16 provides taken by the second cycle, then two
+a cycle. The write
 queue accepts two provides per cycle and writes one merged row per cycle.
 
 6.7 Bank ports
@@ -645,7 +660,8 @@ PLL's ``LOCK`` output to its synchronizers and to the set pin of the lock
 catch (7.3.2), have a maximum delay of one constrained ``clk_core`` period,
 909 ps. The lock output is thus timed like every other crossing, not
 declared false. ``rst_n`` has a maximum delay of two periods, 1,818 ps, to
-every register that it resets. None of these paths is checked for hold.
+the first stages of its two synchronizers, the only registers that it
+reaches outside test mode. None of these paths is checked for hold.
 The catch's set and clear pins are checked for recovery and removal
 against its ``clk_ref`` clock at SS and FF, from the arm, which is a
 ``clk_ref`` path. The kit's set-to-clear checks between the two pins are
@@ -670,8 +686,12 @@ In scan shift (``test_mode`` = 1) a clock mux at each root selects
 The register port runs on ``clk_ref``. A request is held with its address,
 write flag and data until ``reg_ack`` is high for one cycle, and a new request
 may follow in the next cycle. ``reg_rdata`` is valid with ``reg_ack``, and is
-0 for a write. Addresses are byte addresses of 32-bit registers. An unmapped
-address reads 0, ignores writes and is acknowledged.
+0 for a write. For a ``clk_ref`` register, ``reg_ack`` rises on the second
+``clk_ref`` edge that samples ``reg_req`` high, and the access takes effect on
+that edge, so an access takes effect three edges after the one before at the
+earliest. Addresses are byte addresses of 32-bit registers. An unmapped
+address reads 0, ignores writes and is acknowledged at once. An unaligned
+address is unmapped, also inside the mapped pages.
 
 ===========  ==================  ======  =======  ===================================================
 Address      Name                Domain  Access   Fields
@@ -685,7 +705,7 @@ Address      Name                Domain  Access   Fields
 0x0100       TASKS_DECLARED      core    RO       tasks accepted on the declaration link
 0x0104       TASKS_DISPATCHED    core    RO       tasks dispatched by all banks
 0x0108       PROVIDES            core    RO       provides broadcast
-0x010C       WQ_HIGH_WATER       core    RO/W     highest write queue level, any write clears it
+0x010C       WQ_HIGH_WATER       core    RO/W     most write queue entries in use, any write clears it
 ===========  ==================  ======  =======  ===================================================
 
 * ENABLE can be set only while LOCK is 1. It is cleared whenever the
@@ -708,39 +728,50 @@ Address      Name                Domain  Access   Fields
   leaves it clear unless a write of ENABLE 1 is accepted while the lock
   output is low. A write of 1 clears it, except on the two ``clk_ref``
   edges after the one on which ENABLE became 0 following a loss.
+* WQ_HIGH_WATER is the largest number of write queue entries in use after
+  any ``clk_core`` edge since the last write to it or the last core reset,
+  from 0 to 6.
 * The counters are 32 bits and wrap. Registers of the core domain are reached
   through a request and acknowledge handshake with synchronizers in both
   directions. A core access is not acknowledged while the core domain is in
   reset, so software reads STATUS first.
 * Only the aligned addresses 0x0100 to 0x010C reach the core domain. Every
-  other address, unaligned ones included, is served in the ``clk_ref``
-  domain and acknowledged at once.
+  other address is served in the ``clk_ref`` domain.
 
 7.3 Resets
 ----------
 
-``rst_n`` resets both domains asynchronously. The ``clk_ref`` domain leaves
-reset two ``clk_ref`` edges after ``rst_n`` rises, through a reset
-synchronizer. All other logic uses synchronous resets, because ASAP7 scan
-flops have no asynchronous reset.
+``rst_n`` is asynchronous to both clocks, and each domain samples it in a
+two-stage synchronizer of its own: the reference reset synchronizer on
+``clk_ref`` and the release synchronizer on ``clk_core``. Every other
+register follows these synchronizers, so both edges of ``rst_n`` take effect
+on the domain's own clock edges. The ``clk_ref`` registers take their reset
+state on the third ``clk_ref`` edge after ``rst_n`` falls, and the domain
+leaves reset two ``clk_ref`` edges after ``rst_n`` rises. The core domain
+sees ``rst_n`` low from the second ``clk_core`` edge after the fall, and
+stops running there. Each of these counts is one edge more when the edge of
+``rst_n`` meets the first stage's setup window. All logic uses synchronous
+resets, because ASAP7 scan flops have no asynchronous reset.
 
-The ``clk_core`` domain is running while ENABLE is 1, LOCK is 1 and the
-lock-loss flag of 7.3.2 is clear. ENABLE and LOCK reach ``clk_core``
-through synchronizers of the same length, and LOCK is gated with the lock
-catch of 7.3.2 before its synchronizer. When the domain stops running, the
-port valid and ready flops are cleared on the next edge, and the core reset
-is asserted on the edge after, so no transfer completes on an edge at which
-the logic behind a port is in reset. This assumes that the PLL keeps its
-output running while lock is lost. A core reset discards every queued task
-and clears the event file.
+The ``clk_core`` domain is running while ``rst_n``, ENABLE and LOCK are 1
+and the lock-loss flag of 7.3.2 is clear. ``rst_n``, ENABLE and LOCK reach
+``clk_core`` through synchronizers of the same length, and LOCK is gated
+with the lock catch of 7.3.2 before its synchronizer. When the domain stops
+running, ``decl_ready`` and every ``provN_ready`` are cleared on the next
+edge, each bank closes its link on the same edge, and ``dispN_valid`` falls
+and the core reset is asserted on the edge after (7.6). No transfer
+therefore completes on an edge at which the logic behind a port is in
+reset. This assumes that the PLL keeps its output running while lock is
+lost. A core reset discards every queued task and clears the event file.
 
 While ENABLE is 0 and LOCK is 1, every provide is accepted and dropped, with
 ``provN_ready`` high, so that the clusters can drain. No ``dispN_valid`` is
 raised and ``decl_ready`` is low. Software must drain or reset the clusters
 before it sets ENABLE again.
 
-In ``test_mode`` both reset synchronizers are held in reset and left out of
-scan, and the logic takes its reset from ``rst_n`` directly.
+In ``test_mode`` the reset, release, lock and ENABLE synchronizers are held
+clear and left out of scan, and the logic takes its reset from ``rst_n``
+directly.
 
 7.3.1 Leaving test mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -972,12 +1003,14 @@ PLL_DIV write this rests on the PLL's ``LOCK`` falling within one
 in *Kinsale-TSU cluster PLL: views* (section 6).
 
 ``rst_n`` clears LOCK_LOST and ENABLE with the rest of the ``clk_ref``
-domain. The domain's reset rises as soon as ``rst_n`` falls and takes the
-arm down with it, so the catch is cleared at once. ``rst_n`` also clears the
-core's ENABLE synchronizer asynchronously, so the flag falls on the next
-``clk_core`` edge. Both synchronizers are flushed before the domain leaves
-reset, so a loss inside an ``rst_n`` pulse, or one that meets its fall,
-leaves LOCK_LOST clear in the first access after it. ``rst_n`` must be held
+domain, on the third ``clk_ref`` edge after its fall (7.3). The domain's
+reset rises on the second and takes the arm down with it, so the catch is
+cleared then. The core sees ``rst_n`` low on the second ``clk_core`` edge
+after the fall, through its release synchronizer, and the flag falls on the
+next edge. The catch's synchronizer and the core's flag are flushed before
+the ``clk_ref`` domain leaves reset, so a loss inside an ``rst_n`` pulse, or
+one that meets its fall, leaves LOCK_LOST clear in the first access after
+it. ``rst_n`` must be held
 low for at least two ``clk_ref`` cycles, and LOCK_LOST is undefined after a
 shorter pulse.
 
@@ -1023,10 +1056,12 @@ Port                        ``rst_n`` low  Core held,        Core held,        E
 ``clk_core_out``            PLL output     PLL output        PLL output        PLL output
 ==========================  =============  ================  ================  ================
 
-The port registers take these states on ``clk_core`` edges, since they have
-no asynchronous reset in the functional mode. At power-up they are undefined
-until ``clk_core`` has given two edges with ``rst_n`` low. The PLL gives
-``clk_core`` as soon as ``clk_ref`` runs (8.3).
+The port registers take these states on the edges given in 7.6, since they
+have no asynchronous reset in the functional mode. At power-up, with
+``rst_n`` low, ``decl_ready`` and ``provN_ready`` are undefined until
+``clk_core`` has given three edges, ``dispN_valid`` until it has given four,
+and ``reg_ack`` until ``clk_ref`` has given three. The PLL gives ``clk_core``
+as soon as ``clk_ref`` runs (8.3).
 
 ``decl_valid``, ``decl_data`` and ``dispN_ready`` are ignored in every case
 of the table. A register request raised while the ``clk_ref`` domain is in
@@ -1035,11 +1070,25 @@ reset is held by the requester and served once the domain leaves reset.
 7.6 Reset of one domain
 -----------------------
 
-A core reset starts in one of three ways, listed below. Every one of them
-closes the ports on the first ``clk_core`` edge after the cause is seen on
-``clk_core`` and asserts the core reset on the edge after (7.3). A transfer
-that completes on the closing edge is taken by the logic behind the port and
-then lost in the reset.
+A core reset starts in one of three ways, listed below. Each cause is seen on
+``clk_core`` at the output of its synchronizer: ``rst_n`` at the release
+synchronizer, ENABLE 0 at the ENABLE synchronizer, and a loss of lock at the
+lock synchronizer or the lock-loss flag (7.3.2). ``decl_ready`` and every
+``provN_ready`` fall on the first ``clk_core`` edge after the one on which
+the cause is seen, and ``dispN_valid`` and the core reset on the second.
+For ``rst_n`` these are the third and fourth ``clk_core`` edges after its
+fall, or the fourth and fifth when the fall meets the first stage's setup
+window.
+
+A transfer that completes on the closing edge of its port is taken by the
+logic behind the port and then lost in the reset. A dispatch register that
+is taken and reloaded on the closing edge of ``decl_ready`` offers its next
+task for one more cycle, and a cluster can take it on the next edge. The
+bank is reset later, so that task belongs to the cluster like one taken on
+the closing edge. When ``rst_n`` falls while the core is held draining
+(ENABLE 0, LOCK 1), ``provN_ready`` falls on the fourth ``clk_core`` edge
+after the fall (the fifth when the fall meets the setup window), and every
+provide taken until then is dropped as in the drain.
 
 ==================  ==================================  ===================================
 Cause               ``clk_ref`` domain                  Core domain ends reset when
@@ -1064,15 +1113,21 @@ LOCK_LOST left clear (7.3.2).
 A core reset discards every queued task, the task in every dispatch register
 and every provide on its way to the broadcast. Its core-domain registers
 return to 0. When the reset ends, the event file is cleared in 128 cycles, and
-the ports open on the first edge after the clearing. CORE_RUNNING follows
-through the ``clk_ref`` synchronizer.
+the ports open on the first edge after the clearing. ``decl_ready`` and every
+``provN_ready`` rise on the 134th ``clk_core`` edge after the ``clk_ref`` edge
+on which ENABLE becomes 1. CORE_RUNNING follows through the ``clk_ref``
+synchronizer.
 
-The ``clk_ref`` domain is reset only by ``rst_n``, and leaves reset two
-``clk_ref`` edges after ``rst_n`` rises. It keeps running through every core
-reset, so the register port serves every ``clk_ref`` register during a core
-reset. CORE_RESET_SEEN is set in every cycle in which the core reset, passed
-through a synchronizer on ``clk_ref``, is asserted. It therefore reads 1 after
-``rst_n``, and a write of 1 clears it only once the core runs.
+The ``clk_ref`` domain is reset only by ``rst_n``. Its registers take their
+reset state on the third ``clk_ref`` edge after ``rst_n`` falls, and the
+domain leaves reset two ``clk_ref`` edges after ``rst_n`` rises (7.3). It
+keeps running through every core reset, so the register port serves every
+``clk_ref`` register during a core reset. CORE_RESET_SEEN is set in every
+cycle in which the core reset, passed through a synchronizer on ``clk_ref``,
+is asserted. It therefore reads 1 after ``rst_n``. A write of 1 clears it
+whenever that synchronized core reset is low, which is from the third
+``clk_ref`` edge after the one on which ENABLE becomes 1, during the event
+file clearing too.
 
 8 Implementation
 ================
