@@ -8,12 +8,15 @@ BENCH_PERIOD   := +period_ns=10
 BENCH_SEED     := 1
 
 # A run is a test name, and after a dash a seed or a PLL divider (div11).
-# The first twelve are the runs of sign-off. The others run the reference
-# at 100 MHz with DIV 11, which gives clk_core at 909 ps.
+# The first twelve are the runs of sign-off, which takes twelve at most. The
+# hints run holds the declaration rate cases alone, and the appends run of
+# sign-off ends with them. The DIV 11 runs take the reference at 100 MHz
+# with DIV 11, which gives clk_core at 909 ps.
 BENCH_RUNS     := workload latency random-1 random-2 chains counted \
                   eventfile resets registers appends testmode heads
-BENCH_DIV11    := workload latency registers resets testmode
-BENCH_ALL      := $(BENCH_RUNS) $(BENCH_DIV11:%=%-div11)
+BENCH_EXTRA    := hints
+BENCH_DIV11    := workload latency registers resets testmode hints
+BENCH_ALL      := $(BENCH_RUNS) $(BENCH_EXTRA) $(BENCH_DIV11:%=%-div11)
 
 BENCH_FILES    := $(CONFIG_PKG) \
                   views/cluster_pll_ctrl.sv \

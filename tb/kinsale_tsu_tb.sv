@@ -3369,6 +3369,7 @@ module kinsale_tsu_tb;
       if (order[i].bank != (order[i - 1].bank + 1) % 8)
         fail($sformatf("task without hint or wait went to bank %0d after bank %0d",
                        order[i].bank, order[i - 1].bank));
+    hint_cases();
     finish_run();
   endtask
 
@@ -3712,6 +3713,127 @@ module kinsale_tsu_tb;
   endtask
 
   // ==========================================================================
+  // Run: hints
+  // ==========================================================================
+
+  localparam int HINT_EVENT  = 500;
+  localparam int HINT_POOL   = 400;   // first of the stream's events
+  localparam int HINT_EVENTS = 48;
+  localparam int HINT_STREAM = 1000;
+
+  // Declarations offered one a cycle, each with at most one reference, must
+  // be taken on consecutive edges
+  task automatic check_back_to_back(string name, tsu_task group [$]);
+    string gaps;
+    bit    lost;
+    gaps = "";
+    lost = 0;
+    for (int i = 1; i < group.size(); i++) begin
+      gaps = {gaps, $sformatf(" %0d", group[i].declared_at - group[i - 1].declared_at)};
+      if (group[i].declared_at != group[i - 1].declared_at + 1)
+        lost = 1;
+    end
+    $display("NOTE %s: accepted with edge gaps%s", name, gaps);
+    if (lost)
+      fail($sformatf("%s: %0d declarations offered back to back were accepted with edge gaps%s, 1 expected",
+                     name, group.size(), gaps));
+  endtask
+
+  // The cases run on their own in the hints run, and at the end of the
+  // appends run, which sign-off's bench runs.
+  task automatic run_hints();
+    range_value[0] = 32'd0;
+    range_value[1] = 32'd0;
+    range_value[2] = 32'd0;
+    range_value[3] = 32'd0;
+    latency_min = 1;
+    latency_max = 4;
+    bring_up();
+    hint_cases();
+    finish_run();
+  endtask
+
+  task automatic hint_cases();
+    int      idle_banks  [10] = '{0, 0, 1, 2, 3, 4, 5, 6, 7, 0};
+    int      later_banks [8]  = '{4, 5, 6, 7, 0, 1, 2, 0};
+    tsu_task group  [$];
+    tsu_task stream [$];
+    tsu_task t;
+    tsu_task held;
+    int      lost;
+
+    // The stream is drawn before the cases, so that it does not depend on
+    // the cycles that they take
+    for (int i = 0; i < HINT_STREAM; i++) begin
+      t = new_task();
+      case (below(3))
+        1:       require(t, HINT_POOL + below(HINT_EVENTS));
+        2:       provide(t, HINT_POOL + below(HINT_EVENTS));
+        default: ;
+      endcase
+      if (chance(30))
+        hint(t, below(8));
+      stream.push_back(t);
+    end
+    drain();
+    cycles(20);
+
+    // Idle block, two hinted tasks for bank 0 in a row
+    for (int i = 0; i < 10; i++) begin
+      t = new_task();
+      hint(t, idle_banks[i]);
+      group.push_back(t);
+      push(t);
+    end
+    wait_declared(group[9]);
+    check_back_to_back("idle block, hints 0 0 1 2 3 4 5 6 7 0", group);
+    drain();
+    $display("NOTE hints: bank 0 dispatched its first two tasks at cycles %0d and %0d",
+             group[0].dispatched_at, group[1].dispatched_at);
+    cycles(20);
+
+    // Hinted task behind a chained append into its bank. The word held in
+    // bank 3's dispatch register keeps the producer in its queue, so that
+    // it is still a tail when its consumer is placed.
+    cluster_hold[3] = 1;
+    cycles(2);
+    held = new_task();
+    hint(held, 3);
+    push(held);
+    push(producer(HINT_EVENT, 3));
+    drain_declarations();
+    group.delete();
+    t = new_task();
+    require(t, HINT_EVENT);
+    t.expect_bank = 3;
+    group.push_back(t);
+    t = new_task();
+    hint(t, 3);
+    group.push_back(t);
+    foreach (later_banks[i]) begin
+      t = new_task();
+      hint(t, later_banks[i]);
+      group.push_back(t);
+    end
+    foreach (group[i])
+      push(group[i]);
+    wait_declared(group[9]);
+    check_back_to_back("chained append into bank 3, hints 3 4 5 6 7 0 1 2 0", group);
+    cluster_hold[3] = 0;
+    drain();
+
+    // Stream of none or one reference. A lost cycle is counted, not judged,
+    // because credits and queue use inside the banks cannot be told from
+    // the ports.
+    foreach (stream[i])
+      push(stream[i]);
+    wait_declared(stream[$]);
+    lost = int'(stream[$].declared_at - stream[0].declared_at) - (stream.size() - 1);
+    $display("NOTE hints: stream of %0d declarations with none or one reference, 30%% hinted, cycles lost %0d (%.1f per 1000)",
+             stream.size(), lost, 1000.0 * real'(lost) / real'(stream.size()));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3740,6 +3862,7 @@ module kinsale_tsu_tb;
       "appends":   run_appends();
       "testmode":  run_testmode();
       "heads":     run_heads();
+      "hints":     run_hints();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
