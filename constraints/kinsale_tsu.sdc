@@ -211,11 +211,11 @@ if {$mode ne "shift"} {
 set_max_delay $period -ignore_clock_latency -from [get_pins $pll_name/LOCK]
 set_false_path -hold -through [get_pins $pll_name/LOCK]
 
-# rst_n is sampled only by the first stages of the reference reset
-# synchronizer and the core release synchronizer, which every register of
-# the two domains follows. Two clk_core periods bound its wire, under a
-# fifth of the clk_ref cycle. The input delay only names the clock it is
-# launched from.
+# rst_n is sampled only by the first stage of the reference reset
+# synchronizer, which every register of both domains follows, the core's
+# through its release synchronizer. Two clk_core periods bound its wire,
+# under a fifth of the clk_ref cycle. The input delay only names the clock
+# it is launched from.
 set_input_delay 0 -clock $ref_clock [get_ports rst_n]
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

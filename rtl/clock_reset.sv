@@ -45,10 +45,13 @@ module clock_reset (
   // Reference domain reset
   // --------------------------------------------------------------------------
 
+  logic ref_released;
+
   reset_sync u_ref_reset_sync (
     .clk       (clk_ref_root),
     .rst_n     (rst_n),
     .test_mode (test_mode),
+    .released  (ref_released),
     .reset     (ref_reset)
   );
 
@@ -81,9 +84,10 @@ module clock_reset (
   // Lock, enable and reset synchronizers
   // --------------------------------------------------------------------------
 
-  // rst_n enters this domain through its own synchronizer, and holds the
-  // core only from there, so that run and link_open change on clk_core
-  // edges alone. Only test_mode clears the stages asynchronously.
+  // The core follows the reference domain's reset through its own
+  // synchronizer, so that run and link_open change on clk_core edges alone
+  // and the core is released only after that reset has cleared ENABLE.
+  // Only test_mode clears the stages asynchronously.
   // A caught loss holds the core through the same synchronizer and flag as a
   // sampled one, even when no clk_core edge saw the lock output low.
   logic test_clear_n;
@@ -114,7 +118,7 @@ module clock_reset (
   sync_bit_clear u_release_sync (
     .clk     (clk_core),
     .clear_n (test_clear_n),
-    .d       (rst_n),
+    .d       (ref_released),
     .q       (released)
   );
 

@@ -6,6 +6,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic released,
   output logic reset
 );
 
@@ -27,6 +28,8 @@ module reset_sync (
       stage2 <= stage1;
     end
   end
+
+  assign released = stage2;
 
   reset_select u_reset_select (
     .functional_reset (~stage2),

@@ -269,10 +269,10 @@ sources.VSSPLL = [
 # Crossings
 # ----------------------------------------------------------------------------
 
-# rst_n is sampled as data by the reference reset synchronizer and by the
-# core's release synchronizer, and reaches no other register in func. In
-# shift, test_mode holds those synchronizers cleared and rst_n reaches the
-# registers directly.
+# rst_n is sampled as data by the reference reset synchronizer alone in
+# func, and the core follows that synchronizer's output through its own.
+# In shift, test_mode holds those synchronizers cleared and rst_n reaches
+# the registers directly.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -281,11 +281,10 @@ modes  = ["func"]
 reason = "asynchronous reset pin, asserted and released through the reference reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
+scheme = "synchroniser"
+from   = ["u_clock_reset.u_ref_reset_sync.stage2*"]
 to     = ["u_clock_reset.u_release_sync.stage1*"]
-modes  = ["func"]
-reason = "asynchronous reset pin, asserted and released into the core domain through its release synchronizer, which alone holds the core"
+reason = "reference reset state, synchronized on clk_core by the release synchronizer, which holds the core while it is low"
 
 [[crossing]]
 scheme = "other"
