@@ -29,6 +29,14 @@ module kinsale_tsu_tb;
   localparam int PORT_CLEAR  = 5;     // clk_core edges from a fall of LOCK or ENABLE to closed ports
   localparam int WAIT_LIMIT  = 20000; // clk_core cycles any single wait may take
 
+  // Edges after a fall of rst_n on which the ports close. The reference
+  // reset rises on the second clk_ref edge after the fall, and the core
+  // follows it, so the clk_core edges count from that clk_ref edge.
+  localparam int RESET_EDGE  = 2;     // clk_ref: the reference reset rises
+  localparam int READY_CLOSE = 3;     // clk_core: decl_ready and provN_ready
+  localparam int VALID_CLOSE = 4;     // clk_core: dispN_valid, and provN_ready in the drain
+  localparam int ACK_CLOSE   = 3;     // clk_ref: reg_ack
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -114,8 +122,18 @@ module kinsale_tsu_tb;
   longint  cycle         = 0;
   bit      test_clock_on = 1'b0;
 
+  // The first clk_ref period is 10 ps longer than the others. Until PLL_DIV
+  // leaves reset on the third clk_ref edge, the PLL model runs with whatever
+  // divider the register holds, and the phase that it keeps afterwards would
+  // rest on that value and on the order of two events at one time. The
+  // model's edges measure out the first period, so the last of them falls
+  // 10 ps after the third clk_ref edge for every divider below 256. From any
+  // start, clk_core then rises 10 ps more than half a period after every
+  // clk_ref edge at DIV 10.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns / 2.0) clk_ref = 1'b1;
+    #(period_ns / 2.0 + 0.01) clk_ref = 1'b0;
     forever #(period_ns / 2.0) clk_ref = ~clk_ref;
   end
 
@@ -264,6 +282,24 @@ module kinsale_tsu_tb;
   longint       last_open            = 0;
   longint       last_link_open       = 0;
 
+  // Falls of rst_n, with the edges of each clock counted from the fall. A
+  // fall that a run places in traffic is also judged before the closing
+  // edges. In a fall from the drain, provN_ready closes with dispN_valid.
+  bit           judge_next_fall      = 1'b0;
+  bit           drain_next_fall      = 1'b0;
+  bit           fall_judged          = 1'b0;
+  bit           fall_draining        = 1'b0;
+  bit           fall_power_up        = 1'b0;
+  int           fall_core_edges      = -1;
+  int           fall_ref_edges       = -1;
+  bit           fall_seen            = 1'b0;
+  bit           fall_waiting         = 1'b0;
+  bit [8:0]     fall_idle            = '0;
+  bit [8:0]     fall_ports           = '0;
+  int           fall_dispatches      = 0;
+  int           fall_offers          = 0;
+  int           fall_drops           = 0;
+
   function automatic void finish_core(int number);
     tsu_task t;
     int      port;
@@ -295,10 +331,79 @@ module kinsale_tsu_tb;
       fail($sformatf("%s: decl_ready %b, disp_valid %b while the core is held", where, decl_ready, disp_valid));
   endfunction
 
+  // Fall of rst_n outside test mode, or the end of test mode with rst_n low
+  always @(negedge rst_n or negedge test_mode) begin
+    if (!rst_n && !test_mode) begin
+      fall_power_up   = !fall_seen;
+      fall_seen       = 1'b1;
+      fall_waiting    = 1'b1;
+      fall_core_edges = -1;
+      fall_ref_edges  = 0;
+      fall_judged     = judge_next_fall;
+      fall_draining   = drain_next_fall;
+      judge_next_fall = 0;
+      drain_next_fall = 0;
+      fall_idle       = '0;
+      fall_ports      = '0;
+      fall_dispatches = 0;
+      fall_offers     = 0;
+      fall_drops      = 0;
+    end
+  end
+
+  // Each monitor sees the outputs as the edge before left them. At power-up
+  // provN_ready is known one edge later than decl_ready, because its flop
+  // takes the drain state, which is unknown until then. A ready output that
+  // is high and takes no transfer stays high on the next edge while its
+  // port is open, so a run's own fall in traffic also shows the edge before
+  // the close.
+  function automatic void judge_fall();
+    logic [8:0] ready;
+    logic [8:0] valid;
+    int         prov_close;
+    string      name;
+    ready      = {prov_ready, decl_ready};
+    valid      = {prov_valid, decl_valid};
+    prov_close = fall_draining || fall_power_up ? VALID_CLOSE : READY_CLOSE;
+    if (!rst_n && fall_core_edges > READY_CLOSE && decl_ready !== 1'b0)
+      fail($sformatf("decl_ready %b after clk_core edge %0d from the fall of rst_n, low from edge %0d on",
+                     decl_ready, fall_core_edges - 1, READY_CLOSE));
+    if (!rst_n && fall_core_edges > prov_close && prov_ready !== 8'd0)
+      fail($sformatf("prov_ready %b after clk_core edge %0d from the fall of rst_n, low from edge %0d on",
+                     prov_ready, fall_core_edges - 1, prov_close));
+    if (!rst_n && fall_core_edges > VALID_CLOSE && disp_valid !== 8'd0)
+      fail($sformatf("disp_valid %b after clk_core edge %0d from the fall of rst_n, low from edge %0d on",
+                     disp_valid, fall_core_edges - 1, VALID_CLOSE));
+    if (fall_draining && fall_core_edges <= VALID_CLOSE && prov_ready !== 8'hFF)
+      fail($sformatf("prov_ready %b after clk_core edge %0d from a fall of rst_n in the drain, high until edge %0d",
+                     prov_ready, fall_core_edges - 1, VALID_CLOSE));
+    if (!fall_judged || fall_draining)
+      return;
+    if (fall_core_edges >= 2 && fall_core_edges <= READY_CLOSE)
+      for (int i = 0; i < 9; i++)
+        if (fall_idle[i]) begin
+          if (fall_core_edges == READY_CLOSE)
+            fall_ports[i] = 1'b1;
+          name = i == 0 ? "decl_ready" : $sformatf("prov%0d_ready", i - 1);
+          if (ready[i] !== 1'b1)
+            fail($sformatf("%s fell on clk_core edge %0d from the fall of rst_n without a transfer, on edge %0d expected",
+                           name, fall_core_edges - 1, READY_CLOSE));
+        end
+    if (fall_core_edges < READY_CLOSE)
+      for (int i = 0; i < 9; i++)
+        fall_idle[i] = ready[i] === 1'b1 && valid[i] === 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     int      number;
     int      index;
     tsu_task t;
+
+    // Fall of rst_n
+    if (fall_core_edges >= 0 && !test_mode) begin
+      fall_core_edges++;
+      judge_fall();
+    end
 
     // Unknown control outputs
     if (x_check_on && !test_mode) begin
@@ -338,9 +443,25 @@ module kinsale_tsu_tb;
 
       // Dispatch links, before the provides of the same edge
       for (int b = 0; b < 8; b++) begin
+
+        // A task that a cluster took is never offered again
+        if (disp_valid[b] === 1'b1 && !$isunknown(disp_data[b][31:0])) begin
+          number = model.task_of_entry(disp_data[b][31:0]);
+          if (number >= 0 && model.tasks[number].dispatched_at >= 0)
+            fail($sformatf("disp%0d_valid offers task %0d again, taken by bank %0d at cycle %0d",
+                           b, number, model.tasks[number].bank, model.tasks[number].dispatched_at));
+          if (fall_core_edges >= 1 && fall_core_edges <= VALID_CLOSE + 1)
+            fall_offers++;
+        end
+
         if (disp_pending[b]) begin
+          if (fall_judged && !fall_draining && fall_core_edges == VALID_CLOSE)
+            fall_dispatches++;
           if (disp_valid[b] !== 1'b1) begin
-            if (!reset_window)
+            if (fall_judged && fall_core_edges >= 1 && fall_core_edges <= VALID_CLOSE)
+              fail($sformatf("disp%0d_valid fell on clk_core edge %0d from the fall of rst_n without a transfer, on edge %0d expected",
+                             b, fall_core_edges - 1, VALID_CLOSE));
+            else if (!reset_window)
               fail($sformatf("disp%0d_valid fell without a transfer", b));
             else begin
               all_ports_closed($sformatf("disp%0d_valid cleared by a core reset", b));
@@ -371,6 +492,8 @@ module kinsale_tsu_tb;
       for (int p = 0; p < 8; p++)
         if (port_busy[p] && prov_valid[p] && prov_ready[p] === 1'b1) begin
           model.provide(model.tasks[port_current_task[p]], port_current_slot[p], cycle);
+          if (fall_draining && (fall_waiting || fall_core_edges >= 1 && fall_core_edges <= VALID_CLOSE))
+            fall_drops++;
           port_busy[p] = 0;
           total_provides++;
           running_provides++;
@@ -433,7 +556,6 @@ module kinsale_tsu_tb;
   end
 
   // Register port monitor
-  int reset_edges    = 0;
   bit reg_ack_last   = 1'b0;
   bit reg_req_last   = 1'b0;
   bit reg_write_last = 1'b0;
@@ -453,10 +575,19 @@ module kinsale_tsu_tb;
       if (reg_write_last && reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
     end
-    // The register port is judged from the third edge of a reset on
-    if (!rst_n && reset_edges >= 2 && reg_ack !== 1'b0)
-      fail($sformatf("reg_ack %b during rst_n", reg_ack));
-    reset_edges    = rst_n ? 0 : reset_edges + 1;
+
+    // Fall of rst_n, at power-up too
+    if (fall_ref_edges >= 0 && !test_mode) begin
+      fall_ref_edges++;
+      if (fall_waiting && fall_ref_edges == RESET_EDGE) begin
+        fall_waiting    = 1'b0;
+        fall_core_edges = 0;
+      end
+      if (!rst_n && fall_ref_edges > ACK_CLOSE && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b after clk_ref edge %0d from the fall of rst_n, low from edge %0d on",
+                       reg_ack, fall_ref_edges - 1, ACK_CLOSE));
+    end
+
     reg_ack_last   = reg_ack === 1'b1;
     reg_req_last   = reg_req;
     reg_write_last = reg_write;
@@ -1120,31 +1251,102 @@ module kinsale_tsu_tb;
     restart();
   endtask
 
-  task automatic reset_pin(bit status_first = 1'b0);
+  // Rising clk_ref edges counted from start to at
+  function automatic int edge_of(realtime at, realtime start);
+    return int'($floor((at - start) / period_ns + 0.5));
+  endfunction
+
+  // rst_n falls offset ns after a rising clk_ref edge, clear of the
+  // clk_core edges, and the monitors judge its edges. Some clusters hold
+  // their dispatches across the close. With early_read, an ID read raised
+  // before the first clk_ref edge after the fall is acknowledged on the edge
+  // before the register port closes. The next read is raised so that its
+  // acknowledge would rise on the closing edge. The reset holds it, and it
+  // is acknowledged once the domain has left reset, two clk_ref edges after
+  // rst_n rises.
+  task automatic reset_pin(bit status_first = 1'b0, bit early_read = 1'b0, bit draining = 1'b0,
+                           real offset = -1.0);
     bit [31:0] data;
-    longint    asserted;
-    #(between(0, 9999) * 1ps);
-    reset_window   = 1;
-    x_check_on     = 0;
-    rst_n          = 1'b0;
-    model.reference_reset();
-    asserted       = cycle;
-    cycles(3);
-    if (last_open > asserted + 1)
-      fail($sformatf("link ports still open %0d edges after rst_n fell", last_open - asserted + 1));
-    closed_check         = 1;
-    provide_closed_check = 1;
-    ref_cycles(between(2, 6));
+    realtime   ref_edge;
+    realtime   fall;
+    realtime   after_core;
+    realtime   rise_edge;
+    realtime   rise;
+    bit        held [8];
+    bit        pausing;
+    int        parity;
+    string     where;
+    if (offset < 0.0)
+      offset = between(100, 9800) * 0.001;
+    held    = cluster_hold;
+    pausing = declare_pause;
+    parity  = below(2);
+    if (!draining) begin
+      for (int c = 0; c < 8; c++)
+        cluster_hold[c] = held[c] || c % 2 == parity;
+      declare_pause = pausing || !early_read;
+      cycles(20);
+    end
+    @(posedge clk_ref);
+    ref_edge = $realtime;
+    fall     = clear_of_core(ref_edge + offset);
+    judge_next_fall = 1;
+    drain_next_fall = draining;
+    where           = draining ? " in the drain" : "";
+    fork
+      begin
+        #(fall - $realtime);
+        after_core   = fall - core_edge_before(fall);
+        reset_window = 1;
+        x_check_on   = 0;
+        rst_n        = 1'b0;
+        model.reference_reset();
+      end
+      if (early_read) begin
+        repeat (ACK_CLOSE - 3)
+          @(posedge clk_ref);
+        @(negedge clk_ref);
+        reg_req   = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = ADDR_ID;
+        while ($realtime < ref_edge + ACK_CLOSE * period_ns)
+          @(posedge clk_ref);
+        if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+          fail($sformatf("an ID read in flight at the fall of rst_n: reg_ack %b, reg_rdata %h after clk_ref edge %0d from the fall",
+                         reg_ack, reg_rdata, ACK_CLOSE - 1));
+        @(negedge clk_ref);
+        reg_req = 1'b0;
+      end
+    join
+
+    while ($realtime < ref_edge + (ACK_CLOSE - 2) * period_ns)
+      @(posedge clk_ref);
     fork
       reg_read(status_first ? ADDR_STATUS : ADDR_ID, data);
       begin
-        #(between(1, 9999) * 1ps);
+        wait (fall_core_edges > VALID_CLOSE + 1);
+        cluster_hold  = held;
+        declare_pause = pausing;
+        closed_check  = 1;
+        if (!draining && (fall_ports == '0 || fall_dispatches == 0))
+          fail($sformatf("rst_n fell with ready ports %b and %0d waiting dispatches to judge before the close",
+                         fall_ports, fall_dispatches));
+        $display("NOTE rst_n fell %.3f ns after a clk_ref edge and %.3f ns after a clk_core edge%s: judged decl_ready %b, prov_ready %b and %0d waiting dispatches, checked %0d offers, dropped %0d provides",
+                 fall - ref_edge, after_core, where, fall_ports[0], fall_ports[8:1],
+                 fall_dispatches, fall_offers, fall_drops);
+        ref_cycles(between(2, 6));
+        @(posedge clk_ref);
+        rise_edge = $realtime;
+        rise      = clear_of_core(rise_edge + between(100, 9800) * 0.001);
+        #(rise - $realtime);
         rst_n = 1'b1;
-        provide_closed_check = 0;
         ref_cycles(4);
         x_check_on = 1;
       end
     join
+    if (edge_of(ack_rose, rise_edge) != 4)
+      fail($sformatf("a read held in reset was acknowledged on clk_ref edge %0d after rst_n rose, edge 4 expected",
+                     edge_of(ack_rose, rise_edge)));
     if (status_first && (data & 32'h202) !== 32'h0)
       fail($sformatf("STATUS reads %h in the first access after rst_n, CORE_RUNNING and LOCK_LOST 0 expected", data));
     if (!status_first && data !== ID_VALUE)
@@ -2366,9 +2568,11 @@ module kinsale_tsu_tb;
         if (period - room < room)
           room = period - room;
         room = room - 0.05;
-        if (room < 0.1)
+        if (room < 0.1) begin
           fail($sformatf("a clk_core edge %.3f ns from a clk_ref edge leaves no room for a loss between two of them",
                          room + 0.05));
+          end_run();
+        end
         request_loss(1'b0, period_ns - room, 2.0 * room);
       end
       LOSS_CORE_EDGE:
@@ -2606,43 +2810,53 @@ module kinsale_tsu_tb;
     if (edges_to_drain(rising, "core access at a loss of lock") != 3)
       fail($sformatf("core access at a loss of lock: prov_ready shows ENABLE cleared %0d clk_ref edges after the fall, 3 expected",
                      edges_to_drain(rising, "core access at a loss of lock")));
-    reset_pin(1'b1);
+    reset_pin(1'b1, 1'b0, 1'b1);
   endtask
 
-  // A loss of lock inside a minimum rst_n pulse, or one that meets its fall,
-  // sets nothing that outlasts the reset
-  task automatic reset_with_loss(bit at_fall);
+  // A minimum rst_n pulse, alone or with a loss of lock inside it or at its
+  // fall, sets nothing that outlasts the reset
+  task automatic reset_with_loss(bit at_fall, bit loss = 1'b1);
     bit [31:0] data;
-    longint    asserted;
     realtime   rising;
     realtime   reset_fall;
     string     what;
-    what = at_fall ? "a loss of lock at the fall of rst_n" : "a loss of lock inside a minimum rst_n pulse";
+    what = !loss   ? "a minimum rst_n pulse"
+         : at_fall ? "a loss of lock at the fall of rst_n" : "a loss of lock inside a minimum rst_n pulse";
     reset_window = 1;
     @(negedge clk_ref);
     rising     = $realtime + period_ns / 2.0;
     reset_fall = rising + 2.3;
-    if (at_fall)
-      request_loss(1'b0, clear_of_core(reset_fall - 0.5) - rising, 2.0);
-    else
-      request_loss(1'b0, clear_of_core(reset_fall + 5.0) - rising, 9.0);
-    model.lock_loss(1'b1);
+    if (loss) begin
+      if (at_fall)
+        request_loss(1'b0, clear_of_core(reset_fall - 0.5) - rising, 2.0);
+      else
+        request_loss(1'b0, clear_of_core(reset_fall + 5.0) - rising, 9.0);
+      model.lock_loss(1'b1);
+    end
     #(reset_fall - $realtime);
     x_check_on = 0;
     rst_n      = 1'b0;
     model.reference_reset();
-    asserted   = cycle;
-    cycles(3);
-    if (last_open > asserted + 1)
-      fail($sformatf("link ports still open %0d edges after rst_n fell", last_open - asserted + 1));
-    closed_check         = 1;
-    provide_closed_check = 1;
+
+    // The core closes its ports after the reference reset rises, which can
+    // be after a minimum pulse has ended
     fork
-      reg_read(ADDR_STATUS, data);
+      begin
+        wait (fall_core_edges > VALID_CLOSE);
+        closed_check = 1;
+      end
+    join_none
+
+    // The read is raised after the first clk_ref edge, so that the register
+    // port closes before it can acknowledge it
+    fork
+      begin
+        @(posedge clk_ref);
+        reg_read(ADDR_STATUS, data);
+      end
       begin
         #(reset_fall + 2.0 * period_ns - $realtime);
         rst_n = 1'b1;
-        provide_closed_check = 0;
         ref_cycles(4);
         x_check_on = 1;
       end
@@ -2656,12 +2870,14 @@ module kinsale_tsu_tb;
   // Run: resets
   // ==========================================================================
 
-  task automatic heavy_traffic();
+  task automatic heavy_traffic(int shortest = 300, int longest = 700);
     for (int c = 0; c < 8; c++)
       ready_percent[c] = between(60, 100);
     traffic_on = 1;
-    cycles(between(300, 700));
+    cycles(between(shortest, longest));
   endtask
+
+  localparam int RESET_FALLS = 6;
 
   task automatic run_resets();
     tsu_task   old_task [$];
@@ -2788,18 +3004,55 @@ module kinsale_tsu_tb;
     core_access_at_loss();
     reset_with_loss(1'b0);
     reset_with_loss(1'b1);
+    heavy_traffic(100, 200);
+    reset_with_loss(1'b0, 1'b0);
+    traffic_on = 0;
+    drain();
 
-    // rst_n in the middle of traffic
-    heavy_traffic();
-    reset_pin();
-    heavy_traffic();
+    // rst_n in the middle of traffic, at phases spread over a clk_ref
+    // period, with a read in flight at every other fall
+    for (int fall = 0; fall < RESET_FALLS; fall++) begin
+      heavy_traffic(100, 200);
+      reset_pin(1'b0, fall % 2 == 0, 1'b0, period_ns * (fall + 0.05 + 0.85 * below(1000) / 1000.0) / RESET_FALLS);
+    end
+    heavy_traffic(100, 200);
+    traffic_on = 0;
+    drain();
+
+    // rst_n while the clusters drain after ENABLE was written 0, with
+    // provides of parked tasks released at the fall
+    heavy_traffic(100, 200);
+    old_task.delete();
+    for (int i = 0; i < 8; i++) begin
+      t = producer(600 + i, i);
+      t.parked = 1;
+      old_task.push_back(t);
+      push(t);
+    end
+    foreach (old_task[i])
+      wait_parked(old_task[i]);
+    reset_window = 1;
+    reg_write_word(ADDR_CONTROL, 32'd0);
+    while (prov_ready !== 8'hFF)
+      @(negedge clk);
+    fork
+      reset_pin(1'b0, 1'b1, 1'b1);
+      begin
+        @(negedge rst_n);
+        foreach (old_task[i])
+          release_task(old_task[i]);
+      end
+    join
+    if (fall_drops == 0)
+      fail("no provide was taken in the drain between the fall of rst_n and the close");
+    heavy_traffic(100, 200);
     traffic_on = 0;
     drain();
 
     // rst_n after a short loss, STATUS read as it ends
     heavy_traffic();
     short_loss();
-    reset_pin(1'b1);
+    reset_pin(1'b1, 1'b0, 1'b1);
     heavy_traffic();
     finish_run();
   endtask
@@ -3010,9 +3263,13 @@ module kinsale_tsu_tb;
       if (reg_ack === 1'b1)
         fail("core register acknowledged while the core is in reset");
     end
-    reset_window = 1;
-    x_check_on   = 0;
-    rst_n        = 1'b0;
+
+    // rst_n between the edges of both clocks, with the core draining
+    #(clear_of_core($realtime + 2.3) - $realtime);
+    reset_window    = 1;
+    x_check_on      = 0;
+    drain_next_fall = 1;
+    rst_n           = 1'b0;
     model.reference_reset();
     ref_cycles(3);
     reg_req      = 1'b0;
