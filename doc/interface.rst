@@ -49,9 +49,10 @@ of the queued tasks. ``decl_ready`` and every ``provN_ready`` close on the
 first ``clk_core`` edge after the one on which the cause of the reset is
 seen, and every ``dispN_valid`` on the edge after, because each bank
 registers the link state. After a fall of ``rst_n`` these are the third and
-fourth ``clk_core`` edges, or the fourth and fifth when the fall meets the
-setup window of the release synchronizer. After ENABLE written 0 or a loss
-of lock they count from the edge on which the synchronized cause is seen.
+fourth ``clk_core`` edges after the second ``clk_ref`` edge after the fall,
+on which the reference reset rises (the third, when the fall meets the
+setup window of its synchronizer). After ENABLE written 0 or a loss of lock
+they count from the edge on which the synchronized cause is seen.
 
 2.2 Timing at the ports
 -----------------------
@@ -456,9 +457,9 @@ A loss of lock between two ``clk_core`` edges
 ``rst_n`` during a loss of lock, or while bit 9 is set
    ``rst_n`` clears bit 9 and ENABLE with the rest of the ``clk_ref``
    domain, on the third ``clk_ref`` edge after its fall. The domain's reset
-   rises on the second and clears the lock catch, and the core sees
-   ``rst_n`` low on the second ``clk_core`` edge after the fall, so the
-   lock-loss flag falls on the third.
+   rises on the second and clears the lock catch, and the core sees that
+   reset on the second ``clk_core`` edge after it rises, so the lock-loss
+   flag falls on the third.
    A loss inside an ``rst_n`` pulse of at least two ``clk_ref`` cycles, or
    one that meets its fall, therefore sets nothing that outlasts the reset,
    and the first STATUS read after the domain leaves reset returns bit 9 as
@@ -497,11 +498,11 @@ A transfer on the edge that closes the ports
    on the first of the two edges offers its next task until then. A dispatch
    transferred on either edge belongs to the cluster, and its provides must
    be drained before ENABLE is set again. After a fall of ``rst_n``
-   ``decl_ready`` and ``provN_ready`` fall on the third ``clk_core`` edge and
-   ``dispN_valid`` on the fourth, one edge later when the fall meets the
-   release synchronizer's setup window. When ``rst_n`` falls while the core
-   is held draining, ``provN_ready`` falls on the fourth edge, and every
-   provide taken until then is dropped as in the drain.
+   ``decl_ready`` and ``provN_ready`` fall on the third ``clk_core`` edge
+   and ``dispN_valid`` on the fourth, counted from the ``clk_ref`` edge on
+   which the reference reset rises (section 2.1). When ``rst_n`` falls while
+   the core is held draining, ``provN_ready`` falls on the fourth of those
+   edges, and every provide taken until then is dropped as in the drain.
 
 A first access after a reset
    A register request raised while the ``clk_ref`` domain is in reset is

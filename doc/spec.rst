@@ -660,8 +660,8 @@ PLL's ``LOCK`` output to its synchronizers and to the set pin of the lock
 catch (7.3.2), have a maximum delay of one constrained ``clk_core`` period,
 909 ps. The lock output is thus timed like every other crossing, not
 declared false. ``rst_n`` has a maximum delay of two periods, 1,818 ps, to
-the first stages of its two synchronizers, the only registers that it
-reaches outside test mode. None of these paths is checked for hold.
+the first stage of the reference reset synchronizer, the only register that
+it reaches outside test mode. None of these paths is checked for hold.
 The catch's set and clear pins are checked for recovery and removal
 against its ``clk_ref`` clock at SS and FF, from the arm, which is a
 ``clk_ref`` path. The kit's set-to-clear checks between the two pins are
@@ -741,21 +741,24 @@ Address      Name                Domain  Access   Fields
 7.3 Resets
 ----------
 
-``rst_n`` is asynchronous to both clocks, and each domain samples it in a
-two-stage synchronizer of its own: the reference reset synchronizer on
-``clk_ref`` and the release synchronizer on ``clk_core``. Every other
-register follows these synchronizers, so both edges of ``rst_n`` take effect
-on the domain's own clock edges. The ``clk_ref`` registers take their reset
-state on the third ``clk_ref`` edge after ``rst_n`` falls, and the domain
-leaves reset two ``clk_ref`` edges after ``rst_n`` rises. The core domain
-sees ``rst_n`` low from the second ``clk_core`` edge after the fall, and
-stops running there. Each of these counts is one edge more when the edge of
-``rst_n`` meets the first stage's setup window. All logic uses synchronous
-resets, because ASAP7 scan flops have no asynchronous reset.
+``rst_n`` is asynchronous to both clocks and is sampled only by the
+two-stage reference reset synchronizer on ``clk_ref``. Its output resets
+the ``clk_ref`` domain, and it reaches ``clk_core`` through the two-stage
+release synchronizer, so both edges of ``rst_n`` take effect on each
+domain's own clock edges. The reference reset rises on the second
+``clk_ref`` edge after ``rst_n`` falls, and the ``clk_ref`` registers take
+their reset state on the third. The domain leaves reset two ``clk_ref``
+edges after ``rst_n`` rises. The core sees the reference reset on the second
+``clk_core`` edge after the ``clk_ref`` edge on which it rises, and stops
+running there. It is released only after that reset has cleared ENABLE, so
+it stays held after every ``rst_n`` pulse until software sets ENABLE. Each
+count is one edge more when the edge of ``rst_n`` meets the first stage's
+setup window. All logic uses synchronous resets, because ASAP7 scan flops
+have no asynchronous reset.
 
-The ``clk_core`` domain is running while ``rst_n``, ENABLE and LOCK are 1
-and the lock-loss flag of 7.3.2 is clear. ``rst_n``, ENABLE and LOCK reach
-``clk_core`` through synchronizers of the same length, and LOCK is gated
+The ``clk_core`` domain is running while the reference reset is low,
+ENABLE and LOCK are 1 and the lock-loss flag of 7.3.2 is clear. The three
+reach ``clk_core`` through synchronizers of the same length, and LOCK is gated
 with the lock catch of 7.3.2 before its synchronizer. When the domain stops
 running, ``decl_ready`` and every ``provN_ready`` are cleared on the next
 edge, each bank closes its link on the same edge, and ``dispN_valid`` falls
@@ -1005,8 +1008,8 @@ in *Kinsale-TSU cluster PLL: views* (section 6).
 ``rst_n`` clears LOCK_LOST and ENABLE with the rest of the ``clk_ref``
 domain, on the third ``clk_ref`` edge after its fall (7.3). The domain's
 reset rises on the second and takes the arm down with it, so the catch is
-cleared then. The core sees ``rst_n`` low on the second ``clk_core`` edge
-after the fall, through its release synchronizer, and the flag falls on the
+cleared then. The core sees that reset on the second ``clk_core`` edge
+after it rises, through its release synchronizer, and the flag falls on the
 next edge. The catch's synchronizer and the core's flag are flushed before
 the ``clk_ref`` domain leaves reset, so a loss inside an ``rst_n`` pulse, or
 one that meets its fall, leaves LOCK_LOST clear in the first access after
@@ -1058,10 +1061,13 @@ Port                        ``rst_n`` low  Core held,        Core held,        E
 
 The port registers take these states on the edges given in 7.6, since they
 have no asynchronous reset in the functional mode. At power-up, with
-``rst_n`` low, ``decl_ready`` and ``provN_ready`` are undefined until
-``clk_core`` has given three edges, ``dispN_valid`` until it has given four,
-and ``reg_ack`` until ``clk_ref`` has given three. The PLL gives ``clk_core``
-as soon as ``clk_ref`` runs (8.3).
+``rst_n`` low, ``reg_ack`` is undefined until ``clk_ref`` has given three
+edges. Counted from the second ``clk_ref`` edge, on which the reference
+reset rises, ``decl_ready`` is undefined until ``clk_core`` has given three
+edges, and ``provN_ready`` and ``dispN_valid`` until it has given four.
+``provN_ready`` takes one edge more than ``decl_ready`` because its flop
+also takes the drain state. The PLL gives ``clk_core`` as soon as
+``clk_ref`` runs (8.3).
 
 ``decl_valid``, ``decl_data`` and ``dispN_ready`` are ignored in every case
 of the table. A register request raised while the ``clk_ref`` domain is in
@@ -1071,14 +1077,16 @@ reset is held by the requester and served once the domain leaves reset.
 -----------------------
 
 A core reset starts in one of three ways, listed below. Each cause is seen on
-``clk_core`` at the output of its synchronizer: ``rst_n`` at the release
-synchronizer, ENABLE 0 at the ENABLE synchronizer, and a loss of lock at the
+``clk_core`` at the output of its synchronizer: ``rst_n``, as the
+reference reset, at the release synchronizer, ENABLE 0 at the ENABLE
+synchronizer, and a loss of lock at the
 lock synchronizer or the lock-loss flag (7.3.2). ``decl_ready`` and every
 ``provN_ready`` fall on the first ``clk_core`` edge after the one on which
 the cause is seen, and ``dispN_valid`` and the core reset on the second.
-For ``rst_n`` these are the third and fourth ``clk_core`` edges after its
-fall, or the fourth and fifth when the fall meets the first stage's setup
-window.
+For ``rst_n`` these are the third and fourth ``clk_core`` edges after the
+``clk_ref`` edge on which the reference reset rises, which is the second
+``clk_ref`` edge after the fall, or the third when the fall meets the first
+stage's setup window.
 
 A transfer that completes on the closing edge of its port is taken by the
 logic behind the port and then lost in the reset. A dispatch register that
@@ -1086,9 +1094,9 @@ is taken and reloaded on the closing edge of ``decl_ready`` offers its next
 task for one more cycle, and a cluster can take it on the next edge. The
 bank is reset later, so that task belongs to the cluster like one taken on
 the closing edge. When ``rst_n`` falls while the core is held draining
-(ENABLE 0, LOCK 1), ``provN_ready`` falls on the fourth ``clk_core`` edge
-after the fall (the fifth when the fall meets the setup window), and every
-provide taken until then is dropped as in the drain.
+(ENABLE 0, LOCK 1), ``provN_ready`` stays high until the fourth
+``clk_core`` edge after that ``clk_ref`` edge, and every provide taken until
+then is dropped as in the drain.
 
 ==================  ==================================  ===================================
 Cause               ``clk_ref`` domain                  Core domain ends reset when
