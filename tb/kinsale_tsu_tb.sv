@@ -2839,10 +2839,13 @@ module kinsale_tsu_tb;
     model.reference_reset();
 
     // The core closes its ports after the reference reset rises, which can
-    // be after a minimum pulse has ended
+    // be after a minimum pulse has ended. The count of this fall has begun
+    // by the next clk_ref edge, whatever the order of the processes at the
+    // fall.
     fork
       begin
-        wait (fall_core_edges > VALID_CLOSE);
+        @(posedge clk_ref);
+        wait (!fall_waiting && fall_core_edges > VALID_CLOSE);
         closed_check = 1;
       end
     join_none
