@@ -484,7 +484,8 @@ Test mode
    then returns bit 8 as 0, and a later STATUS read returns it as 1. At the
    exit the core reset seen by the register port switches from ``rst_n`` to
    the core's own reset, which is high, and the ``clk_ref`` reset is
-   released. Both paths start at ``test_mode`` and neither is timed, so the
+   released on the second ``clk_ref`` edge, so a request raised at the exit
+   is acknowledged on the fourth. Both paths start at ``test_mode`` and neither is timed, so the
    core reset can pass the synchronizer only after the domain has left
    reset and cleared the bit. The exit from test mode of the *Kinsale-TSU
    integration notes* (section 10) is the sequence to use. It restarts the

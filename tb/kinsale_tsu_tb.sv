@@ -3931,6 +3931,8 @@ module kinsale_tsu_tb;
     begin
       realtime rising;
       realtime fall;
+      realtime exit_time;
+      int      exit_edges;
       reset_window = 1;
       @(negedge clk_ref);
       rising = $realtime + period_ns / 2.0;
@@ -3946,10 +3948,22 @@ module kinsale_tsu_tb;
       ref_cycles(2);
       request_loss(1'b0, 4.0, 3.0);
       ref_cycles(4);
+      #1ns;
       test_mode = 1'b0;
+      exit_time = $realtime;
       model.reference_reset();
       closed_check = 1;
       reg_read(ADDR_STATUS, data);
+
+      // The reference reset synchronizer is clear from test mode, so the
+      // domain leaves reset on the second clk_ref edge after the exit, and
+      // a request raised at once is acknowledged on the fourth
+      exit_edges = int'($ceil((ack_rose - exit_time) / period_ns));
+      $display("NOTE first access after test mode with rst_n high: acknowledged on clk_ref edge %0d after the exit",
+               exit_edges);
+      if (exit_edges != 4)
+        fail($sformatf("first access after test mode with rst_n high acknowledged on clk_ref edge %0d after the exit, 4 expected",
+                       exit_edges));
       if ((data & 32'h202) !== 32'h0)
         fail($sformatf("STATUS reads %h in the first access after a loss just before test mode, CORE_RUNNING and LOCK_LOST 0 expected",
                        data));
