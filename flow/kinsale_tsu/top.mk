@@ -402,7 +402,7 @@ top-pin-check: $(TOP_PLACED)
 # (runs/NAME.checksums) the sums are compared with that record, and the
 # first stage that differs is named.
 TOP_CHECKSUMS        := $(TOP_BUILD)/checksums.txt
-TOP_CHECKSUMS_RECORD ?= runs/base_22$(LEVEL_SUFFIX)_top.checksums
+TOP_CHECKSUMS_RECORD ?= runs/base_23$(LEVEL_SUFFIX)_top.checksums
 
 TOP_STAGES := $(TOP_BANK_VIEWS) \
               synth=$(TOP_NETLIST) \
