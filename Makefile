@@ -66,7 +66,7 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make model       the protocol model checks"
 	@echo "make lock-reset-sim  the core leaves reset only with LOCK synchronized"
-	@echo "make lock-lost-equiv the top equals release 2.1's outside the lock catch"
+	@echo "make lock-lost-equiv release 2.2's top equals 2.1's outside the lock catch (at commit 9360167)"
 	@echo "make mutant-proofs   the two surviving top mutants proved equal to the design"
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"

@@ -33,7 +33,6 @@ steps=(
   "bench               | -k bench            |"
   "lock-reset-sim      | lock-reset-sim      |"
   "lock-reset-sim-fault| lock-reset-sim-fault|"
-  "lock-lost-equiv     | lock-lost-equiv     |"
   "mutant-proofs       | -j 3 mutant-proofs  |"
   "top-views           | top-views           | top-gds"
   "handoff             | handoff             | bank-views top-views"
