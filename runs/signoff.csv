@@ -1,34 +1,34 @@
 name,figure,value
 kinsale_tsu,bench_cycles_per_task,8
 kinsale_tsu,bench_provide_dispatch_cycles,6
-kinsale_tsu,cell_area_um2,4366.9
+kinsale_tsu,cell_area_um2,4426.52
 kinsale_tsu,core_area_um2,125635
 kinsale_tsu,die_area_um2,128405
 kinsale_tsu,excepted_endpoints,2874
 kinsale_tsu,exceptions,13
-kinsale_tsu,hold_slack_ns,0.011349
+kinsale_tsu,hold_slack_ns,0.007892
 kinsale_tsu,max_delays_ns,2.727
 kinsale_tsu,period_ns,10
-kinsale_tsu,power_mw,64.8372
-kinsale_tsu,setup_slack_ns,0.015177
-kinsale_tsu,synth_cells,23584
-kinsale_tsu,timed_endpoints,23749
-kinsale_tsu,wire_length_um,315731
+kinsale_tsu,power_mw,65.1059
+kinsale_tsu,setup_slack_ns,0.014744
+kinsale_tsu,synth_cells,24550
+kinsale_tsu,timed_endpoints,23956
+kinsale_tsu,wire_length_um,322691
 kinsale_tsu_q32,bench_cycles_per_task,8
 kinsale_tsu_q32,bench_provide_dispatch_cycles,6
-kinsale_tsu_q32,cell_area_um2,4512.61
+kinsale_tsu_q32,cell_area_um2,4661.21
 kinsale_tsu_q32,core_area_um2,143909
 kinsale_tsu_q32,die_area_um2,146858
 kinsale_tsu_q32,excepted_endpoints,3386
 kinsale_tsu_q32,exceptions,13
-kinsale_tsu_q32,hold_slack_ns,0.01097
+kinsale_tsu_q32,hold_slack_ns,0.00743
 kinsale_tsu_q32,max_delays_ns,2.727
 kinsale_tsu_q32,period_ns,10
-kinsale_tsu_q32,power_mw,69.3202
-kinsale_tsu_q32,setup_slack_ns,0.025595
-kinsale_tsu_q32,synth_cells,25187
-kinsale_tsu_q32,timed_endpoints,24773
-kinsale_tsu_q32,wire_length_um,332089
+kinsale_tsu_q32,power_mw,69.0516
+kinsale_tsu_q32,setup_slack_ns,0.017732
+kinsale_tsu_q32,synth_cells,26322
+kinsale_tsu_q32,timed_endpoints,24980
+kinsale_tsu_q32,wire_length_um,327525
 sched_bank,bench_cycles_per_task,8
 sched_bank,bench_provide_dispatch_cycles,6
 sched_bank,cell_area_um2,3537.87
