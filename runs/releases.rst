@@ -44,9 +44,13 @@ Release  Commit       Clock    Layout runs     Records
                                top_22;         ``bench_22.rst``, ``balance_22.rst``,
                                bank_q32,       ``base_22_top.checksums``
                                top_22_q32
+2.3      a4e03aa      1.1 GHz  bank_20,        ``release_23.rst``, ``top_23.rst``,
+                               top_23;         ``base_23_top.checksums``,
+                               bank_q32,       ``base_23_q32_top.checksums``
+                               top_23_q32
 =======  ===========  =======  ==============  ===================================
 
-The figures of every release stand side by side in section 8.
+The figures of every release stand side by side in section 9.
 
 1 Release 1.0
 =============
@@ -386,7 +390,35 @@ SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``;
 the tops' stage sums are compared with ``base_22_top.checksums`` from the
 commit that adds it on.
 
-8 Figures by release
+8 Release 2.3
+=============
+
+Release 2.3 is commit a4e03aa. It mends three faults of 2.2 in both
+configurations and lays both tops out anew on 2.2's banks and outlines
+(runs top_23 and top_23_q32).
+
+What changed:
+
+* A task with no wait and a hint for the bank of the placement in A0 no
+  longer waits a cycle: the occupancy unit offers that bank's second
+  lowest empty queue while A0 holds a placement into its lowest. The hints
+  run, and the appends run of sign-off, check ten hinted declarations on
+  ten consecutive edges.
+* rst_n is sampled only by the reference reset synchronizer, and the core
+  follows that synchronizer through a release synchronizer, so no flop but
+  a first stage samples the fall between two edges. The rst_n crossing
+  entry names that first stage alone. The testbench checks the closing
+  edge of every port after a fall of rst_n.
+* Flat timing derates the queue macro as the bank's sign-off does.
+
+How it was signed off: ``release_23.rst``. Figures: the README, beside
+2.2's. Open items: the README's status. ``make lock-lost-equiv`` proves
+2.2's top against 2.1's and runs at 9360167.
+
+Rebuild: ``git checkout a4e03aa``, then ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
+
+9 Figures by release
 ====================
 
 The targets of the statement of work and of releases 1.1 to 1.3 are
