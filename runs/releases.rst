@@ -44,7 +44,7 @@ Release  Commit       Clock    Layout runs     Records
                                top_22;         ``bench_22.rst``, ``balance_22.rst``,
                                bank_q32,       ``base_22_top.checksums``
                                top_22_q32
-2.3      a4e03aa      1.1 GHz  bank_20,        ``release_23.rst``, ``top_23.rst``,
+2.3      a172541      1.1 GHz  bank_20,        ``release_23.rst``, ``top_23.rst``,
                                top_23;         ``base_23_top.checksums``,
                                bank_q32,       ``base_23_q32_top.checksums``
                                top_23_q32
@@ -393,7 +393,8 @@ commit that adds it on.
 8 Release 2.3
 =============
 
-Release 2.3 is commit a4e03aa. It mends three faults of 2.2 in both
+Release 2.3 is commit a172541, the sign-off record added to a4e03aa,
+whose release runs it rests on. It mends three faults of 2.2 in both
 configurations and lays both tops out anew on 2.2's banks and outlines
 (runs top_23 and top_23_q32).
 
@@ -415,7 +416,7 @@ How it was signed off: ``release_23.rst``. Figures: the README, beside
 2.2's. Open items: the README's status. ``make lock-lost-equiv`` proves
 2.2's top against 2.1's and runs at 9360167.
 
-Rebuild: ``git checkout a4e03aa``, then ``make signoff
+Rebuild: ``git checkout a172541``, then ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
 
 9 Figures by release
