@@ -13,3 +13,8 @@ ROUTER_SETUP_TCL = $(PROJECT_ROOT)/tools/router_setup.tcl
 # Setup repair moves without new buffers: sizing, threshold swaps, buffer
 # removal, pin swaps and rebuilt cones, the router's names for them.
 SETUP_MOVES_WITHOUT_BUFFERS = size,unbuffer,swap,vt_swap,remap
+
+# Hold repair on the routed database. With ECO_HOLD_PAD at 0 it adds delay
+# only at the ends that miss the hold margin; the router's default also
+# pads ends that already meet it.
+ECO_HOLD_ARGS = $(if $(filter 0,$(ECO_HOLD_PAD)),-hold_missed_only)
