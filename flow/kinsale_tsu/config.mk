@@ -174,6 +174,15 @@ export SETUP_SLACK_MARGIN = 0
 # from timing rather than keeping an allowance for it.
 export ECO_BOTH_MODES = 1
 
+# Hold is padded to the margin at the ends that miss it, and nothing is
+# added at the ends that meet it. With the router's default padding the
+# shift pass of run top_23 added 1,043 delay cells for 264 ends that missed
+# the margin, up to two on each dispatch output of banks 4 to 7, which met
+# hold by 35 ps, and took 5 ps of functional setup. The block then held 520
+# placed cells more than the target of 200,000 (run top_24).
+export ECO_HOLD_PAD  = 0
+export ECO_HOLD_ARGS
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -100,10 +100,13 @@ if {$::env(ECO_MODE) eq "func"} {
 # With both modes in view, hold repair also keeps the functional setup's
 # 15 ps in hand. Without that bound the shift hold buffers on the
 # declaration inputs took their setup from 5.1 to 0.2 ps (run top_q32b).
+# The layout settings may keep the repair from padding ends that already
+# meet the margin (ECO_HOLD_PAD, ECO_HOLD_ARGS).
+set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 if {$both_modes} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15 {*}$hold_args
 } else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_args
 }
 
 # A hold buffer can end up driving a port on its own: in run top_22a a

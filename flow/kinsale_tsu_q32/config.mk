@@ -39,3 +39,11 @@ export CORE_AREA = 1.728 2.16 328.32 442.8
 # the routed top arrived 16 ps after the estimate and the far banks 18 ps
 # before the near ones (run top_q32c).
 export TOP_BALANCE_OFFSET = -20
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The derivative's layout of release 2.3 was repaired with the router's
+# default hold padding, which it keeps until it is laid out again.
+export ECO_HOLD_PAD = 1
