@@ -7,9 +7,14 @@
 # environment. Placed cells are counted as the run table counts them:
 # macros, taps, endcaps, fill and decap are left out, and tie cells stay in.
 # Spare cells, their own tie cells among them, are a class of their own.
-# Exits with 1 when a cell falls in no class or in more than one.
+# Exits with 1 when a cell falls in no class or in more than one. FAULT may
+# name a Tcl file of changes to the loaded database, for a bad input.
 read_db $::env(ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(FAULT)] && $::env(FAULT) ne ""} {
+  puts "FAULT $::env(FAULT)"
+  source $::env(FAULT)
+}
 
 set netlist [file join [file dirname $::env(ODB)] 1_2_yosys.v]
 if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
@@ -39,6 +44,7 @@ set classes {
   timing    "timing repair"
   hold      "hold repair"
   clock     "clock tree"
+  layout    "layout scripts"
 }
 set patterns {
   spare  {^spare_g\d+_}
@@ -47,6 +53,7 @@ set patterns {
   timing {^(rebuffer|split|clone|remap)\d+$}
   hold   {^hold\d+$}
   clock  {^(clkbuf_|clkload|clk_core_\w+_buffer|clk_test_delay_buffer|macro_clock)}
+  layout {^lock_far_buffer$}
 }
 
 # Placed cells

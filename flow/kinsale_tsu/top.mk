@@ -191,7 +191,7 @@ TOP_ECO       := $(TOP_RESULTS)/5_5_eco.odb
 
 top-eco: $(TOP_ECO)
 
-$(TOP_ECO_SHIFT): $(TOP_ROUTED) $(TOP_SDC) flow/kinsale_tsu/eco.tcl
+$(TOP_ECO_SHIFT): $(TOP_ROUTED) $(TOP_SDC) flow/kinsale_tsu/eco.tcl $(TOP_CONFIG) tools/layout_options.mk
 	$(call layout,$(TOP_CONFIG),8,ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_shift.odb \
 	  RUN_SCRIPT=$(abspath flow/kinsale_tsu/eco.tcl) RUN_LOG_NAME_STEM=5_4_shift run,$(TOP_BUILD)/eco_shift.log)
 	@grep -E "FLW-098" $(TOP_BUILD)/eco_shift.log
@@ -269,7 +269,8 @@ top-signoff: $(TOP_FINAL_GDS) views-rebuilt $(NAMED_SOURCES)
 
 # Power and drop with the queues in use: sign-off's own power and drop
 # checks at both levels on the bench run whose queue macros are read and
-# written most often (scripts/queue_activity.sh names it). Each level runs
+# written most often (scripts/queue_activity.sh names it), and the drops of
+# both levels summed as for the workload. Each level runs
 # a copy of its configuration in which only the workload differs, and at
 # the top each bank draws the power of its own run on that same bench run.
 # Its clk_core runs at the constraints' 909 ps as in the workload's own
@@ -297,6 +298,9 @@ full-queue-power: $(TOP_FINAL_GDS) $(BANK_VIEWS_DIR)/$(BANK_NAME).lef $(NAMED_SO
 	python3 scripts/power_breakdown.py $(FULL_QUEUE_OUT)/top signoff/kinsale_tsu$(LEVEL_SUFFIX).limits.toml \
 	  $(FULL_QUEUE_OUT)/kinsale_tsu$(LEVEL_SUFFIX)_full.toml > $(FULL_QUEUE_OUT)/top_classes.txt \
 	  && sed -n 1,16p $(FULL_QUEUE_OUT)/top_classes.txt
+	$(PYTHON_EXE) scripts/ir_drop_total.py $(FULL_QUEUE_OUT)/kinsale_tsu$(LEVEL_SUFFIX)_full.toml \
+	  $(FULL_QUEUE_OUT)/top/report.json $(FULL_QUEUE_OUT)/sched_bank$(LEVEL_SUFFIX)_full.toml \
+	  $(FULL_QUEUE_OUT)/bank/report.json | tee $(FULL_QUEUE_OUT)/ir_total.txt
 
 # ----------------------------------------------------------------------------
 # Flat timing and the targets that sign-off does not measure
@@ -316,11 +320,26 @@ layout_target = LAYOUT=$(1) TARGET=$(2) FAULT=$(3) BANK_NAME=$(BANK_NAME) $(LAYO
 spare_check = LAYOUT=$(1) CELLS="$(2)" REACH=$(SPARE_REACH) FAULT=$(3) $(LAYOUT_SCRIPT) -no_splash \
   scripts/spare_cells.tcl
 
+# Placed cells of the block, spare cells aside, counted by origin on each
+# level's final database as the run table counts them. The datasheet bounds
+# the released configuration at 200,000 (section 12); the derivative has
+# no bound.
+BLOCK_CELLS_LIMIT := $(if $(LEVEL_SUFFIX),,200000)
+cell_count = ODB=$(1) FAULT=$(2) $(LAYOUT_SCRIPT) -no_splash scripts/cell_origins.tcl
+block_cells = { $(call cell_count,$(BANK_ODB),) > $(TOP_CHECKS)/cells_bank.log 2>&1; \
+  $(call cell_count,$(TOP_FINAL),$(1)) > $(TOP_CHECKS)/cells_top$(if $(1),_fault).log 2>&1; \
+  python3 scripts/block_cells.py $(TOP_CHECKS)/cells_bank.log $(TOP_CHECKS)/cells_top$(if $(1),_fault).log \
+    $(BLOCK_CELLS_LIMIT); }
+
 # $(call must_fail,LOG,COMMAND): the command must fail on its bad input.
 must_fail = if $(2) > $(1) 2>&1; then echo "passed on a bad input: $(1)"; exit 1; fi; \
   grep -hE "^(FLAT|CLOCK|TARGET|SPARES|ROOM)" $(1) | grep FAIL | head -1 | sed 's/^/  bad input: /'
 
-.PHONY: top-flat-timing check-targets check-targets-faults
+.PHONY: top-flat-timing top-cells check-targets check-targets-faults
+
+top-cells: $(TOP_FINAL_GDS)
+	@mkdir -p $(TOP_CHECKS)
+	@$(call block_cells,)
 
 top-flat-timing: $(TOP_FINAL_GDS)
 	@mkdir -p $(TOP_CHECKS)
@@ -348,6 +367,9 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_spares_vt.log,$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),tests/cases/spare_vt_swapped.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_room.log,$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) --cover spare_g010)
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
+ifneq ($(BLOCK_CELLS_LIMIT),)
+	@$(call must_fail,$(TOP_CHECKS)/fault_cells.log,$(call block_cells,tests/cases/cells_added.tcl))
+endif
 	@$(call must_fail,$(TOP_CHECKS)/fault_ir.log,$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu$(LEVEL_SUFFIX).toml \
 	  tests/cases/ir_drop_high.json signoff/sched_bank$(LEVEL_SUFFIX).toml $(BANK_SIGNOFF))
 
@@ -379,6 +401,8 @@ check-targets: check-targets-faults
 	$(PYTHON_EXE) scripts/ir_drop_total.py signoff/kinsale_tsu$(LEVEL_SUFFIX).toml $(TOP_SIGNOFF)/report.json \
 	  signoff/sched_bank$(LEVEL_SUFFIX).toml $(BANK_SIGNOFF) > $(TOP_CHECKS)/ir.log 2>&1 || failed=1; \
 	grep -h "^TARGET\|did not run" $(TOP_CHECKS)/ir.log || failed=1; \
+	$(call block_cells,) > $(TOP_CHECKS)/cells.log 2>&1 || failed=1; \
+	grep -h "^TARGET" $(TOP_CHECKS)/cells.log || failed=1; \
 	if [ $$failed = 0 ]; then echo "TARGETS PASS"; else echo "TARGETS FAIL"; exit 1; fi
 
 # The provide pins must stand in the middle third of their bank's height,
