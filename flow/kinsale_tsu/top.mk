@@ -367,6 +367,7 @@ check-targets-faults: $(TOP_FINAL_GDS)
 	@$(call must_fail,$(TOP_CHECKS)/fault_spares_vt.log,$(call spare_check,$(TOP_FINAL),$(TOP_SPARE_CELLS),tests/cases/spare_vt_swapped.tcl))
 	@$(call must_fail,$(TOP_CHECKS)/fault_room.log,$(PYTHON_EXE) scripts/spare_room.py $(TOP_FINAL_GDS) $(TOP_FINAL_DEF) --cover spare_g010)
 	@$(call must_fail,$(TOP_CHECKS)/fault_vt.log,$(PYTHON_EXE) scripts/vt_share.py tests/cases/vt_share_slvt.v)
+	@$(call must_fail,$(TOP_CHECKS)/fault_lock_catch.log,$(call flat_run,func,ss,scripts/lock_catch_timing.tcl,tests/cases/lock_catch_loaded.tcl))
 ifneq ($(BLOCK_CELLS_LIMIT),)
 	@$(call must_fail,$(TOP_CHECKS)/fault_cells.log,$(call block_cells,tests/cases/cells_added.tcl))
 endif
@@ -403,6 +404,8 @@ check-targets: check-targets-faults
 	grep -h "^TARGET\|did not run" $(TOP_CHECKS)/ir.log || failed=1; \
 	$(call block_cells,) > $(TOP_CHECKS)/cells.log 2>&1 || failed=1; \
 	grep -h "^TARGET" $(TOP_CHECKS)/cells.log || failed=1; \
+	$(call flat_run,func,ss,scripts/lock_catch_timing.tcl,) > $(TOP_CHECKS)/lock_catch.log 2>&1 || failed=1; \
+	grep -h "^TARGET" $(TOP_CHECKS)/lock_catch.log || failed=1; \
 	if [ $$failed = 0 ]; then echo "TARGETS PASS"; else echo "TARGETS FAIL"; exit 1; fi
 
 # The provide pins must stand in the middle third of their bank's height,
@@ -426,7 +429,7 @@ top-pin-check: $(TOP_PLACED)
 # (runs/NAME.checksums) the sums are compared with that record, and the
 # first stage that differs is named.
 TOP_CHECKSUMS        := $(TOP_BUILD)/checksums.txt
-TOP_CHECKSUMS_RECORD ?= runs/base_23$(LEVEL_SUFFIX)_top.checksums
+TOP_CHECKSUMS_RECORD ?= runs/$(if $(LEVEL_SUFFIX),base_23$(LEVEL_SUFFIX),base_24)_top.checksums
 
 TOP_STAGES := $(TOP_BANK_VIEWS) \
               synth=$(TOP_NETLIST) \
@@ -466,11 +469,13 @@ top-early: $(TOP_DEF) $(NAMED_SOURCES)
 
 include flow/kinsale_tsu/scan_sim.mk
 
-# Loads and delays of the lock catch's set path on the routed top, for the
-# shortest loss in the integration notes.
+# Loads and delays of the lock catch's set path on the routed top, and the
+# shortest loss caught that the datasheet derives from them (at most
+# 0.2 ns), as in the integration notes.
 .PHONY: top-lock-catch-timing
 
 top-lock-catch-timing: $(TOP_FINAL_GDS)
 	@mkdir -p $(TOP_CHECKS)
-	$(call flat_run,func,ss,scripts/lock_catch_timing.tcl,) > $(TOP_CHECKS)/lock_catch_timing.log 2>&1
-	@grep -E "^Cell|->|Delay =|Total capacitance" $(TOP_CHECKS)/lock_catch_timing.log
+	$(call flat_run,func,ss,scripts/lock_catch_timing.tcl,) > $(TOP_CHECKS)/lock_catch_timing.log 2>&1 \
+	  || { grep -h "^TARGET" $(TOP_CHECKS)/lock_catch_timing.log; exit 1; }
+	@grep -E "^Cell|->|Delay =|Total capacitance|^TARGET" $(TOP_CHECKS)/lock_catch_timing.log
