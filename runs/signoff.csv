@@ -1,19 +1,19 @@
 name,figure,value
 kinsale_tsu,bench_cycles_per_task,8
 kinsale_tsu,bench_provide_dispatch_cycles,6
-kinsale_tsu,cell_area_um2,4426.52
+kinsale_tsu,cell_area_um2,4373.97
 kinsale_tsu,core_area_um2,125635
 kinsale_tsu,die_area_um2,128405
 kinsale_tsu,excepted_endpoints,2874
 kinsale_tsu,exceptions,13
-kinsale_tsu,hold_slack_ns,0.007892
+kinsale_tsu,hold_slack_ns,0.007533
 kinsale_tsu,max_delays_ns,2.727
 kinsale_tsu,period_ns,10
-kinsale_tsu,power_mw,65.1059
-kinsale_tsu,setup_slack_ns,0.014744
+kinsale_tsu,power_mw,65.1167
+kinsale_tsu,setup_slack_ns,0.019648
 kinsale_tsu,synth_cells,24550
 kinsale_tsu,timed_endpoints,23956
-kinsale_tsu,wire_length_um,322691
+kinsale_tsu,wire_length_um,321858
 kinsale_tsu_q32,bench_cycles_per_task,8
 kinsale_tsu_q32,bench_provide_dispatch_cycles,6
 kinsale_tsu_q32,cell_area_um2,4661.21
