@@ -295,25 +295,32 @@ gate. The catch's output, not the raw lock output, runs on to its
 synchronizer. The shortest loss that is caught, 0.2 ns in the datasheet
 (7.3.2), rests on the kit's tables with assumed loads. The table below gives
 the figures of the routed top of each configuration, and the shortest loss
-taken again with the layout's loads at SS, as ``scripts/lock_catch_timing.tcl``
-reads them from the final netlist and extraction (``make top-lock-catch-timing``, layouts top_22 and
-top_22_q32, commit 9360167). Both sums stay below the 0.2 ns of the
-datasheet, whose assumed loads are the larger.
+summed again with the layout's loads at SS, as
+``scripts/lock_catch_timing.tcl`` reads them from the final netlist and
+extraction and adds them up (``make top-lock-catch-timing``, which
+``make check-targets`` runs against 0.2 ns). The figures are those of
+layout top_24 (q24) and of layout top_23_q32 (q32), which release 2.4
+keeps. Both sums stay below the 0.2 ns of the datasheet.
 
 ==============================================  ====================  ====================
 Figure                                          q24                   q32
 ==============================================  ====================  ====================
 Set gate from the ``LOCK`` pin                  7.46 um               7.46 um
-Stub routed from the pin                        8.88 um               8.74 um
+Stub routed from the pin                        8.88 um               8.88 um
 Cells from the ``LOCK`` pin to the set pin      one ``OR2x2``         one ``OR2x2``
-Set pin load                                    1.14 fF               1.14 fF
-Inverter output load (D and one buffer)         4.39 fF               5.60 fF
+Set pin load                                    1.13 fF               1.13 fF
+Inverter output load (D and one repair cell)    6.29 fF               14.21 fF
 Gate, fall less rise                            9.5 ps                9.5 ps
-Set pin to QN                                   67.8 ps               68.4 ps
-Inverter, QN to D                               32.0 ps               36.3 ps
+Set pin to QN                                   67.3 ps               67.6 ps
+Inverter, QN to D                               38.0 ps               58.5 ps
 Setup of D                                      33.9 ps               33.9 ps
-Shortest loss caught, SS, 5% OCV                150.3 ps              155.5 ps
+Shortest loss caught, SS, 5% OCV                156.1 ps              177.9 ps
 ==============================================  ====================  ====================
+
+At 32 queues the inverter's output net runs 13 fF of wire to a buffer of
+the design repair, more than the 5.76 fF that the datasheet's derivation
+assumes there, so its last stage is the slower; the sum stays below
+0.2 ns.
 
 The other loads of the lock output, the core's lock synchronizer through
 its gate and the ``clk_ref`` lock synchronizer by the register port, hang on

@@ -360,3 +360,40 @@ Record                  Decision
                         not taken
 ``release_22.rst``      the release run of 2.2 in both configurations
 ======================  ================================================================
+
+5 Releases 2.3 and 2.4
+======================
+
+The runs below lay out the tops of release 2.3 on the banks of 2.2
+(bank_20 and bank_q32, rebuilt equal to their stage sums), and the released
+top of 2.4 from 2.3's routed database. Figures are sign-off's timing of the
+top and, in brackets, the flat timing of both levels; hold is the worst of
+func and shift at FF; cells are the top's placed cells without spares
+(``scripts/cell_origins.tcl``). top_24a was built in a separate checkout
+from 2.3's placed database to try a second change (``top_24.rst``), and
+was not taken.
+
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+Run          Date        Commit   Stage     WNS (ps)      TNS (ps)  Hold (ps)  Overflow  DRC    Area um2   Cells
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+top_23       2026-12-24  a4e03aa  sign-off  0 (+9.3)      0         +7.9       --        0      --         29,896
+top_23_q32   2026-12-24  a4e03aa  sign-off  0 (+3.1)      0         +7.4       --        0      --         30,826
+top_24a      2026-12-24  (tree)   flat      (+13.8)       --        (+0.8)     --        --     --         28,848
+top_24       2026-12-24  3a61f32  sign-off  0 (+17.6)     0         +7.5       --        0      --         28,955
+===========  ==========  =======  ========  ============  ========  =========  ========  =====  =========  ======
+
+Sign-off's setup at the top was +14.7 ps for top_23, +17.7 ps for
+top_23_q32 and +19.6 ps for top_24. Runs marked (tree) were built from the
+working tree between commits.
+
+======================  ================================================================
+Record                  Decision
+======================  ================================================================
+``top_23.rst``          the rst_n crossing entries, the queue macro's derate in flat
+                        timing, and the derivative's input hold-back
+``release_23.rst``      the release run of 2.3 in both configurations
+``top_24.rst``          the placed cells by origin, the hold padding of the routed
+                        repair, the busiest-queue run and the shortest loss caught
+``release_24.rst``      the release run of 2.4
+======================  ================================================================
+

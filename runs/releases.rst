@@ -412,15 +412,45 @@ What changed:
   edge of every port after a fall of rst_n.
 * Flat timing derates the queue macro as the bank's sign-off does.
 
-How it was signed off: ``release_23.rst``. Figures: the README, beside
-2.2's. Open items: the README's status. ``make lock-lost-equiv`` proves
-2.2's top against 2.1's and runs at 9360167.
+How it was signed off: ``release_23.rst``. Figures: ``release_23.rst``
+and ``top_24.rst``. ``make lock-lost-equiv`` proves 2.2's top against
+2.1's and runs at 9360167. Measured after the release: its released block
+places 200,520 cells, spare cells aside, over the datasheet's 200,000,
+which release 2.4 recovers (``top_24.rst``).
 
 Rebuild: ``git checkout a172541``, then ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
 
-9 Figures by release
-====================
+9 Release 2.4
+=============
+
+Release 2.4 is the commit that records the release run of 3a61f32, whose
+build inputs it keeps. It lays out the released top again from 2.3's
+routed database and keeps 2.3's banks and derivative (run top_24).
+
+What changed:
+
+* The repair on the routed database of the released top pads hold only at
+  the ends that miss its 10 ps margin. The 2.3 block placed 200,520 cells,
+  spare cells aside, over the datasheet's 200,000, because that repair
+  had also padded ends that met the margin, with up to two delay cells on
+  each dispatch output of banks 4 to 7. The block now places 199,579.
+* ``make check-targets`` bounds the placed cells of the released block
+  and the shortest loss of lock caught, which the lock catch timing now
+  sums from the layout's loads.
+* Power and drop on the busiest-queue run were measured on the layouts
+  of both configurations, with both levels' drops summed.
+
+How it was signed off: ``release_24.rst``. Figures: the README, beside
+2.2's. Open items: the README's status.
+
+Rebuild: ``git checkout`` the release commit, then ``make signoff
+SIGNOFF_FLAGS=--release``, and for the derivative ``make signoff-q32
+SIGNOFF_FLAGS=--release``, which rebuilds its 2.3 layout.
+
+10 Figures by release
+=====================
+
 
 The targets of the statement of work and of releases 1.1 to 1.3 are
 compared below with the measured figures of each release. Timing is at SS
