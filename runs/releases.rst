@@ -424,8 +424,8 @@ SIGNOFF_FLAGS=--release`` and ``make signoff-q32 SIGNOFF_FLAGS=--release``.
 9 Release 2.4
 =============
 
-Release 2.4 is the commit that records the release run of 3a61f32, whose
-build inputs it keeps. It lays out the released top again from 2.3's
+Release 2.4 is commit 40fda7f, which records the release run of 3a61f32
+and keeps its build inputs. It lays out the released top again from 2.3's
 routed database and keeps 2.3's banks and derivative (run top_24).
 
 What changed:
@@ -444,7 +444,7 @@ What changed:
 How it was signed off: ``release_24.rst``. Figures: the README, beside
 2.2's. Open items: the README's status.
 
-Rebuild: ``git checkout`` the release commit, then ``make signoff
+Rebuild: ``git checkout 40fda7f``, then ``make signoff
 SIGNOFF_FLAGS=--release``, and for the derivative ``make signoff-q32
 SIGNOFF_FLAGS=--release``, which rebuilds its 2.3 layout.
 
