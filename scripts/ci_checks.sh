@@ -47,6 +47,32 @@ waited() {
   return $status
 }
 
+# A step of the background chain below leaves its log and its exit status,
+# and check() judges it later through replay().
+run_step() {
+  local name=$1 start=$SECONDS status=0
+  shift
+  "$@" > "$log_dir/$name.chain.log" 2>&1 || status=$?
+  echo "$status $((SECONDS - start))" > "$log_dir/$name.status"
+}
+
+chain_done=""
+replay() {
+  local name=$1 status took
+  if [ -z "$chain_done" ]; then
+    wait "$chain" || true
+    chain_done=1
+  fi
+  if [ ! -f "$log_dir/$name.status" ]; then
+    echo "$name did not run in the background chain"
+    return 1
+  fi
+  cat "$log_dir/$name.chain.log"
+  read -r status took < "$log_dir/$name.status"
+  echo "ran in the background chain in $took s"
+  return "$status"
+}
+
 # The 32-queue configuration's function check runs beside the released
 # one's. Its mutants are left to its release run, to keep within the time.
 # Its design files read the RTL under the derivative's module names, which
@@ -55,6 +81,30 @@ check names-q32 make CONFIG=q32 names
 signoff run signoff/kinsale_tsu_q32.toml --only lock,design,bench,coverage \
   --out build/ci/signoff_top_q32_function -j 4 > "$log_dir/top-function-q32.run" 2>&1 &
 derivative_function=$!
+
+# The flow's steps run one after another in the background while the
+# function checks run, since the mutants take the longest: the bank through
+# placement, with the gate on unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies; the top level on
+# the bank's views through synthesis, placement and its early constraint
+# check; then the 32-queue bank through placement, its proof and its early
+# check. The derivative's top level is left to its release run.
+derivative_flow() {
+  make CONFIG=q32 bank-place && make CONFIG=q32 bank-equiv && make CONFIG=q32 bank-early
+}
+flow_chain() {
+  run_step bank-place make bank-place
+  run_step bank-equiv make bank-equiv
+  run_step bank-equiv-fault make bank-equiv-fault
+  run_step check-floorplan make check-floorplan
+  run_step bank-early make bank-early
+  run_step bank-views make bank-views
+  run_step top-pin-check make top-pin-check
+  run_step top-early make top-early
+  run_step bank-flow-q32 derivative_flow
+}
+flow_chain &
+chain=$!
 
 # Function: sources, testbench, mutants and coverage at the top level
 check top-function signoff run signoff/kinsale_tsu.toml --only lock,design,bench,mutants,coverage \
@@ -65,28 +115,10 @@ check bank-lock-q32 signoff run signoff/sched_bank_q32.toml --only lock,design \
 check bank-lock signoff run signoff/sched_bank.toml --only lock,design \
   --out build/ci/signoff_bank_lock
 
-# The 32-queue bank through placement, its proof and its early check, beside
-# the released levels' flow below. The derivative's top level is left to
-# its release run.
-derivative_flow() {
-  make CONFIG=q32 bank-place && make CONFIG=q32 bank-equiv && make CONFIG=q32 bank-early
-}
-derivative_flow > "$log_dir/bank-flow-q32.run" 2>&1 &
-derivative_bank=$!
-
-# Bank flow through placement, with the gate on unconstrained endpoints,
-# unmatched constraints, illegal macros and unconnected supplies
-check bank-place make bank-place
-check bank-equiv make bank-equiv
-check bank-equiv-fault make bank-equiv-fault
-check check-floorplan make check-floorplan
-check bank-early make bank-early
-
-# Top level on the bank's views: synthesis, placement and early constraint check
-check bank-views make bank-views
-check top-pin-check make top-pin-check
-check top-early make top-early
-check bank-flow-q32 waited "$derivative_bank" "$log_dir/bank-flow-q32.run"
+for step in bank-place bank-equiv bank-equiv-fault check-floorplan bank-early \
+            bank-views top-pin-check top-early bank-flow-q32; do
+  check "$step" replay "$step"
+done
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
