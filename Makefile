@@ -68,6 +68,8 @@ help:
 	@echo "make lock-reset-sim  the core leaves reset only with LOCK synchronized"
 	@echo "make lock-lost-equiv release 2.2's top equals 2.1's outside the lock catch (at commit 9360167)"
 	@echo "make mutant-proofs   the two surviving top mutants proved equal to the design"
+	@echo "make top-cells   placed cells of the block, spare cells aside, against its bound"
+	@echo "make full-queue-power  power and drop on the bench run with the busiest queue macros"
 	@echo "make bank-place  the bank through placement"
 	@echo "make top-views   the top's abstract, timing models and extraction at SS, TT and FF"
 	@echo "make handoff     both levels' views and the macro views into build/handoff"
